@@ -1,0 +1,427 @@
+Interface
+=========
+
+Barataria-DMC is seen from outside through four core ports on the fabric clock, one DFI interface to the PHY, an APB
+register file and the clock, reset and test pins. This chapter gives every port and register with the behaviour that a
+testbench can check.
+
+Cycle numbering
+---------------
+
+Cycle *n* of a clock is the interval between its rising edges *n* and *n* + 1. An output that is registered on edge *n*
+is valid in cycle *n* and is sampled by the receiver on edge *n* + 1. Every output of the block comes from a register.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_ck``
+     - in
+     - 175 MHz command clock. The block divides it into ``clk_h`` (87.5 MHz) and ``clk_q`` (43.75 MHz) with clock gates
+       at the root.
+   * - ``rst_n``
+     - in
+     - Reset of the ``clk_ck`` family, low active, synchronous to ``clk_ck`` (timed as an input, not synchronised).
+       It also resets the fabric's side of the core ports.
+   * - ``fabric_phase``
+     - in
+     - High for the one ``clk_ck`` cycle that ends on each rising edge of the fabric's ``clk_q``. The phase counter
+       aligns to it while the block is in reset, so the core ports use the fabric's ``clk_q`` edges.
+   * - ``pclk``
+     - in
+     - 50 MHz APB clock, asynchronous to ``clk_ck``.
+   * - ``presetn``
+     - in
+     - APB reset, low active, asynchronous. It resets only the APB register file.
+
+Core ports
+----------
+
+There are four core ports, ``core0`` to ``core3``. Every signal of a core port is sampled and driven on the rising edges
+of ``clk_q``. A transfer takes place on a ``clk_q`` edge at which both ``valid`` and ``ready`` of its channel are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``coreN_req_valid``
+     - in
+     - 1
+     - Request valid
+   * - ``coreN_req_ready``
+     - out
+     - 1
+     - Request accepted on this edge if ``coreN_req_valid`` is high
+   * - ``coreN_req_addr``
+     - in
+     - 28
+     - Byte address. Bits 3 to 0 are ignored, bits 10 to 4 are column bits 9 to 3, bit 11 is the low bank bit,
+       bits 25 to 12 are the row, bits 27 and 26 are ignored and replaced by the port number.
+   * - ``coreN_req_write``
+     - in
+     - 1
+     - 1 for a write of one 16-byte burst, 0 for a read
+   * - ``coreN_req_tag``
+     - in
+     - 4
+     - Returned with the read data of this request
+   * - ``coreN_wr_valid``
+     - in
+     - 1
+     - Write data beat valid
+   * - ``coreN_wr_ready``
+     - out
+     - 1
+     - High only while an accepted write request waits for data and a queue slot is reserved for it
+   * - ``coreN_wr_data``
+     - in
+     - 64
+     - Write data beat. The first beat holds bytes 0 to 7 of the burst.
+   * - ``coreN_wr_strb``
+     - in
+     - 8
+     - Byte enables of the beat
+   * - ``coreN_rd_valid``
+     - out
+     - 1
+     - Read data beat valid
+   * - ``coreN_rd_ready``
+     - in
+     - 1
+     - The core takes the beat on this edge
+   * - ``coreN_rd_data``
+     - out
+     - 64
+     - Read data beat. The first beat holds bytes 0 to 7 of the burst.
+   * - ``coreN_rd_tag``
+     - out
+     - 4
+     - Tag of the request
+   * - ``coreN_rd_last``
+     - out
+     - 1
+     - High on the second beat of a burst
+
+DFI
+---
+
+All DFI signals are sampled and driven on the rising edges of ``clk_ck``. One ``clk_ck`` cycle carries 32 bits of data,
+which is two 16-bit transfers on the DDR2 bus. A burst of 16 bytes takes four cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``dfi_address``
+     - out
+     - 14
+     - Row for ACTIVATE, column for READ and WRITE (A10 low), A10 high for PRECHARGE of all banks, mode register value
+   * - ``dfi_bank``
+     - out
+     - 3
+     - Bank, ``{core, addr[11]}``
+   * - ``dfi_cs_n``, ``dfi_ras_n``, ``dfi_cas_n``, ``dfi_we_n``
+     - out
+     - 1 each
+     - Command
+   * - ``dfi_cke``
+     - out
+     - 1
+     - Clock enable
+   * - ``dfi_odt``
+     - out
+     - 1
+     - On-die termination
+   * - ``dfi_wrdata_en``
+     - out
+     - 1
+     - High in the four cycles of a write burst, starting exactly 4 cycles after the WRITE command's cycle
+   * - ``dfi_wrdata``
+     - out
+     - 32
+     - Write data, bytes 0 to 3 of the burst in the first cycle
+   * - ``dfi_wrdata_mask``
+     - out
+     - 4
+     - Write mask, high for a byte that is not written
+   * - ``dfi_rddata_en``
+     - out
+     - 1
+     - High for four cycles, starting ``T_RDDATA_EN`` cycles after a READ command's cycle
+   * - ``dfi_rddata``
+     - in
+     - 32
+     - Read data, bytes 0 to 3 of the burst in the first valid cycle
+   * - ``dfi_rddata_valid``
+     - in
+     - 1
+     - Read data valid
+   * - ``dfi_init_start``
+     - out
+     - 1
+     - Asks the PHY to initialise
+   * - ``dfi_init_complete``
+     - in
+     - 1
+     - The PHY is ready
+   * - ``dfi_dram_clk_disable``
+     - out
+     - 1
+     - Stops the DRAM clock while high
+
+APB
+---
+
+The register file is on ``pclk``. Every access completes without wait states, except that ``apb_pready`` is low while
+the ``presetn`` synchroniser holds the register file in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``apb_paddr``
+     - in
+     - 12
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+   * - ``apb_pwdata``
+     - in
+     - 32
+   * - ``apb_prdata``
+     - out
+     - 32
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_clk``
+     - in
+     - 1
+     - Shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - Selects ``scan_clk`` at the clock roots, opens every clock gate and holds every reset inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs, tied low in the RTL and driven by the chains after scan insertion
+
+Registers
+---------
+
+Addresses are byte offsets on ``apb_paddr``. An access to an address outside the table completes with
+``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored.
+
+The timing fields take effect only through a commit, which copies all of CONTROL and the timing registers into the
+``clk_ck`` copy at once. A value written outside a field's legal range is stored as the nearest end of the range, and a
+read returns the stored value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Access
+     - Bits
+     - Field
+     - Legal range
+     - Reset
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0
+     - ENABLE
+     - 0, 1
+     - 0
+   * -
+     -
+     -
+     - 1
+     - ODT_ENABLE
+     - 0, 1
+     - 1
+   * - 0x004
+     - COMMIT
+     - RW
+     - 0
+     - REQUEST
+     - 0, 1
+     - 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - INIT_DONE
+     -
+     - 0
+   * -
+     -
+     -
+     - 1
+     - PHASE_ERROR
+     -
+     - 0
+   * -
+     -
+     -
+     - 11:8
+     - READ_BUFFER_DEPTH
+     -
+     - parameter
+   * - 0x010
+     - TIMING0
+     - RW
+     - 3:0
+     - T_RCD
+     - 3 to 15
+     - 3
+   * -
+     -
+     -
+     - 7:4
+     - T_RP
+     - 3 to 15
+     - 3
+   * -
+     -
+     -
+     - 12:8
+     - T_RAS
+     - 8 to 31
+     - 8
+   * -
+     -
+     -
+     - 21:16
+     - T_RC
+     - 11 to 63
+     - 11
+   * -
+     -
+     -
+     - 27:24
+     - T_RRD
+     - 2 to 15
+     - 2
+   * - 0x014
+     - TIMING1
+     - RW
+     - 5:0
+     - T_FAW
+     - 9 to 63
+     - 9
+   * -
+     -
+     -
+     - 11:8
+     - T_WR
+     - 3 to 15
+     - 3
+   * -
+     -
+     -
+     - 15:12
+     - T_WTR
+     - 2 to 15
+     - 2
+   * -
+     -
+     -
+     - 19:16
+     - T_RTP
+     - 2 to 15
+     - 2
+   * -
+     -
+     -
+     - 26:24
+     - CAS_LATENCY
+     - 3 to 5
+     - 3
+   * - 0x018
+     - REFRESH
+     - RW
+     - 7:0
+     - T_RFC
+     - 35 to 255
+     - 35
+   * -
+     -
+     -
+     - 26:16
+     - T_REFI
+     - 256 to 1365
+     - 1365
+   * - 0x01C
+     - PHASE
+     - RW
+     - 3:0
+     - READ_QUOTA
+     - 1 to 8
+     - 2
+   * -
+     -
+     -
+     - 7:4
+     - WRITE_QUOTA
+     - 1 to 8
+     - 2
+   * -
+     -
+     -
+     - 15:8
+     - READ_TIMER
+     - 16 to 255
+     - 64
+   * -
+     -
+     -
+     - 23:16
+     - WRITE_TIMER
+     - 16 to 255
+     - 64
+   * - 0x020
+     - DFI
+     - RW
+     - 3:0
+     - T_RDDATA_EN
+     - 1 to 15
+     - 2
+
+All timing fields count ``clk_ck`` cycles. The reset values are the DDR2 values of the 2 Gb x16 device at 175 MHz
+(5.714 ns), rounded up, except T_REFI, which is rounded down: tRCD and tRP 12.5 ns, tRAS 45 ns, tRC 57.5 ns, tRRD
+10 ns, tFAW 50 ns, tWR 15 ns, tWTR and tRTP 7.5 ns, tRFC 197.5 ns and tREFI 7.8 us. The lower end of each range is
+that value, so no programmed value breaks a DDR2 rule. Above 85 C the device needs T_REFI of 682 (3.9 us).

@@ -1,0 +1,378 @@
+Units and their connections
+===========================
+
+The RTL is one module per file in ``rtl/``. Shared types and constants are in ``dmc_pkg``. This chapter fixes the
+module names, the signals between units and the timing rules that every unit keeps.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``barataria_dmc``
+     - all
+     - Top level: units, the ten SRAM wrappers, scan ports (``scan_out`` tied low)
+   * - ``dmc_clocks``
+     - clk_ck
+     - Root clock muxes, divider clock gates, phase counter, reset sequencing of every domain
+   * - ``dmc_port``
+     - clk_q
+     - One core port (four instances): request queue, write-data intake, read-data output
+   * - ``dmc_read_buffer``
+     - clk_ck, clk_q
+     - One core's read buffer (four instances), ``READ_BUFFER_DEPTH`` entries with a clock gate each
+   * - ``dmc_enqueue``
+     - clk_h
+     - Round-robin of the four ports into the descriptor SRAMs, per-bank slot counts and tail indexes
+   * - ``dmc_bank_heads``
+     - clk_ck, clk_h
+     - Head and next descriptor of each bank in flip-flops, refill from the descriptor SRAMs, slot release
+   * - ``dmc_bank_machine``
+     - clk_ck
+     - One bank (eight instances): open row, bank timing counters, the command its head needs next
+   * - ``dmc_scheduler``
+     - clk_ck
+     - Phases, rotating priority, quotas, bus timing, turnarounds, refresh, the DFI command register
+   * - ``dmc_init``
+     - clk_ck
+     - DDR2 power-up and mode register sequence
+   * - ``dmc_write_path``
+     - clk_h, clk_ck
+     - Write-data SRAM reads, capture register, serialiser onto the DFI write data
+   * - ``dmc_read_path``
+     - clk_ck
+     - ``dfi_rddata_en``, read capture, burst assembly, in-order FIFO of reads in flight
+   * - ``dmc_apb``
+     - pclk
+     - APB register file, commit request, holding register, status synchronisers
+   * - ``dmc_config``
+     - clk_ck
+     - Commit acknowledge and the ``clk_ck`` copy of the configuration
+   * - ``dmc_sram``
+     - clk_h
+     - Wrapper of one ``RM_IHPSG13_2P_256x32_c2_bm_bist``: port A writes, port B reads, BIST inactive, DLY pins high
+   * - ``dmc_clock_gate``
+     - any
+     - Wrapper of one clock gate cell with a test enable
+   * - ``dmc_clock_mux``
+     - any
+     - Wrapper of one clock multiplexer cell
+   * - ``dmc_sync``
+     - any
+     - Two-stage synchroniser
+   * - ``dmc_reset_sync``
+     - any
+     - Two-stage reset synchroniser, asynchronous assertion; its output is held inactive while ``scan_mode`` is high
+   * - ``dmc_reset_hold``
+     - any
+     - Reset wrapper: passes a domain reset register's output, held inactive while ``scan_mode`` is high
+
+Phase counter
+-------------
+
+``dmc_clocks`` keeps a two-bit counter ``phase`` in ``clk_ck``. A rising edge of ``clk_q`` ends every cycle in which
+``phase`` is 3, and a rising edge of ``clk_h`` ends every cycle in which ``phase`` is 1 or 3. So:
+
+- ``phase[0]`` high: the present ``clk_ck`` cycle ends on a ``clk_h`` edge.
+- ``phase == 3``: the present ``clk_ck`` cycle ends on a ``clk_q`` edge.
+- ``phase[1]`` is constant over each ``clk_h`` cycle. High: the present ``clk_h`` cycle ends on a ``clk_q`` edge.
+
+The gate enables are ``phase[0]`` for ``clk_h`` and ``phase == 3`` for ``clk_q``, latched in the gate cells while
+``clk_ck`` is low. The counter never stops. While the block is in reset it loads 0 on every edge at which it samples
+``fabric_phase`` high, so the first ``clk_q`` edge after that is four cycles later, like the fabric's. Out of reset it
+counts freely, and a ``fabric_phase`` sample that disagrees with it sets the sticky status ``phase_error``.
+
+Crossings between the related clocks
+------------------------------------
+
+All three clocks rise together on every fourth ``clk_ck`` edge and every path between them is timed as single cycle at
+the worst alignment. Two rules hold for every signal between them.
+
+- Into a faster clock: the slower side holds the level for its whole period, and the faster side acts on it once, in
+  the cycle that ends on the slower clock's edge (``phase`` tells which), or in a stated other cycle.
+- Into a slower clock: the faster side holds the level until the slower clock has sampled it, which is the first edge
+  of the slower clock after the level was set. A ``clk_ck`` source therefore changes such a signal only on an edge at
+  which ``phase[0]`` (into ``clk_h``) or ``phase == 3`` (into ``clk_q``) was high in the cycle before.
+
+Resets
+------
+
+``dmc_clocks`` makes every reset of the block. All are low active. Each is the output of a register clocked by its own
+domain's clock, so it asserts and releases only on that clock's edges, and passes a ``dmc_reset_hold`` wrapper. Registers
+use it as an asynchronous reset, except the core-port outputs, which are registers with a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Used by
+     - Asserts
+   * - ``rst_ck_n``
+     - clk_ck
+     - scheduler, bank machines, bank heads, init, config, read path, read buffer write side
+     - two ``clk_ck`` edges after ``rst_n`` is sampled low
+   * - ``rst_drain_ck_n``
+     - clk_ck
+     - ``dfi_cke``, write path (``clk_ck`` part)
+     - 16 ``clk_ck`` cycles after ``rst_ck_n``, so issued bursts finish
+   * - ``rst_drain_h_n``
+     - clk_h
+     - write path (``clk_h`` part)
+     - at the first ``clk_h`` edge after ``rst_drain_ck_n`` asserts
+   * - ``rst_h_n``
+     - clk_h
+     - enqueue
+     - at the first ``clk_h`` edge after ``rst_ck_n`` asserts
+   * - ``rst_q_n``
+     - clk_q
+     - ports, read buffer read side
+     - at the first ``clk_q`` edge after ``rst_ck_n`` asserts
+   * - ``rst_p_n``
+     - pclk
+     - APB register file
+     - ``presetn`` through ``dmc_reset_sync``
+
+All of ``rst_ck_n`` to ``rst_q_n`` release together: once ``rst_n`` is sampled high and the drain is over, a hold
+counter waits 8 ``clk_ck`` cycles (two ``clk_q`` periods) and then releases the ``clk_ck`` resets, and the ``clk_h`` and
+``clk_q`` resets follow at their next edge. While the block is in reset the core ports' ``ready`` and ``valid`` outputs
+are low, and they stay low until ``init_done``.
+
+Descriptor queues
+-----------------
+
+Each bank has a circular queue of 32 slots. Slot *i* of bank *b* is word ``{b, i}`` of the descriptor SRAM pair (low 32
+bits in the west SRAM, high 32 bits in the east one) and, for a write, words ``{b[0], i, beat}`` of core ``b[2:1]``'s
+write-data SRAM pair (low 32 data bits in the first SRAM of the pair, high 32 in the second).
+
+- The enqueue reserves a slot when a request reaches the head of its port's request queue. A bank with 32 reserved
+  slots takes no more. A read's descriptor is written in the same step. A write's slot index goes back to the port,
+  which then accepts the two beats into that slot; the descriptor is written after the second beat.
+- A slot counts as reserved from then until the bank heads release it, 4 ``clk_ck`` cycles after its CAS command, when a
+  write's second beat has been read. Head and next count among the 32.
+- The bank heads keep their own read index for each bank. Descriptors are written and read in slot order, so that index
+  always names the oldest descriptor that is not yet in the head or next registers.
+
+Signals between units
+---------------------
+
+Widths use ``dmc_pkg``. *R* is the number of read buffer entries (``READ_BUFFER_DEPTH``), *E* is ``$clog2(R)``.
+
+Enqueue to bank heads (``clk_h`` to ``clk_ck``). Registered in ``clk_h``, valid for one ``clk_h`` cycle; the heads take
+it once, on the ``clk_ck`` edge that ends a ``phase[0]`` cycle. The descriptor is in the SRAM after the next ``clk_h``
+edge, and the heads may bypass it into an empty head or next register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``descriptor_write_valid``
+     - 1
+     - One descriptor was enqueued
+   * - ``descriptor_write_bank``
+     - 3
+     - Its bank
+   * - ``descriptor_write_index``
+     - 5
+     - Its slot
+   * - ``descriptor_write_data``
+     - ``descriptor_t``
+     - The descriptor
+
+Bank heads to enqueue (``clk_ck`` to ``clk_h``). Registered in ``clk_ck``, changed only on edges that end a ``phase[0]``
+cycle, so each value lasts one ``clk_h`` period. At most one slot is released per ``clk_h`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``slot_release_valid``
+     - 1
+     - One slot is released
+   * - ``slot_release_bank``
+     - 3
+     - Its bank
+
+Bank heads to bank machines and scheduler (``clk_ck``, registered). For each bank *b*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``head_valid[b]``
+     - 1
+     - The head register holds a descriptor
+   * - ``head[b]``
+     - ``descriptor_t``
+     - The oldest descriptor of the bank
+   * - ``head_index[b]``
+     - 5
+     - Its slot
+   * - ``next_valid[b]``, ``next_row[b]``
+     - 1, 14
+     - The second oldest descriptor's row, for early precharge
+
+Scheduler to bank heads (``clk_ck``). ``pop[b]`` is registered on the same edge as a READ or WRITE of bank *b*, so
+it is high in the cycle in which that command is on the DFI. The head register takes the next descriptor on the
+following edge, so a new head is valid two edges after the CAS command's edge at the earliest.
+
+Scheduler and read buffers (``clk_ck``). Each read buffer offers one free entry, registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``entry_free[c]``
+     - 1
+     - buffer to scheduler
+     - An entry is free and not reserved
+   * - ``entry_index[c]``
+     - E
+     - buffer to scheduler
+     - That entry
+   * - ``entry_reserve[c]``
+     - 1
+     - scheduler to buffer
+     - Registered with a READ of core *c*; the offered entry is reserved on the next edge
+
+Scheduler to read path (``clk_ck``), registered on the same edge as a READ command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``read_issue_valid``
+     - 1
+     - A READ was issued
+   * - ``read_issue_core``
+     - 2
+     - Its core
+   * - ``read_issue_entry``
+     - E
+     - The read buffer entry reserved for it
+   * - ``read_issue_tag``
+     - 4
+     - The request's tag
+
+Read path to read buffers (``clk_ck``), one burst per pulse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_valid``
+     - 1
+     - A burst is complete
+   * - ``fill_core``
+     - 2
+     - Its core
+   * - ``fill_entry``
+     - E
+     - Its entry
+   * - ``fill_data``
+     - 128
+     - The burst, byte 0 in bits 7 to 0
+   * - ``fill_tag``
+     - 4
+     - Its tag
+
+Read buffer to port (``clk_q`` side of the buffer). The buffer presents the oldest filled entry in fill order and the
+port sends it as two beats. ``drain_valid``, ``drain_data`` (128), ``drain_tag`` (4) from the buffer, ``drain_take``
+from the port (held for one ``clk_q`` period when the port takes the burst). The buffer frees the entry and the
+``clk_ck`` side sees it free on the next ``phase == 3`` edge.
+
+Scheduler to write path (``clk_ck``), registered on the same edge *t* as a WRITE command. The scheduler registers a
+WRITE only on an edge after which ``phase[0]`` is high, so cycle *t* ends on the ``clk_h`` edge *t* + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``write_issue_valid``
+     - 1
+     - A WRITE is on the DFI in this cycle
+   * - ``write_issue_core``
+     - 2
+     - Its core
+   * - ``write_issue_slot``
+     - 6
+     - ``{bank[0], index}``
+   * - ``write_issue_strobe``
+     - 16
+     - Byte enables of both beats
+
+The write path drives the B ports of the core's write-data SRAMs from these registers, so the first beat's address is
+latched on the ``clk_h`` edge *t* + 1 and the second on *t* + 3. Each beat is captured into a 64-bit ``clk_h`` register
+on the following ``clk_h`` edge (*t* + 3 and *t* + 5), and the DFI write-data register takes its 32-bit halves on edges
+*t* + 4, *t* + 5, *t* + 6 and *t* + 7, with ``dfi_wrdata_en`` high in those four cycles.
+
+Port to enqueue (``clk_q`` to ``clk_h``), one set per port. The port holds its request queue's head as a level; the
+enqueue acts on it at most once per ``clk_q`` period, in the ``clk_h`` cycle in which ``phase[1]`` is low, and answers
+with a level that the port samples on the next ``clk_q`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``request_valid``
+     - 1
+     - port to enqueue
+     - The head of the port's request queue waits to be enqueued
+   * - ``request_bank``
+     - 1
+     - port to enqueue
+     - Low bank bit (``addr[11]``)
+   * - ``request_descriptor``
+     - ``descriptor_t``
+     - port to enqueue
+     - Row, column, write flag and tag; for a write, the strobes once both beats are in
+   * - ``request_data_done``
+     - 1
+     - port to enqueue
+     - Both beats of the reserved write are in the SRAM pair
+   * - ``request_taken``
+     - 1
+     - enqueue to port
+     - A read was enqueued, or a write's descriptor was written
+   * - ``slot_granted``
+     - 1
+     - enqueue to port
+     - A slot is reserved for the write at the head
+   * - ``slot_index``
+     - 5
+     - enqueue to port
+     - That slot
+
+Port to write-data SRAMs (A port, ``clk_h`` registers inside the port's intake): each beat is written once, in the
+``clk_h`` cycle in which ``phase[1]`` is low.
+
+Configuration (``clk_ck``). ``dmc_config`` gives ``config_t`` to every ``clk_ck`` unit. A commit loads every field on
+one edge.
+
+Status (``clk_ck``, to the APB synchronisers). ``init_done`` from ``dmc_init``, ``phase_error`` from ``dmc_clocks``.
+
+Init to scheduler (``clk_ck``). ``init_done`` high hands the command bus to the scheduler. Until then ``dmc_init``
+drives the command, address, bank, ``dfi_cke``, ``dfi_odt`` and ``dfi_init_start`` through the scheduler's command
+register (``init_command``, ``init_address``, ``init_bank``, ``init_cke``).

@@ -1,0 +1,55 @@
+package dmc_pkg;
+
+  localparam int CORES = 4;
+  localparam int BANKS = 8;
+  localparam int QUEUE_DEPTH = 32;
+  localparam int INDEX_BITS = 5;
+  localparam int ROW_BITS = 14;
+  localparam int COLUMN_BITS = 7;
+  localparam int TAG_BITS = 4;
+  localparam int BEAT_BITS = 64;
+  localparam int BURST_BITS = 128;
+
+  // one queued request, stored in the descriptor SRAMs as the low 42 bits of a word
+  typedef struct packed {
+    logic [15:0] strobe;
+    logic [3:0]  tag;
+    logic        write;
+    logic [6:0]  column;
+    logic [13:0] row;
+  } descriptor_t;
+
+  // clk_ck copy of the configuration, loaded whole by a commit
+  typedef struct packed {
+    logic       enable;
+    logic       odt_enable;
+    logic [3:0] t_rcd;
+    logic [3:0] t_rp;
+    logic [4:0] t_ras;
+    logic [5:0] t_rc;
+    logic [3:0] t_rrd;
+    logic [5:0] t_faw;
+    logic [3:0] t_wr;
+    logic [3:0] t_wtr;
+    logic [3:0] t_rtp;
+    logic [2:0] cas_latency;
+    logic [7:0] t_rfc;
+    logic [10:0] t_refi;
+    logic [3:0] read_quota;
+    logic [3:0] write_quota;
+    logic [7:0] read_timer;
+    logic [7:0] write_timer;
+    logic [3:0] t_rddata_en;
+  } config_t;
+
+  // DFI command, as {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] COMMAND_DESELECT = 4'b1111;
+  localparam logic [3:0] COMMAND_NOP = 4'b0111;
+  localparam logic [3:0] COMMAND_ACTIVATE = 4'b0011;
+  localparam logic [3:0] COMMAND_READ = 4'b0101;
+  localparam logic [3:0] COMMAND_WRITE = 4'b0100;
+  localparam logic [3:0] COMMAND_PRECHARGE = 4'b0010;
+  localparam logic [3:0] COMMAND_REFRESH = 4'b0001;
+  localparam logic [3:0] COMMAND_MODE = 4'b0000;
+
+endpackage
