@@ -1,0 +1,529 @@
+Floorplan
+=========
+
+The floorplan follows the block's data flow. The core ports are on the north edge and the DFI to the PHY is on the
+south edge, so requests and write data enter from the north and commands and data leave to the south. The ten SRAMs
+stand in two columns against the west and east core edges, each macro with its pins facing a channel that opens
+towards the centre. The centre between the columns holds the command path, whose one-cycle loop ends in the DFI
+registers at the south edge, and a band along the north edge holds the ports with their read buffers.
+
+``flow/floorplan.tcl`` builds the floorplan from the synthesized netlist, and ``flow/pdn.tcl`` adds the power grid.
+The figures in this chapter are for 0.70 mm\ :sup:`2` of standard cells, the estimate at READ_BUFFER_DEPTH 8. The
+script sizes the die from the netlist on every run, so positions move with the cell area while the rules below stay.
+
+Outline and core
+----------------
+
+The core holds the synthesized cells and the SRAMs at a starting utilisation of 53%. The outline is 3:2 with the long
+side east to west, and the core lies 40 um inside the die. Placement rows start on the site grid counted from the die
+origin, so the margins are rounded up to whole sites (0.48 um) and rows (3.78 um), which gives 40.32 um on the west
+and east sides and 41.58 um on the south and north sides. With *A* the area of the cells and SRAMs, *h* the die height
+and *m*\ :sub:`x` and *m*\ :sub:`y` the margins, the die height solves
+
+.. math::
+
+   (1.5\,h - 2\,m_x)\,(h - 2\,m_y) = A / 0.53
+
+and the core is then rounded up to whole sites and rows. The ten SRAMs of 702.83 x 136.97 um add 962,666 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell area
+     - Core
+     - Die
+     - Utilisation
+     - Core above the columns
+     - Centre width
+   * - 0.55 mm\ :sup:`2`
+     - 2,091.36 x 1,368.36 um
+     - 2,172.00 x 1,451.52 um
+     - 52.9%
+     - 484 um
+     - 686 um
+   * - 0.60 mm\ :sup:`2`
+     - 2,125.44 x 1,391.04 um
+     - 2,206.08 x 1,474.20 um
+     - 52.9%
+     - 506 um
+     - 720 um
+   * - 0.70 mm\ :sup:`2`
+     - 2,191.68 x 1,432.62 um
+     - 2,272.32 x 1,515.78 um
+     - 53.0%
+     - 548 um
+     - 786 um
+   * - 0.80 mm\ :sup:`2`
+     - 2,256.00 x 1,477.98 um
+     - 2,336.64 x 1,561.14 um
+     - 52.9%
+     - 593 um
+     - 850 um
+   * - 0.90 mm\ :sup:`2`
+     - 2,318.40 x 1,519.56 um
+     - 2,399.04 x 1,602.72 um
+     - 52.9%
+     - 635 um
+     - 913 um
+
+The script stops when the core leaves less than 400 um above the SRAM columns or less than 600 um between them. The
+four read buffers alone are about 0.27 mm\ :sup:`2` of scan flip-flops at depth 8 (4 x 8 entries of 133 bits at
+64 um\ :sup:`2`), which fill the 2,190 um width of the north band to a height of about 200 um at 60% density. The
+ports, the enqueue unit and the APB register file need about another 100 um, and the descriptor channel below the band
+about 100 um. The centre holds the DFI registers, the scheduler, the bank machines, the bank heads, the write path,
+the read path and the clock root, about 0.2 mm\ :sup:`2` of cells over the 885 um height of the columns.
+
+Tracks on Metal1 to Metal5 are 0.48 um apart in x and 0.42 um apart in y from the die origin. Both margins are
+multiples of both pitches, so every standard cell pin lies on a track. TopMetal1 and TopMetal2 keep the kit's tracks.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent on the 0.70 mm\ :sup:`2` die
+     - Contents
+   * - West SRAM column
+     - x 40.32 to 743.15, y 41.58 to 926.43
+     - Write-data pairs of cores 0 and 1, low descriptor SRAM, the interface registers of each pair in its channel
+   * - East SRAM column
+     - x 1,529.17 to 2,232.00, y 41.58 to 926.43
+     - Write-data pairs of cores 3 and 2, high descriptor SRAM, the interface registers of each pair in its channel
+   * - Centre
+     - x 743.15 to 1,529.17, y 41.58 to 926.43
+     - DFI registers along the south edge, the scheduler and bank machines north of them, the clock root, then the
+       bank heads, the write path and the read path
+   * - Descriptor channels
+     - about 100 um above each column
+     - The ``clk_h`` capture and address registers of the descriptor SRAMs
+   * - North band
+     - the rest of the core to y 1,474.20, about 450 um high
+     - The four ports with their read buffers in core order, core 0 westmost, the enqueue unit in the middle and the
+       APB register file at the west end
+
+The DFI paths are the block's tightest port paths, with 2.0 ns of each 5.714 ns cycle outside the block on the way in
+and 2.3 ns on the way out, and the command register ends the scheduler's one-cycle loop. Every DFI register therefore
+sits at its pin along the south edge, next to the scheduler. The core-port budgets of 11.4 ns are relaxed, so the
+ports can sit at the north edge with their large read buffers beside them, and each write beat crosses from its port
+to its core's SRAM pair on a ``clk_h`` path. The SRAM read data never has to reach the
+centre within one ``clk_ck`` cycle, because every macro's read port is captured by a ``clk_h`` register in the
+macro's own channel.
+
+SRAM columns
+------------
+
+Each column holds, from the south, the write-data pair of one core, the pair of a second core and one descriptor SRAM.
+The macro's signal pins are all on one long edge, on Metal2 at the lower edge in orientation R0, and its supply pins
+run across it on Metal4. The lower SRAM of each pair is flipped (MX) so that the two macros' pins face each other
+across the pair's channel, and the descriptor SRAM is flipped so that its pins face north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place, from the south
+     - West column
+     - East column
+     - Lower edge on the 0.70 mm\ :sup:`2` die
+     - Orientation
+     - Pins face
+   * - 1
+     - core 0 write data, low half
+     - core 3 write data, low half
+     - 41.58 um
+     - MX
+     - north
+   * - 2
+     - core 0 write data, high half
+     - core 3 write data, high half
+     - 258.55 um
+     - R0
+     - south
+   * - 3
+     - core 1 write data, low half
+     - core 2 write data, low half
+     - 415.52 um
+     - MX
+     - north
+   * - 4
+     - core 1 write data, high half
+     - core 2 write data, high half
+     - 632.49 um
+     - R0
+     - south
+   * - 5
+     - descriptor, low half
+     - descriptor, high half
+     - 789.46 um
+     - MX
+     - north
+
+The west column is flush with the west core edge and the east column with the east core edge, and both with the south
+core edge. The script finds the ten macros by their master, ``RM_IHPSG13_2P_256x32_c2_bm_bist``, and reads each one's
+place from its instance name. A name part that begins with ``desc`` marks a descriptor SRAM, ``core0`` to ``core3``
+(or ``c0`` to ``c3``) gives the core, and ``low`` or ``high`` (or ``lo`` and ``hi``) gives the half. Bare indexes stand
+in for the core and the half where a name has neither. The script stops unless each of the ten places is taken by
+exactly one macro.
+
+Pair channels
+^^^^^^^^^^^^^
+
+The 80 um channel between the two macros of a pair holds the pair's interface registers and carries every wire to the
+pair's 600 signal pins.
+
+- Cells. The registers of both A ports (address, 32 data bits and 32 byte-mask bits for each macro), the B port address
+  and control registers, the 64 ``clk_h`` capture registers of the read data, the tie cells of the BIST and unused
+  inputs, and the hold buffers that the SRAMs' 1 ns input hold at the slow corner asks for come to about
+  0.018 mm\ :sup:`2`. The channel keeps 18 rows over the 663 um behind its mouth, 0.045 mm\ :sup:`2`, so it is filled
+  to about 40%.
+- Wires. About 160 wires leave a channel through its mouth: the write data, byte masks, address and controls from the
+  port (about 80), the read address and controls from the write path (about 12) and the 64 captured read data bits to
+  the write path's serialiser. The mouth offers 190 horizontal tracks on each of Metal3 and Metal5 (80 / 0.42), so
+  these wires take 42% of them and leave the rest to the channel's own wiring. A 40 um channel would need 84% of its
+  mouth's tracks before any local wire.
+
+The last 40 um of each pair channel towards the centre carry all of these wires. A soft placement blockage over them
+keeps the placer from packing the mouth with logic, while buffers can still be put there later. The descriptor SRAMs
+need none, because their channel is open to the north band along its whole length.
+
+Backs and keep-outs
+^^^^^^^^^^^^^^^^^^^
+
+The backs of neighbouring SRAMs, which carry no pins, are 20 um apart under a hard placement blockage. Cells placed in
+the gap could be reached only along a 20 um corridor between two macros and would draw their wires across the macros'
+backs, so the gap is left to routing.
+
+Rows are cut 4.8 um beside every SRAM and one row (3.78 um) above and below it. On the pin side this leaves at least
+3.78 um free of cells in front of the Metal2 pins, so that each pin is reached straight from the channel without
+crossing the pins of a cell.
+
+Pins
+----
+
+Every port has a fixed place set by the floorplan script, and the script stops if a port of the netlist has none. Pins
+on the north and south edges are on Metal4 and pins on the west and east edges on Metal3. Each pin is 0.2 x 0.72 um and
+centred on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch
+     - Place
+   * - North
+     - ``core0`` to ``core3``
+     - Metal4
+     - 2.4 um
+     - Four groups of 180 pins, core 0 westmost, each centred at 1/8, 3/8, 5/8 and 7/8 of the die width
+   * - South
+     - ``dfi_*``, ``clk_ck``, ``rst_n``, ``fabric_phase``
+     - Metal4
+     - 4.8 um
+     - ``clk_ck`` at the middle of the die width, write data and command to the west, read data and initialisation
+       to the east
+   * - West
+     - ``apb_*``, ``pclk``, ``presetn``
+     - Metal3
+     - 2.52 um
+     - Centred between the top of the SRAM columns and the top of the core, beside the APB register file
+   * - East
+     - ``scan_*``
+     - Metal3
+     - 2.52 um
+     - Centred like the west group
+
+A group of 180 core-port pins at 2.4 um spans 430 um of the 568 um that each core has on the north edge, which leaves a
+gap of about 140 um between neighbouring cores. The DFI pins take 4.8 um each so that the 97 DFI pins and the three
+clock, reset and phase pins spread over 480 um of the 786 um centre, and each DFI register can sit at its own pin.
+
+North edge
+^^^^^^^^^^
+
+Each core's pins follow the port list of :doc:`interface`, bit 0 first, from west to east. The first pin of core *c*
+is at (2\ *c* + 1) *W* / 8 - 214.8 um, with *W* the die width, rounded to the 0.48 um track grid. On the
+0.70 mm\ :sup:`2` die the first pins of cores 0 to 3 are at x = 69.12, 637.44, 1,205.28 and 1,773.60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of core N, west to east
+     - Pins
+     - Offset from the core's first pin
+   * - ``coreN_req_valid``
+     - 1
+     - 0
+   * - ``coreN_req_ready``
+     - 1
+     - 2.4 um
+   * - ``coreN_req_addr[0]`` to ``[27]``
+     - 28
+     - 4.8 to 69.6 um
+   * - ``coreN_req_write``
+     - 1
+     - 72.0 um
+   * - ``coreN_req_tag[0]`` to ``[3]``
+     - 4
+     - 74.4 to 81.6 um
+   * - ``coreN_wr_valid``
+     - 1
+     - 84.0 um
+   * - ``coreN_wr_ready``
+     - 1
+     - 86.4 um
+   * - ``coreN_wr_data[0]`` to ``[63]``
+     - 64
+     - 88.8 to 240.0 um
+   * - ``coreN_wr_strb[0]`` to ``[7]``
+     - 8
+     - 242.4 to 259.2 um
+   * - ``coreN_rd_valid``
+     - 1
+     - 261.6 um
+   * - ``coreN_rd_ready``
+     - 1
+     - 264.0 um
+   * - ``coreN_rd_data[0]`` to ``[63]``
+     - 64
+     - 266.4 to 417.6 um
+   * - ``coreN_rd_tag[0]`` to ``[3]``
+     - 4
+     - 420.0 to 427.2 um
+   * - ``coreN_rd_last``
+     - 1
+     - 429.6 um
+
+South edge
+^^^^^^^^^^
+
+``clk_ck`` is at the middle of the die width, x = 1,136.16 um on the 0.70 mm\ :sup:`2` die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, west to east
+     - Offset from ``clk_ck``
+   * - ``dfi_wrdata[0]`` to ``[31]``
+     - -283.2 to -134.4 um
+   * - ``dfi_wrdata_mask[0]`` to ``[3]``
+     - -129.6 to -115.2 um
+   * - ``dfi_wrdata_en``
+     - -110.4 um
+   * - ``dfi_address[0]`` to ``[13]``
+     - -105.6 to -43.2 um
+   * - ``dfi_bank[0]`` to ``[2]``
+     - -38.4 to -28.8 um
+   * - ``dfi_cs_n``, ``dfi_ras_n``, ``dfi_cas_n``, ``dfi_we_n``
+     - -24.0 to -9.6 um
+   * - ``rst_n``, ``clk_ck``, ``fabric_phase``
+     - -4.8, 0 and 4.8 um
+   * - ``dfi_cke``, ``dfi_odt``, ``dfi_dram_clk_disable``, ``dfi_init_start``, ``dfi_init_complete``
+     - 9.6 to 28.8 um
+   * - ``dfi_rddata_en``, ``dfi_rddata_valid``
+     - 33.6 and 38.4 um
+   * - ``dfi_rddata[0]`` to ``[31]``
+     - 43.2 to 192.0 um
+
+West and east edges
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, south to north
+     - Span on the 0.70 mm\ :sup:`2` die
+   * - West
+     - ``presetn``, ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``,
+       ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+     - y 1,097.04 to 1,303.68 um
+   * - East
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - y 1,157.52 to 1,243.20 um
+
+Clock root
+----------
+
+``clk_ck`` enters at the middle of the south edge. A trunk runs north along the centre line to the root cell group of
+``dmc_clocks``, the root multiplexers and the three clock gates of ``clk_ck``, ``clk_h`` and ``clk_q``, from which
+balanced trees reach the sinks. The farthest sinks lie at the far ends of the north band (y about 1,450 um) and of the
+lowest pair channels (y about 218 um), so the root group is placed on the centre line halfway between them, at about
+y = 830 um on the 0.70 mm\ :sup:`2` die, where the paths to both are equally long. Each port's read-buffer entry gates
+sit on one short branch near the port.
+
+The budget of the design review (DR-9, in :doc:`design_review`) holds the insertion delay of all three related clocks
+under the 3.0 ns limit. A buffered clock wire takes about 0.5 ns per mm at the slow corner, since an ``sg13g2_buf_8``
+every 400 um drives about 80 fF in about 0.2 ns according to the kit's slow Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Length on the 0.70 mm\ :sup:`2` die
+     - Budget
+   * - Trunk, ``clk_ck`` pin to the root group
+     - 0.83 mm
+     - 0.50 ns
+   * - Root multiplexer and clock gate
+     -
+     - 0.55 ns
+   * - Tree, root group to the entry gates of core 0 or core 3 at the north edge
+     - 1.3 mm
+     - 1.00 ns
+   * - Entry gate to its read-buffer flip-flops
+     - one short branch
+     - 0.60 ns
+   * - Insertion delay at the slow corner
+     -
+     - 2.65 ns
+   * - With the 5% late derate
+     -
+     - 2.78 ns
+
+The trunk's wire needs about 0.42 ns and the tree's about 0.65 ns, which leaves 0.35 ns of the tree's budget to the
+fanout levels near the sinks. All of this is an estimate, and the insertion delay is measured on every clock tree run.
+
+Power grid
+----------
+
+The block has one supply, VDD, and one ground, VSS. VDD joins the cells' ``VDD`` pins and the SRAMs' ``VDD!`` and
+``VDDARRAY!`` pins, and VSS the cells' ``VSS`` and the SRAMs' ``VSS!`` pins. Signals stay on Metal1 to Metal5, so
+TopMetal1 carries only the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Role
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - every row boundary
+     - Rails along the rows, VDD and VSS alternating
+   * - Metal5, over the logic
+     - horizontal
+     - 2.0 um
+     - VDD and VSS pairs every 151.2 um
+     - Join the TopMetal1 stripes, each midway between two rails
+   * - Metal5, over every SRAM
+     - horizontal
+     - 4.0 um
+     - VDD and VSS pairs every 20 um, the first centred 4 um above the macro's lower edge
+     - Cross the macro's Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 10.0 um
+     - VDD and VSS pairs every 64 um
+     - Block supply pins, which the top joins from TopMetal2
+
+The rails reach TopMetal1 through stacks of Via1 to TopVia1 wherever a stripe of their net crosses them. Each stack is
+held to three cuts across, so that it blocks about 1.1 um of Metal2 to Metal4. The Metal5 stripes join TopMetal1
+wherever they cross a stripe of their net, and each crossing of an SRAM supply pin and a Metal5 stripe of its net
+carries a Via4 array. The ``VDD!`` pins of a macro run only 47 um in from its pin edge and the ``VDDARRAY!`` pins cover
+the rest, so a Metal5 pair every 20 um puts at least two VDD stripes across each in either orientation.
+
+Power estimate
+^^^^^^^^^^^^^^
+
+The grid is sized for the following estimate at the typical corner (1.2 V, 25 C). Every part is taken at the high
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power
+   * - Flip-flop clock pins
+     - 9,000 flip-flops (READ_BUFFER_DEPTH 12), each clocked every ``clk_ck`` cycle at 26 fJ (22 fJ of internal
+       energy of ``sg13g2_dfrbp_1`` and its 2.8 fF pin)
+     - 41 mW
+   * - Clock tree
+     - About 80 pF of buffer inputs and wire switched at 175 MHz
+     - 20 mW
+   * - Logic
+     - 22,000 cells, a quarter of them toggling every ``clk_ck`` cycle at 10 fJ
+     - 10 mW
+   * - SRAMs
+     - Every B port reading every ``clk_h`` cycle (26 pJ), and six writes (33 pJ) per burst at the peak rate of one
+       burst every 4 ``clk_ck`` cycles
+     - 32 mW
+   * - Leakage
+     - 31,000 cells and ten SRAMs
+     - under 0.1 mW
+   * - Total
+     -
+     - 103 mW, 86 mA
+
+IR drop
+^^^^^^^
+
+The sign-off IR check feeds each net over its block pins, which are the whole TopMetal1 stripes, so the drop inside the
+block is in the rails, the stacks and the SRAMs' Metal5 stripes. The 71 mW of the cells are 84 mA per mm\ :sup:`2` of
+cell area, or 0.068 uA per um\ :sup:`2` at the 80% density that placement allows at most. A rail feeds the two half
+rows on either side of it, 7.56 um in all, so it carries 0.51 uA per um of its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+     - Drop
+   * - Rail between two stripes of its net
+     - 0.51 uA per um along 0.31 ohm per um (0.44 um at 0.135 ohm per square), stripes 64 um apart
+     - 0.08 mV
+   * - Rail end beyond the last stripe
+     - up to 64 um of rail fed from one end
+     - 0.32 mV
+   * - Stack
+     - 33 uA through three cuts of each of Via1 to Via4 (20 ohm a cut) and TopVia1 (4 ohm a cut), 28 ohm
+     - 0.92 mV
+   * - SRAM
+     - 3.2 mW a macro over seven VDD stripes, each fed from TopMetal1 every 64 um
+     - under 0.01 mV
+   * - Worst cell in the block, at a rail end
+     -
+     - 1.2 mV, 0.10%
+   * - TopMetal1, if the top feeds each stripe only at its north and south ends
+     - 1.75 uA per um along 1,433 um of 10 um stripe at 0.021 ohm per square
+     - 0.94 mV
+
+The grid was also analysed with this estimate spread by area over 0.70 mm\ :sup:`2` of unconnected stand-in cells on
+the 0.70 mm\ :sup:`2` die. The worst drop was 1.4 mV on VDD and 0.9 mV on VSS fed over the pins, and 2.2 mV and 1.6 mV
+fed only at both ends of each TopMetal1 stripe. Both agree with the estimate above. The routed block's drop at its
+workload's power is measured by the sign-off IR check.
+
+The estimated drop is less than a tenth of the 2.5% limit (30 mV), even where the top feeds the stripes only at their
+ends. That leaves room for a power estimate that is far
+off, for local hot spots such as the clock root, and for the top's own share of the chip's drop. The widths and
+pitches are therefore set by other needs. The TopMetal1 stripes give the top a wide landing for its TopMetal2 straps and
+cover 31% of that layer over the core, within its density limits of 25 to 70%. The stacks take about 3.5% of the
+vertical tracks of Metal2 and Metal4, and the Metal5 stripes over the logic 2.6% of the Metal5 tracks. Current density
+stays far below the kit's limits: a stack carries 33 uA through cuts rated at 0.4 mA each, and a TopMetal1 stripe at
+most 2.5 mA against 150 mA.
+
+Checks
+------
+
+Both scripts stop on a fault instead of writing their database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Stops when
+   * - ``flow/floorplan.tcl``
+     - The netlist does not hold exactly ten SRAMs of the master, two SRAMs read as the same place, the core leaves too
+       little room beside or above the columns, or a port has no place on the edges
+   * - ``flow/pdn.tcl``
+     - A supply pin of any instance is on no net after the global connection, or the grid check of VDD or VSS finds a
+       shape or an SRAM supply pin that the grid does not reach
+
+Each of these stops was seen on a netlist or a script changed to break it. The macros' legality, inside the core, on
+the manufacturing grid and clear of each other, is judged by the placement check after placement and by the sign-off
+placement and macro checks.

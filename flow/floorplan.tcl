@@ -1,0 +1,238 @@
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
+
+# die and core
+# Rows start on the site grid from the die origin, so each margin is rounded up to whole sites and rows. The outline
+# then follows from (aspect * height - 2 * margin_x) * (height - 2 * margin_y) = core area.
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set linear [expr {2.0 * $margin_x + 2.0 * $core_aspect * $margin_y}]
+set height [expr {($linear + sqrt($linear * $linear - 4.0 * $core_aspect * (4.0 * $margin_x * $margin_y - $core_target))) / (2.0 * $core_aspect)}]
+set core_sites [expr {int(ceil(($core_aspect * $height - 2.0 * $margin_x) / $site_width))}]
+set core_rows [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height))}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# tracks
+# The core corner lies on a multiple of both pitches, so tracks from the die origin meet the cells' pins.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# SRAM roles from instance names
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} {
+    continue
+  }
+  set role write
+  set core ""
+  set half ""
+  set numbers {}
+  foreach part [split [string tolower [$inst getName]] {_./\[\]\\}] {
+    if {[string match desc* $part]} {
+      set role descriptor
+    } elseif {[regexp {^(?:core|c)([0-3])$} $part -> number]} {
+      set core $number
+    } elseif {$part in {low lo}} {
+      set half low
+    } elseif {$part in {high hi}} {
+      set half high
+    } elseif {[string is digit -strict $part]} {
+      lappend numbers $part
+    }
+  }
+  if {$role eq "write" && $core eq ""} {
+    set numbers [lassign $numbers core]
+  }
+  if {$half eq "" && [llength $numbers] == 1} {
+    set half [lindex {low high} [lindex $numbers 0]]
+  }
+  set key [concat $role $core $half]
+  if {[dict exists $srams $key]} {
+    error "SRAMs [[dict get $srams $key] getName] and [$inst getName] both read as $key"
+  }
+  dict set srams $key $inst
+}
+
+# SRAM columns
+# From the south each column holds two write-data pairs and one descriptor SRAM. The lower SRAM of a pair is
+# flipped so that the pair's pins face each other across the channel, and the descriptor SRAM faces north.
+if {[dict size $srams] != 10} {
+  error "expected 10 SRAMs of $sram, found [dict size $srams]"
+}
+set sram_cell [[ord::get_db] findMaster $sram]
+set sram_width [ord::dbu_to_microns [$sram_cell getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_cell getHeight]]
+set channel 80.0
+set back_gap 20.0
+set column_offsets [list 0.0 \
+  [expr {$sram_height + $channel}] \
+  [expr {2 * $sram_height + $channel + $back_gap}] \
+  [expr {3 * $sram_height + 2 * $channel + $back_gap}] \
+  [expr {4 * $sram_height + 2 * $channel + 2 * $back_gap}]]
+set column_top [expr {$core_bottom + 5 * $sram_height + 2 * $channel + 2 * $back_gap}]
+set columns [dict create \
+  west [list $core_left {{write 0 low} {write 0 high} {write 1 low} {write 1 high} {descriptor low}}] \
+  east [list [expr {$core_right - $sram_width}] {{write 3 low} {write 3 high} {write 2 low} {write 2 high} {descriptor high}}]]
+
+# The north band needs about 400 um and the centre about 600 um for the logic that the data flow puts there.
+set band_height [expr {$core_top - $column_top}]
+set centre_width [expr {$core_width - 2 * $sram_width}]
+if {$band_height < 400.0 || $centre_width < 600.0} {
+  error [format "core of %.2f x %.2f um leaves %.0f um above the SRAM columns and %.0f um between them" \
+    $core_width $core_height $band_height $centre_width]
+}
+
+foreach side {west east} {
+  lassign [dict get $columns $side] x keys
+  foreach key $keys offset $column_offsets orientation {MX R0 MX R0 MX} {
+    if {![dict exists $srams $key]} {
+      error "no SRAM instance reads as $key; found: [lmap inst [dict values $srams] {$inst getName}]"
+    }
+    place_macro -macro_name [[dict get $srams $key] getName] -exact \
+      -location [list $x [expr {$core_bottom + $offset}]] -orientation $orientation
+  }
+}
+
+# rows and keep-outs
+cut_rows -halo_width_x 4.8 -halo_width_y $row_height
+
+foreach side {west east} {
+  set left [lindex [dict get $columns $side] 0]
+  set right [expr {$left + $sram_width}]
+  foreach pair {0 2} {
+    set back_bottom [expr {$core_bottom + [lindex $column_offsets [expr {$pair + 1}]] + $sram_height}]
+    create_blockage -region [list $left $back_bottom $right [expr {$back_bottom + $back_gap}]]
+
+    # The channel's last 40 um towards the centre carry every wire into and out of the pair, so the placer must
+    # leave them to buffers.
+    set channel_bottom [expr {$core_bottom + [lindex $column_offsets $pair] + $sram_height}]
+    if {$side eq "west"} {
+      set mouth [list [expr {$right - 40.0}] $channel_bottom $right [expr {$channel_bottom + $channel}]]
+    } else {
+      set mouth [list $left $channel_bottom [expr {$left + 40.0}] [expr {$channel_bottom + $channel}]]
+    }
+    create_blockage -region $mouth -soft
+  }
+}
+
+# pins
+proc bits {name width} {
+  if {$width == 1} {
+    return [list $name]
+  }
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Positions are put on the layer's tracks, 0.48 um apart across the north and south edges and 0.42 um across the
+# others, and the pin's centre lies half its 0.72 um length inside the die.
+proc place_edge_pins {ports edge layer start pitch} {
+  if {$edge in {north south}} {
+    set grid 0.48
+    set size {0.2 0.72}
+  } else {
+    set grid 0.42
+    set size {0.72 0.2}
+  }
+  set start [expr {round($start / $grid) * $grid}]
+  foreach port $ports {
+    switch $edge {
+      north {set location [list $start [expr {$::die_height - 0.36}]]}
+      south {set location [list $start 0.36]}
+      west {set location [list 0.36 $start]}
+      east {set location [list [expr {$::die_width - 0.36}] $start]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    set start [expr {$start + $pitch}]
+  }
+}
+
+# north edge, one group per core in the port list's order, core 0 westmost
+set core_pitch 2.4
+for {set core 0} {$core < 4} {incr core} {
+  set ports {}
+  foreach {field width} {
+    req_valid 1 req_ready 1 req_addr 28 req_write 1 req_tag 4
+    wr_valid 1 wr_ready 1 wr_data 64 wr_strb 8
+    rd_valid 1 rd_ready 1 rd_data 64 rd_tag 4 rd_last 1
+  } {
+    lappend ports {*}[bits core${core}_$field $width]
+  }
+  set centre [expr {(2 * $core + 1) * $die_width / 8.0}]
+  place_edge_pins $ports north Metal4 [expr {$centre - ([llength $ports] - 1) * $core_pitch / 2.0}] $core_pitch
+}
+
+# south edge, clk_ck in the middle, write data to the west and read data to the east
+set dfi_pitch 4.8
+set middle [expr {$die_width / 2.0}]
+place_edge_pins {rst_n clk_ck fabric_phase} south Metal4 [expr {$middle - $dfi_pitch}] $dfi_pitch
+set ports [concat [bits dfi_wrdata 32] [bits dfi_wrdata_mask 4] dfi_wrdata_en [bits dfi_address 14] [bits dfi_bank 3] \
+  dfi_cs_n dfi_ras_n dfi_cas_n dfi_we_n]
+place_edge_pins $ports south Metal4 [expr {$middle - ([llength $ports] + 1) * $dfi_pitch}] $dfi_pitch
+set ports [concat dfi_cke dfi_odt dfi_dram_clk_disable dfi_init_start dfi_init_complete dfi_rddata_en \
+  dfi_rddata_valid [bits dfi_rddata 32]]
+place_edge_pins $ports south Metal4 [expr {$middle + 2 * $dfi_pitch}] $dfi_pitch
+
+# west and east edges, beside the north band
+set side_pitch 2.52
+set band_middle [expr {($column_top + $core_top) / 2.0}]
+set ports [concat presetn pclk apb_psel apb_penable apb_pwrite [bits apb_paddr 12] [bits apb_pwdata 32] \
+  [bits apb_prdata 32] apb_pready apb_pslverr]
+place_edge_pins $ports west Metal3 [expr {$band_middle - ([llength $ports] - 1) * $side_pitch / 2.0}] $side_pitch
+set ports [concat scan_clk scan_mode scan_en [bits scan_in 16] [bits scan_out 16]]
+place_edge_pins $ports east Metal3 [expr {$band_middle - ([llength $ports] - 1) * $side_pitch / 2.0}] $side_pitch
+
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$term getName] has no place on the edges"
+  }
+}
+
+# summary
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set summary [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f)\ncell area %.0f um2, SRAM area %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $core_left $core_bottom $cell_area $macro_area $utilization]
+puts $summary
+if {[info exists ::env(REPORTS)]} {
+  file mkdir $::env(REPORTS)
+  set report [open $::env(REPORTS)/floorplan.rpt w]
+  puts $report $summary
+  close $report
+}
+
+write_db $::env(OUTPUT_DB)
