@@ -54,7 +54,8 @@ Modules
      - Commit acknowledge and the ``clk_ck`` copy of the configuration
    * - ``dmc_sram``
      - clk_h
-     - Wrapper of one ``RM_IHPSG13_2P_256x32_c2_bm_bist``: port A writes, port B reads, BIST inactive, DLY pins high
+     - Wrapper of one ``RM_IHPSG13_2P_256x32_c2_bm_bist``: port A writes with a bit mask, port B reads, BIST
+       inactive, DLY pins high
    * - ``dmc_clock_gate``
      - any
      - Wrapper of one clock gate cell with a test enable
@@ -114,11 +115,11 @@ use it as an asynchronous reset, except the core-port outputs, which are registe
      - Asserts
    * - ``rst_ck_n``
      - clk_ck
-     - scheduler, bank machines, bank heads, init, config, read path, read buffer write side
-     - two ``clk_ck`` edges after ``rst_n`` is sampled low
+     - scheduler, bank machines, bank heads (``clk_ck`` part), init, config, read path, read buffer write side
+     - on the ``clk_ck`` edge after the first edge that samples ``rst_n`` low
    * - ``rst_drain_ck_n``
      - clk_ck
-     - ``dfi_cke``, write path (``clk_ck`` part)
+     - ``dfi_cke``, ``dfi_odt``, ``dfi_dram_clk_disable``, write path (``clk_ck`` part)
      - 16 ``clk_ck`` cycles after ``rst_ck_n``, so issued bursts finish
    * - ``rst_drain_h_n``
      - clk_h
@@ -126,7 +127,7 @@ use it as an asynchronous reset, except the core-port outputs, which are registe
      - at the first ``clk_h`` edge after ``rst_drain_ck_n`` asserts
    * - ``rst_h_n``
      - clk_h
-     - enqueue
+     - enqueue, bank heads (refill address and capture)
      - at the first ``clk_h`` edge after ``rst_ck_n`` asserts
    * - ``rst_q_n``
      - clk_q
@@ -138,9 +139,9 @@ use it as an asynchronous reset, except the core-port outputs, which are registe
      - ``presetn`` through ``dmc_reset_sync``
 
 All of ``rst_ck_n`` to ``rst_q_n`` release together: once ``rst_n`` is sampled high and the drain is over, a hold
-counter waits 8 ``clk_ck`` cycles (two ``clk_q`` periods) and then releases the ``clk_ck`` resets, and the ``clk_h`` and
-``clk_q`` resets follow at their next edge. While the block is in reset the core ports' ``ready`` and ``valid`` outputs
-are low, and they stay low until ``init_done``.
+counter waits 8 ``clk_ck`` cycles (two ``clk_q`` periods), the ``clk_ck`` resets release on the next edge that ends a
+cycle in which ``phase`` is 3, and the ``clk_h`` and ``clk_q`` resets release one edge later, on a ``clk_q`` edge. While
+the block is in reset the core ports' ``ready`` and ``valid`` outputs are low, and they stay low until ``init_done``.
 
 Descriptor queues
 -----------------
@@ -218,9 +219,6 @@ Bank heads to bank machines and scheduler (``clk_ck``, registered). For each ban
    * - ``head_index[b]``
      - 5
      - Its slot
-   * - ``next_valid[b]``, ``next_row[b]``
-     - 1, 14
-     - The second oldest descriptor's row, for early precharge
 
 Scheduler to bank heads (``clk_ck``). ``pop[b]`` is registered on the same edge as a READ or WRITE of bank *b*, so
 it is high in the cycle in which that command is on the DFI. The head register takes the next descriptor on the

@@ -1,0 +1,365 @@
+Clocks, resets and configuration
+================================
+
+The block runs on one command clock, ``clk_ck``, and makes its two slower clocks from it with clock gates at the root of
+the tree. The APB register file has its own clock, and every flip-flop takes ``scan_clk`` in scan shift. All clock and
+reset generation is in ``dmc_clocks``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Made by
+     - Period
+     - Rising edges
+     - Logic
+   * - clk_ck
+     - ``clk_ck`` port, root mux, always-enabled clock gate
+     - 5.714 ns
+     - every ``clk_ck`` edge
+     - DFI, scheduler, bank machines, bank heads, init, configuration copy, read path, read buffer entries,
+       write path output
+   * - clk_h
+     - clock gate on the ``clk_ck`` root, enable ``phase[0]``
+     - 11.428 ns
+     - the ``clk_ck`` edges that end a cycle with ``phase`` 1 or 3
+     - SRAM ports, enqueue, port intake, write path capture, descriptor capture
+   * - clk_q
+     - clock gate on the ``clk_ck`` root, enable ``phase == 3``
+     - 22.856 ns
+     - the ``clk_ck`` edges that end a cycle with ``phase`` 3
+     - core ports, read buffer output side
+   * - pclk
+     - ``pclk`` port, root mux
+     - 20.0 ns
+     - asynchronous to the others
+     - APB register file, commit request, status synchronisers
+   * - scan_clk
+     - ``scan_clk`` port, through both root muxes
+     - 40.0 ns
+     - shift only
+     - every flip-flop in scan shift
+
+The three related clocks leave cells of one type (``sg13g2_slgcp_1``) that sit side by side after the root mux, so they
+share one source and one cell delay. A gated clock is high only in the first half of each ``clk_ck`` cycle that it
+passes, so ``clk_h`` and ``clk_q`` have the high time of ``clk_ck`` (2.857 ns) and not a 50% duty cycle. Every related
+clock rises only on rising edges of ``clk_ck``, so each path between them is a single-cycle path at the closest pair of
+edges and needs no multicycle exception.
+
+The clock cells are found by these instance paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell output
+     - Net
+   * - ``u_clocks.u_mux_ck.u_cell``
+     - ``X``
+     - ``clk_ck`` or ``scan_clk``, the root of the related clocks
+   * - ``u_clocks.u_mux_p.u_cell``
+     - ``X``
+     - ``pclk`` or ``scan_clk``
+   * - ``u_clocks.u_gate_ck.u_cell``
+     - ``GCLK``
+     - clk_ck tree
+   * - ``u_clocks.u_gate_h.u_cell``
+     - ``GCLK``
+     - clk_h, the generated clock
+   * - ``u_clocks.u_gate_q.u_cell``
+     - ``GCLK``
+     - clk_q, the generated clock
+
+The gate on ``clk_ck`` has its enable tied high and must be kept through synthesis, because it gives clk_ck the same
+root delay as the divided clocks.
+
+Constraints
+~~~~~~~~~~~
+
+clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins above. Counting the edges of clk_ck from
+1 at a rising edge, clk_h has the edges 1, 2 and 5, and clk_q has the edges 1, 2 and 9. Mode ``func`` sets
+``scan_mode`` to 0, and mode ``shift`` sets it to 1, where ``scan_clk`` is the only clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Uncertainty, hold and setup
+     - Timed with
+   * - clk_ck
+     - func
+     - 0.050, 0.172 ns
+     - clk_h, clk_q
+   * - clk_h
+     - func
+     - 0.050, 0.343 ns
+     - clk_ck, clk_q
+   * - clk_q
+     - func
+     - 0.050, 0.686 ns
+     - clk_ck, clk_h
+   * - pclk
+     - func
+     - 0.050, 0.600 ns
+     - none, asynchronous
+   * - scan_clk
+     - shift
+     - 0.050, 1.200 ns
+     - none
+
+Every path between pclk and the clk_ck family passes a two-stage synchroniser or is qualified by one, and has a maximum
+delay of one clk_ck period (5.714 ns) in place of a single-cycle check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``commit_request`` (pclk)
+     - ``u_config.u_sync_request`` (clk_ck)
+     - synchroniser
+   * - ``commit_holding`` (pclk)
+     - ``config_ck`` (clk_ck)
+     - held data, loaded only while the synchronised request is high and the acknowledge is low
+   * - ``commit_acknowledge`` (clk_ck)
+     - ``u_apb.u_sync_acknowledge`` (pclk)
+     - synchroniser
+   * - ``init_done``, ``phase_error`` (clk_ck)
+     - ``u_apb.u_sync_init_done``, ``u_apb.u_sync_phase_error`` (pclk)
+     - synchroniser
+   * - ``presetn`` (port)
+     - ``u_clocks.u_sync_p`` (pclk)
+     - reset synchroniser
+
+The holding register is stable for at least two clk_ck cycles before the edge that loads it, so the maximum delay
+leaves a full cycle of margin.
+
+Phase counter
+-------------
+
+``phase`` is a two-bit counter in clk_ck that never stops and has no reset. The value in a ``clk_ck`` cycle tells which
+related clocks rise at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``phase``
+     - The ``clk_ck`` edge that ends the cycle is also
+   * - 0
+     - a clk_ck edge only
+   * - 1
+     - a clk_h edge
+   * - 2
+     - a clk_ck edge only
+   * - 3
+     - a clk_h and a clk_q edge
+
+The gate enables are taken straight from the counter and latched in the gate cells while ``clk_ck`` is low, so a gate
+opens for the edge that ends the cycle in which its enable is high.
+
+``fabric_phase`` is an input timed to ``clk_ck``. The fabric drives it high for exactly the one ``clk_ck`` cycle that
+ends on a rising edge of its own ``clk_q``, so a correct counter has ``phase`` 3 in every cycle in which
+``fabric_phase`` is high and in no other. While the clk_ck domain is in reset (``rst_ck_n`` low), the counter loads 0 on
+every edge at which it samples ``fabric_phase`` high, and the next clk_q edge is then four ``clk_ck`` edges later, as
+in the fabric. A load can only lengthen a clk_h or clk_q period, never shorten it. Out of reset the counter counts
+freely, and the sticky status bit PHASE_ERROR is set on any edge at which ``fabric_phase`` differs from
+``phase == 3``. PHASE_ERROR is cleared only by ``rst_n``.
+
+The fabric's dividers are held in reset with ``rst_n``, so ``fabric_phase`` may be low throughout the time ``rst_n`` is
+low. The release hold below is long enough for at least one ``fabric_phase`` pulse once the fabric runs, so the counter
+is aligned before any divided domain leaves reset.
+
+Signals between the related clocks
+----------------------------------
+
+Every signal between clk_ck, clk_h and clk_q is timed as a single-cycle path and follows one rule.
+
+- Into a faster clock, the value is held for the whole period of the slower clock, and the faster side acts on it in
+  exactly one cycle, normally the one that ends on the slower clock's edge (``phase[0]`` for clk_h, ``phase == 3`` for
+  clk_q).
+- Into a slower clock, the faster side holds the value until the slower clock has sampled it. A clk_ck register
+  therefore changes such a value only on an edge that ends a cycle with ``phase[0]`` high (into clk_h) or with
+  ``phase`` 3 (into clk_q).
+
+A one-cycle ``clk_ck`` pulse is seen by clk_h only if it lies in a cycle with ``phase[0]`` high. No path between these
+clocks has a multicycle or false-path exception.
+
+Resets
+------
+
+Each reset of the related clocks is the output of a register on its own domain's clock, so it asserts and releases only
+on that clock's rising edges. It then passes a ``dmc_reset_hold`` wrapper (``rst_out_n = rst_in_n | scan_mode``) and is
+used as an asynchronous reset, except at the core-port outputs, where it acts through the data inputs.
+
+``rst_n`` is sampled by one clk_ck register on every edge and is not synchronised, because it is a timed input that the
+SoC releases on the same edge as the fabric's dividers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserts
+     - Releases
+   * - ``rst_ck_n``
+     - clk_ck
+     - one edge after the first edge that samples ``rst_n`` low
+     - on the release edge *R*
+   * - ``rst_drain_ck_n``
+     - clk_ck
+     - 16 edges after ``rst_ck_n``
+     - on *R*
+   * - ``rst_h_n``, ``rst_drain_h_n``
+     - clk_h
+     - on the first clk_h edge after ``rst_ck_n`` or ``rst_drain_ck_n`` asserts
+     - on *R* + 1
+   * - ``rst_q_n``
+     - clk_q
+     - on the first clk_q edge after ``rst_ck_n`` asserts
+     - on *R* + 1
+   * - ``rst_p_n``
+     - pclk
+     - at once, asynchronously, when ``presetn`` falls
+     - on the second pclk edge after ``presetn`` rises
+
+The release edge *R* follows from a hold counter. It starts at the first edge at which ``rst_n`` is sampled high and
+the drain is over, counts 8 ``clk_ck`` cycles (two clk_q periods), and *R* is then the next edge after which ``phase``
+is 3. *R* is therefore 8 to 11 edges after that start. Because *R* + 1 is a clk_q edge, the clk_h and clk_q resets
+release together on it, one edge after the clk_ck resets, and the first cycle of clk_ck logic out of reset is always a
+cycle with ``phase`` 3. A new low sample of ``rst_n`` during the hold restarts it. The drain is never cut short, so a
+short ``rst_n`` pulse still gives the full 16 cycles.
+
+The drain covers every burst that was issued before the command register was cleared. The last WRITE can be registered
+on the edge before ``rst_ck_n`` asserts, and its data leaves the DFI write-data register 7 edges later, well inside the
+16. ``dfi_cke`` and the write path run on the drain resets, so CKE stays high until every issued burst is over.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+The DFI command turns to NOP when ``rst_ck_n`` asserts. Queued requests, write data and buffered read data are
+discarded, and so is every transfer in progress on the core ports, on both sides, because ``rst_n`` also resets the
+fabric's side of each port. The core ports' ``ready`` and ``valid`` outputs are low from the first clk_q edge of reset
+until initialisation completes. Write bursts already issued finish on the DFI, and CKE falls only when
+``rst_drain_ck_n`` asserts. Read capture ignores ``dfi_rddata_valid`` until initialisation completes. DRAM contents are
+lost.
+
+The clk_ck copy of the configuration returns to the register reset values, ENABLE included, and PHASE_ERROR is cleared.
+The APB registers keep their values. After release the controller waits for ``dfi_init_complete`` and for a commit with
+ENABLE set, and then runs the DDR2 initialisation sequence again. A commit whose load falls into the reset has no
+effect, and one that loaded before it is undone, so software commits again after every ``rst_n``.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+The APB registers return to their reset values and ``apb_pready`` is low from the moment ``presetn`` falls until one
+pclk cycle after ``rst_p_n`` releases. The clk_ck copy of the configuration is not touched, so traffic continues
+unchanged. A commit in progress ends in one of two ways, as described under the commit handshake, and the configuration
+copy never holds a mix of old and new fields. STATUS reads 0 in both bits until the synchronisers have refilled, two
+pclk cycles after release.
+
+Scan mode
+~~~~~~~~~
+
+With ``scan_mode`` high, both root muxes select ``scan_clk`` and the test enable of every clock gate is high, so clk_ck,
+clk_h, clk_q, the read buffer entry clocks and the APB clock all become ``scan_clk`` and the dividers are bypassed.
+Every reset listed above is held inactive, and the raw ``presetn`` input of the reset synchroniser is masked too, so
+shifting through the reset registers, the phase counter and the synchronisers resets nothing. ``scan_mode`` is static
+in each mode and is not timed as a data signal.
+
+Configuration and the commit handshake
+--------------------------------------
+
+The timing fields of the register map (Interface, Registers) reach the clk_ck logic only through a commit. The register file in pclk holds
+every field clamped to its legal range. A commit copies the whole register file into a pclk holding register, and the
+clk_ck side copies the holding register into ``config_t`` on one edge. The holding register has no reset, and it
+changes only when a commit starts, which needs the handshake to be idle.
+
+A commit starts when COMMIT is written with bit 0 set while the handshake is idle. A write of 1 while a commit is in
+progress is ignored. COMMIT.REQUEST reads 1 from the start of a commit until the handshake is idle again, so software
+polls it for 0 before it relies on the new values or starts another commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Event
+   * - 1
+     - pclk
+     - The COMMIT write completes. ``commit_request`` rises and the holding register loads, on the same edge.
+   * - 2
+     - clk_ck
+     - ``commit_request`` passes a two-stage synchroniser. On the first edge at which the synchronised request is
+       high and ``commit_acknowledge`` is low, the configuration copy loads and ``commit_acknowledge`` rises.
+   * - 3
+     - pclk
+     - ``commit_acknowledge`` passes a two-stage synchroniser, and ``commit_request`` falls on the next edge.
+   * - 4
+     - clk_ck
+     - The synchronised request falls, and ``commit_acknowledge`` falls on the next edge.
+   * - 5
+     - pclk
+     - The synchronised acknowledge falls, and the handshake is idle.
+
+A commit takes about five pclk cycles and six ``clk_ck`` cycles, about 135 ns. The clk_ck side of the handshake has no
+reset, and neither has the pclk synchroniser of the acknowledge, so neither reset can make the handshake look idle
+while the other side is still busy.
+
+If ``presetn`` falls during a commit, ``commit_request`` clears at once. When the clk_ck side had already seen the
+request, it has loaded the holding register whole. When it had not, it may still see a short request and load the
+holding register whole, or it sees nothing and the configuration stays as it was. The holding register is stable in
+all these cases, and no new commit can start until the synchronised acknowledge is low, so the clk_ck side is idle
+before the holding register can change. An APB transfer that is in its access phase when ``presetn`` falls completes
+after the release, with the register file already at its reset values. A COMMIT write completed that way commits the
+reset values.
+
+Write path timing
+-----------------
+
+The scheduler registers a WRITE, with ``write_issue_valid``, only on an edge *t* after which ``phase[0]`` is high, so
+cycle *t* ends on a clk_h edge. The B ports of the core's write-data SRAM pair are driven from those registers for the
+first beat and from clk_h registers for the second. Each beat is captured in a 64-bit clk_h register and the
+serialiser sends its low half first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Event
+   * - *t*
+     - clk_ck
+     - WRITE and ``write_issue_*`` registered
+   * - *t* + 1
+     - clk_h
+     - SRAM latches the first beat's address ``{0, slot, 0}``; the issue is copied into clk_h registers
+   * - *t* + 3
+     - clk_h
+     - capture register takes the first beat; SRAM latches the second beat's address ``{0, slot, 1}``
+   * - *t* + 4
+     - clk_ck
+     - ``dfi_wrdata`` takes bytes 0 to 3, ``dfi_wrdata_en`` rises
+   * - *t* + 5
+     - clk_h, clk_ck
+     - capture register takes the second beat; ``dfi_wrdata`` takes bytes 4 to 7 from the first beat
+   * - *t* + 6
+     - clk_ck
+     - ``dfi_wrdata`` takes bytes 8 to 11
+   * - *t* + 7
+     - clk_ck
+     - ``dfi_wrdata`` takes bytes 12 to 15
+   * - *t* + 8
+     - clk_ck
+     - ``dfi_wrdata_en`` falls unless another WRITE was registered on *t* + 4
+
+``dfi_wrdata_mask`` is the inverse of the byte enables of the four bytes in ``dfi_wrdata``. The SRAM's access of
+5.32 ns fits the 11.428 ns clk_h path from address to capture, the issue registers reach the SRAM inputs in one
+``clk_ck`` cycle, and each path out of the capture register is a plain clk_h to clk_ck path of 5.714 ns. The capture
+register is loaded on *t* + 5, and on *t* + 7 when another WRITE was registered on *t* + 4, while the DFI register
+samples it on the same edges, which is a hold check and not a setup check. WRITEs are at least 4 cycles apart, so at most one beat is captured per clk_h edge, and a WRITE
+on *t* + 4 follows without a gap.
