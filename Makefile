@@ -1,0 +1,123 @@
+DESIGN = barataria_dmc
+THREADS = 8
+READ_BUFFER_DEPTH = 8
+BUILD = build/$(DESIGN)
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+
+include tools/tools.mk
+
+export DESIGN THREADS BUILD REPORTS
+export SDC_FILES = constraints/func.sdc
+
+RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+COMMON = flow/setup.tcl flow/settings.tcl flow/report_timing.tcl tools/hooks.tcl $(CONSTRAINTS)
+
+.PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place equiv check-flow \
+  check-floorplan check-cases picture early signoff-ci ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# a stamp holds the hashes of a step's inputs and its settings, and is rewritten only when they change, so a
+# step is redone when the content of an input changes and not when only its date does
+define stamp
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth.sum: $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	rm -rf $(BUILD)/synth_stages
+	RTL_FILES="$(RTL)" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) OUTPUT=$@.part STAGES=$(BUILD)/synth_stages \
+	  $(synth_command) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	mv $@.part $@
+
+synth: $(BUILD)/synth.v
+
+# layout stages
+# each stage runs one script that sources flow/setup.tcl, which reads the views, the previous stage's database
+# (INPUT_DB, or NETLIST for the first stage) and the constraints, and ends with write_db $::env(OUTPUT_DB)
+define layout_stage
+$(BUILD)/$(1).sum: flow/$(2).tcl $(3) $(COMMON) FORCE
+	$$(call stamp,$(1))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum
+	STAGE=$(1) INPUT_DB=$(filter %.odb,$(3)) NETLIST=$(filter %.v,$(3)) OUTPUT_DB=$$@.part \
+	  $$(pnr_command) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	mv $$@.part $$@
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,scan_insert,scan_insert,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,pdn,pdn,$(BUILD)/scan_insert.odb))
+$(eval $(call layout_stage,global_place,place,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,detail_place,place,$(BUILD)/scan_stitch.odb))
+
+place: detail_place
+
+# equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/detail_place.odb
+	RTL_FILES="$(RTL)" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) STAGES=$(BUILD)/synth_stages \
+	  INPUT_DB=$(BUILD)/detail_place.odb EQUIV_DIR=$(BUILD)/equiv $(equiv_command) > $(LOGS)/equiv.log 2>&1 \
+	  || { tail -20 $(LOGS)/equiv.log; exit 1; }
+	tail -3 $(LOGS)/equiv.log
+
+# checks of the placed design against the flow's reports and the floorplan and scan targets
+check-flow: $(BUILD)/detail_place.odb
+	INPUT_DB=$< $(pnr_command) checks/flow_check.tcl > $(LOGS)/check_flow.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|flow check)' $(LOGS)/check_flow.log; exit $$status
+
+check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb
+	CHECK_STAGE=start INPUT_DB=$(BUILD)/floorplan.odb $(pnr_command) checks/floorplan_check.tcl \
+	  > $(LOGS)/check_floorplan_start.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|note|floorplan check)' $(LOGS)/check_floorplan_start.log; [ $$status -eq 0 ] || exit 1
+	CHECK_STAGE=placed INPUT_DB=$(BUILD)/detail_place.odb $(pnr_command) checks/floorplan_check.tcl \
+	  > $(LOGS)/check_floorplan_placed.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|note|floorplan check| {5})' $(LOGS)/check_floorplan_placed.log; exit $$status
+
+# each check must fail on its bad input in tests/cases
+check-cases: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb
+	! CASE=tests/cases/floorplan_check_bad.tcl CHECK_STAGE=start INPUT_DB=$(BUILD)/floorplan.odb \
+	  $(pnr_command) checks/floorplan_check.tcl > $(LOGS)/case_floorplan_start.log 2>&1
+	grep -q '^FAIL utilization' $(LOGS)/case_floorplan_start.log
+	grep -q '^FAIL sram_orientation' $(LOGS)/case_floorplan_start.log
+	! CASE=tests/cases/floorplan_check_bad.tcl CHECK_STAGE=placed INPUT_DB=$(BUILD)/detail_place.odb \
+	  $(pnr_command) checks/floorplan_check.tcl > $(LOGS)/case_floorplan_placed.log 2>&1
+	grep -q '^FAIL sram_keep_outs' $(LOGS)/case_floorplan_placed.log
+	grep -q '^FAIL scan_chains' $(LOGS)/case_floorplan_placed.log
+	! CASE=tests/cases/flow_check_bad.tcl SDC_FILES="$(SDC_FILES) tests/cases/flow_check_bad.sdc" \
+	  INPUT_DB=$(BUILD)/detail_place.odb $(pnr_command) checks/flow_check.tcl > $(LOGS)/case_flow.log 2>&1
+	for item in sdc_matches constrained placement macros supply_pins; do \
+	  grep -q "^FAIL $$item" $(LOGS)/case_flow.log || { echo "flow check passed $$item on its bad input"; exit 1; }; \
+	done
+	@echo "both checks fail on their bad inputs"
+
+# picture of the placed layout
+picture: $(BUILD)/detail_place.odb
+	DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# sign-off: constraints on the placed layout, and the sources and bench
+early: $(BUILD)/detail_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

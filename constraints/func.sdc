@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+# mode: every flip-flop on its functional clock, scan muxes and clock gate test enables off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# clk_ck family
+create_clock -name clk_ck -period 5.714 [get_ports clk_ck]
+
+proc divider_gate_output {name} {
+  set gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *clocks*$name*]
+  if {[llength $gate] != 1} {
+    error "expected one divider clock gate named $name, found [llength $gate]"
+  }
+  return [get_pins -of_objects $gate -filter "direction == output"]
+}
+
+# the gates pass whole high phases of clk_ck, so each divided clock is high for half a clk_ck period and rises on
+# every second (clk_h) or fourth (clk_q) rising edge of clk_ck
+create_generated_clock -name clk_h -source [get_ports clk_ck] -edges {1 2 5} [divider_gate_output u_gate_h]
+create_generated_clock -name clk_q -source [get_ports clk_ck] -edges {1 2 9} [divider_gate_output u_gate_q]
+
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_ck clk_h clk_q}]
+set_clock_uncertainty -setup 0.172 [get_clocks clk_ck]
+set_clock_uncertainty -setup 0.343 [get_clocks clk_h]
+set_clock_uncertainty -setup 0.686 [get_clocks clk_q]
+
+# pclk
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+
+# pclk is asynchronous to clk_ck. Configuration words cross from a holding register that stays stable until the
+# acknowledge returns through a synchroniser, and status bits cross through synchronisers, so each crossing is
+# bounded to one clk_ck period and has no hold check
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_ck] 5.714
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_ck]
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ck] -to [get_clocks pclk] 5.714
+set_false_path -hold -from [get_clocks clk_ck] -to [get_clocks pclk]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DFI, south edge
+set dfi_inputs [get_ports -filter "direction == input" dfi_*]
+set dfi_outputs [get_ports -filter "direction == output" dfi_*]
+set_input_delay {*}[at_mean_arrival clk_ck] -max 2.0 $dfi_inputs
+set_input_delay {*}[at_mean_arrival clk_ck] -min 0.0 $dfi_inputs
+set_output_delay {*}[at_mean_arrival clk_ck] -max 2.3 $dfi_outputs
+set_output_delay {*}[at_mean_arrival clk_ck] -min 0.0 $dfi_outputs
+
+# reset and fabric phase, from the SoC's clk_ck logic
+set_input_delay {*}[at_mean_arrival clk_ck] -max 2.0 [get_ports {rst_n fabric_phase}]
+set_input_delay {*}[at_mean_arrival clk_ck] -min 0.0 [get_ports {rst_n fabric_phase}]
+
+# core ports, north edge, against clk_q at the fabric's phase
+set core_inputs [get_ports -filter "direction == input" core*]
+set core_outputs [get_ports -filter "direction == output" core*]
+set_input_delay {*}[at_mean_arrival clk_q] -max 11.4 $core_inputs
+set_input_delay {*}[at_mean_arrival clk_q] -min 0.0 $core_inputs
+set_output_delay {*}[at_mean_arrival clk_q] -max 11.4 $core_outputs
+set_output_delay {*}[at_mean_arrival clk_q] -min 0.0 $core_outputs
+
+# APB, west edge
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}[at_mean_arrival pclk] -max 10.0 $apb_inputs
+set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_inputs
+set_output_delay {*}[at_mean_arrival pclk] -max 10.0 $apb_outputs
+set_output_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_outputs
+
+# presetn asserts asynchronously at the APB reset synchroniser and is released by it, so it is bounded to half a
+# pclk period and has no hold check
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 10.0
+set_false_path -hold -from [get_ports presetn]
+
+# scan ports, east edge
+# The tester uses them only in shift. In func they take the rst_n budget against clk_ck, which keeps every
+# endpoint timed.
+set_input_delay {*}[at_mean_arrival clk_ck] -max 2.0 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk_ck] -min 0.0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival clk_ck] -max 2.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk_ck] -min 0.0 [get_ports scan_out*]
