@@ -1,0 +1,161 @@
+CHECKS = build/checks
+CHECK_THREADS = 4
+
+include tools/check_tools.mk
+
+.PHONY: check-clock-tree check-clock-tree-case check-reset check-reset-case check-scan check-scan-case \
+  check-grid check-grid-case signoff-table check-signoff-table-case own-checks own-check-cases scan-lengths
+
+KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+
+# The checks read whatever the flow has left and never start a layout stage. The newest database after the clock
+# tree is used, and the placed one when there is none, on which the clock tree check fails.
+TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/,eco.odb detail_route.odb global_route.odb cts.odb)) \
+  $(BUILD)/detail_place.odb)
+FINAL_DB ?= $(TREE_DB)
+SCAN_DB ?= $(TREE_DB)
+SCAN_CHAINS = $(REPORTS)/scan_chains.rpt
+CHECK_CORNERS = slow fast
+
+# a corner's parasitics are sign-off's extraction when it is newer than the database, else the checks' own
+spef_for = $$(test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(2) 2>/dev/null && echo $(SIGNOFF_PARASITICS)/$(1).spef)
+
+# one corner in its own session: corner, database, script, log, extra variables
+corner_check = test -f $(2) || { echo "FAIL database $(2) missing"; exit 1; }; \
+  CORNER=$(1) INPUT_DB=$(2) SPEF=$(call spef_for,$(1),$(2)) RCX_RULES=$(RCX_RULES) SCRATCH=$(CHECKS)/parasitics $(5) \
+  $(check_pnr_command) $(3) > $(4) 2>&1
+
+# clock tree: insertion delay and skew, at each corner; database, case, log prefix
+clock_tree_check = status=0; for corner in $(CHECK_CORNERS); do \
+  $(call corner_check,$$corner,$(1),checks/clock_tree_check.tcl,$(2)_$$corner.log,CASE=$(3)); \
+  result=$$?; grep -E '^(PASS|FAIL|note|clock tree)' $(2)_$$corner.log; \
+  grep -q "^clock tree check ($$corner): 0 failed" $(2)_$$corner.log && [ $$result -eq 0 ] || status=1; \
+  done; [ $$status -eq 0 ]
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)/clock_tree
+	@echo "clock tree check on $(TREE_DB)"
+	@$(call clock_tree_check,$(TREE_DB),$(CHECKS)/clock_tree/check)
+
+check-clock-tree-case:
+	@mkdir -p $(CHECKS)/clock_tree
+	! ( $(call clock_tree_check,$(BUILD)/detail_place.odb,$(CHECKS)/clock_tree/case_placed) ) > /dev/null
+	grep -q '^FAIL tree' $(CHECKS)/clock_tree/case_placed_slow.log
+	! ( $(call clock_tree_check,$(TREE_DB),$(CHECKS)/clock_tree/case_late_branch,tests/cases/clock_tree_late_branch.tcl) ) \
+	  > /dev/null
+	grep -q '^FAIL insertion_clk_q' $(CHECKS)/clock_tree/case_late_branch_slow.log
+	grep -q '^FAIL skew_clk_q' $(CHECKS)/clock_tree/case_late_branch_slow.log
+	@echo "clock tree check fails on the placed database and on a late branch"
+
+# four-state reset check of the RTL
+reset_check = $(call sim_run,reset_check_tb,$(1) checks/reset_check_tb.sv,$(CELL_MODELS) $(SRAM_MODELS))
+
+check-reset:
+	@mkdir -p $(CHECKS)/reset
+	@$(call reset_check,$(RTL)) > $(CHECKS)/reset/reset_check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|reset check)' $(CHECKS)/reset/reset_check.log; \
+	  grep -q '^reset check: 0 of 28 ' $(CHECKS)/reset/reset_check.log && [ $$status -eq 0 ]
+
+check-reset-case:
+	@mkdir -p $(CHECKS)/reset
+	! $(call reset_check,$(subst rtl/dmc_scheduler.sv,tests/cases/reset_check_no_cke_reset.sv,$(RTL))) \
+	  > $(CHECKS)/reset/case_no_cke_reset.log 2>&1
+	grep -q '^FAIL dfi_cke ' $(CHECKS)/reset/case_no_cke_reset.log
+	@echo "reset check fails on dfi_cke without its reset"
+
+# scan shift through every chain of the layout's netlist, with cells from the slow Liberty and the kit's SRAM model
+$(CHECKS)/scan/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  write_verilog -noattr $@.part" > $(CHECKS)/scan/cells.log 2>&1 || { tail $(CHECKS)/scan/cells.log; exit 1; }
+	mv $@.part $@
+
+scan_check = $(call sim_run,scan_check_tb,checks/scan_check_tb.sv $(1) $$(cat $(CHECKS)/scan/lengths.args), \
+  $(CHECKS)/scan/cells.v checks/scan_check_cells.v $(SRAM_MODELS))
+
+scan-lengths:
+	@mkdir -p $(CHECKS)/scan
+	@test -f $(SCAN_CHAINS) || { echo "FAIL scan chain report $(SCAN_CHAINS) missing"; exit 1; }
+	@awk 'NR > 1 && NF >= 3 { printf "+length_%d=%d\n", $$1, $$3 }' $(SCAN_CHAINS) > $(CHECKS)/scan/lengths.args
+	@test $$(wc -l < $(CHECKS)/scan/lengths.args) -eq 16 || { echo "FAIL $(SCAN_CHAINS) lists no 16 chains"; exit 1; }
+
+# the final netlist once the flow has written it, else one written from the newest database
+SCAN_NETLIST ?= $(wildcard $(BUILD)/final.v)
+
+check-scan: $(CHECKS)/scan/cells.v scan-lengths
+ifeq ($(SCAN_NETLIST),)
+	@test -f $(SCAN_DB) || { echo "FAIL database $(SCAN_DB) missing"; exit 1; }
+	INPUT_DB=$(SCAN_DB) OUTPUT=$(CHECKS)/scan/netlist.v $(check_pnr_command) checks/scan_netlist.tcl \
+	  > $(CHECKS)/scan/netlist.log 2>&1 || { tail $(CHECKS)/scan/netlist.log; exit 1; }
+	@echo "scan check on the netlist of $(SCAN_DB)"
+	@$(call scan_check,$(CHECKS)/scan/netlist.v) > $(CHECKS)/scan/scan_check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|scan check)' $(CHECKS)/scan/scan_check.log; \
+	  grep -q '^scan check: 0 of 16 ' $(CHECKS)/scan/scan_check.log && [ $$status -eq 0 ]
+else
+	@echo "scan check on $(SCAN_NETLIST)"
+	@$(call scan_check,$(SCAN_NETLIST)) > $(CHECKS)/scan/scan_check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|scan check)' $(CHECKS)/scan/scan_check.log; \
+	  grep -q '^scan check: 0 of 16 ' $(CHECKS)/scan/scan_check.log && [ $$status -eq 0 ]
+endif
+
+check-scan-case: $(CHECKS)/scan/cells.v scan-lengths
+	CASE=tests/cases/scan_check_swap.tcl INPUT_DB=$(SCAN_DB) OUTPUT=$(CHECKS)/scan/case_swap.v \
+	  $(check_pnr_command) checks/scan_netlist.tcl > $(CHECKS)/scan/case_swap_netlist.log 2>&1 \
+	  || { tail $(CHECKS)/scan/case_swap_netlist.log; exit 1; }
+	! $(call scan_check,$(CHECKS)/scan/case_swap.v) > $(CHECKS)/scan/case_swap.log 2>&1
+	grep -q '^FAIL chain 5 ' $(CHECKS)/scan/case_swap.log
+	@echo "scan check fails on chain 5 with two scan connections swapped"
+
+# sign-off table: slack between the related clocks at both corners, and every exception with its reason
+TABLE = doc/signoff_table.rst
+MODE_SDC = func=constraints/func.sdc shift=constraints/shift.sdc
+
+# database, table, scratch folder, extra constraints, extra mode arguments
+signoff_table = mkdir -p $(CHECKS)/$(3) && \
+  { $(call corner_check,slow,$(1),checks/signoff_table.tcl,$(CHECKS)/$(3)/slow.log,OUTPUT=$(CHECKS)/$(3)/slow.tsv \
+    SDC_FILES="$(SDC_FILES) $(4)") || { tail $(CHECKS)/$(3)/slow.log; exit 1; }; } && \
+  { $(call corner_check,fast,$(1),checks/signoff_table.tcl,$(CHECKS)/$(3)/fast.log,OUTPUT=$(CHECKS)/$(3)/fast.tsv \
+    SDC_FILES="$(SDC_FILES) $(4)") || { tail $(CHECKS)/$(3)/fast.log; exit 1; }; } && \
+  python3 checks/signoff_table.py --database $(1) --slow $(CHECKS)/$(3)/slow.tsv --fast $(CHECKS)/$(3)/fast.tsv \
+    $(addprefix --mode ,$(MODE_SDC) $(5)) --output $(2)
+
+signoff-table:
+	@echo "sign-off table from $(FINAL_DB)"
+	@$(call signoff_table,$(FINAL_DB),$(TABLE),table)
+
+check-signoff-table-case:
+	@mkdir -p $(CHECKS)/table_case
+	! ( $(call signoff_table,$(FINAL_DB),$(CHECKS)/table_case/signoff_table.rst,table_case, \
+	  tests/cases/signoff_table_bad.sdc,case=tests/cases/signoff_table_bad.sdc) ) > $(CHECKS)/table_case/run.log 2>&1
+	grep -q '^FAIL negative setup slack .* from clk_h to clk_ck at slow' $(CHECKS)/table_case/run.log
+	grep -q "^FAIL case: no written reason for 'set_max_delay" $(CHECKS)/table_case/run.log
+	@echo "sign-off table fails on a negative slack and on an exception without a reason"
+
+# supply stripes on the layers of the grid plan
+check-grid:
+	@mkdir -p $(CHECKS)/grid
+	@test -f $(FINAL_DB) || { echo "FAIL database $(FINAL_DB) missing"; exit 1; }
+	@INPUT_DB=$(FINAL_DB) $(check_pnr_command) checks/grid_check.tcl > $(CHECKS)/grid/grid_check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|grid check)' $(CHECKS)/grid/grid_check.log; \
+	  grep -q '^grid check: 0 failed' $(CHECKS)/grid/grid_check.log && [ $$status -eq 0 ]
+
+check-grid-case:
+	@mkdir -p $(CHECKS)/grid
+	! CASE=tests/cases/grid_check_bad.tcl INPUT_DB=$(FINAL_DB) $(check_pnr_command) checks/grid_check.tcl \
+	  > $(CHECKS)/grid/case_metal3.log 2>&1
+	grep -q '^FAIL grid_VDD .* Metal3 vertical' $(CHECKS)/grid/case_metal3.log
+	@echo "grid check fails on a VDD stripe on Metal3"
+
+# every check runs, and the target fails when any of them failed
+own-checks:
+	@status=0; for target in check-clock-tree check-reset check-scan check-grid signoff-table; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "FAIL $$target"; status=1; }; \
+	done; exit $$status
+
+own-check-cases: check-clock-tree-case check-reset-case check-scan-case check-grid-case check-signoff-table-case
+	@echo "every check of the project's own fails on its bad input"
