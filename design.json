@@ -70,16 +70,18 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=rotation",
       "+test=ordering",
       "+test=bank_starve",
-      "+test=reset",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
       "+test=apb_reset",
       "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/dmc_tb_reference.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],

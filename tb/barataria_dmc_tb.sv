@@ -1,0 +1,1191 @@
+module barataria_dmc_tb;
+  import dmc_tb_pkg::*;
+
+  real period_ns;
+  real pclk_offset_ns;
+  int seed;
+  string test;
+
+  logic clk_ck;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  longint cycle;
+
+  // core ports
+  logic        req_valid [4];
+  logic        req_ready [4];
+  logic [27:0] req_addr [4];
+  logic        req_write [4];
+  logic [3:0]  req_tag [4];
+  logic        wr_valid [4];
+  logic        wr_ready [4];
+  logic [63:0] wr_data [4];
+  logic [7:0]  wr_strb [4];
+  logic        rd_valid [4];
+  logic        rd_ready [4];
+  logic [63:0] rd_data [4];
+  logic [3:0]  rd_tag [4];
+  logic        rd_last [4];
+
+  // DFI
+  logic [13:0] dfi_address;
+  logic [2:0]  dfi_bank;
+  logic        dfi_ras_n;
+  logic        dfi_cas_n;
+  logic        dfi_we_n;
+  logic        dfi_cs_n;
+  logic        dfi_cke;
+  logic        dfi_odt;
+  logic        dfi_wrdata_en;
+  logic [31:0] dfi_wrdata;
+  logic [3:0]  dfi_wrdata_mask;
+  logic        dfi_rddata_en;
+  logic [31:0] dfi_rddata;
+  logic        dfi_rddata_valid;
+  logic        dfi_init_start;
+  logic        dfi_init_complete;
+  logic        dfi_dram_clk_disable;
+
+  // APB
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        scan_clk;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  logic clk_q;
+  logic fabric_phase;
+  int fabric_offset;
+
+  tb_config_t rules;
+  logic odt_check;
+  int read_offset_other;
+  traffic_t traffic [4];
+  logic bound_check;
+  bound_terms_t bound_current;
+  bound_terms_t bound_other;
+  int read_buffer_depth;
+  logic fabric_hold_mode;
+  logic fabric_slip;
+  longint high_since;
+
+  logic in_reset;
+  longint reset_edge;
+  longint quiet_from_edge;
+  logic dfi_ignore;
+  logic watch_enable;
+  logic watch_outputs;
+  longint last_q_edge;
+
+  logic phy_ready;
+  longint phy_ready_cycle;
+  int reads_at_offset;
+  int reads_at_other_offset;
+  int writes_with_odt;
+  int writes_without_odt;
+  longint dfi_commands;
+  longint dfi_bursts;
+
+  int fabric_failures;
+  int phy_failures;
+  int apb_failures;
+  int reference_failures [4];
+  int failures;
+  int total_failures;
+  longint watchdog_cycles;
+
+  barataria_dmc dut (
+    .clk_ck               (clk_ck),
+    .rst_n                (rst_n),
+    .fabric_phase         (fabric_phase),
+    .pclk                 (pclk),
+    .presetn              (presetn),
+    .core0_req_valid      (req_valid[0]),
+    .core0_req_ready      (req_ready[0]),
+    .core0_req_addr       (req_addr[0]),
+    .core0_req_write      (req_write[0]),
+    .core0_req_tag        (req_tag[0]),
+    .core0_wr_valid       (wr_valid[0]),
+    .core0_wr_ready       (wr_ready[0]),
+    .core0_wr_data        (wr_data[0]),
+    .core0_wr_strb        (wr_strb[0]),
+    .core0_rd_valid       (rd_valid[0]),
+    .core0_rd_ready       (rd_ready[0]),
+    .core0_rd_data        (rd_data[0]),
+    .core0_rd_tag         (rd_tag[0]),
+    .core0_rd_last        (rd_last[0]),
+    .core1_req_valid      (req_valid[1]),
+    .core1_req_ready      (req_ready[1]),
+    .core1_req_addr       (req_addr[1]),
+    .core1_req_write      (req_write[1]),
+    .core1_req_tag        (req_tag[1]),
+    .core1_wr_valid       (wr_valid[1]),
+    .core1_wr_ready       (wr_ready[1]),
+    .core1_wr_data        (wr_data[1]),
+    .core1_wr_strb        (wr_strb[1]),
+    .core1_rd_valid       (rd_valid[1]),
+    .core1_rd_ready       (rd_ready[1]),
+    .core1_rd_data        (rd_data[1]),
+    .core1_rd_tag         (rd_tag[1]),
+    .core1_rd_last        (rd_last[1]),
+    .core2_req_valid      (req_valid[2]),
+    .core2_req_ready      (req_ready[2]),
+    .core2_req_addr       (req_addr[2]),
+    .core2_req_write      (req_write[2]),
+    .core2_req_tag        (req_tag[2]),
+    .core2_wr_valid       (wr_valid[2]),
+    .core2_wr_ready       (wr_ready[2]),
+    .core2_wr_data        (wr_data[2]),
+    .core2_wr_strb        (wr_strb[2]),
+    .core2_rd_valid       (rd_valid[2]),
+    .core2_rd_ready       (rd_ready[2]),
+    .core2_rd_data        (rd_data[2]),
+    .core2_rd_tag         (rd_tag[2]),
+    .core2_rd_last        (rd_last[2]),
+    .core3_req_valid      (req_valid[3]),
+    .core3_req_ready      (req_ready[3]),
+    .core3_req_addr       (req_addr[3]),
+    .core3_req_write      (req_write[3]),
+    .core3_req_tag        (req_tag[3]),
+    .core3_wr_valid       (wr_valid[3]),
+    .core3_wr_ready       (wr_ready[3]),
+    .core3_wr_data        (wr_data[3]),
+    .core3_wr_strb        (wr_strb[3]),
+    .core3_rd_valid       (rd_valid[3]),
+    .core3_rd_ready       (rd_ready[3]),
+    .core3_rd_data        (rd_data[3]),
+    .core3_rd_tag         (rd_tag[3]),
+    .core3_rd_last        (rd_last[3]),
+    .dfi_address          (dfi_address),
+    .dfi_bank             (dfi_bank),
+    .dfi_ras_n            (dfi_ras_n),
+    .dfi_cas_n            (dfi_cas_n),
+    .dfi_we_n             (dfi_we_n),
+    .dfi_cs_n             (dfi_cs_n),
+    .dfi_cke              (dfi_cke),
+    .dfi_odt              (dfi_odt),
+    .dfi_wrdata_en        (dfi_wrdata_en),
+    .dfi_wrdata           (dfi_wrdata),
+    .dfi_wrdata_mask      (dfi_wrdata_mask),
+    .dfi_rddata_en        (dfi_rddata_en),
+    .dfi_rddata           (dfi_rddata),
+    .dfi_rddata_valid     (dfi_rddata_valid),
+    .dfi_init_start       (dfi_init_start),
+    .dfi_init_complete    (dfi_init_complete),
+    .dfi_dram_clk_disable (dfi_dram_clk_disable),
+    .apb_paddr            (apb_paddr),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .scan_clk             (scan_clk),
+    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  dmc_tb_fabric #(
+    .WATCH_BITS (4 * 72)
+  ) u_fabric (
+    .clk_ck       (clk_ck),
+    .offset       (fabric_offset),
+    .hold         (fabric_hold_mode && !rst_n),
+    .slip         (fabric_slip),
+    .watch_enable (watch_outputs),
+    .watched      ({req_ready[0], wr_ready[0], rd_valid[0], rd_data[0], rd_tag[0], rd_last[0], 2'b00,
+                    req_ready[1], wr_ready[1], rd_valid[1], rd_data[1], rd_tag[1], rd_last[1], 2'b00,
+                    req_ready[2], wr_ready[2], rd_valid[2], rd_data[2], rd_tag[2], rd_last[2], 2'b00,
+                    req_ready[3], wr_ready[3], rd_valid[3], rd_data[3], rd_tag[3], rd_last[3], 2'b00}),
+    .clk_q        (clk_q),
+    .fabric_phase (fabric_phase),
+    .failures     (fabric_failures)
+  );
+
+  dmc_tb_phy u_phy (
+    .clk_ck                (clk_ck),
+    .cycle                 (cycle),
+    .period_ns             (period_ns),
+    .active                (watch_enable),
+    .rules                 (rules),
+    .odt_check             (odt_check),
+    .read_offset_other     (read_offset_other),
+    .rst_n                 (rst_n),
+    .reset_edge            (reset_edge),
+    .dfi_address           (dfi_address),
+    .dfi_bank              (dfi_bank),
+    .dfi_ras_n             (dfi_ras_n),
+    .dfi_cas_n             (dfi_cas_n),
+    .dfi_we_n              (dfi_we_n),
+    .dfi_cs_n              (dfi_cs_n),
+    .dfi_cke               (dfi_cke),
+    .dfi_odt               (dfi_odt),
+    .dfi_wrdata_en         (dfi_wrdata_en),
+    .dfi_wrdata            (dfi_wrdata),
+    .dfi_wrdata_mask       (dfi_wrdata_mask),
+    .dfi_rddata_en         (dfi_rddata_en),
+    .dfi_rddata            (dfi_rddata),
+    .dfi_rddata_valid      (dfi_rddata_valid),
+    .dfi_init_start        (dfi_init_start),
+    .dfi_init_complete     (dfi_init_complete),
+    .dfi_dram_clk_disable  (dfi_dram_clk_disable),
+    .ready                 (phy_ready),
+    .ready_cycle           (phy_ready_cycle),
+    .reads_at_offset       (reads_at_offset),
+    .reads_at_other_offset (reads_at_other_offset),
+    .writes_with_odt       (writes_with_odt),
+    .writes_without_odt    (writes_without_odt),
+    .commands              (dfi_commands),
+    .bursts                (dfi_bursts),
+    .failures              (phy_failures)
+  );
+
+  dmc_tb_apb u_apb (
+    .pclk        (pclk),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .failures    (apb_failures)
+  );
+
+  dmc_tb_core #(.CORE(0)) u_core0 (
+    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[0]),
+    .req_valid (req_valid[0]), .req_ready (req_ready[0]), .req_addr (req_addr[0]), .req_write (req_write[0]),
+    .req_tag (req_tag[0]), .wr_valid (wr_valid[0]), .wr_ready (wr_ready[0]), .wr_data (wr_data[0]),
+    .wr_strb (wr_strb[0]), .rd_valid (rd_valid[0]), .rd_ready (rd_ready[0]), .rd_data (rd_data[0]),
+    .rd_tag (rd_tag[0]), .rd_last (rd_last[0])
+  );
+
+  dmc_tb_core #(.CORE(1)) u_core1 (
+    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[1]),
+    .req_valid (req_valid[1]), .req_ready (req_ready[1]), .req_addr (req_addr[1]), .req_write (req_write[1]),
+    .req_tag (req_tag[1]), .wr_valid (wr_valid[1]), .wr_ready (wr_ready[1]), .wr_data (wr_data[1]),
+    .wr_strb (wr_strb[1]), .rd_valid (rd_valid[1]), .rd_ready (rd_ready[1]), .rd_data (rd_data[1]),
+    .rd_tag (rd_tag[1]), .rd_last (rd_last[1])
+  );
+
+  dmc_tb_core #(.CORE(2)) u_core2 (
+    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[2]),
+    .req_valid (req_valid[2]), .req_ready (req_ready[2]), .req_addr (req_addr[2]), .req_write (req_write[2]),
+    .req_tag (req_tag[2]), .wr_valid (wr_valid[2]), .wr_ready (wr_ready[2]), .wr_data (wr_data[2]),
+    .wr_strb (wr_strb[2]), .rd_valid (rd_valid[2]), .rd_ready (rd_ready[2]), .rd_data (rd_data[2]),
+    .rd_tag (rd_tag[2]), .rd_last (rd_last[2])
+  );
+
+  dmc_tb_core #(.CORE(3)) u_core3 (
+    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[3]),
+    .req_valid (req_valid[3]), .req_ready (req_ready[3]), .req_addr (req_addr[3]), .req_write (req_write[3]),
+    .req_tag (req_tag[3]), .wr_valid (wr_valid[3]), .wr_ready (wr_ready[3]), .wr_data (wr_data[3]),
+    .wr_strb (wr_strb[3]), .rd_valid (rd_valid[3]), .rd_ready (rd_ready[3]), .rd_data (rd_data[3]),
+    .rd_tag (rd_tag[3]), .rd_last (rd_last[3])
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : gen_reference
+    dmc_tb_reference #(.CORE(c)) u_reference (
+      .clk_ck          (clk_ck),
+      .clk_q           (clk_q),
+      .cycle           (cycle),
+      .in_reset        (in_reset),
+      .quiet_from_edge (quiet_from_edge),
+      .reset_edge      (reset_edge),
+      .ready_cycle     (phy_ready_cycle),
+      .dfi_ignore      (dfi_ignore),
+      .bound_current   (bound_current),
+      .bound_other     (bound_other),
+      .bound_check     (bound_check),
+      .read_buffer_depth (read_buffer_depth),
+      .req_valid       (req_valid[c]),
+      .req_ready       (req_ready[c]),
+      .req_addr        (req_addr[c]),
+      .req_write       (req_write[c]),
+      .req_tag         (req_tag[c]),
+      .wr_valid        (wr_valid[c]),
+      .wr_ready        (wr_ready[c]),
+      .wr_data         (wr_data[c]),
+      .wr_strb         (wr_strb[c]),
+      .rd_valid        (rd_valid[c]),
+      .rd_ready        (rd_ready[c]),
+      .rd_data         (rd_data[c]),
+      .rd_tag          (rd_tag[c]),
+      .rd_last         (rd_last[c]),
+      .dfi_address     (dfi_address),
+      .dfi_bank        (dfi_bank),
+      .dfi_ras_n       (dfi_ras_n),
+      .dfi_cas_n       (dfi_cas_n),
+      .dfi_we_n        (dfi_we_n),
+      .dfi_cs_n        (dfi_cs_n),
+      .dfi_wrdata_en   (dfi_wrdata_en),
+      .dfi_wrdata      (dfi_wrdata),
+      .dfi_wrdata_mask (dfi_wrdata_mask),
+      .failures        (reference_failures[c])
+    );
+  end
+
+
+  assign total_failures = failures + fabric_failures + phy_failures + apb_failures + reference_failures[0]
+                        + reference_failures[1] + reference_failures[2] + reference_failures[3];
+
+  // clocks
+  initial begin
+    period_ns = 5.714;
+    seed = 1;
+    test = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    void'($urandom(seed));
+    pclk_offset_ns = real'((seed * 7 + test.len() * 3) % 20) + 0.35;
+    clk_ck = 1'b0;
+    forever #(period_ns * 0.5ns) clk_ck = ~clk_ck;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1ns;
+    #(pclk_offset_ns * 1ns);
+    forever #10ns pclk = ~pclk;
+  end
+
+  assign scan_clk = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  initial
+    cycle = -1;
+
+  always @(negedge clk_ck)
+    cycle++;
+
+  // fabric side of reset, and the window in which the ports must be quiet
+  assign in_reset = !rst_n;
+
+  logic dfi_ignore_reset;
+
+  initial begin
+    dfi_ignore_reset = 1'b0;
+    reset_edge = 0;
+    quiet_from_edge = 64'd1 << 40;
+    last_q_edge = 0;
+    high_since = 0;
+  end
+
+  always @(posedge clk_q)
+    last_q_edge = cycle + 1;
+
+  // the ports' outputs fall on the first clk_q edge after the clk_ck reset, which follows rst_n by up to two edges
+  always @(posedge clk_ck) begin
+    if (!rst_n && !dfi_ignore_reset) begin
+      dfi_ignore_reset = 1'b1;
+      reset_edge = cycle + 1;
+      quiet_from_edge = next_q_edge(reset_edge + 3) + 4;
+      if (cycle < 0)
+        quiet_from_edge = 24;
+    end
+    if (rst_n)
+      dfi_ignore_reset = 1'b0;
+    if (!rst_n)
+      high_since = cycle + 1;
+  end
+
+  assign dfi_ignore = !rst_n || dfi_ignore_reset || phy_ready_cycle <= reset_edge;
+  assign watch_outputs = watch_enable && rst_n && cycle - high_since > 64;
+
+  function automatic longint next_q_edge(longint from);
+    longint e;
+    e = last_q_edge;
+    while (e < from)
+      e += 4;
+    return e;
+  endfunction
+
+  // DFI trace for diagnosis, +trace_from=N +trace_to=M
+  longint trace_from;
+  longint trace_to;
+
+  initial begin
+    trace_from = -1;
+    trace_to = -1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
+
+  always @(posedge clk_ck)
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d: rst_n %b cs/ras/cas/we %b%b%b%b bank %0d address %04h cke %b odt %b clk_disable %b init_start %b complete %b wrdata_en %b rddata_en %b rddata_valid %b rddata %08h wrdata %08h fabric %0d",
+               cycle, rst_n, dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_bank, dfi_address, dfi_cke, dfi_odt,
+               dfi_dram_clk_disable, dfi_init_start, dfi_init_complete, dfi_wrdata_en, dfi_rddata_en,
+               dfi_rddata_valid, dfi_rddata, dfi_wrdata, u_fabric.count);
+
+  // WRITEs only in cycles that end on a clk_h edge
+  always @(posedge clk_ck)
+    if (watch_outputs && !dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b100 && !u_fabric.count[0])
+      fail("WRITE in a cycle that does not end on a clk_h edge");
+
+  // apb_pready low while presetn holds the register file
+  always @(posedge pclk)
+    if (!presetn && watch_enable && apb_pready !== 1'b0)
+      fail("apb_pready high while presetn is low");
+
+  // early stop and watchdog; +keep_going runs on after a failure, for diagnosis
+  initial begin
+    failures = 0;
+    if ($test$plusargs("keep_going"))
+      wait (0);
+    wait (total_failures > 0);
+    repeat (200) @(posedge clk_ck);
+    $display("BENCH FAIL %0d failures, test %s stopped at cycle %0d", total_failures, test, cycle);
+    $finish;
+  end
+
+  always @(posedge clk_ck)
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test, cycle);
+      $finish;
+    end
+
+  task automatic fail(string message);
+    failures++;
+    if (failures <= 10)
+      $display("BENCH FAIL %0t cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_ck);
+  endtask
+
+  // rst_n changes 1 ns after an edge, so that it is first sampled on an edge that lies position edges after a clk_q
+  // edge of the fabric (0 is a clk_q edge itself)
+  task automatic drive_reset(logic value, int position);
+    forever begin
+      @(posedge clk_ck);
+      #1ns;
+      if (fabric_hold_mode && !rst_n)
+        break;
+      if ((int'(u_fabric.count) + 1) % 4 == position)
+        break;
+    end
+    rst_n = value;
+  endtask
+
+  // the six configuration registers, with the bits that they hold
+  function automatic logic [11:0] config_address(int i);
+    case (i)
+      0: return ADDRESS_CONTROL;
+      1: return ADDRESS_TIMING0;
+      2: return ADDRESS_TIMING1;
+      3: return ADDRESS_REFRESH;
+      4: return ADDRESS_PHASE;
+      default: return ADDRESS_DFI;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_word(tb_config_t c, int i);
+    case (i)
+      0: return control_word(c);
+      1: return timing0_word(c);
+      2: return timing1_word(c);
+      3: return refresh_word(c);
+      4: return phase_word(c);
+      default: return dfi_word(c);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_mask(int i);
+    case (i)
+      0: return 32'h0000_0003;
+      1: return 32'h0f3f_1fff;
+      2: return 32'h070f_ff3f;
+      3: return 32'h07ff_00ff;
+      4: return 32'h00ff_ffff;
+      default: return 32'h0000_000f;
+    endcase
+  endfunction
+
+  task automatic access_config(tb_config_t c, logic check);
+    for (int i = 0; i < 6; i++)
+      u_apb.post(!check, config_address(i), config_word(c, i), check, config_mask(i));
+    wait (u_apb.completed == u_apb.issued);
+  endtask
+
+  task automatic write_config(tb_config_t c);
+    access_config(c, 1'b0);
+  endtask
+
+  task automatic check_config(tb_config_t c);
+    access_config(c, 1'b1);
+  endtask
+
+  task automatic commit();
+    logic [31:0] value;
+    int polls;
+    u_apb.write(ADDRESS_COMMIT, 32'd1);
+    polls = 0;
+    do begin
+      u_apb.read(ADDRESS_COMMIT, value);
+      polls++;
+    end while (value[0] && polls < 50);
+    if (value[0])
+      fail("COMMIT.REQUEST still set after 50 polls");
+  endtask
+
+  task automatic configure(tb_config_t c);
+    tb_config_t stored;
+    stored = clamp_config(c);
+    write_config(c);
+    check_config(stored);
+    commit();
+    rules = stored;
+    odt_check = 1'b1;
+    read_offset_other = -1;
+    bound_current = bound_terms(stored, read_buffer_depth, u_phy.READ_LATENCY);
+    bound_other = bound_current;
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint start;
+    logic [31:0] status;
+    start = cycle;
+    while (!(phy_ready && phy_ready_cycle > reset_edge) && cycle - start < limit)
+      @(posedge clk_ck);
+    if (!(phy_ready && phy_ready_cycle > reset_edge))
+      fail($sformatf("initialisation not complete after %0d cycles", limit));
+    wait_cycles(16);
+    u_apb.read(ADDRESS_STATUS, status);
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("STATUS 0x%08h after initialisation, expected INIT_DONE and no PHASE_ERROR", status));
+  endtask
+
+  task automatic check_status_after_reset();
+    logic [31:0] status;
+    u_apb.read(ADDRESS_STATUS, status);
+    if (status[11:8] !== 4'(read_buffer_depth) || status[1:0] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h after reset, expected depth %0d, no phase error, init not done", status,
+                     read_buffer_depth));
+  endtask
+
+  task automatic power_up(tb_config_t c, int release_position, logic hold, int offset);
+    logic [31:0] status;
+    fabric_hold_mode = hold;
+    fabric_offset = offset;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(12);
+    presetn = 1'b1;
+    wait_cycles(8);
+    watch_enable = 1'b1;
+    drive_reset(1'b1, release_position);
+    u_apb.read(ADDRESS_STATUS, status);
+    read_buffer_depth = int'(status[11:8]);
+    if (read_buffer_depth != 8)
+      fail($sformatf("STATUS gives read buffer depth %0d, the default is 8", read_buffer_depth));
+    check_status_after_reset();
+    check_config(clamp_config(default_config()));
+    configure(c);
+    wait_ready(40000);
+  endtask
+
+  task automatic stop_traffic();
+    for (int c = 0; c < 4; c++)
+      traffic[c].mode = MODE_IDLE;
+  endtask
+
+  task automatic random_traffic(int core);
+    traffic[core] = idle_traffic();
+    traffic[core].mode = MODE_RANDOM;
+    traffic[core].row_base = core * 8;
+  endtask
+
+  function automatic logic all_idle();
+    return gen_reference[0].u_reference.idle() && gen_reference[1].u_reference.idle()
+        && gen_reference[2].u_reference.idle() && gen_reference[3].u_reference.idle()
+        && u_core0.idle() && u_core1.idle() && u_core2.idle() && u_core3.idle();
+  endfunction
+
+  task automatic wait_idle(int limit);
+    longint start;
+    start = cycle;
+    wait_cycles(64);
+    while (cycle - start < limit && !all_idle())
+      wait_cycles(16);
+    wait_cycles(64);
+    gen_reference[0].u_reference.check_idle();
+    gen_reference[1].u_reference.check_idle();
+    gen_reference[2].u_reference.check_idle();
+    gen_reference[3].u_reference.check_idle();
+    if (!all_idle())
+      fail($sformatf("traffic not drained within %0d cycles", limit));
+  endtask
+
+  task automatic push(int core, logic write, logic [27:0] address, logic [3:0] tag, logic [127:0] data,
+                      logic [15:0] strobe, int gap, int beat_delay, int beat_gap);
+    case (core)
+      0: u_core0.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      1: u_core1.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      2: u_core2.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      default: u_core3.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+    endcase
+  endtask
+
+  function automatic logic [127:0] random_burst();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic int core_count(int core, string name);
+    case (core)
+      0: return name == "deepest" ? gen_reference[0].u_reference.deepest_bank
+                : name == "issued" ? gen_reference[0].u_reference.most_reads_issued : int'(gen_reference[0].u_reference.reads_done);
+      1: return name == "deepest" ? gen_reference[1].u_reference.deepest_bank
+                : name == "issued" ? gen_reference[1].u_reference.most_reads_issued : int'(gen_reference[1].u_reference.reads_done);
+      2: return name == "deepest" ? gen_reference[2].u_reference.deepest_bank
+                : name == "issued" ? gen_reference[2].u_reference.most_reads_issued : int'(gen_reference[2].u_reference.reads_done);
+      default: return name == "deepest" ? gen_reference[3].u_reference.deepest_bank
+                : name == "issued" ? gen_reference[3].u_reference.most_reads_issued : int'(gen_reference[3].u_reference.reads_done);
+    endcase
+  endfunction
+
+  task automatic report_core(int core, longint reads, longint writes, longint reads_checked, longint writes_checked,
+                             longint worst_read, longint worst_write, longint read_margin, longint write_margin);
+    $display("core %0d: %0d reads, %0d writes, %0d and %0d checked against the bound, longest %0d and %0d cycles, least margin %0d and %0d",
+             core, reads, writes, reads_checked, writes_checked, worst_read, worst_write, read_margin, write_margin);
+    if (read_margin == 1000000 && write_margin == 1000000)
+      $display("core %0d: no request checked against the bound", core);
+  endtask
+
+  task automatic finish_test();
+    report_core(0, gen_reference[0].u_reference.reads_done, gen_reference[0].u_reference.writes_done,
+                gen_reference[0].u_reference.reads_checked, gen_reference[0].u_reference.writes_checked,
+                gen_reference[0].u_reference.worst_read, gen_reference[0].u_reference.worst_write,
+                gen_reference[0].u_reference.worst_read_margin, gen_reference[0].u_reference.worst_write_margin);
+    report_core(1, gen_reference[1].u_reference.reads_done, gen_reference[1].u_reference.writes_done,
+                gen_reference[1].u_reference.reads_checked, gen_reference[1].u_reference.writes_checked,
+                gen_reference[1].u_reference.worst_read, gen_reference[1].u_reference.worst_write,
+                gen_reference[1].u_reference.worst_read_margin, gen_reference[1].u_reference.worst_write_margin);
+    report_core(2, gen_reference[2].u_reference.reads_done, gen_reference[2].u_reference.writes_done,
+                gen_reference[2].u_reference.reads_checked, gen_reference[2].u_reference.writes_checked,
+                gen_reference[2].u_reference.worst_read, gen_reference[2].u_reference.worst_write,
+                gen_reference[2].u_reference.worst_read_margin, gen_reference[2].u_reference.worst_write_margin);
+    report_core(3, gen_reference[3].u_reference.reads_done, gen_reference[3].u_reference.writes_done,
+                gen_reference[3].u_reference.reads_checked, gen_reference[3].u_reference.writes_checked,
+                gen_reference[3].u_reference.worst_read, gen_reference[3].u_reference.worst_write,
+                gen_reference[3].u_reference.worst_read_margin, gen_reference[3].u_reference.worst_write_margin);
+    $display("test %s: %0d cycles, %0d DFI commands, %0d bursts", test, cycle, dfi_commands, dfi_bursts);
+    if (total_failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures in test %s", total_failures, test);
+    $finish;
+  endtask
+
+  // the fabric's divider is held in reset with rst_n at this count, which sets its first clk_q edge 3, 2, 1 or 4
+  // cycles after the release
+  function automatic int power_up_offset();
+    case (test)
+      "workload": return 0;
+      "rotation": return 1;
+      "bank_starve": return 2;
+      "apb_reset": return 3;
+      "reset": return seed % 2 == 1 ? 2 : 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  // the configuration each test starts from
+  function automatic tb_config_t power_up_config();
+    tb_config_t c;
+    c = enabled_default();
+    case (test)
+      "random": begin
+        c.read_quota = 1 + $urandom_range(7);
+        c.write_quota = 1 + $urandom_range(7);
+        c.read_timer = 16 + $urandom_range(112);
+        c.write_timer = 16 + $urandom_range(112);
+        c.t_rcd = 3 + $urandom_range(3);
+        c.t_rp = 3 + $urandom_range(3);
+        c.t_rrd = 2 + $urandom_range(3);
+        c.t_faw = 9 + $urandom_range(10);
+        c.odt_enable = $urandom_range(1);
+        c.cas_latency = 3 + $urandom_range(2);
+        c.t_rddata_en = 1 + $urandom_range(6);
+      end
+      "rotation": begin
+        c.read_quota = 8;
+        c.write_quota = 8;
+        c.read_timer = 16;
+        c.write_timer = 16;
+      end
+      "limits": begin
+        c.t_rcd = 15;
+        c.t_rp = 15;
+        c.t_ras = 31;
+        c.t_rc = 63;
+        c.t_rrd = 15;
+        c.t_faw = 63;
+        c.t_wr = 15;
+        c.t_wtr = 15;
+        c.t_rtp = 15;
+        c.cas_latency = 5;
+        c.t_rfc = 255;
+        c.t_refi = 1365;
+        c.read_quota = 8;
+        c.write_quota = 8;
+        c.read_timer = 255;
+        c.write_timer = 255;
+        c.t_rddata_en = 15;
+      end
+      default:
+        ;
+    endcase
+    return c;
+  endfunction
+
+  function automatic tb_config_t enabled_default();
+    tb_config_t c;
+    c = default_config();
+    c.enable = 1;
+    return c;
+  endfunction
+
+  // tests
+  initial begin
+    rules = clamp_config(default_config());
+    odt_check = 1'b1;
+    read_offset_other = -1;
+    bound_check = 1'b1;
+    read_buffer_depth = 8;
+    bound_current = bound_terms(rules, 8, u_phy.READ_LATENCY);
+    bound_other = bound_current;
+    fabric_offset = 0;
+    fabric_hold_mode = 1'b0;
+    fabric_slip = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    watch_enable = 1'b0;
+    for (int c = 0; c < 4; c++)
+      traffic[c] = idle_traffic();
+    #1ns;
+    case (test)
+      "reset": watchdog_cycles = 160000;
+      "limits": watchdog_cycles = 100000;
+      default: watchdog_cycles = 80000;
+    endcase
+    power_up(power_up_config(), seed % 4, test != "random" && test != "ordering", power_up_offset());
+    case (test)
+      "workload": test_workload();
+      "random": test_random();
+      "rotation": test_rotation();
+      "ordering": test_ordering();
+      "bank_starve": test_bank_starve();
+      "reset": test_reset();
+      "apb_reset": test_apb_reset();
+      "limits": test_limits();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_test();
+  end
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_bursts;
+    longint bursts;
+    realtime start_time;
+    for (int i = 0; i < 4; i++)
+      traffic[i].mode = MODE_WORKLOAD;
+    wait_cycles(3000);
+    start_cycle = cycle;
+    start_bursts = dfi_bursts;
+    start_time = $realtime;
+    wait_cycles(20000);
+    bursts = dfi_bursts - start_bursts;
+    $display("FIGURE bursts_per_kcycle %0d", bursts * 1000 / (cycle - start_cycle));
+    $display("FIGURE workload_start_ns %0d", longint'(start_time / 1ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  task automatic test_random();
+    for (int i = 0; i < 4; i++) begin
+      random_traffic(i);
+      traffic[i].request_percent = 30 + $urandom_range(70);
+      traffic[i].write_percent = 20 + $urandom_range(60);
+      traffic[i].row_count = 2 + $urandom_range(6);
+      traffic[i].beat_delay_max = $urandom_range(3);
+    end
+    wait_cycles(25000);
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // DR-1: quotas of 8 and phase timers of 16, every core saturating
+  task automatic test_rotation();
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(25000);
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // DR-2: store then load to one address in consecutive clk_q cycles, and reads between a write request and its
+  // second beat
+  task automatic test_ordering();
+    // write, address (0 for a, 1 for b, 2 for the other bank), full strobe, beat delay, beat gap
+    int steps [13][5] = '{'{1, 0, 1, 0, 0}, '{0, 0, 0, 0, 0}, '{1, 0, 0, 3, 4}, '{0, 1, 0, 0, 0}, '{0, 0, 0, 0, 0},
+                          '{1, 1, 0, 5, 2}, '{0, 2, 0, 0, 0}, '{1, 1, 0, 0, 0}, '{1, 1, 0, 1, 1}, '{0, 1, 0, 0, 0},
+                          '{0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0}, '{0, 0, 0, 0, 0}};
+    for (int round = 0; round < 24; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        logic bank;
+        logic [27:0] address [3];
+        bank = 1'($urandom_range(1));
+        address[0] = core_address(bank, core * 4 + $urandom_range(1), $urandom_range(3));
+        address[1] = core_address(bank, core * 4 + $urandom_range(1), 4 + $urandom_range(3));
+        address[2] = core_address(!bank, core * 4 + 2, $urandom_range(7));
+        traffic[core].mode = MODE_SCRIPT;
+        for (int i = 0; i < 13; i++)
+          push(core, steps[i][0] != 0, address[steps[i][1]], 4'(round + i), random_burst(),
+               steps[i][2] != 0 ? 16'hffff : 16'($urandom), 0, steps[i][3] + (i == 0 ? round % 4 : 0),
+               steps[i][4] + (i == 0 ? round % 4 : 0));
+      end
+      wait_cycles(200);
+    end
+    wait_idle(20000);
+  endtask
+
+  // DR-3: one bank streams row hits while one read and one write wait in the core's other bank
+  task automatic test_bank_starve();
+    for (int core = 0; core < 4; core++) begin
+      traffic[core].mode = MODE_SCRIPT;
+      for (int i = 0; i < 320; i++) begin
+        if (i == 100)
+          push(core, 1'b0, core_address(1'b1, 40 + core, 9), 4'd9, '0, '0, 0, 0, 0);
+        else if (i == 200)
+          push(core, 1'b1, core_address(1'b1, 41 + core, 3), 4'd0, random_burst(), 16'hffff, 0, 0, 0);
+        else
+          push(core, 1'b0, core_address(1'b0, core, i % 128), 4'(i), '0, '0, 0, 0, 0);
+      end
+    end
+    wait_idle(30000);
+  endtask
+
+  // DR-4 and DR-6: rst_n alone in mid-traffic
+  localparam int RESET_HALF_WRITE = 0;
+  localparam int RESET_AFTER_WRITE = 1;
+  localparam int RESET_READ_RETURN = 2;
+
+  function automatic logic half_write_pending();
+    return u_core0.beats.size() == 1 || u_core1.beats.size() == 1 || u_core2.beats.size() == 1
+        || u_core3.beats.size() == 1;
+  endfunction
+
+  function automatic logic reads_in_flight();
+    return !gen_reference[0].u_reference.idle() || !gen_reference[1].u_reference.idle()
+        || !gen_reference[2].u_reference.idle() || !gen_reference[3].u_reference.idle();
+  endfunction
+
+  task automatic reset_event(int kind, int position, int hold_cycles, int release_position, logic hold);
+    longint start;
+    for (int i = 0; i < 4; i++) begin
+      random_traffic(i);
+      traffic[i].beat_delay_max = 6;
+    end
+    wait_cycles(1500);
+    start = cycle;
+    case (kind)
+      RESET_HALF_WRITE: begin
+        while (!(half_write_pending() && reads_in_flight()) && cycle - start < 20000)
+          wait_cycles(1);
+        if (!(half_write_pending() && reads_in_flight()))
+          fail("no half-delivered write with reads in flight to reset into");
+        drive_reset(1'b0, position);
+      end
+      RESET_AFTER_WRITE: begin
+        forever begin
+          @(posedge clk_ck);
+          #0.5ns;
+          if ((!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b100) || cycle - start > 20000)
+            break;
+        end
+        #0.5ns;
+        rst_n = 1'b0;
+      end
+      default: begin
+        forever begin
+          @(posedge clk_ck);
+          #1.5ns;
+          if (dfi_rddata_valid === 1'b1 || cycle - start > 20000)
+            break;
+        end
+        rst_n = 1'b0;
+      end
+    endcase
+    if (cycle - start > 20000)
+      fail($sformatf("reset case %0d found no moment to reset", kind));
+    $display("cycle %0d: rst_n low, case %0d, clk_q position %0d, for %0d cycles", cycle, kind, position, hold_cycles);
+    fabric_hold_mode = hold;
+    fabric_offset = release_position;
+    wait_cycles(hold_cycles);
+    drive_reset(1'b1, release_position);
+    wait_cycles(24);
+    check_status_after_reset();
+    configure(enabled_default());
+    for (int core = 0; core < 4; core++) begin
+      logic [27:0] a;
+      logic [27:0] b;
+      a = core_address(core % 2 == 1, core + 1, 5);
+      b = core_address(core % 2 == 0, core + 2, 6);
+      traffic[core].mode = MODE_SCRIPT;
+      push(core, 1'b0, b, 4'd1, '0, '0, 0, 0, 0);
+      push(core, 1'b1, a, 4'd2, random_burst(), 16'($urandom), 0, 0, 0);
+      push(core, 1'b0, a, 4'd3, '0, '0, 0, 0, 0);
+    end
+    wait_ready(40000);
+    wait_idle(5000);
+  endtask
+
+  task automatic test_reset();
+    // case, clk_q position of the first low sample, cycles low, release position or held count, fabric held
+    int odd_seed [3][5] = '{'{RESET_HALF_WRITE, 0, 20, 1, 1}, '{RESET_HALF_WRITE, 1, 5, 2, 0},
+                            '{RESET_AFTER_WRITE, 0, 24, 3, 0}};
+    int even_seed [3][5] = '{'{RESET_HALF_WRITE, 2, 30, 3, 1}, '{RESET_HALF_WRITE, 3, 8, 0, 0},
+                             '{RESET_READ_RETURN, 0, 2, 1, 0}};
+    for (int e = 0; e < 3; e++) begin
+      int event_row [5];
+      event_row = seed % 2 == 1 ? odd_seed[e] : even_seed[e];
+      reset_event(event_row[0], event_row[1], event_row[2], event_row[3], event_row[4] != 0);
+    end
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(2000);
+    stop_traffic();
+    wait_idle(20000);
+    check_phase_error();
+  endtask
+
+  // DR-11: a late change of the fabric's phase sets the sticky PHASE_ERROR, and rst_n clears it
+  task automatic check_phase_error();
+    logic [31:0] status;
+    watch_enable = 1'b0;
+    @(posedge clk_ck);
+    #1ns;
+    fabric_slip = 1'b1;
+    @(posedge clk_ck);
+    #1ns;
+    fabric_slip = 1'b0;
+    wait_cycles(64);
+    u_apb.read(ADDRESS_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h after the fabric's phase moved, expected PHASE_ERROR", status));
+    fabric_hold_mode = 1'b0;
+    drive_reset(1'b0, 0);
+    wait_cycles(8);
+    drive_reset(1'b1, 0);
+    wait_cycles(64);
+    u_apb.read(ADDRESS_STATUS, status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h after rst_n, expected PHASE_ERROR and INIT_DONE clear", status));
+  endtask
+
+  // DR-7 and presetn alone
+  task automatic test_apb_reset();
+    tb_config_t a;
+    tb_config_t b;
+    logic [31:0] value;
+    // presetn falls this many ns after the COMMIT write completes; -10 is inside its access phase
+    int offsets [7] = '{3, 23, 41, 66, 89, 131, -10};
+    a = enabled_default();
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(2000);
+
+    // presetn mid-traffic, then an access in the first cycle after it
+    @(posedge pclk);
+    #7ns;
+    presetn = 1'b0;
+    #33ns;
+    presetn = 1'b1;
+    u_apb.read(ADDRESS_CONTROL, value);
+    if (value[1:0] !== 2'b10)
+      fail($sformatf("CONTROL 0x%08h in the first access after presetn, expected the reset value", value));
+    check_config(clamp_config(default_config()));
+    wait_cycles(20);
+    u_apb.read(ADDRESS_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h after presetn, expected INIT_DONE", value));
+    wait_cycles(3000);
+    stop_traffic();
+    wait_idle(20000);
+
+    // presetn at several pclk offsets around a commit of new values
+    b = a;
+    b.odt_enable = 0;
+    b.t_rddata_en = 5;
+    b.t_rcd = 5;
+    b.t_rp = 6;
+    b.t_ras = 14;
+    b.t_rc = 20;
+    b.t_wr = 6;
+    b.read_quota = 3;
+    b.write_quota = 3;
+    for (int k = 0; k < 7; k++) begin
+      int seen_a;
+      int seen_b;
+      int odt_on;
+      int odt_off;
+      longint bursts;
+      configure(a);
+      write_config(b);
+      seen_a = reads_at_offset;
+      seen_b = reads_at_other_offset;
+      odt_on = writes_with_odt;
+      odt_off = writes_without_odt;
+      bursts = dfi_bursts;
+      rules = a;
+      rules.odt_enable = 0;
+      odt_check = 1'b0;
+      read_offset_other = b.t_rddata_en;
+      bound_other = bound_terms(b, read_buffer_depth, u_phy.READ_LATENCY);
+      bound_check = offsets[k] >= 0;
+      fork
+        u_apb.write(ADDRESS_COMMIT, 32'd1);
+        begin
+          if (offsets[k] < 0) begin
+            while (!(apb_psel && !apb_penable && apb_paddr == ADDRESS_COMMIT))
+              @(posedge pclk);
+            #(-offsets[k] * 1ns);
+          end else begin
+            while (!(apb_psel && apb_penable && apb_paddr == ADDRESS_COMMIT && apb_pready === 1'b1))
+              @(posedge pclk);
+            #(offsets[k] * 1ns);
+          end
+          presetn = 1'b0;
+          #27ns;
+          presetn = 1'b1;
+        end
+      join
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++)
+        random_traffic(i);
+      wait_cycles(2000);
+
+      // a COMMIT write caught in its access phase completes after the release and commits the reset values,
+      // whose ENABLE is clear
+      if (offsets[k] < 0) begin
+        $display("presetn in the access phase of the COMMIT write: %0d bursts with ENABLE clear", dfi_bursts - bursts);
+        if (dfi_bursts != bursts)
+          fail("READ or WRITE issued after a commit of the reset values");
+        configure(a);
+        wait_cycles(2000);
+      end
+      stop_traffic();
+      wait_idle(20000);
+      bound_check = 1'b1;
+      if (offsets[k] >= 0) begin
+        seen_a = reads_at_offset - seen_a;
+        seen_b = reads_at_other_offset - seen_b;
+        odt_on = writes_with_odt - odt_on;
+        odt_off = writes_without_odt - odt_off;
+        $display("presetn %0d ns after the commit: %0d reads with the old T_RDDATA_EN, %0d with the new, %0d writes with ODT, %0d without",
+                 offsets[k], seen_a, seen_b, odt_on, odt_off);
+        if (seen_a + seen_b == 0 || odt_on + odt_off == 0)
+          fail("no reads or writes to judge the configuration by");
+        else if (!((seen_b == 0 && odt_off == 0) || (seen_a == 0 && odt_on == 0)))
+          fail("the configuration after presetn mixes old and new fields");
+      end
+      wait_cycles(100);
+    end
+  endtask
+
+  // register ranges, a full bank queue and a full read buffer
+  task automatic test_limits();
+    tb_config_t low;
+    tb_config_t raw;
+    int issued_before;
+    int reads_before [4];
+    // core 0 fills bank 0 with row-missing writes and reads them back; core 1 holds rd_ready low
+    traffic[0].mode = MODE_SCRIPT;
+    for (int i = 0; i < 48; i++)
+      push(0, 1'b1, core_address(1'b0, i % 2, i / 2), 4'd0, random_burst(), 16'($urandom), 0, 0, 0);
+    for (int i = 0; i < 48; i++)
+      push(0, 1'b0, core_address(1'b0, i % 2, i / 2), 4'(i), '0, '0, 0, 0, 0);
+    random_traffic(1);
+    traffic[1].write_percent = 0;
+    traffic[1].rd_ready_percent = 0;
+    random_traffic(2);
+    random_traffic(3);
+    wait_cycles(3000);
+    for (int i = 0; i < 4; i++)
+      reads_before[i] = core_count(i, "reads");
+    wait_cycles(5000);
+    if (core_count(1, "issued") < read_buffer_depth)
+      fail($sformatf("core 1 issued only %0d READs with rd_ready low, read buffer depth %0d", core_count(1, "issued"),
+                     read_buffer_depth));
+    if (core_count(2, "reads") == reads_before[2] || core_count(3, "reads") == reads_before[3])
+      fail("cores 2 and 3 made no progress while core 1 held rd_ready low");
+    traffic[1].rd_ready_percent = 100;
+    traffic[1].mode = MODE_IDLE;
+    wait_cycles(20000);
+    stop_traffic();
+    wait_idle(40000);
+    $display("bank 0 held up to %0d requests, core 1 had up to %0d READs issued and not returned",
+             core_count(0, "deepest"), core_count(1, "issued"));
+    if (core_count(0, "deepest") < 32)
+      fail($sformatf("bank 0 held at most %0d requests, the queue was never full", core_count(0, "deepest")));
+
+    // values outside every range are stored as the nearest end
+    raw = '0;
+    raw.enable = 1;
+    raw.odt_enable = 0;
+    write_config(raw);
+    check_config(clamp_config(raw));
+    raw.t_rcd = 15;
+    raw.t_rp = 15;
+    raw.t_ras = 31;
+    raw.t_rc = 63;
+    raw.t_rrd = 15;
+    raw.t_faw = 63;
+    raw.t_wr = 15;
+    raw.t_wtr = 15;
+    raw.t_rtp = 15;
+    raw.cas_latency = 7;
+    raw.t_rfc = 255;
+    raw.t_refi = 2047;
+    raw.read_quota = 15;
+    raw.write_quota = 15;
+    raw.read_timer = 255;
+    raw.write_timer = 255;
+    raw.t_rddata_en = 15;
+    write_config(raw);
+    check_config(clamp_config(raw));
+
+    // the lower ends in operation; CAS_LATENCY stays at the value of the mode register
+    low = '0;
+    low.enable = 1;
+    low.cas_latency = 5;
+    configure(low);
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(10000);
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+endmodule
