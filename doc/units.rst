@@ -119,7 +119,7 @@ use it as an asynchronous reset, except the core-port outputs, which are registe
      - on the ``clk_ck`` edge after the first edge that samples ``rst_n`` low
    * - ``rst_drain_ck_n``
      - clk_ck
-     - ``dfi_cke``, ``dfi_odt``, ``dfi_dram_clk_disable``, write path (``clk_ck`` part)
+     - ``dfi_cke``, ``dfi_odt``, write path (``clk_ck`` part)
      - 16 ``clk_ck`` cycles after ``rst_ck_n``, so issued bursts finish
    * - ``rst_drain_h_n``
      - clk_h
@@ -140,8 +140,14 @@ use it as an asynchronous reset, except the core-port outputs, which are registe
 
 All of ``rst_ck_n`` to ``rst_q_n`` release together: once ``rst_n`` is sampled high and the drain is over, a hold
 counter waits 8 ``clk_ck`` cycles (two ``clk_q`` periods), the ``clk_ck`` resets release on the next edge that ends a
-cycle in which ``phase`` is 3, and the ``clk_h`` and ``clk_q`` resets release one edge later, on a ``clk_q`` edge. While
+cycle in which ``phase`` is 2, and the ``clk_h`` and ``clk_q`` resets release one edge later, on a ``clk_q`` edge. While
 the block is in reset the core ports' ``ready`` and ``valid`` outputs are low, and they stay low until ``init_done``.
+
+The reset registers take ``rst_n`` on clock edges, and the divided clocks follow the phase counter, which has no reset.
+After power-up each domain reset is therefore unknown for the first few edges, and the drain resets for about 20, until
+``rst_n`` and ``fabric_phase`` have passed the registers. The assertions in the RTL are disabled while their domain's
+reset is low or unknown (``rst_ck_n !== 1'b1``), so a four-state simulation does not check state that no reset has set
+yet.
 
 Descriptor queues
 -----------------

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was checked before design work by working concrete cases through it, and every case that failed changed the
+plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
+failure, and DR-11 to DR-13 the cases found by a second reading of the revised plan. Bench runs are those of
+:doc:`verification`, and results of runs and checks are recorded in ``runs/``. A covering test or run that does not
+exist yet, or that has no recorded result on the layout it needs, is marked open with the milestone that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A single rotation pointer, advanced every phase while read and write phases alternate, gives the read phases
+       only two of the four orders. With a large quota and a short read timer, two cores never issue a READ.
+     - high
+     - One rotation pointer per phase type, advanced at the start of each phase of that type.
+     - ``+test=rotation`` (quotas of 8, phase timers of 16, every core saturating, every request checked against the
+       latency bound), and the request-order model with its single-pointer fault.
+   * - DR-2
+     - A read accepted right after a write to the same address is enqueued before the write, which waits for its
+       beats, and returns old data. Beats placed at the tail seen at the first beat can also land in the wrong slot.
+     - high
+     - Each port enqueues in acceptance order, a request behind a write waits in the two-entry port queue until the
+       write is enqueued, and ``coreN_wr_ready`` is low unless a write waits for data.
+     - ``+test=ordering`` (a write then a read of one address in consecutive ``clk_q`` cycles, and reads of either
+       bank between a write request and its second beat), and the request-order model.
+   * - DR-3
+     - A core that keeps one bank full of row hits wins every CAS slot for that bank by index order, and a read in its
+       other bank waits without bound.
+     - medium
+     - A core whose two banks both have a ready CAS alternates between them.
+     - ``+test=bank_starve`` (row-hit reads streaming into one bank while a read and a write wait in the other,
+       checked against the bound), and the request-order model.
+   * - DR-4
+     - After ``rst_n`` in mid-write, a beat left on the core's side is taken as the first beat of the next write, and
+       every later write is one beat off. A reset that starts inside a ``clk_q`` cycle also drops ``ready`` long after
+       the ``clk_q`` edge, so a transfer can complete while the port is already in reset.
+     - high
+     - ``rst_n`` also resets the fabric's side of each port and transfers in progress are abandoned on both sides. The
+       ``clk_q`` logic enters and leaves reset only on ``clk_q`` edges, and the core-port outputs are ``clk_q``
+       registers reset through their data inputs.
+     - ``+test=reset`` with ``+seed=1`` and ``+seed=2`` (``rst_n`` with a write half delivered and reads in flight at
+       each of the four ``clk_q`` positions, then accesses from every core queued for the first cycle after
+       initialisation). Sign-off
+       timing of the core-port outputs is open until a layout passes sign-off.
+   * - DR-5
+     - The reset registers are in the scan chains and drive every flip-flop's reset, so shifting a 0 through them
+       clears all chains. The read buffer entry gates open only when shifted enables happen to be 1, and at depth 12
+       the flip-flops do not fit 15 chains of 500.
+     - high
+     - Reset wrappers hold every reset inactive while ``scan_mode`` is 1, every clock gate's test enable holds it open
+       in ``shift``, and 16 chains of at most 650 flip-flops are used.
+     - Scan shift simulation through every chain of the layout's netlist (``make check-scan``) and sign-off in mode
+       ``shift``, open until a full layout run records them. Chain count and length in the CI floorplan and
+       scan check.
+   * - DR-6
+     - A WRITE followed by ``rst_n`` one cycle later drops CKE and the write-data enables inside the burst, against
+       the DDR2 rule for CKE. A short reset during a read return leaves words that arrive with no read in flight and
+       shift every later burst.
+     - medium
+     - DFI commands turn to NOP at once, CKE and the data registers finish issued bursts (16 ``clk_ck``) before CKE
+       falls, read capture ignores ``dfi_rddata_valid`` until initialisation completes, and DRAM contents are stated
+       to be lost.
+     - ``+test=reset`` (``rst_n`` in the cycle after a WRITE, and for 2 cycles during a read return), with the DDR2
+       model failing CKE low in a burst and the reference model failing any stale word at a core.
+   * - DR-7
+     - ``presetn`` shortly after a commit clears the APB registers while the ``clk_ck`` side loads them two
+       synchroniser stages later, so the configuration takes defaults or a mix of old and new fields.
+     - medium
+     - The commit is a level request and acknowledge, idle after reset, and loads from a ``pclk`` holding register
+       that ``presetn`` does not reset and that is stable until acknowledged. A commit cut short takes effect whole or
+       not at all.
+     - ``+test=apb_reset`` (``presetn`` at six offsets after a COMMIT write of new values, traffic showing that old
+       and new values never mix, and ``presetn`` inside the COMMIT access).
+   * - DR-8
+     - The descriptor SRAM's slow-corner access (5.3 ns, 5.6 ns derated) into a ``clk_ck`` head register, with about
+       0.5 ns of wire to the centre, misses the 5.714 ns period by about 1.0 ns.
+     - high
+     - A ``clk_h`` capture register beside each descriptor SRAM. A refill then takes 5 ``clk_ck`` from its start,
+       the head and next registers cover it at the sustained rate, and the latency bound includes its worst case.
+     - Slow-corner timing of the first routed layout (run r01), in which the ``clk_h`` and ``clk_ck`` paths met setup
+       after the ECO round. Sign-off of these paths at both corners is open until a layout passes sign-off.
+   * - DR-9
+     - The root multiplexers and gates take 0.5 to 0.6 ns, not 0.3 ns, and the read buffer entry gates add about
+       0.6 ns, so the latest sinks reach about 2.8 ns derated against the 3.0 ns limit.
+     - low
+     - Budget revised, each port's entry gates placed on one short branch near the port, and insertion measured from
+       the first clock tree on.
+     - Insertion and skew check at both corners on every clock tree (``make check-clock-tree``). The first routed
+       layout (run r01) met the insertion and skew limits at the slow corner.
+   * - DR-10
+     - A first die of 2,250 x 1,500 um with a 40 um core inset gives 54% utilisation, not the starting 53%.
+     - low
+     - First die of about 2,270 x 1,515 um, sized again for 53% from every synthesized netlist.
+     - The CI floorplan check of the starting utilisation on the placed design.
+   * - H-1
+     - The two-port SRAM has no handling of a read and a write to one word in one cycle, so a refill that reads a
+       descriptor in the ``clk_h`` cycle of its write returns undefined data.
+     - high
+     - A slot is read only after the bank heads have taken the enqueue's write to it, at least two ``clk_h`` edges
+       after the SRAM latched that write. A descriptor whose bank has nothing older in the SRAM goes straight into the
+       head or next register.
+     - Checked only through its effect at the ports, by the reference model's data and order checks in every bench
+       run. A pipeline model with this invariant is open, closed at the trial netlist milestone.
+   * - H-2
+     - A ``clk_q`` request seen at two ``clk_h`` edges could be enqueued twice, and a one-cycle ``clk_ck`` pulse
+       could fall between two ``clk_h`` edges and be missed.
+     - high
+     - Every crossing between the related clocks follows the two rules of the phase counter. The enqueue acts on a
+       port once per ``clk_q`` period, and ``clk_ck`` signals into ``clk_h`` change only on edges that end a
+       ``phase[0]`` cycle.
+     - Checked only through its effect at the ports, by the reference model, which fails a CAS command with no
+       request queued and a request never served. A pipeline model is open, closed at the trial netlist milestone.
+   * - H-3
+     - A timing register at zero or at its maximum, or a phase timer long enough to hold refresh past the device's
+       limit, breaks a DDR2 rule.
+     - medium
+     - Every field has a legal range and a value outside it is stored as the nearest end. The ranges keep refresh
+       within the device's limit.
+     - ``+test=limits`` (every field at its maximum, every field written below and above its range and read back,
+       then traffic at every lower end), with the DDR2 model checking every spacing and the refresh interval.
+   * - H-4
+     - The SRAM inputs need up to about 1 ns of hold at the slow corner, which a register beside the macro misses.
+     - high
+     - Hold padding on every register that drives a macro input, repaired with 0.1 ns of margin at the slow corner.
+     - Hold repair of the first routed layout (run r01) at the slow corner in mode ``func``. The fast corner and mode
+       ``shift`` are open until a layout passes sign-off.
+   * - DR-11
+     - The fabric's ``clk_q`` phase does not reach the block, so the block's own divider can run on other ``clk_ck``
+       edges than the fabric's and the core ports sample on the wrong edges.
+     - high
+     - The ``fabric_phase`` input, to which the phase counter aligns while the block is in reset, and the sticky
+       STATUS.PHASE_ERROR after it.
+     - Every bench run but ``random`` and ``ordering`` holds the fabric's divider through reset at one of the four
+       counts, so every offset of ``fabric_phase`` against the release is run. ``+test=reset`` also makes a late phase
+       change, which must set PHASE_ERROR until the next ``rst_n``.
+   * - DR-12
+     - ``rst_n`` stops the divider, so ``clk_h`` and ``clk_q`` have no edges while ``rst_n`` is low and their
+       domains cannot enter reset.
+     - high
+     - The phase counter never stops. The block drains for 16 ``clk_ck`` after reset asserts and holds reset for 8
+       to 11 ``clk_ck`` after the release, so every domain sees its own reset edges.
+     - ``+test=reset`` and ``+test=apb_reset`` (each reset alone in mid-traffic), and the four-state simulation of
+       the RTL in which no control output is unknown after reset (``make check-reset``).
+   * - DR-13
+     - A write to a bank whose 32 slots are all taken is given the slot of an older write that still waits, and its
+       beats overwrite that write's data.
+     - high
+     - A slot is reserved before the first beat and released 4 ``clk_ck`` after its CAS command, and the head and
+       next registers count among the 32.
+     - ``+test=limits`` (one bank filled with row-missing writes until its queue holds 32, then read back), and the
+       request-order model with its early-release faults.
