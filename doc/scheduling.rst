@@ -449,7 +449,7 @@ cycle between two commands.
      -
    * - 2
      - NOP with CKE low
-     - 35,000 cycles (200 us)
+     - 35,002 cycles (200 us)
    * - 3
      - NOP with CKE high
      - 71 cycles (400 ns)
@@ -518,17 +518,19 @@ The write recovery field serves only auto-precharge, which the controller does n
 no effect on the spacings. A commit that changes CAS_LATENCY or ODT_ENABLE after initialisation does not rewrite the
 mode registers. It takes effect in the device at the next initialisation, after the next ``rst_n``.
 
-``dfi_dram_clk_disable`` is high only while ``dfi_cke`` is low and the initialisation has not started, so the DRAM
-clock runs during the 200 us wait. When CONTROL.ENABLE is cleared after initialisation, no new phase starts, the phase
-in progress ends, and refresh continues.
+``dfi_dram_clk_disable`` is high only while ``dfi_cke`` is low and the initialisation has not started, so the DRAM clock
+runs during the 200 us wait. It is registered from ``dfi_cke`` and rises no earlier than the cycle after ``dfi_cke``
+falls, because the device must register CKE low on a running clock. When CONTROL.ENABLE is cleared after initialisation,
+no new phase starts, the phase in progress ends, and refresh continues.
 
 Reset
 -----
 
 ``rst_ck_n`` resets the scheduler, the bank machines, the bank heads and ``dmc_init``. The command register then holds
-NOP from the edge on which ``rst_ck_n`` asserts, and no ``pop``, issue or reserve signal is high. ``dfi_cke``, ``dfi_odt``
-and ``dfi_dram_clk_disable`` are reset by ``rst_drain_ck_n`` instead, 16 cycles later (Units and their connections,
-Resets). Until then ``dfi_cke`` keeps its value, ``dfi_odt`` stays high until WL + 2 cycles after the last WRITE, and
-the write bursts already issued finish. At ``rst_drain_ck_n`` ``dfi_cke`` and ``dfi_odt`` fall and
-``dfi_dram_clk_disable`` rises. It stays high after release until the initialisation starts. The initialisation then
-runs again from step 1 once a commit sets ENABLE.
+NOP from the edge on which ``rst_ck_n`` asserts, and no ``pop``, issue or reserve signal is high. ``dfi_cke`` and
+``dfi_odt`` are reset by ``rst_drain_ck_n`` instead, 16 cycles later (Units and their connections, Resets). Until then
+``dfi_cke`` keeps its value, ``dfi_odt`` stays high until WL + 2 cycles after the last WRITE, and the write bursts
+already issued finish. At ``rst_drain_ck_n`` ``dfi_cke`` and ``dfi_odt`` fall, and ``dfi_dram_clk_disable`` rises one
+cycle later. That register has no reset, so it follows ``dfi_cke`` and the reset value of the clock stop request in
+``dmc_init``. It stays high after release until the initialisation starts. The initialisation then runs again from step
+1 once a commit sets ENABLE.

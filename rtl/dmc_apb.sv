@@ -231,10 +231,10 @@ module dmc_apb
   end
 
   // invariants
-  holding_stable : assert property (@(posedge pclk) disable iff (!rst_n)
+  holding_stable : assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
     !commit_idle |=> $stable(commit_holding));
 
-  request_until_acknowledge : assert property (@(posedge pclk) disable iff (!rst_n)
+  request_until_acknowledge : assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
     $fell(commit_request) |-> $past(acknowledge_sync));
 
 endmodule

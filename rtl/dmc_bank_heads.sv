@@ -206,11 +206,11 @@ module dmc_bank_heads
       end
     end
 
-    assert property (@(posedge clk_ck) disable iff (!rst_ck_n) push |-> !(head_valid[b] && next_valid[b]) || pop[b]);
-    assert property (@(posedge clk_ck) disable iff (!rst_ck_n) pop[b] |-> head_valid[b]);
-    assert property (@(posedge clk_ck) disable iff (!rst_ck_n) bypass |-> descriptor_write_index == read_index[b]);
-    assert property (@(posedge clk_ck) disable iff (!rst_ck_n) take && descriptor_write_bank == 3'(b) |-> stored[b] + 6'(head_valid[b]) + 6'(next_valid[b]) + 6'(in_flight[b]) < 6'd32);
-    assert property (@(posedge clk_ck) disable iff (!rst_ck_n) fetch_here |-> stored[b] != 6'd0);
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) push |-> !(head_valid[b] && next_valid[b]) || pop[b]);
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) pop[b] |-> head_valid[b]);
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) bypass |-> descriptor_write_index == read_index[b]);
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) take && descriptor_write_bank == 3'(b) |-> stored[b] + 6'(head_valid[b]) + 6'(next_valid[b]) + 6'(in_flight[b]) < 6'd32);
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) fetch_here |-> stored[b] != 6'd0);
   end
 
   // slot release, 4 or 5 cycles after the CAS, on a clk_h edge
@@ -247,7 +247,7 @@ module dmc_bank_heads
     end
   end
 
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) $onehot0(pop));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) h_edge |-> !(release_valid[2] && release_valid[3]));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) $onehot0(pop));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) h_edge |-> !(release_valid[2] && release_valid[3]));
 
 endmodule

@@ -2,11 +2,18 @@ module dmc_bank_machine
   import dmc_pkg::*;
 (
   input  logic        clk_ck,
+  // the reset also disables the assertions
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_ck_n,
+  /* verilator lint_on SYNCASYNCNET */
+  /* verilator lint_off UNUSEDSIGNAL */
   input  config_t     config_ck,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        head_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  descriptor_t head,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pop,
 
   input  logic        issue_activate,
@@ -145,12 +152,12 @@ module dmc_bank_machine
   end
 
   // command checks
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) issue_activate |-> !open && rp_count == 4'd0 && rc_count == 6'd0);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) issue_cas |-> open && row_hit && rcd_count == 4'd0);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) issue_read |-> head_valid && !head.write);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) issue_write |-> head_valid && head.write);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) issue_precharge |-> open && head_valid && !row_hit && ras_count == 5'd0 && rtp_count == 5'd0 && wr_count == 5'd0);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) $onehot0({issue_activate, issue_precharge, issue_cas, issue_precharge_all}));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) issue_precharge_all |-> !open || (ras_count == 5'd0 && rtp_count == 5'd0 && wr_count == 5'd0));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) issue_activate |-> !open && rp_count == 4'd0 && rc_count == 6'd0);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) issue_cas |-> open && row_hit && rcd_count == 4'd0);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) issue_read |-> head_valid && !head.write);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) issue_write |-> head_valid && head.write);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) issue_precharge |-> open && head_valid && !row_hit && ras_count == 5'd0 && rtp_count == 5'd0 && wr_count == 5'd0);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) $onehot0({issue_activate, issue_precharge, issue_cas, issue_precharge_all}));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) issue_precharge_all |-> !open || (ras_count == 5'd0 && rtp_count == 5'd0 && wr_count == 5'd0));
 
 endmodule

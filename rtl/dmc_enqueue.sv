@@ -212,25 +212,25 @@ module dmc_enqueue
 
   // invariants
   for (genvar b = 0; b < BANKS; b++) begin : bank_checks
-    count_in_range: assert property (@(posedge clk_h) disable iff (!rst_h_n)
+    count_in_range: assert property (@(posedge clk_h) disable iff (rst_h_n !== 1'b1)
       count[b] <= COUNT_BITS'(QUEUE_DEPTH));
 
-    no_reserve_when_full: assert property (@(posedge clk_h) disable iff (!rst_h_n)
+    no_reserve_when_full: assert property (@(posedge clk_h) disable iff (rst_h_n !== 1'b1)
       reserve_bank[b] |-> count[b] != COUNT_BITS'(QUEUE_DEPTH));
 
-    release_of_reserved: assert property (@(posedge clk_h) disable iff (!rst_h_n)
+    release_of_reserved: assert property (@(posedge clk_h) disable iff (rst_h_n !== 1'b1)
       release_bank[b] |-> count[b] != '0);
   end
 
   for (genvar p = 0; p < CORES; p++) begin : port_checks
-    write_descriptor_has_slot: assert property (@(posedge clk_h) disable iff (!rst_h_n)
+    write_descriptor_has_slot: assert property (@(posedge clk_h) disable iff (rst_h_n !== 1'b1)
       grant_write[p] && request_descriptor[p].write |-> reserved[p] && request_data_done[p]);
 
-    no_action_in_second_cycle: assert property (@(posedge clk_h) disable iff (!rst_h_n)
+    no_action_in_second_cycle: assert property (@(posedge clk_h) disable iff (rst_h_n !== 1'b1)
       phase[1] |-> !want_slot[p] && !grant_write[p]);
   end
 
-  staged_slot_free: assert property (@(posedge clk_h) disable iff (!rst_h_n)
+  staged_slot_free: assert property (@(posedge clk_h) disable iff (rst_h_n !== 1'b1)
     staged_valid |-> !first_grant);
 
 endmodule

@@ -3,7 +3,9 @@ module dmc_init
 (
   input  logic                 clk_ck,
   input  logic                 rst_ck_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  config_t              config_ck,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 dfi_init_complete,
 
   output logic                 init_done,
@@ -15,8 +17,8 @@ module dmc_init
   output logic                 init_clock_stop
 );
 
-  // 200 us with CKE low and 400 ns after CKE rises, at 5.714 ns
-  localparam logic [15:0] POWER_UP_CYCLES = 16'd35000;
+  // 200 us with CKE low and 400 ns after CKE rises, at 5.714 ns; 35,000 cycles would be 10 ns short
+  localparam logic [15:0] POWER_UP_CYCLES = 16'd35002;
   localparam logic [15:0] CKE_CYCLES = 16'd71;
   localparam logic [15:0] MODE_CYCLES = 16'd2;
   localparam logic [7:0]  DLL_CYCLES = 8'd200;

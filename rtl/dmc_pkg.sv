@@ -43,7 +43,6 @@ package dmc_pkg;
   } config_t;
 
   // DFI command, as {cs_n, ras_n, cas_n, we_n}
-  localparam logic [3:0] COMMAND_DESELECT = 4'b1111;
   localparam logic [3:0] COMMAND_NOP = 4'b0111;
   localparam logic [3:0] COMMAND_ACTIVATE = 4'b0011;
   localparam logic [3:0] COMMAND_READ = 4'b0101;

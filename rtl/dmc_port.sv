@@ -221,22 +221,22 @@ module dmc_port
   no_accept_in_reset: assert property (@(posedge clk_q)
     !rst_q_n |-> !core_req_ready && !core_wr_ready && !core_rd_valid);
 
-  beat_needs_slot: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  beat_needs_slot: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     beat_accept |-> slot_held && queue_head.write && beat_count != 2'd2);
 
-  queue_no_overflow: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  queue_no_overflow: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     push |-> queue_count != 2'd2 || pop);
 
-  taken_has_head: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  taken_has_head: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     request_taken |-> request_valid && !slot_granted && (!queue_head.write || request_data_done));
 
-  granted_to_waiting_write: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  granted_to_waiting_write: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     slot_granted |-> request_valid && queue_head.write && !slot_held);
 
-  beat_from_filled_entry: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  beat_from_filled_entry: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     first_taken && init_done |-> drain_valid);
 
-  read_data_stable: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  read_data_stable: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     core_rd_valid && !core_rd_ready && init_done |=> core_rd_valid && $stable(core_rd_data) && $stable(core_rd_last));
 
 endmodule

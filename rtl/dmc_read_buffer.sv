@@ -123,22 +123,22 @@ module dmc_read_buffer
     return offset < int'(used);
   endfunction
 
-  used_in_range: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  used_in_range: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     used <= USED_BITS'(DEPTH));
 
-  reserve_only_offered: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  reserve_only_offered: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     entry_reserve |-> entry_free);
 
-  fill_only_reserved: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  fill_only_reserved: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     fill_valid && fill_core == 2'(CORE) |-> in_use(fill_entry) && !filled[fill_entry]);
 
-  following_in_step: assert property (@(posedge clk_q) disable iff (!rst_q_n)
+  following_in_step: assert property (@(posedge clk_q) disable iff (rst_q_n !== 1'b1)
     following_pointer == next_entry(drain_pointer));
 
-  release_only_filled: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  release_only_filled: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     release_entry |-> filled[drain_pointer] && used != '0);
 
-  fill_not_released: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  fill_not_released: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     fill_valid && fill_core == 2'(CORE) && release_entry |-> fill_entry != drain_pointer);
 
 endmodule

@@ -146,16 +146,16 @@ module dmc_read_path
   end
 
   // invariants
-  flight_no_underflow: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  flight_no_underflow: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     word_valid && init_done |-> flight_count != '0);
 
-  flight_no_overflow: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  flight_no_overflow: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     read_issue_valid |-> flight_count != (FLIGHT_BITS + 1)'(FLIGHT_DEPTH) || complete);
 
-  reads_four_apart: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  reads_four_apart: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     read_issue_valid |-> issue_history[3:1] == '0);
 
-  rddata_en_legal: assert property (@(posedge clk_ck) disable iff (!rst_ck_n)
+  rddata_en_legal: assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1)
     t_rddata_en != 4'd0);
 
 endmodule

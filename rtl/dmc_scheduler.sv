@@ -8,7 +8,9 @@ module dmc_scheduler
   input  logic                              rst_ck_n,
   input  logic                              rst_drain_ck_n,
   input  logic                              phase_odd,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  config_t                           config_ck,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                              init_done,
   input  logic [3:0]                        init_command,
@@ -628,11 +630,15 @@ module dmc_scheduler
   always_ff @(posedge clk_ck or negedge rst_drain_ck_n) begin
     if (!rst_drain_ck_n) begin
       dfi_cke <= 1'b0;
-      dfi_dram_clk_disable <= 1'b1;
     end else begin
       dfi_cke <= dfi_cke || init_cke;
-      dfi_dram_clk_disable <= init_clock_stop && !dfi_cke;
     end
+  end
+
+  // no reset here: the DRAM clock must still run on the edge that registers CKE low, so the stop follows the
+  // registered CKE by a cycle, also when the drain reset clears CKE
+  always_ff @(posedge clk_ck) begin
+    dfi_dram_clk_disable <= init_clock_stop && !dfi_cke;
   end
 
   // command checks
@@ -644,16 +650,16 @@ module dmc_scheduler
   assign command_write = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} == COMMAND_WRITE;
   assign command_activate = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} == COMMAND_ACTIVATE;
 
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) (command_read || command_write) |-> !$past(command_read || command_write, 1) && !$past(command_read || command_write, 2) && !$past(command_read || command_write, 3));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) command_write |-> phase_odd);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) command_activate && init_done |-> !$past(command_activate, 1));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) $onehot0({close_fire, refresh_fire, cas_fire, precharge_fire, activate_fire}));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) activate_fire |-> rrd_count == 4'd0 && faw_count[faw_pointer] == 6'd0);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) read_fire |-> wtr_count == 5'd0 && (!config_ck.odt_enable || (!dfi_odt && !$past(dfi_odt))));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) write_fire |-> rtw_count == 4'd0 && (!config_ck.odt_enable || (dfi_odt && $past(dfi_odt))));
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) cas_fire |-> cas_count == 2'd0 && (quota_left & core_grant) != '0);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) read_fire |-> (entry_free & core_grant) != '0);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) refresh_owed <= 4'd8);
-  assert property (@(posedge clk_ck) disable iff (!rst_ck_n) (cas_fire || precharge_fire || activate_fire) |-> init_done && refresh_state == REFRESH_IDLE);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) (command_read || command_write) |-> !$past(command_read || command_write, 1) && !$past(command_read || command_write, 2) && !$past(command_read || command_write, 3));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) command_write |-> phase_odd);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) command_activate && init_done |-> !$past(command_activate, 1));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) $onehot0({close_fire, refresh_fire, cas_fire, precharge_fire, activate_fire}));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) activate_fire |-> rrd_count == 4'd0 && faw_count[faw_pointer] == 6'd0);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) read_fire |-> wtr_count == 5'd0 && (!config_ck.odt_enable || (!dfi_odt && !$past(dfi_odt))));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) write_fire |-> rtw_count == 4'd0 && (!config_ck.odt_enable || (dfi_odt && $past(dfi_odt))));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) cas_fire |-> cas_count == 2'd0 && (quota_left & core_grant) != '0);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) read_fire |-> (entry_free & core_grant) != '0);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) refresh_owed <= 4'd8);
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) (cas_fire || precharge_fire || activate_fire) |-> init_done && refresh_state == REFRESH_IDLE);
 
 endmodule

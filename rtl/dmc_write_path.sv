@@ -117,13 +117,13 @@ module dmc_write_path
   end
 
   // invariants
-  write_on_h_edge : assert property (@(posedge clk_ck) disable iff (!rst_drain_ck_n)
+  write_on_h_edge : assert property (@(posedge clk_ck) disable iff (rst_drain_ck_n !== 1'b1)
     write_issue_valid |-> phase == 2'd1 || phase == 2'd3);
 
-  write_spacing : assert property (@(posedge clk_ck) disable iff (!rst_drain_ck_n)
+  write_spacing : assert property (@(posedge clk_ck) disable iff (rst_drain_ck_n !== 1'b1)
     write_issue_valid |-> write_age[2:0] == 3'd0);
 
-  one_beat_per_edge : assert property (@(posedge clk_h) disable iff (!rst_drain_h_n)
+  one_beat_per_edge : assert property (@(posedge clk_h) disable iff (rst_drain_h_n !== 1'b1)
     !(first_valid && second_valid));
 
 endmodule
