@@ -5,20 +5,24 @@ BUILD = build/$(DESIGN)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
+include checks/checks.mk
 
 export DESIGN THREADS BUILD REPORTS
 export SDC_FILES = constraints/func.sdc
 
 RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-COMMON = flow/setup.tcl flow/settings.tcl flow/report_timing.tcl tools/hooks.tcl $(CONSTRAINTS)
+COMMON = flow/setup.tcl flow/settings.tcl flow/report_timing.tcl flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place equiv check-flow \
-  check-floorplan check-cases picture early signoff-ci ci clean FORCE
+.PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts global_route detail_route \
+  hold_func_fast hold_shift_slow hold_shift_fast route eco_func_slow eco_func_fast eco_shift_slow eco_shift_fast\
+  eco final gds check-gds-case views signoff equiv check-flow \
+  check-floorplan check-cases picture final-picture early signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # a stamp holds the hashes of a step's inputs and its settings, and is rewritten only when they change, so a
 # step is redone when the content of an input changes and not when only its date does
@@ -45,10 +49,10 @@ synth: $(BUILD)/synth.v
 # (INPUT_DB, or NETLIST for the first stage) and the constraints, and ends with write_db $::env(OUTPUT_DB)
 define layout_stage
 $(BUILD)/$(1).sum: flow/$(2).tcl $(3) $(COMMON) FORCE
-	$$(call stamp,$(1))
+	$$(call stamp,$(1) $(4))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
-	STAGE=$(1) INPUT_DB=$(filter %.odb,$(3)) NETLIST=$(filter %.v,$(3)) OUTPUT_DB=$$@.part \
+	$(4) STAGE=$(1) INPUT_DB=$(filter %.odb,$(3)) NETLIST=$(filter %.v,$(3)) OUTPUT_DB=$$@.part \
 	  $$(pnr_command) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	mv $$@.part $$@
 
@@ -61,6 +65,80 @@ $(eval $(call layout_stage,pdn,pdn,$(BUILD)/scan_insert.odb))
 $(eval $(call layout_stage,global_place,place,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,detail_place,place,$(BUILD)/scan_stitch.odb))
+
+# clock tree and timing repair in func at the slow corner, then hold of each other mode and corner in a session
+# of its own
+FAST = CORNER=fast
+SHIFT = SDC_FILES=constraints/shift.sdc
+HOLD_ONLY = ECO_HOLD_ONLY=1
+$(eval $(call layout_stage,cts,cts,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,hold_func_fast,hold,$(BUILD)/cts.odb,$(FAST)))
+$(eval $(call layout_stage,hold_shift_slow,hold,$(BUILD)/hold_func_fast.odb,$(SHIFT)))
+$(eval $(call layout_stage,hold_shift_fast,hold,$(BUILD)/hold_shift_slow.odb,$(SHIFT) $(FAST)))
+
+# routing
+$(eval $(call layout_stage,global_route,global_route,$(BUILD)/hold_shift_fast.odb))
+$(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route.odb))
+
+# ECO rounds on the routed layout, one mode and corner each, then the final database, DEF and netlist
+$(eval $(call layout_stage,eco_func_slow,eco,$(BUILD)/detail_route.odb))
+$(eval $(call layout_stage,eco_func_fast,eco,$(BUILD)/eco_func_slow.odb,$(FAST) $(HOLD_ONLY)))
+$(eval $(call layout_stage,eco_shift_slow,eco,$(BUILD)/eco_func_fast.odb,$(SHIFT) $(HOLD_ONLY)))
+$(eval $(call layout_stage,eco_shift_fast,eco,$(BUILD)/eco_shift_slow.odb,$(SHIFT) $(FAST) $(HOLD_ONLY)))
+$(eval $(call layout_stage,final,final,$(BUILD)/eco_shift_fast.odb))
+
+eco: eco_shift_fast
+
+route: detail_route
+
+# the final stage writes the DEF and netlist beside its database
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+	test -s $@
+
+# layout stream: wires from the final DEF, cells and SRAMs from the kit's GDS
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$@.part > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $@.part $@
+
+gds: $(BUILD)/final.gds
+
+# the stream script must refuse a layout whose top cell is not the design's
+check-gds-case: $(BUILD)/final.def
+	! klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$(BUILD)/case.gds -rd top_cell=wrong_top \
+	  > $(LOGS)/case_gds.log 2>&1
+	grep -q '^error: expected the one top cell' $(LOGS)/case_gds.log
+	@echo "the stream script fails on its bad input"
+
+# hand-off views of the final layout; the Liberty views are timed without the input drivers, which the parent's
+# own cells replace
+VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+LIBERTY_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).lib.done))
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/%.lib.done: $(BUILD)/final.odb flow/views.tcl $(COMMON) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  VIEWS=$(VIEWS) VIEW_MODE=$$mode CORNER=$$corner SDC_FILES=$(VIEWS)/$$mode.sdc STAGE=views INPUT_DB=$< \
+	  $(pnr_command) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	touch $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl $(COMMON)
+	@mkdir -p $(@D)
+	VIEWS=$(VIEWS) STAGE=views INPUT_DB=$< $(pnr_command) flow/views.tcl > $(LOGS)/views.log 2>&1 \
+	  || { tail -20 $(LOGS)/views.log; exit 1; }
+
+views: $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).lef
+
+# sign-off of the whole layout, ECO included, then the project's own checks, which add their targets here
+PROJECT_CHECKS ?= own-checks
+signoff: gds views
+	signoff run signoff/$(DESIGN).toml
+	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) $(PROJECT_CHECKS))
 
 place: detail_place
 
@@ -107,12 +185,18 @@ picture: $(BUILD)/detail_place.odb
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
+# picture of the final layout
+final-picture: $(BUILD)/final.def
+	DEF=$< IMAGE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+
 # sign-off: constraints on the placed layout, and the sources and bench
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci:
 	bash .ci/run

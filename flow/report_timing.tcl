@@ -3,11 +3,18 @@ set prefix $::env(REPORTS)/$::env(STAGE)
 check_setup -verbose > ${prefix}_check_setup.rpt
 report_design_area > ${prefix}_area.rpt
 set cells 0
+set fill 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![$inst isBlock]} { incr cells }
+  if {[$inst isBlock]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+  } else {
+    incr cells
+  }
 }
 set count [open ${prefix}_cells.rpt w]
 puts $count "placed standard cells $cells"
+puts $count "fill cells $fill"
 close $count
 
 # worst slack and total negative slack of each path group, setup and hold
@@ -43,7 +50,7 @@ close $summary
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > ${prefix}_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > ${prefix}_hold_paths.rpt
-set related {clk_ck clk_h clk_q}
+set related [lmap clock {clk_ck clk_h clk_q} { expr {[llength [get_clocks -quiet $clock]] ? $clock : [continue]} }]
 set directions [open ${prefix}_directions.rpt w]
 foreach from $related {
   foreach to $related {

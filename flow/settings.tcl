@@ -32,3 +32,28 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
 set max_utilization 80
+
+# port buffers and clock tree
+set port_buffer sg13g2_buf_4
+set max_wire_length 1000
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set cts_ndr root_only
+set hold_margin 0.1
+set hold_margin_fast 0.05
+
+# global routing, capacity kept back per layer
+set route_adjustments {Metal1 0.15 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# detailed routing and fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4}
+set route_bottom Metal1
+set route_top Metal5
+
+# sign-off extraction rules, and the slacks under which an ECO round repairs
+# The setup margin stands in for the wire parasitics about 11% above nominal with which sign-off times the slow corner.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_hold_floor 0.0
+set eco_setup_margin 0.3

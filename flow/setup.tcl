@@ -5,9 +5,13 @@ set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 source flow/settings.tcl
 source tools/hooks.tcl
 
-# timing views, slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+# timing views, the slow corner unless CORNER names the fast one
+set corner slow_1p08V_125C
+if {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast"} {
+  set corner fast_1p32V_m40C
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_[string map {m40C m55C} $corner].lib
 
 # previous stage, or layout views and the netlist
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
@@ -21,17 +25,20 @@ if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
 }
 
 # a constraint that names nothing stops the stage, unless a check script collects them
-set sdc_unmatched {}
-foreach sdc $::env(SDC_FILES) {
-  with_output_to_variable messages { read_sdc $sdc }
-  puts -nonewline $messages
-  foreach line [regexp -all -inline -line {^.*not found.*$} $messages] {
-    lappend sdc_unmatched "$sdc: $line"
+proc read_constraints {} {
+  set ::sdc_unmatched {}
+  foreach sdc $::env(SDC_FILES) {
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    foreach line [regexp -all -inline -line {^.*not found.*$} $messages] {
+      lappend ::sdc_unmatched "$sdc: $line"
+    }
+  }
+  if {[llength $::sdc_unmatched] && !([info exists ::collect_unmatched] && $::collect_unmatched)} {
+    error "constraints name nothing: [lindex $::sdc_unmatched 0]"
   }
 }
-if {[llength $sdc_unmatched] && !([info exists collect_unmatched] && $collect_unmatched)} {
-  error "constraints name nothing: [lindex $sdc_unmatched 0]"
-}
+read_constraints
 
 # routing layers need the floorplan's tracks
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
@@ -40,3 +47,11 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 set_wire_rc -signal -layer $signal_rc_layer
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
+
+# extracted parasitics reach the timer only through a SPEF file
+proc extract_for_timing {spef} {
+  file mkdir [file dirname $spef]
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
+}

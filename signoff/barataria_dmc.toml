@@ -1,10 +1,13 @@
 include = "signoff/barataria_dmc.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/barataria_dmc"
+
 [files]
-synth = "build/barataria_dmc/synth.v"
-def = "build/barataria_dmc/final.def"
-gds = "build/barataria_dmc/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +56,40 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "presetn asserts the APB reset asynchronously and is released through the two-stage reset synchroniser in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.commit_request", "u_config.commit_acknowledge", "u_init.init_done", "u_clocks.phase_error"]
+reason = "commit request and acknowledge of the configuration handshake, and the status levels INIT_DONE and PHASE_ERROR, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.commit_holding"]
+to = ["u_config.config_ck"]
+reason = "the holding register is written only while no commit is pending and stays stable until acknowledged; the clk_ck copy loads it on the synchronised commit request"
+
+# the pclk chain ends on scan_out[15]; in func the chain is idle and the tester reads no scan output
+[[crossing]]
+scheme = "other"
+from = ["u_apb.apb_prdata*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan output of the pclk chain, observed only in shift, where every flip-flop runs on scan_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+  "core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]", "core0_req_addr[26]", "core0_req_addr[27]",
+  "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "core1_req_addr[26]", "core1_req_addr[27]",
+  "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]", "core2_req_addr[26]", "core2_req_addr[27]",
+  "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]", "core3_req_addr[26]", "core3_req_addr[27]"]
+reason = "no register has a field above bit 27; a request is one aligned 16-byte burst, so address bits 3 to 0 select nothing, and bits 27 and 26 are replaced by the port number"
+
+# the block's share of the specification's 2.5% static drop per rail; the top keeps 2.0%, since the drops add
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
+
+# the block has over 10,000 cells, so its decks run as at a release, without the kit's extra rules
+[decks]
+extra_rules = false

@@ -1,0 +1,122 @@
+Clock tree, routing and hand-off
+================================
+
+The layout after placement is built in stages that each read the previous stage's database and write their own
+under ``build/barataria_dmc/``. Timing repair runs in mode ``func`` at the slow corner, where setup binds, and hold is
+then repaired in each other mode and corner in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+     - Work
+   * - cts
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - port buffers, root cell group, clock trees, repair in func at the slow corner
+   * - hold_func_fast, hold_shift_slow, hold_shift_fast
+     - ``flow/hold.tcl``
+     - ``hold_*.odb``
+     - hold repair of one mode and corner
+   * - global_route
+     - ``flow/global_route.tcl``
+     - ``global_route.odb``
+     - global routes, repair on them, antenna diodes
+   * - detail_route
+     - ``flow/detail_route.tcl``
+     - ``detail_route.odb``
+     - fill cells, detailed routes on Metal1 to Metal5
+   * - eco_func_slow, eco_func_fast, eco_shift_slow, eco_shift_fast
+     - ``flow/eco.tcl``
+     - ``eco_*.odb``
+     - one round of repair on extracted parasitics, incremental routing, fill
+   * - final
+     - ``flow/final.tcl``
+     - ``final.odb``
+     - checks, extracted timing, ``final.def`` and ``final.v``
+
+``make gds`` then merges ``final.def`` with the kit's cell and SRAM layouts into ``final.gds`` (``flow/gds.py``),
+and ``make views`` writes the hand-off views. ``make signoff`` builds all of this and runs the sign-off command on
+it.
+
+Clock tree
+----------
+
+Every input port gets a buffer next to its pin, the clock inputs and the case-analysis inputs (``scan_en``,
+``scan_mode``) included, and every output port gets one before its pin. The two root muxes and the three root clock
+gates (Clocking, Clocks) are then placed side by side at the centre of the clk_ck, clk_h and clk_q registers, so
+the trunk runs from the ``clk_ck`` pin at the south centre to that group and the three trees start from one place.
+The trees have at most 8 sinks in each leaf cluster, which is the Liberty fanout limit of the cells, and the skew
+bound passed to the tree is 0.3 ns, half of the 0.6 ns per-domain limit of the specification.
+
+The root mux must not be copied by the tree. A copy takes ``scan_clk`` from its own branch, and in shift mode its
+registers are then clocked apart from those of the original mux, although the tree is balanced in func. The
+read-buffer entry gates of each port stand together near their port's entries after placement, so each port's gates
+form one short branch of the clk_ck tree.
+
+After the tree, design repair also cuts every wire longer than 1,000 um, because routed nets are not cut for length
+later and a scan input that ran 1.7 mm to the head of its chain was over its capacitance limit at the slow corner's
+maximum RC.
+
+The SRAM clock pins are sinks of the clk_h tree. They are the earliest sinks of that tree, so the clk_h skew is the
+largest of the three related clocks.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired to a slack of 0.1 ns at the slow corner and 0.05 ns at the fast corner. The slow corner's margin
+covers the SRAM inputs, whose library hold time is about 0.93 ns and whose repaired slack moved by up to 0.5 ns
+between the estimated and the routed wires. Each mode and corner is repaired in a session of its own, because with
+both corners loaded a divided clock takes the slow corner's latency up to its gate at the fast corner too, which
+showed hold misses of up to 1.5 ns that no single-corner timing has.
+
+Routing
+-------
+
+Global routing keeps back part of each layer for the detailed router: 0.65 of Metal2, 0.5 of Metal3 and 0.15 of
+Metal1, Metal4 and Metal5. Metal2 carries the cells' pin access and the SRAM pins, so it is kept the most free.
+Antenna violations on the global routes are repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 30%. Fill
+cells (``sg13g2_fill_1``, ``_2`` and ``_4``) are placed before detailed routing. Decap cells are not used, because
+they break the Metal1 spacing rule M1.b beside some cells.
+
+Signals and clocks are routed on Metal1 to Metal5 on the floorplan's tracks. TopMetal1 and TopMetal2 carry only the
+power grid.
+
+ECO rounds
+----------
+
+Each ECO round reads the routed database, extracts its parasitics with the kit's extraction rules, or reads
+sign-off's SPEF of the same corner when ``ECO_SPEF_DIR`` names its folder, and repairs only when something misses.
+The func round at the slow corner repairs slew, capacitance, setup and hold, and repairs setup up to 0.3 ns
+because sign-off times that corner with wire parasitics about 11% above the flow's nominal extraction. The other
+rounds repair hold alone, because setup repair also trades spare slack for area, and in shift, where every path has
+most of 40 ns to spare, it removed buffers that func hold needs. A round removes the fill cells, repairs, legalises
+the new cells, routes the touched nets again, repairs the antenna violations that the new routes bring and routes
+once more, and fills the rows. A sign-off SPEF only matches the database that sign-off was run on, so it is
+given to the first round alone.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/barataria_dmc/views/``
+     - Content
+   * - ``barataria_dmc.lef``
+     - abstract of the block
+   * - ``barataria_dmc_func_slow_1p08V_125C.lib`` and the other three of modes func and shift at the slow and fast
+       corners
+     - timing model of one mode at one corner
+   * - ``barataria_dmc.v``
+     - final netlist
+   * - ``barataria_dmc.spef``
+     - parasitics extracted with the kit's rules
+   * - ``barataria_dmc.sdc``
+     - constraints of mode func as the layout was timed with them
+
+Each Liberty view is written from a session with one corner loaded and from a copy of the mode's SDC without its
+``set_driving_cell`` line, because the model would otherwise count the input driver into every arc and the parent
+supplies its own drivers.

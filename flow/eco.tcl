@@ -1,0 +1,74 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set reports $::env(REPORTS)
+set_thread_count $::env(THREADS)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast"} {
+  set hold_margin $hold_margin_fast
+}
+
+# parasitics of the routed layout: sign-off's SPEF of this corner where ECO_SPEF_DIR names its folder, else extraction
+proc load_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" && !$::rerouted} {
+    read_spef $::env(ECO_SPEF_DIR)/$::corner.spef
+  } else {
+    extract_for_timing $::env(BUILD)/parasitics/$::env(STAGE).spef
+  }
+}
+
+proc misses {} {
+  dict create setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+
+set rerouted 0
+load_parasitics
+set stage $::env(STAGE)
+set ::env(STAGE) ${stage}_before
+source flow/report_timing.tcl
+set before [misses]
+puts "before the ECO: $before"
+
+# one round of incremental repair, only where something misses. Rounds of the other modes and corners repair hold
+# alone, because setup repair also trades slack for area and in shift it undid func hold buffers.
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+set missed [expr {[dict get $before hold] < $eco_hold_floor}]
+if {!$hold_only && ([dict get $before setup] < $eco_setup_margin || [dict get $before slew] > 0 ||
+    [dict get $before capacitance] > 0)} {
+  set missed 1
+}
+if {$missed} {
+  remove_fillers
+  global_route -start_incremental
+  if {!$hold_only} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental
+  set rerouted 1
+  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+    -output_drc $reports/${stage}_drc.rpt
+
+  # rerouted nets can break antenna rules again, as a net into an SRAM address pin did
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement -max_displacement $max_displacement
+  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+    -output_drc $reports/${stage}_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose -report_file_name $reports/${stage}_placement.rpt
+  load_parasitics
+} else {
+  puts "nothing misses, the routed layout is kept as it is"
+}
+
+set ::env(STAGE) $stage
+source flow/report_timing.tcl
+source flow/report_clocks.tcl
+puts "after the ECO: [misses]"
+
+write_db $::env(OUTPUT_DB)

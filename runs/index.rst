@@ -1,0 +1,68 @@
+Layout runs
+===========
+
+Each run that decided something about the layout after placement has a page of its own. WNS, TNS and hold are in
+ns, func mode at the slow corner unless the page says otherwise. Overflow counts the gcell edges over the adjusted
+capacity after global routing that have no free track. DRC counts the router's markers on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit or state
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - :doc:`r01_first_route`
+     - 2026-12-20
+     - 7d67cd8 with the new stages, func repair only
+     - GDS, whole sign-off stopped in the extra DRC rules (slack: one hold miss)
+     - 0.87
+     - 0.000
+     - 0.10
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r02_modes_corners`
+     - 2026-12-20
+     - r01 with hold by mode and corner, port buffers, extracted ECO
+     - GDS, views, sign-off of slack, electrical, clocks and routing (FAIL: one capacitance pin)
+     - 0.65
+     - 0.000
+     - 0.19
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r03_long_wires_eco_margin`
+     - 2026-12-20
+     - r02 on the RTL after 6c60dc0, long wires cut, ECO setup margin
+     - GDS, views, whole sign-off (FAIL: structure, crossings, antenna, record)
+     - 0.41 (sign-off 0.04)
+     - 0.000
+     - 0.23 (sign-off 0.08)
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r04_eco_antennas`
+     - 2026-12-20
+     - r03 with antenna repair after each ECO reroute
+     - GDS, views, whole sign-off (FAIL: bench, scan_clk period)
+     - 0.41 (sign-off 0.04)
+     - 0.000
+     - 0.23 (sign-off 0.08)
+     - 0
+     - 0
+     - 60% of the core
+
+.. toctree::
+   :hidden:
+
+   r01_first_route
+   r02_modes_corners
+   r03_long_wires_eco_margin
+   r04_eco_antennas
