@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -77,7 +77,8 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=apb_reset",
-      "+test=limits"
+      "+test=limits",
+      "+test=spacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
 
 # The checks read whatever the flow has left and never start a layout stage. The newest database after the clock
 # tree is used, and the placed one when there is none, on which the clock tree check fails.
-TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/,eco.odb detail_route.odb global_route.odb cts.odb)) \
+TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/,final.odb detail_route.odb global_route.odb cts.odb)) \
   $(BUILD)/detail_place.odb)
 FINAL_DB ?= $(TREE_DB)
 SCAN_DB ?= $(TREE_DB)
