@@ -186,8 +186,11 @@ picture: $(BUILD)/detail_place.odb
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # picture of the final layout
+# the README's picture is made by: make final-picture PICTURE=doc/layout.png PICTURE_WIDTH=640
+PICTURE ?= $(BUILD)/final.png
+PICTURE_WIDTH ?= 1200
 final-picture: $(BUILD)/final.def
-	DEF=$< IMAGE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	DEF=$< IMAGE=$(PICTURE) WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
