@@ -8,6 +8,7 @@ LOGS = $(BUILD)/logs
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include checks/checks.mk
+include model/model.mk
 
 export DESIGN THREADS BUILD REPORTS
 export SDC_FILES = constraints/func.sdc

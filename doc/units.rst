@@ -159,8 +159,9 @@ write-data SRAM pair (low 32 data bits in the first SRAM of the pair, high 32 in
 - The enqueue reserves a slot when a request reaches the head of its port's request queue. A bank with 32 reserved
   slots takes no more. A read's descriptor is written in the same step. A write's slot index goes back to the port,
   which then accepts the two beats into that slot; the descriptor is written after the second beat.
-- A slot counts as reserved from then until the bank heads release it, 4 ``clk_ck`` cycles after its CAS command, when a
-  write's second beat has been read. Head and next count among the 32.
+- A slot counts as reserved from then until the bank heads release it, on the first edge that ends a ``phase[0]``
+  cycle at least 4 ``clk_ck`` cycles after its CAS command (5 after a WRITE), when a write's second beat has been read.
+  Head and next count among the 32.
 - The bank heads keep their own read index for each bank. Descriptors are written and read in slot order, so that index
   always names the oldest descriptor that is not yet in the head or next registers.
 
@@ -171,7 +172,8 @@ Widths use ``dmc_pkg``. *R* is the number of read buffer entries (``READ_BUFFER_
 
 Enqueue to bank heads (``clk_h`` to ``clk_ck``). Registered in ``clk_h``, valid for one ``clk_h`` cycle; the heads take
 it once, on the ``clk_ck`` edge that ends a ``phase[0]`` cycle. The descriptor is in the SRAM after the next ``clk_h``
-edge, and the heads may bypass it into an empty head or next register.
+edge. The heads bypass it into the bank's first empty head or next register only when the bank has no older
+descriptor in the SRAM or on its way out of it, so descriptors reach the head in slot order.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +196,10 @@ edge, and the heads may bypass it into an empty head or next register.
 
 Bank heads to enqueue (``clk_ck`` to ``clk_h``). Registered in ``clk_ck``, changed only on edges that end a ``phase[0]``
 cycle, so each value lasts one ``clk_h`` period. At most one slot is released per ``clk_h`` period.
+
+Refill (``clk_h`` to ``clk_ck``, inside the bank heads). The head or next register takes the refill capture register
+one ``clk_ck`` edge after the ``clk_h`` edge that loaded it, an exception to the crossing rule above that the SRAM's
+timing allows, so a refill takes 5 ``clk_ck`` cycles from the edge that starts it.
 
 .. list-table::
    :header-rows: 1
