@@ -18,6 +18,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - Overflow
      - DRC count
      - Area
+   * - :doc:`r00_placement`
+     - 2026-12-20
+     - 7d67cd8
+     - detail_place, ideal clocks
+     - 1.44
+     - 0.000
+     - -0.64
+     - not routed
+     - not routed
+     - 59% of the core
    * - :doc:`r01_first_route`
      - 2026-12-20
      - 7d67cd8 with the new stages, func repair only
@@ -62,6 +72,7 @@ capacity after global routing that have no free track. DRC counts the router's m
 .. toctree::
    :hidden:
 
+   r00_placement
    r01_first_route
    r02_modes_corners
    r03_long_wires_eco_margin
