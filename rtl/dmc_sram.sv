@@ -49,4 +49,8 @@ module dmc_sram (
     .B_BIST_BM   (32'd0)
   );
 
+  // the macro has no read-write conflict handling, so a word is never read on the edge that writes it
+  no_read_of_written_word: assert property (@(posedge clk)
+    !(write_enable === 1'b1 && read_enable === 1'b1 && write_address === read_address));
+
 endmodule
