@@ -2,10 +2,10 @@ Verification
 ============
 
 The block is verified by one self-checking testbench, ``barataria_dmc_tb``, that drives every port of ``barataria_dmc``
-as the SoC would and judges only what is visible at the ports. It was written from the specification, without the
-RTL, and never looks inside the design. Each run is chosen with plusargs, and ``+period_ns`` sets the ``clk_ck``
-period. A run ends with ``BENCH PASS`` only when no check has failed, and stops 200 cycles after the first failure. A
-watchdog ends a run that exceeds its cycle budget.
+as the SoC would and judges only what is visible at the ports. Its checks follow the specification, and it never
+looks inside the design. Each run is chosen with plusargs, and ``+period_ns`` sets the ``clk_ck`` period. A run ends
+with ``BENCH PASS`` only when no check has failed, and stops 200 cycles after the first failure. A watchdog ends a run
+that exceeds its cycle budget.
 
 Testbench
 ---------
@@ -37,8 +37,9 @@ Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 ``clk_ck`` has the period given by ``+period_ns``. ``pclk`` runs at 20 ns with a start offset that depends on the test
-name and seed, so its phase against ``clk_ck`` differs between runs. ``scan_clk``, ``scan_mode``, ``scan_en`` and
-``scan_in`` are held at 0.
+name and seed, so its phase against ``clk_ck`` differs between runs. ``scan_en`` and ``scan_in`` are held at 0.
+``scan_mode`` and ``scan_clk`` are held at 0 except at the end of the ``spacing`` run, where ``clk_ck`` is stopped low,
+``scan_mode`` is raised and ``scan_clk`` runs at 40 ns. The APB driver then runs on ``scan_clk``.
 
 The fabric model gates ``clk_ck`` like a latch-based clock gate and drives ``fabric_phase`` high in every cycle that
 ends on its ``clk_q`` edge. The core drivers sample on that edge and drive 1 ns after it. In some runs the divider runs
@@ -70,11 +71,12 @@ taken from its own mode register. It also checks:
 - ODT as specified under On-die termination: high in the two cycles before every WRITE and until WL + 2 after it, low
   from every READ to CL + 2 after it, and always low with ODT_ENABLE clear or during initialisation;
 - the initialisation steps of Command scheduling, Initialisation, in order, with their mode register values, at least
-  35,000 cycles of running DRAM clock with CKE low, 400 ns before the first PRECHARGE ALL and 200 cycles from the DLL
+  35,002 cycles of running DRAM clock with CKE low, 400 ns before the first PRECHARGE ALL and 200 cycles from the DLL
   reset to the OCD default;
 - ``dfi_dram_clk_disable`` high only while CKE is low and was low in the cycle before, and never during
   initialisation;
-- after ``rst_n`` is sampled low, no command but NOP from the second edge after that sample.
+- after ``rst_n`` is sampled low, no command but NOP registered from the next edge on, on which ``rst_ck_n``
+  asserts.
 
 Storage holds every written burst by bank, row and column, with masked bytes kept. A burst that has not been written
 since the device last lost its contents reads as a pattern of its address and of the count of initialisations, so data
@@ -103,13 +105,34 @@ Latency bound
    start + L + 16 and 4 cycles after the core's previous second beat. The queue position *s* is counted by type at
    the start event. A request is not checked when its core held ``rd_ready`` low in the 1,000 cycles before its
    start event, or when the configuration has no bound (one refresh adds T_REFI or more). During a commit whose
-   outcome is open, the larger of the two bounds applies. The formula reproduces the worked example (986, 770 and
-   22,598 cycles).
+   outcome is open, the larger of the two bounds applies. Every run first checks that the formula reproduces the
+   worked example (1,998, 1,176 and 23,104 cycles, and 4,022 at T_REFI 682).
 
 Ports
-   Reads of the read buffer are counted: no more than R + 1 READs of a core may be issued and not yet returned. From
-   the first ``clk_q`` edge after the second edge at which ``rst_n`` is low, every ``ready`` and ``rd_valid`` must be
-   low until 2 cycles after the last initialisation command. No transfer is counted while ``rst_n`` is low.
+   Read buffer entries are counted per core. An entry is reserved by its READ and released on the ``clk_q`` edge
+   after the one that transfers its first beat, and a READ registered while R entries are reserved is an error. From
+   the first ``clk_q`` edge after the edge on which ``rst_ck_n`` asserts, which is the second edge at which ``rst_n``
+   is low, every ``ready`` and ``rd_valid`` must be low until 2 cycles after the last initialisation command. No
+   transfer is counted while ``rst_n`` is low.
+
+Command timing
+   In the ``spacing`` run one bank at a time reads or writes one row and then reads another, with no other traffic.
+   The PRECHARGE must be registered on the edge on which the last of these has passed: T_RAS after the ACTIVATE,
+   the READ-to-PRECHARGE and WRITE-to-PRECHARGE spacings, and 2 cycles (the flag pipeline of L_OPEN in Command
+   scheduling, Latency bound) after the row miss became head. The row miss becomes head in the cycle after the
+   first CAS, or 5 cycles after its acceptance if that is later, because a lone port is enqueued in the minimum of
+   4 cycles (Requests, Latencies). The ACTIVATE must be registered on the edge on which the last of T_RP, T_RC, T_RRD
+   and T_FAW has passed. A READ must follow its ACTIVATE within T_RCD + 4, which leaves 4 cycles for the flag
+   pipeline and a phase change. A step in which a refresh command appears is repeated with new rows, up to three
+   times.
+
+Phases
+   In the measured window of the ``workload`` run every core has reads and writes waiting, so read and write phases
+   alternate, and a core may issue no more than READ_QUOTA READs (WRITE_QUOTA WRITEs) between two CAS commands of the
+   other type. In the ``spacing`` run a core with row-hit reads queued in both banks drains its full read buffer, and
+   its READs must alternate between the banks while both have reads left. There, too, one core streams row-hit reads
+   while another has one row-hit write, and the WRITE must follow the READ before it within T_RTWB + 1 and the READ
+   after it within T_WTRB + 1, the extra cycle being the write alignment.
 
 Runs
 ----
@@ -125,7 +148,7 @@ Runs
    * - ``+test=workload``
      - Each core reads one of its banks and writes the other, sequentially, at its port's full rate, at the reset
        configuration. Prints ``FIGURE bursts_per_kcycle`` over 20,000 cycles after 3,000 cycles of warm-up, and the
-       window as ``workload_start_ns`` and ``workload_end_ns`` for power
+       window as ``workload_start_ns`` and ``workload_end_ns`` for power. The quotas are checked in that window
      - throughput
      - 60,000
    * - ``+test=random +seed=1``, ``+seed=2``
@@ -147,12 +170,15 @@ Runs
      - DR-3
      - 41,000
    * - ``+test=reset +seed=1``, ``+seed=2``
-     - ``rst_n`` alone in mid-traffic, three times per run: with a write half delivered and reads in flight at each
-       of the four ``clk_q`` positions, in the cycle after a WRITE, and for 2 cycles during a read return. After each,
-       a read, a write and a read of the written address from every core, waiting from before initialisation ends.
-       Then PHASE_ERROR after a late phase change, and its clearing by ``rst_n``
+     - ``rst_n`` alone in mid-traffic, four times per run: with a write half delivered and reads in flight at each
+       of the four ``clk_q`` positions, in the cycle after a WRITE, for 2 cycles during a read return, and with every
+       core taking a first read beat on the ``clk_q`` edge on which the ports' reset asserts (``+seed=1``) or on the
+       ``clk_q`` edge before (``+seed=2``). After each, a read, a write and a read of the written address from every
+       core, waiting from before initialisation ends. After the last, every core holds ``rd_ready`` low until its read
+       buffer holds exactly R reserved entries. Then PHASE_ERROR after a late phase change, and its clearing by
+       ``rst_n``
      - DR-4, DR-6, DR-11, DR-12
-     - 150,000 each
+     - 190,000 each
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic, then an access in the first cycle after it and the register reset values.
        Then ``presetn`` 3, 23, 41, 66, 89 and 131 ns after a COMMIT write of new values, each followed by traffic
@@ -164,25 +190,59 @@ Runs
    * - ``+test=limits``
      - Every timing field at its maximum, one bank filled with row-missing writes until its queue holds 32, a core
        holding ``rd_ready`` low until its read buffer is full while the others progress, every field written below
-       and above its range and read back clamped, then traffic at every lower end
+       and above its range and read back clamped, accesses outside the register map (``apb_pslverr`` high, read as
+       0, nothing changed) and a write to STATUS, then traffic at every lower end
      - DR-13, H-3
      - 79,000
+   * - ``+test=spacing``
+     - ``rst_n`` in the cycle after an ACTIVATE of bank 6 with T_RCD 15. After initialisation, the command timing
+       checks in every bank, after a READ and after a WRITE, at five settings of T_RP (3 to 14), T_RC (11 to 63),
+       T_RAS, T_RTP, T_WR (3 to 13) and T_RCD, the first of them on the first READ of each bank. Then bank
+       alternation and the turnarounds on every core. Last, ``scan_mode`` with ``clk_ck`` stopped: the phase counter must
+       run on ``scan_clk`` and set PHASE_ERROR, and ``rst_n`` and ``presetn`` must then reset neither STATUS nor the
+       registers
+     - DR-3, DR-5 in part
+     - 93,000
 
 Every run but ``random`` and ``ordering`` holds the fabric's divider with ``rst_n`` at power-up, at count 0
-(``workload``, ``limits``), 1 (``rotation``), 2 (``bank_starve``, ``reset +seed=1``) or 3 (``apb_reset``,
+(``workload``, ``limits``), 1 (``rotation``, ``spacing``), 2 (``bank_starve``, ``reset +seed=1``) or 3 (``apb_reset``,
 ``reset +seed=2``), and the first reset of each reset run holds it at 1 or 3, so every offset of ``fabric_phase``
 against the release is run (DR-11).
 
-Every run starts with a power-up, a commit with ENABLE set and the full initialisation of 35,000 cycles, which is most
-of its length, and each reset run repeats it three times. The ten runs simulate 779,000 ``clk_ck`` cycles. Built with
-Verilator 5.046 (``--binary --timing``) and run to their ends on the shared development machine, they took 12.4 s
-together, between 0.55 s (``ordering``) and 2.3 s (``reset +seed=2``).
+Every run starts with a power-up, a commit with ENABLE set and the full initialisation of 35,002 cycles, which is most
+of its length. Each reset run repeats it four times and ``spacing`` once. The eleven runs simulate 951,000 ``clk_ck``
+cycles. In the sign-off bench check (Verilator 5.046, ``--binary --timing``) they took 18.0 s together, between 0.89 s
+(``bank_starve``) and 3.4 s (``reset +seed=2``).
+
+Mutants
+-------
+
+The sign-off command's draw of 30 mutants over all modules and 20 in control logic was answered in full by the runs
+above except two control mutants, which no check at the ports can catch. The table lists them as misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``dmc_port``: core 3's ``drain_take`` register loses its reset
+     - The register changes ``core3_rd_data`` and ``core3_rd_tag`` for one ``clk_q`` period inside reset, while
+       ``core3_rd_valid`` is low and the specification leaves those outputs free. The reset runs take a first read
+       beat on the edge where the ports' reset asserts and one edge before it, and every core fills its read buffer
+       afterwards, without a difference.
+   * - ``dmc_bank_machine``: bank 6's tRCD counter loses its reset
+     - The counter is read only while its row is open, and every ACTIVATE that opens a row reloads it. ``spacing``
+       resets the block right after an ACTIVATE of bank 6 at T_RCD 15 and checks the first READ in every bank.
+
+A second draw (``--seed 2``) left three survivors: the read path's in-flight FIFO is never full with the bench's fixed
+PHY latency of 8, and two registers that become zero within one edge of reset.
 
 Not checked
 -----------
 
 - The PHY model has one read latency. The DDR2 bus itself (DQS, write latency at the pins, termination values) is not
-  modelled, and ODT is checked at the DFI only.
+  modelled, and ODT is checked at the DFI only. With T_RDDATA_EN + 8 at most 23, the read path never has more than 7
+  reads in flight, so its full FIFO of 8 is not reached.
 - D_ENQ, D_HEAD and the other internal rules that the bound assumes are checked only through the bound.
 - The bound is not checked for a core that stalls its read data, nor for configurations without a bound, which
   include the maximum of every field.
@@ -191,17 +251,16 @@ Not checked
 - Only the default READ_BUFFER_DEPTH of 8 is simulated, because the testbench does not override parameters.
 - The SRAM read-write conflict (H-1) and the crossings between the related clocks (H-2) are checked only through their
   effect at the ports.
-- Scan mode is not exercised here.
+- Scan mode is run only with ``scan_en`` low, and only STATUS and the APB registers are judged in it. Shifting
+  through the chains needs the netlist after scan insertion and is not simulated here.
+- The command timing checks cover reads of one bank with no other traffic. A PRECHARGE after a WRITE, and PRECHARGE
+  and ACTIVATE while other banks compete, are checked against their minimum spacings and the bound only.
 
 Assumptions
 -----------
 
 Where the specification leaves a choice open, the testbench accepts the following.
 
-- The clk_ck reset asserts on the first or the second edge after ``rst_n`` is first sampled low. Commands are
-  accepted on the first of these, and the port outputs must be low from the first ``clk_q`` edge after the second.
 - The read path is reset with the command register, so a READ issued just before ``rst_n`` may lose its
   ``dfi_rddata_en`` or have it cut short. The words that the PHY then returns must not reach a core.
-- Initialisation waits 35,000 cycles with CKE low, as specified. At 5.714 ns this is 10 ns short of 200 us, and the
-  PHY handshake before it makes up the difference only when ``dfi_init_complete`` is not already high.
 - The latency bound takes T_PHY as 8 cycles, the PHY model's read latency.

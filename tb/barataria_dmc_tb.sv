@@ -7,6 +7,7 @@ module barataria_dmc_tb;
   string test;
 
   logic clk_ck;
+  logic clk_ck_stop;
   logic pclk;
   logic rst_n;
   logic presetn;
@@ -58,6 +59,7 @@ module barataria_dmc_tb;
   logic        apb_pslverr;
 
   logic        scan_clk;
+  logic        scan_run;
   logic        scan_mode;
   logic        scan_en;
   logic [15:0] scan_in;
@@ -253,8 +255,13 @@ module barataria_dmc_tb;
     .failures              (phy_failures)
   );
 
+  logic apb_clock;
+
+  // the APB follows the block's own pclk root, which scan_mode switches to scan_clk
+  assign apb_clock = scan_mode ? scan_clk : pclk;
+
   dmc_tb_apb u_apb (
-    .pclk        (pclk),
+    .pclk        (apb_clock),
     .apb_paddr   (apb_paddr),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -354,7 +361,11 @@ module barataria_dmc_tb;
     void'($urandom(seed));
     pclk_offset_ns = real'((seed * 7 + test.len() * 3) % 20) + 0.35;
     clk_ck = 1'b0;
-    forever #(period_ns * 0.5ns) clk_ck = ~clk_ck;
+    clk_ck_stop = 1'b0;
+    forever begin
+      #(period_ns * 0.5ns);
+      clk_ck = clk_ck_stop ? 1'b0 : ~clk_ck;
+    end
   end
 
   initial begin
@@ -364,8 +375,17 @@ module barataria_dmc_tb;
     forever #10ns pclk = ~pclk;
   end
 
-  assign scan_clk = 1'b0;
-  assign scan_mode = 1'b0;
+  // scan_clk at its 25 MHz, only while a test runs it
+  initial begin
+    scan_clk = 1'b0;
+    scan_run = 1'b0;
+    scan_mode = 1'b0;
+    forever begin
+      #20ns;
+      scan_clk = scan_run ? ~scan_clk : 1'b0;
+    end
+  end
+
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
@@ -391,12 +411,13 @@ module barataria_dmc_tb;
   always @(posedge clk_q)
     last_q_edge = cycle + 1;
 
-  // the ports' outputs fall on the first clk_q edge after the clk_ck reset, which follows rst_n by up to two edges
+  // the ports' outputs fall on the first clk_q edge after the clk_ck reset, which asserts one edge after rst_n is
+  // sampled low
   always @(posedge clk_ck) begin
     if (!rst_n && !dfi_ignore_reset) begin
       dfi_ignore_reset = 1'b1;
       reset_edge = cycle + 1;
-      quiet_from_edge = next_q_edge(reset_edge + 3) + 4;
+      quiet_from_edge = next_q_edge(reset_edge + 2) + 4;
       if (cycle < 0)
         quiet_from_edge = 24;
     end
@@ -429,11 +450,80 @@ module barataria_dmc_tb;
   end
 
   always @(posedge clk_ck)
-    if (cycle >= trace_from && cycle <= trace_to)
+    if (trace_to >= 0 && cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d: rst_n %b cs/ras/cas/we %b%b%b%b bank %0d address %04h cke %b odt %b clk_disable %b init_start %b complete %b wrdata_en %b rddata_en %b rddata_valid %b rddata %08h wrdata %08h fabric %0d",
                cycle, rst_n, dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_bank, dfi_address, dfi_cke, dfi_odt,
                dfi_dram_clk_disable, dfi_init_start, dfi_init_complete, dfi_wrdata_en, dfi_rddata_en,
                dfi_rddata_valid, dfi_rddata, dfi_wrdata, u_fabric.count);
+
+  // DFI commands and request acceptances, kept for the directed spacing checks
+  typedef struct {
+    longint      cycle;
+    logic [3:0]  command;
+    logic [2:0]  bank;
+    logic [13:0] address;
+  } dfi_command_t;
+
+  localparam logic [3:0] COMMAND_ACTIVATE = 4'b0011;
+  localparam logic [3:0] COMMAND_READ = 4'b0101;
+  localparam logic [3:0] COMMAND_WRITE = 4'b0100;
+  localparam logic [3:0] COMMAND_PRECHARGE = 4'b0010;
+  localparam logic [3:0] COMMAND_REFRESH = 4'b0001;
+
+  dfi_command_t dfi_log [$];
+  logic dfi_log_enable;
+  longint last_accept [4];
+
+  initial
+    dfi_log_enable = 1'b0;
+
+  always @(posedge clk_ck)
+    if (dfi_log_enable && rst_n && dfi_cs_n === 1'b0 && {dfi_ras_n, dfi_cas_n, dfi_we_n} !== 3'b111) begin
+      dfi_command_t entry;
+      entry.cycle = cycle;
+      entry.command = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n};
+      entry.bank = dfi_bank;
+      entry.address = dfi_address;
+      dfi_log.push_back(entry);
+    end
+
+  always @(posedge clk_q)
+    for (int c = 0; c < 4; c++)
+      if (rst_n && req_valid[c] && req_ready[c] === 1'b1)
+        last_accept[c] = cycle + 1;
+
+  // while every core has reads and writes waiting, phases alternate, so the CAS commands between two of the other
+  // type form one phase, in which each core has its quota
+  logic quota_check;
+  logic group_write;
+  int group_count [4];
+  int group_most;
+
+  initial begin
+    quota_check = 1'b0;
+    group_write = 1'b0;
+    group_most = 0;
+    for (int c = 0; c < 4; c++)
+      group_count[c] = 0;
+  end
+
+  always @(posedge clk_ck)
+    if (quota_check && !dfi_cs_n && !dfi_cas_n && dfi_ras_n) begin
+      int core;
+      int quota;
+      core = int'(dfi_bank[2:1]);
+      if (dfi_we_n == group_write)
+        for (int c = 0; c < 4; c++)
+          group_count[c] = 0;
+      group_write = !dfi_we_n;
+      group_count[core]++;
+      quota = group_write ? rules.write_quota : rules.read_quota;
+      if (group_count[core] > group_most)
+        group_most = group_count[core];
+      if (group_count[core] > quota)
+        fail($sformatf("core %0d has %0d %ss in one phase, quota %0d", core, group_count[core],
+                       group_write ? "WRITE" : "READ", quota));
+    end
 
   // WRITEs only in cycles that end on a clk_h edge
   always @(posedge clk_ck)
@@ -442,7 +532,7 @@ module barataria_dmc_tb;
 
   // apb_pready low while presetn holds the register file
   always @(posedge pclk)
-    if (!presetn && watch_enable && apb_pready !== 1'b0)
+    if (!presetn && !scan_mode && watch_enable && apb_pready !== 1'b0)
       fail("apb_pready high while presetn is low");
 
   // early stop and watchdog; +keep_going runs on after a failure, for diagnosis
@@ -652,13 +742,13 @@ module barataria_dmc_tb;
   function automatic int core_count(int core, string name);
     case (core)
       0: return name == "deepest" ? gen_reference[0].u_reference.deepest_bank
-                : name == "issued" ? gen_reference[0].u_reference.most_reads_issued : int'(gen_reference[0].u_reference.reads_done);
+                : name == "reserved" ? gen_reference[0].u_reference.most_reserved : int'(gen_reference[0].u_reference.reads_done);
       1: return name == "deepest" ? gen_reference[1].u_reference.deepest_bank
-                : name == "issued" ? gen_reference[1].u_reference.most_reads_issued : int'(gen_reference[1].u_reference.reads_done);
+                : name == "reserved" ? gen_reference[1].u_reference.most_reserved : int'(gen_reference[1].u_reference.reads_done);
       2: return name == "deepest" ? gen_reference[2].u_reference.deepest_bank
-                : name == "issued" ? gen_reference[2].u_reference.most_reads_issued : int'(gen_reference[2].u_reference.reads_done);
+                : name == "reserved" ? gen_reference[2].u_reference.most_reserved : int'(gen_reference[2].u_reference.reads_done);
       default: return name == "deepest" ? gen_reference[3].u_reference.deepest_bank
-                : name == "issued" ? gen_reference[3].u_reference.most_reads_issued : int'(gen_reference[3].u_reference.reads_done);
+                : name == "reserved" ? gen_reference[3].u_reference.most_reserved : int'(gen_reference[3].u_reference.reads_done);
     endcase
   endfunction
 
@@ -704,6 +794,7 @@ module barataria_dmc_tb;
       "bank_starve": return 2;
       "apb_reset": return 3;
       "reset": return seed % 2 == 1 ? 2 : 3;
+      "spacing": return 1;
       default: return 0;
     endcase
   endfunction
@@ -782,8 +873,10 @@ module barataria_dmc_tb;
     for (int c = 0; c < 4; c++)
       traffic[c] = idle_traffic();
     #1ns;
+    check_worked_example();
     case (test)
-      "reset": watchdog_cycles = 160000;
+      "reset": watchdog_cycles = 230000;
+      "spacing": watchdog_cycles = 120000;
       "limits": watchdog_cycles = 100000;
       default: watchdog_cycles = 80000;
     endcase
@@ -797,6 +890,7 @@ module barataria_dmc_tb;
       "reset": test_reset();
       "apb_reset": test_apb_reset();
       "limits": test_limits();
+      "spacing": test_spacing();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();
@@ -813,7 +907,10 @@ module barataria_dmc_tb;
     start_cycle = cycle;
     start_bursts = dfi_bursts;
     start_time = $realtime;
+    quota_check = 1'b1;
     wait_cycles(20000);
+    quota_check = 1'b0;
+    $display("at most %0d CAS commands of one core in one phase", group_most);
     bursts = dfi_bursts - start_bursts;
     $display("FIGURE bursts_per_kcycle %0d", bursts * 1000 / (cycle - start_cycle));
     $display("FIGURE workload_start_ns %0d", longint'(start_time / 1ns));
@@ -890,6 +987,14 @@ module barataria_dmc_tb;
   localparam int RESET_HALF_WRITE = 0;
   localparam int RESET_AFTER_WRITE = 1;
   localparam int RESET_READ_RETURN = 2;
+  localparam int RESET_FIRST_BEAT = 3;
+
+  function automatic logic first_beats_waiting();
+    for (int c = 0; c < 4; c++)
+      if (rd_valid[c] !== 1'b1 || rd_last[c] !== 1'b0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   function automatic logic half_write_pending();
     return u_core0.beats.size() == 1 || u_core1.beats.size() == 1 || u_core2.beats.size() == 1
@@ -916,6 +1021,34 @@ module barataria_dmc_tb;
         if (!(half_write_pending() && reads_in_flight()))
           fail("no half-delivered write with reads in flight to reset into");
         drive_reset(1'b0, position);
+      end
+      // every core takes a first beat on the clk_q edge on which the clk_q reset asserts (position 0) or on the
+      // clk_q edge before it (position 1)
+      RESET_FIRST_BEAT: begin
+        // rd_ready is driven 1 ns after a clk_q edge and sampled on the next, so a core left holding a second beat
+        // is given exactly one sampled rd_ready to take it
+        for (int i = 0; i < 4; i++)
+          traffic[i].rd_ready_percent = 0;
+        repeat (2) @(posedge clk_q);
+        forever begin
+          @(posedge clk_q);
+          #2ns;
+          if (first_beats_waiting() || cycle - start > 20000)
+            break;
+          for (int i = 0; i < 4; i++)
+            traffic[i].rd_ready_percent = rd_valid[i] === 1'b1 && rd_last[i] === 1'b1 ? 100 : 0;
+          @(posedge clk_q);
+          #2ns;
+          for (int i = 0; i < 4; i++)
+            traffic[i].rd_ready_percent = 0;
+        end
+        for (int i = 0; i < 4; i++)
+          traffic[i].rd_ready_percent = 100;
+        @(posedge clk_q);
+        if (position != 0)
+          @(posedge clk_q);
+        #1ns;
+        rst_n = 1'b0;
       end
       RESET_AFTER_WRITE: begin
         forever begin
@@ -959,15 +1092,36 @@ module barataria_dmc_tb;
     end
     wait_ready(40000);
     wait_idle(5000);
+    if (kind == RESET_FIRST_BEAT)
+      fill_read_buffers();
+  endtask
+
+  // every core holds rd_ready low while its reads pile up, so that each read buffer fills to exactly its depth
+  task automatic fill_read_buffers();
+    for (int core = 0; core < 4; core++) begin
+      traffic[core] = idle_traffic();
+      traffic[core].mode = MODE_SCRIPT;
+      traffic[core].rd_ready_percent = 0;
+      for (int i = 0; i < 12; i++)
+        push(core, 1'b0, core_address(i % 2 == 1, core + 3, i), 4'(i), '0, '0, 0, 0, 0);
+    end
+    wait_cycles(1500);
+    for (int core = 0; core < 4; core++)
+      if (core_count(core, "reserved") != read_buffer_depth)
+        fail($sformatf("core %0d reserved %0d read buffer entries with rd_ready low after rst_n, depth %0d", core,
+                       core_count(core, "reserved"), read_buffer_depth));
+    for (int core = 0; core < 4; core++)
+      traffic[core].rd_ready_percent = 100;
+    wait_idle(5000);
   endtask
 
   task automatic test_reset();
     // case, clk_q position of the first low sample, cycles low, release position or held count, fabric held
-    int odd_seed [3][5] = '{'{RESET_HALF_WRITE, 0, 20, 1, 1}, '{RESET_HALF_WRITE, 1, 5, 2, 0},
-                            '{RESET_AFTER_WRITE, 0, 24, 3, 0}};
-    int even_seed [3][5] = '{'{RESET_HALF_WRITE, 2, 30, 3, 1}, '{RESET_HALF_WRITE, 3, 8, 0, 0},
-                             '{RESET_READ_RETURN, 0, 2, 1, 0}};
-    for (int e = 0; e < 3; e++) begin
+    int odd_seed [4][5] = '{'{RESET_HALF_WRITE, 0, 20, 1, 1}, '{RESET_HALF_WRITE, 1, 5, 2, 0},
+                            '{RESET_AFTER_WRITE, 0, 24, 3, 0}, '{RESET_FIRST_BEAT, 0, 12, 0, 0}};
+    int even_seed [4][5] = '{'{RESET_HALF_WRITE, 2, 30, 3, 1}, '{RESET_HALF_WRITE, 3, 8, 0, 0},
+                             '{RESET_READ_RETURN, 0, 2, 1, 0}, '{RESET_FIRST_BEAT, 1, 16, 2, 1}};
+    for (int e = 0; e < 4; e++) begin
       int event_row [5];
       event_row = seed % 2 == 1 ? odd_seed[e] : even_seed[e];
       reset_event(event_row[0], event_row[1], event_row[2], event_row[3], event_row[4] != 0);
@@ -1116,6 +1270,7 @@ module barataria_dmc_tb;
 
   // register ranges, a full bank queue and a full read buffer
   task automatic test_limits();
+    logic [11:0] unmapped [6] = '{12'h00c, 12'h024, 12'h028, 12'h3fc, 12'h800, 12'hffc};
     tb_config_t low;
     tb_config_t raw;
     int issued_before;
@@ -1135,9 +1290,9 @@ module barataria_dmc_tb;
     for (int i = 0; i < 4; i++)
       reads_before[i] = core_count(i, "reads");
     wait_cycles(5000);
-    if (core_count(1, "issued") < read_buffer_depth)
-      fail($sformatf("core 1 issued only %0d READs with rd_ready low, read buffer depth %0d", core_count(1, "issued"),
-                     read_buffer_depth));
+    if (core_count(1, "reserved") < read_buffer_depth)
+      fail($sformatf("core 1 reserved only %0d read buffer entries with rd_ready low, depth %0d",
+                     core_count(1, "reserved"), read_buffer_depth));
     if (core_count(2, "reads") == reads_before[2] || core_count(3, "reads") == reads_before[3])
       fail("cores 2 and 3 made no progress while core 1 held rd_ready low");
     traffic[1].rd_ready_percent = 100;
@@ -1145,8 +1300,8 @@ module barataria_dmc_tb;
     wait_cycles(20000);
     stop_traffic();
     wait_idle(40000);
-    $display("bank 0 held up to %0d requests, core 1 had up to %0d READs issued and not returned",
-             core_count(0, "deepest"), core_count(1, "issued"));
+    $display("bank 0 held up to %0d requests, core 1 had up to %0d read buffer entries reserved",
+             core_count(0, "deepest"), core_count(1, "reserved"));
     if (core_count(0, "deepest") < 32)
       fail($sformatf("bank 0 held at most %0d requests, the queue was never full", core_count(0, "deepest")));
 
@@ -1176,6 +1331,13 @@ module barataria_dmc_tb;
     write_config(raw);
     check_config(clamp_config(raw));
 
+    // addresses outside the map and a write to STATUS change nothing
+    foreach (unmapped[i])
+      u_apb.check_unmapped(unmapped[i], 32'hffff_ffff);
+    u_apb.write(ADDRESS_STATUS, 32'hffff_ffff);
+    u_apb.check(ADDRESS_STATUS, 32'h0000_0f03, {20'd0, 4'(read_buffer_depth), 8'h01});
+    check_config(clamp_config(raw));
+
     // the lower ends in operation; CAS_LATENCY stays at the value of the mode register
     low = '0;
     low.enable = 1;
@@ -1186,6 +1348,334 @@ module barataria_dmc_tb;
     wait_cycles(10000);
     stop_traffic();
     wait_idle(20000);
+  endtask
+
+  // the bound formula against the worked example of Command scheduling, Latency bound
+  task automatic check_worked_example();
+    tb_config_t c;
+    bound_terms_t b;
+    longint read_alone;
+    longint write_alone;
+    longint read_behind;
+    longint read_hot;
+    c = clamp_config(enabled_default());
+    b = bound_terms(c, 8, 8);
+    read_alone = latency_bound(b, 1'b0, 0, 0);
+    write_alone = latency_bound(b, 1'b1, 0, 0);
+    read_behind = latency_bound(b, 1'b0, 31, 0);
+    c.t_refi = 682;
+    b = bound_terms(c, 8, 8);
+    read_hot = latency_bound(b, 1'b0, 0, 0);
+    if (read_alone != 1998 || write_alone != 1176 || read_behind != 23104 || read_hot != 4022)
+      fail($sformatf("bound formula gives %0d, %0d, %0d and %0d, the worked example 1998, 1176, 23104 and 4022",
+                     read_alone, write_alone, read_behind, read_hot));
+  endtask
+
+  // PRECHARGE, ACTIVATE and READ of one bank with nothing else to do, each against the spacings that it waits for
+  function automatic int find_command(int from, logic [3:0] command, int bank);
+    for (int i = from; i < dfi_log.size(); i++)
+      if (dfi_log[i].command == command && int'(dfi_log[i].bank) == bank
+          && !(command == COMMAND_PRECHARGE && dfi_log[i].address[10]))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic longint last_before(int index, logic [3:0] command, int bank, int count);
+    for (int i = index - 1; i >= 0; i--)
+      if (dfi_log[i].command == command && (bank < 0 || int'(dfi_log[i].bank) == bank)) begin
+        count--;
+        if (count == 0)
+          return dfi_log[i].cycle;
+      end
+    return -100000;
+  endfunction
+
+  function automatic longint latest(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  longint spacing_lateness [4];
+
+  function automatic void note_lateness(int kind, longint late);
+    if (late > spacing_lateness[kind])
+      spacing_lateness[kind] = late;
+  endfunction
+
+  // a read or a write of one row, then a read of another row of the same bank; judged stays low when a refresh or
+  // another bank's command came between, so that the step proves nothing
+  task automatic spacing_step(int bank, int row, logic write_first, output logic judged);
+    int core;
+    int first;
+    int cas_first;
+    int precharge;
+    int activate;
+    int read_second;
+    longint activate_first;
+    longint due;
+    longint head_ready;
+    string name;
+    core = bank / 2;
+    first = dfi_log.size();
+    name = write_first ? "WRITE" : "READ";
+    traffic[core].mode = MODE_SCRIPT;
+    push(core, write_first, core_address(bank % 2 == 1, row, 1), 4'd1, random_burst(), 16'hffff, 0, 0, 0);
+    push(core, 1'b0, core_address(bank % 2 == 1, row + 1, 2), 4'd2, '0, '0, 0, 0, 0);
+    wait_idle(4000);
+    judged = 1'b0;
+    for (int i = first; i < dfi_log.size(); i++)
+      if (int'(dfi_log[i].bank) != bank || dfi_log[i].command == COMMAND_REFRESH
+          || (dfi_log[i].command == COMMAND_PRECHARGE && dfi_log[i].address[10]))
+        return;
+    judged = 1'b1;
+    cas_first = find_command(first, write_first ? COMMAND_WRITE : COMMAND_READ, bank);
+    precharge = cas_first < 0 ? -1 : find_command(cas_first, COMMAND_PRECHARGE, bank);
+    activate = precharge < 0 ? -1 : find_command(precharge, COMMAND_ACTIVATE, bank);
+    read_second = activate < 0 ? -1 : find_command(activate, COMMAND_READ, bank);
+    if (read_second < 0) begin
+      fail($sformatf("bank %0d: no %s, PRECHARGE, ACTIVATE and READ for two requests to different rows", bank, name));
+      return;
+    end
+    activate_first = last_before(cas_first, COMMAND_ACTIVATE, bank, 1);
+
+    // the row miss becomes head in the cycle after the CAS, or 5 cycles after its acceptance when that is later, and
+    // its PRECHARGE flag follows 2 cycles after that
+    head_ready = latest(dfi_log[cas_first].cycle + 1, last_accept[core] + 5);
+    due = latest(latest(activate_first + rules.t_ras, head_ready + 2),
+                 latest(last_before(precharge, COMMAND_READ, bank, 1) + latest(rules.t_rtp, 2) + 2,
+                        last_before(precharge, COMMAND_WRITE, bank, 1) + rules.cas_latency + 3 + rules.t_wr));
+    note_lateness(0, dfi_log[precharge].cycle - due);
+    if (dfi_log[precharge].cycle > due)
+      fail($sformatf("bank %0d: PRECHARGE %0d cycles after the %s, due after %0d (T_RAS %0d, T_RTP %0d, T_WR %0d)",
+                     bank, dfi_log[precharge].cycle - dfi_log[cas_first].cycle, name, due - dfi_log[cas_first].cycle,
+                     rules.t_ras, rules.t_rtp, rules.t_wr));
+
+    due = latest(latest(dfi_log[precharge].cycle + rules.t_rp, activate_first + rules.t_rc),
+                 latest(last_before(activate, COMMAND_ACTIVATE, -1, 1) + rules.t_rrd,
+                        last_before(activate, COMMAND_ACTIVATE, -1, 4) + rules.t_faw));
+    note_lateness(1, dfi_log[activate].cycle - due);
+    if (dfi_log[activate].cycle > due)
+      fail($sformatf("bank %0d: ACTIVATE %0d cycles after the PRECHARGE, due after %0d (T_RP %0d, T_RC %0d)", bank,
+                     dfi_log[activate].cycle - dfi_log[precharge].cycle, due - dfi_log[precharge].cycle, rules.t_rp,
+                     rules.t_rc));
+
+    // a READ may also wait for a phase change
+    for (int i = write_first ? 1 : 0; i < 2; i++) begin
+      longint activated;
+      longint read;
+      activated = i == 0 ? activate_first : dfi_log[activate].cycle;
+      read = i == 0 ? dfi_log[cas_first].cycle : dfi_log[read_second].cycle;
+      if (read > activated + rules.t_rcd + 4)
+        fail($sformatf("bank %0d: READ %0d cycles after its ACTIVATE, T_RCD %0d", bank, read - activated,
+                       rules.t_rcd));
+      note_lateness(2, read - activated - rules.t_rcd);
+    end
+  endtask
+
+  task automatic spacing_pass(tb_config_t c, int row);
+    int judged_steps;
+    configure(c);
+    judged_steps = 0;
+    for (int i = 0; i < 3; i++)
+      spacing_lateness[i] = -1000;
+    for (int step = 0; step < 16; step++) begin
+      logic judged;
+      judged = 1'b0;
+      for (int attempt = 0; attempt < 3 && !judged; attempt++)
+        spacing_step(step % 8, row + 2 * attempt, step >= 8, judged);
+      if (judged)
+        judged_steps++;
+    end
+    $display("T_RP %0d, T_RC %0d, T_RAS %0d, T_RTP %0d, T_WR %0d, T_RCD %0d: %0d steps judged, PRECHARGE, ACTIVATE and READ at most %0d, %0d and %0d cycles late",
+             c.t_rp, c.t_rc, c.t_ras, c.t_rtp, c.t_wr, c.t_rcd, judged_steps, spacing_lateness[0],
+             spacing_lateness[1], spacing_lateness[2]);
+    if (judged_steps != 16)
+      fail($sformatf("only %0d of 16 steps judged at T_RP %0d, the others met a refresh three times", judged_steps,
+                     c.t_rp));
+  endtask
+
+  function automatic logic refresh_between(int from, int to);
+    for (int i = from; i < to && i < dfi_log.size(); i++)
+      if (dfi_log[i].command == COMMAND_REFRESH || (dfi_log[i].command == COMMAND_PRECHARGE && dfi_log[i].address[10]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a core whose two banks both have a ready READ takes them in turn; the read buffer is kept full until every
+  // read is queued with its row open, and is then drained
+  task automatic alternation_step(int core, int row, output logic judged);
+    int first;
+    int mark;
+    int reads [$];
+    first = dfi_log.size();
+    traffic[core].mode = MODE_SCRIPT;
+    traffic[core].rd_ready_percent = 0;
+    for (int i = 0; i < 16; i++)
+      push(core, 1'b0, core_address(i % 2 == 1, row, i / 2), 4'(i), '0, '0, 0, 0, 0);
+    wait_cycles(600);
+    mark = dfi_log.size();
+    traffic[core].rd_ready_percent = 100;
+    wait_idle(4000);
+    judged = 1'b0;
+    for (int i = first; i < dfi_log.size(); i++)
+      if (dfi_log[i].command == COMMAND_READ && int'(dfi_log[i].bank[2:1]) == core)
+        reads.push_back(i);
+    if (reads.size() != 16 || reads[8] < mark || refresh_between(reads[7], reads[15]))
+      return;
+    judged = 1'b1;
+    for (int i = 8; i < 16; i++) begin
+      int left [2];
+      left = '{0, 0};
+      for (int k = i; k < 16; k++)
+        left[dfi_log[reads[k]].bank[0]]++;
+      if (left[0] != 0 && left[1] != 0 && dfi_log[reads[i]].bank[0] == dfi_log[reads[i - 1]].bank[0])
+        fail($sformatf("core %0d: READ %0d of the drained buffer goes to bank %0d again with both banks ready",
+                       core, i - 7, dfi_log[reads[i]].bank));
+    end
+  endtask
+
+  // one core streams reads while another has one write; the WRITE must follow the last READ of its read phase
+  // by T_RTWB (the termination is on), the READ after it must follow by T_WTRB, and either may wait one more cycle
+  // for the write alignment
+  task automatic turnaround_step(int reader, int writer, int row, output logic judged);
+    int first;
+    int write;
+    first = dfi_log.size();
+    traffic[reader].mode = MODE_SCRIPT;
+    traffic[writer].mode = MODE_SCRIPT;
+    push(reader, 1'b0, core_address(1'b0, row, 0), 4'd0, '0, '0, 0, 0, 0);
+    push(writer, 1'b0, core_address(1'b1, row, 0), 4'd0, '0, '0, 0, 0, 0);
+    wait_idle(4000);
+    for (int i = 1; i <= 10; i++)
+      push(reader, 1'b0, core_address(1'b0, row, i), 4'(i), '0, '0, 0, 0, 0);
+    push(writer, 1'b1, core_address(1'b1, row, 1), 4'd1, random_burst(), 16'hffff, 0, 0, 0);
+    wait_idle(4000);
+    judged = 1'b0;
+    write = find_command(first, COMMAND_WRITE, 2 * writer + 1);
+    if (write < 1 || write + 1 >= dfi_log.size() || refresh_between(first, dfi_log.size()))
+      return;
+    if (dfi_log[write - 1].command != COMMAND_READ || dfi_log[write + 1].command != COMMAND_READ)
+      return;
+    judged = 1'b1;
+    note_lateness(3, dfi_log[write].cycle - dfi_log[write - 1].cycle - (rules.cas_latency + 5));
+    note_lateness(3, dfi_log[write + 1].cycle - dfi_log[write].cycle - (rules.cas_latency + 3 + rules.t_wtr));
+    if (dfi_log[write].cycle - dfi_log[write - 1].cycle > rules.cas_latency + 5 + 1)
+      fail($sformatf("core %0d: WRITE %0d cycles after the READ of the read phase before, T_RTWB %0d", writer,
+                     dfi_log[write].cycle - dfi_log[write - 1].cycle, rules.cas_latency + 5));
+    if (dfi_log[write + 1].cycle - dfi_log[write].cycle > rules.cas_latency + 3 + rules.t_wtr + 1)
+      fail($sformatf("core %0d: READ %0d cycles after the WRITE of the write phase before, T_WTRB %0d", reader,
+                     dfi_log[write + 1].cycle - dfi_log[write].cycle, rules.cas_latency + 3 + rules.t_wtr));
+  endtask
+
+  task automatic test_spacing();
+    // T_RP, T_RC, T_RAS, T_RTP, T_WR and T_RCD of each pass, with T_RC long enough to hold the ACTIVATE back
+    int passes [5][6] = '{'{3, 20, 8, 2, 3, 5}, '{5, 27, 10, 3, 4, 4}, '{9, 45, 12, 4, 6, 6},
+                          '{14, 63, 9, 6, 9, 3}, '{4, 11, 8, 5, 13, 15}};
+    tb_config_t c;
+
+    // rst_n in the cycle after an ACTIVATE of bank 6, while its T_RCD of 15 is counting
+    c = enabled_default();
+    c.t_rcd = 15;
+    configure(c);
+    traffic[3].mode = MODE_SCRIPT;
+    push(3, 1'b0, core_address(1'b0, 60, 0), 4'd0, '0, '0, 0, 0, 0);
+    forever begin
+      @(posedge clk_ck);
+      #0.5ns;
+      if ((!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b011 && dfi_bank == 3'd6) || cycle > 60000)
+        break;
+    end
+    if (cycle > 60000)
+      fail("no ACTIVATE of bank 6 to reset into");
+    #0.5ns;
+    rst_n = 1'b0;
+    $display("cycle %0d: rst_n low after an ACTIVATE of bank 6", cycle);
+    fabric_hold_mode = 1'b0;
+    wait_cycles(20);
+    drive_reset(1'b1, 2);
+    wait_cycles(24);
+    check_status_after_reset();
+
+    // the first pass follows initialisation, so its READs are the first of every bank
+    dfi_log_enable = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      c = enabled_default();
+      c.t_rp = passes[k][0];
+      c.t_rc = passes[k][1];
+      c.t_ras = passes[k][2];
+      c.t_rtp = passes[k][3];
+      c.t_wr = passes[k][4];
+      c.t_rcd = passes[k][5];
+      if (k == 0) begin
+        configure(c);
+        wait_ready(40000);
+      end
+      spacing_pass(c, 100 + 10 * k);
+    end
+
+    configure(enabled_default());
+    for (int i = 0; i < 4; i++)
+      spacing_lateness[i] = -1000;
+    for (int core = 0; core < 4; core++) begin
+      logic judged;
+      judged = 1'b0;
+      for (int attempt = 0; attempt < 3 && !judged; attempt++)
+        alternation_step(core, 200 + attempt, judged);
+      if (!judged)
+        fail($sformatf("core %0d: bank alternation met a refresh three times", core));
+      judged = 1'b0;
+      for (int attempt = 0; attempt < 3 && !judged; attempt++)
+        turnaround_step(core, (core + 1) % 4, 210 + attempt, judged);
+      if (!judged)
+        fail($sformatf("core %0d: no judged turnaround in three tries", core));
+    end
+    $display("turnarounds at most %0d cycles late", spacing_lateness[3]);
+    dfi_log_enable = 1'b0;
+    dfi_log.delete();
+
+    check_scan_mode();
+  endtask
+
+  // scan_mode with clk_ck stopped: the phase counter must run on scan_clk and set PHASE_ERROR against the still
+  // fabric_phase, and neither rst_n nor presetn may reset anything
+  task automatic check_scan_mode();
+    logic [31:0] status;
+    tb_config_t c;
+    watch_enable = 1'b0;
+    @(negedge clk_ck);
+    clk_ck_stop = 1'b1;
+    #20ns;
+    scan_mode = 1'b1;
+    #20ns;
+    scan_run = 1'b1;
+    repeat (16) @(posedge scan_clk);
+    u_apb.read(ADDRESS_STATUS, status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("STATUS 0x%08h after 16 scan_clk cycles in scan mode, expected PHASE_ERROR and INIT_DONE",
+                     status));
+
+    c = enabled_default();
+    c.t_rcd = 9;
+    c.t_rfc = 77;
+    u_apb.write(ADDRESS_TIMING0, timing0_word(c));
+    u_apb.write(ADDRESS_REFRESH, refresh_word(c));
+    @(posedge scan_clk);
+    #1ns;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (40) @(posedge scan_clk);
+    #1ns;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (8) @(posedge scan_clk);
+    u_apb.read(ADDRESS_STATUS, status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("STATUS 0x%08h after rst_n in scan mode, expected PHASE_ERROR and INIT_DONE kept", status));
+    u_apb.check(ADDRESS_TIMING0, config_mask(1), timing0_word(c));
+    u_apb.check(ADDRESS_REFRESH, config_mask(3), refresh_word(c));
+    scan_run = 1'b0;
+    #40ns;
+    scan_mode = 1'b0;
+    clk_ck_stop = 1'b0;
   endtask
 
 endmodule

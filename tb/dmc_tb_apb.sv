@@ -17,6 +17,7 @@ module dmc_tb_apb (
     logic [31:0] data;
     logic        check;
     logic [31:0] mask;
+    logic        error;
   } access_t;
 
   // callers queue accesses and wait for their ticket, so that the transfer itself is written once
@@ -69,7 +70,7 @@ module dmc_tb_apb (
     if (waits > 1000)
       fail($sformatf("no pready for the access to 0x%03h", a.address));
     read_data = apb_prdata;
-    if (apb_pslverr !== 1'b0)
+    if (apb_pslverr !== a.error)
       fail($sformatf("pslverr %b for the access to 0x%03h", apb_pslverr, a.address));
     if (a.check && (read_data & a.mask) !== (a.data & a.mask))
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", a.address, read_data, a.data,
@@ -89,6 +90,7 @@ module dmc_tb_apb (
     a.data = data;
     a.check = check;
     a.mask = mask;
+    a.error = 1'b0;
     queue.push_back(a);
     issued++;
   endfunction
@@ -106,6 +108,25 @@ module dmc_tb_apb (
 
   task automatic check(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected);
     post(1'b0, address, expected, 1'b1, mask);
+    wait (completed == issued);
+  endtask
+
+  // an address outside the register map completes with pslverr high and reads 0
+  task automatic check_unmapped(input logic [11:0] address, input logic [31:0] data);
+    access_t a;
+    a.write = 1'b1;
+    a.address = address;
+    a.data = data;
+    a.check = 1'b0;
+    a.mask = '0;
+    a.error = 1'b1;
+    queue.push_back(a);
+    a.write = 1'b0;
+    a.data = '0;
+    a.check = 1'b1;
+    a.mask = '1;
+    queue.push_back(a);
+    issued += 2;
     wait (completed == issued);
   endtask
 

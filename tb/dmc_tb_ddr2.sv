@@ -213,8 +213,8 @@ module dmc_tb_ddr2
       if (clk_disable === 1'b1 && (cke || cke_last || (state != POWER_UP && state != OPERATING)))
         fail("dfi_dram_clk_disable high while CKE is high, in the cycle in which CKE falls, or during initialisation");
 
-      // commands turn to NOP when the clk_ck reset asserts, at most two edges after rst_n is sampled low
-      if (state == OPERATING && ready_cycle < reset_edge && cycle >= reset_edge + 2 && !cs_n && command != 4'b0111)
+      // commands turn to NOP when the clk_ck reset asserts, one edge after rst_n is sampled low
+      if (state == OPERATING && ready_cycle < reset_edge && cycle >= reset_edge + 1 && !cs_n && command != 4'b0111)
         fail($sformatf("%s %0d cycles after rst_n was sampled low", command_name(command), cycle - reset_edge));
 
       // CKE edges
@@ -227,8 +227,8 @@ module dmc_tb_ddr2
       if (!cke_last && cke) begin
         if (state != POWER_UP)
           fail("CKE rises outside power-up");
-        else if (clock_running < 35000)
-          fail($sformatf("CKE rises after %0d cycles of running clock with CKE low, needs 35,000", clock_running));
+        else if (clock_running < 35002)
+          fail($sformatf("CKE rises after %0d cycles of running clock with CKE low, needs 35,002", clock_running));
         state = CKE_WAIT;
         step = 0;
         cke_high_at = cycle;

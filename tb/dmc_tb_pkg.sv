@@ -287,10 +287,11 @@ package dmc_tb_pkg;
     longint next;
     base = D_ENQ + reads_ahead * b.read_service + writes_ahead * b.write_service;
     base += write ? b.write_service : b.read_service + b.read_return;
-    refreshes = 1;
+    // N counts the refreshes due in the interval and one owed at its start
+    refreshes = 2;
     for (int i = 0; i < 1000; i++) begin
       bound = base + refreshes * (write ? b.write_refresh : b.read_refresh);
-      next = bound / b.refresh_interval + 1;
+      next = bound / b.refresh_interval + 2;
       if (next == refreshes)
         return bound;
       refreshes = next;

@@ -70,10 +70,13 @@ module dmc_tb_reference
   longint data_queue [$];
   longint snapshot_queue [$];
   longint return_queue [$];
+  longint first_beat_edges [$];
   longint write_check [$];
   logic [13:0] open_row [2];
 
   longint next_id;
+  longint reads_issued;
+  longint entries_released;
   longint writes_accepted;
   longint writes_applied;
   int epoch;
@@ -97,7 +100,7 @@ module dmc_tb_reference
   longint worst_read_margin;
   longint worst_write_margin;
   int deepest_bank;
-  int most_reads_issued;
+  int most_reserved;
 
   initial begin
     failures = 0;
@@ -110,7 +113,6 @@ module dmc_tb_reference
     writes_checked = 0;
     unbounded = 0;
     deepest_bank = 0;
-    most_reads_issued = 0;
     last_stall_edge = 0;
     last_burst_edge = 0;
     worst_read = 0;
@@ -134,7 +136,11 @@ module dmc_tb_reference
     data_queue.delete();
     snapshot_queue.delete();
     return_queue.delete();
+    first_beat_edges.delete();
     write_check.delete();
+    reads_issued = 0;
+    entries_released = 0;
+    most_reserved = 0;
     writes_accepted = 0;
     writes_applied = 0;
     beat_pending = 1'b0;
@@ -316,6 +322,7 @@ module dmc_tb_reference
                      records[id].expected[(beat_pending ? 64 : 0) +: 64]));
     if (!beat_pending) begin
       beat_pending = 1'b1;
+      first_beat_edges.push_back(edge_number);
       if (edge_number - records[id].start_edge > worst_read)
         worst_read = edge_number - records[id].start_edge;
       if (bound_applies(id)) begin
@@ -399,11 +406,24 @@ module dmc_tb_reference
       if (!records[id].expected_known)
         fail("READ issued before an earlier write of the core had its data");
       return_queue.push_back(id);
-      if (return_queue.size() > most_reads_issued)
-        most_reads_issued = return_queue.size();
-      if (return_queue.size() > read_buffer_depth + 1)
-        fail($sformatf("%0d READs issued and not returned, read buffer depth %0d", return_queue.size(), read_buffer_depth));
+      reserve_entry();
     end
+  endtask
+
+  // an entry is reserved by its READ and released on the clk_q edge after the one that takes its first beat, so a
+  // READ registered on that release edge still finds it in use
+  task automatic reserve_entry();
+    longint reserved;
+    while (first_beat_edges.size() != 0 && first_beat_edges[0] + 4 < cycle) begin
+      first_beat_edges.delete(0);
+      entries_released++;
+    end
+    reads_issued++;
+    reserved = reads_issued - entries_released;
+    if (reserved > most_reserved)
+      most_reserved = int'(reserved);
+    if (reserved > read_buffer_depth)
+      fail($sformatf("READ reserves read buffer entry %0d of %0d", reserved, read_buffer_depth));
   endtask
 
   // write data of this core's WRITEs, words 4 to 7 cycles after the command
