@@ -37,7 +37,7 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - medium
      - A core whose two banks both have a ready CAS alternates between them.
      - ``+test=bank_starve`` (row-hit reads streaming into one bank while a read and a write wait in the other,
-       checked against the bound), and the request-order model.
+       checked against the bound), the alternation check of ``+test=spacing``, and the request-order model.
    * - DR-4
      - After ``rst_n`` in mid-write, a beat left on the core's side is taken as the first beat of the next write, and
        every later write is one beat off. A reset that starts inside a ``clk_q`` cycle also drops ``ready`` long after
@@ -48,8 +48,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
        registers reset through their data inputs.
      - ``+test=reset`` with ``+seed=1`` and ``+seed=2`` (``rst_n`` with a write half delivered and reads in flight at
        each of the four ``clk_q`` positions, then accesses from every core queued for the first cycle after
-       initialisation). Sign-off
-       timing of the core-port outputs is open until a layout passes sign-off.
+       initialisation). Sign-off timing of the core-port outputs from ``clk_q`` registers met their 11.4 ns
+       budget at both corners in the sign-off of r04.
    * - DR-5
      - The reset registers are in the scan chains and drive every flip-flop's reset, so shifting a 0 through them
        clears all chains. The read buffer entry gates open only when shifted enables happen to be 1, and at depth 12
@@ -57,9 +57,10 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - high
      - Reset wrappers hold every reset inactive while ``scan_mode`` is 1, every clock gate's test enable holds it open
        in ``shift``, and 16 chains of at most 650 flip-flops are used.
-     - Scan shift simulation through every chain of the layout's netlist (``make check-scan``) and sign-off in mode
-       ``shift``, open until a full layout run records them. Chain count and length in the CI floorplan and
-       scan check.
+     - Scan shift simulation through every chain of the routed netlist (``make check-scan``: 16 chains of 229 to 529
+       flip-flops shift, on the final database of r04) and sign-off in mode ``shift`` (slack and hold met in the
+       sign-off of r04). ``+test=spacing`` ends in scan mode on ``scan_clk`` with both resets pulsed and no effect.
+       Chain count and length in the CI floorplan and scan check.
    * - DR-6
      - A WRITE followed by ``rst_n`` one cycle later drops CKE and the write-data enables inside the burst, against
        the DDR2 rule for CKE. A short reset during a read return leaves words that arrive with no read in flight and
@@ -85,8 +86,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - high
      - A ``clk_h`` capture register beside each descriptor SRAM. A refill then takes 5 ``clk_ck`` from its start,
        the head and next registers cover it at the sustained rate, and the latency bound includes its worst case.
-     - Slow-corner timing of the first routed layout (run r01), in which the ``clk_h`` and ``clk_ck`` paths met setup
-       after the ECO round. Sign-off of these paths at both corners is open until a layout passes sign-off.
+     - Slow-corner timing of the routed layouts from run r01 on; in the sign-off of r04 every ``clk_h`` to
+       ``clk_ck`` path met setup and hold at both corners with extracted parasitics (doc/signoff_table.rst).
    * - DR-9
      - The root multiplexers and gates take 0.5 to 0.6 ns, not 0.3 ns, and the read buffer entry gates add about
        0.6 ns, so the latest sinks reach about 2.8 ns derated against the 3.0 ns limit.
@@ -107,8 +108,9 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - A slot is read only after the bank heads have taken the enqueue's write to it, at least two ``clk_h`` edges
        after the SRAM latched that write. A descriptor whose bank has nothing older in the SRAM goes straight into the
        head or next register.
-     - Checked only through its effect at the ports, by the reference model's data and order checks in every bench
-       run. A pipeline model with this invariant is open, closed at the trial netlist milestone.
+     - The queue pipeline model (Protocol models), in which a read of a word in the ``clk_h`` cycle of its write is
+       an error, and an assertion in the SRAM wrapper in every bench run, besides the reference model's data and
+       order checks.
    * - H-2
      - A ``clk_q`` request seen at two ``clk_h`` edges could be enqueued twice, and a one-cycle ``clk_ck`` pulse
        could fall between two ``clk_h`` edges and be missed.
@@ -116,8 +118,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - Every crossing between the related clocks follows the two rules of the phase counter. The enqueue acts on a
        port once per ``clk_q`` period, and ``clk_ck`` signals into ``clk_h`` change only on edges that end a
        ``phase[0]`` cycle.
-     - Checked only through its effect at the ports, by the reference model, which fails a CAS command with no
-       request queued and a request never served. A pipeline model is open, closed at the trial netlist milestone.
+     - The queue pipeline model (Protocol models), whose broken variants of both rules fail, and the reference
+       model, which fails a CAS command with no request queued and a request never served.
    * - H-3
      - A timing register at zero or at its maximum, or a phase timer long enough to hold refresh past the device's
        limit, breaks a DDR2 rule.
@@ -130,8 +132,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - The SRAM inputs need up to about 1 ns of hold at the slow corner, which a register beside the macro misses.
      - high
      - Hold padding on every register that drives a macro input, repaired with 0.1 ns of margin at the slow corner.
-     - Hold repair of the first routed layout (run r01) at the slow corner in mode ``func``. The fast corner and mode
-       ``shift`` are open until a layout passes sign-off.
+     - Hold repair after the tree in each mode and corner (run r02 on), and the sign-off of r04, in which hold was
+       met in both modes at the slow and fast corners.
    * - DR-11
      - The fabric's ``clk_q`` phase does not reach the block, so the block's own divider can run on other ``clk_ck``
        edges than the fabric's and the core ports sample on the wrong edges.
