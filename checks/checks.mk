@@ -62,8 +62,11 @@ check-reset:
 	  grep -q '^reset check: 0 of 28 ' $(CHECKS)/reset/reset_check.log && [ $$status -eq 0 ]
 
 check-reset-case:
-	@mkdir -p $(CHECKS)/reset
-	! $(call reset_check,$(subst rtl/dmc_scheduler.sv,tests/cases/reset_check_no_cke_reset.sv,$(RTL))) \
+	@rm -rf $(CHECKS)/reset/case
+	@mkdir -p $(CHECKS)/reset/case/rtl
+	cp rtl/dmc_scheduler.sv $(CHECKS)/reset/case/rtl/
+	patch -s -p1 -d $(CHECKS)/reset/case < tests/cases/reset_check_no_cke_reset.patch
+	! $(call reset_check,$(subst rtl/dmc_scheduler.sv,$(CHECKS)/reset/case/rtl/dmc_scheduler.sv,$(RTL))) \
 	  > $(CHECKS)/reset/case_no_cke_reset.log 2>&1
 	grep -q '^FAIL dfi_cke ' $(CHECKS)/reset/case_no_cke_reset.log
 	@echo "reset check fails on dfi_cke without its reset"
