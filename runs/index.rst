@@ -68,6 +68,26 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r05_reset_tree`
+     - 2026-12-20
+     - r04 with buffer trees on the reset nets before the first repair
+     - final, not signed off
+     - 0.95
+     - 0.000
+     - 0.22
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r06_release`
+     - 2026-12-20
+     - c1c7e6b, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 0.040
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 60% of the core
 
 .. toctree::
    :hidden:
@@ -77,3 +97,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r02_modes_corners
    r03_long_wires_eco_margin
    r04_eco_antennas
+   r05_reset_tree
+   r06_release
