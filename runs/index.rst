@@ -71,10 +71,10 @@ capacity after global routing that have no free track. DRC counts the router's m
    * - :doc:`r05_reset_tree`
      - 2026-12-20
      - r04 with buffer trees on the reset nets before the first repair
-     - final, not signed off
-     - 0.95
+     - GDS, whole sign-off: FAIL, one pin 301 fF over 300 fF
+     - 0.658 (sign-off)
      - 0.000
-     - 0.22
+     - 0.081 (sign-off)
      - 0
      - 0
      - 60% of the core

@@ -102,10 +102,25 @@ repair. The ECO rounds found hold slack of 0.00 ns in func at the fast corner (c
 go through the reset trees. The hold stages before routing saw the same hold slack as r04 (0.05 ns and above), so
 the change came with the routes, and its cause was not traced.
 
+Sign-off
+--------
+
+A whole sign-off of this layout, from a clean clone of the flow with the change, timed it with setup slack of
++0.658 ns at the slow corner (r04: +0.040 ns) and hold of +0.081 ns, and failed on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 328 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap5225/X 301 fF (at most 300)
+   SIGNOFF FAIL barataria_dmc (not signed off): 27 passed; failed: electrical, record
+
+Sign-off extracts the slow corner with 12% more capacitance than the nominal rules that the flow's ECO rounds use,
+so a net that the ECO left at 269 fF reached 301 fF there. The change was therefore not adopted on its own; r07
+adds the capacitance margin that the ECO rounds need. The record check failed only because the figures moved.
+
 Not checked
 -----------
 
-Sign-off was not run on this layout, so its recovery slack under sign-off's maximum RC is not known. r04 lost 1.0 ns
-between the flow's final figure (1.04 ns) and sign-off (0.040 ns). The router's markers, antennas and routing
+The router's markers, antennas and routing
 overflow were not compared item by item with r04's, although global routing left no gcell edge short of tracks and
 the router left no marker.
