@@ -32,18 +32,19 @@ set before [misses]
 puts "before the ECO: $before"
 
 # one round of incremental repair, only where something misses. Rounds of the other modes and corners repair hold
-# alone, because setup repair also trades slack for area and in shift it undid func hold buffers.
+# and electrical limits but not setup, because setup repair also trades slack for area and in shift it undid func
+# hold buffers.
 set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-set missed [expr {[dict get $before hold] < $eco_hold_floor}]
-if {!$hold_only && ([dict get $before setup] < $eco_setup_margin || [dict get $before slew] > 0 ||
-    [dict get $before capacitance] > 0)} {
+set missed [expr {[dict get $before hold] < $eco_hold_floor || [dict get $before slew] > 0 ||
+  [dict get $before capacitance] > 0}]
+if {!$hold_only && [dict get $before setup] < $eco_setup_margin} {
   set missed 1
 }
 if {$missed} {
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
   if {!$hold_only} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   repair_timing -hold -hold_margin $hold_margin

@@ -12,6 +12,68 @@ if {$stage eq "global_place"} {
   exit
 }
 
+# reset trees
+# a reset net of more than 64 reset pins is split into clusters of at most eight loads, level by level, before
+# repair, because repair buffered the clk_ck reset as a chain of 16 slew buffers (4.3 ns) across the die
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc buffer_reset_tree {net limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  while {[llength [$net getITerms]] > $limit + 1} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      lappend loads [list "[[$term getInst] getName]/[[$term getMTerm] getName]" $x $y]
+    }
+    foreach group [split_loads $loads $limit] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell $::reset_buffer -load_pins [get_pins [lmap load $group { lindex $load 0 }]] \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] -buffer_name reset_tree \
+        -net_name reset_net
+      incr added
+    }
+  }
+  return $added
+}
+
+if {$stage eq "detail_place"} {
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+    set resets 0
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
+        incr resets
+      }
+    }
+    if {$resets > $max_fanout * $max_fanout} {
+      set name [$net getName]
+      set added [buffer_reset_tree $net $max_fanout]
+      puts "reset net $name: $resets reset pins, $added tree buffers"
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+}
+
 # electrical repair, legalisation
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

@@ -32,6 +32,7 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
 set max_utilization 80
+set reset_buffer sg13g2_buf_4
 
 # port buffers and clock tree
 set port_buffer sg13g2_buf_4
@@ -57,3 +58,6 @@ set route_top Metal5
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_hold_floor 0.0
 set eco_setup_margin 0.3
+# sign-off extracts the slow corner with 12% more capacitance than these rules give, so every ECO round repairs
+# capacitance with 15% of margin
+set eco_cap_margin 15
