@@ -88,6 +88,26 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r07_eco_cap_margin`
+     - 2026-12-20
+     - r05 with a 15% capacitance margin in every ECO round
+     - GDS, whole sign-off: FAIL on record only
+     - 0.658 (sign-off)
+     - 0.000
+     - 0.085 (sign-off)
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r08_release`
+     - 2026-12-20
+     - 6f4de99, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 0.658
+     - 0.000
+     - 0.085
+     - 0
+     - 0
+     - 60% of the core
 
 .. toctree::
    :hidden:
@@ -99,3 +119,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r04_eco_antennas
    r05_reset_tree
    r06_release
+   r07_eco_cap_margin
+   r08_release
