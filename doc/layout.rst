@@ -41,6 +41,15 @@ then repaired in each other mode and corner in a session of its own.
 and ``make views`` writes the hand-off views. ``make signoff`` builds all of this and runs the sign-off command on
 it.
 
+Reset trees
+-----------
+
+Before the first repair of the placement, every reset net with more than 64 reset pins is buffered as a tree. Its
+loads are halved along the longer side of their spread until each group has at most 8, a buffer is placed at the
+centre of each group, and the same is done on the new buffers until the reset gate drives 8 loads or fewer. The
+placement's repair had driven the ``clk_ck`` reset (1,759 pins) through a chain of 16 slew buffers across the die,
+which left +0.040 ns of recovery slack at sign-off; with the trees those checks have about 1.6 ns (r05, r08).
+
 Clock tree
 ----------
 
@@ -89,10 +98,11 @@ ECO rounds
 
 Each ECO round reads the routed database, extracts its parasitics with the kit's extraction rules, or reads
 sign-off's SPEF of the same corner when ``ECO_SPEF_DIR`` names its folder, and repairs only when something misses.
-The func round at the slow corner repairs slew, capacitance, setup and hold, and repairs setup up to 0.3 ns
-because sign-off times that corner with wire parasitics about 11% above the flow's nominal extraction. The other
-rounds repair hold alone, because setup repair also trades spare slack for area, and in shift, where every path has
-most of 40 ns to spare, it removed buffers that func hold needs. A round removes the fill cells, repairs, legalises
+Every round repairs slew and capacitance with 15% of capacitance margin, because sign-off extracts the slow corner
+with 12% more capacitance than the flow's nominal rules (r05 left one buffer at 301 fF against 300 fF). The func
+round at the slow corner also repairs setup up to 0.3 ns, for the same difference in the wires, and hold. The other
+rounds repair hold but not setup, because setup repair also trades spare slack for area, and in shift, where every
+path has most of 40 ns to spare, it removed buffers that func hold needs. A round removes the fill cells, repairs, legalises
 the new cells, routes the touched nets again, repairs the antenna violations that the new routes bring and routes
 once more, and fills the rows. A sign-off SPEF only matches the database that sign-off was run on, so it is
 given to the first round alone.
