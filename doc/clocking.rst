@@ -18,28 +18,28 @@ Clocks
      - Logic
    * - clk_ck
      - ``clk_ck`` port, root mux, always-enabled clock gate
-     - 5.714 ns
+     - 5.714 ns (175 MHz)
      - every ``clk_ck`` edge
      - DFI, scheduler, bank machines, bank heads, init, configuration copy, read path, read buffer entries,
        write path output
    * - clk_h
      - clock gate on the ``clk_ck`` root, enable ``phase[0]``
-     - 11.428 ns
+     - 11.428 ns (87.5 MHz)
      - the ``clk_ck`` edges that end a cycle with ``phase`` 1 or 3
      - SRAM ports, enqueue, port intake, write path capture, descriptor capture
    * - clk_q
      - clock gate on the ``clk_ck`` root, enable ``phase == 3``
-     - 22.856 ns
+     - 22.856 ns (43.75 MHz)
      - the ``clk_ck`` edges that end a cycle with ``phase`` 3
      - core ports, read buffer output side
    * - pclk
      - ``pclk`` port, root mux
-     - 20.0 ns
+     - 20.0 ns (50 MHz)
      - asynchronous to the others
      - APB register file, commit request, status synchronisers
    * - scan_clk
      - ``scan_clk`` port, through both root muxes
-     - 40.0 ns
+     - 40.0 ns (25 MHz)
      - shift only
      - every flip-flop in scan shift
 
@@ -171,20 +171,14 @@ freely, and the sticky status bit PHASE_ERROR is set on any edge at which ``fabr
 ``phase == 3``. PHASE_ERROR is cleared only by ``rst_n``.
 
 The fabric's dividers are held in reset with ``rst_n``, so ``fabric_phase`` may be low throughout the time ``rst_n`` is
-low. The release hold below is long enough for at least one ``fabric_phase`` pulse once the fabric runs, so the counter
-is aligned before any divided domain leaves reset.
+low. The release hold (Resets) is long enough for at least one ``fabric_phase`` pulse once the fabric runs, so the
+counter is aligned before any divided domain leaves reset.
 
 Signals between the related clocks
 ----------------------------------
 
-Every signal between clk_ck, clk_h and clk_q is timed as a single-cycle path and follows one rule.
-
-- Into a faster clock, the value is held for the whole period of the slower clock, and the faster side acts on it in
-  exactly one cycle, normally the one that ends on the slower clock's edge (``phase[0]`` for clk_h, ``phase == 3`` for
-  clk_q).
-- Into a slower clock, the faster side holds the value until the slower clock has sampled it. A clk_ck register
-  therefore changes such a value only on an edge that ends a cycle with ``phase[0]`` high (into clk_h) or with
-  ``phase`` 3 (into clk_q).
+Every signal between clk_ck, clk_h and clk_q is timed as a single-cycle path and follows the two crossing rules of
+:doc:`units` (Crossings between the related clocks).
 
 A one-cycle ``clk_ck`` pulse is seen by clk_h only if it lies in a cycle with ``phase[0]`` high. No path between these
 clocks has a multicycle or false-path exception.
@@ -192,47 +186,12 @@ clocks has a multicycle or false-path exception.
 Resets
 ------
 
-Each reset of the related clocks is the output of a register on its own domain's clock, so it asserts and releases only
-on that clock's rising edges. It then passes a ``dmc_reset_hold`` wrapper (``rst_out_n = rst_in_n | scan_mode``) and is
-used as an asynchronous reset, except at the core-port outputs, where it acts through the data inputs.
+Every reset, with the edges on which it asserts and releases, is listed in :doc:`units` (Resets).
 
 ``rst_n`` is sampled by one clk_ck register on every edge and is not synchronised, because it is a timed input that the
-SoC releases on the same edge as the fabric's dividers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Clock
-     - Asserts
-     - Releases
-   * - ``rst_ck_n``
-     - clk_ck
-     - one edge after the first edge that samples ``rst_n`` low
-     - on the release edge *R*
-   * - ``rst_drain_ck_n``
-     - clk_ck
-     - 16 edges after ``rst_ck_n``
-     - on *R*
-   * - ``rst_h_n``, ``rst_drain_h_n``
-     - clk_h
-     - on the first clk_h edge after ``rst_ck_n`` or ``rst_drain_ck_n`` asserts
-     - on *R* + 1
-   * - ``rst_q_n``
-     - clk_q
-     - on the first clk_q edge after ``rst_ck_n`` asserts
-     - on *R* + 1
-   * - ``rst_p_n``
-     - pclk
-     - at once, asynchronously, when ``presetn`` falls
-     - on the second pclk edge after ``presetn`` rises
-
-The release edge *R* follows from a hold counter. It starts at the first edge at which ``rst_n`` is sampled high and
-the drain is over, counts 8 ``clk_ck`` cycles (two clk_q periods), and *R* is then the next edge after which ``phase``
-is 3. *R* is therefore 8 to 11 edges after that start. Because *R* + 1 is a clk_q edge, the clk_h and clk_q resets
-release together on it, one edge after the clk_ck resets, and the first cycle of clk_ck logic out of reset is always a
-cycle with ``phase`` 3. A new low sample of ``rst_n`` during the hold restarts it. The drain is never cut short, so a
-short ``rst_n`` pulse still gives the full 16 cycles.
+SoC releases on the same edge as the fabric's dividers. The release hold keeps every domain in reset until the phase
+counter has aligned to ``fabric_phase`` and makes the first cycle of clk_ck logic out of reset a cycle with ``phase``
+3.
 
 The drain covers every burst that was issued before the command register was cleared. The last WRITE can be registered
 on the edge before ``rst_ck_n`` asserts, and its data leaves the DFI write-data register 7 edges later, well inside the
@@ -267,7 +226,7 @@ Scan mode
 
 With ``scan_mode`` high, both root muxes select ``scan_clk`` and the test enable of every clock gate is high, so clk_ck,
 clk_h, clk_q, the read buffer entry clocks and the APB clock all become ``scan_clk`` and the dividers are bypassed.
-Every reset listed above is held inactive, and the raw ``presetn`` input of the reset synchroniser is masked too, so
+Every reset is held inactive, and the raw ``presetn`` input of the reset synchroniser is masked too, so
 shifting through the reset registers, the phase counter and the synchronisers resets nothing. ``scan_mode`` is static
 in each mode and is not timed as a data signal.
 
@@ -317,49 +276,3 @@ all these cases, and no new commit can start until the synchronised acknowledge 
 before the holding register can change. An APB transfer that is in its access phase when ``presetn`` falls completes
 after the release, with the register file already at its reset values. A COMMIT write completed that way commits the
 reset values.
-
-Write path timing
------------------
-
-The scheduler registers a WRITE, with ``write_issue_valid``, only on an edge *t* after which ``phase[0]`` is high, so
-cycle *t* ends on a clk_h edge. The B ports of the core's write-data SRAM pair are driven from those registers for the
-first beat and from clk_h registers for the second. Each beat is captured in a 64-bit clk_h register and the
-serialiser sends its low half first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Clock
-     - Event
-   * - *t*
-     - clk_ck
-     - WRITE and ``write_issue_*`` registered
-   * - *t* + 1
-     - clk_h
-     - SRAM latches the first beat's address ``{0, slot, 0}``; the issue is copied into clk_h registers
-   * - *t* + 3
-     - clk_h
-     - capture register takes the first beat; SRAM latches the second beat's address ``{0, slot, 1}``
-   * - *t* + 4
-     - clk_ck
-     - ``dfi_wrdata`` takes bytes 0 to 3, ``dfi_wrdata_en`` rises
-   * - *t* + 5
-     - clk_h, clk_ck
-     - capture register takes the second beat; ``dfi_wrdata`` takes bytes 4 to 7 from the first beat
-   * - *t* + 6
-     - clk_ck
-     - ``dfi_wrdata`` takes bytes 8 to 11
-   * - *t* + 7
-     - clk_ck
-     - ``dfi_wrdata`` takes bytes 12 to 15
-   * - *t* + 8
-     - clk_ck
-     - ``dfi_wrdata_en`` falls unless another WRITE was registered on *t* + 4
-
-``dfi_wrdata_mask`` is the inverse of the byte enables of the four bytes in ``dfi_wrdata``. The SRAM's access of
-5.32 ns fits the 11.428 ns clk_h path from address to capture, the issue registers reach the SRAM inputs in one
-``clk_ck`` cycle, and each path out of the capture register is a plain clk_h to clk_ck path of 5.714 ns. The capture
-register is loaded on *t* + 5, and on *t* + 7 when another WRITE was registered on *t* + 4, while the DFI register
-samples it on the same edges, which is a hold check and not a setup check. WRITEs are at least 4 cycles apart, so at most one beat is captured per clk_h edge, and a WRITE
-on *t* + 4 follows without a gap.

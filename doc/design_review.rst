@@ -4,8 +4,8 @@ Design review
 The plan was checked before design work by working concrete cases through it, and every case that failed changed the
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
 failure, and DR-11 to DR-13 the cases found by a second reading of the revised plan. Bench runs are those of
-:doc:`verification`, and results of runs and checks are recorded in ``runs/``. A covering test or run that does not
-exist yet, or that has no recorded result on the layout it needs, is marked open with the milestone that closes it.
+:doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test or run
+with a recorded result.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - ``+test=reset`` with ``+seed=1`` and ``+seed=2`` (``rst_n`` with a write half delivered and reads in flight at
        each of the four ``clk_q`` positions, then accesses from every core queued for the first cycle after
        initialisation). Sign-off timing of the core-port outputs from ``clk_q`` registers met their 11.4 ns
-       budget at both corners in the sign-off of r04.
+       budget at both corners in the sign-off of r08.
    * - DR-5
      - The reset registers are in the scan chains and drive every flip-flop's reset, so shifting a 0 through them
        clears all chains. The read buffer entry gates open only when shifted enables happen to be 1, and at depth 12
@@ -58,8 +58,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - Reset wrappers hold every reset inactive while ``scan_mode`` is 1, every clock gate's test enable holds it open
        in ``shift``, and 16 chains of at most 650 flip-flops are used.
      - Scan shift simulation through every chain of the routed netlist (``make check-scan``: 16 chains of 229 to 529
-       flip-flops shift, on the final database of r04) and sign-off in mode ``shift`` (slack and hold met in the
-       sign-off of r04). ``+test=spacing`` ends in scan mode on ``scan_clk`` with both resets pulsed and no effect.
+       flip-flops shift, on the final database of r08) and sign-off in mode ``shift`` (slack and hold met in the
+       sign-off of r08). ``+test=spacing`` ends in scan mode on ``scan_clk`` with both resets pulsed and no effect.
        Chain count and length in the CI floorplan and scan check.
    * - DR-6
      - A WRITE followed by ``rst_n`` one cycle later drops CKE and the write-data enables inside the burst, against
@@ -86,8 +86,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - high
      - A ``clk_h`` capture register beside each descriptor SRAM. A refill then takes 5 ``clk_ck`` from its start,
        the head and next registers cover it at the sustained rate, and the latency bound includes its worst case.
-     - Slow-corner timing of the routed layouts from run r01 on; in the sign-off of r04 every ``clk_h`` to
-       ``clk_ck`` path met setup and hold at both corners with extracted parasitics (doc/signoff_table.rst).
+     - Slow-corner timing of the routed layouts from run r01 on; in the sign-off of r08 every ``clk_h`` to
+       ``clk_ck`` path met setup and hold at both corners with extracted parasitics (Sign-off table).
    * - DR-9
      - The root multiplexers and gates take 0.5 to 0.6 ns, not 0.3 ns, and the read buffer entry gates add about
        0.6 ns, so the latest sinks reach about 2.8 ns derated against the 3.0 ns limit.
@@ -99,7 +99,8 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
    * - DR-10
      - A first die of 2,250 x 1,500 um with a 40 um core inset gives 54% utilisation, not the starting 53%.
      - low
-     - First die of about 2,270 x 1,515 um, sized again for 53% from every synthesized netlist.
+     - The die is sized for 53% from every synthesized netlist, which gave 2,172.96 x 1,451.52 um at 52.9% (r00, and
+       the release r08).
      - The CI floorplan check of the starting utilisation on the placed design.
    * - H-1
      - The two-port SRAM has no handling of a read and a write to one word in one cycle, so a refill that reads a
@@ -132,7 +133,7 @@ exist yet, or that has no recorded result on the layout it needs, is marked open
      - The SRAM inputs need up to about 1 ns of hold at the slow corner, which a register beside the macro misses.
      - high
      - Hold padding on every register that drives a macro input, repaired with 0.1 ns of margin at the slow corner.
-     - Hold repair after the tree in each mode and corner (run r02 on), and the sign-off of r04, in which hold was
+     - Hold repair after the tree in each mode and corner (run r02 on), and the sign-off of r08, in which hold was
        met in both modes at the slow and fast corners.
    * - DR-11
      - The fabric's ``clk_q`` phase does not reach the block, so the block's own divider can run on other ``clk_ck``

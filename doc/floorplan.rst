@@ -10,6 +10,8 @@ registers at the south edge, and a band along the north edge holds the ports wit
 ``flow/floorplan.tcl`` builds the floorplan from the synthesized netlist, and ``flow/pdn.tcl`` adds the power grid.
 The figures in this chapter are for 0.70 mm\ :sup:`2` of standard cells, the estimate at READ_BUFFER_DEPTH 8. The
 script sizes the die from the netlist on every run, so positions move with the cell area while the rules below stay.
+The synthesized netlist gave a die of 2,172.96 x 1,451.52 um at 52.9% starting utilisation (r00), the die of the
+release run r08, which lies close to the first row of the table below.
 
 Outline and core
 ----------------
@@ -384,6 +386,7 @@ every 400 um drives about 80 fF in about 0.2 ns according to the kit's slow Libe
 
 The trunk's wire needs about 0.42 ns and the tree's about 0.65 ns, which leaves 0.35 ns of the tree's budget to the
 fanout levels near the sinks. All of this is an estimate, and the insertion delay is measured on every clock tree run.
+The release run r08 measured 1.68 to 1.99 ns at the slow corner and 0.77 to 0.95 ns at the fast corner.
 
 Power grid
 ----------

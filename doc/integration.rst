@@ -53,8 +53,8 @@ Clock insertion and balancing
 an always-enabled clock gate for ``clk_ck`` and the two divider gates for ``clk_h`` and ``clk_q`` sit together, so all
 three related clocks share one source and one cell delay. The specification limits the insertion delay from the
 ``clk_ck`` pin to any sink of the three clocks to 3.0 ns at the slow corner. The floorplan's estimate is 2.65 ns,
-or 2.78 ns with the late derate (:doc:`floorplan`, Clock root), and the figure measured on each clock tree is
-recorded in ``runs/``.
+or 2.78 ns with the late derate (:doc:`floorplan`, Clock root), and the release run r08 measured 1.68 to 1.99 ns at
+the slow corner.
 
 Every port budget below is written against the mean arrival of its clock at the block's own sinks. The top must
 therefore clock the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at the
@@ -85,9 +85,9 @@ and it must also reset the fabric's side of each core port, because a transfer i
    * - Event
      - Block behaviour
    * - ``rst_n`` sampled low
-     - The ``clk_ck`` logic enters reset on the second edge at which ``rst_n`` is low, and the DFI commands turn to
-       NOP. The ``clk_h`` and ``clk_q`` logic follow on their next edge, and every core-port ``ready`` and ``valid``
-       is low from that ``clk_q`` edge on.
+     - The ``clk_ck`` logic enters reset on the edge after the first edge that samples ``rst_n`` low, and the DFI
+       commands turn to NOP. The ``clk_h`` and ``clk_q`` logic follow on their next edge, and every core-port
+       ``ready`` and ``valid`` is low from that ``clk_q`` edge on.
    * - Drain
      - CKE and the write-data registers finish the bursts already issued, 16 ``clk_ck`` cycles, before CKE falls.
    * - ``rst_n`` sampled high
@@ -204,49 +204,11 @@ The root multiplexers are plain multiplexer cells. ``scan_mode`` must therefore 
 ``pclk`` and ``scan_clk`` are held low, to avoid a short clock pulse. The flip-flops hold the shifted values after
 scan, so the top must assert ``rst_n`` and ``presetn`` after ``scan_mode`` returns to 0 and before any traffic.
 
-North-edge pin order
---------------------
+Pin order
+---------
 
-The core ports stand on the north edge in core order, ``core0_*`` westmost and ``core3_*`` eastmost, on Metal4 at a
-pitch of 2.4 um. Each core has a group of 180 pins centred at (2\ *c* + 1) / 8 of the die width for core *c*, above
-its own port and read buffer. Within a group the pins follow the port list of :doc:`interface`, bit 0 first, from west
-to east. The LEF gives the exact coordinates, which move with the die size, and :doc:`floorplan` derives them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin index in the group, west to east
-     - Port
-   * - 0
-     - ``coreN_req_valid``
-   * - 1
-     - ``coreN_req_ready``
-   * - 2 to 29
-     - ``coreN_req_addr[0]`` to ``[27]``
-   * - 30
-     - ``coreN_req_write``
-   * - 31 to 34
-     - ``coreN_req_tag[0]`` to ``[3]``
-   * - 35
-     - ``coreN_wr_valid``
-   * - 36
-     - ``coreN_wr_ready``
-   * - 37 to 100
-     - ``coreN_wr_data[0]`` to ``[63]``
-   * - 101 to 108
-     - ``coreN_wr_strb[0]`` to ``[7]``
-   * - 109
-     - ``coreN_rd_valid``
-   * - 110
-     - ``coreN_rd_ready``
-   * - 111 to 174
-     - ``coreN_rd_data[0]`` to ``[63]``
-   * - 175 to 178
-     - ``coreN_rd_tag[0]`` to ``[3]``
-   * - 179
-     - ``coreN_rd_last``
-
-The other edges are given for completeness. The south edge holds ``clk_ck`` at the middle of the die width with
-``rst_n`` and ``fabric_phase`` on either side of it, the write data and command pins to the west and the read data and
-initialisation pins to the east. The west edge holds the APB pins with ``pclk`` and ``presetn``, and the east edge the
-scan pins, both above the SRAM columns.
+The core ports stand on the north edge in core order, ``core0_*`` westmost and ``core3_*`` eastmost, each core's group
+of 180 pins centred above its own port and read buffer. Within a group the pins follow the port list of
+:doc:`interface`, bit 0 first, from west to east. The south edge holds ``clk_ck`` at the middle of the die width, the
+west edge the APB pins and the east edge the scan pins. :doc:`floorplan` (Pins) gives the layers, pitches and offsets,
+and the LEF the exact coordinates, which move with the die size.

@@ -63,8 +63,7 @@ of ``clk_q``. A transfer takes place on a ``clk_q`` edge at which both ``valid``
    * - ``coreN_req_addr``
      - in
      - 28
-     - Byte address. Bits 3 to 0 are ignored, bits 10 to 4 are column bits 9 to 3, bit 11 is the low bank bit,
-       bits 25 to 12 are the row, bits 27 and 26 are ignored and replaced by the port number.
+     - Byte address of the burst (Address mapping)
    * - ``coreN_req_write``
      - in
      - 1
@@ -109,6 +108,30 @@ of ``clk_q``. A transfer takes place on a ``clk_q`` edge at which both ``valid``
      - out
      - 1
      - High on the second beat of a burst
+
+Address mapping
+---------------
+
+Every request covers one 16-byte burst. The port splits the 28-bit byte address as follows, and the bank of a request
+of core N is ``{N, addr[11]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Use
+   * - 3 to 0
+     - Ignored (byte within the burst)
+   * - 10 to 4
+     - Column bits 9 to 3 (``column``), column bits 2 to 0 are zero
+   * - 11
+     - Low bank bit
+   * - 25 to 12
+     - Row (``row``)
+   * - 27 and 26
+     - Ignored, replaced by the port number
+
+A core can therefore reach only its own two banks, and two cores never share a bank, a row or an address.
 
 DFI
 ---

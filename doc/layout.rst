@@ -55,8 +55,8 @@ Clock tree
 
 Every input port gets a buffer next to its pin, the clock inputs and the case-analysis inputs (``scan_en``,
 ``scan_mode``) included, and every output port gets one before its pin. The two root muxes and the three root clock
-gates (Clocking, Clocks) are then placed side by side at the centre of the clk_ck, clk_h and clk_q registers, so
-the trunk runs from the ``clk_ck`` pin at the south centre to that group and the three trees start from one place.
+gates (Clocks, resets and configuration, Clocks) are then placed side by side at the centre of the clk_ck, clk_h and
+clk_q registers, so the trunk runs from the ``clk_ck`` pin at the south centre to that group and the three trees start from one place.
 The trees have at most 8 sinks in each leaf cluster, which is the Liberty fanout limit of the cells, and the skew
 bound passed to the tree is 0.3 ns, half of the 0.6 ns per-domain limit of the specification.
 

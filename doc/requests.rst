@@ -13,26 +13,7 @@ two ``clk_h`` cycles, the first with ``phase[1]`` low and the second with ``phas
 Address mapping
 ---------------
 
-Every request covers one 16-byte burst. The port splits the address as follows, and the bank of the request is
-``{N, addr[11]}`` for core N.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address bits
-     - Use
-   * - 3 to 0
-     - Ignored (byte within the burst)
-   * - 10 to 4
-     - Column bits 9 to 3 (``column``)
-   * - 11
-     - Low bank bit
-   * - 25 to 12
-     - Row (``row``)
-   * - 27 and 26
-     - Ignored, replaced by the port number
-
-A core can therefore reach only its own two banks, and two cores never share a bank, a row or an address.
+Every request covers one 16-byte burst, and the port splits its address as given in Interface, Address mapping.
 
 Core-port handshakes
 --------------------
@@ -105,8 +86,8 @@ write therefore waits in the second entry until the write is enqueued, whatever 
 meantime, so ``coreN_req_ready`` is low.
 
 The enqueue reserves a slot when the bank has fewer than 32 reserved slots. A slot stays reserved until the bank heads
-release it, 4 ``clk_ck`` cycles after the slot's READ or WRITE command, which is after a write's second beat has been
-read from the SRAM. The head and next registers of a bank count among its 32 slots. A write's beats are written at
+release it, on the first ``clk_h`` edge at least 4 ``clk_ck`` cycles after the slot's READ or WRITE command (5 after
+a WRITE), which is after a write's second beat has been read from the SRAM. The head and next registers of a bank count among its 32 slots. A write's beats are written at
 word ``{0, addr[11], slot, beat}`` of the core's write-data SRAM pair (low 32 data bits in the first SRAM, high 32 in
 the second), each beat exactly once. A slot that is reserved and not yet released is never reserved again, so a
 write's data can never be overwritten by a later write to a full bank.

@@ -168,24 +168,8 @@ The byte enables of a write travel in its descriptor and not in the write-data S
 Address mapping
 ---------------
 
-A core's 28-bit byte address maps onto the device as follows. Bits 27 and 26 are replaced by the port number, so a
-core can never reach another core's banks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address bits
-     - Use
-   * - 3:0
-     - Byte in the burst, ignored
-   * - 10:4
-     - Column bits 9 to 3 (column bits 2 to 0 are zero)
-   * - 11
-     - Low bank bit
-   * - 25:12
-     - Row
-   * - 27:26
-     - Ignored, replaced by the port number, so the bank is ``{port, addr[11]}``
+A core's byte address is mapped onto the core's own two banks only, as given in :doc:`interface` (Address mapping),
+so a core can never reach another core's banks.
 
 A bank row holds 1K columns of 16 bits, which is 128 bursts, so a core that walks through consecutive addresses
 changes row in each of its banks once every 128 bursts to that bank.
@@ -193,44 +177,14 @@ changes row in each of its banks once every 128 bursts to that bank.
 Clocks
 ------
 
-``clk_h`` and ``clk_q`` are made inside the block by clock gates at the root of the ``clk_ck`` tree, enabled by a
-two-bit phase counter, so the three related clocks rise together on every fourth ``clk_ck`` edge and all paths among
-them are ordinary single-cycle paths. The phase counter, the crossing rules and the resets are in :doc:`units`, and the
-constraints of every clock in :doc:`clocking`.
+``clk_ck`` (175 MHz) comes from the SoC clock generator. ``clk_h`` (87.5 MHz) and ``clk_q`` (43.75 MHz) are made
+inside the block by clock gates at the root of the ``clk_ck`` tree, enabled by a two-bit phase counter, so the three
+related clocks rise together on every fourth ``clk_ck`` edge and all paths among them are ordinary single-cycle paths.
+The phase counter, the crossing rules and the resets are in :doc:`units`, and the clocks with their periods, domains
+and constraints in :doc:`clocking` (Clocks).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Source
-     - Frequency
-     - Period
-     - Domain
-   * - ``clk_ck``
-     - Port, from the SoC clock generator
-     - 175 MHz
-     - 5.714 ns
-     - DFI, scheduler, bank machines, bank heads, read path, read buffer entries
-   * - ``clk_h``
-     - Clock gate on ``clk_ck``, every second cycle
-     - 87.5 MHz
-     - 11.428 ns
-     - SRAM ports and the registers beside them, enqueue
-   * - ``clk_q``
-     - Clock gate on ``clk_ck``, every fourth cycle
-     - 43.75 MHz
-     - 22.856 ns
-     - Core ports, read buffer output side
-   * - ``pclk``
-     - Port, peripheral bus
-     - 50 MHz
-     - 20.0 ns
-     - APB register file, asynchronous to the others
-   * - ``scan_clk``
-     - Port, test controller
-     - 25 MHz
-     - 40.0 ns
-     - Every flip-flop in mode ``shift``
+``pclk`` (50 MHz) clocks the APB register file and is asynchronous to the others, and ``scan_clk`` (25 MHz) clocks
+every flip-flop in mode ``shift``.
 
 Modes
 -----
@@ -271,7 +225,8 @@ One unit of depth therefore adds about 530 flip-flops over the four buffers and 
 the kit's cell areas (a scan flip-flop with reset is 63.5 um\ :sup:`2`, a two-input multiplexer 18.1 um\ :sup:`2`)
 this is about 1,000 cells and 0.043 mm\ :sup:`2` per unit. The rest of the design is estimated at about 2,700
 flip-flops. The table starts from the planned 31,000 placed cells and 0.70 mm\ :sup:`2` of cell area at depth 8 and
-scales them with the depth. These are estimates, and the trial synthesis replaces them.
+scales them with the depth. These are estimates. The first synthesis of the complete RTL at depth 8 gave 24,660 cells
+with 8,149 registers, and placement 31,517 standard cells, against 30,279 at depth 7 (r00).
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +302,8 @@ ODT_ENABLE set, T_WTR 2).
 
 The derived rate is 219 x 0.967, about 212 bursts per 1,000 cycles, and 207 in the worst case for row changes. This is
 3.5 to 6% above the requirement, so a change that lengthens a turnaround or the phase change by a single cycle
-(1.4%) must be checked against this figure. The measured figure is recorded with the run that made it.
+(1.4%) must be checked against this figure. The bench measured 215 bursts per 1,000 cycles in the sign-off of the
+release run r08.
 
 Sizes and margins
 -----------------
@@ -390,36 +346,8 @@ Write data in four cycles
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The PHY takes write data exactly 4 ``clk_ck`` cycles after the WRITE command. The scheduler registers a WRITE only on
-an edge *t* after which ``phase[0]`` is high, so cycle *t* ends on the ``clk_h`` edge *t* + 1, and the two beats then
-follow the schedule below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - ``clk_h`` edge
-     - Event
-   * - *t*
-     - no
-     - WRITE and ``write_issue_*`` registered
-   * - *t* + 1
-     - yes
-     - Write-data SRAMs latch the address of beat 0
-   * - *t* + 3
-     - yes
-     - Capture register takes beat 0, SRAMs latch the address of beat 1
-   * - *t* + 4
-     - no
-     - DFI write-data register takes bytes 0 to 3, ``dfi_wrdata_en`` rises
-   * - *t* + 5
-     - yes
-     - Capture register takes beat 1, DFI register takes bytes 4 to 7
-   * - *t* + 6
-     - no
-     - DFI register takes bytes 8 to 11
-   * - *t* + 7
-     - yes
-     - DFI register takes bytes 12 to 15
+an edge *t* after which ``phase[0]`` is high, so cycle *t* ends on a ``clk_h`` edge, and the two beats then follow the
+schedule of :doc:`units` (Signals between units).
 
 Every path in the schedule is a single-cycle path at the worst alignment. The first beat's address comes from the
 issue registers beside the scheduler, the access fits the ``clk_h`` period as derived above, and each pair's capture
@@ -444,9 +372,7 @@ channel.
      - 5.714 - 0.172 uncertainty - 0.6 clock to output - 0.75 wire - 0.5 selection - 0.15 setup
      - 3.5
 
-A WRITE that follows another 4 cycles later keeps the same parity, so the B ports are busy on every ``clk_h`` edge of a
-write phase and no beat is overwritten before the DFI register has taken it. The restriction to every second cycle
-costs at most one cycle at the start of a write phase.
+The restriction to every second cycle costs at most one cycle at the start of a write phase.
 
 Descriptor refill
 ^^^^^^^^^^^^^^^^^
@@ -517,7 +443,8 @@ Area and utilisation
 The outline is 3:2 with the long side east to west, and the core lies about 40 um inside the die. The die is sized
 for a starting utilisation of 53%, first with the estimated cell area and then again with the area of the trial
 synthesis. The first die below is the floorplan's for 0.70 mm\ :sup:`2` of cells, whose margins are rounded to whole
-sites and rows (:doc:`floorplan`).
+sites and rows (:doc:`floorplan`). The synthesized netlist gave a smaller die, 2,172.96 x 1,451.52 um at 52.9% (r00),
+which is also the die of the release run r08.
 
 .. list-table::
    :header-rows: 1
@@ -537,4 +464,5 @@ sites and rows (:doc:`floorplan`).
 
 The SRAM columns take 2 x 702.83 = 1,406 um of the core's width and leave 786 um for the centre. A column of five
 macros with two 80 um pair channels and two 20 um gaps between backs is 885 um high, which leaves 548 um of core above
-it for the descriptor channels (about 100 um) and the north band (about 450 um).
+it for the descriptor channels (about 100 um) and the north band (about 450 um). On the die of r08 the centre is
+687 um wide and 483 um of core lie above the columns.

@@ -102,9 +102,10 @@ the worst alignment. Two rules hold for every signal between them.
 Resets
 ------
 
-``dmc_clocks`` makes every reset of the block. All are low active. Each is the output of a register clocked by its own
-domain's clock, so it asserts and releases only on that clock's edges, and passes a ``dmc_reset_hold`` wrapper. Registers
-use it as an asynchronous reset, except the core-port outputs, which are registers with a synchronous reset.
+``dmc_clocks`` makes every reset of the block. All are low active. Each reset of the related clocks is the output of
+a register clocked by its own domain's clock, so it asserts and releases only on that clock's edges, and passes a
+``dmc_reset_hold`` wrapper (``rst_out_n = rst_in_n | scan_mode``). Registers use it as an asynchronous reset, except
+the core-port outputs, which are registers with a synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -113,35 +114,45 @@ use it as an asynchronous reset, except the core-port outputs, which are registe
      - Clock
      - Used by
      - Asserts
+     - Releases
    * - ``rst_ck_n``
      - clk_ck
      - scheduler, bank machines, bank heads (``clk_ck`` part), init, config, read path, read buffer write side
      - on the ``clk_ck`` edge after the first edge that samples ``rst_n`` low
+     - on the release edge *R*
    * - ``rst_drain_ck_n``
      - clk_ck
      - ``dfi_cke``, ``dfi_odt``, write path (``clk_ck`` part)
      - 16 ``clk_ck`` cycles after ``rst_ck_n``, so issued bursts finish
+     - on *R*
    * - ``rst_drain_h_n``
      - clk_h
      - write path (``clk_h`` part)
      - at the first ``clk_h`` edge after ``rst_drain_ck_n`` asserts
+     - on *R* + 1
    * - ``rst_h_n``
      - clk_h
      - enqueue, bank heads (refill address and capture)
      - at the first ``clk_h`` edge after ``rst_ck_n`` asserts
+     - on *R* + 1
    * - ``rst_q_n``
      - clk_q
      - ports, read buffer read side
      - at the first ``clk_q`` edge after ``rst_ck_n`` asserts
+     - on *R* + 1
    * - ``rst_p_n``
      - pclk
      - APB register file
-     - ``presetn`` through ``dmc_reset_sync``
+     - at once, asynchronously, when ``presetn`` falls (``dmc_reset_sync``)
+     - on the second ``pclk`` edge after ``presetn`` rises
 
-All of ``rst_ck_n`` to ``rst_q_n`` release together: once ``rst_n`` is sampled high and the drain is over, a hold
-counter waits 8 ``clk_ck`` cycles (two ``clk_q`` periods), the ``clk_ck`` resets release on the next edge that ends a
-cycle in which ``phase`` is 2, and the ``clk_h`` and ``clk_q`` resets release one edge later, on a ``clk_q`` edge. While
-the block is in reset the core ports' ``ready`` and ``valid`` outputs are low, and they stay low until ``init_done``.
+The release edge *R* follows from a hold counter. It starts at the first edge at which ``rst_n`` is sampled high and
+the drain is over, counts 8 ``clk_ck`` cycles (two ``clk_q`` periods), and *R* is then the next edge that ends a cycle
+in which ``phase`` is 2, 8 to 11 edges after that start. *R* + 1 is a ``clk_q`` edge, so the ``clk_h`` and ``clk_q``
+resets release together on it, one edge after the ``clk_ck`` resets, and the first cycle of ``clk_ck`` logic out of
+reset always has ``phase`` 3. A new low sample of ``rst_n`` during the hold restarts it. The drain is never cut short,
+so a short ``rst_n`` pulse still gives the full 16 cycles. While the block is in reset the core ports' ``ready`` and
+``valid`` outputs are low, and they stay low until ``init_done``.
 
 The reset registers take ``rst_n`` on clock edges, and the divided clocks follow the phase counter, which has no reset.
 After power-up each domain reset is therefore unknown for the first few edges, and the drain resets for about 20, until
@@ -330,10 +341,47 @@ WRITE only on an edge after which ``phase[0]`` is high, so cycle *t* ends on the
      - 16
      - Byte enables of both beats
 
-The write path drives the B ports of the core's write-data SRAMs from these registers, so the first beat's address is
-latched on the ``clk_h`` edge *t* + 1 and the second on *t* + 3. Each beat is captured into a 64-bit ``clk_h`` register
-on the following ``clk_h`` edge (*t* + 3 and *t* + 5), and the DFI write-data register takes its 32-bit halves on edges
-*t* + 4, *t* + 5, *t* + 6 and *t* + 7, with ``dfi_wrdata_en`` high in those four cycles.
+The PHY takes write data exactly 4 ``clk_ck`` cycles after the WRITE command. The B ports of the core's write-data
+SRAM pair are driven from the issue registers for the first beat and from ``clk_h`` registers for the second. Each
+beat is captured in a 64-bit ``clk_h`` register, and the serialiser sends its low half first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Event
+   * - *t*
+     - clk_ck
+     - WRITE and ``write_issue_*`` registered
+   * - *t* + 1
+     - clk_h
+     - SRAMs latch the first beat's address ``{0, slot, 0}``, the issue is copied into ``clk_h`` registers
+   * - *t* + 3
+     - clk_h
+     - Capture register takes the first beat, SRAMs latch the second beat's address ``{0, slot, 1}``
+   * - *t* + 4
+     - clk_ck
+     - ``dfi_wrdata`` takes bytes 0 to 3, ``dfi_wrdata_en`` rises
+   * - *t* + 5
+     - clk_h, clk_ck
+     - Capture register takes the second beat, ``dfi_wrdata`` takes bytes 4 to 7 from the first beat
+   * - *t* + 6
+     - clk_ck
+     - ``dfi_wrdata`` takes bytes 8 to 11
+   * - *t* + 7
+     - clk_ck
+     - ``dfi_wrdata`` takes bytes 12 to 15
+   * - *t* + 8
+     - clk_ck
+     - ``dfi_wrdata_en`` falls unless another WRITE was registered on *t* + 4
+
+``dfi_wrdata_mask`` is the inverse of the byte enables of the four bytes in ``dfi_wrdata``. The capture register is
+loaded on *t* + 5, and on *t* + 7 when another WRITE was registered on *t* + 4, while the DFI register samples it on
+the same edges, which is a hold check and not a setup check. WRITEs are at least 4 cycles apart and keep the same
+parity, so at most one beat is captured per ``clk_h`` edge, no beat is overwritten before the DFI register has taken
+it, and a WRITE on *t* + 4 follows without a gap. The setup margins of these paths are derived in :doc:`specification`
+(Write data in four cycles).
 
 Port to enqueue (``clk_q`` to ``clk_h``), one set per port. The port holds its request queue's head as a level; the
 enqueue acts on it at most once per ``clk_q`` period, in the ``clk_h`` cycle in which ``phase[1]`` is low, and answers

@@ -111,9 +111,9 @@ Latency bound
 Ports
    Read buffer entries are counted per core. An entry is reserved by its READ and released on the ``clk_q`` edge
    after the one that transfers its first beat, and a READ registered while R entries are reserved is an error. From
-   the first ``clk_q`` edge after the edge on which ``rst_ck_n`` asserts, which is the second edge at which ``rst_n``
-   is low, every ``ready`` and ``rd_valid`` must be low until 2 cycles after the last initialisation command. No
-   transfer is counted while ``rst_n`` is low.
+   the first ``clk_q`` edge after the edge on which ``rst_ck_n`` asserts, which is the edge after the first edge that
+   samples ``rst_n`` low, every ``ready`` and ``rd_valid`` must be low until 2 cycles after the last initialisation
+   command. No transfer is counted while ``rst_n`` is low.
 
 Command timing
    In the ``spacing`` run one bank at a time reads or writes one row and then reads another, with no other traffic.

@@ -16,7 +16,8 @@ Result
    PASS  gatesim      22 of 22 items passed, 376 s
    PASS  mutants      2 of 2 items passed, 504 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: ... cell_area_um2=7.6475e+05 wire_length_um=3.012e+06 power_mw=29.232 period_ns=5.714
+   figures: bench_bursts_per_kcycle=215 ... die_area_um2=3.1541e+06 core_area_um2=2.863e+06
+            cell_area_um2=7.6475e+05 wire_length_um=3.012e+06 power_mw=29.232 period_ns=5.714
             setup_slack_ns=0.6576 hold_slack_ns=0.084691 timed_endpoints=36758 exceptions=10
    SIGNOFF PASS barataria_dmc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
