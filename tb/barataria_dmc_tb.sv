@@ -273,37 +273,15 @@ module barataria_dmc_tb;
     .failures    (apb_failures)
   );
 
-  dmc_tb_core #(.CORE(0)) u_core0 (
-    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[0]),
-    .req_valid (req_valid[0]), .req_ready (req_ready[0]), .req_addr (req_addr[0]), .req_write (req_write[0]),
-    .req_tag (req_tag[0]), .wr_valid (wr_valid[0]), .wr_ready (wr_ready[0]), .wr_data (wr_data[0]),
-    .wr_strb (wr_strb[0]), .rd_valid (rd_valid[0]), .rd_ready (rd_ready[0]), .rd_data (rd_data[0]),
-    .rd_tag (rd_tag[0]), .rd_last (rd_last[0])
-  );
-
-  dmc_tb_core #(.CORE(1)) u_core1 (
-    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[1]),
-    .req_valid (req_valid[1]), .req_ready (req_ready[1]), .req_addr (req_addr[1]), .req_write (req_write[1]),
-    .req_tag (req_tag[1]), .wr_valid (wr_valid[1]), .wr_ready (wr_ready[1]), .wr_data (wr_data[1]),
-    .wr_strb (wr_strb[1]), .rd_valid (rd_valid[1]), .rd_ready (rd_ready[1]), .rd_data (rd_data[1]),
-    .rd_tag (rd_tag[1]), .rd_last (rd_last[1])
-  );
-
-  dmc_tb_core #(.CORE(2)) u_core2 (
-    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[2]),
-    .req_valid (req_valid[2]), .req_ready (req_ready[2]), .req_addr (req_addr[2]), .req_write (req_write[2]),
-    .req_tag (req_tag[2]), .wr_valid (wr_valid[2]), .wr_ready (wr_ready[2]), .wr_data (wr_data[2]),
-    .wr_strb (wr_strb[2]), .rd_valid (rd_valid[2]), .rd_ready (rd_ready[2]), .rd_data (rd_data[2]),
-    .rd_tag (rd_tag[2]), .rd_last (rd_last[2])
-  );
-
-  dmc_tb_core #(.CORE(3)) u_core3 (
-    .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[3]),
-    .req_valid (req_valid[3]), .req_ready (req_ready[3]), .req_addr (req_addr[3]), .req_write (req_write[3]),
-    .req_tag (req_tag[3]), .wr_valid (wr_valid[3]), .wr_ready (wr_ready[3]), .wr_data (wr_data[3]),
-    .wr_strb (wr_strb[3]), .rd_valid (rd_valid[3]), .rd_ready (rd_ready[3]), .rd_data (rd_data[3]),
-    .rd_tag (rd_tag[3]), .rd_last (rd_last[3])
-  );
+  for (genvar c = 0; c < 4; c++) begin : gen_core
+    dmc_tb_core #(.CORE(c)) u_core (
+      .clk_ck (clk_ck), .clk_q (clk_q), .in_reset (in_reset), .settings (traffic[c]),
+      .req_valid (req_valid[c]), .req_ready (req_ready[c]), .req_addr (req_addr[c]), .req_write (req_write[c]),
+      .req_tag (req_tag[c]), .wr_valid (wr_valid[c]), .wr_ready (wr_ready[c]), .wr_data (wr_data[c]),
+      .wr_strb (wr_strb[c]), .rd_valid (rd_valid[c]), .rd_ready (rd_ready[c]), .rd_data (rd_data[c]),
+      .rd_tag (rd_tag[c]), .rd_last (rd_last[c])
+    );
+  end
 
   for (genvar c = 0; c < 4; c++) begin : gen_reference
     dmc_tb_reference #(.CORE(c)) u_reference (
@@ -707,7 +685,7 @@ module barataria_dmc_tb;
   function automatic logic all_idle();
     return gen_reference[0].u_reference.idle() && gen_reference[1].u_reference.idle()
         && gen_reference[2].u_reference.idle() && gen_reference[3].u_reference.idle()
-        && u_core0.idle() && u_core1.idle() && u_core2.idle() && u_core3.idle();
+        && gen_core[0].u_core.idle() && gen_core[1].u_core.idle() && gen_core[2].u_core.idle() && gen_core[3].u_core.idle();
   endfunction
 
   task automatic wait_idle(int limit);
@@ -728,10 +706,10 @@ module barataria_dmc_tb;
   task automatic push(int core, logic write, logic [27:0] address, logic [3:0] tag, logic [127:0] data,
                       logic [15:0] strobe, int gap, int beat_delay, int beat_gap);
     case (core)
-      0: u_core0.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
-      1: u_core1.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
-      2: u_core2.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
-      default: u_core3.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      0: gen_core[0].u_core.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      1: gen_core[1].u_core.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      2: gen_core[2].u_core.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
+      default: gen_core[3].u_core.push(write, address, tag, data, strobe, gap, beat_delay, beat_gap);
     endcase
   endtask
 
@@ -997,8 +975,8 @@ module barataria_dmc_tb;
   endfunction
 
   function automatic logic half_write_pending();
-    return u_core0.beats.size() == 1 || u_core1.beats.size() == 1 || u_core2.beats.size() == 1
-        || u_core3.beats.size() == 1;
+    return gen_core[0].u_core.beats.size() == 1 || gen_core[1].u_core.beats.size() == 1 || gen_core[2].u_core.beats.size() == 1
+        || gen_core[3].u_core.beats.size() == 1;
   endfunction
 
   function automatic logic reads_in_flight();
