@@ -58,7 +58,7 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
-name = ["rst_n"]
+name = ["rst_n", "fabric_phase"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 
@@ -80,3 +80,7 @@ min = 200
 [[goal]]
 figure = "macro_area_um2"
 min = 962000
+
+[[goal]]
+figure = "die_area_um2"
+max = 3155000

@@ -31,12 +31,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# fabric_phase comes from the fabric's clk_ck divider logic, like rst_n, and takes rst_n's budget
-[[timing.port]]
-name = ["fabric_phase"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-
 # test ports in func mode, unused by the tester and timed with rst_n's budget against clk_ck
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
