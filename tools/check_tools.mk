@@ -5,3 +5,8 @@
 sim_run = $(SIM) sim --threads $(CHECK_THREADS) -nospecify --no-assert --top $(1) $(2) $(addprefix -v ,$(3))
 
 check_pnr_command = $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# simulator for the testbench: top, sources, library files whose modules are never tops, macros (NAME=VALUE),
+# parameters of the top (NAME=VALUE), plusargs. Specify paths are off; the RTL's own assertions stay on.
+bench_run = $(SIM) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) -nospecify --top $(1) \
+  $(addprefix -D ,$(4)) $(addprefix -G ,$(5)) $(2) $(addprefix -v ,$(3)) $(6)
