@@ -9,6 +9,7 @@ LOGS = $(BUILD)/logs
 include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
+include tb/bench.mk
 
 export DESIGN THREADS BUILD REPORTS
 export SDC_FILES = constraints/func.sdc

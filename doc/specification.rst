@@ -219,7 +219,7 @@ Sizing parameter
 ``READ_BUFFER_DEPTH`` sets the number of bursts that each core's read buffer holds. It is 8 by default, may be set from
 4 to 12, and is the only parameter that changes the cell count. Each entry holds 128 data bits and a 4-bit tag in
 ``clk_ck`` flip-flops behind the entry's own clock gate, and the port reads it through a ``READ_BUFFER_DEPTH`` to one
-multiplexer.
+multiplexer. The bench is simulated at 8 in sign-off and at 4 and 12 by ``make bench-depths`` (:doc:`verification`).
 
 One unit of depth therefore adds about 530 flip-flops over the four buffers and about as many multiplexer cells. At
 the kit's cell areas (a scan flip-flop with reset is 63.5 um\ :sup:`2`, a two-input multiplexer 18.1 um\ :sup:`2`)

@@ -100,7 +100,7 @@ Order
 
 Latency bound
    Every request is checked against the bound of Command scheduling, Latency bound, with D_ENQ 28, D_HEAD 24, T_PHY 8
-   and R read from STATUS. A write is timed from the ``clk_q`` edge that takes its second beat to its WRITE command. A
+   and R the bench's read buffer depth, which must equal the one in STATUS. A write is timed from the ``clk_q`` edge that takes its second beat to its WRITE command. A
    read is timed from its start event to the transfer of its first beat, which must come no later than the later of
    start + L + 16 and 4 cycles after the core's previous second beat. The queue position *s* is counted by type at
    the start event. A request is not checked when its core held ``rd_ready`` low in the 1,000 cycles before its
@@ -214,6 +214,49 @@ of its length. Each reset run repeats it four times and ``spacing`` once. The el
 cycles. In the sign-off bench check (Verilator 5.046, ``--binary --timing``) they took 18.0 s together, between 0.89 s
 (``bank_starve``) and 3.4 s (``reset +seed=2``).
 
+Read buffer depths
+------------------
+
+The sign-off bench runs the block at its default READ_BUFFER_DEPTH of 8. ``make bench-depths`` (``tb/bench.mk``, a
+step of CI) builds it at 4 and 12, the ends of the specified range, by defining ``BENCH_READ_BUFFER_DEPTH``, and runs
+six of the runs above at each in the simulator, four side by side on one thread each: ``workload``, ``random +seed=1``,
+``ordering``, ``limits``, ``reset +seed=1`` and ``spacing``. The bench's parameter ``READ_BUFFER_DEPTH`` follows the
+define, and the bench expects that depth in STATUS, in the reference models' count of reserved entries and in the
+T_FREE of the latency bound. ``limits`` fills core 1's buffer to the depth; after the last reset of
+``reset +seed=1`` every core fills its buffer to exactly the depth with at least 4 reads waiting (the depth + 4 reads
+at 12); ``spacing`` drains a full buffer for 8 READs beyond the depth. Every run wraps the entry pointers, at 12 from
+entry 11 to 0, which is no power of two. The logs are in ``build/bench/depth_N/``. ``make bench-depths-case`` builds
+the block at 4 while the bench expects 12, and passes only when the run fails, on STATUS and on the full buffer in
+``limits``. The row for depth 8 is the same target with ``BENCH_DEPTHS=8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Runs
+     - Result
+     - ``clk_ck`` cycles (simulated time at 5.714 ns)
+     - ``bursts_per_kcycle`` of ``workload``
+   * - 4
+     - 6
+     - 6 passed
+     - 524,951 (3.00 ms)
+     - 215
+   * - 8
+     - 6
+     - 6 passed
+     - 524,487 (3.00 ms)
+     - 215
+   * - 12
+     - 6
+     - 6 passed
+     - 525,991 (3.01 ms)
+     - 215
+
+No RTL assertion fired at either depth. The workload gives the same 215 bursts per 1,000 cycles at 4, 8 and 12, as
+Throughput, Read buffer depth in the specification expects of the sustained workload. The target took 29 s on this
+machine's 15 cores and 34 s held to four.
+
 Mutants
 -------
 
@@ -248,7 +291,8 @@ Not checked
   include the maximum of every field.
 - A commit that changes CAS_LATENCY after initialisation is not exercised, and ENABLE is cleared after initialisation
   only by the reset values that a COMMIT write cut by ``presetn`` commits.
-- Only the default READ_BUFFER_DEPTH of 8 is simulated, because the testbench does not override parameters.
+- The sign-off bench runs only the default READ_BUFFER_DEPTH of 8. Depths 4 and 12 run six of its runs each in
+  ``make bench-depths``, and no other depth is simulated.
 - The SRAM read-write conflict (H-1) and the crossings between the related clocks (H-2) are checked only through their
   effect at the ports.
 - Scan mode is run only with ``scan_en`` low, and only STATUS and the APB registers are judged in it. Shifting

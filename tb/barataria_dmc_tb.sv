@@ -1,4 +1,19 @@
-module barataria_dmc_tb;
+// The block is built at its default READ_BUFFER_DEPTH unless BENCH_READ_BUFFER_DEPTH is defined (make bench-depths
+// defines it as 4 and 12). The default build instantiates the block without a parameter, as the sign-off runs on the
+// netlist need. READ_BUFFER_DEPTH is the depth that the bench expects in STATUS, in the reference models and in the
+// latency bound; it follows BENCH_READ_BUFFER_DEPTH, and is set apart from it only for the bad-input case of make
+// bench-depths-case.
+`ifdef BENCH_READ_BUFFER_DEPTH
+`define BENCH_DUT_PARAMETERS #(.READ_BUFFER_DEPTH(`BENCH_READ_BUFFER_DEPTH))
+`define BENCH_EXPECTED_DEPTH `BENCH_READ_BUFFER_DEPTH
+`else
+`define BENCH_DUT_PARAMETERS
+`define BENCH_EXPECTED_DEPTH 8
+`endif
+
+module barataria_dmc_tb #(
+  parameter int READ_BUFFER_DEPTH = `BENCH_EXPECTED_DEPTH
+);
   import dmc_tb_pkg::*;
 
   real period_ns;
@@ -106,7 +121,7 @@ module barataria_dmc_tb;
   int total_failures;
   longint watchdog_cycles;
 
-  barataria_dmc dut (
+  barataria_dmc `BENCH_DUT_PARAMETERS dut (
     .clk_ck               (clk_ck),
     .rst_n                (rst_n),
     .fabric_phase         (fabric_phase),
@@ -662,9 +677,8 @@ module barataria_dmc_tb;
     watch_enable = 1'b1;
     drive_reset(1'b1, release_position);
     u_apb.read(ADDRESS_STATUS, status);
-    read_buffer_depth = int'(status[11:8]);
-    if (read_buffer_depth != 8)
-      fail($sformatf("STATUS gives read buffer depth %0d, the default is 8", read_buffer_depth));
+    if (int'(status[11:8]) != read_buffer_depth)
+      fail($sformatf("STATUS gives read buffer depth %0d, the bench expects %0d", status[11:8], read_buffer_depth));
     check_status_after_reset();
     check_config(clamp_config(default_config()));
     configure(c);
@@ -839,8 +853,8 @@ module barataria_dmc_tb;
     odt_check = 1'b1;
     read_offset_other = -1;
     bound_check = 1'b1;
-    read_buffer_depth = 8;
-    bound_current = bound_terms(rules, 8, u_phy.READ_LATENCY);
+    read_buffer_depth = READ_BUFFER_DEPTH;
+    bound_current = bound_terms(rules, read_buffer_depth, u_phy.READ_LATENCY);
     bound_other = bound_current;
     fabric_offset = 0;
     fabric_hold_mode = 1'b0;
@@ -851,6 +865,8 @@ module barataria_dmc_tb;
     for (int c = 0; c < 4; c++)
       traffic[c] = idle_traffic();
     #1ns;
+    if (READ_BUFFER_DEPTH < 4 || READ_BUFFER_DEPTH > 12)
+      fail($sformatf("READ_BUFFER_DEPTH %0d is outside the specified 4 to 12", READ_BUFFER_DEPTH));
     check_worked_example();
     case (test)
       "reset": watchdog_cycles = 230000;
@@ -1074,13 +1090,16 @@ module barataria_dmc_tb;
       fill_read_buffers();
   endtask
 
-  // every core holds rd_ready low while its reads pile up, so that each read buffer fills to exactly its depth
+  // every core holds rd_ready low while its reads pile up, so that each read buffer fills to exactly its depth; at
+  // least 4 reads more than the depth are pushed
   task automatic fill_read_buffers();
+    int count;
+    count = read_buffer_depth > 8 ? read_buffer_depth + 4 : 12;
     for (int core = 0; core < 4; core++) begin
       traffic[core] = idle_traffic();
       traffic[core].mode = MODE_SCRIPT;
       traffic[core].rd_ready_percent = 0;
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < count; i++)
         push(core, 1'b0, core_address(i % 2 == 1, core + 3, i), 4'(i), '0, '0, 0, 0, 0);
     end
     wait_cycles(1500);
@@ -1479,15 +1498,17 @@ module barataria_dmc_tb;
   endfunction
 
   // a core whose two banks both have a ready READ takes them in turn; the read buffer is kept full until every
-  // read is queued with its row open, and is then drained
+  // read is queued with its row open, and is then drained, 8 READs after the depth's
   task automatic alternation_step(int core, int row, output logic judged);
     int first;
     int mark;
+    int count;
     int reads [$];
     first = dfi_log.size();
+    count = read_buffer_depth + 8;
     traffic[core].mode = MODE_SCRIPT;
     traffic[core].rd_ready_percent = 0;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < count; i++)
       push(core, 1'b0, core_address(i % 2 == 1, row, i / 2), 4'(i), '0, '0, 0, 0, 0);
     wait_cycles(600);
     mark = dfi_log.size();
@@ -1497,17 +1518,18 @@ module barataria_dmc_tb;
     for (int i = first; i < dfi_log.size(); i++)
       if (dfi_log[i].command == COMMAND_READ && int'(dfi_log[i].bank[2:1]) == core)
         reads.push_back(i);
-    if (reads.size() != 16 || reads[8] < mark || refresh_between(reads[7], reads[15]))
+    if (reads.size() != count || reads[read_buffer_depth] < mark
+        || refresh_between(reads[read_buffer_depth - 1], reads[count - 1]))
       return;
     judged = 1'b1;
-    for (int i = 8; i < 16; i++) begin
+    for (int i = read_buffer_depth; i < count; i++) begin
       int left [2];
       left = '{0, 0};
-      for (int k = i; k < 16; k++)
+      for (int k = i; k < count; k++)
         left[dfi_log[reads[k]].bank[0]]++;
       if (left[0] != 0 && left[1] != 0 && dfi_log[reads[i]].bank[0] == dfi_log[reads[i - 1]].bank[0])
         fail($sformatf("core %0d: READ %0d of the drained buffer goes to bank %0d again with both banks ready",
-                       core, i - 7, dfi_log[reads[i]].bank));
+                       core, i - read_buffer_depth + 1, dfi_log[reads[i]].bank));
     end
   endtask
 
@@ -1657,3 +1679,6 @@ module barataria_dmc_tb;
   endtask
 
 endmodule
+
+`undef BENCH_DUT_PARAMETERS
+`undef BENCH_EXPECTED_DEPTH
