@@ -16,7 +16,7 @@ export SDC_FILES = constraints/func.sdc
 
 RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-COMMON = flow/setup.tcl flow/settings.tcl flow/report_timing.tcl flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
+COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing.tcl flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast route eco_func_slow eco_func_fast eco_shift_slow eco_shift_fast\
@@ -137,9 +137,11 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl $(COMMON)
 views: $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).lef
 
 # sign-off of the whole layout, ECO included, then the project's own checks, which add their targets here
+# (a release run is: make signoff SIGNOFF_FLAGS="--release --record")
 PROJECT_CHECKS ?= own-checks
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) $(PROJECT_CHECKS))
 
 place: detail_place

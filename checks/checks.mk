@@ -4,13 +4,13 @@ CHECK_THREADS = 4
 include tools/check_tools.mk
 
 .PHONY: check-clock-tree check-clock-tree-case check-reset check-reset-case check-scan check-scan-case \
-  check-grid check-grid-case signoff-table check-signoff-table-case own-checks own-check-cases scan-lengths
+  check-grid check-grid-case signoff-table check-signoff-table-case own-checks own-check-cases scan-lengths \
+  correlation check-correlation-case
 
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
 
 # The checks read whatever the flow has left and never start a layout stage. The newest database after the clock
@@ -27,7 +27,7 @@ spef_for = $$(test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(2) 2>/dev/null && echo 
 
 # one corner in its own session: corner, database, script, log, extra variables
 corner_check = test -f $(2) || { echo "FAIL database $(2) missing"; exit 1; }; \
-  CORNER=$(1) INPUT_DB=$(2) SPEF=$(call spef_for,$(1),$(2)) RCX_RULES=$(RCX_RULES) SCRATCH=$(CHECKS)/parasitics $(5) \
+  CORNER=$(1) INPUT_DB=$(2) SPEF=$(call spef_for,$(1),$(2)) SCRATCH=$(CHECKS)/parasitics $(5) \
   $(check_pnr_command) $(3) > $(4) 2>&1
 
 # clock tree: insertion delay and skew, at each corner; database, case, log prefix
@@ -116,6 +116,9 @@ check-scan-case: $(CHECKS)/scan/cells.v scan-lengths
 
 # sign-off table: slack between the related clocks at both corners, and every exception with its reason
 TABLE = doc/signoff_table.rst
+TABLE_RUN ?= the working tree
+TABLE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . \
+  2>/dev/null || echo ' with uncommitted changes')
 MODE_SDC = func=constraints/func.sdc shift=constraints/shift.sdc
 
 # database, table, scratch folder, extra constraints, extra mode arguments
@@ -125,7 +128,7 @@ signoff_table = mkdir -p $(CHECKS)/$(3) && \
   { $(call corner_check,fast,$(1),checks/signoff_table.tcl,$(CHECKS)/$(3)/fast.log,OUTPUT=$(CHECKS)/$(3)/fast.tsv \
     SDC_FILES="$(SDC_FILES) $(4)") || { tail $(CHECKS)/$(3)/fast.log; exit 1; }; } && \
   python3 checks/signoff_table.py --database $(1) --slow $(CHECKS)/$(3)/slow.tsv --fast $(CHECKS)/$(3)/fast.tsv \
-    $(addprefix --mode ,$(MODE_SDC) $(5)) --output $(2)
+    $(addprefix --mode ,$(MODE_SDC) $(5)) --output $(2) --commit "$(TABLE_COMMIT)" --run "$(TABLE_RUN)"
 
 signoff-table:
 	@echo "sign-off table from $(FINAL_DB)"
@@ -138,6 +141,33 @@ check-signoff-table-case:
 	grep -q '^FAIL negative setup slack .* from clk_h to clk_ck at slow' $(CHECKS)/table_case/run.log
 	grep -q "^FAIL case: no written reason for 'set_max_delay" $(CHECKS)/table_case/run.log
 	@echo "sign-off table fails on a negative slack and on an exception without a reason"
+
+# the flow's own extraction and timing of the final database, one mode and corner a session, against sign-off's
+# report of the same database
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+CORRELATION = $(CHECKS)/correlation
+correlation_run = $(call corner_check,$$corner,$(FINAL_DB),checks/correlation.tcl,$(CORRELATION)/$(1)_$${mode}_$${corner}.log,\
+  SPEF= SDC_FILES=constraints/$$mode.sdc OUTPUT=$(CORRELATION)/$(1)/$${mode}_$${corner}.tsv $(2))
+
+correlation:
+	@test -f $(SIGNOFF_REPORT) || { echo "FAIL sign-off report $(SIGNOFF_REPORT) missing"; exit 1; }
+	@mkdir -p $(CORRELATION)/flow
+	@echo "flow against sign-off on $(FINAL_DB)"
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call correlation_run,flow) || { echo "FAIL $$mode $$corner timing"; exit 1; }; \
+	done; done
+	@python3 checks/correlation.py --report $(SIGNOFF_REPORT) --flow $(CORRELATION)/flow \
+	  --output $(CORRELATION)/correlation.txt
+
+check-correlation-case:
+	@test -f $(CORRELATION)/flow/func_fast.tsv || { echo "FAIL run make correlation first"; exit 1; }
+	@mkdir -p $(CORRELATION)/case
+	cp $(CORRELATION)/flow/*.tsv $(CORRELATION)/case/
+	mode=func; corner=slow; $(call correlation_run,case,SETTINGS_CASE=tests/cases/correlation_nominal.tcl)
+	! python3 checks/correlation.py --report $(SIGNOFF_REPORT) --flow $(CORRELATION)/case \
+	  --output $(CORRELATION)/case.txt > $(CORRELATION)/case.log
+	grep -q '^FAIL func slow setup' $(CORRELATION)/case.txt
+	@echo "correlation fails on nominal parasitics at the slow corner"
 
 # supply stripes on the layers of the grid plan
 check-grid:

@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--fast", required=True)
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--run", required=True)
     arguments = parser.parse_args()
 
     digest = hashlib.sha256(pathlib.Path(arguments.database).read_bytes()).hexdigest()[:12]
@@ -77,23 +79,23 @@ def main():
         for capture in RELATED:
             if launch == capture:
                 continue
-            row = [launch, capture]
             for corner in CORNERS:
+                row = [launch, capture, corner]
                 for check in ("setup", "hold"):
                     figure = corners[corner][1].get((launch, capture, check))
                     if figure is None:
                         failures.append(f"no {check} figure for {launch} to {capture} at {corner}")
-                        row.append("missing")
+                        row += ["missing", "", ""]
                     elif figure[0] == "none":
-                        row.append("no path")
+                        row += ["no path", "", ""]
                     else:
                         slack = float(figure[0])
-                        row.append(f"{slack:.3f}")
+                        row += [f"{slack:.3f}", f"``{figure[1]}``", f"``{figure[2]}``"]
                         if slack < 0:
                             failures.append(f"negative {check} slack {slack:.3f} ns from {launch} to {capture} at "
                                             f"{corner}: {figure[1]} to {figure[2]}")
-                            row[-1] += " (negative)"
-            rows.append(row)
+                            row[-3] += " (negative)"
+                rows.append(row)
 
     listed = []
     for entry in arguments.mode:
@@ -116,12 +118,15 @@ def main():
         "Sign-off table",
         "==============",
         "",
-        f"The table gives the worst slack in nanoseconds of the paths between the related clocks in mode func. "
-        f"It was made from the layout database {name} (sha256 {digest}), with parasitics {parasitics}. "
-        "Each corner was timed in a session of its own, with propagated clocks and the derates of the constraints.",
+        f"The table gives the worst slack in nanoseconds of the paths between the related clocks in mode func, with "
+        f"the start and end point of each worst path. It was made from the layout database {name} (sha256 {digest}) "
+        f"of {arguments.run}, commit {arguments.commit}, with parasitics {parasitics}. Each corner was timed in a "
+        "session of its own, with propagated clocks and the derates of the constraints. In mode shift every "
+        "flip-flop is clocked by scan_clk, so the mode has no paths between these clocks.",
         "",
     ]
-    lines += table(["Launch", "Capture", "Setup, slow", "Hold, slow", "Setup, fast", "Hold, fast"], rows)
+    lines += table(["Launch", "Capture", "Corner", "Setup", "Setup start", "Setup end", "Hold", "Hold start",
+                    "Hold end"], rows)
     lines += [
         "",
         "Exceptions",

@@ -11,19 +11,16 @@ if {![dict exists $corner_views $corner]} {
 lassign [dict get $corner_views $corner] cell_view sram_view
 
 source flow/settings.tcl
+source flow/parasitics.tcl
+if {[info exists ::env(SETTINGS_CASE)] && $::env(SETTINGS_CASE) ne ""} {
+  source $::env(SETTINGS_CASE)
+}
 
 # one corner in this session
-read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty $cell_views/$cell_view.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
-
-# port budgets count from the built tree, as in the flow after clock tree synthesis
-set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
 
 # parasitics: a given SPEF, else extraction of the routed wires, else an estimate from placement
 set routed 0
@@ -37,19 +34,21 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted, read from [file tail $::env(SPEF)]"
 } elseif {$routed} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  file mkdir $::env(SCRATCH)
-  set spef $::env(SCRATCH)/[file rootname [file tail $::env(INPUT_DB)]]_$corner.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routed wires with the flow's nominal rules"
+  extract_for_timing $::env(SCRATCH)/[file rootname [file tail $::env(INPUT_DB)]]_$corner.spef $corner
+  set parasitics "extracted from the routed wires, capacitance scaled by [dict get $rc_scale $corner]"
 } else {
   set_wire_rc -signal -layer $signal_rc_layer
   set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
   set parasitics "estimated from placement (no routed wires)"
 }
+
+# port budgets count from the built tree's mean arrival, which the constraints find on the parasitics read above
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 
 # an extraction must reach every driver that has a load. The placement estimate leaves some nets out, among them
 # those of tie cells, and the count is given with the figures.

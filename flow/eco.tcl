@@ -13,14 +13,28 @@ proc load_parasitics {} {
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" && !$::rerouted} {
     read_spef $::env(ECO_SPEF_DIR)/$::corner.spef
   } else {
-    extract_for_timing $::env(BUILD)/parasitics/$::env(STAGE).spef
+    extract_for_timing $::env(BUILD)/parasitics/$::env(STAGE).spef $::corner
   }
+  constrain_on_parasitics
 }
 
+# value over limit at the pin with the least slack to its limit
+proc limit_share {check} {
+  with_output_to_variable text { report_check_types $check -digits 5 }
+  foreach line [split $text \n] {
+    if {[regexp {^\S+\s+([\d.e-]+)\s+([\d.e-]+)\s+[-\d.e]+\s+\((MET|VIOLATED)\)} $line -> limit value]} {
+      return [format %.3f [expr {$value / $limit}]]
+    }
+  }
+  error "no worst pin in the $check report"
+}
+
+# slacks in ns, as the margins are given
 proc misses {} {
-  dict create setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min] \
+  dict create setup [expr {[sta::worst_slack_cmd max] * 1e9}] hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]
+    fanout [sta::max_fanout_violation_count] \
+    slew_share [limit_share -max_slew] capacitance_share [limit_share -max_capacitance]
 }
 
 set rerouted 0
@@ -35,15 +49,16 @@ puts "before the ECO: $before"
 # and electrical limits but not setup, because setup repair also trades slack for area and in shift it undid func
 # hold buffers.
 set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-set missed [expr {[dict get $before hold] < $eco_hold_floor || [dict get $before slew] > 0 ||
-  [dict get $before capacitance] > 0}]
+set missed [expr {[dict get $before hold] < $eco_hold_floor ||
+  [dict get $before slew_share] > 1.0 - $eco_slew_margin / 100.0 ||
+  [dict get $before capacitance_share] > 1.0 - $eco_cap_margin / 100.0}]
 if {!$hold_only && [dict get $before setup] < $eco_setup_margin} {
   set missed 1
 }
 if {$missed} {
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_design_options
   if {!$hold_only} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }

@@ -11,7 +11,8 @@ check_placement -verbose -report_file_name $reports/final_placement.rpt
 check_routes $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
-extract_for_timing $build/parasitics/final.spef
+extract_for_timing $build/parasitics/final.spef $corner
+constrain_on_parasitics
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
 

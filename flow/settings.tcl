@@ -1,3 +1,8 @@
+# timing views
+# Sign-off times the cells with the flow platform's copy of the kit's Liberty (revision 0.1.3), whose tables differ
+# from the kit's own (0.1.4), so the flow reads that copy too.
+set cell_views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 # routing
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
@@ -53,11 +58,19 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4}
 set route_bottom Metal1
 set route_top Metal5
 
-# sign-off extraction rules, and the slacks under which an ECO round repairs
-# The setup margin stands in for the wire parasitics about 11% above nominal with which sign-off times the slow corner.
+# extraction rules and the capacitance scale of each RC corner, as sign-off uses them
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set eco_hold_floor 0.0
-set eco_setup_margin 0.3
-# sign-off extracts the slow corner with 12% more capacitance than these rules give, so every ECO round repairs
-# capacitance with 15% of margin
-set eco_cap_margin 15
+set rc_scale {slow 1.12 fast 0.88}
+
+# ECO rounds
+# Run r09 held the flow's extraction against sign-off's on two routed databases. Per net, the flow read between
+# 0.94 and 1.12 times sign-off's wire capacitance on nets over 20 fF, so a round starts and repairs at 90% of the
+# capacitance and slew limits.
+set eco_cap_margin 10
+set eco_slew_margin 10
+# Setup read from 10 ps better to 73 ps worse than sign-off. The differences come from nets that the flow reads 1 to
+# 3% heavier, 3 ps a stage on a long path and 17 ps on one weak gate's heavy net, and nets read that much lighter
+# would gain as much, so setup is repaired below 0.05 ns.
+set eco_setup_margin 0.05
+# hold read up to 19 ps better than sign-off
+set eco_hold_floor 0.03

@@ -10,7 +10,7 @@ set corner slow_1p08V_125C
 if {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast"} {
   set corner fast_1p32V_m40C
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $cell_views/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_[string map {m40C m55C} $corner].lib
 
 # previous stage, or layout views and the netlist
@@ -48,10 +48,4 @@ set_wire_rc -signal -layer $signal_rc_layer
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use
 
-# extracted parasitics reach the timer only through a SPEF file
-proc extract_for_timing {spef} {
-  file mkdir [file dirname $spef]
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
-  read_spef $spef
-}
+source flow/parasitics.tcl
