@@ -10,6 +10,7 @@ include tools/tools.mk
 include checks/checks.mk
 include model/model.mk
 include tb/bench.mk
+include flow/views.mk
 
 export DESIGN THREADS BUILD REPORTS
 export SDC_FILES = constraints/func.sdc
@@ -111,30 +112,6 @@ check-gds-case: $(BUILD)/final.def
 	  > $(LOGS)/case_gds.log 2>&1
 	grep -q '^error: expected the one top cell' $(LOGS)/case_gds.log
 	@echo "the stream script fails on its bad input"
-
-# hand-off views of the final layout; the Liberty views are timed without the input drivers, which the parent's
-# own cells replace
-VIEWS = $(BUILD)/views
-VIEW_MODES = func shift
-VIEW_CORNERS = slow fast
-LIBERTY_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).lib.done))
-
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-
-$(VIEWS)/%.lib.done: $(BUILD)/final.odb flow/views.tcl $(COMMON) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	  VIEWS=$(VIEWS) VIEW_MODE=$$mode CORNER=$$corner SDC_FILES=$(VIEWS)/$$mode.sdc STAGE=views INPUT_DB=$< \
-	  $(pnr_command) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
-	touch $@
-
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl $(COMMON)
-	@mkdir -p $(@D)
-	VIEWS=$(VIEWS) STAGE=views INPUT_DB=$< $(pnr_command) flow/views.tcl > $(LOGS)/views.log 2>&1 \
-	  || { tail -20 $(LOGS)/views.log; exit 1; }
-
-views: $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).lef
 
 # sign-off of the whole layout, ECO included, then the project's own checks, which add their targets here
 # (a release run is: make signoff SIGNOFF_FLAGS="--release --record")

@@ -1,0 +1,99 @@
+# hand-off views of the final layout
+VIEWS = $(BUILD)/views
+VIEW_DB = $(BUILD)/final.odb
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_SETUP = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl tools/hooks.tcl
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SETUP) constraints/func.sdc
+
+corner_name = $(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C)
+view_name = $(VIEWS)/$(DESIGN)_$(1)_$(call corner_name,$(2))
+view_spef = $(VIEWS)/$(DESIGN)_$(1).spef
+
+# one session of flow/views.tcl: view, corner, log name, extra variables
+view_session = VIEW=$(1) CORNER=$(2) STAGE=views INPUT_DB=$(VIEW_DB) SDC_FILES=constraints/func.sdc $(4) \
+  $(pnr_command) flow/views.tcl > $(LOGS)/views_$(3).log 2>&1 || { tail -20 $(LOGS)/views_$(3).log; exit 1; }
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	$(call view_session,abstract,slow,lef,OUTPUT=$@.part)
+	awk '/^  PIN (VDD|VSS)$$/ { pin = $$2 } pin && /LAYER TopMetal1/ { found[pin] = 1 } /^  END (VDD|VSS)$$/ { pin = "" } \
+	  END { exit !(found["VDD"] && found["VSS"]) }' $@.part || { echo "$@: no supply pins on TopMetal1"; exit 1; }
+	mv $@.part $@
+
+$(VIEWS)/$(DESIGN).v: $(VIEW_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	$(call view_session,netlist,slow,netlist,OUTPUT=$@.part)
+	grep -q 'input \[15:0\] scan_in;' $@.part
+	grep -q 'output \[15:0\] scan_out;' $@.part
+	mv $@.part $@
+
+$(VIEWS)/$(DESIGN).pins: $(VIEW_DB) flow/pin_order.tcl
+	@mkdir -p $(@D) $(LOGS)
+	INPUT_DB=$< OUTPUT=$@.part $(pnr_command) flow/pin_order.tcl > $(LOGS)/views_pins.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_pins.log; exit 1; }
+	mv $@.part $@
+
+# parasitics at each RC corner, as sign-off scales them
+$(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))): $(call view_spef,%): $(VIEW_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	$(call view_session,spef,$*,spef_$*,OUTPUT=$@.part)
+	mv $@.part $@
+
+# each mode's constraints without the input drivers, which the parent's own cells replace
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# Liberty view of a mode and corner, and the constraints as the timer resolved them, each from a session with one
+# corner loaded
+define liberty_view
+$(call view_name,$(1),$(2)).lib $(call view_name,$(1),$(2)).sdc &: $(call view_spef,$(2)) $(VIEWS)/$(1).sdc \
+  /opt/signoff/sdc.tcl $(VIEW_INPUTS)
+	$$(call view_session,liberty,$(2),$(1)_$(2),VIEW_MODE=$(1) SDC_FILES=$(VIEWS)/$(1).sdc SPEF=$(call view_spef,$(2)) \
+	  OUTPUT=$(call view_name,$(1),$(2)).lib.part SDC_OUTPUT=$(call view_name,$(1),$(2)).sdc.part)
+	mv $(call view_name,$(1),$(2)).sdc.part $(call view_name,$(1),$(2)).sdc
+	mv $(call view_name,$(1),$(2)).lib.part $(call view_name,$(1),$(2)).lib
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
+
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).sdc))
+
+views: $(VIEW_FILES)
+
+# Liberty views against the flat timing of the final database, on the views' own parasitics and constraints
+.PHONY: check-liberty check-liberty-case
+LIBERTY_CHECK = $(CHECKS)/liberty
+
+# flat timing and comparison of one mode and corner: mode, corner, view, folder
+liberty_check = rm -f $(4)/$(1)_$(2).txt; \
+  MODE=$(1) CORNER=$(2) INPUT_DB=$(VIEW_DB) SPEF=$(call view_spef,$(2)) SDC_FILES=$(VIEWS)/$(1).sdc \
+  OUTPUT=$(4)/$(1)_$(2).tsv $(check_pnr_command) checks/liberty_check.tcl > $(4)/$(1)_$(2).log 2>&1 \
+  || { echo "FAIL $(1) $(2): no flat timing"; tail -5 $(4)/$(1)_$(2).log; exit 1; }; \
+  python3 checks/liberty_check.py --liberty $(3).lib --flat $(4)/$(1)_$(2).tsv --sdc $(VIEWS)/$(1).sdc \
+  --database $(VIEW_DB) --label "$(1) $(call corner_name,$(2)), view $(notdir $(3)).lib" > $(4)/$(1)_$(2).txt; \
+  status=$$?; grep -E '^(PASS|FAIL|liberty check)' $(4)/$(1)_$(2).txt; [ $$status -eq 0 ]
+
+check-liberty:
+	@mkdir -p $(LIBERTY_CHECK)
+	@test -f $(VIEW_DB) || { echo "FAIL database $(VIEW_DB) missing"; exit 1; }
+	@echo "Liberty views in $(VIEWS) against the flat timing of $(VIEW_DB)"
+	@status=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  ( $(call liberty_check,$(mode),$(corner),$(call view_name,$(mode),$(corner)),$(LIBERTY_CHECK)) ) || status=1;)) \
+	exit $$status
+
+check-liberty-case:
+	@mkdir -p $(LIBERTY_CHECK)/case
+	! ( $(call liberty_check,func,slow,$(call view_name,func,fast),$(LIBERTY_CHECK)/case) ) > /dev/null
+	grep -q '^FAIL core0_req_valid setup rise' $(LIBERTY_CHECK)/case/func_slow.txt
+	grep -q '^FAIL core0_req_ready delay_max rise' $(LIBERTY_CHECK)/case/func_slow.txt
+	@echo "Liberty check fails on the fast view against the slow flat timing"
