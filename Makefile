@@ -11,6 +11,7 @@ include checks/checks.mk
 include model/model.mk
 include tb/bench.mk
 include flow/views.mk
+include flow/pictures.mk
 
 export DESIGN THREADS BUILD REPORTS
 export SDC_FILES = constraints/func.sdc
@@ -22,7 +23,7 @@ COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast route eco_func_slow eco_func_fast eco_shift_slow eco_shift_fast\
   eco final gds check-gds-case views signoff equiv check-flow \
-  check-floorplan check-cases picture final-picture early signoff-ci ci clean FORCE
+  check-floorplan check-cases picture early signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -165,15 +166,6 @@ picture: $(BUILD)/detail_place.odb
 	DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
-
-# picture of the final layout
-# the README's picture is made by: make final-picture PICTURE=doc/layout.png PICTURE_WIDTH=640
-PICTURE ?= $(BUILD)/final.png
-PICTURE_WIDTH ?= 1200
-final-picture: $(BUILD)/final.def
-	DEF=$< IMAGE=$(PICTURE) WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
-	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
 # sign-off: constraints on the placed layout, and the sources and bench
 early: $(BUILD)/detail_place.odb

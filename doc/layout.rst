@@ -72,6 +72,16 @@ maximum RC.
 The SRAM clock pins are sinks of the clk_h tree. They are the earliest sinks of that tree, so the clk_h skew is the
 largest of the three related clocks.
 
+.. image:: clock_tree.png
+   :alt: clock nets of clk_ck over the SRAM outlines, with the trunk from the south edge and the three root gates
+
+The figure shows the clock nets of ``clk_ck`` in the routed layout, drawn from ``final.def`` by ``make
+clock-tree-picture PICTURE=doc/clock_tree.png``. The layout is that of run r09. ``clkbuf_0_clk_ck`` beside the
+``clk_ck`` pin drives a trunk of about 1 mm north to the root mux and the clk_ck gate in the north band, from where the
+clk_ck tree spreads over the four read buffers and south over the centre. The clk_q gate, about 110 um south of the
+root, feeds the ports in the north band, and the clk_h gate, about 480 um south of the root in the centre, feeds the
+enqueue unit, the write path and the SRAM clock pins in the pair channels.
+
 Hold margins
 ~~~~~~~~~~~~
 
