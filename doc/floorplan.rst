@@ -353,7 +353,8 @@ Clock root
 balanced trees reach the sinks. The farthest sinks lie at the far ends of the north band (y about 1,450 um) and of the
 lowest pair channels (y about 218 um), so the root group is placed on the centre line halfway between them, at about
 y = 830 um on the 0.70 mm\ :sup:`2` die, where the paths to both are equally long. Each port's read-buffer entry gates
-sit on one short branch near the port.
+sit on one short branch near the port. The flow places the group at the centre of the related clocks' registers, and
+the clock tree stage then moves each gate towards its own sinks (:doc:`layout`, Clock tree).
 
 The budget of the design review (DR-9, in :doc:`design_review`) holds the insertion delay of all three related clocks
 under the 3.0 ns limit. A buffered clock wire takes about 0.5 ns per mm at the slow corner, since an ``sg13g2_buf_8``

@@ -56,7 +56,10 @@ Clock tree
 Every input port gets a buffer next to its pin, the clock inputs and the case-analysis inputs (``scan_en``,
 ``scan_mode``) included, and every output port gets one before its pin. The two root muxes and the three root clock
 gates (Clocks, resets and configuration, Clocks) are then placed side by side at the centre of the clk_ck, clk_h and
-clk_q registers, so the trunk runs from the ``clk_ck`` pin at the south centre to that group and the three trees start from one place.
+clk_q registers, (1,141, 974) um in r09. The clock tree stage moves them on towards their own sinks. In r09 the
+``clk_ck`` mux and gate end at about (1,170, 1,090) um in the north band, the clk_q gate about 110 um south-west of
+them, the clk_h gate at (1,167, 612) um in the centre and the ``pclk`` mux at the west end beside the APB pins, so
+the trunk from the ``clk_ck`` pin at the south centre is about 1 mm long.
 The trees have at most 8 sinks in each leaf cluster, which is the Liberty fanout limit of the cells, and the skew
 bound passed to the tree is 0.3 ns, half of the 0.6 ns per-domain limit of the specification.
 
