@@ -5,7 +5,7 @@ include tools/check_tools.mk
 
 .PHONY: check-clock-tree check-clock-tree-case check-reset check-reset-case check-scan check-scan-case \
   check-grid check-grid-case signoff-table check-signoff-table-case own-checks own-check-cases scan-lengths \
-  correlation check-correlation-case
+  correlation check-correlation-case clock-arrival clock-arrival-case
 
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -51,6 +51,39 @@ check-clock-tree-case:
 	grep -q '^FAIL insertion_clk_q' $(CHECKS)/clock_tree/case_late_branch_slow.log
 	grep -q '^FAIL skew_clk_q' $(CHECKS)/clock_tree/case_late_branch_slow.log
 	@echo "clock tree check fails on the placed database and on a late branch"
+
+# clock arrival at the registers on port paths and at all registers of each clock, a session per mode and corner
+ARRIVAL = $(CHECKS)/clock_arrival
+ARRIVAL_CLOCKS_func = clk_ck clk_h clk_q pclk
+ARRIVAL_CLOCKS_shift = scan_clk
+
+# mode, corner, clocks, database, log and table prefix
+arrival_session = rm -f $(5)_$(1)_$(2).tsv; \
+  $(call corner_check,$(2),$(4),checks/clock_arrival.tcl,$(5)_$(1)_$(2).log,MODE=$(1) SDC_FILES=constraints/$(1).sdc \
+  CLOCKS="$(3)" OUTPUT=$(5)_$(1)_$(2).tsv); \
+  result=$$?; grep -E '^(PASS|FAIL|clock arrival)' $(5)_$(1)_$(2).log; \
+  grep -q "^clock arrival ($(1) $(2)): 0 failed" $(5)_$(1)_$(2).log && [ $$result -eq 0 ]
+
+clock-arrival:
+	@mkdir -p $(ARRIVAL)
+	@echo "clock arrival on $(FINAL_DB)"
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  rm -f $(ARRIVAL)/arrival_$$corner.tsv; \
+	  $(foreach mode,func shift,\
+	    ( $(call arrival_session,$(mode),$$corner,$(ARRIVAL_CLOCKS_$(mode)),$(FINAL_DB),$(ARRIVAL)/session) ) || status=1;) \
+	  [ $$status -eq 0 ] && awk 'FNR > 1 || NR == 1' $(ARRIVAL)/session_func_$$corner.tsv \
+	    $(ARRIVAL)/session_shift_$$corner.tsv > $(ARRIVAL)/arrival_$$corner.tsv; \
+	done; [ $$status -eq 0 ] || exit 1; \
+	echo "arrival in ns, mean, minimum and maximum over the registers on port paths and over all registers"; \
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(CHECK_CORNERS),$(ARRIVAL)/arrival_$(corner).tsv) | column -t -s "$$(printf '\t')"
+
+clock-arrival-case:
+	@mkdir -p $(ARRIVAL)/case
+	! ( $(call arrival_session,func,slow,clk_ck clk_x,$(FINAL_DB),$(ARRIVAL)/case/unknown) ) > /dev/null
+	grep -q '^FAIL clk_x .*no such clock' $(ARRIVAL)/case/unknown_func_slow.log
+	! ( $(call arrival_session,func,slow,clk_ck,$(BUILD)/detail_place.odb,$(ARRIVAL)/case/placed) ) > /dev/null
+	grep -q '^FAIL parasitics' $(ARRIVAL)/case/placed_func_slow.log
+	@echo "clock arrival fails on an unknown clock and on the placed database"
 
 # four-state reset check of the RTL
 reset_check = $(call sim_run,reset_check_tb,$(1) checks/reset_check_tb.sv,$(CELL_MODELS) $(SRAM_MODELS))
@@ -186,10 +219,10 @@ check-grid-case:
 
 # every check runs, and the target fails when any of them failed
 own-checks:
-	@status=0; for target in check-clock-tree check-reset check-scan check-grid check-liberty signoff-table; do \
+	@status=0; for target in check-clock-tree check-reset check-scan check-grid check-liberty clock-arrival signoff-table; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "FAIL $$target"; status=1; }; \
 	done; exit $$status
 
 own-check-cases: check-clock-tree-case check-reset-case check-scan-case check-grid-case check-signoff-table-case \
-  check-liberty-case
+  check-liberty-case clock-arrival-case
 	@echo "every check of the project's own fails on its bad input"
