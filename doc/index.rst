@@ -22,4 +22,5 @@ estimated 31,000 standard cells. Its two modes are ``func`` and ``shift``.
    verification
    signoff_table
    integration
+   release_notes
    design_review

@@ -9,9 +9,9 @@ balance the PHY and the fabric to the block's insertion delay.
 Hand-off views
 --------------
 
-Every view is made from the final database of one run. ``make gds`` writes ``build/barataria_dmc/final.gds`` and
-``make views`` writes the rest into ``build/barataria_dmc/views``. The README names the run that made the delivered views and whether it is signed
-off.
+Every view is made from the final database of one run. ``make gds`` writes the layout
+``build/barataria_dmc/final.gds``, and ``make views`` writes the files below into ``build/barataria_dmc/views``. The
+delivered views were made by run rNN from commit COMMIT.
 
 .. list-table::
    :header-rows: 1
@@ -20,57 +20,149 @@ off.
      - File
      - Contents
    * - GDS
-     - ``final.gds``
-     - The routed block merged with the kit's cell and SRAM layouts
+     - ``barataria_dmc.gds``
+     - Copy of ``final.gds``, the routed block merged with the kit's cell and SRAM layouts
    * - LEF
      - ``barataria_dmc.lef``
      - Abstract of the block with its outline, the signal pins on their edges, the supply pins on TopMetal1 and
        obstructions over the layers that the block uses
    * - Liberty
-     - ``barataria_dmc_MODE_CORNER.lib`` for the modes ``func`` and ``shift`` and the corners
-       ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
-     - Timing model of each mode at each corner, each written in a session of its own. The input driving cells are
-       left out of the constraints for these views, because the top's own cells replace them.
+     - ``barataria_dmc_MODE_CORNER.lib`` for the modes ``func`` and ``shift`` and the corners ``slow_1p08V_125C``
+       and ``fast_1p32V_m40C``, four files
+     - Timing model of one mode at one corner
+   * - Resolved SDC
+     - ``barataria_dmc_MODE_CORNER.sdc``, one beside each Liberty view
+     - The mode's constraints as the timer resolved them in that view's session, with the reference register of
+       every port budget
+   * - Mode SDC
+     - ``func.sdc`` and ``shift.sdc``
+     - Each mode's constraints without their ``set_driving_cell`` lines, as the Liberty sessions read them
    * - Netlist
      - ``barataria_dmc.v``
-     - Routed Verilog netlist with the scan chains stitched
+     - Routed Verilog netlist with the scan chains stitched, equal to ``final.v``
+   * - Pin order
+     - ``barataria_dmc.pins``
+     - One line per signal pin with its edge, layer and position (Pin order)
    * - SPEF
-     - ``barataria_dmc.spef``
-     - Parasitics of the routed block, for flat timing of the top
-   * - SDC
-     - ``barataria_dmc.sdc``, and ``constraints/func.sdc`` and ``constraints/shift.sdc`` of the repository
-     - The constraints of mode ``func`` as the layout was timed with them, and the block's constraints of each mode
-       with the reason for every exception
+     - ``barataria_dmc_slow.spef`` and ``barataria_dmc_fast.spef``
+     - Parasitics of the routed block extracted with the kit's rules, with the capacitance scaled by 1.12 for the slow
+       RC corner and by 0.88 for the fast one, as sign-off scales it
 
-The slow corner is 1.08 V and 125 C. For the fast corner the kit ships cell views at 1.32 V and -40 C and SRAM views
-at 1.32 V and -55 C, and the block's fast views pair these two, so a top that times hold with other SRAM views at the
-fast corner can see small differences on paths into and out of the macros.
+Each Liberty view is written in a session with one corner loaded, on the SPEF of its corner and from the mode's SDC
+without ``set_driving_cell``, because the top's own cells drive the block's inputs. The reference registers of the
+port budgets are chosen at each corner's mean clock arrival and differ between the corners, so a top uses each view
+with the resolved SDC of the same mode and corner. ``constraints/func.sdc`` and ``constraints/shift.sdc`` in the
+repository give the reason for every exception.
+
+The Liberty views leave the clock-to-output delays without on-chip derate, while their setup and hold constraints
+already hold the derated paths inside the block. A top that times the block from the views must therefore apply the
+constraints' cell derates to the block's arcs, 1.05 late and 0.95 early. ``make check-liberty`` compares each view,
+derated so, with the flat timing of the final database on the same SPEF and SDC.
+
+The LEF's obstruction on TopMetal1 covers the supply stripes and the space between them, so every VDD and VSS pin
+lies inside it.
+Whether the top's grid and router accept vias onto supply pins inside that obstruction has not been tried at a top.
+
+Corners and library views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells are timed with the flow platform's copy of the kit's Liberty, which sign-off reads too. At the slow corner
+the cell and SRAM views are both at 1.08 V and 125 C. The kit has no SRAM view at -40 C, so the fast corner pairs the
+cells' view at 1.32 V and -40 C with the SRAM's at 1.32 V and -55 C. These figures rest on that pairing:
+
+- the fast Liberty views of both modes and their Liberty check
+- hold repair and the ECO rounds at the fast corner, and sign-off's slack at the fast corner
+- the fast corner's insertion delays in the clock tree check and in the clock arrival table below
+
+A top that times the fast corner with other SRAM views can see small differences on paths into and out of the
+macros. The flow itself has no typical corner. Sign-off's typical corner, at which the power of the workload is
+reported, reads the typical cell views and the kit's typical SRAM view, both at 1.20 V and 25 C.
 
 Clock insertion and balancing
 -----------------------------
 
-``clk_ck`` enters at the middle of the south edge. A trunk leads to the root cells near the centre of the sinks, where
-an always-enabled clock gate for ``clk_ck`` and the two divider gates for ``clk_h`` and ``clk_q`` sit together, so all
-three related clocks share one source and one cell delay. The specification limits the insertion delay from the
-``clk_ck`` pin to any sink of the three clocks to 3.0 ns at the slow corner. The floorplan's estimate is 2.65 ns,
-or 2.78 ns with the late derate (:doc:`floorplan`, Clock root), and the release run r08 measured 1.68 to 1.99 ns at
-the slow corner.
+``clk_ck`` enters at the middle of the south edge. A trunk leads to the root multiplexer and an always-enabled clock
+gate for ``clk_ck`` in the north band, and the two divider gates of ``clk_h`` and ``clk_q`` take their clock from the
+same multiplexer, so all three related clocks share one source (:doc:`layout`, Clock tree). ``pclk`` enters on the west edge and ``scan_clk`` on the
+east edge, and neither is related to ``clk_ck``. The clock tree check (``make check-clock-tree``) holds the insertion
+delay of the related clocks to the specification's limit on every layout.
 
-Every port budget below is written against the mean arrival of its clock at the block's own sinks. The top must
-therefore clock the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at the
-block's mean insertion delay, as measured on the run that made the delivered views. The budgets hold no allowance for
-a difference. A PHY register clocked later than the block's mean arrival by some amount takes that amount from the
-block's input paths and gives it to its output paths, and the reverse for an earlier one, so the top's balancing error
-must come out of its own share of the port budgets.
+Every port budget is written against the mean arrival of its clock at the block's own sinks. The constraints take
+that mean from the routed tree and count each budget from the register whose arrival is nearest to it.
+``make clock-arrival`` measures the arrival on the final database in a session per mode and corner, on the routed
+wires extracted at the corner's RC (or on sign-off's SPEF of the corner when it is newer than the database), and writes ``build/checks/clock_arrival/arrival_slow.tsv`` and ``arrival_fast.tsv``. A sink's arrival is
+counted from the clock's source port, which is the ``clk_ck`` pin for ``clk_h`` and ``clk_q``, and taken midway
+between its early and late arrival with the constraints' derates, as the constraints take it. The target fails
+unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
+an input reaches through combinational logic or that reach an output, as the mode times them.
+
+The table gives the mean and, in parentheses, the range in ns on the final database of run rNN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Registers on port paths
+     - Slow, port registers
+     - Slow, all sinks
+     - Fast, port registers
+     - Fast, all sinks
+   * - clk_ck
+     - func
+     - 128 of 6,299
+     - 2.022 (1.982 to 2.047)
+     - 2.006 (1.953 to 2.112)
+     - 0.834 (0.818 to 0.849)
+     - 0.836 (0.812 to 0.887)
+   * - clk_h
+     - func
+     - 7 of 716
+     - 2.041 (1.998 to 2.077)
+     - 2.042 (1.734 to 2.087)
+     - 0.839 (0.812 to 0.862)
+     - 0.850 (0.703 to 0.881)
+   * - clk_q
+     - func
+     - 876 of 925
+     - 2.021 (1.985 to 2.065)
+     - 2.021 (1.985 to 2.065)
+     - 0.826 (0.806 to 0.848)
+     - 0.826 (0.805 to 0.851)
+   * - pclk
+     - func
+     - 223 of 229
+     - 0.837 (0.832 to 0.846)
+     - 0.837 (0.832 to 0.846)
+     - 0.345 (0.343 to 0.348)
+     - 0.345 (0.343 to 0.348)
+   * - scan_clk
+     - shift
+     - 1,232 of 8,169
+     - 2.401 (1.660 to 2.618)
+     - 2.526 (1.660 to 2.652)
+     - 0.918 (0.640 to 1.014)
+     - 0.977 (0.640 to 1.038)
+
+The sinks of ``clk_h`` include the 20 SRAM clock pins, which are its earliest. No functional port is timed against
+``clk_h``, and its seven registers on port paths are chain heads that ``scan_in`` reaches in ``func``. In ``shift``
+``scan_clk`` reaches the ``pclk`` flip-flops through the shorter ``pclk`` tree, and the APB registers among them are
+a large share of its port registers, so its mean at the port registers lies below its mean over all sinks.
+
+The top clocks the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at
+the block's mean over all sinks of the same clock (the columns for all sinks above), as measured on the run that made
+the delivered views. The means at the
+block's own port registers of ``clk_ck``, ``clk_q`` and ``pclk`` lie within 16 ps of those means, and the block's
+timing already holds that spread. The budgets hold no allowance for a difference. A PHY register clocked later than
+the block's mean arrival by some amount takes that amount from the block's input paths and gives it to its output
+paths, and the reverse for an earlier one, so the top's balancing error must come out of its own share of the port
+budgets.
 
 The fabric's ``clk_q`` is made by the fabric's own divider from the same ``clk_ck`` root. The block's core ports are
 timed against its own ``clk_q``, which has the fabric's phase through ``fabric_phase``, so the two dividers must stay
 on the same ``clk_ck`` edges, and the fabric's ``clk_q`` sinks at the ports must be balanced to the block's ``clk_q``
-insertion like the PHY's sinks to ``clk_ck``.
-
-``pclk`` enters on the west edge and ``scan_clk`` on the east edge. Neither is related to ``clk_ck``. The APB and scan
-budgets are written against their mean arrival in the same way, and the top balances the APB master and the test
-controller to them.
+insertion like the PHY's sinks to ``clk_ck``. The APB and scan budgets are written against the mean arrival of
+``pclk`` and ``scan_clk`` in the same way, and the top balances the APB master and the test controller to them.
 
 Reset and phase inputs
 ----------------------
@@ -155,10 +247,10 @@ Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
      - 0, 20.0
      - 0, 20.0
 
-``scan_mode`` and ``scan_en`` are held constant in each mode and have no budget. The scan ports carry nothing in mode
-``func`` and the functional ports nothing in mode ``shift``, but each is still held to a budget in the other mode.
-In ``func`` the scan ports take the budget of ``rst_n`` against ``clk_ck`` (0, 2.0 in and out), and in ``shift`` every
-functional port and ``fabric_phase`` take the scan ports' budget against ``scan_clk`` (0, 20.0 in and out).
+``scan_mode`` and ``scan_en`` are held constant in each mode and have no budget. In ``func`` the scan ports are idle
+but take the budget of ``rst_n`` against ``clk_ck`` (0, 2.0 in and out), so that every endpoint is timed. In
+``shift`` the tester drives and observes every functional port and ``fabric_phase`` at the scan ports' budget against
+``scan_clk`` (0, 20.0 in and out).
 
 Power
 -----
@@ -193,12 +285,20 @@ south ends, each stripe adds about 0.9 mV, which still fits the block's share.
 Scan
 ----
 
-The test ports are on the east edge. In mode ``func`` the top must hold ``scan_mode`` and ``scan_en`` at 0. In mode
-``shift`` both are 1, ``scan_clk`` at up to 25 MHz reaches every flip-flop through the root multiplexers, every clock
-gate is held open and every reset is held inactive. The block has 16 chains of at most 650 flip-flops each, from
-``scan_in[i]`` to ``scan_out[i]``. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a
-lockup latch. The chains are stitched by location after the first global placement, and their order is in the
-delivered netlist.
+The test ports are on the east edge. In mode ``func`` the top holds ``scan_mode`` and ``scan_en`` at 0. For mode
+``shift`` the tester sets both to 1 and clocks ``scan_clk`` at up to 25 MHz. ``scan_clk`` then reaches every
+flip-flop through the two root multiplexers, every clock gate is held open, the dividers are bypassed and every reset
+is held inactive, so shifting resets nothing. The tester loads and unloads the chains through ``scan_in[i]`` and
+``scan_out[i]`` within the budgets given under Port budgets.
+
+The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In run rNN chains 0 to 14 hold 527 to 529
+flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit of 650 per
+chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a lockup latch. The chains are
+stitched by location after the first global placement, so their order changes with the layout and is given by the
+delivered netlist. ``make check-scan`` shifts through every chain of the routed netlist in simulation.
+
+``shift`` is the only test mode of the constraints. A capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) is not
+timed by the block's sign-off.
 
 The root multiplexers are plain multiplexer cells. ``scan_mode`` must therefore change only while ``clk_ck``,
 ``pclk`` and ``scan_clk`` are held low, to avoid a short clock pulse. The flip-flops hold the shifted values after
@@ -207,8 +307,147 @@ scan, so the top must assert ``rst_n`` and ``presetn`` after ``scan_mode`` retur
 Pin order
 ---------
 
-The core ports stand on the north edge in core order, ``core0_*`` westmost and ``core3_*`` eastmost, each core's group
-of 180 pins centred above its own port and read buffer. Within a group the pins follow the port list of
-:doc:`interface`, bit 0 first, from west to east. The south edge holds ``clk_ck`` at the middle of the die width, the
-west edge the APB pins and the east edge the scan pins. :doc:`floorplan` (Pins) gives the layers, pitches and offsets,
-and the LEF the exact coordinates, which move with the die size.
+The signal pins lie on all four edges. The core ports take the north edge in core order, ``core0_*`` westmost and
+``core3_*`` eastmost, and within each core's group the pins follow the port list of :doc:`interface`, bit 0 first, from
+west to east. Each group is centred above the core's own port and read buffer. The DFI pins take the south edge on
+both sides of ``clk_ck``, with ``rst_n`` and ``fabric_phase`` beside it, the APB pins the west edge and the test pins
+the east edge.
+
+``make views`` writes the pin order of the final database to ``barataria_dmc.pins`` in the views folder, one line per
+signal pin with its name, edge, layer and centre in um, in order along each edge (west to east on the north and south
+edges, south to north on the east and west edges). The table below gives the groups from that file for the database of
+run rNN, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the north and south
+edges and y on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins
+     - First pin
+     - Last pin
+     - Position (um)
+   * - ``core0_*``
+     - north
+     - Metal4
+     - 180
+     - ``core0_req_valid``
+     - ``core0_rd_last``
+     - 56.64 to 486.24
+   * - ``core1_*``
+     - north
+     - Metal4
+     - 180
+     - ``core1_req_valid``
+     - ``core1_rd_last``
+     - 600.00 to 1029.60
+   * - ``core2_*``
+     - north
+     - Metal4
+     - 180
+     - ``core2_req_valid``
+     - ``core2_rd_last``
+     - 1143.36 to 1572.96
+   * - ``core3_*``
+     - north
+     - Metal4
+     - 180
+     - ``core3_req_valid``
+     - ``core3_rd_last``
+     - 1686.72 to 2116.32
+   * - ``dfi_*``, write data and command
+     - south
+     - Metal4
+     - 58
+     - ``dfi_wrdata[0]``
+     - ``dfi_we_n``
+     - 803.04 to 1076.64
+   * - ``rst_n``
+     - south
+     - Metal4
+     - 1
+     -
+     -
+     - 1081.44
+   * - ``clk_ck``
+     - south
+     - Metal4
+     - 1
+     -
+     -
+     - 1086.24
+   * - ``fabric_phase``
+     - south
+     - Metal4
+     - 1
+     -
+     -
+     - 1091.04
+   * - ``dfi_*``, CKE, initialisation and read data
+     - south
+     - Metal4
+     - 39
+     - ``dfi_cke``
+     - ``dfi_rddata[31]``
+     - 1095.84 to 1278.24
+   * - ``presetn``
+     - west
+     - Metal3
+     - 1
+     -
+     -
+     - 1064.70
+   * - ``pclk``
+     - west
+     - Metal3
+     - 1
+     -
+     -
+     - 1067.22
+   * - ``apb_*``
+     - west
+     - Metal3
+     - 81
+     - ``apb_psel``
+     - ``apb_pslverr``
+     - 1069.74 to 1271.34
+   * - ``scan_clk``
+     - east
+     - Metal3
+     - 1
+     -
+     -
+     - 1125.18
+   * - ``scan_mode``
+     - east
+     - Metal3
+     - 1
+     -
+     -
+     - 1127.70
+   * - ``scan_en``
+     - east
+     - Metal3
+     - 1
+     -
+     -
+     - 1130.22
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - east
+     - Metal3
+     - 16
+     - ``scan_in[0]``
+     - ``scan_in[15]``
+     - 1132.74 to 1170.54
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - east
+     - Metal3
+     - 16
+     - ``scan_out[0]``
+     - ``scan_out[15]``
+     - 1173.06 to 1210.86
+
+:doc:`floorplan` (Pins) gives the rules that place the pins and their pitches. The positions move with the die size,
+so a top built on the views of another run reads them from that run's pin-order file or LEF.

@@ -128,17 +128,23 @@ Views
 
    * - File in ``build/barataria_dmc/views/``
      - Content
+   * - ``barataria_dmc.gds``
+     - copy of ``final.gds``
    * - ``barataria_dmc.lef``
      - abstract of the block
    * - ``barataria_dmc_func_slow_1p08V_125C.lib`` and the other three of modes func and shift at the slow and fast
        corners
      - timing model of one mode at one corner
+   * - ``barataria_dmc_func_slow_1p08V_125C.sdc`` and the other three
+     - the constraints as the timer resolved them in the session of the Liberty view of the same name
+   * - ``func.sdc``, ``shift.sdc``
+     - each mode's constraints without ``set_driving_cell``, as the Liberty sessions read them
    * - ``barataria_dmc.v``
      - final netlist
-   * - ``barataria_dmc.spef``
-     - parasitics extracted with the kit's rules
-   * - ``barataria_dmc.sdc``
-     - constraints of mode func as the layout was timed with them
+   * - ``barataria_dmc.pins``
+     - pin order of the final database
+   * - ``barataria_dmc_slow.spef``, ``barataria_dmc_fast.spef``
+     - parasitics extracted with the kit's rules, scaled to the slow and fast RC corners
 
 Each Liberty view is written from a session with one corner loaded and from a copy of the mode's SDC without its
 ``set_driving_cell`` line, because the model would otherwise count the input driver into every arc and the parent

@@ -1,0 +1,112 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Barataria-DMC is the block ``barataria_dmc`` at READ_BUFFER_DEPTH 8, hardened in IHP SG13G2 and signed
+off in the modes ``func`` and ``shift`` at the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``. It was built and
+signed off by the release run rNN from commit COMMIT.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Contents
+   * - RTL
+     - ``rtl/``
+     - The SystemVerilog of ``barataria_dmc`` and its units, with READ_BUFFER_DEPTH at its default of 8
+   * - Specification
+     - ``doc/``
+     - This manual, from :doc:`specification` and :doc:`interface` to the layout, the sign-off table and
+       :doc:`integration`
+   * - Testbench
+     - ``tb/``
+     - The self-checking bench ``barataria_dmc_tb`` with its fabric, core, APB, PHY and DDR2 models (:doc:`verification`)
+   * - Protocol models
+     - ``model/``
+     - The Murphi models of the request ordering and the queue pipeline (:doc:`models`)
+   * - Constraints
+     - ``constraints/``
+     - ``func.sdc`` and ``shift.sdc``, with the reason for every exception
+   * - Layout flow
+     - ``Makefile``, ``flow/``, ``tools/``
+     - Synthesis, floorplan, scan, power grid, placement, clock trees, routing, ECO rounds, GDS and the hand-off views
+   * - Checks
+     - ``checks/``, ``tests/cases/``
+     - The project's own checks, each with the bad input on which it is seen to fail
+   * - Sign-off configuration
+     - ``signoff/``
+     - The configuration of the sign-off command and its locked limits
+   * - Hand-off views
+     - ``build/barataria_dmc/views/``
+     - The views of :doc:`integration` (Hand-off views), built from the release run's final database and not kept in
+       the repository
+
+Building
+~~~~~~~~
+
+Every target is run from the repository's root. The IHP SG13G2 kit is read from ``$PDK_ROOT``, and the tools that
+the targets need are listed in the README (Building and testing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make gds``
+     - Synthesis and every layout stage up to ``build/barataria_dmc/final.odb``, ``final.def``, ``final.v`` and the
+       merged layout ``final.gds``
+   * - ``make views``
+     - The hand-off views in ``build/barataria_dmc/views/`` from the final database: a copy of the GDS, the LEF
+       abstract, the routed netlist, the pin-order file, the SPEF of the slow and fast RC corners, the SDC of each mode
+       without its input drivers, and for each mode and corner a Liberty view with the SDC that its session resolved
+   * - ``make signoff``
+     - ``make gds views``, then the sign-off command on the layout and the project's own checks on the same database.
+       The release run is ``make signoff SIGNOFF_FLAGS="--release --record"``.
+   * - ``make check-liberty``, ``make clock-arrival``
+     - The Liberty views against the flat timing of the final database, and the clock arrival that the top balances
+       to (:doc:`integration`, Clock insertion and balancing)
+   * - ``make ci``
+     - The CI steps: the sign-off command's source checks (lock, design, bench, coverage, mutants), the bench at the
+       other read buffer depths, the flow through placement with its checks and their bad inputs, the equivalence of
+       the placed netlist with the RTL, and the early sign-off of the placed design
+   * - ``make bench-depths``
+     - Six bench runs each at READ_BUFFER_DEPTH 4 and 12, in ``build/bench/``
+   * - ``make model``
+     - Both protocol models checked with Rumur (``make model-install`` installs it)
+
+Known limits
+~~~~~~~~~~~~
+
+- Verification leaves out the DDR2 bus beyond the DFI, the latency bound for a core that stalls its read data and
+  for configurations without a bound, and read buffer depths other than 4, 8 and 12. Scan shift is simulated only on
+  the routed netlist. The SRAM read-write conflict and the crossings between the related clocks are checked only through their
+  effect at the ports. :doc:`verification` (Not checked) gives the full list.
+- Two control mutants of the sign-off draw survive, because no port shows them. One takes the reset from core 3's
+  ``drain_take`` register and the other from bank 6's tRCD counter (:doc:`verification`, Mutants).
+- The kit's extra DRC rules are not run on this block (``[decks] extra_rules = false``).
+- The flow's own extraction differs from sign-off's. In run r09 it read setup from 10 ps better to 73 ps worse than
+  sign-off, the larger differences on long paths and on heavy nets of weak drivers, so the flow's slack on such
+  paths can be off by about 50 to 75 ps. The ECO rounds keep a setup margin for it, and the release figures are
+  sign-off's.
+- Every figure timed at the fast corner rests on the SRAM's view at -55 C with the cells' view at -40 C, because the
+  kit has no SRAM view at -40 C (:doc:`integration`, Corners and library views).
+- The Liberty views carry no on-chip derate on their clock-to-output delays, so the top applies the constraints'
+  cell derates to the block's arcs. The LEF's TopMetal1 obstruction covers the supply pins, which has not been tried
+  at a top, and the abstract was not compared with the GDS.
+- Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a mode of the constraints and is not timed.
+- The locked limits hold the die to at most 3,155,000 um\ :sup:`2` and the synthesized cells to at most 62,000.
+  About 31,000 placed cells and the block's 0.5% share of the IR-drop limit are the project's own targets.
+
+Pending rows
+~~~~~~~~~~~~
+
+A check that does not yet meet its bar can be listed as a row in the sign-off's pending list, ``signoff/pending``,
+and is still run and printed. The list is empty in this release, so every check must pass at the release run.
+
+Pending rows at the release run: none.
