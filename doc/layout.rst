@@ -109,12 +109,14 @@ power grid.
 ECO rounds
 ----------
 
-Each ECO round reads the routed database, extracts its parasitics with the kit's extraction rules, or reads
-sign-off's SPEF of the same corner when ``ECO_SPEF_DIR`` names its folder, and repairs only when something misses.
-Every round repairs slew and capacitance with 15% of capacitance margin, because sign-off extracts the slow corner
-with 12% more capacitance than the flow's nominal rules (r05 left one buffer at 301 fF against 300 fF). The func
-round at the slow corner also repairs setup up to 0.3 ns, for the same difference in the wires, and hold. The other
-rounds repair hold but not setup, because setup repair also trades spare slack for area, and in shift, where every
+Each ECO round reads the routed database and extracts its parasitics as sign-off does, with the kit's rules and
+the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, or reads sign-off's SPEF of the same
+corner when ``ECO_SPEF_DIR`` names its folder. The constraints are read again on those parasitics, and the cells are
+timed with the Liberty that sign-off reads. A round starts when a pin is over 90% of its capacitance or slew limit,
+when hold is under 0.03 ns, or, in the func round at the slow corner, when setup is under 0.05 ns. These margins rest on
+the measured differences between the flow's timing and sign-off's (run r09), whose extraction engines differ by a few
+percent per net. The func round at the slow corner repairs setup, and every round repairs slew, capacitance and hold.
+The other rounds do not repair setup, because setup repair also trades spare slack for area, and in shift, where every
 path has most of 40 ns to spare, it removed buffers that func hold needs. A round removes the fill cells, repairs, legalises
 the new cells, routes the touched nets again, repairs the antenna violations that the new routes bring and routes
 once more, and fills the rows. A sign-off SPEF only matches the database that sign-off was run on, so it is

@@ -108,6 +108,46 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r09_correlation`
+     - 2026-12-20
+     - 800b5af, flow on sign-off's parasitics, ECO margins from the correlation
+     - GDS, sign-off of slack and electrical, flow against sign-off on the r08 and r09 databases
+     - 0.468 (sign-off)
+     - 0.000
+     - 0.050 (sign-off)
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r10_signoff`
+     - 2026-12-20
+     - cbe07c0, clean checkout beside the working tree
+     - GDS, views, whole sign-off and own checks: SIGNOFF PASS
+     - 0.468
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r10_views`
+     - 2026-12-20
+     - r10's database
+     - hand-off views, Liberty views against flat timing
+     - 0.468
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`closure`
+     - 2026-12-20
+     - r01 to r10, no new run
+     - classes of violation closed up to r10, worst endpoints of each clock
+     - 0.468 (r10)
+     - 0.000 (r10)
+     - 0.050 (r10)
+     - 0 (r10)
+     - 0 (r10)
+     - 60% of the core (r10)
 
 .. toctree::
    :hidden:
@@ -121,3 +161,7 @@ capacity after global routing that have no free track. DRC counts the router's m
    r06_release
    r07_eco_cap_margin
    r08_release
+   r09_correlation
+   r10_signoff
+   r10_views
+   closure
