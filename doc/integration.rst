@@ -11,7 +11,8 @@ Hand-off views
 
 Every view is made from the final database of one run. ``make gds`` writes the layout
 ``build/barataria_dmc/final.gds``, and ``make views`` writes the files below into ``build/barataria_dmc/views``. The
-delivered views were made by run rNN from commit COMMIT.
+delivered views were made by run r10 from commit cbe07c0,
+and the release run r11 makes them again from the release commit (runs/r11_release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,7 @@ between its early and late arrival with the constraints' derates, as the constra
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of run rNN.
+The table gives the mean and, in parentheses, the range in ns on the final database of run r10.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,7 @@ flip-flop through the two root multiplexers, every clock gate is held open, the 
 is held inactive, so shifting resets nothing. The tester loads and unloads the chains through ``scan_in[i]`` and
 ``scan_out[i]`` within the budgets given under Port budgets.
 
-The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In run rNN chains 0 to 14 hold 527 to 529
+The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In run r10 chains 0 to 14 hold 527 to 529
 flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit of 650 per
 chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a lockup latch. The chains are
 stitched by location after the first global placement, so their order changes with the layout and is given by the
@@ -316,7 +317,7 @@ the east edge.
 ``make views`` writes the pin order of the final database to ``barataria_dmc.pins`` in the views folder, one line per
 signal pin with its name, edge, layer and centre in um, in order along each edge (west to east on the north and south
 edges, south to north on the east and west edges). The table below gives the groups from that file for the database of
-run rNN, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the north and south
+run r10, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the north and south
 edges and y on the east and west edges.
 
 .. list-table::
