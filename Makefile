@@ -115,7 +115,7 @@ check-gds-case: $(BUILD)/final.def
 	@echo "the stream script fails on its bad input"
 
 # sign-off of the whole layout, ECO included, then the project's own checks, which add their targets here
-# (a release run is: make signoff SIGNOFF_FLAGS="--release --record")
+# (a release run is: make signoff SIGNOFF_FLAGS=--release, against the figures of an earlier --record run)
 PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 signoff: gds views

@@ -67,7 +67,8 @@ the targets need are listed in the README (Building and testing).
        without its input drivers, and for each mode and corner a Liberty view with the SDC that its session resolved
    * - ``make signoff``
      - ``make gds views``, then the sign-off command on the layout and the project's own checks on the same database.
-       The release run is ``make signoff SIGNOFF_FLAGS="--release --record"``.
+       The release run is ``make signoff SIGNOFF_FLAGS=--release``, which compares its figures with
+       runs/signoff.csv as an earlier ``--record`` run wrote them.
    * - ``make check-liberty``, ``make clock-arrival``
      - The Liberty views against the flat timing of the final database, and the clock arrival that the top balances
        to (:doc:`integration`, Clock insertion and balancing)
