@@ -1,15 +1,4 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-read_def $::env(DEF)
-
-set block [ord::get_db_block]
-
-proc centre {box} {
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source flow/picture_setup.tcl
 
 # tree of clk_ck through buffers, inverters, clock gates and muxes down to the register and SRAM clock pins
 # the divided clocks start at the gates of u_clocks, so each net takes the branch of the last such gate above it

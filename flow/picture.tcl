@@ -1,8 +1,4 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-read_def $::env(DEF)
+source flow/picture_setup.tcl
 
 set width 1200
 if {[info exists ::env(WIDTH)]} {

@@ -17,9 +17,9 @@ define draw_picture
 endef
 
 floorplan-picture: PICTURE ?= $(BUILD)/floorplan.png
-floorplan-picture: $(BUILD)/final.def flow/floorplan_picture.tcl
+floorplan-picture: $(BUILD)/final.def flow/floorplan_picture.tcl flow/picture_setup.tcl
 	$(draw_picture)
 
 clock-tree-picture: PICTURE ?= $(BUILD)/clock_tree.png
-clock-tree-picture: $(BUILD)/final.def flow/clock_tree_picture.tcl
+clock-tree-picture: $(BUILD)/final.def flow/clock_tree_picture.tcl flow/picture_setup.tcl
 	$(draw_picture)
