@@ -32,7 +32,7 @@ foreach net [$block getNets] {
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
-  set parasitics "extracted, read from [file tail $::env(SPEF)]"
+  set parasitics "from sign-off's extraction, read from [file tail $::env(SPEF)]"
 } elseif {$routed} {
   extract_for_timing $::env(SCRATCH)/[file rootname [file tail $::env(INPUT_DB)]]_$corner.spef $corner
   set parasitics "extracted from the routed wires, capacitance scaled by [dict get $rc_scale $corner]"
