@@ -1,8 +1,4 @@
-// The block is built at its default READ_BUFFER_DEPTH unless BENCH_READ_BUFFER_DEPTH is defined (make bench-depths
-// defines it as 4 and 12). The default build instantiates the block without a parameter, as the sign-off runs on the
-// netlist need. READ_BUFFER_DEPTH is the depth that the bench expects in STATUS, in the reference models and in the
-// latency bound; it follows BENCH_READ_BUFFER_DEPTH, and is set apart from it only for the bad-input case of make
-// bench-depths-case.
+// without BENCH_READ_BUFFER_DEPTH the block takes no parameter, since the netlist runs of sign-off have none
 `ifdef BENCH_READ_BUFFER_DEPTH
 `define BENCH_DUT_PARAMETERS #(.READ_BUFFER_DEPTH(`BENCH_READ_BUFFER_DEPTH))
 `define BENCH_EXPECTED_DEPTH `BENCH_READ_BUFFER_DEPTH
