@@ -43,7 +43,9 @@ and exceptions. The project's own checks then passed on the same database:
    liberty check (shift fast_1p32V_m40C, view barataria_dmc_shift_fast_1p32V_m40C.lib): 0 of 32 arcs failed
    signoff table: 0 failed, written to doc/signoff_table.rst
 
-The clock arrival measurement (``make clock-arrival``) joined the own checks after cbe07c0 and did not run here.
+The own checks timed the database on their own extraction at sign-off's RC corners. Their lookup of sign-off's SPEF
+named files that sign-off does not write, which 3b8e58b mended after this run. The clock arrival measurement
+(``make clock-arrival``) joined the own checks after cbe07c0 and did not run here.
 The layout is the same as r09's final database: the worst paths of every timing report and every slack are equal.
 
 Figures
