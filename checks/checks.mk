@@ -22,9 +22,10 @@ SCAN_DB ?= $(TREE_DB)
 SCAN_CHAINS = $(REPORTS)/scan_chains.rpt
 CHECK_CORNERS = slow fast
 
-# a corner's parasitics are sign-off's extraction when it is newer than the database, else the checks' own
+# a corner's parasitics are sign-off's extraction when the database is the final one, which sign-off reads, and the
+# extraction is newer than it, else the checks' own
 spef_for = $$(spef=$(SIGNOFF_PARASITICS)/$$(case $(1) in (fast) echo fast_1p32V_m40C;; (*) echo slow_1p08V_125C;; esac).spef; \
-  test $$spef -nt $(2) 2>/dev/null && echo $$spef)
+  [ "$(2)" = "$(BUILD)/final.odb" ] && test $$spef -nt $(2) 2>/dev/null && echo $$spef)
 
 # one corner in its own session: corner, database, script, log, extra variables
 corner_check = test -f $(2) || { echo "FAIL database $(2) missing"; exit 1; }; \

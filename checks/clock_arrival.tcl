@@ -21,7 +21,7 @@ proc summary {values} {
 }
 
 puts "clock arrival: [file tail $::env(INPUT_DB)], mode $mode, corner $corner_name, parasitics $parasitics"
-if {![string match extracted* $parasitics]} {
+if {$parasitics_source eq "estimated"} {
   verdict parasitics 0 "insertion delay needs the routed clock tree's extracted wires"
   puts "clock arrival ($mode $corner): $failures failed"
   exit 1

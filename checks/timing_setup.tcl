@@ -32,14 +32,17 @@ foreach net [$block getNets] {
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  set parasitics_source signoff
   set parasitics "from sign-off's extraction, read from [file tail $::env(SPEF)]"
 } elseif {$routed} {
   extract_for_timing $::env(SCRATCH)/[file rootname [file tail $::env(INPUT_DB)]]_$corner.spef $corner
+  set parasitics_source extracted
   set parasitics "extracted from the routed wires, capacitance scaled by [dict get $rc_scale $corner]"
 } else {
   set_wire_rc -signal -layer $signal_rc_layer
   set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
+  set parasitics_source estimated
   set parasitics "estimated from placement (no routed wires)"
 }
 
@@ -67,7 +70,7 @@ foreach line [split $annotation \n] {
       [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
   lappend bare $name
 }
-if {[llength $bare] && [string match "estimated*" $parasitics]} {
+if {[llength $bare] && $parasitics_source eq "estimated"} {
   append parasitics ", [llength $bare] loaded drivers without an estimate"
 } elseif {[llength $bare]} {
   error "[llength $bare] loaded drivers without parasitics, [lrange $bare 0 4]"
