@@ -12,7 +12,7 @@ Hand-off views
 Every view is made from the final database of one run. ``make gds`` writes the layout
 ``build/barataria_dmc/final.gds``, and ``make views`` writes the files below into ``build/barataria_dmc/views``. The
 delivered views were made by run r10 from commit cbe07c0,
-and the release run r11 makes them again from the release commit (runs/r11_release.rst).
+and the release run r12 makes them again from the release commit (runs/r12_release.rst).
 
 .. list-table::
    :header-rows: 1

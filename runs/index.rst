@@ -138,6 +138,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r11_release`
+     - 2026-12-20
+     - 3b8e58b, clean checkout, ``--release``
+     - whole sign-off: SIGNOFF PASS; own checks: FAIL, clock arrival
+     - 0.468
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-20
      - r01 to r10, no new run
@@ -164,4 +174,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r09_correlation
    r10_signoff
    r10_views
+   r11_release
    closure
