@@ -13,7 +13,9 @@ include tb/bench.mk
 include flow/views.mk
 include flow/pictures.mk
 
-export DESIGN THREADS BUILD REPORTS
+# the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
+FLOW_HOME ?= /opt/orfs/flow
+export DESIGN THREADS BUILD REPORTS FLOW_HOME
 export SDC_FILES = constraints/func.sdc
 
 RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
