@@ -11,8 +11,7 @@ Hand-off views
 
 Every view is made from the final database of one run. ``make gds`` writes the layout
 ``build/barataria_dmc/final.gds``, and ``make views`` writes the files below into ``build/barataria_dmc/views``. The
-delivered views were made by run r10 from commit cbe07c0,
-and the release run r12 makes them again from the release commit (runs/r12_release.rst).
+delivered views were made by the release run r12 from commit ff8946f (runs/r12_release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +90,15 @@ delay of the related clocks to the specification's limit on every layout.
 Every port budget is written against the mean arrival of its clock at the block's own sinks. The constraints take
 that mean from the routed tree and count each budget from the register whose arrival is nearest to it.
 ``make clock-arrival`` measures the arrival on the final database in a session per mode and corner, on the routed
-wires extracted at the corner's RC (or on sign-off's SPEF of the corner when it is newer than the database), and writes ``build/checks/clock_arrival/arrival_slow.tsv`` and ``arrival_fast.tsv``. A sink's arrival is
+wires extracted at the corner's RC (or on sign-off's SPEF of the corner, for the final database when the SPEF is
+newer than it), and writes ``build/checks/clock_arrival/arrival_slow.tsv`` and ``arrival_fast.tsv``. A sink's arrival is
 counted from the clock's source port, which is the ``clk_ck`` pin for ``clk_h`` and ``clk_q``, and taken midway
 between its early and late arrival with the constraints' derates, as the constraints take it. The target fails
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of run r10.
+The table gives the mean and, in parentheses, the range in ns on the final database of the release run r12, timed on
+sign-off's SPEF of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -112,38 +113,38 @@ The table gives the mean and, in parentheses, the range in ns on the final datab
    * - clk_ck
      - func
      - 128 of 6,299
-     - 2.022 (1.982 to 2.047)
-     - 2.006 (1.953 to 2.112)
-     - 0.834 (0.818 to 0.849)
-     - 0.836 (0.812 to 0.887)
+     - 2.014 (1.972 to 2.040)
+     - 1.998 (1.945 to 2.106)
+     - 0.832 (0.815 to 0.847)
+     - 0.834 (0.807 to 0.886)
    * - clk_h
      - func
      - 7 of 716
-     - 2.041 (1.998 to 2.077)
-     - 2.042 (1.734 to 2.087)
-     - 0.839 (0.812 to 0.862)
-     - 0.850 (0.703 to 0.881)
+     - 2.038 (1.994 to 2.074)
+     - 2.037 (1.735 to 2.079)
+     - 0.838 (0.811 to 0.859)
+     - 0.846 (0.704 to 0.874)
    * - clk_q
      - func
      - 876 of 925
-     - 2.021 (1.985 to 2.065)
-     - 2.021 (1.985 to 2.065)
-     - 0.826 (0.806 to 0.848)
-     - 0.826 (0.805 to 0.851)
+     - 2.019 (1.980 to 2.064)
+     - 2.019 (1.980 to 2.064)
+     - 0.826 (0.807 to 0.849)
+     - 0.826 (0.806 to 0.852)
    * - pclk
      - func
      - 223 of 229
-     - 0.837 (0.832 to 0.846)
-     - 0.837 (0.832 to 0.846)
-     - 0.345 (0.343 to 0.348)
-     - 0.345 (0.343 to 0.348)
+     - 0.835 (0.830 to 0.843)
+     - 0.835 (0.830 to 0.843)
+     - 0.344 (0.342 to 0.348)
+     - 0.344 (0.342 to 0.348)
    * - scan_clk
      - shift
      - 1,232 of 8,169
-     - 2.401 (1.660 to 2.618)
-     - 2.526 (1.660 to 2.652)
-     - 0.918 (0.640 to 1.014)
-     - 0.977 (0.640 to 1.038)
+     - 2.389 (1.652 to 2.605)
+     - 2.509 (1.652 to 2.635)
+     - 0.915 (0.638 to 1.007)
+     - 0.972 (0.638 to 1.033)
 
 The sinks of ``clk_h`` include the 20 SRAM clock pins, which are its earliest. No functional port is timed against
 ``clk_h``, and its seven registers on port paths are chain heads that ``scan_in`` reaches in ``func``. In ``shift``
@@ -292,8 +293,8 @@ flip-flop through the two root multiplexers, every clock gate is held open, the 
 is held inactive, so shifting resets nothing. The tester loads and unloads the chains through ``scan_in[i]`` and
 ``scan_out[i]`` within the budgets given under Port budgets.
 
-The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In run r10 chains 0 to 14 hold 527 to 529
-flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit of 650 per
+The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In the release run r12 chains 0 to 14 hold
+527 to 529 flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit of 650 per
 chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a lockup latch. The chains are
 stitched by location after the first global placement, so their order changes with the layout and is given by the
 delivered netlist. ``make check-scan`` shifts through every chain of the routed netlist in simulation.
@@ -317,8 +318,8 @@ the east edge.
 ``make views`` writes the pin order of the final database to ``barataria_dmc.pins`` in the views folder, one line per
 signal pin with its name, edge, layer and centre in um, in order along each edge (west to east on the north and south
 edges, south to north on the east and west edges). The table below gives the groups from that file for the database of
-run r10, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the north and south
-edges and y on the east and west edges.
+the release run r12, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the
+north and south edges and y on the east and west edges.
 
 .. list-table::
    :header-rows: 1

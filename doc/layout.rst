@@ -79,7 +79,7 @@ largest of the three related clocks.
    :alt: clock nets of clk_ck over the SRAM outlines, with the trunk from the south edge and the three root gates
 
 The figure shows the clock nets of ``clk_ck`` in the routed layout, drawn from ``final.def`` by ``make
-clock-tree-picture PICTURE=doc/clock_tree.png``. The layout is that of run r10. ``clkbuf_0_clk_ck`` beside the
+clock-tree-picture PICTURE=doc/clock_tree.png``. The layout is that of the release run r12. ``clkbuf_0_clk_ck`` beside the
 ``clk_ck`` pin drives a trunk of about 1 mm north to the root mux and the clk_ck gate in the north band, from where the
 clk_ck tree spreads over the four read buffers and south over the centre. The clk_q gate, about 110 um south of the
 root, feeds the ports in the north band, and the clk_h gate, about 480 um south of the root in the centre, feeds the

@@ -6,7 +6,7 @@ Release 1.0
 
 Release 1.0 of Barataria-DMC is the block ``barataria_dmc`` at READ_BUFFER_DEPTH 8, hardened in IHP SG13G2 and signed
 off in the modes ``func`` and ``shift`` at the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``. It was built and
-signed off by the release run r12, whose record (runs/r12_release.rst) names the release commit.
+signed off by the release run r12 from commit ff8946f (runs/r12_release.rst).
 
 Contents
 ~~~~~~~~

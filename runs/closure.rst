@@ -4,8 +4,9 @@ Timing and layout closure
 State: the layout of run r10, rebuilt with ``make signoff`` from a clean checkout of commit cbe07c0 and signed off
 in modes ``func`` and ``shift`` at the slow and fast corners (SIGNOFF PASS), with the project's own checks passing on
 the same database. No timing, electrical, antenna, routing or crossing item fails on it. Its smallest margins at
-sign-off are setup +0.468 ns in func at the slow corner and hold +0.050 ns at the fast corner. The earlier release
-r08 of commit 6f4de99 had +0.658 ns and +0.085 ns.
+sign-off are setup +0.468 ns in func at the slow corner and hold +0.050 ns at the fast corner. The release run r12
+of commit ff8946f rebuilt the same layout and passed with the release bars. The earlier release r08 of commit
+6f4de99 had +0.658 ns and +0.085 ns.
 
 The changes made for r01 to r04 reached main together with the routed stages themselves in commit 5b4ac18, and the
 tree option that keeps the root mux whole in 6cf9aae. The reset trees and the capacitance margin of the ECO rounds

@@ -148,6 +148,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r12_release`
+     - 2026-12-20
+     - ff8946f, clean checkout, ``--release``, release 1.0
+     - whole sign-off and own checks: SIGNOFF PASS, every own check passed
+     - 0.468
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-20
      - r01 to r10, no new run
@@ -175,4 +185,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r10_signoff
    r10_views
    r11_release
+   r12_release
    closure
