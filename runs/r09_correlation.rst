@@ -1,5 +1,5 @@
 r09: flow parasitics correlated with sign-off
-============================================
+=============================================
 
 State: commit 800b5af, in which the flow reads the cells' Liberty that sign-off reads, scales the extracted
 capacitance to each RC corner as sign-off does, and reads the constraints again after every extraction. The
