@@ -45,13 +45,7 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 
-# sram labels
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    add_label -position [centre [$inst getBBox]] -anchor center -color #a0a0a0 -size 11 \
-      [regsub {^u_(.*)\.u_macro$} [$inst getName] {\1}]
-  }
-}
+label_srams #a0a0a0 11
 
 # root pin and gates
 add_label -position "[lindex [centre [$clock_pin getBBox]] 0] -30" -anchor "top center" -color white -size 11 \

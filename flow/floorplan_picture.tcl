@@ -78,13 +78,7 @@ gui::set_display_controls "Shape Types/Special Routing/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# sram labels
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    add_label -position [centre [$inst getBBox]] -anchor center -color white -size 12 \
-      [regsub {^u_(.*)\.u_macro$} [$inst getName] {\1}]
-  }
-}
+label_srams white 12
 
 # pin groups
 foreach bterm [$block getBTerms] {

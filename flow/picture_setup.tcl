@@ -10,3 +10,13 @@ proc centre {box} {
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# each SRAM named at its centre
+proc label_srams {color size} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      add_label -position [centre [$inst getBBox]] -anchor center -color $color -size $size \
+        [regsub {^u_(.*)\.u_macro$} [$inst getName] {\1}]
+    }
+  }
+}
