@@ -12,3 +12,6 @@ set cts_options [list -no_gate_clones -max_skew $cts_max_skew]
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# hold repair leaves ends that already meet the margin alone, which it would otherwise pad too
+set hold_repair_options {-hold_missed_only}
