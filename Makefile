@@ -22,9 +22,9 @@ RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing.tcl flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts global_route detail_route \
-  hold_func_fast hold_shift_slow hold_shift_fast route eco_func_slow eco_func_fast eco_shift_slow eco_shift_fast\
-  eco final gds check-gds-case views signoff equiv check-flow \
+.PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \
+  hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
+  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco final gds check-gds-case views signoff equiv check-flow \
   check-floorplan check-cases picture early signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -70,20 +70,24 @@ $(eval $(call layout_stage,scan_insert,scan_insert,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pdn,pdn,$(BUILD)/scan_insert.odb))
 $(eval $(call layout_stage,global_place,place,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(BUILD)/global_place.odb))
-$(eval $(call layout_stage,detail_place,place,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,detail_place,place,$(BUILD)/scan_stitch.odb flow/spares.tcl))
 
-# clock tree and timing repair in func at the slow corner, then hold of each other mode and corner in a session
-# of its own
+# clock tree and timing repair in func at the slow corner, the scan_clk leg of the APB tree balanced in shift, then
+# hold of each other mode and corner in a session of its own
 FAST = CORNER=fast
 SHIFT = SDC_FILES=constraints/shift.sdc
+CAPTURE = SDC_FILES=constraints/capture.sdc
 HOLD_ONLY = ECO_HOLD_ONLY=1
 $(eval $(call layout_stage,cts,cts,$(BUILD)/detail_place.odb))
-$(eval $(call layout_stage,hold_func_fast,hold,$(BUILD)/cts.odb,$(FAST)))
+$(eval $(call layout_stage,scan_balance,scan_balance,$(BUILD)/cts.odb,$(SHIFT)))
+$(eval $(call layout_stage,hold_func_fast,hold,$(BUILD)/scan_balance.odb,$(FAST)))
 $(eval $(call layout_stage,hold_shift_slow,hold,$(BUILD)/hold_func_fast.odb,$(SHIFT)))
 $(eval $(call layout_stage,hold_shift_fast,hold,$(BUILD)/hold_shift_slow.odb,$(SHIFT) $(FAST)))
+$(eval $(call layout_stage,hold_capture_slow,hold,$(BUILD)/hold_shift_fast.odb,$(CAPTURE)))
+$(eval $(call layout_stage,hold_capture_fast,hold,$(BUILD)/hold_capture_slow.odb,$(CAPTURE) $(FAST)))
 
 # routing
-$(eval $(call layout_stage,global_route,global_route,$(BUILD)/hold_shift_fast.odb))
+$(eval $(call layout_stage,global_route,global_route,$(BUILD)/hold_capture_fast.odb))
 $(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route.odb))
 
 # ECO rounds on the routed layout, one mode and corner each, then the final database, DEF and netlist
@@ -91,9 +95,11 @@ $(eval $(call layout_stage,eco_func_slow,eco,$(BUILD)/detail_route.odb))
 $(eval $(call layout_stage,eco_func_fast,eco,$(BUILD)/eco_func_slow.odb,$(FAST) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_shift_slow,eco,$(BUILD)/eco_func_fast.odb,$(SHIFT) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_shift_fast,eco,$(BUILD)/eco_shift_slow.odb,$(SHIFT) $(FAST) $(HOLD_ONLY)))
-$(eval $(call layout_stage,final,final,$(BUILD)/eco_shift_fast.odb))
+$(eval $(call layout_stage,eco_capture_slow,eco,$(BUILD)/eco_shift_fast.odb,$(CAPTURE) $(HOLD_ONLY)))
+$(eval $(call layout_stage,eco_capture_fast,eco,$(BUILD)/eco_capture_slow.odb,$(CAPTURE) $(FAST) $(HOLD_ONLY)))
+$(eval $(call layout_stage,final,final,$(BUILD)/eco_capture_fast.odb))
 
-eco: eco_shift_fast
+eco: eco_capture_fast
 
 route: detail_route
 

@@ -5,7 +5,8 @@ include tools/check_tools.mk
 
 .PHONY: check-clock-tree check-clock-tree-case check-reset check-reset-case check-scan check-scan-case \
   check-grid check-grid-case signoff-table check-signoff-table-case own-checks own-check-cases scan-lengths \
-  correlation check-correlation-case clock-arrival clock-arrival-case
+  correlation check-correlation-case clock-arrival clock-arrival-case data-transition \
+  data-transition-case spare-list-case
 
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -58,6 +59,8 @@ check-clock-tree-case:
 ARRIVAL = $(CHECKS)/clock_arrival
 ARRIVAL_CLOCKS_func = clk_ck clk_h clk_q pclk
 ARRIVAL_CLOCKS_shift = scan_clk
+ARRIVAL_CLOCKS_capture = scan_clk
+ARRIVAL_MODES = func shift capture
 
 # mode, corner, clocks, database, log and table prefix
 arrival_session = rm -f $(5)_$(1)_$(2).tsv; \
@@ -71,10 +74,10 @@ clock-arrival:
 	@echo "clock arrival on $(FINAL_DB)"
 	@status=0; for corner in $(CHECK_CORNERS); do \
 	  rm -f $(ARRIVAL)/arrival_$$corner.tsv; \
-	  $(foreach mode,func shift,\
+	  $(foreach mode,$(ARRIVAL_MODES),\
 	    ( $(call arrival_session,$(mode),$$corner,$(ARRIVAL_CLOCKS_$(mode)),$(FINAL_DB),$(ARRIVAL)/session) ) || status=1;) \
-	  [ $$status -eq 0 ] && awk 'FNR > 1 || NR == 1' $(ARRIVAL)/session_func_$$corner.tsv \
-	    $(ARRIVAL)/session_shift_$$corner.tsv > $(ARRIVAL)/arrival_$$corner.tsv; \
+	  [ $$status -eq 0 ] && awk 'FNR > 1 || NR == 1' \
+	    $(foreach mode,$(ARRIVAL_MODES),$(ARRIVAL)/session_$(mode)_$$corner.tsv) > $(ARRIVAL)/arrival_$$corner.tsv; \
 	done; [ $$status -eq 0 ] || exit 1; \
 	echo "arrival in ns, mean, minimum and maximum over the registers on port paths and over all registers"; \
 	awk 'FNR > 1 || NR == 1' $(foreach corner,$(CHECK_CORNERS),$(ARRIVAL)/arrival_$(corner).tsv) | column -t -s "$$(printf '\t')"
@@ -86,6 +89,36 @@ clock-arrival-case:
 	! ( $(call arrival_session,func,slow,clk_ck,$(BUILD)/detail_place.odb,$(ARRIVAL)/case/placed) ) > /dev/null
 	grep -q '^FAIL parasitics' $(ARRIVAL)/case/placed_func_slow.log
 	@echo "clock arrival fails on an unknown clock and on the placed database"
+
+# worst data transition of each mode and corner on the final layout, a figure for the records
+TRANSITION = $(CHECKS)/data_transition
+
+data-transition:
+	@mkdir -p $(TRANSITION)
+	@echo "data transition on $(FINAL_DB)"
+	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(ARRIVAL_MODES); do \
+	  rm -f $(TRANSITION)/$${mode}_$$corner.tsv; \
+	  ( $(call corner_check,$$corner,$(FINAL_DB),checks/data_transition.tcl,$(TRANSITION)/$${mode}_$$corner.log, \
+	    MODE=$$mode SDC_FILES=constraints/$$mode.sdc OUTPUT=$(TRANSITION)/$${mode}_$$corner.tsv) ) || status=1; \
+	  grep -E '^(FAIL|data transition \()' $(TRANSITION)/$${mode}_$$corner.log; \
+	  test -s $(TRANSITION)/$${mode}_$$corner.tsv || status=1; \
+	done; done; [ $$status -eq 0 ] || exit 1; \
+	awk 'FNR > 1 || NR == 1' $(TRANSITION)/*.tsv | column -t -s "$$(printf '\t')"
+
+data-transition-case:
+	@mkdir -p $(TRANSITION)/case
+	! ( $(call corner_check,slow,$(BUILD)/detail_place.odb,checks/data_transition.tcl,$(TRANSITION)/case/placed.log, \
+	  MODE=func SDC_FILES=constraints/func.sdc OUTPUT=$(TRANSITION)/case/placed.tsv) ) > /dev/null
+	grep -q '^FAIL parasitics' $(TRANSITION)/case/placed.log
+	@echo "data transition fails on the placed database"
+
+# the spare-cell list of the views must fail on a database without spares
+spare-list-case:
+	@mkdir -p $(CHECKS)/spares
+	! INPUT_DB=$(BUILD)/scan_stitch.odb OUTPUT=$(CHECKS)/spares/none.txt $(check_pnr_command) flow/spare_list.tcl \
+	  > $(CHECKS)/spares/none.log 2>&1
+	grep -q 'no spare cells' $(CHECKS)/spares/none.log
+	@echo "the spare list fails on a database without spares"
 
 # four-state reset check of the RTL
 reset_check = $(call sim_run,reset_check_tb,$(1) checks/reset_check_tb.sv,$(CELL_MODELS) $(SRAM_MODELS))

@@ -56,12 +56,13 @@ while {[llength $pending]} {
 verdict tree [expr {[dict size $clock_cells] > 0}] \
   "[dict size $clock_cells] clock buffers and inverters, largest fanout $largest_fanout on $widest_net"
 
-# latency of every sink: register and SRAM clock pins, clock gates left out
+# latency of every sink: register and SRAM clock pins, without clock gates and the tied spare flip-flops
 set latency [dict create]
 set sink_latency [dict create]
 set unreached {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
+  if {[string match spare_* [get_full_name $inst]]} continue
   set gate 0
   foreach output [get_pins -of_objects $inst -filter "direction == output"] {
     if {[sta::is_clock $output]} { set gate 1 }

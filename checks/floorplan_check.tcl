@@ -251,8 +251,11 @@ if {$stage eq "placed"} {
     lappend chains [llength $flops]
   }
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
       incr scan_flops
       set name [string map {\\ ""} [$inst getName]]
       if {![dict exists $seen $name]} { lappend problems "$name on no chain" }
@@ -263,7 +266,8 @@ if {$stage eq "placed"} {
   }
   set longest [tcl::mathfunc::max {*}$chains]
   verdict scan_chains [expr {![llength $problems] && $longest <= $scan_chain_length && [llength $chains] == $scan_chains}] \
-    "[llength $chains] chains of $chains flops, $scan_flops scan flops, longest $longest against $scan_chain_length, [llength $problems] faults"
+    "[llength $chains] chains of $chains flops, $scan_flops scan flops and $spare_flops spare flops, longest $longest\
+    against $scan_chain_length, [llength $problems] faults"
   foreach problem [lrange $problems 0 9] {
     puts "     $problem"
   }

@@ -19,8 +19,22 @@ verdict sdc_matches [expr {![llength $sdc_unmatched]}] "[llength $sdc_unmatched]
 with_output_to_variable setup {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
-set warnings [regexp -all -inline -line {^Warning.*$} $setup]
-verdict constrained [expr {![llength $warnings]}] [join $warnings "; "]
+
+# spare flops have their clock pins tied low, so a warning whose listed pins are all on spare cells is left out
+set warnings {}
+set spare_pins 0
+foreach block_text [regexp -all -inline -line {^(?:Warning.*$)(?:\n  \S.*$)*} $setup] {
+  set lines [split $block_text \n]
+  set pins [lrange $lines 1 end]
+  set others [lsearch -all -inline -not -glob $pins "  spare_*"]
+  if {[llength $pins] && ![llength $others]} {
+    incr spare_pins [llength $pins]
+    continue
+  }
+  lappend warnings [lindex $lines 0]
+}
+verdict constrained [expr {![llength $warnings]}] \
+  [join [concat $warnings [list "$spare_pins spare cell pins left out"]] "; "]
 
 # placement
 set placement_ok [expr {![catch {check_placement -verbose} message]}]

@@ -13,6 +13,11 @@ set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# data transition
+# A fifth of the clk_ck period, rounded down, holds every data net well under the library's own limits, in every
+# mode, since the nets are the same.
+set_max_transition 1.1 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

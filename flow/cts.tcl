@@ -74,7 +74,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization
   -max_wire_length $max_wire_length {*}$repair_design_options
 buffer_bare_inputs
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set cells_before [llength [get_cells *]]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
+puts "hold buffers added: [expr {[llength [get_cells *]] - $cells_before}]"
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose -report_file_name $reports/cts_placement.rpt

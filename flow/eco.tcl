@@ -62,7 +62,9 @@ if {$missed} {
   if {!$hold_only} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $hold_margin
+  set cells_before [llength [get_cells *]]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  puts "hold buffers added: [expr {[llength [get_cells *]] - $cells_before}]"
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental
   set rerouted 1

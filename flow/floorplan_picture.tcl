@@ -80,6 +80,22 @@ gui::set_display_controls "Instances/Physical/*" visible false
 
 label_srams white 12
 
+# spare groups, too small to see cell by cell, get a marker at their centre
+set spare_color #ff9900
+set spare_x {}
+set spare_y {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(g\d+)_} [$inst getName] -> group]} {
+    lassign [centre [$inst getBBox]] x y
+    dict lappend spare_x $group $x
+    dict lappend spare_y $group $y
+  }
+}
+dict for {group xs} $spare_x {
+  add_label -position "[middle $xs] [middle [dict get $spare_y $group]]" -anchor center -color $spare_color -size 10 \
+    "\u25a0"
+}
+
 # pin groups
 foreach bterm [$block getBTerms] {
   lassign [centre [$bterm getBBox]] x y
@@ -128,12 +144,17 @@ add_label -position "[expr {$x + 30}] $y" -anchor "left center" -color white -si
 # legend
 set frame_width [expr {$die_width + 400}]
 set row 0
-foreach {group color text units} [concat $legend {- #a0a0a0 {APB, configuration, clock tree} {}}] {
+set entries [concat $legend {- #a0a0a0 {APB, configuration, clock tree} {}}]
+if {[dict size $spare_x]} {
+  lappend entries - $spare_color "spare cells, [dict size $spare_x] groups" {}
+}
+foreach {group color text units} $entries {
   set x [expr {-200 + $frame_width * [lindex {0.015 0.26 0.66} [expr {$row % 3}]]}]
   set y [expr {-$frame_width * (0.043 + 0.0175 * ($row / 3))}]
   add_label -position "$x $y" -anchor "left center" -color $color -size 11 "\u25a0 $text"
   incr row
 }
 
-save_image -area "-200 [expr {-0.1 * $frame_width}] [expr {$die_width + 200}] [expr {$die_height + 110}]" \
+set bottom [expr {-$frame_width * (0.065 + 0.0175 * (($row - 1) / 3))}]
+save_image -area "-200 $bottom [expr {$die_width + 200}] [expr {$die_height + 110}]" \
   -width $::env(WIDTH) $::env(IMAGE)

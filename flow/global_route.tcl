@@ -18,7 +18,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization \
   {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set cells_before [llength [get_cells *]]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
+puts "hold buffers added: [expr {[llength [get_cells *]] - $cells_before}]"
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
 

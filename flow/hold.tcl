@@ -10,7 +10,9 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast"} {
 
 # hold of one mode at one corner, each in a session of its own because corners mix generated clock latencies
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set cells_before [llength [get_cells *]]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
+puts "hold buffers added: [expr {[llength [get_cells *]] - $cells_before}]"
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose -report_file_name $reports/$::env(STAGE)_placement.rpt
 

@@ -56,6 +56,7 @@ proc buffer_reset_tree {net limit} {
 }
 
 if {$stage eq "detail_place"} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
@@ -71,6 +72,41 @@ if {$stage eq "detail_place"} {
       puts "reset net $name: $resets reset pins, $added tree buffers"
     }
   }
+
+  # long logic nets
+  # A gate whose loads spread over more than long_net_span gets a strong buffer beside it. Repair only looks at the
+  # library's slew limit, and left one fill_entry decode (a nand3_1) driving the entry gates of all four read
+  # buffers across the north band at a 2.2 ns slew.
+  set strong 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match *tie* [$master getName]] ||
+        [string match *gcp* [$master getName]] || [string match *clk* [$master getName]]} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach term [$net getBTerms] {
+      lassign [$term getFirstPinLocation] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+      [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $long_net_span} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $long_net_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name long_net -net_name long_net
+    incr strong
+  }
+  puts "long logic nets: $strong strong buffers"
+
+  source flow/spares.tcl
   detailed_placement -max_displacement $max_displacement
 }
 

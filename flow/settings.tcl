@@ -38,6 +38,8 @@ set cap_margin 10
 set setup_margin 0.0
 set max_utilization 80
 set reset_buffer sg13g2_buf_4
+set long_net_span 600
+set long_net_buffer sg13g2_buf_8
 
 # port buffers and clock tree
 set port_buffer sg13g2_buf_4
@@ -46,6 +48,8 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_ndr root_only
 set hold_margin 0.1
+set scan_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set scan_balance_limit 8
 set hold_margin_fast 0.05
 
 # global routing, capacity kept back per layer

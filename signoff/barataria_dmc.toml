@@ -17,6 +17,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# data nets held to a fifth of the clk_ck period, rounded down, in every mode's constraints
+[timing]
+max_slew_ns = 1.1
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -42,6 +50,20 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["core*", "dfi_*", "apb_*", "rst_n", "presetn", "fabric_phase", "clk_ck", "pclk"]
 modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# capture: scan_clk on every flip-flop through the root muxes with scan_en at 0, at the tester's shift clock
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# every port in capture, driven and observed by the tester at the scan ports' budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "core*", "dfi_*", "apb_*", "rst_n", "presetn", "fabric_phase", "clk_ck", "pclk"]
+modes = ["capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
