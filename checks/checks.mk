@@ -187,7 +187,7 @@ TABLE = doc/signoff_table.rst
 TABLE_RUN ?= the working tree
 TABLE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . \
   2>/dev/null || echo ' with uncommitted changes')
-MODE_SDC = func=constraints/func.sdc shift=constraints/shift.sdc
+MODE_SDC = $(foreach sdc,$(sort $(wildcard constraints/*.sdc)),$(basename $(notdir $(sdc)))=$(sdc))
 
 # database, table, scratch folder, extra constraints, extra mode arguments
 signoff_table = mkdir -p $(CHECKS)/$(3) && \
@@ -207,8 +207,10 @@ check-signoff-table-case:
 	! ( $(call signoff_table,$(FINAL_DB),$(CHECKS)/table_case/signoff_table.rst,table_case, \
 	  tests/cases/signoff_table_bad.sdc,case=tests/cases/signoff_table_bad.sdc) ) > $(CHECKS)/table_case/run.log 2>&1
 	grep -q '^FAIL negative setup slack .* from clk_h to clk_ck at slow' $(CHECKS)/table_case/run.log
+	grep -q '^FAIL negative setup slack .* on the port path from clk_q to clk_ck at slow' $(CHECKS)/table_case/run.log
 	grep -q "^FAIL case: no written reason for 'set_max_delay" $(CHECKS)/table_case/run.log
-	@echo "sign-off table fails on a negative slack and on an exception without a reason"
+	@echo "sign-off table fails on a negative slack of a register path and of a port path, and on an exception" \
+	  "without a reason"
 
 # the flow's own extraction and timing of the final database, one mode and corner a session, against sign-off's
 # report of the same database

@@ -3,24 +3,162 @@ source checks/timing_setup.tcl
 set related {clk_ck clk_h clk_q}
 set table [open $::env(OUTPUT) w]
 puts $table [join [list parasitics $parasitics] \t]
+puts $table [join [list sdc $::env(SDC_FILES)] \t]
+puts $table [join [list liberty $cell_views/$cell_view.lib] \t]
+if {$corner eq "fast"} {
+  set hold_margin $hold_margin_fast
+}
 
+# pin sets, the spare flip-flops left out
+set register_outputs [all_registers -output_pins]
+set capture_pins {}
+set scan_pins {}
+set reset_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[string match spare_* [get_full_name [$pin instance]]]} continue
+  switch [get_property $pin lib_pin_name] {
+    SCD - SCE { lappend scan_pins $pin }
+    RESET_B { lappend reset_pins $pin }
+    default { lappend capture_pins $pin }
+  }
+}
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+lappend capture_pins {*}[get_pins -quiet -of_objects $clock_gates -filter "lib_pin_name == GATE"]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+# path classes as -through lists, the last list being the endpoints
+set classes [dict create \
+  register [list [list $register_outputs $capture_pins]] \
+  port [list [list $inputs [concat $capture_pins $reset_pins $outputs]] [list $outputs]] \
+  scan [list [list $scan_pins]] \
+  reset [list [list $register_outputs $reset_pins]] \
+  all [list {}]]
+
+proc pin_class {pin} {
+  if {[get_property $pin is_port]} { return port }
+  set name [get_property $pin lib_pin_name]
+  if {$name in {SCD SCE}} { return scan }
+  if {$name eq "RESET_B"} { return reset }
+  return register
+}
+
+proc path_class {path} {
+  set start [pin_class [get_property $path startpoint]]
+  set end [pin_class [get_property $path endpoint]]
+  if {$end eq "scan"} { return scan }
+  if {$start eq "port" || $end eq "port"} { return port }
+  if {$end eq "reset"} { return reset }
+  if {$start eq "register"} { return register }
+  return other
+}
+
+proc worst_path {side from to throughs} {
+  set worst {}
+  foreach through $throughs {
+    set options {}
+    foreach pins $through {
+      lappend options -through $pins
+    }
+    foreach path [find_timing_paths -path_delay $side -from [get_clocks $from] {*}$options -to [get_clocks $to] \
+      -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+  }
+  return $worst
+}
+
+# worst path of each class between the related clocks
 foreach from $related {
   foreach to $related {
     if {$from eq $to} continue
     foreach {side check} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to] \
-        -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $paths]} {
-        puts $table [join [list $from $to $check none] \t]
-        continue
+      dict for {class throughs} $classes {
+        set path [worst_path $side $from $to $throughs]
+        if {$path eq ""} {
+          puts $table [join [list path $from $to $check $class none] \t]
+          continue
+        }
+        set found [path_class $path]
+        if {$class ne "all" && $found ne $class} {
+          error "the $class search from $from to $to ($check) found a $found path"
+        }
+        if {$class eq "all"} {
+          set class all:$found
+        }
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $table [join [list path $from $to $check $class [format %.3f $slack] $start $end] \t]
+        puts [format "%-5s %-8s %-6s to %-6s %8.3f  %s to %s" $check $class $from $to $slack $start $end]
       }
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      set start [get_full_name [get_property $path startpoint]]
-      set end [get_full_name [get_property $path endpoint]]
-      puts $table [join [list $from $to $check [format %.3f $slack] $start $end] \t]
-      puts [format "%-6s %-6s to %-6s %8.3f  %s to %s" $check $from $to $slack $start $end]
     }
   }
 }
+
+# scan-data pins in this mode
+set scan_cells {}
+foreach pin $scan_pins {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {$cell ni $scan_cells} { lappend scan_cells $cell }
+}
+set counts [dict create SCD 0 SCE 0 SCD_timed 0 SCE_timed 0 SCD_below_margin 0]
+set worst_hold {}
+foreach pin $scan_pins {
+  set name [get_property $pin lib_pin_name]
+  dict incr counts $name
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || $slack > 1e6} continue
+  dict incr counts ${name}_timed
+  if {$name eq "SCD" && $slack < $hold_margin} { dict incr counts SCD_below_margin }
+  if {$name eq "SCD" && ($worst_hold eq "" || $slack < $worst_hold)} { set worst_hold $slack }
+}
+
+# buffers whose whole fanout is scan-data pins, directly or through other such buffers
+set scan_only {}
+set scan_loads [dict create]
+foreach pin $scan_pins { dict set scan_loads [get_full_name $pin] 1 }
+set candidates $scan_pins
+while {[llength $candidates]} {
+  set next {}
+  foreach pin $candidates {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set buffer [get_cells -of_objects $driver]
+    set buffer_name [get_full_name $buffer]
+    if {[dict exists $scan_only $buffer_name]} continue
+    if {![get_property [get_lib_cells -of_objects $buffer] is_buffer]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[get_ports -quiet -of_objects $net] ne ""} continue
+    set only 1
+    foreach load $loads {
+      if {![dict exists $scan_loads [get_full_name $load]]} { set only 0; break }
+    }
+    if {!$only} continue
+    dict set scan_only $buffer_name 1
+    foreach input [get_pins -of_objects $buffer -filter "direction == input"] {
+      dict set scan_loads [get_full_name $input] 1
+      lappend next $input
+    }
+  }
+  set candidates $next
+}
+
+puts $table [join [list scan cells $scan_cells] \t]
+dict for {key value} $counts {
+  puts $table [join [list scan $key $value] \t]
+}
+puts $table [join [list scan hold_margin $hold_margin] \t]
+puts $table [join [list scan worst_hold [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}]] \t]
+puts $table [join [list scan buffers [dict size $scan_only]] \t]
+
+# hold repair names its buffers holdN
+set repair_buffers [llength [lsearch -all -regexp [dict keys $scan_only] {^hold[0-9]+$}]]
+puts $table [join [list scan hold_buffers $repair_buffers] \t]
+puts "scan-data pins: $counts, worst SCD hold $worst_hold, [dict size $scan_only] buffers feed only scan-data pins,\
+  $repair_buffers of them from hold repair"
 close $table
