@@ -12,6 +12,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/views.mk
 include flow/pictures.mk
+include flow/trial_top.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow

@@ -256,10 +256,11 @@ check-grid-case:
 
 # every check runs, and the target fails when any of them failed
 own-checks:
-	@status=0; for target in check-clock-tree check-reset check-scan check-grid check-liberty clock-arrival signoff-table; do \
+	@status=0; for target in check-clock-tree check-reset check-scan check-grid check-liberty check-abstract clock-arrival \
+	  data-transition signoff-table; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "FAIL $$target"; status=1; }; \
 	done; exit $$status
 
 own-check-cases: check-clock-tree-case check-reset-case check-scan-case check-grid-case check-signoff-table-case \
-  check-liberty-case clock-arrival-case
+  check-liberty-case check-abstract-case clock-arrival-case data-transition-case spare-list-case
 	@echo "every check of the project's own fails on its bad input"

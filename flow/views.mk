@@ -1,7 +1,7 @@
 # hand-off views of the final layout
 VIEWS = $(BUILD)/views
 VIEW_DB = $(BUILD)/final.odb
-VIEW_MODES = func shift
+VIEW_MODES = func shift capture
 VIEW_CORNERS = slow fast
 VIEW_SETUP = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl tools/hooks.tcl
 VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SETUP) constraints/func.sdc
@@ -19,9 +19,17 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	cp $< $@.part
 	mv $@.part $@
 
-$(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS)
+# The obstructions are cut back to each layer's minimum spacing around every pin shape, since the abstract writer
+# draws them over the pins too and a parent's grid and router could then reach neither the supply stripes on
+# TopMetal1 nor the signal pins on the edges.
+TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS) flow/abstract_pins.py
 	@mkdir -p $(@D) $(LOGS)
-	$(call view_session,abstract,slow,lef,OUTPUT=$@.part)
+	$(call view_session,abstract,slow,lef,OUTPUT=$@.written)
+	python3 flow/abstract_pins.py $(TECH_LEF) $@.written $@.part > $(LOGS)/views_lef_pins.log 2>&1 \
+	  || { cat $(LOGS)/views_lef_pins.log; exit 1; }
+	rm $@.written
 	awk '/^  PIN (VDD|VSS)$$/ { pin = $$2 } pin && /LAYER TopMetal1/ { found[pin] = 1 } /^  END (VDD|VSS)$$/ { pin = "" } \
 	  END { exit !(found["VDD"] && found["VSS"]) }' $@.part || { echo "$@: no supply pins on TopMetal1"; exit 1; }
 	mv $@.part $@
@@ -37,6 +45,12 @@ $(VIEWS)/$(DESIGN).pins: $(VIEW_DB) flow/pin_order.tcl
 	@mkdir -p $(@D) $(LOGS)
 	INPUT_DB=$< OUTPUT=$@.part $(pnr_command) flow/pin_order.tcl > $(LOGS)/views_pins.log 2>&1 \
 	  || { tail -20 $(LOGS)/views_pins.log; exit 1; }
+	mv $@.part $@
+
+$(VIEWS)/$(DESIGN).spares: $(VIEW_DB) flow/spare_list.tcl
+	@mkdir -p $(@D) $(LOGS)
+	INPUT_DB=$< OUTPUT=$@.part $(pnr_command) flow/spare_list.tcl > $(LOGS)/views_spares.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_spares.log; exit 1; }
 	mv $@.part $@
 
 # parasitics at each RC corner, as sign-off scales them
@@ -55,6 +69,7 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: constraints/
 define liberty_view
 $(call view_name,$(1),$(2)).lib $(call view_name,$(1),$(2)).sdc &: $(call view_spef,$(2)) $(VIEWS)/$(1).sdc \
   /opt/signoff/sdc.tcl $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
 	$$(call view_session,liberty,$(2),$(1)_$(2),VIEW_MODE=$(1) SDC_FILES=$(VIEWS)/$(1).sdc SPEF=$(call view_spef,$(2)) \
 	  OUTPUT=$(call view_name,$(1),$(2)).lib.part SDC_OUTPUT=$(call view_name,$(1),$(2)).sdc.part)
 	mv $(call view_name,$(1),$(2)).sdc.part $(call view_name,$(1),$(2)).sdc
@@ -63,6 +78,7 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins \
+  $(VIEWS)/$(DESIGN).spares \
   $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc \
     $(foreach corner,$(VIEW_CORNERS),$(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).sdc))
@@ -97,3 +113,30 @@ check-liberty-case:
 	grep -q '^FAIL core0_req_valid setup rise' $(LIBERTY_CHECK)/case/func_slow.txt
 	grep -q '^FAIL core0_req_ready delay_max rise' $(LIBERTY_CHECK)/case/func_slow.txt
 	@echo "Liberty check fails on the fast view against the slow flat timing"
+
+# abstract against the layout stream
+.PHONY: check-abstract check-abstract-case
+ABSTRACT_CHECK = $(CHECKS)/abstract
+
+# lef, report
+abstract_check = python3 checks/abstract_check.py --lef $(1) --gds $(VIEWS)/$(DESIGN).gds > $(2) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|abstract check)' $(2); [ $$status -eq 0 ] && grep -q '^abstract check: 0 failed' $(2)
+
+check-abstract:
+	@mkdir -p $(ABSTRACT_CHECK)
+	@$(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/check.txt)
+
+check-abstract-case:
+	@mkdir -p $(ABSTRACT_CHECK)/case
+	test -s $(VIEWS)/$(DESIGN).lef
+	awk -f tests/cases/abstract_moved_pin.awk $(VIEWS)/$(DESIGN).lef > $(ABSTRACT_CHECK)/case/moved_pin.lef
+	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/moved_pin.lef,$(ABSTRACT_CHECK)/case/moved_pin.txt) ) > /dev/null
+	grep -q '^FAIL pin_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
+	grep -q '^FAIL layout_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
+	grep -q '^FAIL labels' $(ABSTRACT_CHECK)/case/moved_pin.txt
+	sed '/^  OBS$$/i\  SPARE 1 ;' $(VIEWS)/$(DESIGN).lef > $(ABSTRACT_CHECK)/case/unparsed.lef
+	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/unparsed.lef,$(ABSTRACT_CHECK)/case/unparsed.txt) ) > /dev/null
+	grep -q '^FAIL parse .*unparsed line' $(ABSTRACT_CHECK)/case/unparsed.txt
+	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/missing.lef,$(ABSTRACT_CHECK)/case/missing.txt) ) > /dev/null
+	grep -q '^FAIL input' $(ABSTRACT_CHECK)/case/missing.txt
+	@echo "abstract check fails on a moved pin, an unparsed line and a missing LEF"
