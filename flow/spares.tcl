@@ -136,7 +136,7 @@ foreach anchor $anchors {
   for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_loads} {
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_$ties]
     place_spare $tie $x0 $y0
-    set net [odb::dbNet_create $block ${prefix}_tielo_$ties]
+    set net [odb::dbNet_create $block ${prefix}_low_$ties]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] {
       $iterm connect $net
