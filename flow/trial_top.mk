@@ -61,7 +61,8 @@ trial-top-gds:
 	rm -rf $(TRIAL_DRC)
 	mkdir -p $(TRIAL_DRC)
 	@printf '%s\n' '$(strip $(call trial_gds,$(TRIAL)/trial_top.def,$(TRIAL_GDS)))' > $(TRIAL_DRC)/commands.txt
-	$(call trial_gds,$(TRIAL)/trial_top.def,$(TRIAL_GDS)) > $(TRIAL_DRC)/gds.log 2>&1 || { tail -20 $(TRIAL_DRC)/gds.log; exit 1; }
+	$(call trial_gds,$(TRIAL)/trial_top.def,$(TRIAL_GDS)) > $(TRIAL_DRC)/gds.log 2>&1 \
+	  || { tail -20 $(TRIAL_DRC)/gds.log; exit 1; }
 	@grep '^trial top gds:' $(TRIAL_DRC)/gds.log
 	$(trial_summary)
 	mv $(TRIAL)/summary.txt.part $(TRIAL)/summary.txt
@@ -75,21 +76,25 @@ TRIAL_DRC_FRONT_ONLY = -rd no_beol=true -rd no_offgrid=true -rd no_angle=true -r
 TRIAL_DRC_SESSIONS = back front wells
 
 # session, threads, run mode, options
-trial_drc = klayout -b -r $(DRC_DECK) -rd input=$(TRIAL_GDS) -rd topcell=trial_top -rd report=$(TRIAL_DRC)/$(1).lyrdb \
-  -rd threads=$(2) -rd run_mode=$(3) -rd log=/dev/null -rd no_recommended=false -rd no_feol=true $(4)
+# The report path is given in full, since the deck takes a relative one from the input's folder.
+trial_drc = klayout -b -r $(DRC_DECK) -rd input=$(TRIAL_GDS) -rd topcell=trial_top \
+  -rd report=$(abspath $(TRIAL_DRC))/$(1).lyrdb -rd threads=$(2) -rd run_mode=$(3) -rd log=/dev/null \
+  -rd no_recommended=false -rd no_feol=true $(4)
 trial_drc_back = $(call trial_drc,back,2,flat)
 trial_drc_front = $(call trial_drc,front,1,flat,$(TRIAL_DRC_FRONT_ONLY) -rd tables="$(strip $(TRIAL_DRC_FRONT))")
 trial_drc_wells = $(call trial_drc,wells,1,deep,$(TRIAL_DRC_FRONT_ONLY) -rd tables="nwell nbulay")
 
 trial_drc_markers = python3 flow/trial_top/drc_markers.py --def $(TRIAL)/trial_top.def --lef $(VIEWS)/$(DESIGN).lef \
   --block $(DESIGN) --seconds $(TRIAL_DRC)/seconds \
-  $(foreach session,$(TRIAL_DRC_SESSIONS),--session $(session):$(TRIAL_DRC)/$(session).lyrdb:$(TRIAL_DRC)/$(session).log)
+  $(foreach session,$(TRIAL_DRC_SESSIONS),\
+    --session $(session):$(TRIAL_DRC)/$(session).lyrdb:$(TRIAL_DRC)/$(session).log)
 
 # The summary is taken away while the deck runs, so that a failed run leaves none that says the deck was not run.
 trial-top-drc: trial-top-gds
 	rm -f $(TRIAL)/summary.txt
 	@start=$$(date +%s); pids=; \
-	$(foreach session,$(TRIAL_DRC_SESSIONS),printf '%s\n' '$(strip $(trial_drc_$(session)))' >> $(TRIAL_DRC)/commands.txt; \
+	$(foreach session,$(TRIAL_DRC_SESSIONS),\
+	  printf '%s\n' '$(strip $(trial_drc_$(session)))' >> $(TRIAL_DRC)/commands.txt; \
 	  timeout $(TRIAL_DRC_LIMIT) $(trial_drc_$(session)) > $(TRIAL_DRC)/$(session).log 2>&1 & pids="$$pids $$!";) \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	echo $$(( $$(date +%s) - start )) > $(TRIAL_DRC)/seconds; \

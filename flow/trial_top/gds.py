@@ -36,9 +36,9 @@ if not output:
 if block_view not in ("layout", "abstract"):
     fail(f"block_view {block_view}: expected layout or abstract")
 
-# block and standard cells from their streams, or the block's pins and outline alone from its abstract
+# masters from their streams, or in the abstract view from their LEF pins and outlines alone
 cell_layouts = []
-for gds in (block_gds, cell_gds) if block_view == "layout" else (cell_gds,):
+for gds in (block_gds, cell_gds) if block_view == "layout" else ():
     layout = db.Layout()
     layout.read(gds)
     cell_layouts.append(layout)
@@ -75,7 +75,7 @@ if block_cell is None or block_cell.bbox().empty():
 
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
-layout.write(output, save)
+layout.write(f"{output}.part", save)
 
 
 # via references in the DEF's routing, by cut layer
@@ -121,7 +121,7 @@ for section in re.findall(r"^(?:SPECIALNETS|NETS) \d+ ;(.*?)^END (?:SPECIALNETS|
 
 # cut shapes of the written stream outside the block, which must cover every via reference
 written = db.Layout()
-written.read(output)
+written.read(f"{output}.part")
 block_index = written.cell(block).cell_index()
 counts = {}
 for name, number in cut_layers.items():
@@ -142,6 +142,7 @@ if sum(expected.values()) == 0:
 if short:
     fail(f"top vias missing from {output}: {summary}")
 
+os.replace(f"{output}.part", output)
 box = written.top_cell().dbbox()
-print(f"trial top gds: {output}, top {top}, block {block_view}, {written.cells()} cells, die {box.width():.2f} x {box.height():.2f} um, "
-      f"{os.path.getsize(output)} bytes, top vias {summary}")
+print(f"trial top gds: {output}, top {top}, block {block_view}, {written.cells()} cells, "
+      f"die {box.width():.2f} x {box.height():.2f} um, {os.path.getsize(output)} bytes, top vias {summary}")

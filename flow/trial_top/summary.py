@@ -48,8 +48,9 @@ def layout_check(trial):
             if not match:
                 raise ValueError(f'{folder}/markers.txt: unparsed line: {line.strip()}')
             rules.append(' | '.join(match.groups()))
-    deck = 'ihp-sg13g2.drc, sessions back end (main), front end and wells as sign-off splits it'
-    return stream, f'kit deck {deck}: {drc}', rules, commands
+    block = 'an empty cell of its outline and pins' if ', block abstract,' in stream else 'its own layout'
+    deck = f'kit deck ihp-sg13g2.drc in sign-off\'s back end, front end and wells sessions, the block as {block}'
+    return stream, f'{deck}: {drc}', rules, commands
 
 
 def main():
