@@ -4,6 +4,7 @@ import hashlib
 import pathlib
 import re
 import sys
+import textwrap
 
 RELATED = ["clk_ck", "clk_h", "clk_q"]
 CORNERS = ["slow", "fast"]
@@ -15,6 +16,17 @@ SCAN_KEYS = ["cells", "SCD", "SCE", "SCD_timed", "SCE_timed", "SCD_below_margin"
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups",
               "set_case_analysis", "set_disable_timing", "create_generated_clock", "set_data_check")
 
+
+
+# prose at 118 columns; tables, directives and comments as written
+def wrap(lines):
+    wrapped = []
+    for line in lines:
+        if len(line) > 118 and line[:1] not in (" ", ".", "*", "-"):
+            wrapped += textwrap.wrap(line, 118, break_on_hyphens=False, break_long_words=False)
+        else:
+            wrapped.append(line)
+    return wrapped
 
 def read_corner(path):
     corner = {"paths": {}, "scan": {}}
@@ -335,7 +347,7 @@ def main():
     if failures:
         lines += ["", "Failures", "--------", ""]
         lines += [f"- {failure}" for failure in failures]
-    pathlib.Path(arguments.output).write_text("\n".join(lines) + "\n")
+    pathlib.Path(arguments.output).write_text("\n".join(wrap(lines)) + "\n")
 
     for failure in failures:
         print(f"FAIL {failure}")
