@@ -14,6 +14,10 @@ set ports [dict get {
     scan_in[0] scan_in[7] scan_in[15] scan_out[0] scan_out[7] scan_out[15]
     core0_req_valid dfi_address[3]
   }
+  capture {
+    scan_in[0] scan_in[7] scan_in[15] scan_out[0] scan_out[7] scan_out[15]
+    core0_req_valid dfi_address[3] apb_pwdata[7] apb_prdata[0]
+  }
 } $::env(MODE)]
 
 proc ns {seconds} {
