@@ -40,8 +40,8 @@ Clocks
    * - scan_clk
      - ``scan_clk`` port, through both root muxes
      - 40.0 ns (25 MHz)
-     - shift only
-     - every flip-flop in scan shift
+     - scan shift and capture only
+     - every flip-flop in scan shift and capture
 
 The three related clocks leave cells of one type (``sg13g2_slgcp_1``) that sit side by side after the root mux, so they
 share one source and one cell delay. A gated clock is high only in the first half of each ``clk_ck`` cycle that it
@@ -81,7 +81,8 @@ Constraints
 
 clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins above. Counting the edges of clk_ck from
 1 at a rising edge, clk_h has the edges 1, 2 and 5, and clk_q has the edges 1, 2 and 9. Mode ``func`` sets
-``scan_mode`` to 0, and mode ``shift`` sets it to 1, where ``scan_clk`` is the only clock.
+``scan_mode`` to 0. Modes ``shift`` and ``capture`` set it to 1, where ``scan_clk`` is the only clock, and differ in
+``scan_en``, which is 1 in shift and 0 in capture.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +108,7 @@ clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins abo
      - 0.050, 0.600 ns
      - none, asynchronous
    * - scan_clk
-     - shift
+     - shift, capture
      - 0.050, 1.200 ns
      - none
 
@@ -228,7 +229,10 @@ With ``scan_mode`` high, both root muxes select ``scan_clk`` and the test enable
 clk_h, clk_q, the read buffer entry clocks and the APB clock all become ``scan_clk`` and the dividers are bypassed.
 Every reset is held inactive, and the raw ``presetn`` input of the reset synchroniser is masked too, so
 shifting through the reset registers, the phase counter and the synchronisers resets nothing. ``scan_mode`` is static
-in each mode and is not timed as a data signal.
+in each mode and is not timed as a data signal. With ``scan_en`` low in that state (capture), every flip-flop takes
+its functional input on ``scan_clk``, so paths between the clk_ck family and pclk are timed in one clock. The scan
+clock reaches the APB root mux through a delay cell of its own, which the layout adds to bring the pclk registers to
+the clk_ck family's clock arrival in shift and capture (Clock tree, routing and hand-off, Scan clock balance).
 
 Configuration and the commit handshake
 --------------------------------------

@@ -3,9 +3,9 @@ Design review
 
 The plan was checked before design work by working concrete cases through it, and every case that failed changed the
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
-failure, and DR-11 to DR-13 the cases found by a second reading of the revised plan. Bench runs are those of
-:doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test or run
-with a recorded result.
+failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, and DR-14 to DR-19 the faults found
+in the hand-off of release 1.0. Bench runs are those of :doc:`verification`, and results of runs and checks are
+recorded in ``runs/``. Every case has a covering test or run with a recorded result.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,42 @@ with a recorded result.
        next registers count among the 32.
      - ``+test=limits`` (one bank filled with row-missing writes until its queue holds 32, then read back), and the
        request-order model with its early-release faults.
+   * - DR-14
+     - Every hold row of the sign-off table ends at a scan-data pin in func, where the scan mux passes D, and three
+       setup rows are port paths, so the table gives no functional crossing at all.
+     - medium
+     - The table takes register paths alone, from a register or SRAM of the launch clock to a register, clock-gate
+       enable or SRAM pin of the capture clock. Port and scan-data paths go into a second table.
+     - :doc:`signoff_table` of the release 1.1 run, and ``make check-signoff-table-case`` (a port path and a
+       register path that miss, and an exception without a reason).
+   * - DR-15
+     - The design has no transition limit of its own, and the worst setup path runs through an
+       ``sg13g2_nand3_1`` at a 2.2 ns slew across the north band.
+     - medium
+     - Every mode holds data nets to 1.1 ns, sign-off holds the same figure, and placement gives a gate whose loads
+       spread over 600 um a strong buffer beside it.
+     - The sign-off electrical check at 1.1 ns in every mode and corner, and ``make data-transition`` (worst data
+       transition per mode and corner), in runs r14 and r15.
+   * - DR-16
+     - No spare cells, so a fault found after the masks needs every layer again.
+     - medium
+     - 546 spare cells in 42 groups, inputs tied and outputs open, listed with the views.
+     - ``barataria_dmc.spares`` of runs r14 and r15, the floorplan and flow checks with spares present, and LVS, DRC
+       and equivalence at sign-off.
+   * - DR-17
+     - Scan capture is not a mode of the constraints, and the three functional trees are joined under one clock only
+       there.
+     - high
+     - Mode ``capture`` in the constraints and the sign-off configuration, with hold repair and ECO rounds of its own.
+     - Sign-off in ``capture`` at both corners in runs r14 and r15.
+   * - DR-18
+     - The abstract's obstructions cover its supply and signal pins, and the views were never tried at a top.
+     - medium
+     - Obstructions cut back from every pin shape, and a trial top of the project's own.
+     - ``make check-abstract`` and its case, and ``make trial-top`` on the views of run r14.
+   * - DR-19
+     - Hold repair added 1,143 buffers to release 1.0 without a traced cause.
+     - low
+     - Hold repair leaves ends above the margin alone, and a delay cell on the scan clock leg of the APB root mux
+       balances the pclk registers against the clk_ck family in shift and capture.
+     - The hold buffers per stage and round of run r14 (266 in all, :doc:`layout`, Hold margins).

@@ -25,17 +25,17 @@ delivered views were made by the release run r12 from commit ff8946f (runs/r12_r
    * - LEF
      - ``barataria_dmc.lef``
      - Abstract of the block with its outline, the signal pins on their edges, the supply pins on TopMetal1 and
-       obstructions over the layers that the block uses
+       obstructions over the layers that the block uses, cut back from every pin shape
    * - Liberty
-     - ``barataria_dmc_MODE_CORNER.lib`` for the modes ``func`` and ``shift`` and the corners ``slow_1p08V_125C``
-       and ``fast_1p32V_m40C``, four files
+     - ``barataria_dmc_MODE_CORNER.lib`` for the modes ``func``, ``shift`` and ``capture`` and the corners
+       ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, six files
      - Timing model of one mode at one corner
    * - Resolved SDC
      - ``barataria_dmc_MODE_CORNER.sdc``, one beside each Liberty view
      - The mode's constraints as the timer resolved them in that view's session, with the reference register of
        every port budget
    * - Mode SDC
-     - ``func.sdc`` and ``shift.sdc``
+     - ``func.sdc``, ``shift.sdc`` and ``capture.sdc``
      - Each mode's constraints without their ``set_driving_cell`` lines, as the Liberty sessions read them
    * - Netlist
      - ``barataria_dmc.v``
@@ -43,6 +43,9 @@ delivered views were made by the release run r12 from commit ff8946f (runs/r12_r
    * - Pin order
      - ``barataria_dmc.pins``
      - One line per signal pin with its edge, layer and position (Pin order)
+   * - Spare cells
+     - ``barataria_dmc.spares``
+     - One line per spare cell with its master, group, position, orientation and tie net (Spare cells)
    * - SPEF
      - ``barataria_dmc_slow.spef`` and ``barataria_dmc_fast.spef``
      - Parasitics of the routed block extracted with the kit's rules, with the capacitance scaled by 1.12 for the slow
@@ -51,17 +54,32 @@ delivered views were made by the release run r12 from commit ff8946f (runs/r12_r
 Each Liberty view is written in a session with one corner loaded, on the SPEF of its corner and from the mode's SDC
 without ``set_driving_cell``, because the top's own cells drive the block's inputs. The reference registers of the
 port budgets are chosen at each corner's mean clock arrival and differ between the corners, so a top uses each view
-with the resolved SDC of the same mode and corner. ``constraints/func.sdc`` and ``constraints/shift.sdc`` in the
-repository give the reason for every exception.
+with the resolved SDC of the same mode and corner. The mode files in ``constraints/`` give the reason for every
+exception.
 
 The Liberty views leave the clock-to-output delays without on-chip derate, while their setup and hold constraints
 already hold the derated paths inside the block. A top that times the block from the views must therefore apply the
 constraints' cell derates to the block's arcs, 1.05 late and 0.95 early. ``make check-liberty`` compares each view,
 derated so, with the flat timing of the final database on the same SPEF and SDC.
 
-The LEF's obstruction on TopMetal1 covers the supply stripes and the space between them, so every VDD and VSS pin
-lies inside it.
-Whether the top's grid and router accept vias onto supply pins inside that obstruction has not been tried at a top.
+The writer of the abstract draws each layer's obstruction over the pins on that layer too. The rule of the LEF view
+therefore cuts every obstruction back to the layer's minimum spacing around each pin shape (``flow/abstract_pins.py``),
+1.64 um on TopMetal1 and 0.21 um on Metal3 and Metal4, so that every supply stripe and signal pin can be reached
+without entering an obstruction. ``make check-abstract`` compares the LEF's outline, pins and labels with the GDS view
+and fails on any pin under an obstruction.
+
+Trial top
+~~~~~~~~~
+
+``make trial-top`` tries the views at a top of the project's own, outside the block's sign-off. It places the block
+from its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every
+signal pin to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at
+both corners, on the top's extracted wires and with the registers of the top clocked at the block's mean clock
+arrival. The results on the views of run r14 are in its run record (Trial top). Five inputs of the block have no load
+in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no register field uses, and
+``coreN_req_addr[3:0]`` and ``[27:26]``, the byte within a burst and the address bits above the device. The trial
+leaves a clock tree at the top, the top's cells on the ports, voltage drop, the typical corner and the mirrored
+orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +261,7 @@ Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
      - asynchronous
      - 10.0 at most to the synchroniser, no hold check
      -
-   * - ``scan_in*``, ``scan_out*`` (mode ``shift``)
+   * - ``scan_in*``, ``scan_out*`` (modes ``shift`` and ``capture``)
      - east
      - scan_clk
      - 0, 20.0
@@ -251,8 +269,8 @@ Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 ``scan_mode`` and ``scan_en`` are held constant in each mode and have no budget. In ``func`` the scan ports are idle
 but take the budget of ``rst_n`` against ``clk_ck`` (0, 2.0 in and out), so that every endpoint is timed. In
-``shift`` the tester drives and observes every functional port and ``fabric_phase`` at the scan ports' budget against
-``scan_clk`` (0, 20.0 in and out).
+``shift`` and ``capture`` the tester drives and observes every functional port and ``fabric_phase`` at the scan ports'
+budget against ``scan_clk`` (0, 20.0 in and out).
 
 Power
 -----
@@ -299,12 +317,28 @@ chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chai
 stitched by location after the first global placement, so their order changes with the layout and is given by the
 delivered netlist. ``make check-scan`` shifts through every chain of the routed netlist in simulation.
 
-``shift`` is the only test mode of the constraints. A capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) is not
-timed by the block's sign-off.
+A capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) is the constraints' mode ``capture``, signed off with the
+others. Every flip-flop then takes its functional input on ``scan_clk``, so the trees of ``clk_ck``, ``clk_h``,
+``clk_q`` and ``pclk`` are joined under one clock, and the paths between them, which are crossings or related-clock
+paths in ``func``, are single-cycle paths of ``scan_clk``. The top times capture with the block's capture views and
+``capture.sdc``, with ``scan_clk`` at the tester's period, ``scan_mode`` held at 1 and ``scan_en`` at 0, and the
+functional ports as in shift against ``scan_clk``. Its own paths into and out of the block are then timed against
+the block's ``scan_clk`` arrival, as in shift (Clock insertion and balancing).
 
 The root multiplexers are plain multiplexer cells. ``scan_mode`` must therefore change only while ``clk_ck``,
 ``pclk`` and ``scan_clk`` are held low, to avoid a short clock pulse. The flip-flops hold the shifted values after
 scan, so the top must assert ``rst_n`` and ``presetn`` after ``scan_mode`` returns to 0 and before any traffic.
+
+Spare cells
+-----------
+
+The block carries 546 spare cells in 42 groups for a fix in metal alone: per group one scan flip-flop with reset
+(``sg13g2_sdfrbpq_1``), two ``nand2_1``, one each of ``nor2_1``, ``inv_1``, ``xor2_1``, ``mux2_1``, ``a21o_1``,
+``buf_2`` and ``buf_4``, and three ``tielo`` cells that hold every input low. Outputs are open, and a spare
+flip-flop is held in reset with its clock tied low. One group stands at each top-level unit and the others on a grid
+over the core (Clock tree, routing and hand-off, Spare cells). ``barataria_dmc.spares`` lists each cell with its
+master, group, position, orientation and tie net. A fix disconnects the inputs it needs from their tie net and
+routes them, and a spare flip-flop must also be joined to its domain's clock leaf and reset.
 
 Pin order
 ---------

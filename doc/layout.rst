@@ -16,7 +16,11 @@ then repaired in each other mode and corner in a session of its own.
      - ``flow/cts.tcl``
      - ``cts.odb``
      - port buffers, root cell group, clock trees, repair in func at the slow corner
-   * - hold_func_fast, hold_shift_slow, hold_shift_fast
+   * - scan_balance
+     - ``flow/scan_balance.tcl``
+     - ``scan_balance.odb``
+     - delay cells on the ``scan_clk`` input of the APB root mux, in shift at the slow corner
+   * - hold_func_fast, hold_shift_slow, hold_shift_fast, hold_capture_slow, hold_capture_fast
      - ``flow/hold.tcl``
      - ``hold_*.odb``
      - hold repair of one mode and corner
@@ -28,7 +32,7 @@ then repaired in each other mode and corner in a session of its own.
      - ``flow/detail_route.tcl``
      - ``detail_route.odb``
      - fill cells, detailed routes on Metal1 to Metal5
-   * - eco_func_slow, eco_func_fast, eco_shift_slow, eco_shift_fast
+   * - eco_func_slow, eco_func_fast, eco_shift_slow, eco_shift_fast, eco_capture_slow, eco_capture_fast
      - ``flow/eco.tcl``
      - ``eco_*.odb``
      - one round of repair on extracted parasitics, incremental routing, fill
@@ -49,6 +53,37 @@ loads are halved along the longer side of their spread until each group has at m
 centre of each group, and the same is done on the new buffers until the reset gate drives 8 loads or fewer. The
 placement's repair had driven the ``clk_ck`` reset (1,759 pins) through a chain of 16 slew buffers across the die,
 which left +0.040 ns of recovery slack at sign-off; with the trees those checks have about 1.6 ns (r05, r08).
+
+Long logic nets
+---------------
+
+Before the first repair, a gate whose loads and ports spread over more than 600 um (half-perimeter) gets an
+``sg13g2_buf_8`` beside it that drives all its loads. Repair looks only at slew and capacitance limits, and the
+library's slew limits are wide. In release 1.0 one ``fill_entry`` decode of the read path, an ``sg13g2_nand3_1`` at
+the read path in the centre of the north band, drove the entry gates of all four read buffers 870 um apart at a 2.2 ns
+slew, which was the worst setup path (Timing and layout closure, Worst endpoints at sign-off). Flip-flops, clock
+gates, tie cells and the SRAMs keep their nets. The step buffered 132 nets in run r14.
+
+The constraints of every mode also hold data nets to a transition of 1.1 ns, a fifth of the clk_ck period rounded
+down, which the repair of the placement, of the tree stage and of every ECO round meets with a 10% margin.
+
+Spare cells
+-----------
+
+The layout carries 546 spare cells in 42 groups for fixes in metal alone (``flow/spares.tcl``). Each group holds one
+``sg13g2_sdfrbpq_1``, the scan flip-flop with reset that the design uses, two ``sg13g2_nand2_1``, one each of
+``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_2`` and
+``sg13g2_buf_4``, and three ``sg13g2_tielo`` cells that hold every input of the group low, at most eight inputs
+each. Outputs are left open. 18 groups stand at the register centroid of each top-level unit, and 24 on a grid over
+the core clear of the SRAMs and their blockages by 20 um. In run r14 the spares are 1.7% of the 32,162 cells placed
+after the first repair.
+
+The groups are created after global placement and before the first legalisation, which moved them by at most 12 um.
+The gates, ties and tie nets are marked do-not-touch, so that repair and the router's clean-up leave them alone. The
+flip-flops are not, because the tree builder stops on a do-not-touch flip-flop, and their tied clock pins keep them
+out of the tree. A spare flip-flop is also held in reset, so a netlist simulation sees no unknown from it. Every
+spare instance and tie net is named ``spare_gNN_*``. The views list them with their group, place and tie net in
+``barataria_dmc.spares``, and the README's picture marks each group.
 
 Clock tree
 ----------
@@ -85,6 +120,17 @@ clk_ck tree spreads over the four read buffers and south over the centre. The cl
 root, feeds the ports in the north band, and the clk_h gate, about 480 um south of the root in the centre, feeds the
 enqueue unit, the write path and the SRAM clock pins in the pair channels.
 
+Scan clock balance
+~~~~~~~~~~~~~~~~~~
+
+The pclk tree has 229 sinks and its registers are clocked about 0.8 ns before those of the clk_ck family at the
+slow corner. The two are asynchronous in func, but under ``scan_clk`` in shift and capture the paths from the APB
+unit to the configuration registers are timed in one clock, and hold repair paid for the gap with buffers. The stage
+``scan_balance`` (``flow/scan_balance.tcl``) therefore puts delay cells on the ``scan_clk`` input of the APB root mux
+alone, so func is unchanged. It reads the mean clock arrival at the sinks behind each root mux in shift at the slow
+corner, and adds, one at a time, the delay cell that narrows the gap most, while one does. In run r14 one
+``sg13g2_dlygate4sd3_1`` took the gap from 0.444 ns to -0.157 ns.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -93,6 +139,55 @@ covers the SRAM inputs, whose library hold time is about 0.93 ns and whose repai
 between the estimated and the routed wires. Each mode and corner is repaired in a session of its own, because with
 both corners loaded a divided clock takes the slow corner's latency up to its gate at the fast corner too, which
 showed hold misses of up to 1.5 ns that no single-corner timing has.
+
+Hold repair leaves alone the ends that already meet the margin (``hold_repair_options`` in ``tools/hooks.tcl``).
+Without that it also padded ends above the margin on paths between different trees or from ports, which was most of
+the 1,143 hold buffers of release 1.0. Each repair prints the buffers it adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or round
+     - Hold buffers, release 1.0 (r12)
+     - Hold buffers, run r14
+   * - cts
+     - 263
+     - 236
+   * - hold_func_fast
+     - 38
+     - 14
+   * - hold_shift_slow
+     - 99
+     - 0
+   * - hold_shift_fast
+     - 47
+     - 13
+   * - hold_capture_slow, hold_capture_fast
+     - no such stage
+     - 0, 0
+   * - global_route
+     - 23
+     - 0
+   * - eco_func_slow
+     - 55
+     - 1
+   * - eco_func_fast
+     - 257
+     - 1
+   * - eco_shift_slow
+     - 361
+     - 1
+   * - eco_shift_fast
+     - 0
+     - 0
+   * - eco_capture_slow, eco_capture_fast
+     - no such round
+     - 0, 0
+   * - total
+     - 1,143
+     - 266
+
+The buffers of the tree stage mostly serve the SRAM inputs, whose hold is real at every corner.
 
 Routing
 -------
@@ -120,7 +215,7 @@ The other rounds do not repair setup, because setup repair also trades spare sla
 path has most of 40 ns to spare, it removed buffers that func hold needs. A round removes the fill cells, repairs, legalises
 the new cells, routes the touched nets again, repairs the antenna violations that the new routes bring and routes
 once more, and fills the rows. A sign-off SPEF only matches the database that sign-off was run on, so it is
-given to the first round alone.
+given to the first round alone. The capture rounds come last. In run r14 neither of them found anything to repair.
 
 Views
 -----
@@ -133,18 +228,20 @@ Views
    * - ``barataria_dmc.gds``
      - copy of ``final.gds``
    * - ``barataria_dmc.lef``
-     - abstract of the block
-   * - ``barataria_dmc_func_slow_1p08V_125C.lib`` and the other three of modes func and shift at the slow and fast
-       corners
+     - abstract of the block, its obstructions cut back from every pin shape
+   * - ``barataria_dmc_func_slow_1p08V_125C.lib`` and the other five of modes func, shift and capture at the slow
+       and fast corners
      - timing model of one mode at one corner
-   * - ``barataria_dmc_func_slow_1p08V_125C.sdc`` and the other three
+   * - ``barataria_dmc_func_slow_1p08V_125C.sdc`` and the other five
      - the constraints as the timer resolved them in the session of the Liberty view of the same name
-   * - ``func.sdc``, ``shift.sdc``
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
      - each mode's constraints without ``set_driving_cell``, as the Liberty sessions read them
    * - ``barataria_dmc.v``
      - final netlist
    * - ``barataria_dmc.pins``
      - pin order of the final database
+   * - ``barataria_dmc.spares``
+     - every spare cell with its master, group, place, orientation and tie net
    * - ``barataria_dmc_slow.spef``, ``barataria_dmc_fast.spef``
      - parasitics extracted with the kit's rules, scaled to the slow and fast RC corners
 

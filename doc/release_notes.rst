@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the first revision of the block after release 1.0, with the RTL unchanged since commit 7bfb969. It
+adds a timed capture mode, a data transition limit of the design's own, spare cells and an abstract whose pins are
+clear of its obstructions, and it traces and removes most of the hold buffers of 1.0. It was built and signed off by
+the release run r15 from commit RELEASE_COMMIT (run record r15). Release 1.0 stays buildable from its commit
+ff8946f.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The LEF's obstructions are cut back to each layer's minimum spacing around every pin shape, on TopMetal1 around
+  the supply stripes and on Metal3 and Metal4 around the signal pins. ``make check-abstract`` compares the LEF with
+  the GDS view. ``make trial-top`` places the block from its LEF at a trial top, joins its supply pins from
+  TopMetal2, routes every signal pin to a top port and times the block from its Liberty views in every mode
+  (:doc:`integration`, Trial top).
+- The views gain ``capture.sdc`` and the Liberty views of mode ``capture`` at both corners.
+- ``barataria_dmc.spares`` lists the 546 spare cells with their places and tie nets.
+- Data nets are held to a transition of 1.1 ns in every mode, and the worst ``fill_entry`` path of 1.0 is gone.
+- The clock arrival of the pclk registers under ``scan_clk`` moved by one delay cell on the scan clock's leg of the
+  APB root mux. In func nothing changed at the clock ports.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is the constraints' mode ``capture`` and is signed off with
+  ``func`` and ``shift`` at both corners (:doc:`integration`, Scan).
+- The spare flip-flops are scan flip-flops outside every chain, with their clocks tied low and held in reset. The 16
+  chains are unchanged in number and limit.
+
+Still open
+~~~~~~~~~~
+
+- ``make correlation`` fails on two setup items against its 20 ps aim (52 and 43 ps in run r09, the flow
+  pessimistic), from the two extraction engines.
+- Two control mutants of the sign-off draw survive (:doc:`verification`, Mutants).
+- The kit's extra DRC rules are not run, and every fast-corner figure rests on the SRAM's view at -55 C.
+- The trial top has no clock tree and no cells of its own. Its DRC with the kit's deck ran on the back-end layers
+  and the wells of the merged layout with no marker, and the front-end layers were run only with the block's outline
+  and pins in place of its layout.
+- The scan flops' SCD pins are timed for hold in func, where the scan mux passes D. This is harmless pessimism since
+  hold repair takes only missed ends, and it is kept so that a constraint does not hide a real path.
+
 Release 1.0
 -----------
 

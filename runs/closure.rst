@@ -212,14 +212,23 @@ The ECO rounds of r02 on the extracted layout:
      - 0.220
      - +0.050 (func and shift, fast)
 
-Nothing of this class fails at r08 or r10. Since r09 an ECO round also starts on hold below ``eco_hold_floor``
-(0.03 ns), because the flow reads hold up to 19 ps better than sign-off. In r09 the func round at the fast corner
-started on 0.029 ns and left 0.095 ns in the flow, 0.050 ns at sign-off after the later rounds. Two things from the runs stay open. Once a round starts it repairs every endpoint
-up to its margin, so in r02 the shift round at the fast corner added 1,476 hold buffers at 217 endpoints for a worst
-miss of 14 ps. With the reset trees (r05) the routed layout showed hold of 0.00 ns in func at the fast corner and
--0.12 ns in shift at the slow corner before the rounds, where r04 had 0.05 and 0.01 ns (clk_h and clk_q) and
-+0.12 ns, and the rounds added 882 and 250 hold buffers. These paths do not go through the reset trees, and the cause
-was not traced. The records of r07 and r08 do not give the rounds' hold figures.
+Nothing of this class fails at r08 or r10. Since r09 an ECO round also starts on hold below ``eco_hold_floor`` (0.03
+ns), because the flow reads hold up to 19 ps better than sign-off. In r09 the func round at the fast corner started on
+0.029 ns and left 0.095 ns in the flow, 0.050 ns at sign-off after the later rounds. Two things from those runs were
+left open then. Once a round starts it repairs every endpoint up to its margin, so in r02 the shift round at the fast
+corner added 1,476 hold buffers at 217 endpoints for a worst miss of 14 ps. With the reset trees (r05) the routed
+layout showed hold of 0.00 ns in func at the fast corner and -0.12 ns in shift at the slow corner before the rounds,
+where r04 had 0.05 and 0.01 ns (clk_h and clk_q) and +0.12 ns, and the rounds added 882 and 250 hold buffers. These
+paths do not go through the reset trees. The records of r07 and r08 do not give the rounds' hold figures.
+
+The causes were traced in r13 on the stage databases of r12, whose stages and rounds added 1,143 hold buffers in all.
+The repair padded ends that already met the margin on paths between different trees or from ports, which gave 673 of
+the rounds' buffers, and under ``scan_clk`` the pclk registers were clocked about 0.8 ns before the clk_ck family at
+the slow corner, so shift repaired the APB to configuration paths that func does not time for hold. The scan flops'
+SCD pins are timed for hold in func too, and 296 buffers sat on such paths without any of their ends being short.
+Since 854244a hold repair takes only the ends below the margin, and the stage ``scan_balance`` puts a delay cell on
+the ``scan_clk`` leg of the APB root mux. The flow of r14 added 266 hold buffers, 236 of them in the tree stage, which
+serves the SRAM inputs (run r13, Hold buffers, and Clock tree, routing and hand-off, Hold margins).
 
 Recovery and removal
 --------------------

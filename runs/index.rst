@@ -158,6 +158,26 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r13_development`
+     - 2026-12-21
+     - working tree after f848b5c, three layouts
+     - timing sign-off of each layout: all slack and electrical items passed in func, shift and capture
+     - 0.510 (r13b)
+     - 0.000
+     - 0.052 (r13b)
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r14_record`
+     - 2026-12-21
+     - 7fcd3bf, working tree, ``--record``
+     - whole sign-off: SIGNOFF PASS; own checks: FAIL, Liberty check without capture ports
+     - 0.818
+     - 0.000
+     - 0.052
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-20
      - r01 to r10, no new run
@@ -186,4 +206,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r10_views
    r11_release
    r12_release
+   r13_development
+   r14_record
    closure

@@ -1,0 +1,146 @@
+r14: recording run of release 1.1
+==================================
+
+State: the working tree at commit 7fcd3bf, run as ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. The layout was
+built again from ``detail_place`` on, since the spares' tie nets had been renamed, and the stages before it were
+those of r13c with the same inputs. The sign-off table's generator of ce28964, which only wraps the document's
+prose, was in place when the own checks ran. The run took 25 minutes. The record flag wrote runs/signoff.csv, which
+the release run compares with.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  equiv        6 of 6 items passed, 163 s
+   PASS  crossings    8 of 8 items passed, 175 s
+   PASS  parasitics   3 of 3 items passed, 261 s
+   PASS  electrical   28 of 28 items passed, 270 s
+   PASS  slack        51 of 51 items passed, 282 s
+   PASS  gatesim      22 of 22 items passed, 379 s
+   PASS  mutants      2 of 2 items passed, 558 s
+   PASS  clocks       24 of 24 items passed, 674 s
+   PASS  lvs          10 of 10 items passed, 971 s
+   PASS  drc          3 of 3 items passed, 1032 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_bursts_per_kcycle=215 synth_cells=24578 die_area_um2=3.1541e+06 cell_area_um2=7.6651e+05
+            wire_length_um=3.004e+06 power_mw=30.321 period_ns=5.714 setup_slack_ns=0.81832 hold_slack_ns=0.05242
+            timed_endpoints=53966 exceptions=12 excepted_endpoints=202 max_delays_ns=15.714
+   SIGNOFF PASS barataria_dmc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The 29 checks that apply passed, among them design, size, placement, antenna, bench, grid, macros, coverage, rtl,
+corners, power, ir, exceptions, constrained, sdc, routing and goals, which the excerpt leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - func
+     - +0.818
+     - +0.198
+     - +2.460
+     - +0.055
+   * - shift
+     - +12.437
+     - +0.181
+     - +16.370
+     - +0.052
+   * - capture
+     - +12.437
+     - +0.181
+     - +16.370
+     - +0.052
+
+The worst setup check in func at the slow corner is the test port ``scan_in[15]`` into the scan-data pin of
+``u_apb.commit_holding[85]`` (+0.818 ns), then the recovery checks of the ``clk_ck`` reset at
+``u_config.config_ck`` (+0.820 ns). The ``fill_entry`` decode of release 1.0 is no longer among them. The worst hold
+is ``core2_req_addr[19]`` into ``u_port2.queue_second[18]`` in shift and capture at the fast corner (+0.052 ns), and
+in func an SRAM's write data from ``u_port1.data_sram_write_data[5]`` (+0.055 ns).
+
+The project's own checks
+------------------------
+
+Every own check but one passed on the same database, each on sign-off's SPEF of its corner: the clock trees
+(insertion 1.81 to 2.18 ns slow and 0.77 to 0.94 ns fast, skew at most 0.339 ns in clk_h, crossings at most
+0.316 ns), reset, scan (16 chains), grid, the abstract against the GDS (940 pins, none under an obstruction), clock
+arrival in all three modes, the data transition record and the sign-off table. The Liberty check failed:
+
+.. code-block:: text
+
+   FAIL capture slow: no flat timing
+   Error: liberty_check.tcl, 17 key "capture" not known in dictionary
+
+``checks/liberty_check.tcl`` had no port list for the new mode. With the list added (the shift ports and two APB
+ports), ``make check-liberty`` on the same views passed: 104 arcs in func, 32 in shift and 40 in capture at each
+corner, the largest difference 3.2 ps against the tolerance of 10 ps.
+
+Data transition
+---------------
+
+``make data-transition``, on sign-off's SPEF, against the limit of 1.1 ns that sign-off holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst data pin, all three modes
+     - Transition
+     - Driver
+   * - slow
+     - ``_18212_/A``
+     - 1.038 ns
+     - ``_18209_`` (``sg13g2_a22oi_1``)
+   * - fast
+     - ``u_port0.data_sram_write_data[0]`` SCD
+     - 0.449 ns
+     - ``max_length10713`` (``sg13g2_buf_4``)
+
+On release 1.0 (r12's database and SPEF) the same report gives ``_17419_/B``, driven by the ``fill_entry`` decode
+``_17385_`` (``sg13g2_nand3_1``), at 2.196 ns slow and 0.763 ns fast.
+
+Layout
+------
+
+132 long logic nets got a strong buffer, 546 spare cells were placed in 42 groups, and one
+``sg13g2_dlygate4sd3_1`` took the ``scan_clk`` arrival gap between the two root muxes from 0.444 to -0.157 ns. The
+layout has 32,162 cells after the first repair and 35,547 at the end. The hold repairs added 266 buffers: 236 after
+the tree, 14, 0 and 13 in the func fast and shift stages, none in capture and at global routing, and one each in
+three ECO rounds.
+
+Trial top
+---------
+
+``make trial-top THREADS=4`` on the views of this run:
+
+.. code-block:: text
+
+   floorplan: die 2233.44 x 1512.00 um, block at (30.24, 30.24), ports north 720, east 35, south 100, west 83
+   grid: VDD 13 TopMetal2 straps, 429 vias to TopMetal1, 33 of 33 block pin shapes reached, connected;
+         VSS 14 TopMetal2 straps, 448 vias to TopMetal1, 32 of 32 block pin shapes reached, connected
+   route: 938 of 938 signal nets routed on Metal2-Metal5, global route overflow 0, 0 violations after detailed
+          routing, 0 in the router's check of the finished layout
+
+   mode | corner | setup | setup total | hold | unconstrained ports | unannotated drivers
+   func | slow_1p08V_125C | 0.834 | 0.000 | 0.299 | 31 | 0
+   func | fast_1p32V_m40C | 2.636 | 0.000 | 0.092 | 31 | 0
+   shift | slow_1p08V_125C | 12.542 | 0.000 | 0.282 | 33 | 0
+   shift | fast_1p32V_m40C | 16.415 | 0.000 | 0.094 | 33 | 0
+   capture | slow_1p08V_125C | 12.542 | 0.000 | 0.282 | 33 | 0
+   capture | fast_1p32V_m40C | 16.415 | 0.000 | 0.094 | 33 | 0
+
+The unconstrained ports are the clock and case-analysis inputs of each mode and the 28 input bits that have no load
+in the block (``apb_pwdata[31:28]``, ``coreN_req_addr[27:26]`` and ``[3:0]``). On the views of release 1.0, whose
+LEF still covered the pins, the trial routed and joined the grid alike, while the abstract check found 920 of its 940
+pins under an obstruction of their own layer.
+
+The kit's DRC deck was run on the merged layout of the trial top with the views of release 1.0 (``make
+trial-top-drc``, three sessions of the main deck). The back-end session (1,595 s) and the wells session (361 s) found
+no marker. The front-end session was stopped after 30 minutes without a report. With the block replaced by an empty
+cell of its outline and pin shapes (``TRIAL_BLOCK_VIEW=abstract``), all three sessions found no marker in 16 s. The
+block's own front end is covered by its sign-off DRC.
