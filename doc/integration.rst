@@ -11,7 +11,7 @@ Hand-off views
 
 Every view is made from the final database of one run. ``make gds`` writes the layout
 ``build/barataria_dmc/final.gds``, and ``make views`` writes the files below into ``build/barataria_dmc/views``. The
-delivered views were made by the release run r12 from commit ff8946f (runs/r12_release.rst).
+delivered views were made by the release run r15 from commit 691f833 (run record r15).
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ between its early and late arrival with the constraints' derates, as the constra
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of the release run r12, timed on
+The table gives the mean and, in parentheses, the range in ns on the final database of the release run r15, timed on
 sign-off's SPEF of each corner.
 
 .. list-table::
@@ -131,43 +131,52 @@ sign-off's SPEF of each corner.
    * - clk_ck
      - func
      - 128 of 6,299
-     - 2.014 (1.972 to 2.040)
-     - 1.998 (1.945 to 2.106)
-     - 0.832 (0.815 to 0.847)
-     - 0.834 (0.807 to 0.886)
+     - 2.008 (1.975 to 2.065)
+     - 1.995 (1.941 to 2.080)
+     - 0.834 (0.820 to 0.853)
+     - 0.836 (0.818 to 0.886)
    * - clk_h
      - func
      - 7 of 716
-     - 2.038 (1.994 to 2.074)
-     - 2.037 (1.735 to 2.079)
-     - 0.838 (0.811 to 0.859)
-     - 0.846 (0.704 to 0.874)
+     - 2.000 (1.974 to 2.031)
+     - 2.002 (1.721 to 2.044)
+     - 0.852 (0.846 to 0.864)
+     - 0.851 (0.736 to 0.873)
    * - clk_q
      - func
      - 876 of 925
-     - 2.019 (1.980 to 2.064)
-     - 2.019 (1.980 to 2.064)
-     - 0.826 (0.807 to 0.849)
-     - 0.826 (0.806 to 0.852)
+     - 2.013 (1.980 to 2.055)
+     - 2.013 (1.980 to 2.055)
+     - 0.845 (0.825 to 0.893)
+     - 0.846 (0.825 to 0.893)
    * - pclk
      - func
      - 223 of 229
-     - 0.835 (0.830 to 0.843)
-     - 0.835 (0.830 to 0.843)
-     - 0.344 (0.342 to 0.348)
-     - 0.344 (0.342 to 0.348)
+     - 0.829 (0.824 to 0.834)
+     - 0.829 (0.824 to 0.834)
+     - 0.344 (0.340 to 0.349)
+     - 0.344 (0.340 to 0.349)
    * - scan_clk
      - shift
      - 1,232 of 8,169
-     - 2.389 (1.652 to 2.605)
-     - 2.509 (1.652 to 2.635)
-     - 0.915 (0.638 to 1.007)
-     - 0.972 (0.638 to 1.033)
+     - 2.456 (2.394 to 2.572)
+     - 2.422 (2.141 to 2.572)
+     - 0.962 (0.933 to 1.007)
+     - 0.953 (0.849 to 1.007)
+   * - scan_clk
+     - capture
+     - 1,232 of 8,169
+     - 2.456 (2.394 to 2.572)
+     - 2.422 (2.141 to 2.572)
+     - 0.962 (0.933 to 1.007)
+     - 0.953 (0.849 to 1.007)
 
 The sinks of ``clk_h`` include the 20 SRAM clock pins, which are its earliest. No functional port is timed against
 ``clk_h``, and its seven registers on port paths are chain heads that ``scan_in`` reaches in ``func``. In ``shift``
-``scan_clk`` reaches the ``pclk`` flip-flops through the shorter ``pclk`` tree, and the APB registers among them are
-a large share of its port registers, so its mean at the port registers lies below its mean over all sinks.
+and ``capture`` ``scan_clk`` reaches the ``pclk`` flip-flops through the shorter ``pclk`` tree behind a delay cell of
+its own, which brings them near the clk_ck family's arrival (Clock tree, routing and hand-off, Scan clock balance).
+The APB registers are a large share of the port registers, so the mean at the port registers lies above the mean over
+all sinks.
 
 The top clocks the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at
 the block's mean over all sinks of the same clock (the columns for all sinks above), as measured on the run that made
@@ -311,11 +320,11 @@ flip-flop through the two root multiplexers, every clock gate is held open, the 
 is held inactive, so shifting resets nothing. The tester loads and unloads the chains through ``scan_in[i]`` and
 ``scan_out[i]`` within the budgets given under Port budgets.
 
-The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In the release run r12 chains 0 to 14 hold
-527 to 529 flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit of 650 per
-chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a lockup latch. The chains are
-stitched by location after the first global placement, so their order changes with the layout and is given by the
-delivered netlist. ``make check-scan`` shifts through every chain of the routed netlist in simulation.
+The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In the release run r15 chains 0 to 14 hold
+527 to 529 flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit
+of 650 per chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a lockup latch. The
+chains are stitched by location after the first global placement, so their order changes with the layout and is given
+by the delivered netlist. ``make check-scan`` shifts through every chain of the routed netlist in simulation.
 
 A capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) is the constraints' mode ``capture``, signed off with the
 others. Every flip-flop then takes its functional input on ``scan_clk``, so the trees of ``clk_ck``, ``clk_h``,
@@ -352,7 +361,7 @@ the east edge.
 ``make views`` writes the pin order of the final database to ``barataria_dmc.pins`` in the views folder, one line per
 signal pin with its name, edge, layer and centre in um, in order along each edge (west to east on the north and south
 edges, south to north on the east and west edges). The table below gives the groups from that file for the database of
-the release run r12, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the
+the release run r15, in which the die is 2172.96 um wide and 1451.52 um high. Positions are along the edge, x on the
 north and south edges and y on the east and west edges.
 
 .. list-table::

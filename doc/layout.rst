@@ -114,11 +114,13 @@ largest of the three related clocks.
    :alt: clock nets of clk_ck over the SRAM outlines, with the trunk from the south edge and the three root gates
 
 The figure shows the clock nets of ``clk_ck`` in the routed layout, drawn from ``final.def`` by ``make
-clock-tree-picture PICTURE=doc/clock_tree.png``. The layout is that of the release run r12. ``clkbuf_0_clk_ck`` beside the
-``clk_ck`` pin drives a trunk of about 1 mm north to the root mux and the clk_ck gate in the north band, from where the
-clk_ck tree spreads over the four read buffers and south over the centre. The clk_q gate, about 110 um south of the
-root, feeds the ports in the north band, and the clk_h gate, about 480 um south of the root in the centre, feeds the
-enqueue unit, the write path and the SRAM clock pins in the pair channels.
+clock-tree-picture PICTURE=doc/clock_tree.png``. The layout is that of the release run r15. ``clkbuf_0_clk_ck``
+beside the ``clk_ck`` pin drives a trunk of about 0.9 mm north to the root mux at (1,135, 945) um, and the clk_ck
+gate and the clk_q gate stand about 100 um north of it at the south edge of the north band. The clk_ck tree spreads
+from there over the four read buffers and south over the centre, and the clk_q tree feeds the ports in the north
+band. The clk_h gate, about 340 um south of the root mux in the centre, feeds the enqueue unit, the write path and
+the SRAM clock pins in the pair channels. The APB root mux stands at the west end beside the APB pins, with the delay
+cell of the scan clock balance beside it.
 
 Scan clock balance
 ~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ Release 1.1
 Release 1.1 is the first revision of the block after release 1.0, with the RTL unchanged since commit 7bfb969. It
 adds a timed capture mode, a data transition limit of the design's own, spare cells and an abstract whose pins are
 clear of its obstructions, and it traces and removes most of the hold buffers of 1.0. It was built and signed off by
-the release run r15 from commit RELEASE_COMMIT (run record r15). Release 1.0 stays buildable from its commit
+the release run r15 from commit 691f833 (run record r15). Release 1.0 stays buildable from its commit
 ff8946f.
 
 For the top-level team
@@ -21,8 +21,9 @@ For the top-level team
 - The views gain ``capture.sdc`` and the Liberty views of mode ``capture`` at both corners.
 - ``barataria_dmc.spares`` lists the 546 spare cells with their places and tie nets.
 - Data nets are held to a transition of 1.1 ns in every mode, and the worst ``fill_entry`` path of 1.0 is gone.
-- The clock arrival of the pclk registers under ``scan_clk`` moved by one delay cell on the scan clock's leg of the
-  APB root mux. In func nothing changed at the clock ports.
+- Under ``scan_clk`` the pclk registers are clocked later by one delay cell on the scan clock's leg of the APB root
+  mux, near the clk_ck family's arrival. The delay cell is not on the pclk path of func. :doc:`integration` (Clock
+  insertion and balancing) gives the arrival per clock and mode of the release run.
 
 For the test team
 ~~~~~~~~~~~~~~~~~
@@ -44,6 +45,8 @@ Still open
   and pins in place of its layout.
 - The scan flops' SCD pins are timed for hold in func, where the scan mux passes D. This is harmless pessimism since
   hold repair takes only missed ends, and it is kept so that a constraint does not hide a real path.
+- The recovery checks of the ``clk_ck`` reset have 0.820 ns, about 0.6 ns less than in release 1.0. Where most of
+  the loss comes from was not traced (Timing and layout closure, Recovery and removal).
 
 Release 1.0
 -----------

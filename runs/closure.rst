@@ -1,12 +1,12 @@
 Timing and layout closure
 =========================
 
-State: the layout of run r10, rebuilt with ``make signoff`` from a clean checkout of commit cbe07c0 and signed off
-in modes ``func`` and ``shift`` at the slow and fast corners (SIGNOFF PASS), with the project's own checks passing on
-the same database. No timing, electrical, antenna, routing or crossing item fails on it. Its smallest margins at
-sign-off are setup +0.468 ns in func at the slow corner and hold +0.050 ns at the fast corner. The release run r12
-of commit ff8946f rebuilt the same layout and passed with the release bars. The earlier release r08 of commit
-6f4de99 had +0.658 ns and +0.085 ns.
+State: the layout of release 1.1, recorded by r14 at commit 7fcd3bf and rebuilt by the release run r15 from a clean
+checkout of commit 691f833, signed off in modes ``func``, ``shift`` and ``capture`` at the slow and fast corners
+(SIGNOFF PASS), with the project's own checks passing on the same database. No timing, electrical, antenna, routing
+or crossing item fails on it. Its smallest margins at sign-off are setup +0.818 ns in func at the slow corner and hold
++0.052 ns in shift and capture at the fast corner. Release 1.0 (r10, rebuilt by r12 of commit ff8946f) had +0.468 ns
+and +0.050 ns.
 
 The changes made for r01 to r04 reached main together with the routed stages themselves in commit 5b4ac18, and the
 tree option that keeps the root mux whole in 6cf9aae. The reset trees and the capacitance margin of the ECO rounds
@@ -21,18 +21,19 @@ and sign-off figures are from the ``figures`` line or the failing item of each r
      - First seen
      - Fix
      - Commit
-     - Left at r10
+     - Left at r10, at r15
    * - Setup
      - r01, setup traded for hold on a stale wire estimate
      - extracted wires reach the timer, setup repaired only in func at the slow corner, reset trees, the flow on
-       sign-off's parasitics with a 0.05 ns ECO margin
-     - 5b4ac18, 6f4de99, 800b5af
-     - none, +0.468
+       sign-off's parasitics with a 0.05 ns ECO margin, strong buffers on long logic nets (r14)
+     - 5b4ac18, 6f4de99, 800b5af, 854244a
+     - none, +0.468; none, +0.818
    * - Hold
      - r00 placement, r01 sign-off
-     - hold repair for each mode and corner, one root mux, ECO rounds from 0.03 ns
-     - 5b4ac18, 6cf9aae, 800b5af
-     - none, +0.050
+     - hold repair for each mode and corner, one root mux, ECO rounds from 0.03 ns, repair of missed ends only and
+       the scan clock balance (r13, r14)
+     - 5b4ac18, 6cf9aae, 800b5af, dd93ea9, 854244a
+     - none, +0.050; none, +0.052
    * - Recovery and removal
      - r00 placement, r04 sign-off (+0.040), no miss
      - buffer trees on the reset nets
@@ -45,10 +46,11 @@ and sign-off figures are from the ``figures`` line or the failing item of each r
      - 5b4ac18, 6f4de99, 800b5af
      - none
    * - Slew
-     - no miss in any run
-     - slew repair in every ECO round
-     - 6f4de99
-     - none
+     - no miss in any run against the library's limits; 659 pins over the design's 1.1 ns limit on r12's layout
+       (r13)
+     - slew repair in every ECO round, the 1.1 ns limit in every mode, strong buffers on long logic nets
+     - 6f4de99, 854244a
+     - none; none, worst 1.038 ns
    * - Antenna
      - r03 sign-off
      - antenna repair after every ECO reroute
@@ -58,7 +60,7 @@ and sign-off figures are from the ``figures`` line or the failing item of each r
      - no marker in any run
      - none needed
      -
-     - extra DRC rules not run
+     - extra DRC rules not run, the same at r15
    * - Crossings
      - r01 sign-off
      - crossing entries in the sign-off configuration
@@ -286,6 +288,15 @@ sign-off. Removal was +0.92 ns at placement (r00) and 0.75 ns at the final stage
 removal was recorded. Repair still puts slew and fanout buffers between the levels of a tree and sizes tree buffers
 down where slack is ample. The worst recovery path on r05's global routes passes three tree buffers and seven repair
 buffers, 2.45 ns from the reset gate to the pin, and meets by 1.95 ns.
+
+In release 1.1 the recovery checks of the ``clk_ck`` reset lost about 0.6 ns: 1.41 ns on r12's database timed on
+sign-off's SPEF, and 0.820 ns at sign-off of r14, at ``u_config.config_ck[43]``, now the worst check in func at the
+slow corner after one test-port path. From the reset gate the path passes 17 buffers to the pin against 15 in r12,
+among them two strong buffers of the long-net step (``long_net543`` and ``long_net649``), since that step also took
+the tree's long nets. A trial that ran the long-net step ahead of the reset trees, so that only the gate's own net got
+a strong buffer (r14a), read 0.86 ns on the same checks in the flow. The strong buffers therefore account for little
+of the loss, and the trial, whose flow also read a worse setup of 0.33 ns before the first ECO round, was not kept.
+Nothing of this class fails, and where the rest of the loss comes from was not traced.
 
 Capacitance
 -----------
@@ -523,75 +534,89 @@ Worst endpoints at sign-off
 ---------------------------
 
 The three worst setup endpoints at the slow corner and the three worst hold endpoints at the fast corner of each
-clock, from sign-off's timing reports of r10. Slacks are in ns.
+path group, from sign-off's timing reports of r14, whose layout r15 rebuilt byte for byte. Slacks are in ns. Shift
+and capture give the same endpoints and slacks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, check
+   * - Group, check
      - Slack
      - Start
      - End
+   * - test ports (func), setup
+     - 0.818, 1.689, 3.119
+     - ``scan_in[15]``, ``u_apb.apb_prdata[28]``, ``u_apb.commit_holding[48]``
+     - ``u_apb.commit_holding[85]`` (SCD), ``scan_out[15]``, ``u_config.config_ck[48]``
+   * - clk_ck reset, recovery
+     - 0.820, 0.821, 0.821
+     - ``u_clocks.block_ck_n``
+     - ``u_config.config_ck[43]``, ``[51]``, ``[39]``
    * - clk_ck setup
-     - 0.468, 0.548, 0.695
-     - ``u_read_path.fill_entry[2]``
-     - the clock gate enables of entry 2 of read buffers 0, 3 and 2
+     - 0.958, 0.965, 0.971
+     - ``u_config.config_ck[49]``
+     - ``wr_count[3]`` of bank machines 4, 2 and 1
    * - clk_h setup
-     - 1.217, 1.314, 1.460
-     - ``u_port3.queue_head[25]`` (clk_q)
-     - ``u_enqueue.count[5]``, ``[11]``, ``[4]``
+     - 1.424, 1.439, 1.454
+     - ``u_bank_heads.next_valid[2]``
+     - ``u_bank_heads.sram_read_address[4]``, ``[2]``, ``[3]``
    * - clk_q setup
-     - 2.325, 2.422, 2.428
+     - 2.201, 2.457, 2.476
      - read buffer entries (clk_ck)
-     - ``u_port0.core_rd_data[33]``, ``u_port2.core_rd_data[56]``, ``u_port1.core_rd_data[20]``
+     - ``u_port1.core_rd_data[6]``, ``u_port0.core_rd_data[33]``, ``u_port2.core_rd_data[32]``
    * - pclk setup
-     - 5.114, 5.118, 5.120
+     - 5.566, 5.586, 5.591
      - ``apb_paddr[8]``
-     - ``u_apb.commit_holding[22]``, ``[57]``, ``[80]``
-   * - scan_clk setup (shift)
-     - 11.720, 11.734, 11.753
-     - ``core2_rd_ready``
-     - ``u_port2.core_rd_data[55]``, ``[23]``, ``[36]``
+     - ``u_apb.commit_holding[80]``, ``[22]``, ``[56]``
+   * - scan_clk setup (shift, capture)
+     - 12.437, 12.441, 12.449
+     - ``core1_rd_ready``
+     - ``u_port1.core_rd_data[39]``, ``[34]``, ``[43]``
    * - clk_ck hold
-     - 0.113, 0.120, 0.122
-     - ``u_config.config_ck[55]``, ``dfi_rddata[28]``, ``u_read_buffer0.entries[6].data[20]``
-     - ``u_config.config_ck[48]`` (SCD), ``u_read_path.word_data[28]``, ``u_read_buffer0.entries[4].data[73]``
+     - 0.076, 0.105, 0.105
+     - ``rst_n``, ``dfi_rddata[25]``, ``dfi_rddata[26]``
+     - ``u_clocks.reset_sample``, ``u_read_path.word_data[25]``, ``[26]``
    * - clk_h hold
-     - 0.050, 0.055, 0.058
-     - ``u_port1.data_sram_write_data[39]``, ``[36]``, ``[6]``
-     - ``A_DIN`` of ``u_core1_write_sram_high`` (two) and ``u_core1_write_sram_low``
+     - 0.055, 0.058, 0.059
+     - ``u_port1.data_sram_write_data[5]``, ``[32]``, ``u_enqueue.descriptor_write_bank[0]``
+     - ``A_DIN`` of ``u_core1_write_sram_low`` and ``_high``, an input of ``u_descriptor_sram_high``
    * - clk_q hold
-     - 0.102, 0.105, 0.105
-     - ``u_read_buffer2.entries[5].data[9]``, ``u_read_buffer3.following_pointer[0]``,
-       ``u_read_buffer2.entries[3].data[110]``
-     - ``u_port2.core_rd_data[30]`` (SCD), ``u_read_buffer3.following_pointer[2]``, ``u_port3.core_req_ready``
+     - 0.073, 0.091, 0.093
+     - ``u_read_buffer3.entries[2].tag[2]``, ``u_bank_heads.sram_read_address[2]``,
+       ``u_read_buffer2.entries[4].data[56]``
+     - ``u_port3.drain_take``, ``u_port2.beat_data[59]``, ``u_port2.core_rd_data[47]``
    * - pclk hold
-     - 0.145, 0.160, 0.164
-     - ``apb_pwdata[27]``, ``apb_pwdata[14]``, ``u_apb.registers[40]``
-     - ``u_apb.registers[71]``, ``[18]``, ``u_apb.registers[39]`` (SCD)
-   * - scan_clk hold (shift)
-     - 0.050, 0.055, 0.058
-     - the same SRAM write data registers as clk_h
-     - the same SRAM inputs
+     - 0.161, 0.163, 0.163
+     - ``u_apb.u_sync_acknowledge.first``, ``u_apb.registers[25]``
+     - ``u_apb.u_sync_acknowledge.q``, ``u_apb.registers[27]``
+   * - resets, removal
+     - 0.236, 0.321, 0.322
+     - ``u_clocks.u_sync_p.second``, ``u_clocks.drain_delay[15]``
+     - ``u_apb.registers[81]``, ``u_write_path.dfi_wrdata_mask[3]``, ``u_write_path.write_age[5]``
+   * - scan_clk hold (shift, capture)
+     - 0.052, 0.053, 0.055
+     - ``core2_req_addr[19]``, ``core2_req_addr[11]``, ``u_port1.data_sram_write_data[5]``
+     - ``u_port2.queue_second[18]``, ``[25]``, ``A_DIN`` of ``u_core1_write_sram_low``
 
 What limits each:
 
-- clk_ck setup: the decode of ``fill_entry`` drives the gate enable of the same entry in all four read buffers,
-  which lie across the north band. An ``sg13g2_nand3_1`` drives that 162 fF net at a 2.2 ns slew, 1.8 ns of the
-  path, and the ``nor2_1`` after it another 1.4 ns. The enable must arrive a setup time before the gate's clock.
-- clk_h setup: the enqueue unit's count takes the heads of the port queues launched on clk_q through about 20 small
-  gates of comparison and counting, with the head register's Q loaded by 66 fF.
+- Test ports in func: ``scan_in`` carries the ``rst_n`` budget against clk_ck (2.0 ns), and the chain head it feeds
+  is a pclk register, so the path is held to the clk_ck to pclk crossing's maximum delay of one clk_ck period.
+- clk_ck reset, recovery: the reset tree of the clk_ck domain (Recovery and removal).
+- clk_ck setup: a configuration field of ``u_config`` fans out to the write counters of the bank machines. Its
+  register drives 161 fF and a slew buffer 104 fF, and about seven gates of comparison follow. The ``fill_entry``
+  decode of release 1.0, whose strong buffer now drives the read buffers' entry gates, is no longer among the worst.
+- clk_h setup: from a clk_ck register of the bank heads through about 20 gates of selection to the bank heads' SRAM
+  read address in clk_h.
 - clk_q setup: the read-out of a read buffer entry into the port's data register, launched on the clk_ck edge one
-  period before the clk_q capture. The entry register's Q drives 202 fF and the last ``o21ai_1`` of the multiplexer
-  50 fF.
-- pclk setup: 10 ns of input budget, then the address decode and a chain of five ``buf_1`` that fan the write enable
-  out to the holding register.
-- scan_clk setup: 20 ns of input budget, then a tree of 25 small buffers that fans ``core2_rd_ready`` out to the
-  port's read data registers.
-- clk_h and scan_clk hold: the SRAM's input hold, against an SRAM clock pin that is the earliest sink of its tree.
-  These are the endpoints that ``hold_margin_fast`` and ``eco_hold_floor`` repair.
-- The other holds: short connections between neighbours of a scan chain (``SCD``) and inputs whose minimum budget is
-  0, each repaired to the hold margin.
+  period before the clk_q capture.
+- pclk setup: 10 ns of input budget, then the address decode into the holding register's enable.
+- scan_clk setup: 20 ns of input budget, then the logic from ``core1_rd_ready`` into the port's read data
+  registers.
+- clk_h and scan_clk hold into SRAMs: the SRAM's input hold, against an SRAM clock pin that is the earliest sink of
+  its tree. These are the endpoints that ``hold_margin_fast`` and ``eco_hold_floor`` repair.
+- The other holds: inputs whose minimum budget is 0 (``rst_n``, ``dfi_rddata``, the core ports in shift and
+  capture) and short connections between neighbours, each repaired to the margin and no further.
 
 Parasitics correlation
 ----------------------

@@ -178,16 +178,26 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r15_release`
+     - 2026-12-21
+     - 691f833, clean checkout, ``--release``, release 1.1
+     - whole sign-off and own checks: SIGNOFF PASS, every own check passed
+     - 0.818
+     - 0.000
+     - 0.052
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`closure`
-     - 2026-12-20
-     - r01 to r10, no new run
-     - classes of violation closed up to r10, worst endpoints of each clock
-     - 0.468 (r10)
-     - 0.000 (r10)
-     - 0.050 (r10)
-     - 0 (r10)
-     - 0 (r10)
-     - 60% of the core (r10)
+     - 2026-12-21
+     - r01 to r15, no new run
+     - classes of violation closed up to r15, worst endpoints of each path group of r14 and r15
+     - 0.818 (r15)
+     - 0.000 (r15)
+     - 0.052 (r15)
+     - 0 (r15)
+     - 0 (r15)
+     - 60% of the core (r15)
 
 .. toctree::
    :hidden:
@@ -208,4 +218,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r12_release
    r13_development
    r14_record
+   r15_release
    closure

@@ -144,3 +144,14 @@ trial-top-drc``, three sessions of the main deck). The back-end session (1,595 s
 no marker. The front-end session was stopped after 30 minutes without a report. With the block replaced by an empty
 cell of its outline and pin shapes (``TRIAL_BLOCK_VIEW=abstract``), all three sessions found no marker in 16 s. The
 block's own front end is covered by its sign-off DRC.
+
+Trial r14a: long nets ahead of the reset trees
+----------------------------------------------
+
+The long-net step also gave two nets of the ``clk_ck`` reset tree a strong buffer, and the tree's recovery checks
+had 0.820 ns against 1.41 ns on release 1.0. A trial in the working tree moved the step ahead of the reset trees, so
+that of the tree only the reset gate's own net got a strong buffer, and ran ``make final THREADS=6``. It buffered
+130 nets, and the scan clock balance took two smaller delay cells (gap -0.048 ns). The flow read 0.86 ns on the same
+recovery checks, so the strong buffers account for little of the loss. Its worst setup in func at the slow corner
+before the first ECO round was 0.33 ns, against 0.83 ns in r14, and the hold repairs added 255 buffers. The trial
+was not kept and was not signed off.
