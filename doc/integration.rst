@@ -75,11 +75,12 @@ Trial top
 from its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every
 signal pin to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at
 both corners, on the top's extracted wires and with the registers of the top clocked at the block's mean clock
-arrival. The results on the views of run r14 are in its run record (Trial top). Five inputs of the block have no load
-in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no register field uses, and
-``coreN_req_addr[3:0]`` and ``[27:26]``, the byte within a burst and the address bits above the device. The trial
-leaves a clock tree at the top, the top's cells on the ports, voltage drop, the typical corner and the mirrored
-orientations of the block untried.
+arrival. The results on the views of run r14, whose layout release 1.1 is, are in its run record (Trial top), and
+``make trial-top-drc`` found no marker of the kit's DRC deck in the trial's merged layout. Twenty-eight input bits of
+the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no register
+field uses, and ``coreN_req_addr[3:0]`` and ``[27:26]``, the byte within a burst and the address bits above the
+device. The trial leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage drop, the
+typical corner and the mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

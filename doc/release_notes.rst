@@ -40,9 +40,8 @@ Still open
   pessimistic), from the two extraction engines.
 - Two control mutants of the sign-off draw survive (:doc:`verification`, Mutants).
 - The kit's extra DRC rules are not run, and every fast-corner figure rests on the SRAM's view at -55 C.
-- The trial top has no clock tree and no cells of its own. Its DRC with the kit's deck ran on the back-end layers
-  and the wells of the merged layout with no marker, and the front-end layers were run only with the block's outline
-  and pins in place of its layout.
+- The trial top has no clock tree and no cells of its own, and its LVS was not run. The kit's DRC deck found no
+  marker on its merged layout.
 - The scan flops' SCD pins are timed for hold in func, where the scan mux passes D. This is harmless pessimism since
   hold repair takes only missed ends, and it is kept so that a constraint does not hide a real path.
 - The recovery checks of the ``clk_ck`` reset have 0.820 ns, about 0.6 ns less than in release 1.0. Where most of

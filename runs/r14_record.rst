@@ -139,11 +139,17 @@ in the block (``apb_pwdata[31:28]``, ``coreN_req_addr[27:26]`` and ``[3:0]``). O
 LEF still covered the pins, the trial routed and joined the grid alike, while the abstract check found 920 of its 940
 pins under an obstruction of their own layer.
 
-The kit's DRC deck was run on the merged layout of the trial top with the views of release 1.0 (``make
-trial-top-drc``, three sessions of the main deck). The back-end session (1,595 s) and the wells session (361 s) found
-no marker. The front-end session was stopped after 30 minutes without a report. With the block replaced by an empty
-cell of its outline and pin shapes (``TRIAL_BLOCK_VIEW=abstract``), all three sessions found no marker in 16 s. The
-block's own front end is covered by its sign-off DRC.
+``make trial-top-drc THREADS=4`` then streamed the trial top with the block's GDS view of this run (21,925 via cuts of
+the top's 877 TopVia2 arrays found in the stream) and ran the kit's main deck on it in three sessions side by side:
+
+.. code-block:: text
+
+   trial top drc: 0 markers (0 inside the block's outline, 0 at its edge, 0 in the top's wiring), wall time 2028 s
+   (sessions back 1715 s, front 2016 s, wells 381 s)
+
+An earlier try on the views of release 1.0 had its front-end session stopped after 30 minutes on a loaded machine,
+with the back end and the wells clean. The trial leaves LVS of the top, its antennas beyond the router's own check, a
+clock tree at the top and the top's own cells untried.
 
 Trial r14a: long nets ahead of the reset trees
 ----------------------------------------------
