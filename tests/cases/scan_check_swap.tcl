@@ -7,8 +7,11 @@ proc next_scan_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
-    if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-      set output [[[$iterm getInst] findITerm X] getNet]
+    if {[regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
+      set output "NULL"
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal]} { set output [$pin getNet] }
+      }
       if {$output ne "NULL"} {
         set found [next_scan_pin $output]
         if {$found ne ""} { return $found }
