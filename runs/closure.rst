@@ -294,9 +294,10 @@ sign-off's SPEF, and 0.820 ns at sign-off of r14, at ``u_config.config_ck[43]``,
 slow corner after one test-port path. From the reset gate the path passes 17 buffers to the pin against 15 in r12,
 among them two strong buffers of the long-net step (``long_net543`` and ``long_net649``), since that step also took
 the tree's long nets. A trial that ran the long-net step ahead of the reset trees, so that only the gate's own net got
-a strong buffer (r14a), read 0.86 ns on the same checks in the flow. The strong buffers therefore account for little
-of the loss, and the trial, whose flow also read a worse setup of 0.33 ns before the first ECO round, was not kept.
-Nothing of this class fails, and where the rest of the loss comes from was not traced.
+a strong buffer (r14a), read 0.86 ns on the same checks in the flow, where r14's own flow read 0.80 ns. The strong
+buffers therefore account for about 0.06 ns of the loss, and the trial, whose flow also read a worse setup of 0.33 ns
+before the first ECO round, was not kept. Nothing of this class fails, and where the rest of the loss comes from was
+not traced.
 
 Capacitance
 -----------

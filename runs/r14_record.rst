@@ -154,10 +154,10 @@ clock tree at the top and the top's own cells untried.
 Trial r14a: long nets ahead of the reset trees
 ----------------------------------------------
 
-The long-net step also gave two nets of the ``clk_ck`` reset tree a strong buffer, and the tree's recovery checks
-had 0.820 ns against 1.41 ns on release 1.0. A trial in the working tree moved the step ahead of the reset trees, so
-that of the tree only the reset gate's own net got a strong buffer, and ran ``make final THREADS=6``. It buffered
-130 nets, and the scan clock balance took two smaller delay cells (gap -0.048 ns). The flow read 0.86 ns on the same
-recovery checks, so the strong buffers account for little of the loss. Its worst setup in func at the slow corner
-before the first ECO round was 0.33 ns, against 0.83 ns in r14, and the hold repairs added 255 buffers. The trial
-was not kept and was not signed off.
+The long-net step also gave two nets of the ``clk_ck`` reset tree a strong buffer, and the tree's recovery checks had
+0.820 ns against 1.41 ns on release 1.0. A trial in the working tree moved the step ahead of the reset trees, so that
+of the tree only the reset gate's own net got a strong buffer, and ran ``make final THREADS=6``. It buffered 130 nets,
+and the scan clock balance took two smaller delay cells (gap -0.048 ns). The flow read 0.86 ns on the same recovery
+checks, where r14's flow read 0.80 ns, so the strong buffers account for about 0.06 ns of the loss. Its worst setup in
+func at the slow corner before the first ECO round was 0.33 ns, against 0.83 ns in r14, and the hold repairs added 255
+buffers. The trial was not kept and was not signed off.
