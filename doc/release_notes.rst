@@ -44,8 +44,9 @@ Still open
   marker on its merged layout.
 - The scan flops' SCD pins are timed for hold in func, where the scan mux passes D. This is harmless pessimism since
   hold repair takes only missed ends, and it is kept so that a constraint does not hide a real path.
-- The recovery checks of the ``clk_ck`` reset have 0.820 ns, about 0.6 ns less than in release 1.0. Where most of
-  the loss comes from was not traced (Timing and layout closure, Recovery and removal).
+- The recovery checks of the ``clk_ck`` reset have 0.820 ns, about 0.6 ns less than in release 1.0. Trial layouts
+  tie the loss to the placement's strong buffers on long logic nets, but not to one net (Timing and layout closure,
+  Recovery and removal).
 
 Release 1.0
 -----------

@@ -294,10 +294,13 @@ sign-off's SPEF, and 0.820 ns at sign-off of r14, at ``u_config.config_ck[43]``,
 slow corner after one test-port path. From the reset gate the path passes 17 buffers to the pin against 15 in r12,
 among them two strong buffers of the long-net step (``long_net543`` and ``long_net649``), since that step also took
 the tree's long nets. A trial that ran the long-net step ahead of the reset trees, so that only the gate's own net got
-a strong buffer (r14a), read 0.86 ns on the same checks in the flow, where r14's own flow read 0.80 ns. The strong
-buffers therefore account for about 0.06 ns of the loss, and the trial, whose flow also read a worse setup of 0.33 ns
-before the first ECO round, was not kept. Nothing of this class fails, and where the rest of the loss comes from was
-not traced.
+a strong buffer (r14a), read 0.86 ns on the same checks in the flow, where r14's own flow read 0.80 ns. The two strong
+buffers on the tree itself therefore account for about 0.06 ns of the loss, and the trial, whose flow also read a
+worse setup of 0.33 ns before the first ECO round, was not kept. Three more trials (r14b to r14d) read the same checks
+at 0.78 ns without the transition limit, 1.71 ns without the long-net step, and 1.07 ns with the step ahead of the
+trees and the reset nets left out of it. The loss therefore comes with the long-net step, which gains about 0.2 ns of
+setup, by a path that was not traced beyond the reset nets. Nothing of this class fails, and release 1.1 keeps r14's
+layout.
 
 Capacitance
 -----------

@@ -158,6 +158,37 @@ The long-net step also gave two nets of the ``clk_ck`` reset tree a strong buffe
 0.820 ns against 1.41 ns on release 1.0. A trial in the working tree moved the step ahead of the reset trees, so that
 of the tree only the reset gate's own net got a strong buffer, and ran ``make final THREADS=6``. It buffered 130 nets,
 and the scan clock balance took two smaller delay cells (gap -0.048 ns). The flow read 0.86 ns on the same recovery
-checks, where r14's flow read 0.80 ns, so the strong buffers account for about 0.06 ns of the loss. Its worst setup in
-func at the slow corner before the first ECO round was 0.33 ns, against 0.83 ns in r14, and the hold repairs added 255
-buffers. The trial was not kept and was not signed off.
+checks, where r14's flow read 0.80 ns, so the two strong buffers on the tree account for about 0.06 ns of the loss.
+Its worst setup in func at the slow corner before the first ECO round was 0.33 ns, against 0.83 ns in r14, and the
+hold repairs added 255 buffers. The trial was not kept and was not signed off.
+
+Trials r14b to r14d: where the recovery slack went
+--------------------------------------------------
+
+Three more layouts were built with ``make final`` from clean checkouts of fda5fba, each with one change, and read
+on the flow's own final timing, where r14 read 0.80 ns on the worst recovery check of the ``clk_ck`` reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against r14
+     - Worst recovery, flow
+     - Setup before the first ECO round
+   * - r14b
+     - no data transition limit in the constraints
+     - 0.78 ns, ``u_config.config_ck[55]``
+     - 0.790 ns
+   * - r14c
+     - no long-net step (``long_net_span`` 100,000 um)
+     - 1.71 ns, ``u_read_buffer3.filled[1]``
+     - 0.627 ns
+   * - r14d
+     - the long-net step ahead of the reset trees, and nets with reset or set pins left to the trees
+     - 1.07 ns, ``u_config.config_ck[39]``
+     - 0.827 ns
+
+The loss comes with the long-net step and not with the transition limit. Leaving the reset nets out of the step
+recovers 0.27 ns of it, and the rest goes with the strong buffers on other nets, by a path that was not traced. The
+step gains about 0.2 ns of setup before the ECO rounds (0.83 against 0.63 ns). None of the trials was kept or
+signed off, and release 1.1 keeps the layout of r14.
