@@ -165,8 +165,9 @@ hold repairs added 255 buffers. The trial was not kept and was not signed off.
 Trials r14b to r14d: where the recovery slack went
 --------------------------------------------------
 
-Three more layouts were built with ``make final`` from clean checkouts of fda5fba, each with one change, and read
-on the flow's own final timing, where r14 read 0.80 ns on the worst recovery check of the ``clk_ck`` reset:
+Three more layouts were built with ``make final`` from clean checkouts of 409f68e (r14b, r14c) and fda5fba (r14d),
+whose layout inputs equal 691f833's, each with one change. They were read on the flow's own final timing, where r14
+read 0.80 ns on the worst recovery check of the ``clk_ck`` reset:
 
 .. list-table::
    :header-rows: 1
