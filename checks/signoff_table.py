@@ -50,34 +50,31 @@ def read_corner(path):
     return corner
 
 
-def liberty_cell(text, cell):
-    match = re.search(r"\bcell\s*\(\s*\"?" + re.escape(cell) + r"\"?\s*\)\s*\{", text)
-    if not match:
-        return None
+def braced(text, start):
+    # the text between the brace at start and its closing brace
     depth = 0
-    for position in range(match.end() - 1, len(text)):
+    for position in range(start, len(text)):
         if text[position] == "{":
             depth += 1
         elif text[position] == "}":
             depth -= 1
             if depth == 0:
-                return text[match.end():position]
+                return text[start + 1:position]
     return None
+
+
+def liberty_cell(text, cell):
+    match = re.search(r"\bcell\s*\(\s*\"?" + re.escape(cell) + r"\"?\s*\)\s*\{", text)
+    return braced(text, match.end() - 1) if match else None
 
 
 def groups(text, kind):
     # the bodies of the groups of one kind, nested groups included
     found = []
     for match in re.finditer(r"\b" + kind + r"\s*\(([^)]*)\)\s*\{", text):
-        depth = 0
-        for position in range(match.end() - 1, len(text)):
-            if text[position] == "{":
-                depth += 1
-            elif text[position] == "}":
-                depth -= 1
-                if depth == 0:
-                    found.append((match.group(1).strip().strip('"'), text[match.end():position]))
-                    break
+        body = braced(text, match.end() - 1)
+        if body is not None:
+            found.append((match.group(1).strip().strip('"'), body))
     return found
 
 
