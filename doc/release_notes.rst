@@ -36,8 +36,8 @@ For the test team
 Still open
 ~~~~~~~~~~
 
-- ``make correlation`` fails on two setup items against its 20 ps aim (52 and 43 ps in run r09, the flow
-  pessimistic), from the two extraction engines.
+- ``make correlation`` fails on one setup item against its 20 ps aim (shift at the slow corner, 48 ps with the flow
+  pessimistic, on the layout of run r15; two items in run r09), from the two extraction engines.
 - Two control mutants of the sign-off draw survive (:doc:`verification`, Mutants).
 - The kit's extra DRC rules are not run, and every fast-corner figure rests on the SRAM's view at -55 C.
 - The trial top has no clock tree and no cells of its own, and its LVS was not run. The kit's DRC deck found no
