@@ -178,6 +178,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r14_record` (trials r14a to r14d)
+     - 2026-12-21
+     - working tree and clean checkouts of 409f68e and fda5fba, one change each
+     - final stage, flow timing only, not signed off: the recovery loss follows the long-net step; none kept
+     - 0.33 to 0.83 before the ECO rounds
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`r15_release`
      - 2026-12-21
      - 691f833, clean checkout, ``--release``, release 1.1
