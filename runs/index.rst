@@ -185,9 +185,9 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0.33 to 0.83 before the ECO rounds
      - not recorded
      - not recorded
-     - 0
-     - 0
-     - 60% of the core
+     - not recorded
+     - not recorded
+     - not recorded
    * - :doc:`r15_release`
      - 2026-12-21
      - 691f833, clean checkout, ``--release``, release 1.1
