@@ -112,8 +112,10 @@ clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins abo
      - 0.050, 1.200 ns
      - none
 
-Every path between pclk and the clk_ck family passes a two-stage synchroniser or is qualified by one, and has a maximum
-delay of one clk_ck period (5.714 ns) in place of a single-cycle check.
+Every path between pclk and the clk_ck family passes a two-stage synchroniser or is qualified by one, and has a
+maximum delay of one clk_ck period (5.714 ns) in place of a single-cycle check. Release 1.2 adds the ADDRESS_ERROR
+bits, which cross from clk_q to pclk. Their bound is the same 5.714 ns with no hold check, and it stands in a
+constraints file of the ECO's own, because the release 1.1 constraints bound only clk_ck and pclk against each other.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,9 @@ delay of one clk_ck period (5.714 ns) in place of a single-cycle check.
      - synchroniser
    * - ``init_done``, ``phase_error`` (clk_ck)
      - ``u_apb.u_sync_init_done``, ``u_apb.u_sync_phase_error`` (pclk)
+     - synchroniser
+   * - ``u_portN.address_error`` (clk_q, release 1.2)
+     - four spare flip-flop pairs on pclk, ``u_apb.g_sync_address_error[N].u_sync`` in the RTL
      - synchroniser
    * - ``presetn`` (port)
      - ``u_clocks.u_sync_p`` (pclk)
@@ -208,9 +213,10 @@ until initialisation completes. Write bursts already issued finish on the DFI, a
 ``rst_drain_ck_n`` asserts. Read capture ignores ``dfi_rddata_valid`` until initialisation completes. DRAM contents are
 lost.
 
-The clk_ck copy of the configuration returns to the register reset values, ENABLE included, and PHASE_ERROR is cleared.
-The APB registers keep their values. After release the controller waits for ``dfi_init_complete`` and for a commit with
-ENABLE set, and then runs the DDR2 initialisation sequence again. A commit whose load falls into the reset has no
+The clk_ck copy of the configuration returns to the register reset values, ENABLE included, and PHASE_ERROR is
+cleared. The ADDRESS_ERROR bits are cleared when ``rst_q_n`` asserts and read 0 from the third pclk edge after that.
+The APB registers keep their values. After release the controller waits for ``dfi_init_complete`` and for a commit
+with ENABLE set, and then runs the DDR2 initialisation sequence again. A commit whose load falls into the reset has no
 effect, and one that loaded before it is undone, so software commits again after every ``rst_n``.
 
 ``presetn`` alone
@@ -218,9 +224,10 @@ effect, and one that loaded before it is undone, so software commits again after
 
 The APB registers return to their reset values and ``apb_pready`` is low from the moment ``presetn`` falls until one
 pclk cycle after ``rst_p_n`` releases. The clk_ck copy of the configuration is not touched, so traffic continues
-unchanged. A commit in progress ends in one of two ways, as described under the commit handshake, and the configuration
-copy never holds a mix of old and new fields. STATUS reads 0 in both bits until the synchronisers have refilled, two
-pclk cycles after release.
+unchanged. A commit in progress ends in one of two ways, as described under the commit handshake, and the
+configuration copy never holds a mix of old and new fields. STATUS reads 0 in INIT_DONE, PHASE_ERROR and ADDRESS_ERROR
+until the synchronisers have refilled, two pclk cycles after release. The ADDRESS_ERROR bits themselves are held in
+clk_q and are not cleared (Interface, Registers).
 
 Scan mode
 ~~~~~~~~~

@@ -129,9 +129,17 @@ of core N is ``{N, addr[11]}``.
    * - 25 to 12
      - Row (``row``)
    * - 27 and 26
-     - Ignored, replaced by the port number
+     - Replaced by the port number. A value other than the port number sets the core's ADDRESS_ERROR bit
+       (release 1.2).
 
 A core can therefore reach only its own two banks, and two cores never share a bank, a row or an address.
+
+A request whose bits 27 and 26 differ from its port number points outside the core's own memory, for example through a
+stray pointer. From release 1.2 it is served exactly as before, in the core's own bank at the aliased row and column,
+with the same order and latency bound, and it also sets the sticky bit ADDRESS_ERROR[N] of core N in STATUS, so that
+software can see the fault instead of finding its own data overwritten. The bit is set on the clk_q edge that takes the
+request (``valid`` and ``ready`` both high) and is cleared only by ``rst_n``. It is not cleared by a read, a write or
+``presetn``.
 
 DFI
 ---
@@ -324,6 +332,13 @@ read returns the stored value.
      - READ_BUFFER_DEPTH
      -
      - parameter
+   * -
+     -
+     -
+     - 19:16
+     - ADDRESS_ERROR (bit 16 + N for core N, release 1.2)
+     -
+     - 0, by ``rst_n`` only
    * - 0x010
      - TIMING0
      - RW
@@ -448,3 +463,13 @@ All timing fields count ``clk_ck`` cycles. The reset values are the DDR2 values 
 (5.714 ns), rounded up, except T_REFI, which is rounded down: tRCD and tRP 12.5 ns, tRAS 45 ns, tRC 57.5 ns, tRRD
 10 ns, tFAW 50 ns, tWR 15 ns, tWTR and tRTP 7.5 ns, tRFC 197.5 ns and tREFI 7.8 us. The lower end of each range is
 that value, so no programmed value breaks a DDR2 rule. Above 85 C the device needs T_REFI of 682 (3.9 us).
+
+The status bits are synchronised into pclk by two flip-flops each. INIT_DONE and PHASE_ERROR follow their clk_ck
+sources, and ADDRESS_ERROR follows the sticky bits of the ports in clk_q. A STATUS read whose setup cycle begins on the
+third pclk edge after the clk_q edge that set an ADDRESS_ERROR bit, or later, returns the bit set. After ``rst_n``, a
+STATUS read whose setup cycle begins on the third pclk edge after the clk_q edge on which ``rst_q_n`` asserts, or later,
+returns 0 in ADDRESS_ERROR until a new request sets a bit. ``presetn`` alone clears the synchronisers but not the
+sticky bits. While ``rst_p_n`` is low and in the first pclk cycle after it releases, ``apb_pready`` is low, and a
+STATUS read that is stalled there returns 0 in every status bit. A STATUS read whose setup cycle begins on the second
+pclk edge after ``rst_p_n`` releases, or later, returns ADDRESS_ERROR as it was before ``presetn``, together with any
+bit set since.
