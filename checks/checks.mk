@@ -6,13 +6,20 @@ include tools/check_tools.mk
 .PHONY: check-clock-tree check-clock-tree-case check-reset check-reset-case check-scan check-scan-case \
   check-grid check-grid-case signoff-table check-signoff-table-case own-checks own-check-cases scan-lengths \
   correlation check-correlation-case clock-arrival clock-arrival-case data-transition \
-  data-transition-case spare-list-case
+  data-transition-case spare-list-case check-clock-tree-spare-case check-signoff-table-spare-case \
+  check-flow-spare-case
 
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
+# constraints that every mode reads after its own, such as those of a metal-only ECO
+EXTRA_SDC ?=
+mode_sdc = $(strip constraints/$(1).sdc $(EXTRA_SDC))
+comma = ,
+space = $(subst ,, )
 
 # The checks read whatever the flow has left and never start a layout stage. The newest database after the clock
 # tree is used, and the placed one when there is none, on which the clock tree check fails.
@@ -35,7 +42,8 @@ corner_check = test -f $(2) || { echo "FAIL database $(2) missing"; exit 1; }; \
 
 # clock tree: insertion delay and skew, at each corner; database, case, log prefix
 clock_tree_check = status=0; for corner in $(CHECK_CORNERS); do \
-  $(call corner_check,$$corner,$(1),checks/clock_tree_check.tcl,$(2)_$$corner.log,CASE=$(3)); \
+  $(call corner_check,$$corner,$(1),checks/clock_tree_check.tcl,$(2)_$$corner.log,CASE=$(3) \
+    SDC_FILES="$(strip $(SDC_FILES) $(EXTRA_SDC))"); \
   result=$$?; grep -E '^(PASS|FAIL|note|clock tree)' $(2)_$$corner.log; \
   grep -q "^clock tree check ($$corner): 0 failed" $(2)_$$corner.log && [ $$result -eq 0 ] || status=1; \
   done; [ $$status -eq 0 ]
@@ -55,6 +63,14 @@ check-clock-tree-case:
 	grep -q '^FAIL skew_clk_q' $(CHECKS)/clock_tree/case_late_branch_slow.log
 	@echo "clock tree check fails on the placed database and on a late branch"
 
+check-clock-tree-spare-case:
+	@mkdir -p $(CHECKS)/clock_tree
+	! ( $(call clock_tree_check,$(FINAL_DB),$(CHECKS)/clock_tree/case_spare,tests/cases/clock_tree_spare_root.tcl) ) \
+	  > /dev/null
+	grep -q '^FAIL skew_clk_q .* earliest spare_g07_sdfrbpq_1_0/CLK' $(CHECKS)/clock_tree/case_spare_slow.log
+	grep -q '^clock tree check (slow): .* 1 counted' $(CHECKS)/clock_tree/case_spare_slow.log
+	@echo "clock tree check fails on a spare flip-flop clocked from the clk_q root"
+
 # clock arrival at the registers on port paths and at all registers of each clock, a session per mode and corner
 ARRIVAL = $(CHECKS)/clock_arrival
 ARRIVAL_CLOCKS_func = clk_ck clk_h clk_q pclk
@@ -64,8 +80,8 @@ ARRIVAL_MODES = func shift capture
 
 # mode, corner, clocks, database, log and table prefix
 arrival_session = rm -f $(5)_$(1)_$(2).tsv; \
-  $(call corner_check,$(2),$(4),checks/clock_arrival.tcl,$(5)_$(1)_$(2).log,MODE=$(1) SDC_FILES=constraints/$(1).sdc \
-  CLOCKS="$(3)" OUTPUT=$(5)_$(1)_$(2).tsv); \
+  $(call corner_check,$(2),$(4),checks/clock_arrival.tcl,$(5)_$(1)_$(2).log,MODE=$(1) \
+  SDC_FILES="$(call mode_sdc,$(1))" CLOCKS="$(3)" OUTPUT=$(5)_$(1)_$(2).tsv); \
   result=$$?; grep -E '^(PASS|FAIL|clock arrival)' $(5)_$(1)_$(2).log; \
   grep -q "^clock arrival ($(1) $(2)): 0 failed" $(5)_$(1)_$(2).log && [ $$result -eq 0 ]
 
@@ -99,7 +115,7 @@ data-transition:
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(ARRIVAL_MODES); do \
 	  rm -f $(TRANSITION)/$${mode}_$$corner.tsv; \
 	  ( $(call corner_check,$$corner,$(FINAL_DB),checks/data_transition.tcl,$(TRANSITION)/$${mode}_$$corner.log, \
-	    MODE=$$mode SDC_FILES=constraints/$$mode.sdc OUTPUT=$(TRANSITION)/$${mode}_$$corner.tsv) ) || status=1; \
+	    MODE=$$mode SDC_FILES="$(call mode_sdc,$$mode)" OUTPUT=$(TRANSITION)/$${mode}_$$corner.tsv) ) || status=1; \
 	  grep -E '^(FAIL|data transition \()' $(TRANSITION)/$${mode}_$$corner.log; \
 	  test -s $(TRANSITION)/$${mode}_$$corner.tsv || status=1; \
 	done; done; [ $$status -eq 0 ] || exit 1; \
@@ -187,14 +203,17 @@ TABLE = doc/signoff_table.rst
 TABLE_RUN ?= the working tree
 TABLE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . \
   2>/dev/null || echo ' with uncommitted changes')
-MODE_SDC = $(foreach sdc,$(sort $(wildcard constraints/*.sdc)),$(basename $(notdir $(sdc)))=$(sdc))
+MODE_SDC = $(foreach sdc,$(sort $(wildcard constraints/*.sdc)),\
+  $(basename $(notdir $(sdc)))=$(subst $(space),$(comma),$(strip $(sdc) $(EXTRA_SDC))))
 
-# database, table, scratch folder, extra constraints, extra mode arguments
+# database, table, scratch folder, extra constraints, extra mode arguments, case script
 signoff_table = mkdir -p $(CHECKS)/$(3) && \
   { $(call corner_check,slow,$(1),checks/signoff_table.tcl,$(CHECKS)/$(3)/slow.log,OUTPUT=$(CHECKS)/$(3)/slow.tsv \
-    SDC_FILES="$(SDC_FILES) $(4)") || { tail $(CHECKS)/$(3)/slow.log; exit 1; }; } && \
+    SDC_FILES="$(strip $(SDC_FILES) $(EXTRA_SDC) $(4))" CASE=$(strip $(6))) \
+    || { tail $(CHECKS)/$(3)/slow.log; exit 1; }; } && \
   { $(call corner_check,fast,$(1),checks/signoff_table.tcl,$(CHECKS)/$(3)/fast.log,OUTPUT=$(CHECKS)/$(3)/fast.tsv \
-    SDC_FILES="$(SDC_FILES) $(4)") || { tail $(CHECKS)/$(3)/fast.log; exit 1; }; } && \
+    SDC_FILES="$(strip $(SDC_FILES) $(EXTRA_SDC) $(4))" CASE=$(strip $(6))) \
+    || { tail $(CHECKS)/$(3)/fast.log; exit 1; }; } && \
   python3 checks/signoff_table.py --database $(1) --slow $(CHECKS)/$(3)/slow.tsv --fast $(CHECKS)/$(3)/fast.tsv \
     $(addprefix --mode ,$(MODE_SDC) $(5)) --output $(2) --commit "$(TABLE_COMMIT)" --run "$(TABLE_RUN)"
 
@@ -212,12 +231,29 @@ check-signoff-table-case:
 	@echo "sign-off table fails on a negative slack of a register path and of a port path, and on an exception" \
 	  "without a reason"
 
+check-signoff-table-spare-case:
+	@mkdir -p $(CHECKS)/table_spare_case
+	! ( $(call signoff_table,$(FINAL_DB),$(CHECKS)/table_spare_case/signoff_table.rst,table_spare_case,,, \
+	  tests/cases/signoff_table_spare_path.tcl) ) > $(CHECKS)/table_spare_case/run.log 2>&1
+	grep -q '^FAIL negative setup slack .* register path from clk_q to clk_h at slow: .* to spare_g07_sdfrbpq_1_0/D$$' \
+	  $(CHECKS)/table_spare_case/run.log
+	@echo "sign-off table fails on a negative slack into a spare flip-flop in use"
+
+# the flow check on the final database, with one spare flip-flop clocked from a data net
+check-flow-spare-case:
+	@mkdir -p $(CHECKS)/flow
+	@test -f $(FINAL_DB) || { echo "FAIL database $(FINAL_DB) missing"; exit 1; }
+	! CASE=tests/cases/flow_check_spare_clock.tcl SDC_FILES="$(strip $(SDC_FILES) $(EXTRA_SDC))" INPUT_DB=$(FINAL_DB) \
+	  $(check_pnr_command) checks/flow_check.tcl > $(CHECKS)/flow/case_spare_clock.log 2>&1
+	grep -q '^FAIL constrained .*spare_g07_sdfrbpq_1_0/CLK' $(CHECKS)/flow/case_spare_clock.log
+	@echo "flow check fails on a spare flip-flop clocked from a data net"
+
 # the flow's own extraction and timing of the final database, one mode and corner a session, against sign-off's
 # report of the same database
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 CORRELATION = $(CHECKS)/correlation
 correlation_run = $(call corner_check,$$corner,$(FINAL_DB),checks/correlation.tcl,$(CORRELATION)/$(1)_$${mode}_$${corner}.log,\
-  SPEF= SDC_FILES=constraints/$$mode.sdc OUTPUT=$(CORRELATION)/$(1)/$${mode}_$${corner}.tsv $(2))
+  SPEF= SDC_FILES="$(call mode_sdc,$$mode)" OUTPUT=$(CORRELATION)/$(1)/$${mode}_$${corner}.tsv $(2))
 
 correlation:
 	@test -f $(SIGNOFF_REPORT) || { echo "FAIL sign-off report $(SIGNOFF_REPORT) missing"; exit 1; }
@@ -262,5 +298,6 @@ own-checks:
 	done; exit $$status
 
 own-check-cases: check-clock-tree-case check-reset-case check-scan-case check-grid-case check-signoff-table-case \
-  check-liberty-case check-abstract-case clock-arrival-case data-transition-case spare-list-case
+  check-liberty-case check-abstract-case clock-arrival-case data-transition-case spare-list-case \
+  check-clock-tree-spare-case check-signoff-table-spare-case check-flow-spare-case
 	@echo "every check of the project's own fails on its bad input"

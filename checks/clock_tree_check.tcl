@@ -56,13 +56,37 @@ while {[llength $pending]} {
 verdict tree [expr {[dict size $clock_cells] > 0}] \
   "[dict size $clock_cells] clock buffers and inverters, largest fanout $largest_fanout on $widest_net"
 
-# latency of every sink: register and SRAM clock pins, without clock gates and the tied spare flip-flops
+# a clock pin on no net, or on a net that only tie cells drive
+proc tied_clock {pin} {
+  set inst [$::block findInst [get_full_name [$pin instance]]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]]} { return 0 }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { return 0 }
+    incr drivers
+  }
+  return [expr {$drivers > 0}]
+}
+
+# latency of every sink: register and SRAM clock pins, without clock gates and the spare flip-flops whose clock is
+# still tied
 set latency [dict create]
 set sink_latency [dict create]
 set unreached {}
+set spares_left_out 0
+set spares_counted 0
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
-  if {[string match spare_* [get_full_name $inst]]} continue
+  if {[string match spare_* [get_full_name $inst]]} {
+    if {[tied_clock $pin]} {
+      incr spares_left_out
+      continue
+    }
+    incr spares_counted
+  }
   set gate 0
   foreach output [get_pins -of_objects $inst -filter "direction == output"] {
     if {[sta::is_clock $output]} { set gate 1 }
@@ -150,5 +174,6 @@ foreach from $related {
   }
 }
 
-puts "clock tree check ($corner): $failures failed"
+puts "clock tree check ($corner): $failures failed, $spares_left_out spare flip-flops with a tied clock left out,\
+  $spares_counted counted"
 if {$failures} { exit 1 }

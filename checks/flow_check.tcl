@@ -20,21 +20,48 @@ with_output_to_variable setup {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 
-# spare flops have their clock pins tied low, so a warning whose listed pins are all on spare cells is left out
+# a clock pin on no net, or on a net that only tie cells drive
+proc tied_clock {pin} {
+  set inst [$::block findInst [get_full_name [$pin instance]]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]]} { return 0 }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { return 0 }
+    incr drivers
+  }
+  return [expr {$drivers > 0}]
+}
+
+# spare flip-flops whose clock is still tied
+set tied_spares [dict create]
+set spares_counted 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [$pin instance]]
+  if {![string match spare_* $name]} continue
+  if {[tied_clock $pin]} {
+    dict set tied_spares $name 1
+  } else {
+    incr spares_counted
+  }
+}
+
+# A spare flip-flop with a tied clock is unclocked by design, so its pins are left out of the warnings, and a
+# warning that lists no other pin is left out.
 set warnings {}
 set spare_pins 0
 foreach block_text [regexp -all -inline -line {^(?:Warning.*$)(?:\n  \S.*$)*} $setup] {
   set lines [split $block_text \n]
-  set pins [lrange $lines 1 end]
-  set others [lsearch -all -inline -not -glob $pins "  spare_*"]
-  if {[llength $pins] && ![llength $others]} {
-    incr spare_pins [llength $pins]
-    continue
-  }
-  lappend warnings [lindex $lines 0]
+  set pins [lmap line [lrange $lines 1 end] { string trim $line }]
+  set counted [lmap pin $pins { expr {[dict exists $tied_spares [regsub {/[^/]*$} $pin {}]] ? [continue] : $pin} }]
+  incr spare_pins [expr {[llength $pins] - [llength $counted]}]
+  if {[llength $pins] && ![llength $counted]} continue
+  lappend warnings "[lindex $lines 0] [lrange $counted 0 2]"
 }
 verdict constrained [expr {![llength $warnings]}] \
-  [join [concat $warnings [list "$spare_pins spare cell pins left out"]] "; "]
+  [join [concat $warnings [list "$spare_pins pins of tied spare flip-flops left out"]] "; "]
 
 # placement
 set placement_ok [expr {![catch {check_placement -verbose} message]}]
@@ -83,5 +110,6 @@ foreach net {VDD VSS} {
   verdict grid_$net $grid_ok [expr {$grid_ok ? "check_power_grid is clean" : $message}]
 }
 
-puts "flow check: $failures failed"
+puts "flow check: $failures failed, [dict size $tied_spares] spare flip-flops with a tied clock left out,\
+  $spares_counted counted"
 if {$failures} { exit 1 }

@@ -13,6 +13,7 @@ CLASSES = ["register", "port", "scan", "reset"]
 CLASS_NAMES = {"register": "register", "port": "port", "scan": "scan-data", "reset": "reset"}
 SCAN_KEYS = ["cells", "SCD", "SCE", "SCD_timed", "SCE_timed", "SCD_below_margin", "hold_margin", "worst_hold",
              "buffers", "hold_buffers"]
+SPARE_KEYS = ["left_out", "counted"]
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups",
               "set_case_analysis", "set_disable_timing", "create_generated_clock", "set_data_check")
 
@@ -29,7 +30,7 @@ def wrap(lines):
     return wrapped
 
 def read_corner(path):
-    corner = {"paths": {}, "scan": {}}
+    corner = {"paths": {}, "scan": {}, "spares": {}}
     for line in pathlib.Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] in ("parasitics", "sdc", "liberty") and len(fields) == 2:
@@ -39,6 +40,8 @@ def read_corner(path):
             corner["paths"][tuple(fields[1:5])] = fields[5:]
         elif fields[0] == "scan" and len(fields) == 3 and fields[1] in SCAN_KEYS:
             corner["scan"][fields[1]] = fields[2]
+        elif fields[0] == "spares" and len(fields) == 3 and fields[1] in SPARE_KEYS and fields[2].isdigit():
+            corner["spares"][fields[1]] = int(fields[2])
         else:
             raise SystemExit(f"{path}: unparsed line '{line}'")
     for key in ("parasitics", "sdc", "liberty"):
@@ -47,6 +50,9 @@ def read_corner(path):
     missing = [key for key in SCAN_KEYS if key not in corner["scan"]]
     if missing:
         raise SystemExit(f"{path}: no scan figures for {', '.join(missing)}")
+    missing = [key for key in SPARE_KEYS if key not in corner["spares"]]
+    if missing:
+        raise SystemExit(f"{path}: no spare flip-flop counts for {', '.join(missing)}")
     return corner
 
 
@@ -142,7 +148,7 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
-    parser.add_argument("--mode", action="append", required=True, help="MODE=SDC")
+    parser.add_argument("--mode", action="append", required=True, help="MODE=SDC[,SDC...]")
     parser.add_argument("--output", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", required=True)
@@ -151,6 +157,9 @@ def main():
     digest = hashlib.sha256(pathlib.Path(arguments.database).read_bytes()).hexdigest()[:12]
     corners = {"slow": read_corner(arguments.slow), "fast": read_corner(arguments.fast)}
     failures = []
+    spares = corners["slow"]["spares"]
+    if corners["fast"]["spares"] != spares:
+        failures.append("the corners count different spare flip-flops")
 
     # worst path of each class, and the worst of all paths, which must be one of them
     rows = {name: [] for name in CLASSES}
@@ -207,29 +216,40 @@ def main():
             for cell, conditional in check_conditions(corners[corner]["liberty"], scan_cells, pin).items():
                 conditions.setdefault(pin, set()).add(conditional)
 
-    # modes, the one timed here and the others by their clocks
+    # modes, the one timed here and the others by their clocks, each with its own constraints first and then the
+    # files that it reads besides
     timed_sdc = corners["slow"]["sdc"].split()
     if corners["fast"]["sdc"].split() != timed_sdc:
         failures.append("the corners were timed with different constraints")
     listed = []
     untimed = []
     timed_mode = None
-    modes = sorted(arguments.mode, key=lambda entry: entry.split("=", 1)[1] != timed_sdc[0])
+    added = []
+    modes = sorted(arguments.mode, key=lambda entry: entry.split("=", 1)[1].split(",")[0] != timed_sdc[0])
     for entry in modes:
-        mode, sdc = entry.split("=", 1)
-        clocks = sdc_clocks(sdc)
+        mode, files = entry.split("=", 1)
+        sdc, *extra = files.split(",")
+        clocks = [clock for path in [sdc] + extra for clock in sdc_clocks(path)]
         if sdc == timed_sdc[0]:
             timed_mode = mode
+            unread = [path for path in extra if path not in timed_sdc]
+            if unread:
+                failures.append(f"mode {mode} reads {words(unread)}, which the timing did not read")
         elif sdc not in timed_sdc:
             crossing = [clock for clock in clocks if clock in RELATED]
             if crossing:
                 failures.append(f"mode {mode} defines {', '.join(crossing)} and is not timed here")
             untimed.append((mode, clocks))
-        for constraint, reason in exceptions(sdc):
-            if not reason:
-                failures.append(f"{mode}: no written reason for '{constraint}'")
-                reason = "none written"
-            listed.append([mode, f"``{constraint}``", reason])
+        for path in [sdc] + extra:
+            if path != sdc and path not in added:
+                added.append(path)
+            for constraint, reason in exceptions(path):
+                where = "" if path == sdc else f" in {path}"
+                if not reason:
+                    failures.append(f"{mode}: no written reason for '{constraint}'{where}")
+                    reason = "none written"
+                label = mode if path == sdc else f"{mode} ({pathlib.Path(path).name})"
+                listed.append([label, f"``{constraint}``", reason])
     if timed_mode is None:
         failures.append(f"the timed constraints {timed_sdc[0]} belong to no listed mode")
         timed_mode = "func"
@@ -340,6 +360,9 @@ def main():
         "is listed with the comment that gives its reason.",
         "",
     ]
+    if added:
+        lines[-2] += (f" The exceptions of {words(added)}, which the modes read besides their own constraints, are "
+                      "listed under each mode that reads them, with the file name beside the mode.")
     lines += table(["Mode", "Constraint", "Reason"], listed)
     if failures:
         lines += ["", "Failures", "--------", ""]
@@ -348,7 +371,8 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"signoff table: {len(failures)} failed, written to {arguments.output}")
+    print(f"signoff table: {len(failures)} failed, {spares['left_out']} spare flip-flops with a tied clock left out "
+          f"and {spares['counted']} counted, written to {arguments.output}")
     return 1 if failures else 0
 
 

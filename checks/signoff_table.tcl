@@ -9,13 +9,47 @@ if {$corner eq "fast"} {
   set hold_margin $hold_margin_fast
 }
 
-# pin sets, the spare flip-flops left out
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
+
+# a clock pin on no net, or on a net that only tie cells drive
+proc tied_clock {pin} {
+  set inst [$::block findInst [get_full_name [$pin instance]]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]]} { return 0 }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { return 0 }
+    incr drivers
+  }
+  return [expr {$drivers > 0}]
+}
+
+# spare flip-flops whose clock is still tied
+set tied_spares [dict create]
+set spares_counted 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [$pin instance]]
+  if {![string match spare_* $name]} continue
+  if {[tied_clock $pin]} {
+    dict set tied_spares $name 1
+  } else {
+    incr spares_counted
+  }
+}
+puts $table [join [list spares left_out [dict size $tied_spares]] \t]
+puts $table [join [list spares counted $spares_counted] \t]
+
+# pin sets, the tied spare flip-flops left out
 set register_outputs [all_registers -output_pins]
 set capture_pins {}
 set scan_pins {}
 set reset_pins {}
 foreach pin [all_registers -data_pins] {
-  if {[string match spare_* [get_full_name [$pin instance]]]} continue
+  if {[dict exists $tied_spares [get_full_name [$pin instance]]]} continue
   switch [get_property $pin lib_pin_name] {
     SCD - SCE { lappend scan_pins $pin }
     RESET_B { lappend reset_pins $pin }
@@ -159,6 +193,7 @@ puts $table [join [list scan buffers [dict size $scan_only]] \t]
 # hold repair names its buffers holdN
 set repair_buffers [llength [lsearch -all -regexp [dict keys $scan_only] {^hold[0-9]+$}]]
 puts $table [join [list scan hold_buffers $repair_buffers] \t]
+puts "spare flip-flops: [dict size $tied_spares] with a tied clock left out, $spares_counted counted"
 puts "scan-data pins: $counts, worst SCD hold $worst_hold, [dict size $scan_only] buffers feed only scan-data pins,\
   $repair_buffers of them from hold repair"
 close $table
