@@ -465,11 +465,11 @@ All timing fields count ``clk_ck`` cycles. The reset values are the DDR2 values 
 that value, so no programmed value breaks a DDR2 rule. Above 85 C the device needs T_REFI of 682 (3.9 us).
 
 The status bits are synchronised into pclk by two flip-flops each. INIT_DONE and PHASE_ERROR follow their clk_ck
-sources, and ADDRESS_ERROR follows the sticky bits of the ports in clk_q. A STATUS read whose setup cycle begins on the
-third pclk edge after the clk_q edge that set an ADDRESS_ERROR bit, or later, returns the bit set. After ``rst_n``, a
-STATUS read whose setup cycle begins on the third pclk edge after the clk_q edge on which ``rst_q_n`` asserts, or later,
-returns 0 in ADDRESS_ERROR until a new request sets a bit. ``presetn`` alone clears the synchronisers but not the
-sticky bits. While ``rst_p_n`` is low and in the first pclk cycle after it releases, ``apb_pready`` is low, and a
-STATUS read that is stalled there returns 0 in every status bit. A STATUS read whose setup cycle begins on the second
-pclk edge after ``rst_p_n`` releases, or later, returns ADDRESS_ERROR as it was before ``presetn``, together with any
-bit set since.
+sources, and ADDRESS_ERROR follows the sticky bits of the ports in clk_q. A STATUS read whose setup cycle begins on
+the third pclk edge after the clk_q edge that set an ADDRESS_ERROR bit, or later, returns the bit set. After
+``rst_n``, a STATUS read whose setup cycle begins on the third pclk edge after the clk_q edge on which ``rst_q_n``
+asserts, or later, returns 0 in ADDRESS_ERROR until a new request sets a bit. ``presetn`` alone clears the
+synchronisers but not the sticky bits. While ``rst_p_n`` is low and in the first pclk cycle after it releases,
+``apb_pready`` is low. A STATUS read that is stalled there, or whose setup cycle begins on the first pclk edge after
+the release, returns 0 in every status bit. A STATUS read whose setup cycle begins on the second pclk edge after
+``rst_p_n`` releases, or later, returns ADDRESS_ERROR as it was before ``presetn``, together with any bit set since.
