@@ -3,8 +3,8 @@ Design review
 
 The plan was checked before design work by working concrete cases through it, and every case that failed changed the
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
-failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, and DR-14 to DR-19 the faults found
-in the hand-off of release 1.0. Bench runs are those of :doc:`verification`, and results of runs and checks are
+failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, DR-14 to DR-19 the faults found
+in the hand-off of release 1.0, and DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change. Bench runs are those of :doc:`verification`, and results of runs and checks are
 recorded in ``runs/``. Every case has a covering test or run with a recorded result.
 
 .. list-table::
@@ -199,3 +199,46 @@ recorded in ``runs/``. Every case has a covering test or run with a recorded res
      - Hold repair leaves ends above the margin alone, and a delay cell on the scan clock leg of the APB root mux
        balances the pclk registers against the clk_ck family in shift and capture.
      - The hold buffers per stage and round of run r14 (266 in all, :doc:`layout`, Hold margins).
+   * - DR-20
+     - A core that issues an address outside its own two banks (a stray pointer) is served in its own memory at the
+       aliased address, so a write silently overwrites its own data and nothing records it.
+     - high
+     - A sticky ADDRESS_ERROR bit per core in STATUS (bits 19 to 16), set when bits 27 and 26 of a taken request
+       differ from the port number and cleared only by ``rst_n``. The request is served as before.
+     - ``+test=address_error``, the scoreboard on every run, the mutants of the patched RTL, and sign-off of the ECO's
+       configuration in runs r16 to r18.
+   * - DR-21
+     - A functional fix after the masks, made as a new layout from changed RTL and scripts, leaves release 1.1
+       unbuildable and its masks unused.
+     - high
+     - RTL and bench change as patches in ``eco/`` that make applies to a copy. The change is one scripted stage on
+       release 1.1's routed database, with its own sign-off configuration, a frozen table and goals of no cell added,
+       removed, resized or moved.
+     - The frozen check and the four cell goals of sign-off in runs r16 to r18, and the layers changed by stream
+       comparison (``make eco-masks``).
+   * - DR-22
+     - A patch applied to a start database that differs from the released one signs off a base that was never made.
+     - high
+     - The ECO stage compares the full sha256 of the start's ``final.odb`` and ``final.def`` with those of release
+       run r15 and stops on a difference.
+     - ``eco/release_1.1.sha256``, checked at the start of every ECO run (runs r16 and r18).
+   * - DR-23
+     - The release 1.1 constraints bound only clk_ck against pclk, so the new clk_q to pclk crossing would be timed
+       as a one-cycle path between unrelated periods, with hold.
+     - medium
+     - An ECO constraints file read in every mode bounds clk_q to pclk to one clk_ck period without hold, like the
+       status crossings, and the synchronisers are listed as crossings.
+     - The exceptions and crossings checks of the ECO's sign-off, and :doc:`signoff_table` of run r18.
+   * - DR-24
+     - The clock tree check, the sign-off table and the flow check leave out every spare flip-flop by name, so the
+       ECO's new sinks and paths would never be judged.
+     - medium
+     - Only spare flip-flops whose clock is still tied are left out.
+     - The spare cases of ``make own-check-cases``, each with one spare flip-flop in use that must be counted.
+   * - DR-25
+     - A new read-data bit made as a whole new cone would rebuild the existing read mux of ``apb_prdata`` from
+       spares.
+     - low
+     - The D net of each existing read-data register is cut and one a21o adds only the new term, with the STATUS
+       read select built once from release 1.1's own address decode.
+     - Equivalence of the final netlist with the patched RTL's synthesis and with the patched RTL at sign-off.

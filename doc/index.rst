@@ -18,6 +18,7 @@ estimated 31,000 standard cells. Its two modes are ``func`` and ``shift``.
    requests
    floorplan
    layout
+   eco
    models
    verification
    signoff_table

@@ -10,6 +10,9 @@ that exceeds its cycle budget.
 Testbench
 ---------
 
+Release 1.2's bench is release 1.1's with ``eco/tb.patch`` applied, which ``make eco-source`` does in a copy beside the
+patched RTL. This chapter describes the release 1.2 bench, and the sign-off of release 1.2 runs it.
+
 .. list-table::
    :header-rows: 1
 
@@ -115,6 +118,18 @@ Ports
    samples ``rst_n`` low, every ``ready`` and ``rd_valid`` must be low until 2 cycles after the last initialisation
    command. No transfer is counted while ``rst_n`` is low.
 
+Status
+   Each reference also predicts its core's ADDRESS_ERROR bit. The bit is set on the ``clk_q`` edge that takes a
+   request whose bits 27 and 26 differ from the core's number. It is unknown from the edge that first samples
+   ``rst_n`` low until the ``clk_q`` edge on which the ports' reset asserts, and 0 from that edge on. Every STATUS
+   read in every run is judged. A bit that held one value from the second ``pclk`` edge before the read's setup
+   cycle to the start of that cycle must read as that value. A read that ``presetn`` stalls, or that is set up after
+   ``presetn`` falls and before the second ``pclk`` edge after ``rst_p_n`` releases, must read 0 in INIT_DONE,
+   PHASE_ERROR and ADDRESS_ERROR. Every run but ``spacing`` ends with a STATUS read, and ``spacing``, which ends in
+   scan mode, reads STATUS there. Scripted and workload traffic puts the core's own number in address bits 27 and
+   26, and random traffic any value, so ADDRESS_ERROR stays 0 in ``workload``, ``ordering``, ``bank_starve`` and
+   ``spacing`` and is set in the runs with random traffic.
+
 Command timing
    In the ``spacing`` run one bank at a time reads or writes one row and then reads another, with no other traffic.
    The PRECHARGE must be registered on the edge on which the last of these has passed: T_RAS after the ACTIVATE,
@@ -203,16 +218,33 @@ Runs
        registers
      - DR-3, DR-5 in part
      - 93,000
+   * - ``+test=address_error``
+     - Three rounds. The first follows power-up and ``rst_n`` begins the other two. In each round the cores take
+       turns. A write with its beats 48 ``clk_q`` cycles late and a read fill the core's port, so that its first
+       request with wrong bits 27 and 26 waits with ``ready`` low while STATUS is read. That request is a read of
+       the address just written. It is followed by a write and a read with the other two wrong values, in the core's
+       own banks, and all are checked by the reference. A STATUS read set up on the third ``pclk`` edge after the
+       ``clk_q`` edge that takes the request must show that core's bit and the bits set before, and no other. Each
+       round takes the three wrong values in a different order, so every core sets its bit once with each of them.
+       After the first round, with all four bits set, ``presetn`` pulses three times. A STATUS read stalled by the
+       first pulse and one set up on the first ``pclk`` edge after ``rst_p_n`` releases must read 0 in every status
+       bit, and one set up on the second edge must read INIT_DONE and all four ADDRESS_ERROR bits. Before the second
+       and third rounds, a read set up on the third ``pclk`` edge after the ``clk_q`` edge on which the ports' reset
+       asserts must read no ADDRESS_ERROR. The fabric's divider is held through the first of these resets and runs
+       through the second
+     - DR-20
+     - 111,000
 
 Every run but ``random`` and ``ordering`` holds the fabric's divider with ``rst_n`` at power-up, at count 0
-(``workload``, ``limits``), 1 (``rotation``, ``spacing``), 2 (``bank_starve``, ``reset +seed=1``) or 3 (``apb_reset``,
-``reset +seed=2``), and the first reset of each reset run holds it at 1 or 3, so every offset of ``fabric_phase``
-against the release is run (DR-11).
+(``workload``, ``limits``), 1 (``rotation``, ``spacing``), 2 (``bank_starve``, ``reset +seed=1``, ``address_error``)
+or 3 (``apb_reset``, ``reset +seed=2``), and the first reset of each reset run holds it at 1 or 3, so every offset of
+``fabric_phase`` against the release is run (DR-11).
 
 Every run starts with a power-up, a commit with ENABLE set and the full initialisation of 35,002 cycles, which is most
-of its length. Each reset run repeats it four times and ``spacing`` once. The eleven runs simulate 951,000 ``clk_ck``
-cycles. In the sign-off bench check (Verilator 5.046, ``--binary --timing``) they took 18.0 s together, between 0.89 s
-(``bank_starve``) and 3.4 s (``reset +seed=2``).
+of its length. Each reset run repeats it four times, ``address_error`` twice and ``spacing`` once. The twelve runs
+simulate 1,062,000 ``clk_ck`` cycles. In the sign-off bench check of release 1.2 on the working tree (Verilator 5.046,
+``--binary --timing``) they took 22.2 s together, between 0.79 s (``bank_starve``) and 3.9 s (``reset +seed=2``), and
+``address_error`` took 2.1 s.
 
 Read buffer depths
 ------------------
@@ -280,9 +312,19 @@ above except two control mutants, which no check at the ports can catch. The tab
 A second draw (``--seed 2``) left three survivors: the read path's in-flight FIFO is never full with the bench's fixed
 PHY latency of 8, and two registers that become zero within one edge of reset.
 
+On release 1.2 the draw caught 30 of 30 mutants over all modules and 18 of 20 in control logic, with one more in each
+proved equivalent. The two misses are the ones in the table above. The second draw (``--seed 2``) caught 28 of 30 and
+19 of 20, and its three survivors are those of release 1.1's second draw. Each draw took one mutant in the release 1.2
+logic, a synchroniser flip-flop of ADDRESS_ERROR (bit 1 inverted, and bit 0 stuck at 0), and a run caught it. Line and
+branch coverage were 100% (990 lines, 394 branches) in both. Of twelve faults planted by hand in the new logic, eleven
+fail a run. The twelfth, the second synchroniser stage without its reset, changes no output, because the first stage
+clears it before ``rst_p_n`` releases.
+
 Not checked
 -----------
 
+- A STATUS read set up on the first or second ``pclk`` edge after the ``clk_q`` edge that sets or clears an
+  ADDRESS_ERROR bit is not judged in that bit, because the specification leaves it open.
 - The PHY model has one read latency. The DDR2 bus itself (DQS, write latency at the pins, termination values) is not
   modelled, and ODT is checked at the DFI only. With T_RDDATA_EN + 8 at most 23, the read path never has more than 7
   reads in flight, so its full FIFO of 8 is not reached.
