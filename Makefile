@@ -131,7 +131,7 @@ check-gds-case: $(BUILD)/final.def
 # layout alone, as its release did.
 PROJECT_CHECKS ?= eco-own-checks eco-clock-arrival eco-masks
 SIGNOFF_FLAGS ?=
-signoff: eco-gds eco-views
+signoff: eco-source eco-synth eco-gds eco-views
 	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
 

@@ -12,7 +12,18 @@
    "spec": "doc/specification.rst",
 --- a/tb/barataria_dmc_tb.sv
 +++ b/tb/barataria_dmc_tb.sv
-@@ -94,6 +94,7 @@
+@@ -17,7 +17,9 @@
+   int seed;
+   string test;
+ 
+-  logic clk_ck;
++  // set here and not at time 0 in the clock's process, where a random start value of 1 would give a negedge that
++  // counts a cycle before the first edge
++  logic clk_ck = 1'b0;
+   logic clk_ck_stop;
+   logic pclk;
+   logic rst_n;
+@@ -94,6 +96,7 @@
  
    logic in_reset;
    longint reset_edge;
@@ -20,7 +31,7 @@
    longint quiet_from_edge;
    logic dfi_ignore;
    logic watch_enable;
-@@ -302,6 +303,7 @@
+@@ -302,6 +305,7 @@
        .in_reset        (in_reset),
        .quiet_from_edge (quiet_from_edge),
        .reset_edge      (reset_edge),
@@ -28,7 +39,15 @@
        .ready_cycle     (phy_ready_cycle),
        .dfi_ignore      (dfi_ignore),
        .bound_current   (bound_current),
-@@ -392,6 +394,7 @@
+@@ -349,7 +353,6 @@
+     void'($value$plusargs("test=%s", test));
+     void'($urandom(seed));
+     pclk_offset_ns = real'((seed * 7 + test.len() * 3) % 20) + 0.35;
+-    clk_ck = 1'b0;
+     clk_ck_stop = 1'b0;
+     forever begin
+       #(period_ns * 0.5ns);
+@@ -392,6 +395,7 @@
    initial begin
      dfi_ignore_reset = 1'b0;
      reset_edge = 0;
@@ -36,7 +55,7 @@
      quiet_from_edge = 64'd1 << 40;
      last_q_edge = 0;
      high_since = 0;
-@@ -400,15 +403,18 @@
+@@ -400,15 +404,18 @@
    always @(posedge clk_q)
      last_q_edge = cycle + 1;
  
@@ -59,7 +78,7 @@
      end
      if (rst_n)
        dfi_ignore_reset = 1'b0;
-@@ -524,6 +530,94 @@
+@@ -524,6 +531,94 @@
      if (!presetn && !scan_mode && watch_enable && apb_pready !== 1'b0)
        fail("apb_pready high while presetn is low");
  
@@ -154,7 +173,7 @@
    // early stop and watchdog; +keep_going runs on after a failure, for diagnosis
    initial begin
      failures = 0;
-@@ -749,6 +843,11 @@
+@@ -749,6 +844,11 @@
    endtask
  
    task automatic finish_test();
@@ -166,7 +185,7 @@
      report_core(0, gen_reference[0].u_reference.reads_done, gen_reference[0].u_reference.writes_done,
                  gen_reference[0].u_reference.reads_checked, gen_reference[0].u_reference.writes_checked,
                  gen_reference[0].u_reference.worst_read, gen_reference[0].u_reference.worst_write,
-@@ -783,6 +882,7 @@
+@@ -783,6 +883,7 @@
        "apb_reset": return 3;
        "reset": return seed % 2 == 1 ? 2 : 3;
        "spacing": return 1;
@@ -174,7 +193,7 @@
        default: return 0;
      endcase
    endfunction
-@@ -868,6 +968,7 @@
+@@ -868,6 +969,7 @@
        "reset": watchdog_cycles = 230000;
        "spacing": watchdog_cycles = 120000;
        "limits": watchdog_cycles = 100000;
@@ -182,7 +201,7 @@
        default: watchdog_cycles = 80000;
      endcase
      power_up(power_up_config(), seed % 4, test != "random" && test != "ordering", power_up_offset());
-@@ -881,6 +982,7 @@
+@@ -881,6 +983,7 @@
        "apb_reset": test_apb_reset();
        "limits": test_limits();
        "spacing": test_spacing();
@@ -190,7 +209,7 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_test();
-@@ -943,9 +1045,9 @@
+@@ -943,9 +1046,9 @@
          logic bank;
          logic [27:0] address [3];
          bank = 1'($urandom_range(1));
@@ -203,7 +222,7 @@
          traffic[core].mode = MODE_SCRIPT;
          for (int i = 0; i < 13; i++)
            push(core, steps[i][0] != 0, address[steps[i][1]], 4'(round + i), random_burst(),
-@@ -963,11 +1065,11 @@
+@@ -963,11 +1066,11 @@
        traffic[core].mode = MODE_SCRIPT;
        for (int i = 0; i < 320; i++) begin
          if (i == 100)
@@ -218,7 +237,7 @@
        end
      end
      wait_idle(30000);
-@@ -1073,8 +1175,8 @@
+@@ -1073,8 +1176,8 @@
      for (int core = 0; core < 4; core++) begin
        logic [27:0] a;
        logic [27:0] b;
@@ -229,7 +248,7 @@
        traffic[core].mode = MODE_SCRIPT;
        push(core, 1'b0, b, 4'd1, '0, '0, 0, 0, 0);
        push(core, 1'b1, a, 4'd2, random_burst(), 16'($urandom), 0, 0, 0);
-@@ -1096,7 +1198,7 @@
+@@ -1096,7 +1199,7 @@
        traffic[core].mode = MODE_SCRIPT;
        traffic[core].rd_ready_percent = 0;
        for (int i = 0; i < count; i++)
@@ -238,7 +257,7 @@
      end
      wait_cycles(1500);
      for (int core = 0; core < 4; core++)
-@@ -1271,9 +1373,9 @@
+@@ -1271,9 +1374,9 @@
      // core 0 fills bank 0 with row-missing writes and reads them back; core 1 holds rd_ready low
      traffic[0].mode = MODE_SCRIPT;
      for (int i = 0; i < 48; i++)
@@ -250,7 +269,7 @@
      random_traffic(1);
      traffic[1].write_percent = 0;
      traffic[1].rd_ready_percent = 0;
-@@ -1411,8 +1513,8 @@
+@@ -1411,8 +1514,8 @@
      first = dfi_log.size();
      name = write_first ? "WRITE" : "READ";
      traffic[core].mode = MODE_SCRIPT;
@@ -261,7 +280,7 @@
      wait_idle(4000);
      judged = 1'b0;
      for (int i = first; i < dfi_log.size(); i++)
-@@ -1505,7 +1607,7 @@
+@@ -1505,7 +1608,7 @@
      traffic[core].mode = MODE_SCRIPT;
      traffic[core].rd_ready_percent = 0;
      for (int i = 0; i < count; i++)
@@ -270,7 +289,7 @@
      wait_cycles(600);
      mark = dfi_log.size();
      traffic[core].rd_ready_percent = 100;
-@@ -1538,12 +1640,12 @@
+@@ -1538,12 +1641,12 @@
      first = dfi_log.size();
      traffic[reader].mode = MODE_SCRIPT;
      traffic[writer].mode = MODE_SCRIPT;
@@ -287,7 +306,7 @@
      wait_idle(4000);
      judged = 1'b0;
      write = find_command(first, COMMAND_WRITE, 2 * writer + 1);
-@@ -1573,7 +1675,7 @@
+@@ -1573,7 +1676,7 @@
      c.t_rcd = 15;
      configure(c);
      traffic[3].mode = MODE_SCRIPT;
@@ -296,7 +315,7 @@
      forever begin
        @(posedge clk_ck);
        #0.5ns;
-@@ -1674,6 +1776,147 @@
+@@ -1674,6 +1777,147 @@
      clk_ck_stop = 1'b0;
    endtask
  
