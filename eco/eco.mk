@@ -8,7 +8,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_SDC = eco/address_error.sdc
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-signoff-ci eco-clock-arrival eco-masks eco-picture
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-signoff-ci eco-clock-arrival eco-masks eco-picture eco-trial-top
 
 # The own checks run in a make of their own with BUILD set to the ECO's folder, which needs none of the rules below.
 ifneq ($(BUILD),$(ECO_BUILD))
@@ -32,10 +32,10 @@ eco-source: $(ECO_SOURCE)/design.json
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
 
 # synthesis of the patched RTL, which equivalence compares the final netlist with
-$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/source.sum $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(ECO_BUILD)/synth.sum: eco/rtl.patch $(RTL) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH))
 
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum $(ECO_SOURCE)/design.json
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum | $(ECO_SOURCE)/design.json
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -rf $(ECO_BUILD)/synth_stages
 	RTL_FILES="$(ECO_RTL)" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) OUTPUT=$@.part STAGES=$(ECO_BUILD)/synth_stages \
@@ -196,6 +196,10 @@ eco-own-checks: $(ECO_REPORTS)/scan_chains.rpt
 # sources, bench and mutants of the patched copy, as CI runs them
 eco-signoff-ci: $(ECO_SOURCE)/design.json
 	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants -j 4 --out build/signoff/eco_ci
+
+# the ECO's views at the trial top
+eco-trial-top:
+	$(MAKE) --no-print-directory trial-top VIEWS=$(ECO_VIEWS) VIEW_DB=$(ECO_VIEW_DB) TRIAL=build/trial_top_eco
 
 # layout picture of the ECO, for the README: make eco-picture PICTURE=doc/layout.png
 eco-picture: PICTURE ?= $(ECO_BUILD)/layout.png

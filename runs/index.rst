@@ -198,6 +198,17 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r16_eco`
+     - 2026-12-21
+     - working tree between da92ecb and b1ec30c, four ECO stages on release 1.1's database
+     - ECO stage and sign-off without the bench: logic, timing, layout and decks passed on the third, slack on the
+       fourth
+     - 0.818
+     - 0.000
+     - 0.052
+     - not global-routed again
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-21
      - r01 to r15, no new run
@@ -229,4 +240,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r13_development
    r14_record
    r15_release
+   r16_eco
    closure
