@@ -104,7 +104,7 @@ loads.
 
 The detailed router also moved 16 nets beyond the patch, among them the pclk net ``clknet_0__00729_`` and one clk_h
 leaf, to clear spacing with the new wires near them: its first pass left 28 violations, which the second cleared.
-Sign-off counts 120 nets rerouted.
+Sign-off counts 121 nets rerouted, and a goal of its configuration holds that figure.
 
 Constraints
 -----------

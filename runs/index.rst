@@ -209,6 +209,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - not global-routed again
      - 0
      - 60% of the core
+   * - :doc:`r17_record`
+     - 2026-12-21
+     - 28be054, working tree, ``--record``, ECO configuration
+     - whole sign-off: SIGNOFF PASS; own checks: all passed
+     - 0.818
+     - 0.000
+     - 0.052
+     - not global-routed again
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-21
      - r01 to r15, no new run
@@ -241,4 +251,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r14_record
    r15_release
    r16_eco
+   r17_record
    closure

@@ -15,3 +15,19 @@ barataria_dmc,setup_slack_ns,0.818325
 barataria_dmc,synth_cells,24578
 barataria_dmc,timed_endpoints,53966
 barataria_dmc,wire_length_um,3.00398e+06
+barataria_dmc_eco,bench_bursts_per_kcycle,215
+barataria_dmc_eco,bench_workload_end_ns,334803
+barataria_dmc_eco,bench_workload_start_ns,220523
+barataria_dmc_eco,cell_area_um2,766506
+barataria_dmc_eco,core_area_um2,2.86305e+06
+barataria_dmc_eco,die_area_um2,3.15409e+06
+barataria_dmc_eco,excepted_endpoints,210
+barataria_dmc_eco,exceptions,14
+barataria_dmc_eco,hold_slack_ns,0.052446
+barataria_dmc_eco,max_delays_ns,15.714
+barataria_dmc_eco,period_ns,5.714
+barataria_dmc_eco,power_mw,30.3614
+barataria_dmc_eco,setup_slack_ns,0.817854
+barataria_dmc_eco,synth_cells,24740
+barataria_dmc_eco,timed_endpoints,54014
+barataria_dmc_eco,wire_length_um,3.01773e+06

@@ -138,3 +138,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the 105 nets whose pins the ECO changed, 44 of them new, and 16 neighbours that the router moved to clear spacing
+# with the new wires, among them one pclk and one clk_h net (run r16)
+[[goal]]
+figure = "nets_rerouted"
+max = 121
