@@ -8,10 +8,15 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_SDC = eco/address_error.sdc
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-signoff-ci eco-clock-arrival eco-masks eco-picture eco-trial-top
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-signoff-ci eco-clock-arrival eco-masks eco-picture eco-trial-top \
+  eco-own-check-cases
 
-# The own checks run in a make of their own with BUILD set to the ECO's folder, which needs none of the rules below.
+ECO_VIEWS = $(ECO_BUILD)/views
+
+# The own checks and their cases run in a make of their own with BUILD or VIEWS set to the ECO's folders, which needs
+# none of the rules below.
 ifneq ($(BUILD),$(ECO_BUILD))
+ifneq ($(VIEWS),$(ECO_VIEWS))
 
 # patched copy of the RTL, the bench and the design description, whose paths then point into the copy
 $(ECO_BUILD)/source.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) design.json FORCE
@@ -101,8 +106,7 @@ eco-clock-arrival:
 	  echo "$$corner corner"; column -t $(ECO_REPORTS)/spare_clock_arrival_$$corner.tsv; \
 	done
 
-# hand-off views of the ECO's layout, written as release 1.1's are, with the ECO's constraints in func
-ECO_VIEWS = $(ECO_BUILD)/views
+# hand-off views of the ECO's layout, written as release 1.1's are, with the ECO's constraints in every mode
 ECO_VIEW_DB = $(ECO_BUILD)/final.odb
 ECO_VIEW_INPUTS = $(ECO_VIEW_DB) flow/views.tcl $(VIEW_SETUP) constraints/func.sdc $(ECO_SDC)
 eco_view_name = $(ECO_VIEWS)/$(DESIGN)_$(1)_$(call corner_name,$(2))
@@ -193,6 +197,10 @@ eco-own-checks: $(ECO_REPORTS)/scan_chains.rpt
 	  CHECKS=$(ECO_CHECKS) EXTRA_SDC=$(ECO_SDC) RTL="$(ECO_RTL)" SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics \
 	  SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json TABLE_RUN="$(TABLE_RUN)"
 
+# the own checks' bad inputs, with the ECO's views where a case reads views
+eco-own-check-cases:
+	$(MAKE) --no-print-directory own-check-cases VIEWS=$(ECO_VIEWS) VIEW_DB=$(ECO_VIEW_DB)
+
 # sources, bench and mutants of the patched copy, as CI runs them
 eco-signoff-ci: $(ECO_SOURCE)/design.json
 	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants -j 4 --out build/signoff/eco_ci
@@ -211,4 +219,5 @@ eco-picture: $(ECO_BUILD)/final.def eco/picture.tcl flow/floorplan_picture.tcl f
 	  || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
 	test -s $(PICTURE)
 
+endif
 endif

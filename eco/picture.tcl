@@ -10,7 +10,7 @@ proc save_image {args} {
     set joined 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_g*_low_* [$net getName]]} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_g*_low_* [$net getName]]} continue
       set joined 1
       if {[$iterm isOutputSignal]} {
         gui::selection_add_net [$net getName]
@@ -24,9 +24,10 @@ proc save_image {args} {
   if {!$used} {
     error "no spare cell is in use in $::env(DEF)"
   }
-  set die [$::block getDieArea]
-  add_label -position "0 [expr {[ord::dbu_to_microns [$die yMax]] + 92}]" -anchor "left center" -color $color \
-    -size 11 "\u25cf $used spare cells used by the release 1.2 ECO, their nets highlighted"
+  # beside the spare groups' entry, the last row of the legend
+  set frame_width [expr {[ord::dbu_to_microns [[$::block getDieArea] xMax]] + 400}]
+  add_label -position "[expr {-200 + $frame_width * 0.26}] [expr {-$frame_width * (0.043 + 0.0175 * 3)}]" \
+    -anchor "left center" -color $color -size 11 "\u25cf $used spare cells used by release 1.2, nets highlighted"
   save_layout_image {*}$args
 }
 
