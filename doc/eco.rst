@@ -112,3 +112,17 @@ Constraints
 ``eco/address_error.sdc`` bounds clk_q to pclk to one clk_ck period without a hold check, like the status crossings
 of release 1.1, which bound only clk_ck against pclk. It is read in every mode and acts only in func, since shift and
 capture run every flip-flop on scan_clk.
+
+Results
+-------
+
+Every part of the patch was made from spares within reach of its nets, and no part needed a change of the base
+layers. The release run r18 rebuilt release 1.1's layout, checked its sha256, applied the stage and signed it off
+with the release bars: setup and hold in every mode and corner are within 1 ps of release 1.1's, the worst paths are
+release 1.1's, and no ECO path is among the worst. The new nets met the 1.1 ns transition limit with the repeaters
+above. The global router found no antenna violation on the new nets in that stage; in a development stage it found
+one and mended it by a layer change, since no spare diode exists (run r16).
+
+A per-layer comparison of release 1.1's and release 1.2's streams (``make eco-masks``) finds every cell placement
+equal, so every layer inside the cells is unchanged, and wiring changes on Metal1 to Metal5 and Via1 to Via4 only.
+The fix therefore needs those nine masks. TopVia1, TopMetal1 and TopMetal2 are unchanged.

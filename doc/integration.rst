@@ -9,9 +9,11 @@ balance the PHY and the fabric to the block's insertion delay.
 Hand-off views
 --------------
 
-Every view is made from the final database of one run. ``make gds`` writes the layout
-``build/barataria_dmc/final.gds``, and ``make views`` writes the files below into ``build/barataria_dmc/views``. The
-delivered views were made by the release run r15 from commit 691f833 (run record r15).
+Every view is made from the final database of one run. Release 1.2 is the metal-only ECO of release 1.1's layout
+(:doc:`eco`). ``make eco-gds`` writes its layout ``build/barataria_dmc_eco/final.gds``, and ``make eco-views`` writes
+the files below into ``build/barataria_dmc_eco/views``, as ``make views`` does for release 1.1 in
+``build/barataria_dmc/views``. The delivered views of release 1.2 were made by the release run r18 from commit 2f173c1
+(run record r18).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,8 @@ delivered views were made by the release run r15 from commit 691f833 (run record
        every port budget
    * - Mode SDC
      - ``func.sdc``, ``shift.sdc`` and ``capture.sdc``
-     - Each mode's constraints without their ``set_driving_cell`` lines, as the Liberty sessions read them
+     - Each mode's constraints followed by the ECO's ``eco/address_error.sdc``, without their ``set_driving_cell``
+       lines, as the Liberty sessions read them
    * - Netlist
      - ``barataria_dmc.v``
      - Routed Verilog netlist with the scan chains stitched, equal to ``final.v``
@@ -45,7 +48,7 @@ delivered views were made by the release run r15 from commit 691f833 (run record
      - One line per signal pin with its edge, layer and position (Pin order)
    * - Spare cells
      - ``barataria_dmc.spares``
-     - One line per spare cell with its master, group, position, orientation and tie net (Spare cells)
+     - One line per spare cell with its master, group, position, state (used by the ECO, spare, or tie) and nets
    * - SPEF
      - ``barataria_dmc_slow.spef`` and ``barataria_dmc_fast.spef``
      - Parasitics of the routed block extracted with the kit's rules, with the capacitance scaled by 1.12 for the slow
@@ -54,8 +57,10 @@ delivered views were made by the release run r15 from commit 691f833 (run record
 Each Liberty view is written in a session with one corner loaded, on the SPEF of its corner and from the mode's SDC
 without ``set_driving_cell``, because the top's own cells drive the block's inputs. The reference registers of the
 port budgets are chosen at each corner's mean clock arrival and differ between the corners, so a top uses each view
-with the resolved SDC of the same mode and corner. The mode files in ``constraints/`` give the reason for every
-exception.
+with the resolved SDC of the same mode and corner. The mode files in ``constraints/`` and ``eco/address_error.sdc``
+give the reason for every exception. Release 1.2 adds one, in func: clk_q to pclk is bounded to 5.714 ns without a
+hold check, because the ADDRESS_ERROR bits cross through synchronisers. A top that times the block flat must read that
+file after each mode's constraints.
 
 The Liberty views leave the clock-to-output delays without on-chip derate, while their setup and hold constraints
 already hold the derated paths inside the block. A top that times the block from the views must therefore apply the
@@ -75,12 +80,17 @@ Trial top
 from its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every
 signal pin to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at
 both corners, on the top's extracted wires and with the registers of the top clocked at the block's mean clock
-arrival. The results on the views of run r14, whose layout release 1.1 is, are in its run record (Trial top), and
-``make trial-top-drc`` found no marker of the kit's DRC deck in the trial's merged layout. Twenty-eight input bits of
-the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no register
-field uses, and ``coreN_req_addr[3:0]`` and ``[27:26]``, the byte within a burst and the address bits above the
-device. The trial leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage drop, the
-typical corner and the mirrored orientations of the block untried.
+arrival. ``make eco-trial-top`` does the same with release 1.2's views. The results on those views are in the record
+of run r18 (Trial top). On release 1.1's views (run r14) ``make trial-top-drc`` also found no marker of the kit's DRC
+deck in the trial's merged layout. It was not run again for release 1.2, whose outline and pins are release 1.1's and
+whose LEF differs only in a few obstruction rectangles near the new wires and in the antenna figures of the eight
+``coreN_req_addr[27:26]`` pins. Those pins now reach gates, and the block's own wires give one of them a cumulative
+antenna ratio of 190 on Metal4 against the rule's 200, so the top must put an antenna diode beside each of them.
+Twenty input bits of the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``,
+which no register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst. Release 1.2 gives
+``coreN_req_addr[27:26]`` setup and hold arcs against clk_q, since they now set ADDRESS_ERROR. The trial leaves LVS of
+the top, a clock tree at the top, the top's cells on the ports, voltage drop, the typical corner and the mirrored
+orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,7 +126,7 @@ between its early and late arrival with the constraints' derates, as the constra
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of the release run r15, timed on
+The table gives the mean and, in parentheses, the range in ns on the final database of the release run r18, timed on
 sign-off's SPEF of each corner.
 
 .. list-table::
@@ -132,8 +142,8 @@ sign-off's SPEF of each corner.
    * - clk_ck
      - func
      - 128 of 6,299
-     - 2.008 (1.975 to 2.065)
-     - 1.995 (1.941 to 2.080)
+     - 2.008 (1.976 to 2.067)
+     - 1.996 (1.941 to 2.080)
      - 0.834 (0.820 to 0.853)
      - 0.836 (0.818 to 0.886)
    * - clk_h
@@ -145,32 +155,32 @@ sign-off's SPEF of each corner.
      - 0.851 (0.736 to 0.873)
    * - clk_q
      - func
-     - 876 of 925
-     - 2.013 (1.980 to 2.055)
-     - 2.013 (1.980 to 2.055)
-     - 0.845 (0.825 to 0.893)
-     - 0.846 (0.825 to 0.893)
+     - 880 of 929
+     - 2.014 (1.980 to 2.055)
+     - 2.014 (1.980 to 2.055)
+     - 0.846 (0.825 to 0.900)
+     - 0.846 (0.825 to 0.900)
    * - pclk
      - func
-     - 223 of 229
-     - 0.829 (0.824 to 0.834)
-     - 0.829 (0.824 to 0.834)
-     - 0.344 (0.340 to 0.349)
-     - 0.344 (0.340 to 0.349)
+     - 223 of 237
+     - 0.830 (0.825 to 0.863)
+     - 0.839 (0.825 to 1.179)
+     - 0.345 (0.342 to 0.357)
+     - 0.348 (0.342 to 0.480)
    * - scan_clk
      - shift
-     - 1,232 of 8,169
-     - 2.456 (2.394 to 2.572)
-     - 2.422 (2.141 to 2.572)
-     - 0.962 (0.933 to 1.007)
-     - 0.953 (0.849 to 1.007)
+     - 1,236 of 8,181
+     - 2.457 (2.394 to 2.601)
+     - 2.423 (2.141 to 2.918)
+     - 0.963 (0.933 to 1.013)
+     - 0.953 (0.849 to 1.121)
    * - scan_clk
      - capture
-     - 1,232 of 8,169
-     - 2.456 (2.394 to 2.572)
-     - 2.422 (2.141 to 2.572)
-     - 0.962 (0.933 to 1.007)
-     - 0.953 (0.849 to 1.007)
+     - 1,236 of 8,181
+     - 2.457 (2.394 to 2.601)
+     - 2.423 (2.141 to 2.918)
+     - 0.963 (0.933 to 1.013)
+     - 0.953 (0.849 to 1.121)
 
 The sinks of ``clk_h`` include the 20 SRAM clock pins, which are its earliest. No functional port is timed against
 ``clk_h``, and its seven registers on port paths are chain heads that ``scan_in`` reaches in ``func``. In ``shift``

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a sticky ADDRESS_ERROR bit per core to STATUS, as a metal-only change of release 1.1's layout made
+from its spare cells. No cell is added, removed, moved or resized, and the ports, pins, outline and power grid are
+release 1.1's. It was built and signed off by the release run r18 from commit 2f173c1 (run record r18). Releases 1.1
+and 1.0 stay buildable from their commits 691f833 and ff8946f.
+
+For software
+~~~~~~~~~~~~
+
+- STATUS (0x008) bits 19 to 16 are ADDRESS_ERROR, bit 16 + N for core N, read-only. A bit is set when core N's
+  request is taken with address bits 27 and 26 other than N, and it stays set until ``rst_n``. A read, a write and
+  ``presetn`` leave it alone. The request itself is still served in the core's own bank at the aliased address, as
+  in release 1.1 (:doc:`interface`, Address mapping and Registers).
+- A STATUS read set up on the third pclk edge after the request was taken, or later, shows the bit. Right after
+  ``presetn`` alone, reads stalled by ``apb_pready`` and the read set up on the first pclk edge after ``rst_p_n``
+  releases return 0 in every status bit, and later reads return the held bits.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``coreN_req_addr[27:26]`` now have loads, so the Liberty views give them setup and hold arcs against clk_q. The 20
+  input bits without load are ``apb_pwdata[31:28]`` and ``coreN_req_addr[3:0]``.
+- Every mode's SDC gains ``eco/address_error.sdc``, which bounds clk_q to pclk to 5.714 ns without a hold check in
+  func and does nothing in shift and capture. The views' SDC and the sign-off table carry it.
+- The pin order and the outline are release 1.1's. The LEF differs only in a few obstruction rectangles and in the
+  antenna figures of the eight ``coreN_req_addr[27:26]`` pins, which now reach gates. One of them reaches a
+  cumulative ratio of 190 of the rule's 200 inside the block, so the top puts an antenna diode beside each of them.
+- The GDS differs from release 1.1's on Metal1 to Metal5 and Via1 to Via4 only, so the fix needs those nine masks
+  (:doc:`eco`).
+- ``barataria_dmc.spares`` marks each spare cell as used, spare or tie: 44 are used and 376 remain, among them 30
+  flip-flops.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- The 12 new flip-flops (the sticky bits and their synchronisers) are spare scan flip-flops outside every chain, with
+  their scan inputs tied low. The chains are release 1.1's. Scan capture cannot set or observe these flip-flops, so
+  stuck-at faults in the new logic are not covered by the scan patterns and need a functional test: a request with
+  wrong address bits and a STATUS read, as ``+test=address_error`` does.
+
+Still open
+~~~~~~~~~~
+
+- The open items of release 1.1 below stand.
+- The detailed router moved 16 nets beyond the patch, among them a pclk and a clk_h net, to clear spacing; sign-off
+  counts 121 nets rerouted (:doc:`eco`, Routing).
+
 Release 1.1
 -----------
 

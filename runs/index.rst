@@ -219,6 +219,17 @@ capacity after global routing that have no free track. DRC counts the router's m
      - not global-routed again
      - 0
      - 60% of the core
+   * - :doc:`r18_release`
+     - 2026-12-21
+     - 2f173c1, clean checkout, ``--release``, release 1.2
+     - whole sign-off of the ECO configuration and own checks: SIGNOFF PASS, every own check passed, trial top
+       routed and timed
+     - 0.818
+     - 0.000
+     - 0.052
+     - not global-routed again
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-21
      - r01 to r15, no new run
@@ -252,4 +263,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r15_release
    r16_eco
    r17_record
+   r18_release
    closure
