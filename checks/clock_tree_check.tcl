@@ -1,4 +1,5 @@
 source checks/timing_setup.tcl
+source checks/spare_flops.tcl
 
 set insertion_limit 3.0
 set skew_limit 0.6
@@ -55,21 +56,6 @@ while {[llength $pending]} {
 }
 verdict tree [expr {[dict size $clock_cells] > 0}] \
   "[dict size $clock_cells] clock buffers and inverters, largest fanout $largest_fanout on $widest_net"
-
-# a clock pin on no net, or on a net that only tie cells drive
-proc tied_clock {pin} {
-  set inst [$::block findInst [get_full_name [$pin instance]]]
-  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-  if {$net eq "NULL"} { return 1 }
-  if {[llength [$net getBTerms]]} { return 0 }
-  set drivers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { return 0 }
-    incr drivers
-  }
-  return [expr {$drivers > 0}]
-}
 
 # latency of every sink: register and SRAM clock pins, without clock gates and the spare flip-flops whose clock is
 # still tied

@@ -1,5 +1,6 @@
 set collect_unmatched 1
 source flow/setup.tcl
+source checks/spare_flops.tcl
 
 set block [ord::get_db_block]
 set failures 0
@@ -18,21 +19,6 @@ proc verdict {name ok detail} {
 verdict sdc_matches [expr {![llength $sdc_unmatched]}] "[llength $sdc_unmatched] unmatched [lrange $sdc_unmatched 0 1]"
 with_output_to_variable setup {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-}
-
-# a clock pin on no net, or on a net that only tie cells drive
-proc tied_clock {pin} {
-  set inst [$::block findInst [get_full_name [$pin instance]]]
-  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-  if {$net eq "NULL"} { return 1 }
-  if {[llength [$net getBTerms]]} { return 0 }
-  set drivers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { return 0 }
-    incr drivers
-  }
-  return [expr {$drivers > 0}]
 }
 
 # spare flip-flops whose clock is still tied
