@@ -85,7 +85,8 @@ def via_cut_layers():
     with open(tech_lef) as source:
         for line in source:
             words = line.split()
-            if len(words) >= 2 and words[0] == "VIA":
+            # the kit's technology LEF writes the keyword as "Via"
+            if len(words) >= 2 and words[0].upper() == "VIA":
                 name = words[1]
             elif name and len(words) >= 2 and words[0] == "LAYER" and words[1] in cut_layers:
                 found[name] = words[1]
