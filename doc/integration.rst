@@ -76,21 +76,20 @@ and fails on any pin under an obstruction.
 Trial top
 ~~~~~~~~~
 
-``make trial-top`` tries the views at a top of the project's own, outside the block's sign-off. It places the block
-from its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every
-signal pin to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at
-both corners, on the top's extracted wires and with the registers of the top clocked at the block's mean clock
-arrival. ``make eco-trial-top`` does the same with release 1.2's views. The results on those views are in the record
-of run r18 (Trial top). On release 1.1's views (run r14) ``make trial-top-drc`` also found no marker of the kit's DRC
-deck in the trial's merged layout. It was not run again for release 1.2, whose outline and pins are release 1.1's and
-whose LEF differs only in a few obstruction rectangles near the new wires and in the antenna figures of the eight
-``coreN_req_addr[27:26]`` pins. Those pins now reach gates, and the block's own wires give one of them a cumulative
-antenna ratio of 190 on Metal4 against the rule's 200, so the top must put an antenna diode beside each of them.
-Twenty input bits of the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``,
-which no register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst. Release 1.2 gives
-``coreN_req_addr[27:26]`` setup and hold arcs against clk_q, since they now set ADDRESS_ERROR. The trial leaves LVS of
-the top, a clock tree at the top, the top's cells on the ports, voltage drop, the typical corner and the mirrored
-orientations of the block untried.
+``make trial-top`` tries the views at a top of the project's own, outside the block's sign-off. It places the block from
+its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every signal pin
+to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at both corners, on
+the top's extracted wires and with the registers of the top clocked at the block's mean clock arrival. ``make
+eco-trial-top`` does the same with release 1.2's views. The results on those views are in the record of run r18 (Trial
+top). ``make trial-top-drc`` found no marker of the kit's DRC deck in the trial's merged layout, on release 1.1's views
+(run r14) and on release 1.2's (run r19). Release 1.2's outline and pins are release 1.1's, and its LEF differs only in
+a few obstruction rectangles near the new wires and in the antenna figures of the eight ``coreN_req_addr[27:26]`` pins.
+Those pins now reach gates, and the block's own wires give one of them a cumulative antenna ratio of 190 on Metal4
+against the rule's 200, so the top must put an antenna diode beside each of them. Twenty input bits of the block have no
+load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no register field uses, and
+``coreN_req_addr[3:0]``, the byte within a burst. Release 1.2 gives ``coreN_req_addr[27:26]`` setup and hold arcs
+against clk_q, since they now set ADDRESS_ERROR. The trial leaves LVS of the top, a clock tree at the top, the top's
+cells on the ports, voltage drop, the typical corner and the mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

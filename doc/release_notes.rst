@@ -49,6 +49,10 @@ Still open
 - The open items of release 1.1 below stand.
 - The detailed router moved 16 nets beyond the patch, among them a pclk and a clk_h net, to clear spacing; sign-off
   counts 121 nets rerouted (:doc:`eco`, Routing).
+- ``make correlation`` on release 1.2's layout fails on the shift item of release 1.1 (48 ps, the flow pessimistic)
+  and passes the other 15 items (run record r19).
+- The kit's DRC deck found no marker on the trial top with release 1.2's views (run record r19). Its LVS was not
+  run.
 
 Release 1.1
 -----------

@@ -230,6 +230,17 @@ capacity after global routing that have no free track. DRC counts the router's m
      - not global-routed again
      - 0
      - 60% of the core
+   * - :doc:`r19_development`
+     - 2026-12-21
+     - a2a5810, empty build folder
+     - whole sign-off of the ECO configuration and own checks: SIGNOFF PASS, databases equal to r18's, trial top
+       and its DRC on the ECO's views, correlation on the ECO's database
+     - 0.818
+     - 0.000
+     - 0.052
+     - not global-routed again
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-21
      - r01 to r15, no new run
@@ -264,4 +275,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r16_eco
    r17_record
    r18_release
+   r19_development
    closure
