@@ -22,17 +22,7 @@ with_output_to_variable setup {
 }
 
 # spare flip-flops whose clock is still tied
-set tied_spares [dict create]
-set spares_counted 0
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name [$pin instance]]
-  if {![string match spare_* $name]} continue
-  if {[tied_clock $pin]} {
-    dict set tied_spares $name 1
-  } else {
-    incr spares_counted
-  }
-}
+lassign [tied_spare_flops] tied_spares spares_counted
 
 # A spare flip-flop with a tied clock is unclocked by design, so its pins are left out of the warnings, and a
 # warning that lists no other pin is left out.

@@ -15,17 +15,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 }
 
 # spare flip-flops whose clock is still tied
-set tied_spares [dict create]
-set spares_counted 0
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name [$pin instance]]
-  if {![string match spare_* $name]} continue
-  if {[tied_clock $pin]} {
-    dict set tied_spares $name 1
-  } else {
-    incr spares_counted
-  }
-}
+lassign [tied_spare_flops] tied_spares spares_counted
 puts $table [join [list spares left_out [dict size $tied_spares]] \t]
 puts $table [join [list spares counted $spares_counted] \t]
 

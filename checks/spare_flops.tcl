@@ -12,3 +12,19 @@ proc tied_clock {pin} {
   }
   return [expr {$drivers > 0}]
 }
+
+# the spare flip-flops whose clock is still tied, by name, and the count of those in use
+proc tied_spare_flops {} {
+  set tied [dict create]
+  set counted 0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    if {![string match spare_* $name]} continue
+    if {[tied_clock $pin]} {
+      dict set tied $name 1
+    } else {
+      incr counted
+    }
+  }
+  return [list $tied $counted]
+}
