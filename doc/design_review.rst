@@ -3,9 +3,10 @@ Design review
 
 The plan was checked before design work by working concrete cases through it, and every case that failed changed the
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
-failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, DR-14 to DR-19 the faults found
-in the hand-off of release 1.0, and DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change. Bench runs are those of :doc:`verification`, and results of runs and checks are
-recorded in ``runs/``. Every case has a covering test or run with a recorded result.
+failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, DR-14 to DR-19 the faults found in the
+hand-off of release 1.0, and DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change. Bench runs are
+those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
+or run with a recorded result.
 
 .. list-table::
    :header-rows: 1
