@@ -13,7 +13,6 @@ include tb/bench.mk
 include flow/views.mk
 include flow/pictures.mk
 include flow/trial_top.mk
-include eco/eco.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow
@@ -26,7 +25,7 @@ COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
-  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco final gds check-gds-case views signoff signoff-base equiv \
+  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco final gds check-gds-case views signoff equiv \
   check-flow \
   check-floorplan check-cases picture early signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
@@ -125,19 +124,13 @@ check-gds-case: $(BUILD)/final.def
 	grep -q '^error: expected the one top cell' $(LOGS)/case_gds.log
 	@echo "the stream script fails on its bad input"
 
-# sign-off of release 1.2: release 1.1's layout, the metal-only ECO on it and its views, the sign-off command on the
-# ECO's configuration, then the project's own checks on the ECO's database. A release run is: make signoff
-# SIGNOFF_FLAGS=--release, against the figures of an earlier --record run. make signoff-base signs off release 1.1's
-# layout alone, as its release did.
-PROJECT_CHECKS ?= eco-own-checks eco-clock-arrival eco-masks
+# sign-off: the layout and its views from the sources, the sign-off command, then the project's own checks. A
+# release run is: make signoff SIGNOFF_FLAGS=--release, against the figures of an earlier --record run.
+PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
-signoff: eco-source eco-synth eco-gds eco-views
-	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS)
-	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
-
-signoff-base: gds views
+signoff: gds views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
 
 place: detail_place
 

@@ -78,7 +78,8 @@
       "+test=reset +seed=2",
       "+test=apb_reset",
       "+test=limits",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=address_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,8 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clk_ck family
-create_clock -name clk_ck -period 5.714 [get_ports clk_ck]
+set clk_ck_period 5.714
+create_clock -name clk_ck -period $clk_ck_period [get_ports clk_ck]
 
 proc divider_gate_output {name} {
   set gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *clocks*$name*]
@@ -31,12 +32,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 
 # pclk is asynchronous to clk_ck. Configuration words cross from a holding register that stays stable until the
-# acknowledge returns through a synchroniser, and status bits cross through synchronisers, so each crossing is
-# bounded to one clk_ck period and has no hold check
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_ck] 5.714
+# acknowledge returns through a synchroniser, and status bits of clk_ck and clk_q (ADDRESS_ERROR) cross through
+# synchronisers, so each crossing is bounded to one clk_ck period and has no hold check
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_ck] $clk_ck_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_ck]
-set_max_delay -ignore_clock_latency -from [get_clocks clk_ck] -to [get_clocks pclk] 5.714
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ck] -to [get_clocks pclk] $clk_ck_period
 set_false_path -hold -from [get_clocks clk_ck] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks pclk] $clk_ck_period
+set_false_path -hold -from [get_clocks clk_q] -to [get_clocks pclk]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -145,6 +145,7 @@ module barataria_dmc #(
   );
 
   // APB and configuration
+  logic [3:0] address_error;
   logic    init_done;
   logic    commit_request;
   config_t commit_holding;
@@ -166,6 +167,7 @@ module barataria_dmc #(
     .apb_pslverr        (apb_pslverr),
     .init_done          (init_done),
     .phase_error        (phase_error),
+    .address_error      (address_error),
     .commit_request     (commit_request),
     .commit_holding     (commit_holding),
     .commit_acknowledge (commit_acknowledge)
@@ -239,7 +241,9 @@ module barataria_dmc #(
   logic [63:0]                       descriptor_sram_read_data;
 
   // core 0
-  dmc_port u_port0 (
+  dmc_port #(
+    .PORT (2'd0)
+  ) u_port0 (
     .clk_q                   (clock_q),
     .clk_h                   (clock_h),
     .rst_q_n                 (rst_q_n),
@@ -274,7 +278,8 @@ module barataria_dmc #(
     .drain_valid             (drain_valid[0]),
     .drain_data              (drain_data[0]),
     .drain_tag               (drain_tag[0]),
-    .drain_take              (drain_take[0])
+    .drain_take              (drain_take[0]),
+    .address_error           (address_error[0])
   );
 
   dmc_read_buffer #(
@@ -324,7 +329,9 @@ module barataria_dmc #(
   );
 
   // core 1
-  dmc_port u_port1 (
+  dmc_port #(
+    .PORT (2'd1)
+  ) u_port1 (
     .clk_q                   (clock_q),
     .clk_h                   (clock_h),
     .rst_q_n                 (rst_q_n),
@@ -359,7 +366,8 @@ module barataria_dmc #(
     .drain_valid             (drain_valid[1]),
     .drain_data              (drain_data[1]),
     .drain_tag               (drain_tag[1]),
-    .drain_take              (drain_take[1])
+    .drain_take              (drain_take[1]),
+    .address_error           (address_error[1])
   );
 
   dmc_read_buffer #(
@@ -409,7 +417,9 @@ module barataria_dmc #(
   );
 
   // core 2
-  dmc_port u_port2 (
+  dmc_port #(
+    .PORT (2'd2)
+  ) u_port2 (
     .clk_q                   (clock_q),
     .clk_h                   (clock_h),
     .rst_q_n                 (rst_q_n),
@@ -444,7 +454,8 @@ module barataria_dmc #(
     .drain_valid             (drain_valid[2]),
     .drain_data              (drain_data[2]),
     .drain_tag               (drain_tag[2]),
-    .drain_take              (drain_take[2])
+    .drain_take              (drain_take[2]),
+    .address_error           (address_error[2])
   );
 
   dmc_read_buffer #(
@@ -494,7 +505,9 @@ module barataria_dmc #(
   );
 
   // core 3
-  dmc_port u_port3 (
+  dmc_port #(
+    .PORT (2'd3)
+  ) u_port3 (
     .clk_q                   (clock_q),
     .clk_h                   (clock_h),
     .rst_q_n                 (rst_q_n),
@@ -529,7 +542,8 @@ module barataria_dmc #(
     .drain_valid             (drain_valid[3]),
     .drain_data              (drain_data[3]),
     .drain_tag               (drain_tag[3]),
-    .drain_take              (drain_take[3])
+    .drain_take              (drain_take[3]),
+    .address_error           (address_error[3])
   );
 
   dmc_read_buffer #(

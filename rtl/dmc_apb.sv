@@ -21,6 +21,7 @@ module dmc_apb
 
   input  logic        init_done,
   input  logic        phase_error,
+  input  logic [3:0]  address_error,
 
   output logic        commit_request,
   output config_t     commit_holding,
@@ -71,6 +72,7 @@ module dmc_apb
   config_t registers;
   logic init_done_sync;
   logic phase_error_sync;
+  logic [3:0] address_error_sync;
   logic acknowledge_sync;
   logic mapped;
   logic [31:0] read_value;
@@ -91,6 +93,15 @@ module dmc_apb
     .d     (phase_error),
     .q     (phase_error_sync)
   );
+
+  for (genvar core = 0; core < 4; core++) begin : g_sync_address_error
+    dmc_sync u_sync (
+      .clk   (pclk),
+      .rst_n (rst_n),
+      .d     (address_error[core]),
+      .q     (address_error_sync[core])
+    );
+  end
 
   // the acknowledge is not reset by presetn, so a commit cannot start until the clk_ck side is idle
   dmc_sync u_sync_acknowledge (
@@ -115,6 +126,7 @@ module dmc_apb
       ADDRESS_STATUS: begin
         read_value[0] = init_done_sync;
         read_value[1] = phase_error_sync;
+        read_value[19:16] = address_error_sync;
         read_value[11:8] = 4'(READ_BUFFER_DEPTH);
       end
       ADDRESS_TIMING0: begin

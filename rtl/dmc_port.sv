@@ -1,6 +1,8 @@
 module dmc_port
   import dmc_pkg::*;
-(
+#(
+  parameter logic [1:0] PORT = 2'd0
+) (
   input  logic                  clk_q,
   input  logic                  clk_h,
   // the reset also disables the assertions
@@ -18,6 +20,7 @@ module dmc_port
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [27:0]           core_req_addr,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  address_error,
   input  logic                  core_req_write,
   input  logic [TAG_BITS-1:0]   core_req_tag,
   input  logic                  core_wr_valid,
@@ -109,6 +112,15 @@ module dmc_port
     end
     if (push && queue_count == 2'd1 && !pop) begin
       queue_second <= incoming;
+    end
+  end
+
+  // a request outside the core's own banks is served at the aliased address and leaves a sticky flag
+  always_ff @(posedge clk_q or negedge rst_q_n) begin
+    if (!rst_q_n) begin
+      address_error <= 1'b0;
+    end else if (push && core_req_addr[27:26] != PORT) begin
+      address_error <= 1'b1;
     end
   end
 

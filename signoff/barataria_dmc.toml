@@ -79,6 +79,11 @@ from = ["u_apb.commit_request", "u_config.commit_acknowledge", "u_init.init_done
 reason = "commit request and acknowledge of the configuration handshake, and the status levels INIT_DONE and PHASE_ERROR, each through a two-stage synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_port0.address_error", "u_port1.address_error", "u_port2.address_error", "u_port3.address_error"]
+reason = "the sticky ADDRESS_ERROR bits of the four core ports, each through a two-stage synchroniser into pclk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.commit_holding"]
 to = ["u_config.config_ck"]
@@ -95,11 +100,11 @@ reason = "scan output of the pclk chain, observed only in shift, where every fli
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
-  "core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]", "core0_req_addr[26]", "core0_req_addr[27]",
-  "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "core1_req_addr[26]", "core1_req_addr[27]",
-  "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]", "core2_req_addr[26]", "core2_req_addr[27]",
-  "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]", "core3_req_addr[26]", "core3_req_addr[27]"]
-reason = "no register has a field above bit 27; a request is one aligned 16-byte burst, so address bits 3 to 0 select nothing, and bits 27 and 26 are replaced by the port number"
+  "core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]",
+  "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]",
+  "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]",
+  "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]"]
+reason = "no register has a field above bit 27, and a request is one aligned 16-byte burst, so address bits 3 to 0 select nothing"
 
 # the block's share of the specification's 2.5% static drop per rail; the top keeps 2.0%, since the drops add
 [[goal]]

@@ -124,8 +124,9 @@ module dmc_tb_core
       MODE_RANDOM: begin
         if ($urandom_range(99) < settings.request_percent) begin
           r.write = $urandom_range(99) < settings.write_percent;
-          r.address = core_address(pick_bank(), settings.row_base + $urandom_range(settings.row_count - 1),
+          r.address = core_address(CORE, pick_bank(), settings.row_base + $urandom_range(settings.row_count - 1),
                                    $urandom_range(settings.column_count - 1));
+          // any value in bits 27 and 26, which the port replaces and which sets ADDRESS_ERROR unless it is CORE
           r.address[27:26] = 2'($urandom);
           r.address[3:0] = 4'($urandom);
           r.strobe = random_strobe();
@@ -138,14 +139,14 @@ module dmc_tb_core
         r.strobe = 16'hffff;
         r.write = workload_write_next;
         if (workload_write_next) begin
-          r.address = core_address(1'(1 - workload_read_bank), workload_write_row, workload_write_column);
+          r.address = core_address(CORE, 1'(1 - workload_read_bank), workload_write_row, workload_write_column);
           workload_write_column++;
           if (workload_write_column == 128) begin
             workload_write_column = 0;
             workload_write_row++;
           end
         end else begin
-          r.address = core_address(1'(workload_read_bank), workload_read_row, workload_read_column);
+          r.address = core_address(CORE, 1'(workload_read_bank), workload_read_row, workload_read_column);
           workload_read_column++;
           if (workload_read_column == 128) begin
             workload_read_column = 0;

@@ -187,9 +187,10 @@ package dmc_tb_pkg;
     return b;
   endfunction
 
-  function automatic logic [27:0] core_address(logic bank_bit, int row, int column);
+  function automatic logic [27:0] core_address(int core, logic bank_bit, int row, int column);
     logic [27:0] a;
     a = '0;
+    a[27:26] = 2'(core);
     a[11] = bank_bit;
     a[25:12] = 14'(row);
     a[10:4] = 7'(column);

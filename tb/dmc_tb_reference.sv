@@ -9,6 +9,7 @@ module dmc_tb_reference
   input  logic        in_reset,
   input  longint      quiet_from_edge,
   input  longint      reset_edge,
+  input  longint      port_reset_edge,
   input  longint      ready_cycle,
   input  logic        dfi_ignore,
   input  bound_terms_t bound_current,
@@ -90,6 +91,16 @@ module dmc_tb_reference
   longint last_stall_edge;
   longint last_burst_edge;
 
+  // ADDRESS_ERROR as the port holds it, 0 or 1, or -1 from the edge that samples rst_n low until the ports' reset
+  // clears it, since the port may still take a request on that edge
+  typedef struct {
+    realtime at;
+    int      value;
+  } flag_change_t;
+
+  flag_change_t address_error_changes [$];
+  int address_error;
+
   longint reads_done;
   longint writes_done;
   longint reads_checked;
@@ -119,6 +130,7 @@ module dmc_tb_reference
     worst_write = 0;
     worst_read_margin = 1000000;
     worst_write_margin = 1000000;
+    address_error = -1;
     forget();
   end
 
@@ -127,6 +139,30 @@ module dmc_tb_reference
     if (failures <= 10)
       $display("BENCH FAIL %0t core %0d: %s", $realtime, CORE, message);
   endtask
+
+  function automatic void note_address_error(int value);
+    flag_change_t change;
+    if (value == address_error)
+      return;
+    address_error = value;
+    change.at = $realtime;
+    change.value = value;
+    address_error_changes.push_back(change);
+  endfunction
+
+  // the value that a read sampling anywhere between the two times must return, or -1 where it changed or was
+  // unknown in between
+  function automatic int address_error_between(realtime from, realtime to);
+    int value;
+    value = -1;
+    foreach (address_error_changes[i]) begin
+      if (address_error_changes[i].at <= from)
+        value = address_error_changes[i].value;
+      else if (address_error_changes[i].at <= to && address_error_changes[i].value != value)
+        return -1;
+    end
+    return value;
+  endfunction
 
   function automatic void forget();
     records.delete();
@@ -261,6 +297,8 @@ module dmc_tb_reference
     r.reads_ahead = 0;
     r.writes_ahead = 0;
     records[id] = r;
+    if (req_addr[27:26] != 2'(CORE))
+      note_address_error(1);
     bank_queue[r.bank].push_back(id);
     if (bank_queue[r.bank].size() > deepest_bank)
       deepest_bank = bank_queue[r.bank].size();
@@ -354,8 +392,11 @@ module dmc_tb_reference
     if (in_reset && !was_reset) begin
       forget();
       epoch++;
+      note_address_error(-1);
     end
     was_reset = in_reset;
+    if (cycle + 1 == port_reset_edge)
+      note_address_error(0);
     if (dfi_ignore) begin
       write_check.delete();
     end else begin

@@ -1,146 +1,0 @@
-include = "signoff/barataria_dmc.limits.toml"
-design = "$eco/src/design.json"
-
-[vars]
-eco = "build/barataria_dmc_eco"
-
-# the patched RTL's synthesis and the ECO's layout
-[files]
-synth = "$eco/synth.v"
-def = "$eco/final.def"
-gds = "$eco/final.gds"
-
-# metal only: the cells, fill included, the ports and the outline stay as release 1.1 placed them
-[frozen]
-start = "build/barataria_dmc/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc", "eco/address_error.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc", "eco/address_error.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc", "eco/address_error.sdc"]
-
-# data nets held to a fifth of the clk_ck period, rounded down, in every mode's constraints
-[timing]
-max_slew_ns = 1.1
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the layout is made with the kit's own technology and cell LEF, whose TopVia1 rule the power grid uses
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# test ports in func mode, unused by the tester and timed with rst_n's budget against clk_ck
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# functional ports in shift mode, driven and observed by the tester at the scan ports' budget
-[[timing.port]]
-name = ["core*", "dfi_*", "apb_*", "rst_n", "presetn", "fabric_phase", "clk_ck", "pclk"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# capture: scan_clk on every flip-flop through the root muxes with scan_en at 0, at the tester's shift clock
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 1.2]
-
-# every port in capture, driven and observed by the tester at the scan ports' budget
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "core*", "dfi_*", "apb_*", "rst_n", "presetn", "fabric_phase", "clk_ck", "pclk"]
-modes = ["capture"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-modes = ["func"]
-reason = "presetn asserts the APB reset asynchronously and is released through the two-stage reset synchroniser in pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.commit_request", "u_config.commit_acknowledge", "u_init.init_done", "u_clocks.phase_error"]
-reason = "commit request and acknowledge of the configuration handshake, and the status levels INIT_DONE and PHASE_ERROR, each through a two-stage synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_port0.address_error", "u_port1.address_error", "u_port2.address_error", "u_port3.address_error"]
-reason = "the sticky ADDRESS_ERROR bits of the four ports, each through a two-stage synchroniser of spare flip-flops into pclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.commit_holding"]
-to = ["u_config.config_ck"]
-reason = "the holding register is written only while no commit is pending and stays stable until acknowledged; the clk_ck copy loads it on the synchronised commit request"
-
-# the pclk chain ends on scan_out[15]; in func the chain is idle and the tester reads no scan output
-[[crossing]]
-scheme = "other"
-from = ["u_apb.apb_prdata*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan output of the pclk chain, observed only in shift, where every flip-flop runs on scan_clk"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
-  "core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]",
-  "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]",
-  "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]",
-  "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]"]
-reason = "no register has a field above bit 27, and a request is one aligned 16-byte burst, so address bits 3 to 0 select nothing"
-
-# the block's share of the specification's 2.5% static drop per rail; the top keeps 2.0%, since the drops add
-[[goal]]
-figure = "ir_drop_pct"
-max = 0.5
-
-# the block has over 10,000 cells, so its decks run as at a release, without the kit's extra rules
-[decks]
-extra_rules = false
-
-# a metal-only change: every cell of release 1.1 stays where it is, at its size
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the 105 nets whose pins the ECO changed, 44 of them new, and 16 neighbours that the router moved to clear spacing
-# with the new wires, among them one pclk and one clk_h net (run r16)
-[[goal]]
-figure = "nets_rerouted"
-max = 121
