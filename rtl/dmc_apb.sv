@@ -42,15 +42,15 @@ module dmc_apb
     odt_enable:  1'b1,
     t_rcd:       4'd3,
     t_rp:        4'd3,
-    t_ras:       5'd8,
-    t_rc:        6'd11,
+    t_ras:       5'd9,
+    t_rc:        6'd12,
     t_rrd:       4'd2,
-    t_faw:       6'd9,
+    t_faw:       6'd10,
     t_wr:        4'd3,
     t_wtr:       4'd2,
     t_rtp:       4'd2,
     cas_latency: 3'd3,
-    t_rfc:       8'd35,
+    t_rfc:       8'd40,
     t_refi:      11'd1365,
     read_quota:  4'd2,
     write_quota: 4'd2,
@@ -205,7 +205,7 @@ module dmc_apb
         end
         ADDRESS_REFRESH: begin
           registers.t_rfc <= 8'(limit(11'(apb_pwdata[7:0]), 11'd35, 11'd255));
-          registers.t_refi <= limit(apb_pwdata[26:16], 11'd256, 11'd1365);
+          registers.t_refi <= limit(apb_pwdata[26:16], 11'd256, 11'd1560);
         end
         ADDRESS_PHASE: begin
           registers.read_quota <= 4'(limit(11'(apb_pwdata[3:0]), 11'd1, 11'd8));

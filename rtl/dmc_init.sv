@@ -17,9 +17,10 @@ module dmc_init
   output logic                 init_clock_stop
 );
 
-  // 200 us with CKE low and 400 ns after CKE rises, at 5.714 ns; 35,000 cycles would be 10 ns short
-  localparam logic [15:0] POWER_UP_CYCLES = 16'd35002;
-  localparam logic [15:0] CKE_CYCLES = 16'd71;
+  // 200 us with CKE low and 400 ns after CKE rises, counted for the 5.0 ns grade with one cycle to spare, so a
+  // slower clk_ck only waits longer
+  localparam logic [15:0] POWER_UP_CYCLES = 16'd40001;
+  localparam logic [15:0] CKE_CYCLES = 16'd81;
   localparam logic [15:0] MODE_CYCLES = 16'd2;
   localparam logic [7:0]  DLL_CYCLES = 8'd200;
 
