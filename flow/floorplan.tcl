@@ -17,21 +17,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
 
 # die and core
-# Rows start on the site grid from the die origin, so each margin is rounded up to whole sites and rows. The outline
-# then follows from (aspect * height - 2 * margin_x) * (height - 2 * margin_y) = core area.
+# Rows start on the site grid from the die origin, so each margin is rounded up to whole sites and rows, and the core
+# takes the whole sites and rows that remain.
+lassign $die_size die_width die_height
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set linear [expr {2.0 * $margin_x + 2.0 * $core_aspect * $margin_y}]
-set height [expr {($linear + sqrt($linear * $linear - 4.0 * $core_aspect * (4.0 * $margin_x * $margin_y - $core_target))) / (2.0 * $core_aspect)}]
-set core_sites [expr {int(ceil(($core_aspect * $height - 2.0 * $margin_x) / $site_width))}]
-set core_rows [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height))}]
+set core_sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6))}]
+set core_rows [expr {int(floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6))}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
