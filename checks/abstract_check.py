@@ -30,6 +30,7 @@ class Abstract:
         self.origin = (0.0, 0.0)
         self.pins = {}
         self.uses = {}
+        self.directions = {}
         self.obstructions = defaultdict(list)
 
 
@@ -80,6 +81,8 @@ def read_lef(path):
                 pass
             elif section == 'pin' and keyword == 'USE':
                 abstract.uses[pin] = words[1]
+            elif section == 'pin' and keyword == 'DIRECTION':
+                abstract.directions[pin] = words[1]
             elif section == 'pin' and keyword == 'PORT':
                 layer = None
                 stack.append('port')
@@ -104,6 +107,21 @@ def read_lef(path):
     if abstract.name is None or abstract.size is None or abstract.units is None:
         raise ParseError(f'{path}: no macro, SIZE or database units')
     return abstract
+
+
+# one line for the outline, then one for each pin rectangle, sorted
+def pin_lines(abstract):
+    lines = [f'outline {abstract.size[0]:.3f} {abstract.size[1]:.3f} {abstract.origin[0]:.3f} {abstract.origin[1]:.3f}']
+    for name, pin_shapes in abstract.pins.items():
+        for layer, box in pin_shapes:
+            lines.append(f'pin {name} {abstract.directions.get(name, "-")} {abstract.uses[name]} {layer} '
+                         + ' '.join(f'{value:.3f}' for value in box))
+    return sorted(lines)
+
+
+def read_lines(path):
+    with open(path) as source:
+        return [line.rstrip('\n') for line in source if line.strip() and not line.startswith('#')]
 
 
 # stream layers of the pin shapes, labels and outline
@@ -133,7 +151,11 @@ def read_map(path):
 def main():
     parser = argparse.ArgumentParser(description='compare an abstract LEF with the layout it was made from')
     parser.add_argument('--lef', required=True)
-    parser.add_argument('--gds', required=True)
+    parser.add_argument('--gds')
+    parser.add_argument('--write-pins', help='write the outline and pin rectangles of the LEF, and stop')
+    parser.add_argument('--release-pins', help='outline and pin rectangles of the release whose pins must stay')
+    parser.add_argument('--order', help='pin order view of this layout')
+    parser.add_argument('--release-order', help='pin order view of the release whose pins must stay')
     parser.add_argument('--map', default=os.path.join(os.environ.get('PDK_ROOT', ''),
                                                       'ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map'))
     arguments = parser.parse_args()
@@ -145,8 +167,21 @@ def main():
         if not ok:
             failures.append(name)
 
+    if arguments.write_pins:
+        abstract = read_lef(arguments.lef)
+        with open(arguments.write_pins, 'w') as output:
+            output.write(f'# outline and pin rectangles of {abstract.name}, written by checks/abstract_check.py '
+                         f'--write-pins\n')
+            output.write('\n'.join(pin_lines(abstract)) + '\n')
+        return 0
+
+    release = (arguments.release_pins, arguments.order, arguments.release_order)
+    if any(release) and not all(release):
+        parser.error('--release-pins, --order and --release-order go together')
+    if arguments.gds is None:
+        parser.error('--gds is needed')
     print(f'abstract {arguments.lef} against layout {arguments.gds}')
-    for path in (arguments.lef, arguments.gds, arguments.map):
+    for path in (arguments.lef, arguments.gds, arguments.map) + (release if all(release) else ()):
         if not os.path.isfile(path):
             print(f'FAIL input {path} missing')
             print('abstract check: not run')
@@ -260,6 +295,26 @@ def main():
     verdict('pins_clear', not covered,
             f'{len(covered)} pins under an obstruction of their own layer'
             + (f', first {covered[0]}' if covered else ''))
+
+    # pins, pin order and outline against the release whose pins must stay
+    if all(release):
+        current = pin_lines(abstract)
+        kept = read_lines(arguments.release_pins)
+        moved = sorted(set(kept) - set(current))
+        added = sorted(set(current) - set(kept))
+        for line in (moved + added)[:20]:
+            print(f'FAIL {"release only" if line in moved else "new only"}: {line}')
+        verdict('release_pins', not moved and not added,
+                f'{len(set(kept) & set(current))} of {len(kept)} outline and pin rectangle lines of '
+                f'{arguments.release_pins} equal, {len(added)} new')
+        order = read_lines(arguments.order)
+        release_order = read_lines(arguments.release_order)
+        differing = [number for number, (line, old) in enumerate(zip(order, release_order), 1) if line.split() != old.split()]
+        for number in differing[:20]:
+            print(f'FAIL pin order line {number}: {order[number - 1]} against {release_order[number - 1]}')
+        verdict('release_pin_order', not differing and len(order) == len(release_order),
+                f'{len(order)} lines against {len(release_order)} of {arguments.release_order}, '
+                f'{len(differing)} differ')
 
     signal = [name for name, use in abstract.uses.items() if use not in ('POWER', 'GROUND')]
     print(f'abstract check: {len(failures)} failed; {len(signal)} signal and '

@@ -118,8 +118,13 @@ check-liberty-case:
 .PHONY: check-abstract check-abstract-case
 ABSTRACT_CHECK = $(CHECKS)/abstract
 
-# lef, report
-abstract_check = python3 checks/abstract_check.py --lef $(1) --gds $(VIEWS)/$(DESIGN).gds > $(2) 2>&1; \
+# the pins, pin order and outline stay those of release 1.2, which the top-level team has placed
+RELEASE_PINS = checks/release_1.2/$(DESIGN).pin_shapes
+RELEASE_ORDER = checks/release_1.2/$(DESIGN).pins
+
+# lef, report, pin order view
+abstract_check = python3 checks/abstract_check.py --lef $(1) --gds $(VIEWS)/$(DESIGN).gds \
+  --release-pins $(RELEASE_PINS) --order $(or $(3),$(VIEWS)/$(DESIGN).pins) --release-order $(RELEASE_ORDER) > $(2) 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|abstract check)' $(2); [ $$status -eq 0 ] && grep -q '^abstract check: 0 failed' $(2)
 
 check-abstract:
@@ -134,9 +139,14 @@ check-abstract-case:
 	grep -q '^FAIL pin_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
 	grep -q '^FAIL layout_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
 	grep -q '^FAIL labels' $(ABSTRACT_CHECK)/case/moved_pin.txt
+	grep -q '^FAIL release_pins' $(ABSTRACT_CHECK)/case/moved_pin.txt
+	awk 'NR == 3 { $$5 = $$5 + 0.84 } { print }' $(VIEWS)/$(DESIGN).pins > $(ABSTRACT_CHECK)/case/moved_pin.pins
+	! ( $(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/case/moved_order.txt,$(ABSTRACT_CHECK)/case/moved_pin.pins) ) \
+	  > /dev/null
+	grep -q '^FAIL release_pin_order' $(ABSTRACT_CHECK)/case/moved_order.txt
 	sed '/^  OBS$$/i\  SPARE 1 ;' $(VIEWS)/$(DESIGN).lef > $(ABSTRACT_CHECK)/case/unparsed.lef
 	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/unparsed.lef,$(ABSTRACT_CHECK)/case/unparsed.txt) ) > /dev/null
 	grep -q '^FAIL parse .*unparsed line' $(ABSTRACT_CHECK)/case/unparsed.txt
 	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/missing.lef,$(ABSTRACT_CHECK)/case/missing.txt) ) > /dev/null
 	grep -q '^FAIL input' $(ABSTRACT_CHECK)/case/missing.txt
-	@echo "abstract check fails on a moved pin, an unparsed line and a missing LEF"
+	@echo "abstract check fails on a moved pin in the abstract and in the pin order, an unparsed line and a missing LEF"
