@@ -89,10 +89,11 @@ from = ["u_apb.commit_holding"]
 to = ["u_config.config_ck"]
 reason = "the holding register is written only while no commit is pending and stays stable until acknowledged; the clk_ck copy loads it on the synchronised commit request"
 
-# the pclk chain ends on scan_out[15]; in func the chain is idle and the tester reads no scan output
+# the pclk chain ends on scan_out[15] at whichever APB flip-flop the stitching by location puts last; in func the
+# chain is idle and the tester reads no scan output
 [[crossing]]
 scheme = "other"
-from = ["u_apb.apb_prdata*"]
+from = ["u_apb.*"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "scan output of the pclk chain, observed only in shift, where every flip-flop runs on scan_clk"
