@@ -28,6 +28,11 @@ set core_sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width + 1
 set core_rows [expr {int(floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6))}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
+
+# The die is summed from the core and margins again, since the pins are rounded to their grid from halves of its
+# width and a value off by one bit in the last place moved the DFI pins by a site.
+set die_width [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
