@@ -18,18 +18,18 @@ Clocks
      - Logic
    * - clk_ck
      - ``clk_ck`` port, root mux, always-enabled clock gate
-     - 5.714 ns (175 MHz)
+     - 5.714 ns (175 MHz) or 5.0 ns (200 MHz)
      - every ``clk_ck`` edge
      - DFI, scheduler, bank machines, bank heads, init, configuration copy, read path, read buffer entries,
        write path output
    * - clk_h
      - clock gate on the ``clk_ck`` root, enable ``phase[0]``
-     - 11.428 ns (87.5 MHz)
+     - 11.428 ns (87.5 MHz) or 10.0 ns (100 MHz)
      - the ``clk_ck`` edges that end a cycle with ``phase`` 1 or 3
      - SRAM ports, enqueue, port intake, write path capture, descriptor capture
    * - clk_q
      - clock gate on the ``clk_ck`` root, enable ``phase == 3``
-     - 22.856 ns (43.75 MHz)
+     - 22.856 ns (43.75 MHz) or 20.0 ns (50 MHz)
      - the ``clk_ck`` edges that end a cycle with ``phase`` 3
      - core ports, read buffer output side
    * - pclk
@@ -45,9 +45,9 @@ Clocks
 
 The three related clocks leave cells of one type (``sg13g2_slgcp_1``) that sit side by side after the root mux, so they
 share one source and one cell delay. A gated clock is high only in the first half of each ``clk_ck`` cycle that it
-passes, so ``clk_h`` and ``clk_q`` have the high time of ``clk_ck`` (2.857 ns) and not a 50% duty cycle. Every related
-clock rises only on rising edges of ``clk_ck``, so each path between them is a single-cycle path at the closest pair of
-edges and needs no multicycle exception.
+passes, so ``clk_h`` and ``clk_q`` have the high time of ``clk_ck`` (half its period) and not a 50% duty cycle. Every
+related clock rises only on rising edges of ``clk_ck``, so each path between them is a single-cycle path at the closest
+pair of edges and needs no multicycle exception.
 
 The clock cells are found by these instance paths:
 
@@ -79,10 +79,10 @@ root delay as the divided clocks.
 Constraints
 ~~~~~~~~~~~
 
-clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins above. Counting the edges of clk_ck from
-1 at a rising edge, clk_h has the edges 1, 2 and 5, and clk_q has the edges 1, 2 and 9. Mode ``func`` sets
-``scan_mode`` to 0. Modes ``shift`` and ``capture`` set it to 1, where ``scan_clk`` is the only clock, and differ in
-``scan_en``, which is 1 in shift and 0 in capture.
+The constraints are those of the 175 MHz grade, with clk_ck at 5.714 ns. clk_h and clk_q are generated clocks of clk_ck,
+defined on the ``GCLK`` pins above. Counting the edges of clk_ck from 1 at a rising edge, clk_h has the edges 1, 2 and
+5, and clk_q has the edges 1, 2 and 9. Mode ``func`` sets ``scan_mode`` to 0. Modes ``shift`` and ``capture`` set it to
+1, where ``scan_clk`` is the only clock, and differ in ``scan_en``, which is 1 in shift and 0 in capture.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,8 @@ clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins abo
      - none
 
 Every path between pclk and the clk_ck family passes a two-stage synchroniser or is qualified by one, and has a
-maximum delay of one clk_ck period (5.714 ns) in place of a single-cycle check. Release 1.2 adds the ADDRESS_ERROR
-bits, which cross from clk_q to pclk. Their bound is the same 5.714 ns with no hold check, and it stands in a
-constraints file of the ECO's own, because the release 1.1 constraints bound only clk_ck and pclk against each other.
+maximum delay of one clk_ck period (5.714 ns) in place of a single-cycle check. The ADDRESS_ERROR bits cross from
+clk_q to pclk with the same bound and no hold check. The bounds are written from the constraints' clk_ck period.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +134,8 @@ constraints file of the ECO's own, because the release 1.1 constraints bound onl
    * - ``init_done``, ``phase_error`` (clk_ck)
      - ``u_apb.u_sync_init_done``, ``u_apb.u_sync_phase_error`` (pclk)
      - synchroniser
-   * - ``u_portN.address_error`` (clk_q, release 1.2)
-     - four spare flip-flop pairs on pclk, ``u_apb.g_sync_address_error[N].u_sync`` in the RTL
+   * - ``u_portN.address_error`` (clk_q)
+     - ``u_apb.g_sync_address_error[N].u_sync`` (pclk)
      - synchroniser
    * - ``presetn`` (port)
      - ``u_clocks.u_sync_p`` (pclk)
@@ -244,10 +243,10 @@ the clk_ck family's clock arrival in shift and capture (Clock tree, routing and 
 Configuration and the commit handshake
 --------------------------------------
 
-The timing fields of the register map (Interface, Registers) reach the clk_ck logic only through a commit. The register file in pclk holds
-every field clamped to its legal range. A commit copies the whole register file into a pclk holding register, and the
-clk_ck side copies the holding register into ``config_t`` on one edge. The holding register has no reset, and it
-changes only when a commit starts, which needs the handshake to be idle.
+The timing fields of the register map (Interface, Registers) reach the clk_ck logic only through a commit. The register
+file in pclk holds every field clamped to its range. A commit copies the whole register file into a pclk holding
+register, and the clk_ck side copies the holding register into ``config_t`` on one edge. The holding register has no
+reset, and it changes only when a commit starts, which needs the handshake to be idle.
 
 A commit starts when COMMIT is written with bit 0 set while the handshake is idle. A write of 1 while a commit is in
 progress is ignored. COMMIT.REQUEST reads 1 from the start of a commit until the handshake is idle again, so software
@@ -282,8 +281,11 @@ while the other side is still busy.
 
 If ``presetn`` falls during a commit, ``commit_request`` clears at once. When the clk_ck side had already seen the
 request, it has loaded the holding register whole. When it had not, it may still see a short request and load the
-holding register whole, or it sees nothing and the configuration stays as it was. The holding register is stable in
-all these cases, and no new commit can start until the synchronised acknowledge is low, so the clk_ck side is idle
-before the holding register can change. An APB transfer that is in its access phase when ``presetn`` falls completes
-after the release, with the register file already at its reset values. A COMMIT write completed that way commits the
-reset values.
+holding register whole, or it sees nothing and the configuration stays as it was. The holding register is stable in all
+these cases, and no new commit can start until the synchronised acknowledge is low, so the clk_ck side is idle before
+the holding register can change. An APB transfer that is in its access phase when ``presetn`` falls completes after the
+release, with the register file already at its reset values. A COMMIT write completed that way commits the reset values,
+ENABLE clear included. Their timing fields meet the device's rules at both speed grades (with the limit on T_REFI above
+85 C given in Interface, Registers), so no new phase starts and refresh continues within the rules at either grade.
+CAS_LATENCY and ODT_ENABLE match the device's mode registers, and T_RDDATA_EN the PHY, only if software used their reset
+values, because a commit does not rewrite the mode registers (Command scheduling, Initialisation).

@@ -1,12 +1,12 @@
 Barataria-DMC
 =============
 
-Barataria-DMC is the DDR2 SDRAM controller of a four-core flight computer. It drives one DDR2 x16 device of 2 Gb
-through an adjacent DFI PHY at 175 MHz and gives each core a worst-case latency that can be stated and tested, because
-every core owns two of the device's eight banks and meets the other cores only in a scheduler with bounded phases. The
-block is one hardened level, ``barataria_dmc``, in IHP SG13G2, with ten two-port SRAM macros and an estimated 31,000
-standard cells. Its three modes are ``func``, ``shift`` and ``capture``. Release 1.2 adds a sticky address error bit
-per core as a metal-only change (:doc:`eco`).
+Barataria-DMC is the DDR2 SDRAM controller of a four-core flight computer. It drives one DDR2 x16 device of 2 Gb through
+an adjacent DFI PHY, in the 175 MHz grade (5.714 ns) or the 200 MHz grade (DDR2-400, 5.0 ns), and gives each core a
+worst-case latency that can be stated and tested, because every core owns two of the device's eight banks and meets the
+other cores only in a scheduler with bounded phases. The block is one hardened level, ``barataria_dmc``, in IHP SG13G2,
+with ten two-port SRAM macros and an estimated 31,000 standard cells. Its three modes are ``func``, ``shift`` and
+``capture``.
 
 .. toctree::
    :maxdepth: 2
@@ -19,7 +19,6 @@ per core as a metal-only change (:doc:`eco`).
    requests
    floorplan
    layout
-   eco
    models
    verification
    signoff_table

@@ -22,8 +22,8 @@ Clocks and resets
      - Description
    * - ``clk_ck``
      - in
-     - 175 MHz command clock. The block divides it into ``clk_h`` (87.5 MHz) and ``clk_q`` (43.75 MHz) with clock gates
-       at the root.
+     - Command clock, 175 MHz (5.714 ns) or 200 MHz (5.0 ns) by speed grade. The block divides it by two into ``clk_h``
+       and by four into ``clk_q`` with clock gates at the root.
    * - ``rst_n``
      - in
      - Reset of the ``clk_ck`` family, low active, synchronous to ``clk_ck`` (timed as an input, not synchronised).
@@ -277,8 +277,8 @@ Addresses are byte offsets on ``apb_paddr``. An access to an address outside the
 ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored.
 
 The timing fields take effect only through a commit, which copies all of CONTROL and the timing registers into the
-``clk_ck`` copy at once. A value written outside a field's legal range is stored as the nearest end of the range, and a
-read returns the stored value.
+``clk_ck`` copy at once. A value written outside a field's range is stored as the nearest end of the range, and a read
+returns the stored value.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ read returns the stored value.
      - Access
      - Bits
      - Field
-     - Legal range
+     - Range
      - Reset
    * - 0x000
      - CONTROL
@@ -359,14 +359,14 @@ read returns the stored value.
      - 12:8
      - T_RAS
      - 8 to 31
-     - 8
+     - 9
    * -
      -
      -
      - 21:16
      - T_RC
      - 11 to 63
-     - 11
+     - 12
    * -
      -
      -
@@ -380,7 +380,7 @@ read returns the stored value.
      - 5:0
      - T_FAW
      - 9 to 63
-     - 9
+     - 10
    * -
      -
      -
@@ -415,13 +415,13 @@ read returns the stored value.
      - 7:0
      - T_RFC
      - 35 to 255
-     - 35
+     - 40
    * -
      -
      -
      - 26:16
      - T_REFI
-     - 256 to 1365
+     - 256 to 1560
      - 1365
    * - 0x01C
      - PHASE
@@ -459,10 +459,105 @@ read returns the stored value.
      - 1 to 15
      - 2
 
-All timing fields count ``clk_ck`` cycles. The reset values are the DDR2 values of the 2 Gb x16 device at 175 MHz
-(5.714 ns), rounded up, except T_REFI, which is rounded down: tRCD and tRP 12.5 ns, tRAS 45 ns, tRC 57.5 ns, tRRD
-10 ns, tFAW 50 ns, tWR 15 ns, tWTR and tRTP 7.5 ns, tRFC 197.5 ns and tREFI 7.8 us. The lower end of each range is
-that value, so no programmed value breaks a DDR2 rule. Above 85 C the device needs T_REFI of 682 (3.9 us).
+All timing fields count ``clk_ck`` cycles. The value of a field for a speed grade is the figure of the 2 Gb x16
+device divided by the ``clk_ck`` period and rounded up, except T_REFI, which is rounded down. CAS_LATENCY 3 serves
+both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Device figure
+     - 175 MHz grade (5.714 ns)
+     - 200 MHz grade (DDR2-400, 5.0 ns)
+   * - T_RCD
+     - tRCD 12.5 ns
+     - 3
+     - 3
+   * - T_RP
+     - tRP 12.5 ns
+     - 3
+     - 3
+   * - T_RAS
+     - tRAS 45 ns
+     - 8
+     - 9
+   * - T_RC
+     - tRC 57.5 ns
+     - 11
+     - 12
+   * - T_RRD
+     - tRRD 10 ns
+     - 2
+     - 2
+   * - T_FAW
+     - tFAW 50 ns
+     - 9
+     - 10
+   * - T_WR
+     - tWR 15 ns
+     - 3
+     - 3
+   * - T_WTR
+     - tWTR 7.5 ns
+     - 2
+     - 2
+   * - T_RTP
+     - tRTP 7.5 ns
+     - 2
+     - 2
+   * - T_RFC
+     - tRFC 197.5 ns
+     - 35
+     - 40
+   * - T_REFI
+     - tREFI 7.8 us
+     - 1365
+     - 1560
+   * - T_REFI above 85 C
+     - tREFI 3.9 us
+     - 682
+     - 780
+
+Software programs at least its grade's value in each field of the table except T_REFI, and at most its grade's value
+in T_REFI. The block does not know its ``clk_ck`` period and cannot check a value against the grade.
+
+The reset value of each minimum is the larger count, the 200 MHz one, and that of T_REFI is the smaller, the 175 MHz
+one, so the reset values meet the device's rules at both grades. This covers every configuration that the block
+takes without software: the ``clk_ck`` copy after ``rst_n``, and the reset values that a COMMIT write interrupted by
+``presetn`` commits (Clocks, resets and configuration, Configuration and the commit handshake). Above 85 C the reset
+T_REFI of 1365 is too long at both grades, and software must program the last row of the table.
+
+The ranges serve both grades. The lower end of each minimum's range is the 175 MHz count, so the 175 MHz grade can
+run at its own values and keeps its throughput. At 200 MHz some of these lower values are too short, and software
+must program at least the 200 MHz values. The upper end of T_REFI is the 200 MHz count of 7.8 us, so the 200 MHz
+grade can refresh at its full interval, and values above 1365 break tREFI at 175 MHz. The values inside the ranges
+that break a DDR2 rule are the following, and every other value meets the device's rules at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Breaks a rule at 175 MHz
+     - Breaks a rule at 200 MHz
+   * - T_RAS
+     - none
+     - 8
+   * - T_RC
+     - none
+     - 11
+   * - T_FAW
+     - none
+     - 9
+   * - T_RFC
+     - none
+     - 35 to 39
+   * - T_REFI
+     - 1366 to 1560
+     - none
+   * - T_REFI above 85 C
+     - 683 to 1560
+     - 781 to 1560
 
 The status bits are synchronised into pclk by two flip-flops each. INIT_DONE and PHASE_ERROR follow their clk_ck
 sources, and ADDRESS_ERROR follows the sticky bits of the ports in clk_q. A STATUS read whose setup cycle begins on

@@ -385,7 +385,7 @@ above).
 Worked example
 ~~~~~~~~~~~~~~
 
-At the reset values (CL 3, T_RCD 3, T_RP 3, T_RAS 8, T_RC 11, T_RRD 2, T_FAW 9, T_WR 3, T_WTR 2, T_RTP 2, T_RFC 35,
+At the reset values (CL 3, T_RCD 3, T_RP 3, T_RAS 9, T_RC 12, T_RRD 2, T_FAW 10, T_WR 3, T_WTR 2, T_RTP 2, T_RFC 40,
 T_REFI 1365, quotas 2, timers 64, T_RDDATA_EN 2, ODT_ENABLE set), with R = 8, D_ENQ = 28 and a PHY read latency T_PHY
 of 8:
 
@@ -395,11 +395,11 @@ of 8:
    * - Term
      - Value
    * - T_PRE
-     - max(8, 4, 9) = 9
+     - max(9, 4, 9) = 9
    * - W_ACT
-     - 18 + 14 + 22 = 54
+     - 20 + 14 + 22 = 56
    * - L_OPEN
-     - 9 + 13 + 11 + 54 + 3 = 90
+     - 9 + 13 + 12 + 56 + 3 = 93
    * - T_RTWB, T_WTRB
      - 8, 8
    * - M_R, M_W, M
@@ -411,21 +411,82 @@ of 8:
    * - p_R, p_W, K_R, K_W
      - 3, 3, 1, 1 (64 >= 4 (3 x 2 + 1) + 2 = 30)
    * - S_R
-     - 24 + 90 + 100 + 74 + 148 = 436
+     - 24 + 93 + 100 + 74 + 148 = 439
    * - S_W
-     - 24 + 90 + 74 + 148 = 336
+     - 24 + 93 + 74 + 148 = 339
    * - T_REF
-     - 9 + 3 + 35 + 6 = 53
+     - 9 + 3 + 40 + 6 = 58
    * - C_R
-     - 148 + 53 + 54 + 3 + 100 + 148 = 506
+     - 148 + 58 + 56 + 3 + 100 + 148 = 513
    * - C_W
-     - 148 + 53 + 54 + 3 + 148 = 406
+     - 148 + 58 + 56 + 3 + 148 = 413
 
-A read with no request ahead (*s* = 0): L_0 = 28 + 436 + 16 = 480, N settles at 3, and L = 1,998 cycles. Its first
-beat is transferred within 1,998 + 16 = 2,014 cycles (11.5 us) of its start event, unless the core's previous burst is
-still on the port. A write with *s* = 0: L_0 = 364, N = 2 and L = 1,176 cycles (6.7 us). A read behind 31 reads of its
-bank: L_0 = 28 + 32 x 436 + 16 = 13,996, N settles at 18, and L = 23,104 cycles (132 us). With T_REFI of 682 (above
-85 C) C_R stays below T_REFI, so the bound exists there too (L = 4,022 cycles for the read with *s* = 0).
+A read with no request ahead (*s* = 0): L_0 = 28 + 439 + 16 = 483, N settles at 3, and L = 2,022 cycles. Its first
+beat is transferred within 2,022 + 16 = 2,038 cycles of its start event, unless the core's previous burst is still on
+the port. A write with *s* = 0: L_0 = 367, N = 2 and L = 1,193 cycles. A read behind 31 reads of its bank: L_0 = 28 +
+32 x 439 + 16 = 14,092, N settles at 19, and L = 23,839 cycles. With T_REFI of 682 (above 85 C) C_R stays below
+T_REFI, so the bound exists there too (N = 7 and L = 4,074 cycles for the read with *s* = 0).
+
+The 200 MHz grade's values are the reset values except T_REFI (1560, or 780 above 85 C), so every term above holds for
+them. The 175 MHz grade's values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) give W_ACT 54, L_OPEN 90, S_R 436, S_W 336,
+T_REF 53, C_R 506 and C_W 406. The bound is a number of ``clk_ck`` cycles, and its time follows from the period. The
+reset values serve both grades and are given at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Values
+     - Unit
+     - Read, *s* = 0
+     - Write, *s* = 0
+     - Read behind 31 reads
+     - Read, *s* = 0, T_REFI 682 or 780 (above 85 C)
+   * - Reset
+     - cycles
+     - 2,022
+     - 1,193
+     - 23,839
+     - 4,074
+   * -
+     - us at 5.714 ns
+     - 11.6
+     - 6.8
+     - 136
+     - 23.3
+   * -
+     - us at 5.0 ns
+     - 10.1
+     - 6.0
+     - 119
+     - 20.4
+   * - 175 MHz grade
+     - cycles
+     - 1,998
+     - 1,176
+     - 23,104
+     - 4,022
+   * -
+     - us at 5.714 ns
+     - 11.4
+     - 6.7
+     - 132
+     - 23.0
+   * - 200 MHz grade
+     - cycles
+     - 1,509
+     - 1,193
+     - 21,787
+     - 3,048
+   * -
+     - us at 5.0 ns
+     - 7.5
+     - 6.0
+     - 109
+     - 15.2
+
+N settles at 3, 2, 18 and 7 in these four cases at the 175 MHz grade's values, and at 2, 2, 15 and 5 at the 200 MHz
+grade's values. The first beat of the read with *s* = 0 is transferred within 2,014 cycles at the 175 MHz grade's
+values and within 1,525 at the 200 MHz grade's values, with the same proviso about the core's previous burst.
 
 The bound is not tight. It charges every request with a full row miss, a full wait for the read buffer and a whole
 round of phases, which together occur far less often than each alone.
@@ -449,10 +510,10 @@ cycle between two commands.
      -
    * - 2
      - NOP with CKE low
-     - 35,002 cycles (200 us)
+     - 40,001 cycles (200 us at 5.0 ns)
    * - 3
      - NOP with CKE high
-     - 71 cycles (400 ns)
+     - 81 cycles (400 ns at 5.0 ns)
    * - 4
      - PRECHARGE ALL
      - tRPA
@@ -479,7 +540,7 @@ cycle between two commands.
      - T_RFC
    * - 12
      - MRS without DLL reset
-     - tMRD, and at least 200 cycles after step 8
+     - tMRD, and at least 200 cycles after step 8 (DLL wait)
    * - 13
      - EMRS1 with OCD default
      - tMRD
@@ -489,6 +550,13 @@ cycle between two commands.
    * - 15
      - ``init_done`` high, scheduler in charge
      -
+
+The device gives the waits of steps 2 and 3 in time, 200 us with CKE low and 400 ns after CKE rises, and ``dmc_init``
+counts them in ``clk_ck`` cycles (``POWER_UP_CYCLES``, ``CKE_CYCLES``). The counts are those of the 200 MHz grade
+with one cycle to spare, because a count that is long enough at 5.0 ns only lasts longer at 5.714 ns (228.6 us and
+463 ns). The DLL wait of 200 cycles before the OCD steps and tMRD of 2 cycles are given by the device in tCK and are
+the same at both grades (``DLL_CYCLES``, ``MODE_CYCLES``). The waits after PRECHARGE ALL and REFRESH follow the
+committed T_RP and T_RFC, so they meet the device's rules whenever the committed values do.
 
 The mode register values are:
 
@@ -519,7 +587,7 @@ no effect on the spacings. A commit that changes CAS_LATENCY or ODT_ENABLE after
 mode registers. It takes effect in the device at the next initialisation, after the next ``rst_n``.
 
 ``dfi_dram_clk_disable`` is high only while ``dfi_cke`` is low and the initialisation has not started, so the DRAM clock
-runs during the 200 us wait. It is registered from ``dfi_cke`` and rises no earlier than the cycle after ``dfi_cke``
+runs during the wait of step 2. It is registered from ``dfi_cke`` and rises no earlier than the cycle after ``dfi_cke``
 falls, because the device must register CKE low on a running clock. When CONTROL.ENABLE is cleared after initialisation,
 no new phase starts, the phase in progress ends, and refresh continues.
 

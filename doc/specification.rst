@@ -2,9 +2,10 @@ Specification
 =============
 
 Barataria-DMC is a predictable DDR2 controller for four processor cores. It drives one DDR2 x16 device (2 Gb, eight
-banks, 16K rows, 1K columns) at 175 MHz through the DFI PHY beside it. Every request is one BL8 burst of 16 bytes,
-and the DDR2 bus carries at most one burst every 4 ``clk_ck`` cycles, which is 250 bursts per 1,000 cycles or
-700 MB/s.
+banks, 16K rows, 1K columns) through the DFI PHY beside it, in one of two speed grades, the 175 MHz grade (5.714 ns)
+and the 200 MHz grade (DDR2-400, 5.0 ns). The RTL is the same for both, and software programs the timing registers
+for the grade. Every request is one BL8 burst of 16 bytes, and the DDR2 bus carries at most one burst every 4
+``clk_ck`` cycles, which is 250 bursts per 1,000 cycles, or 700 MB/s at 175 MHz and 800 MB/s at 200 MHz.
 
 Each core owns two banks, so no two cores share a bank, a row or an address. Cores interfere only in the scheduler,
 which alternates read and write phases of bounded length and rotates the cores' priority from phase to phase. This is
@@ -12,7 +13,8 @@ what makes the worst-case latency of every core finite and small enough to be st
 on are given in :doc:`scheduling`.
 
 The block is one hardened level, ``barataria_dmc``, whose top module has the same name. It is synthesized, placed and
-routed flat in IHP SG13G2 and signed off in the modes ``func`` and ``shift``.
+routed flat in IHP SG13G2 and signed off in the modes ``func``, ``shift`` and ``capture`` with ``clk_ck`` at the period
+of the 175 MHz grade.
 
 Data flow
 ---------
@@ -177,11 +179,11 @@ changes row in each of its banks once every 128 bursts to that bank.
 Clocks
 ------
 
-``clk_ck`` (175 MHz) comes from the SoC clock generator. ``clk_h`` (87.5 MHz) and ``clk_q`` (43.75 MHz) are made
-inside the block by clock gates at the root of the ``clk_ck`` tree, enabled by a two-bit phase counter, so the three
-related clocks rise together on every fourth ``clk_ck`` edge and all paths among them are ordinary single-cycle paths.
-The phase counter, the crossing rules and the resets are in :doc:`units`, and the clocks with their periods, domains
-and constraints in :doc:`clocking` (Clocks).
+``clk_ck`` (175 or 200 MHz) comes from the SoC clock generator. ``clk_h`` (half its rate, 87.5 or 100 MHz) and ``clk_q``
+(a quarter, 43.75 or 50 MHz) are made inside the block by clock gates at the root of the ``clk_ck`` tree, enabled by a
+two-bit phase counter, so the three related clocks rise together on every fourth ``clk_ck`` edge and all paths among
+them are ordinary single-cycle paths. The phase counter, the crossing rules and the resets are in :doc:`units`, and the
+clocks with their periods, domains and constraints in :doc:`clocking` (Clocks).
 
 ``pclk`` (50 MHz) clocks the APB register file and is asynchronous to the others, and ``scan_clk`` (25 MHz) clocks
 every flip-flop in mode ``shift``.
@@ -290,26 +292,57 @@ ODT_ENABLE set, T_WTR 2).
 
 16 bursts in 73 cycles is 219 bursts per 1,000 cycles. Two losses come on top.
 
-- Refresh. A REFRESH falls due every T_REFI (1,365 cycles) and waits for the end of a phase. After a write phase the
+- Refresh. A REFRESH falls due every T_REFI cycles and waits for the end of a phase. After a write phase the
   PRECHARGE ALL follows the last WRITE by CL + 3 + T_WR = 9 cycles, the REFRESH comes tRPA = 4 cycles later, phases
-  resume T_RFC = 35 cycles after it, and the first READ needs its ACTIVATE and T_RCD = 3. This replaces the 8-cycle
-  turnaround by about 53 cycles, so a refresh costs about 45 cycles, or 3.3% of the time.
+  resume T_RFC cycles after it, and the first READ needs its ACTIVATE and T_RCD = 3. This replaces the 8-cycle
+  turnaround by about T_RFC + 18 cycles, so a refresh costs about T_RFC + 10 cycles (table below).
 - Row changes. A row holds 128 bursts and each stream takes its bursts in pairs, one pair per phase, so a row change
   normally falls between two phases of its type. The PRECHARGE and ACTIVATE of the new row then run during the phase
   of the other type and cost nothing. A change that falls between the two CAS commands of a core in one phase delays
   that core's second CAS by at most 14 cycles, which is lost only when that CAS is the last of the phase. Each of the
   eight banks changes row every 64 intervals, so even if every change were lost in full the cost would be 2.4%.
 
-The derived rate is 219 x 0.967, about 212 bursts per 1,000 cycles, and 207 in the worst case for row changes. This is
-3.5 to 6% above the requirement, so a change that lengthens a turnaround or the phase change by a single cycle
-(1.4%) must be checked against this figure. The bench measured 215 bursts per 1,000 cycles in the sign-off of the
-release run r08.
+.. list-table::
+   :header-rows: 1
+
+   * - Register values
+     - T_RFC
+     - T_REFI
+     - Refresh cost
+     - Bursts per 1,000 cycles
+     - Worst case for row changes
+   * - Reset values
+     - 40
+     - 1,365
+     - 50 cycles, 3.7%
+     - 211
+     - 206
+   * - 175 MHz grade
+     - 35
+     - 1,365
+     - 45 cycles, 3.3%
+     - 212
+     - 207
+   * - 200 MHz grade
+     - 40
+     - 1,560
+     - 50 cycles, 3.2%
+     - 212
+     - 207
+
+The derived rate is the 219 bursts per 1,000 cycles reduced by the refresh cost, and the worst case is a further 2.4%
+lower for row changes. The workload programs its grade's values, which give 212 and 207 bursts per 1,000 cycles at
+either grade, 3.5 to 6% above the requirement, so a change that lengthens a turnaround or the phase change by a single
+cycle (1.4%) must be checked against this figure. At the reset values the figures are 211 and 206. The bench measures
+215 bursts per 1,000 cycles at both periods (:doc:`verification`).
 
 Sizes and margins
 -----------------
 
 The figures in this section are derived from the kit's Liberty and LEF views and the floorplan. They are estimates,
-and the timing of each routed layout, recorded in ``runs/``, checks them.
+and the timing of each routed layout, recorded in ``runs/``, checks them. The budgets are those of the 175 MHz grade.
+At 5.0 ns each ``clk_ck`` budget is 0.714 ns shorter and each ``clk_h`` budget 1.428 ns shorter, which with the same
+uncertainties leaves every margin below positive, the smallest (issue register to SRAM address) at about 2.0 ns.
 
 SRAM access against the clk_h period
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
