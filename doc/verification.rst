@@ -3,15 +3,16 @@ Verification
 
 The block is verified by one self-checking testbench, ``barataria_dmc_tb``, that drives every port of ``barataria_dmc``
 as the SoC would and judges only what is visible at the ports. Its checks follow the specification, and it never
-looks inside the design. Each run is chosen with plusargs, and ``+period_ns`` sets the ``clk_ck`` period. A run ends
-with ``BENCH PASS`` only when no check has failed, and stops 200 cycles after the first failure. A watchdog ends a run
-that exceeds its cycle budget.
+looks inside the design. Each run is chosen with plusargs, and ``+period_ns`` sets the ``clk_ck`` period, from which
+the bench derives every time that it uses, so one bench serves both speed grades. A run ends with ``BENCH PASS`` only
+when no check has failed, and stops 200 cycles after the first failure. A watchdog ends a run that exceeds its cycle
+budget.
 
 Testbench
 ---------
 
-Release 1.2's bench is release 1.1's with ``eco/tb.patch`` applied, which ``make eco-source`` does in a copy beside the
-patched RTL. This chapter describes the release 1.2 bench, and the sign-off of release 1.2 runs it.
+This chapter describes the bench of release 1.3. Sign-off runs it at 5.714 ns (175 MHz), the period in
+``design.json``, and ``make bench-200`` runs it at 5.0 ns (200 MHz), as described under Speed grades below.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +35,81 @@ patched RTL. This chapter describes the release 1.2 bench, and the sign-off of r
    * - ``dmc_tb_apb``
      - APB driver
    * - ``dmc_tb_pkg``
-     - Register layout and clamping, address mapping, the background data pattern and the latency bound formula
+     - Register layout, clamping and reset values, the device figures and the timing values of a period, address
+       mapping, the background data pattern and the latency bound formula
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-``clk_ck`` has the period given by ``+period_ns``. ``pclk`` runs at 20 ns with a start offset that depends on the test
-name and seed, so its phase against ``clk_ck`` differs between runs. ``scan_en`` and ``scan_in`` are held at 0.
+``clk_ck`` has the period given by ``+period_ns``. ``pclk`` starts with an offset that depends on the test name and
+seed, and its period is set per run within 0.25% of 20 ns (table below, ``+pclk_ns`` overrides it). At 5.0 ns a pclk
+period of exactly 20 ns is four ``clk_ck`` periods and would meet the related clocks at one phase only, so most runs
+let pclk drift through every phase of ``clk_ck``. ``workload``, whose activity gives the power figures, and
+``spacing`` keep 20 ns. Every run prints in how many tenths of the ``clk_ck`` cycle its COMMIT writes and its STATUS
+reads ended. The bench files set a timescale of 1 ns/1 ps, and each run times ten cycles of ``clk_ck`` and of pclk at
+its start and fails if either is off its period by more than 1 ps per cycle, because a simulator that rounds delays
+to whole nanoseconds would run other clocks than the ones stated. ``scan_en`` and ``scan_in`` are held at 0.
 ``scan_mode`` and ``scan_clk`` are held at 0 except at the end of the ``spacing`` run, where ``clk_ck`` is stopped low,
 ``scan_mode`` is raised and ``scan_clk`` runs at 40 ns. The APB driver then runs on ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - pclk period (ns)
+   * - ``workload``, ``spacing``
+     - 20.0
+   * - ``random +seed=1``, ``+seed=2``
+     - 20.04, 19.97
+   * - ``rotation``, ``ordering``, ``bank_starve``
+     - 20.02, 19.95, 20.01
+   * - ``reset +seed=1``, ``+seed=2``
+     - 20.03, 19.96
+   * - ``apb_reset``, ``limits``, ``address_error``
+     - 20.017, 19.99, 20.013
 
 The fabric model gates ``clk_ck`` like a latch-based clock gate and drives ``fabric_phase`` high in every cycle that
 ends on its ``clk_q`` edge. The core drivers sample on that edge and drive 1 ns after it. In some runs the divider runs
 through ``rst_n``, and in others it is held with ``rst_n`` at a count of 0 to 3, so that its first ``clk_q`` edge comes
 3, 2, 1 or 4 cycles after the release. ``rst_n`` changes 1 ns after a ``clk_ck`` edge, at a chosen position against the
 fabric's ``clk_q`` edges. A late phase change is made by holding the divider for one cycle.
+
+Timing from the clock period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench programs the timing values of the run's period: each device figure of Interface, Registers divided by the
+period and rounded up, T_REFI rounded down, and each clamped into its register range. The other fields keep their reset
+values. ``+t_rcd=N`` to ``+t_refi=N`` replace single timing values, for diagnosis only. The two grades differ in these
+fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - 5.714 ns
+     - 5.0 ns
+     - Reset value
+   * - T_RAS, T_RC
+     - 8, 11
+     - 9, 12
+     - 9, 12
+   * - T_FAW, T_RFC
+     - 9, 35
+     - 10, 40
+     - 10, 40
+   * - T_REFI
+     - 1,365
+     - 1,560
+     - 1,365
+
+The wait for initialisation allows the block's own counts (40,001 cycles with CKE low and 81 after CKE rises, set for
+5.0 ns) or the device's 200 us and 400 ns in cycles of the period where those are longer, and 2,000 cycles more for
+the PHY handshake, the DLL wait, the mode register writes and the two refreshes. Each watchdog is that limit once per
+initialisation of the run, plus the run's own cycles with margin.
+
+At power-up every run reads the six configuration registers back. They must hold the reset values of Interface,
+Registers, and those must meet the device's rules at the run's period, because ``presetn`` alone can commit them into a
+running controller.
 
 PHY model
 ~~~~~~~~~
@@ -62,20 +123,25 @@ cycles of ``dfi_init_start`` and stays high. Read data for READs issued before a
 DDR2 device model
 ~~~~~~~~~~~~~~~~~
 
-The device applies the spacings of Command scheduling, Device rules at the configured register values, with WL and CL
-taken from its own mode register. It also checks:
+The device applies the spacings of Command scheduling, Device rules twice, with WL and CL taken from its own mode
+register: at the configured register values, and at the device's own figures in whole cycles of the run's period
+(tRCD, tRP, tRPA as tRP and one cycle, tRAS, tRC, tRRD, tFAW, tWR and tRTP in the spacings to PRECHARGE, tWTR from
+WRITE to READ, and tRFC after every REFRESH). A spacing that meets its configured value but not the figure fails with
+a message that names the figure, such as ``tRAS (bank 5): 8 cycles of 5.000 ns, the device needs 9 for tRAS 45 ns``.
+The model prints its first 10 failures and after them the first against each figure. It also checks:
 
 - every READ and WRITE goes to an open bank, with A10 low and column bits 2 to 0 at zero;
-- no command but NOP within T_RFC of a REFRESH or tMRD of a mode register write, and REFRESH and PRECHARGE ALL only
-  with every bank closed after T_RP or tRPA;
-- refresh is never postponed by more than 8 intervals of T_REFI;
+- no command but NOP within T_RFC or tRFC of a REFRESH or tMRD of a mode register write, and REFRESH and PRECHARGE
+  ALL only with every bank closed after T_RP or tRPA;
+- refresh is never postponed by more than 8 intervals of T_REFI, nor by more than 8 intervals of 7.8 us counted from
+  the end of initialisation;
 - CKE never falls during a burst (from the CAS command to the end of its DFI data), and only NOP is given while CKE is
   low;
 - ODT as specified under On-die termination: high in the two cycles before every WRITE and until WL + 2 after it, low
   from every READ to CL + 2 after it, and always low with ODT_ENABLE clear or during initialisation;
 - the initialisation steps of Command scheduling, Initialisation, in order, with their mode register values, at least
-  35,002 cycles of running DRAM clock with CKE low, 400 ns before the first PRECHARGE ALL and 200 cycles from the DLL
-  reset to the OCD default;
+  200 us of running DRAM clock with CKE low and 400 ns from CKE to the first PRECHARGE ALL, both in whole cycles of
+  the period, and 200 cycles from the DLL reset to the OCD default;
 - ``dfi_dram_clk_disable`` high only while CKE is low and was low in the cycle before, and never during
   initialisation;
 - after ``rst_n`` is sampled low, no command but NOP registered from the next edge on, on which ``rst_ck_n``
@@ -109,7 +175,11 @@ Latency bound
    the start event. A request is not checked when its core held ``rd_ready`` low in the 1,000 cycles before its
    start event, or when the configuration has no bound (one refresh adds T_REFI or more). During a commit whose
    outcome is open, the larger of the two bounds applies. Every run first checks that the formula reproduces the
-   worked example (1,998, 1,176 and 23,104 cycles, and 4,022 at T_REFI 682).
+   worked examples of Command scheduling, Latency bound for a read and a write alone, a read behind 31 reads, and a
+   read alone at the T_REFI above 85 C: 2,022, 1,193, 23,839 and 4,074 cycles at the reset values, 1,998, 1,176,
+   23,104 and 4,022 at the 175 MHz values, and 1,509, 1,193, 21,787 and 3,048 at the 200 MHz values (T_REFI 780 in
+   the last). The same check confirms that the device figures give each grade's values and that the reset values are
+   legal at both grades.
 
 Ports
    Read buffer entries are counted per core. An entry is reserved by its READ and released on the ``clk_q`` edge
@@ -161,29 +231,31 @@ Runs
      - Covers
      - Cycles
    * - ``+test=workload``
-     - Each core reads one of its banks and writes the other, sequentially, at its port's full rate, at the reset
-       configuration. Prints ``FIGURE bursts_per_kcycle`` over 20,000 cycles after 3,000 cycles of warm-up, and the
-       window as ``workload_start_ns`` and ``workload_end_ns`` for power. The quotas are checked in that window
+     - Each core reads one of its banks and writes the other, sequentially, at its port's full rate, at the grade's
+       timing values and the reset values of the other fields. Prints ``FIGURE bursts_per_kcycle`` over 20,000 cycles
+       after 3,000 cycles of warm-up, and the window as ``workload_start_ns`` and ``workload_end_ns`` for power. The
+       quotas are checked in that window
      - throughput
-     - 60,000
+     - 65,000
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random reads and writes on few rows and columns, random request rates, beat delays and byte enables, with
-       random quotas, timers, CAS latency, ODT and ``T_RDDATA_EN``. Every request checked against the bound
+       random quotas, timers, CAS latency, ODT and ``T_RDDATA_EN``, and T_RCD, T_RP and T_RRD up to 3 and T_FAW up to
+       10 above the grade's values. Every request checked against the bound
      - data, order, bound
-     - 62,000 each
+     - 67,000 each
    * - ``+test=rotation``
      - Every core saturating with quotas of 8 and phase timers of 16, every request checked against the bound
      - DR-1
-     - 62,000
+     - 67,000
    * - ``+test=ordering``
      - 24 rounds per core of a write then a read of one address in consecutive ``clk_q`` cycles, reads of either bank
        accepted between a write request and its second beat, writes with partial byte enables over each other
      - DR-2
-     - 42,000
+     - 47,000
    * - ``+test=bank_starve``
      - Each core streams 318 row-hit reads into one bank, with one read and later one write in its other bank
      - DR-3
-     - 41,000
+     - 46,000
    * - ``+test=reset +seed=1``, ``+seed=2``
      - ``rst_n`` alone in mid-traffic, four times per run: with a write half delivered and reads in flight at each
        of the four ``clk_q`` positions, in the cycle after a WRITE, for 2 cycles during a read return, and with every
@@ -193,31 +265,38 @@ Runs
        buffer holds exactly R reserved entries. Then PHASE_ERROR after a late phase change, and its clearing by
        ``rst_n``
      - DR-4, DR-6, DR-11, DR-12
-     - 190,000 each
+     - 215,000 each
    * - ``+test=apb_reset``
      - ``presetn`` alone in mid-traffic, then an access in the first cycle after it and the register reset values.
        Then ``presetn`` 3, 23, 41, 66, 89 and 131 ns after a COMMIT write of new values, each followed by traffic
        that shows which ``T_RDDATA_EN`` and ODT_ENABLE are in force, and old and new must not mix. Last,
        ``presetn`` inside the access phase of the COMMIT write, which commits the reset values, so that no READ or
-       WRITE may follow until ENABLE is committed again
+       WRITE may follow while traffic waits. The model takes the reset values, read back, as the configured ones, and
+       judges the refreshes and ACTIVATEs that continue against the device's figures. Then ENABLE alone is committed
+       over them, and 3,000 cycles of random traffic run at the reset timing values, judged in the same way and
+       against the bound
      - DR-7
-     - 71,000
+     - 80,000
    * - ``+test=limits``
-     - Every timing field at its maximum, one bank filled with row-missing writes until its queue holds 32, a core
+     - Every timing field at its maximum, T_REFI at the range's upper end of 1,560 at 5.0 ns and at 1,365 at
+       5.714 ns, where 1,560 breaks tREFI. One bank filled with row-missing writes until its queue holds 32, a core
        holding ``rd_ready`` low until its read buffer is full while the others progress, every field written below
-       and above its range and read back clamped, accesses outside the register map (``apb_pslverr`` high, read as
-       0, nothing changed) and a write to STATUS, then traffic at every lower end
+       and above its range and read back clamped (at both grades), accesses outside the register map
+       (``apb_pslverr`` high, read as 0, nothing changed) and a write to STATUS. Then traffic at every lower end, or at
+       the grade's value where the lower end breaks a device rule: T_RAS, T_RC, T_FAW and T_RFC at 8, 11, 9 and 35 at
+       5.714 ns and at 9, 12, 10 and 40 at 5.0 ns, with T_REFI at 256 at both
      - DR-13, H-3
-     - 79,000
+     - 84,000
    * - ``+test=spacing``
      - ``rst_n`` in the cycle after an ACTIVATE of bank 6 with T_RCD 15. After initialisation, the command timing
        checks in every bank, after a READ and after a WRITE, at five settings of T_RP (3 to 14), T_RC (11 to 63),
-       T_RAS, T_RTP, T_WR (3 to 13) and T_RCD, the first of them on the first READ of each bank. Then bank
+       T_RAS, T_RTP, T_WR (3 to 13) and T_RCD, the first of them on the first READ of each bank. A value below the
+       grade's is raised to it, so at 5.0 ns the first and last settings run T_RAS 9 and the last T_RC 12. Then bank
        alternation and the turnarounds on every core. Last, ``scan_mode`` with ``clk_ck`` stopped: the phase counter must
        run on ``scan_clk`` and set PHASE_ERROR, and ``rst_n`` and ``presetn`` must then reset neither STATUS nor the
        registers
      - DR-3, DR-5 in part
-     - 93,000
+     - 104,000
    * - ``+test=address_error``
      - Three rounds. The first follows power-up and ``rst_n`` begins the other two. In each round the cores take
        turns. A write with its beats 48 ``clk_q`` cycles late and a read fill the core's port, so that its first
@@ -233,18 +312,92 @@ Runs
        asserts must read no ADDRESS_ERROR. The fabric's divider is held through the first of these resets and runs
        through the second
      - DR-20
-     - 111,000
+     - 126,000
 
 Every run but ``random`` and ``ordering`` holds the fabric's divider with ``rst_n`` at power-up, at count 0
 (``workload``, ``limits``), 1 (``rotation``, ``spacing``), 2 (``bank_starve``, ``reset +seed=1``, ``address_error``)
 or 3 (``apb_reset``, ``reset +seed=2``), and the first reset of each reset run holds it at 1 or 3, so every offset of
 ``fabric_phase`` against the release is run (DR-11).
 
-Every run starts with a power-up, a commit with ENABLE set and the full initialisation of 35,002 cycles, which is most
-of its length. Each reset run repeats it four times, ``address_error`` twice and ``spacing`` once. The twelve runs
-simulate 1,062,000 ``clk_ck`` cycles. In the sign-off bench check of release 1.2 on the working tree (Verilator 5.046,
-``--binary --timing``) they took 22.2 s together, between 0.79 s (``bank_starve``) and 3.9 s (``reset +seed=2``), and
-``address_error`` took 2.1 s.
+Every run starts with a power-up, the readback of the reset values, a commit with ENABLE set and the full
+initialisation of about 40,600 cycles at either grade, which is most of its length. Each reset run repeats it four
+times, ``address_error`` twice and ``spacing`` once. The twelve runs simulate 1,181,720 ``clk_ck`` cycles at
+5.714 ns. In the sign-off bench check of release 1.3 (Verilator 5.046, ``--binary --timing``) they took 16.2 s
+together against the budget of 40 s, between 0.45 s (``ordering``) and 3.1 s (``reset +seed=1``), and the check took
+71 s with the build of the bench.
+
+Speed grades
+------------
+
+Sign-off runs the bench at 5.714 ns. ``make bench-200`` (``tb/bench.mk``, a step of CI) runs every run of
+``design.json`` in the simulator at 5.0 ns, four side by side on one thread each. It prints one line per run with its
+verdict, cycles and bursts, and the workload's bursts per 1,000 cycles, and fails if any run fails. It stops first if
+a run's name does not give back the plusargs of its entry in ``design.json``. The logs are in
+``build/bench/period_5.0/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Runs
+     - Result
+     - ``clk_ck`` cycles (simulated time)
+     - ``bursts_per_kcycle`` of ``workload``
+   * - 5.714 ns, sign-off
+     - 12
+     - 12 passed
+     - 1,181,720 (6.75 ms)
+     - 215
+   * - 5.0 ns, ``make bench-200``
+     - 12
+     - 12 passed
+     - 1,184,529 (5.92 ms)
+     - 215
+
+The workload reaches 215 bursts per 1,000 cycles at both grades, above the goal of 200. Its rate is set by the phases
+and turnarounds, which count cycles and are the same at both grades. T_RFC is 5 cycles longer at 5.0 ns, but a
+refresh comes every 1,560 cycles instead of 1,365, and the bound's T_REF (58 cycles against 53) stays under 4% of
+T_REFI at both. In time
+the figure is 37.6 million bursts per second at 175 MHz and 43.0 million at 200 MHz. The target took 22 s held to
+four cores.
+
+At 5.0 ns the COMMIT writes of ``apb_reset`` ended in 8 of the 10 tenths of the ``clk_ck`` cycle, and the COMMIT cut
+by ``presetn`` 3 ns after its completion kept the old configuration while the later ones committed the new. The
+STATUS reads of ``address_error`` ended in all 10 tenths, and those of the reset runs in 8 each. ``workload`` and
+``spacing``, at exactly 20 ns, met one tenth each.
+
+Each of the following targets gives the bench a bad input, at 5.0 ns unless the table gives another period, and passes
+only when the run fails with the messages shown. A target that changes the RTL or the bench copies it into its folder
+under ``build/bench/`` and stops if the text to replace is no longer there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Bad input
+     - Expected failures
+   * - ``make bench-200-case-init``
+     - Release 1.2's initialisation waits in ``dmc_init.sv`` (POWER_UP_CYCLES 35,002, CKE_CYCLES 71), ``workload``
+     - ``CKE rises after 35036 cycles of running clock with CKE low (175.2 us), needs 200 us`` and
+       ``PRECHARGE ALL 72 cycles after CKE rises, needs 400 ns``
+   * - ``make bench-200-case-reset``
+     - Release 1.2's reset values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) in ``dmc_apb.sv`` and ``dmc_config.sv``,
+       ``apb_reset`` with ``+keep_going``, so that it runs on past the readback of the reset values
+     - At power-up ``register reset values break the device's rules at 5.000 ns`` with all four fields. After the
+       commit that ``presetn`` cuts, while traffic waits, ``ACTIVATE 36 cycles of 5.000 ns after REFRESH, the device
+       needs 40 for tRFC 197.5 ns``. In traffic at the reset values, tRAS, tRC and tFAW against 45, 57.5 and 50 ns
+   * - ``make bench-200-case-rules``
+     - The RTL as it is. ``rotation`` with ``+t_ras=8 +t_rc=11 +t_faw=9 +t_rfc=35`` (release 1.2's reset values).
+       ``rotation`` at 3.0 ns with the other spacings at their 5.0 ns values (``+t_rcd=3 +t_rp=3 +t_rrd=2 +t_wr=3
+       +t_wtr=2 +t_rtp=2``). ``workload`` at 10 ns with ``+t_refi=1560`` (15.6 us), which falls one refresh behind
+       in every two intervals. The runs at 3.0 and 10 ns keep going, since the reset values are not legal there
+     - At 5.0 ns tRAS, tRC, tFAW and tRFC against their device figures, at 3.0 ns tRCD, tRP, tRPA, tRRD, tWR, tWTR
+       and tRTP, and in neither run a failure against a configured value. At 10 ns ``refresh postponed past 8
+       intervals of 7.8 us at 10.000 ns``, and none against T_REFI
+   * - ``make bench-200-case-clock``
+     - The bench files without their timescale, so that the simulator rounds the half periods of the clocks
+     - ``clk_ck runs at 6.0000 ns, +period_ns gives 5.0000 ns``
 
 Read buffer depths
 ------------------
@@ -272,22 +425,23 @@ the block at 4 while the bench expects 12, and passes only when the run fails, o
    * - 4
      - 6
      - 6 passed
-     - 524,951 (3.00 ms)
+     - 581,875 (3.32 ms)
      - 215
    * - 8
      - 6
      - 6 passed
-     - 524,487 (3.00 ms)
+     - 581,149 (3.32 ms)
      - 215
    * - 12
      - 6
      - 6 passed
-     - 525,991 (3.01 ms)
+     - 583,198 (3.33 ms)
      - 215
 
 No RTL assertion fired at either depth. The workload gives the same 215 bursts per 1,000 cycles at 4, 8 and 12, as
-Throughput, Read buffer depth in the specification expects of the sustained workload. The target took 29 s on this
-machine's 15 cores and 34 s held to four.
+Throughput, Read buffer depth in the specification expects of the sustained workload. The target took 22 s held to
+four cores. Before the bench set its own timescale, the simulator rounded the half period of 2.857 ns to 3 ns, so
+release 1.2's depth runs had ``clk_ck`` at 6 ns against a pclk of 20 ns.
 
 Mutants
 -------
@@ -309,16 +463,18 @@ above except two control mutants, which no check at the ports can catch. The tab
      - The counter is read only while its row is open, and every ACTIVATE that opens a row reloads it. ``spacing``
        resets the block right after an ACTIVATE of bank 6 at T_RCD 15 and checks the first READ in every bank.
 
-A second draw (``--seed 2``) left three survivors: the read path's in-flight FIFO is never full with the bench's fixed
-PHY latency of 8, and two registers that become zero within one edge of reset.
+On release 1.3's RTL, with the bench of this chapter, the draw caught 30 of 30 mutants over all modules and 18 of 20
+in control logic, with one more in each proved equivalent. The two misses are the ones in the table above, as in
+release 1.2. A second draw (``--seed 2``) caught 28 of 30 and 19 of 20, and its three survivors are those of the
+second draws of releases 1.1 and 1.2: a stuck bit of the read path's in-flight count, which never reaches 8 with the
+bench's fixed PHY latency, and two registers without their reset (``flight_any`` of the read path and
+``capture_valid`` of the bank heads) that become zero within one edge of reset. Line and branch coverage were 100%
+(990 lines, 394 branches).
 
-On release 1.2 the draw caught 30 of 30 mutants over all modules and 18 of 20 in control logic, with one more in each
-proved equivalent. The two misses are the ones in the table above. The second draw (``--seed 2``) caught 28 of 30 and
-19 of 20, and its three survivors are those of release 1.1's second draw. Each draw took one mutant in the release 1.2
-logic, a synchroniser flip-flop of ADDRESS_ERROR (bit 1 inverted, and bit 0 stuck at 0), and a run caught it. Line and
-branch coverage were 100% (990 lines, 394 branches) in both. Of twelve faults planted by hand in the new logic, eleven
-fail a run. The twelfth, the second synchroniser stage without its reset, changes no output, because the first stage
-clears it before ``rst_p_n`` releases.
+On release 1.2 both draws gave the same counts and misses. Each draw took one mutant in the release 1.2 logic, a
+synchroniser flip-flop of ADDRESS_ERROR (bit 1 inverted, and bit 0 stuck at 0), and a run caught it. Of twelve faults
+planted by hand in the release 1.2 logic, eleven fail a run. The twelfth, the second synchroniser stage without its
+reset, changes no output, because the first stage clears it before ``rst_p_n`` releases.
 
 Not checked
 -----------
@@ -335,6 +491,16 @@ Not checked
   only by the reset values that a COMMIT write cut by ``presetn`` commits.
 - The sign-off bench runs only the default READ_BUFFER_DEPTH of 8. Depths 4 and 12 run six of its runs each in
   ``make bench-depths``, and no other depth is simulated.
+- The 5.0 ns runs are not part of sign-off, its coverage or its mutants, and no netlist is simulated at 5.0 ns. Depths
+  4 and 12 run only at 5.714 ns.
+- The device's rules are judged at 85 C and below. T_REFI of 682 or 780, which the device needs above 85 C, enters
+  only the worked example of the bound.
+- The 7.8 us refresh rule allows 8 postponed refreshes, so a T_REFI that is too long by a few percent shows only after
+  tens of intervals. At 5.714 ns T_REFI 1,560 (8.9 us) falls one refresh behind in about eight intervals and would
+  fail only after about 72, some 98,000 cycles after initialisation, which is longer than any run. The bench never
+  programs it there, and ``limits`` reads it back clamped only.
+- No register value in its range breaks tRCD, tRP, tRRD, tWR, tWTR or tRTP at either grade, so their device checks
+  are seen to fail only at 3.0 ns.
 - The SRAM read-write conflict (H-1) and the crossings between the related clocks (H-2) are checked only through their
   effect at the ports.
 - Scan mode is run only with ``scan_en`` low, and only STATUS and the APB registers are judged in it. Shifting

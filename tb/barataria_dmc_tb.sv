@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // without BENCH_READ_BUFFER_DEPTH the block takes no parameter, since the netlist runs of sign-off have none
 `ifdef BENCH_READ_BUFFER_DEPTH
 `define BENCH_DUT_PARAMETERS #(.READ_BUFFER_DEPTH(`BENCH_READ_BUFFER_DEPTH))
@@ -14,6 +16,7 @@ module barataria_dmc_tb #(
 
   real period_ns;
   real pclk_offset_ns;
+  real pclk_period_ns;
   int seed;
   string test;
 
@@ -90,6 +93,8 @@ module barataria_dmc_tb #(
   bound_terms_t bound_current;
   bound_terms_t bound_other;
   int read_buffer_depth;
+  tb_config_t grade;
+  int init_limit;
   logic fabric_hold_mode;
   logic fabric_slip;
   longint high_since;
@@ -353,6 +358,8 @@ module barataria_dmc_tb #(
     void'($value$plusargs("test=%s", test));
     void'($urandom(seed));
     pclk_offset_ns = real'((seed * 7 + test.len() * 3) % 20) + 0.35;
+    pclk_period_ns = pclk_period();
+    void'($value$plusargs("pclk_ns=%f", pclk_period_ns));
     clk_ck_stop = 1'b0;
     forever begin
       #(period_ns * 0.5ns);
@@ -364,7 +371,33 @@ module barataria_dmc_tb #(
     pclk = 1'b0;
     #1ns;
     #(pclk_offset_ns * 1ns);
-    forever #10ns pclk = ~pclk;
+    forever #(pclk_period_ns * 0.5ns) pclk = ~pclk;
+  end
+
+  // a time precision coarser than the bench's own would round the half periods, so the clocks are timed once
+  initial begin
+    realtime clk_ck_from;
+    realtime pclk_from;
+    fork
+      begin
+        repeat (2) @(posedge clk_ck);
+        clk_ck_from = $realtime;
+        repeat (10) @(posedge clk_ck);
+        if ($realtime - clk_ck_from < 10.0 * period_ns - 0.01
+            || $realtime - clk_ck_from > 10.0 * period_ns + 0.01)
+          fail($sformatf("clk_ck runs at %0.4f ns, +period_ns gives %0.4f ns", ($realtime - clk_ck_from) / 10.0,
+                         period_ns));
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        pclk_from = $realtime;
+        repeat (10) @(posedge pclk);
+        if ($realtime - pclk_from < 10.0 * pclk_period_ns - 0.01
+            || $realtime - pclk_from > 10.0 * pclk_period_ns + 0.01)
+          fail($sformatf("pclk runs at %0.4f ns, the bench sets %0.4f ns", ($realtime - pclk_from) / 10.0,
+                         pclk_period_ns));
+      end
+    join
   end
 
   // scan_clk at its 25 MHz, only while a test runs it
@@ -577,7 +610,31 @@ module barataria_dmc_tb #(
     end else if (apb_psel && apb_penable && !apb_pwrite && apb_paddr == ADDRESS_STATUS) begin
       check_status_read(apb_prdata);
     end
+    if (!scan_mode && apb_psel && apb_penable && apb_pready === 1'b1) begin
+      if (apb_pwrite && apb_paddr == ADDRESS_COMMIT)
+        commit_phases[pclk_phase()] = 1'b1;
+      if (!apb_pwrite && apb_paddr == ADDRESS_STATUS)
+        status_phases[pclk_phase()] = 1'b1;
+    end
   end
+
+  // where the pclk edges that end COMMIT writes and STATUS reads fall in the clk_ck cycle, in tenths
+  realtime clk_ck_edge_time;
+  logic [9:0] commit_phases;
+  logic [9:0] status_phases;
+
+  initial begin
+    clk_ck_edge_time = 0;
+    commit_phases = '0;
+    status_phases = '0;
+  end
+
+  always @(posedge clk_ck)
+    clk_ck_edge_time = $realtime;
+
+  function automatic int pclk_phase();
+    return $rtoi(10.0 * ($realtime - clk_ck_edge_time) / period_ns) % 10;
+  endfunction
 
   function automatic int address_error_between(int core, realtime from, realtime to);
     case (core)
@@ -708,6 +765,21 @@ module barataria_dmc_tb #(
     access_config(c, 1'b1);
   endtask
 
+  task automatic read_config(output tb_config_t c);
+    logic [31:0] words [6];
+    for (int i = 0; i < 6; i++)
+      u_apb.read(config_address(i), words[i]);
+    c = config_from_words(words);
+  endtask
+
+  // values that presetn alone can commit into a running controller must meet the device's rules at this period
+  task automatic check_legal(tb_config_t c, string what);
+    string broken;
+    broken = illegal_fields(c, period_ps(period_ns));
+    if (broken.len() != 0)
+      fail($sformatf("%s break the device's rules at %0.3f ns: %s", what, period_ns, broken));
+  endtask
+
   task automatic commit();
     logic [31:0] value;
     int polls;
@@ -758,6 +830,7 @@ module barataria_dmc_tb #(
 
   task automatic power_up(tb_config_t c, int release_position, logic hold, int offset);
     logic [31:0] status;
+    tb_config_t held;
     fabric_hold_mode = hold;
     fabric_offset = offset;
     rst_n = 1'b0;
@@ -771,9 +844,11 @@ module barataria_dmc_tb #(
     if (int'(status[11:8]) != read_buffer_depth)
       fail($sformatf("STATUS gives read buffer depth %0d, the bench expects %0d", status[11:8], read_buffer_depth));
     check_status_after_reset();
-    check_config(clamp_config(default_config()));
+    check_config(reset_config());
+    read_config(held);
+    check_legal(held, "register reset values");
     configure(c);
-    wait_ready(40000);
+    wait_ready(init_limit);
   endtask
 
   task automatic stop_traffic();
@@ -849,6 +924,8 @@ module barataria_dmc_tb #(
     if (test != "spacing")
       u_apb.read(ADDRESS_STATUS, status);
     $display("%0d STATUS reads judged in ADDRESS_ERROR, the last with %b", status_reads, last_address_error);
+    $display("pclk at %0.3f ns: COMMIT writes end in %0d (%b) and STATUS reads in %0d (%b) of 10 tenths of the clk_ck cycle",
+             pclk_period_ns, $countones(commit_phases), commit_phases, $countones(status_phases), status_phases);
     report_core(0, gen_reference[0].u_reference.reads_done, gen_reference[0].u_reference.writes_done,
                 gen_reference[0].u_reference.reads_checked, gen_reference[0].u_reference.writes_checked,
                 gen_reference[0].u_reference.worst_read, gen_reference[0].u_reference.worst_write,
@@ -888,20 +965,36 @@ module barataria_dmc_tb #(
     endcase
   endfunction
 
+  // pclk drifts against clk_ck in most runs, so that the crossings between them are met at every phase also where
+  // 20 ns is a whole number of clk_ck periods
+  function automatic real pclk_period();
+    case (test)
+      "random": return seed % 2 == 1 ? 20.04 : 19.97;
+      "rotation": return 20.02;
+      "ordering": return 19.95;
+      "bank_starve": return 20.01;
+      "reset": return seed % 2 == 1 ? 20.03 : 19.96;
+      "apb_reset": return 20.017;
+      "limits": return 19.99;
+      "address_error": return 20.013;
+      default: return 20.0;
+    endcase
+  endfunction
+
   // the configuration each test starts from
   function automatic tb_config_t power_up_config();
     tb_config_t c;
-    c = enabled_default();
+    c = enabled_grade();
     case (test)
       "random": begin
         c.read_quota = 1 + $urandom_range(7);
         c.write_quota = 1 + $urandom_range(7);
         c.read_timer = 16 + $urandom_range(112);
         c.write_timer = 16 + $urandom_range(112);
-        c.t_rcd = 3 + $urandom_range(3);
-        c.t_rp = 3 + $urandom_range(3);
-        c.t_rrd = 2 + $urandom_range(3);
-        c.t_faw = 9 + $urandom_range(10);
+        c.t_rcd += $urandom_range(3);
+        c.t_rp += $urandom_range(3);
+        c.t_rrd += $urandom_range(3);
+        c.t_faw += $urandom_range(10);
         c.odt_enable = $urandom_range(1);
         c.cas_latency = 3 + $urandom_range(2);
         c.t_rddata_en = 1 + $urandom_range(6);
@@ -924,7 +1017,8 @@ module barataria_dmc_tb #(
         c.t_rtp = 15;
         c.cas_latency = 5;
         c.t_rfc = 255;
-        c.t_refi = 1365;
+        // the range's upper end where the grade allows it, else the grade's own value
+        c.t_refi = grade.t_refi;
         c.read_quota = 8;
         c.write_quota = 8;
         c.read_timer = 255;
@@ -937,16 +1031,37 @@ module barataria_dmc_tb #(
     return c;
   endfunction
 
-  function automatic tb_config_t enabled_default();
+  function automatic tb_config_t enabled_grade();
     tb_config_t c;
-    c = default_config();
+    c = grade;
     c.enable = 1;
     return c;
   endfunction
 
+  // the timing values of the run's grade, which +t_ras=N and the like replace for diagnosis
+  task automatic set_grade();
+    grade = grade_config(period_ps(period_ns));
+    void'($value$plusargs("t_rcd=%d", grade.t_rcd));
+    void'($value$plusargs("t_rp=%d", grade.t_rp));
+    void'($value$plusargs("t_ras=%d", grade.t_ras));
+    void'($value$plusargs("t_rc=%d", grade.t_rc));
+    void'($value$plusargs("t_rrd=%d", grade.t_rrd));
+    void'($value$plusargs("t_faw=%d", grade.t_faw));
+    void'($value$plusargs("t_wr=%d", grade.t_wr));
+    void'($value$plusargs("t_wtr=%d", grade.t_wtr));
+    void'($value$plusargs("t_rtp=%d", grade.t_rtp));
+    void'($value$plusargs("t_rfc=%d", grade.t_rfc));
+    void'($value$plusargs("t_refi=%d", grade.t_refi));
+
+    // the block's own waits are counted for 5.0 ns, the device's grow at a shorter period; 2,000 cycles more cover
+    // the PHY handshake, the DLL wait, the mode register writes and two refreshes
+    init_limit = max2(INIT_POWER_UP_CYCLES, cycles_for(DEVICE_POWER_UP, period_ps(period_ns)))
+               + max2(INIT_CKE_CYCLES, cycles_for(DEVICE_CKE_WAIT, period_ps(period_ns))) + 2000;
+  endtask
+
   // tests
   initial begin
-    rules = clamp_config(default_config());
+    rules = reset_config();
     odt_check = 1'b1;
     read_offset_other = -1;
     bound_check = 1'b1;
@@ -965,12 +1080,16 @@ module barataria_dmc_tb #(
     if (READ_BUFFER_DEPTH < 4 || READ_BUFFER_DEPTH > 12)
       fail($sformatf("READ_BUFFER_DEPTH %0d is outside the specified 4 to 12", READ_BUFFER_DEPTH));
     check_worked_example();
+    set_grade();
+
+    // each initialisation, and the rest of the run with margin
     case (test)
-      "reset": watchdog_cycles = 230000;
-      "spacing": watchdog_cycles = 120000;
-      "limits": watchdog_cycles = 100000;
-      "address_error": watchdog_cycles = 140000;
-      default: watchdog_cycles = 80000;
+      "reset": watchdog_cycles = 5 * init_limit + 40000;
+      "spacing": watchdog_cycles = 2 * init_limit + 40000;
+      "limits": watchdog_cycles = init_limit + 60000;
+      "apb_reset": watchdog_cycles = init_limit + 60000;
+      "address_error": watchdog_cycles = 3 * init_limit + 30000;
+      default: watchdog_cycles = init_limit + 45000;
     endcase
     power_up(power_up_config(), seed % 4, test != "random" && test != "ordering", power_up_offset());
     case (test)
@@ -1172,7 +1291,7 @@ module barataria_dmc_tb #(
     drive_reset(1'b1, release_position);
     wait_cycles(24);
     check_status_after_reset();
-    configure(enabled_default());
+    configure(enabled_grade());
     for (int core = 0; core < 4; core++) begin
       logic [27:0] a;
       logic [27:0] b;
@@ -1183,7 +1302,7 @@ module barataria_dmc_tb #(
       push(core, 1'b1, a, 4'd2, random_burst(), 16'($urandom), 0, 0, 0);
       push(core, 1'b0, a, 4'd3, '0, '0, 0, 0, 0);
     end
-    wait_ready(40000);
+    wait_ready(init_limit);
     wait_idle(5000);
     if (kind == RESET_FIRST_BEAT)
       fill_read_buffers();
@@ -1261,7 +1380,7 @@ module barataria_dmc_tb #(
     logic [31:0] value;
     // presetn falls this many ns after the COMMIT write completes; -10 is inside its access phase
     int offsets [7] = '{3, 23, 41, 66, 89, 131, -10};
-    a = enabled_default();
+    a = enabled_grade();
     for (int i = 0; i < 4; i++)
       random_traffic(i);
     wait_cycles(2000);
@@ -1275,7 +1394,7 @@ module barataria_dmc_tb #(
     u_apb.read(ADDRESS_CONTROL, value);
     if (value[1:0] !== 2'b10)
       fail($sformatf("CONTROL 0x%08h in the first access after presetn, expected the reset value", value));
-    check_config(clamp_config(default_config()));
+    check_config(reset_config());
     wait_cycles(20);
     u_apb.read(ADDRESS_STATUS, value);
     if (value[0] !== 1'b1)
@@ -1301,6 +1420,7 @@ module barataria_dmc_tb #(
       int odt_on;
       int odt_off;
       longint bursts;
+      tb_config_t held;
       configure(a);
       write_config(b);
       seen_a = reads_at_offset;
@@ -1331,6 +1451,12 @@ module barataria_dmc_tb #(
           presetn = 1'b1;
         end
       join
+
+      // the reset values in the registers are committed as the COMMIT write completes, before this read ends
+      if (offsets[k] < 0) begin
+        read_config(held);
+        rules = held;
+      end
       wait_cycles(40);
       for (int i = 0; i < 4; i++)
         random_traffic(i);
@@ -1342,6 +1468,7 @@ module barataria_dmc_tb #(
         $display("presetn in the access phase of the COMMIT write: %0d bursts with ENABLE clear", dfi_bursts - bursts);
         if (dfi_bursts != bursts)
           fail("READ or WRITE issued after a commit of the reset values");
+        run_reset_values(held);
         configure(a);
         wait_cycles(2000);
       end
@@ -1362,6 +1489,31 @@ module barataria_dmc_tb #(
       end
       wait_cycles(100);
     end
+  endtask
+
+  // ENABLE alone committed over the timing values that presetn left, with traffic running. The model takes the
+  // values read back, so that only the device's own figures judge them at this period.
+  task automatic run_reset_values(tb_config_t held);
+    longint bursts;
+    held.enable = 1;
+    rules = held;
+    odt_check = 1'b1;
+    read_offset_other = -1;
+    bound_current = bound_terms(held, read_buffer_depth, u_phy.READ_LATENCY);
+    bound_other = bound_current;
+    u_apb.write(ADDRESS_CONTROL, control_word(held));
+    commit();
+    stop_traffic();
+    wait_idle(20000);
+
+    bursts = dfi_bursts;
+    bound_check = 1'b1;
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(3000);
+    bound_check = 1'b0;
+    $display("reset values in operation, T_RAS %0d, T_RC %0d, T_FAW %0d, T_RFC %0d, T_REFI %0d: %0d bursts",
+             held.t_ras, held.t_rc, held.t_faw, held.t_rfc, held.t_refi, dfi_bursts - bursts);
   endtask
 
   // register ranges, a full bank queue and a full read buffer
@@ -1434,10 +1586,14 @@ module barataria_dmc_tb #(
     u_apb.check(ADDRESS_STATUS, 32'h0000_0f03, {20'd0, 4'(read_buffer_depth), 8'h01});
     check_config(clamp_config(raw));
 
-    // the lower ends in operation; CAS_LATENCY stays at the value of the mode register
+    // the lower ends in operation, raised to the grade's values where they break a device rule; CAS_LATENCY stays at
+    // the value of the mode register
     low = '0;
     low.enable = 1;
     low.cas_latency = 5;
+    low = at_least(clamp_config(low), grade);
+    $display("lower ends in operation: T_RAS %0d, T_RC %0d, T_FAW %0d, T_RFC %0d, T_REFI %0d", low.t_ras, low.t_rc,
+             low.t_faw, low.t_rfc, low.t_refi);
     configure(low);
     for (int i = 0; i < 4; i++)
       random_traffic(i);
@@ -1446,26 +1602,45 @@ module barataria_dmc_tb #(
     wait_idle(20000);
   endtask
 
-  // the bound formula against the worked example of Command scheduling, Latency bound
+  // the bound formula against the worked examples of Command scheduling, Latency bound, at the reset values and at
+  // each grade's values, the last of each at the T_REFI above 85 C
   task automatic check_worked_example();
-    tb_config_t c;
-    bound_terms_t b;
-    longint read_alone;
-    longint write_alone;
-    longint read_behind;
-    longint read_hot;
-    c = clamp_config(enabled_default());
-    b = bound_terms(c, 8, 8);
-    read_alone = latency_bound(b, 1'b0, 0, 0);
-    write_alone = latency_bound(b, 1'b1, 0, 0);
-    read_behind = latency_bound(b, 1'b0, 31, 0);
-    c.t_refi = 682;
-    b = bound_terms(c, 8, 8);
-    read_hot = latency_bound(b, 1'b0, 0, 0);
-    if (read_alone != 1998 || write_alone != 1176 || read_behind != 23104 || read_hot != 4022)
-      fail($sformatf("bound formula gives %0d, %0d, %0d and %0d, the worked example 1998, 1176, 23104 and 4022",
-                     read_alone, write_alone, read_behind, read_hot));
+    check_example("the reset values", reset_config(), 682, '{2022, 1193, 23839, 4074});
+    check_example("the 175 MHz values", grade_config(5714), 682, '{1998, 1176, 23104, 4022});
+    check_example("the 200 MHz values", grade_config(5000), 780, '{1509, 1193, 21787, 3048});
+
+    // the grades' values from the device figures, and the reset values legal at both
+    if (timing_text(grade_config(5714)) != "3 3 8 11 2 9 3 2 2 35 1365")
+      fail($sformatf("the device figures give %s at 5.714 ns", timing_text(grade_config(5714))));
+    if (timing_text(grade_config(5000)) != "3 3 9 12 2 10 3 2 2 40 1560")
+      fail($sformatf("the device figures give %s at 5.0 ns", timing_text(grade_config(5000))));
+    if (illegal_fields(reset_config(), 5714) != "" || illegal_fields(reset_config(), 5000) != "")
+      fail($sformatf("the expected reset values break the device's rules: %s%s", illegal_fields(reset_config(), 5714),
+                     illegal_fields(reset_config(), 5000)));
   endtask
+
+  // read with s = 0, write with s = 0, read behind 31 reads, and read with s = 0 at hot_refi
+  task automatic check_example(string name, tb_config_t c, int hot_refi, longint expected [4]);
+    bound_terms_t b;
+    longint bound [4];
+    b = bound_terms(c, 8, 8);
+    bound[0] = latency_bound(b, 1'b0, 0, 0);
+    bound[1] = latency_bound(b, 1'b1, 0, 0);
+    bound[2] = latency_bound(b, 1'b0, 31, 0);
+    c.t_refi = hot_refi;
+    b = bound_terms(c, 8, 8);
+    bound[3] = latency_bound(b, 1'b0, 0, 0);
+    if (bound != expected)
+      fail($sformatf("bound formula gives %0d, %0d, %0d and %0d at %s, the worked example %0d, %0d, %0d and %0d",
+                     bound[0], bound[1], bound[2], bound[3], name, expected[0], expected[1], expected[2],
+                     expected[3]));
+  endtask
+
+  // T_RCD, T_RP, T_RAS, T_RC, T_RRD, T_FAW, T_WR, T_WTR, T_RTP, T_RFC and T_REFI
+  function automatic string timing_text(tb_config_t c);
+    return $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", c.t_rcd, c.t_rp, c.t_ras, c.t_rc, c.t_rrd, c.t_faw,
+                     c.t_wr, c.t_wtr, c.t_rtp, c.t_rfc, c.t_refi);
+  endfunction
 
   // PRECHARGE, ACTIVATE and READ of one bank with nothing else to do, each against the spacings that it waits for
   function automatic int find_command(int from, logic [3:0] command, int bank);
@@ -1666,24 +1841,27 @@ module barataria_dmc_tb #(
   endtask
 
   task automatic test_spacing();
-    // T_RP, T_RC, T_RAS, T_RTP, T_WR and T_RCD of each pass, with T_RC long enough to hold the ACTIVATE back
+    // T_RP, T_RC, T_RAS, T_RTP, T_WR and T_RCD of each pass, with T_RC long enough to hold the ACTIVATE back; a
+    // value below the grade's is raised to it
     int passes [5][6] = '{'{3, 20, 8, 2, 3, 5}, '{5, 27, 10, 3, 4, 4}, '{9, 45, 12, 4, 6, 6},
                           '{14, 63, 9, 6, 9, 3}, '{4, 11, 8, 5, 13, 15}};
     tb_config_t c;
+    longint start;
 
     // rst_n in the cycle after an ACTIVATE of bank 6, while its T_RCD of 15 is counting
-    c = enabled_default();
+    c = enabled_grade();
     c.t_rcd = 15;
     configure(c);
     traffic[3].mode = MODE_SCRIPT;
     push(3, 1'b0, core_address(3, 1'b0, 60, 0), 4'd0, '0, '0, 0, 0, 0);
+    start = cycle;
     forever begin
       @(posedge clk_ck);
       #0.5ns;
-      if ((!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b011 && dfi_bank == 3'd6) || cycle > 60000)
+      if ((!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b011 && dfi_bank == 3'd6) || cycle - start > 20000)
         break;
     end
-    if (cycle > 60000)
+    if (cycle - start > 20000)
       fail("no ACTIVATE of bank 6 to reset into");
     #0.5ns;
     rst_n = 1'b0;
@@ -1697,21 +1875,22 @@ module barataria_dmc_tb #(
     // the first pass follows initialisation, so its READs are the first of every bank
     dfi_log_enable = 1'b1;
     for (int k = 0; k < 5; k++) begin
-      c = enabled_default();
+      c = enabled_grade();
       c.t_rp = passes[k][0];
       c.t_rc = passes[k][1];
       c.t_ras = passes[k][2];
       c.t_rtp = passes[k][3];
       c.t_wr = passes[k][4];
       c.t_rcd = passes[k][5];
+      c = at_least(c, grade);
       if (k == 0) begin
         configure(c);
-        wait_ready(40000);
+        wait_ready(init_limit);
       end
       spacing_pass(c, 100 + 10 * k);
     end
 
-    configure(enabled_default());
+    configure(enabled_grade());
     for (int i = 0; i < 4; i++)
       spacing_lateness[i] = -1000;
     for (int core = 0; core < 4; core++) begin
@@ -1752,7 +1931,7 @@ module barataria_dmc_tb #(
       fail($sformatf("STATUS 0x%08h after 16 scan_clk cycles in scan mode, expected PHASE_ERROR and INIT_DONE",
                      status));
 
-    c = enabled_default();
+    c = enabled_grade();
     c.t_rcd = 9;
     c.t_rfc = 77;
     u_apb.write(ADDRESS_TIMING0, timing0_word(c));
@@ -1914,8 +2093,8 @@ module barataria_dmc_tb #(
     drive_reset(1'b1, fabric_offset);
     wait_cycles(24);
     check_status_after_reset();
-    configure(enabled_default());
-    wait_ready(40000);
+    configure(enabled_grade());
+    wait_ready(init_limit);
   endtask
 
 endmodule

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module dmc_tb_apb (
   input  logic        pclk,
   output logic [11:0] apb_paddr,

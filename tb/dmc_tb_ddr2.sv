@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module dmc_tb_ddr2
   import dmc_tb_pkg::*;
 (
@@ -81,6 +83,10 @@ module dmc_tb_ddr2
   logic odt_last;
   logic odt_before_last;
   longint clock_running;
+  longint device_period;
+  tb_config_t device;
+  longint device_refresh_start;
+  int device_refresh_count;
   logic [2:0] write_bank [$];
   logic [13:0] write_row [$];
   logic [6:0] write_column [$];
@@ -101,13 +107,19 @@ module dmc_tb_ddr2
     writes_with_odt = 0;
     writes_without_odt = 0;
     cas_latency = 3;
+    device_period = 0;
     forget_timing();
   end
 
-  task automatic fail(string message);
+  // the first 10 failures are printed, and after them the first against each device figure
+  bit figure_shown [string];
+
+  task automatic fail(string message, string figure = "");
     failures++;
-    if (failures <= 10)
+    if (failures <= 10 || (figure != "" && !figure_shown.exists(figure)))
       $display("BENCH FAIL %0t ddr2 cycle %0d: %s", $realtime, cycle, message);
+    if (figure != "")
+      figure_shown[figure] = 1'b1;
   endtask
 
   function automatic void forget_timing();
@@ -144,17 +156,24 @@ module dmc_tb_ddr2
     endcase
   endfunction
 
-  task automatic need(longint since, int gap, string rule);
+  // the configured spacing first, then the device's own figure in whole cycles of this run's period
+  task automatic need(longint since, int gap, int device_gap, string rule, string figure);
     if (cycle - since < gap)
       fail($sformatf("%s: %0d cycles, needs %0d", rule, cycle - since, gap));
+    else if (cycle - since < device_gap)
+      fail($sformatf("%s: %0d cycles of %0.3f ns, the device needs %0d for %s", rule, cycle - since, period_ns,
+                     device_gap, figure), figure);
   endtask
 
   // after PRECHARGE ALL an 8-bank device needs tRPA, one cycle more than tRP
   task automatic need_precharged(int b, string what);
+    int all;
+    all = last_precharge_all[b] ? 1 : 0;
     if (open_bank[b])
       fail($sformatf("%s with bank %0d open", what, b));
-    need(last_precharge[b], rules.t_rp + (last_precharge_all[b] ? 1 : 0),
-         $sformatf("tRP%s before %s (bank %0d)", last_precharge_all[b] ? "A" : "", what, b));
+    need(last_precharge[b], rules.t_rp + all, device.t_rp + all,
+         $sformatf("tRP%s before %s (bank %0d)", all != 0 ? "A" : "", what, b),
+         all != 0 ? "tRPA, tRP 12.5 ns and one cycle" : "tRP 12.5 ns");
   endtask
 
   task automatic check_mode(logic [2:0] mode_bank, logic [13:0] value);
@@ -199,6 +218,10 @@ module dmc_tb_ddr2
     command = {cs_n, ras_n, cas_n, we_n};
     b = int'(bank);
     read_valid <= 1'b0;
+    if (period_ps(period_ns) != device_period) begin
+      device_period = period_ps(period_ns);
+      device = device_cycles(device_period);
+    end
 
     // write data first, so that a READ on the same edge sees it
     if (write_valid)
@@ -227,8 +250,9 @@ module dmc_tb_ddr2
       if (!cke_last && cke) begin
         if (state != POWER_UP)
           fail("CKE rises outside power-up");
-        else if (clock_running < 35002)
-          fail($sformatf("CKE rises after %0d cycles of running clock with CKE low, needs 35,002", clock_running));
+        else if (clock_running < cycles_for(DEVICE_POWER_UP, device_period))
+          fail($sformatf("CKE rises after %0d cycles of running clock with CKE low (%0.1f us), needs 200 us",
+                         clock_running, real'(clock_running) * period_ns / 1000.0), "200 us");
         state = CKE_WAIT;
         step = 0;
         cke_high_at = cycle;
@@ -250,6 +274,9 @@ module dmc_tb_ddr2
 
       if (cycle <= last_refresh + rules.t_rfc - 1 && !cs_n && command != 4'b0111)
         fail($sformatf("%s %0d cycles after REFRESH, tRFC %0d", command_name(command), cycle - last_refresh, rules.t_rfc));
+      else if (cycle - last_refresh < device.t_rfc && !cs_n && command != 4'b0111)
+        fail($sformatf("%s %0d cycles of %0.3f ns after REFRESH, the device needs %0d for tRFC 197.5 ns",
+                       command_name(command), cycle - last_refresh, period_ns, device.t_rfc), "tRFC 197.5 ns");
       if (cycle - last_mode < 2 && !cs_n && command != 4'b0111)
         fail($sformatf("%s %0d cycle after a mode register write, tMRD 2", command_name(command), cycle - last_mode));
 
@@ -287,7 +314,7 @@ module dmc_tb_ddr2
       cke_last = cke;
     end
 
-    // refresh rate
+    // refresh rate, against T_REFI and against the device's 7.8 us average from the end of initialisation
     if (state == OPERATING) begin
       if (rules.t_refi != refresh_interval) begin
         refresh_interval = rules.t_refi;
@@ -299,6 +326,11 @@ module dmc_tb_ddr2
         refresh_start = cycle;
         refresh_count = 0;
       end
+      if ((cycle - device_refresh_start) * device_period / DEVICE_T_REFI - device_refresh_count > 8) begin
+        fail($sformatf("refresh postponed past 8 intervals of 7.8 us at %0.3f ns", period_ns), "tREFI 7.8 us");
+        device_refresh_start = cycle;
+        device_refresh_count = 0;
+      end
     end
   end
 
@@ -308,8 +340,8 @@ module dmc_tb_ddr2
         if (!address[10])
           fail("single-bank PRECHARGE during initialisation");
         if (step == STEP_PRECHARGE_ALL) begin
-          if (cycle - cke_high_at < $ceil(400.0 / period_ns))
-            fail($sformatf("PRECHARGE ALL %0d cycles after CKE rises, needs 400 ns", cycle - cke_high_at));
+          if (cycle - cke_high_at < cycles_for(DEVICE_CKE_WAIT, device_period))
+            fail($sformatf("PRECHARGE ALL %0d cycles after CKE rises, needs 400 ns", cycle - cke_high_at), "400 ns");
         end else if (step != STEP_PRECHARGE_ALL_2) begin
           fail($sformatf("PRECHARGE ALL at init step %0d", step));
         end
@@ -334,12 +366,14 @@ module dmc_tb_ddr2
           ready = 1'b1;
           ready_cycle = cycle;
           refresh_interval = 0;
+          device_refresh_start = cycle;
+          device_refresh_count = 0;
         end
       end
       4'b0001: begin
         for (int i = 0; i < 8; i++)
           need_precharged(i, "REFRESH");
-        need(last_refresh, rules.t_rfc, "tRFC between REFRESH commands");
+        need(last_refresh, rules.t_rfc, device.t_rfc, "tRFC between REFRESH commands", "tRFC 197.5 ns");
         last_refresh = cycle;
         if (step == STEP_REFRESH_1 || step == STEP_REFRESH_2)
           step++;
@@ -355,9 +389,9 @@ module dmc_tb_ddr2
     case (command)
       4'b0011: begin
         need_precharged(b, "ACTIVATE");
-        need(last_activate[b], rules.t_rc, $sformatf("tRC (bank %0d)", b));
-        need(last_activate_any, rules.t_rrd, "tRRD");
-        need(activate_history[3], rules.t_faw, "tFAW");
+        need(last_activate[b], rules.t_rc, device.t_rc, $sformatf("tRC (bank %0d)", b), "tRC 57.5 ns");
+        need(last_activate_any, rules.t_rrd, device.t_rrd, "tRRD", "tRRD 10 ns");
+        need(activate_history[3], rules.t_faw, device.t_faw, "tFAW", "tFAW 50 ns");
         for (int i = 3; i > 0; i--)
           activate_history[i] = activate_history[i-1];
         activate_history[0] = cycle;
@@ -372,9 +406,11 @@ module dmc_tb_ddr2
         if (odt_check && rules.odt_enable != 0 && odt === 1'b1)
           fail("READ with dfi_odt high");
         check_column("READ");
-        need(last_activate[b], rules.t_rcd, $sformatf("tRCD before READ (bank %0d)", b));
-        need(last_read_any, 4, "READ to READ");
-        need(last_write_any, cas_latency - 1 + 4 + rules.t_wtr, "WRITE to READ (tWTR)");
+        need(last_activate[b], rules.t_rcd, device.t_rcd, $sformatf("tRCD before READ (bank %0d)", b),
+             "tRCD 12.5 ns");
+        need(last_read_any, 4, 4, "READ to READ", "BL/2");
+        need(last_write_any, cas_latency + 3 + rules.t_wtr, cas_latency + 3 + device.t_wtr, "WRITE to READ (tWTR)",
+             "WL + BL/2 and tWTR 7.5 ns");
         last_read[b] = cycle;
         last_read_any = cycle;
         if (burst_end < cycle + cas_latency + 4)
@@ -388,9 +424,10 @@ module dmc_tb_ddr2
         if (!open_bank[b])
           fail($sformatf("WRITE to closed bank %0d", b));
         check_column("WRITE");
-        need(last_activate[b], rules.t_rcd, $sformatf("tRCD before WRITE (bank %0d)", b));
-        need(last_write_any, 4, "WRITE to WRITE");
-        need(last_read_any, rules.odt_enable != 0 ? cas_latency + 5 : 6, "READ to WRITE (T_RTWB)");
+        need(last_activate[b], rules.t_rcd, device.t_rcd, $sformatf("tRCD before WRITE (bank %0d)", b),
+             "tRCD 12.5 ns");
+        need(last_write_any, 4, 4, "WRITE to WRITE", "BL/2");
+        need(last_read_any, rules.odt_enable != 0 ? cas_latency + 5 : 6, 6, "READ to WRITE (T_RTWB)", "BL/2 + 2");
         last_write[b] = cycle;
         last_write_any = cycle;
         write_data_end = cycle + 7;
@@ -404,9 +441,11 @@ module dmc_tb_ddr2
         for (int i = 0; i < 8; i++)
           if (address[10] || i == b) begin
             if (open_bank[i]) begin
-              need(last_activate[i], rules.t_ras, $sformatf("tRAS (bank %0d)", i));
-              need(last_read[i], rules.t_rtp + 2, $sformatf("READ to PRECHARGE (bank %0d)", i));
-              need(last_write[i], cas_latency - 1 + 4 + rules.t_wr, $sformatf("WRITE to PRECHARGE (bank %0d)", i));
+              need(last_activate[i], rules.t_ras, device.t_ras, $sformatf("tRAS (bank %0d)", i), "tRAS 45 ns");
+              need(last_read[i], rules.t_rtp + 2, max2(device.t_rtp, 2) + 2,
+                   $sformatf("READ to PRECHARGE (bank %0d)", i), "BL/2 and tRTP 7.5 ns");
+              need(last_write[i], cas_latency + 3 + rules.t_wr, cas_latency + 3 + device.t_wr,
+                   $sformatf("WRITE to PRECHARGE (bank %0d)", i), "WL + BL/2 and tWR 15 ns");
             end
             open_bank[i] = 1'b0;
             last_precharge[i] = cycle;
@@ -416,9 +455,10 @@ module dmc_tb_ddr2
       4'b0001: begin
         for (int i = 0; i < 8; i++)
           need_precharged(i, "REFRESH");
-        need(last_refresh, rules.t_rfc, "tRFC between REFRESH commands");
+        need(last_refresh, rules.t_rfc, device.t_rfc, "tRFC between REFRESH commands", "tRFC 197.5 ns");
         last_refresh = cycle;
         refresh_count++;
+        device_refresh_count++;
       end
       4'b0000:
         fail("mode register write after initialisation");

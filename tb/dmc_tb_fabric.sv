@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module dmc_tb_fabric #(
   parameter int WATCH_BITS = 8
 ) (

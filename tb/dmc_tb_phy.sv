@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module dmc_tb_phy
   import dmc_tb_pkg::*;
 #(

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package dmc_tb_pkg;
 
   // register offsets
@@ -33,21 +35,22 @@ package dmc_tb_pkg;
     int t_rddata_en;
   } tb_config_t;
 
-  function automatic tb_config_t default_config();
+  // register reset values, which rst_n or presetn alone gives and which presetn alone can commit
+  function automatic tb_config_t reset_config();
     tb_config_t c;
     c.enable = 0;
     c.odt_enable = 1;
     c.t_rcd = 3;
     c.t_rp = 3;
-    c.t_ras = 8;
-    c.t_rc = 11;
+    c.t_ras = 9;
+    c.t_rc = 12;
     c.t_rrd = 2;
-    c.t_faw = 9;
+    c.t_faw = 10;
     c.t_wr = 3;
     c.t_wtr = 2;
     c.t_rtp = 2;
     c.cas_latency = 3;
-    c.t_rfc = 35;
+    c.t_rfc = 40;
     c.t_refi = 1365;
     c.read_quota = 2;
     c.write_quota = 2;
@@ -81,13 +84,111 @@ package dmc_tb_pkg;
     r.t_rtp = clamp(c.t_rtp & 15, 2, 15);
     r.cas_latency = clamp(c.cas_latency & 7, 3, 5);
     r.t_rfc = clamp(c.t_rfc & 255, 35, 255);
-    r.t_refi = clamp(c.t_refi & 2047, 256, 1365);
+    r.t_refi = clamp(c.t_refi & 2047, 256, 1560);
     r.read_quota = clamp(c.read_quota & 15, 1, 8);
     r.write_quota = clamp(c.write_quota & 15, 1, 8);
     r.read_timer = clamp(c.read_timer & 255, 16, 255);
     r.write_timer = clamp(c.write_timer & 255, 16, 255);
     r.t_rddata_en = clamp(c.t_rddata_en & 15, 1, 15);
     return r;
+  endfunction
+
+  // 2 Gb x16 device figures, in ps
+  localparam longint DEVICE_T_RCD = 12500;
+  localparam longint DEVICE_T_RP = 12500;
+  localparam longint DEVICE_T_RAS = 45000;
+  localparam longint DEVICE_T_RC = 57500;
+  localparam longint DEVICE_T_RRD = 10000;
+  localparam longint DEVICE_T_FAW = 50000;
+  localparam longint DEVICE_T_WR = 15000;
+  localparam longint DEVICE_T_WTR = 7500;
+  localparam longint DEVICE_T_RTP = 7500;
+  localparam longint DEVICE_T_RFC = 197500;
+  localparam longint DEVICE_T_REFI = 7800000;
+  localparam longint DEVICE_POWER_UP = 200000000;
+  localparam longint DEVICE_CKE_WAIT = 400000;
+
+  // initialisation waits of the block, counted for 5.0 ns
+  localparam int INIT_POWER_UP_CYCLES = 40001;
+  localparam int INIT_CKE_CYCLES = 81;
+
+  function automatic longint period_ps(real period_ns);
+    return longint'(period_ns * 1000.0);
+  endfunction
+
+  function automatic int cycles_for(longint figure_ps, longint period);
+    return int'((figure_ps + period - 1) / period);
+  endfunction
+
+  // each minimum in whole cycles, and in t_refi the most cycles between refreshes on average
+  function automatic tb_config_t device_cycles(longint period);
+    tb_config_t c;
+    c = reset_config();
+    c.t_rcd = cycles_for(DEVICE_T_RCD, period);
+    c.t_rp = cycles_for(DEVICE_T_RP, period);
+    c.t_ras = cycles_for(DEVICE_T_RAS, period);
+    c.t_rc = cycles_for(DEVICE_T_RC, period);
+    c.t_rrd = cycles_for(DEVICE_T_RRD, period);
+    c.t_faw = cycles_for(DEVICE_T_FAW, period);
+    c.t_wr = cycles_for(DEVICE_T_WR, period);
+    c.t_wtr = cycles_for(DEVICE_T_WTR, period);
+    c.t_rtp = cycles_for(DEVICE_T_RTP, period);
+    c.t_rfc = cycles_for(DEVICE_T_RFC, period);
+    c.t_refi = int'(DEVICE_T_REFI / period);
+    return c;
+  endfunction
+
+  // the timing values of a speed grade, clamped into the register ranges
+  function automatic tb_config_t grade_config(longint period);
+    return clamp_config(device_cycles(period));
+  endfunction
+
+  // c with every minimum spacing raised to the one in m where it is below
+  function automatic tb_config_t at_least(tb_config_t c, tb_config_t m);
+    tb_config_t r;
+    r = c;
+    r.t_rcd = c.t_rcd < m.t_rcd ? m.t_rcd : c.t_rcd;
+    r.t_rp = c.t_rp < m.t_rp ? m.t_rp : c.t_rp;
+    r.t_ras = c.t_ras < m.t_ras ? m.t_ras : c.t_ras;
+    r.t_rc = c.t_rc < m.t_rc ? m.t_rc : c.t_rc;
+    r.t_rrd = c.t_rrd < m.t_rrd ? m.t_rrd : c.t_rrd;
+    r.t_faw = c.t_faw < m.t_faw ? m.t_faw : c.t_faw;
+    r.t_wr = c.t_wr < m.t_wr ? m.t_wr : c.t_wr;
+    r.t_wtr = c.t_wtr < m.t_wtr ? m.t_wtr : c.t_wtr;
+    r.t_rtp = c.t_rtp < m.t_rtp ? m.t_rtp : c.t_rtp;
+    r.t_rfc = c.t_rfc < m.t_rfc ? m.t_rfc : c.t_rfc;
+    return r;
+  endfunction
+
+  // fields of c that break the device's rules at the period, empty when c is legal
+  function automatic string illegal_fields(tb_config_t c, longint period);
+    tb_config_t d;
+    string s;
+    d = device_cycles(period);
+    s = "";
+    if (c.t_rcd < d.t_rcd)
+      s = {s, $sformatf(", T_RCD %0d below %0d (tRCD 12.5 ns)", c.t_rcd, d.t_rcd)};
+    if (c.t_rp < d.t_rp)
+      s = {s, $sformatf(", T_RP %0d below %0d (tRP 12.5 ns)", c.t_rp, d.t_rp)};
+    if (c.t_ras < d.t_ras)
+      s = {s, $sformatf(", T_RAS %0d below %0d (tRAS 45 ns)", c.t_ras, d.t_ras)};
+    if (c.t_rc < d.t_rc)
+      s = {s, $sformatf(", T_RC %0d below %0d (tRC 57.5 ns)", c.t_rc, d.t_rc)};
+    if (c.t_rrd < d.t_rrd)
+      s = {s, $sformatf(", T_RRD %0d below %0d (tRRD 10 ns)", c.t_rrd, d.t_rrd)};
+    if (c.t_faw < d.t_faw)
+      s = {s, $sformatf(", T_FAW %0d below %0d (tFAW 50 ns)", c.t_faw, d.t_faw)};
+    if (c.t_wr < d.t_wr)
+      s = {s, $sformatf(", T_WR %0d below %0d (tWR 15 ns)", c.t_wr, d.t_wr)};
+    if (c.t_wtr < d.t_wtr)
+      s = {s, $sformatf(", T_WTR %0d below %0d (tWTR 7.5 ns)", c.t_wtr, d.t_wtr)};
+    if (c.t_rtp < d.t_rtp)
+      s = {s, $sformatf(", T_RTP %0d below %0d (tRTP 7.5 ns)", c.t_rtp, d.t_rtp)};
+    if (c.t_rfc < d.t_rfc)
+      s = {s, $sformatf(", T_RFC %0d below %0d (tRFC 197.5 ns)", c.t_rfc, d.t_rfc)};
+    if (c.t_refi > d.t_refi)
+      s = {s, $sformatf(", T_REFI %0d above %0d (tREFI 7.8 us)", c.t_refi, d.t_refi)};
+    return s.len() == 0 ? s : s.substr(2, s.len() - 1);
   endfunction
 
   function automatic logic [31:0] control_word(tb_config_t c);
@@ -136,6 +237,31 @@ package dmc_tb_pkg;
 
   function automatic logic [31:0] dfi_word(tb_config_t c);
     return 32'(c.t_rddata_en & 15);
+  endfunction
+
+  // the fields that the six registers read back, in the order CONTROL, TIMING0, TIMING1, REFRESH, PHASE, DFI
+  function automatic tb_config_t config_from_words(logic [31:0] w [6]);
+    tb_config_t c;
+    c.enable = int'(w[0][0]);
+    c.odt_enable = int'(w[0][1]);
+    c.t_rcd = int'(w[1][3:0]);
+    c.t_rp = int'(w[1][7:4]);
+    c.t_ras = int'(w[1][12:8]);
+    c.t_rc = int'(w[1][21:16]);
+    c.t_rrd = int'(w[1][27:24]);
+    c.t_faw = int'(w[2][5:0]);
+    c.t_wr = int'(w[2][11:8]);
+    c.t_wtr = int'(w[2][15:12]);
+    c.t_rtp = int'(w[2][19:16]);
+    c.cas_latency = int'(w[2][26:24]);
+    c.t_rfc = int'(w[3][7:0]);
+    c.t_refi = int'(w[3][26:16]);
+    c.read_quota = int'(w[4][3:0]);
+    c.write_quota = int'(w[4][7:4]);
+    c.read_timer = int'(w[4][15:8]);
+    c.write_timer = int'(w[4][23:16]);
+    c.t_rddata_en = int'(w[5][3:0]);
+    return c;
   endfunction
 
   // traffic of one core port
