@@ -9,11 +9,10 @@ balance the PHY and the fabric to the block's insertion delay.
 Hand-off views
 --------------
 
-Every view is made from the final database of one run. Release 1.2 is the metal-only ECO of release 1.1's layout
-(:doc:`eco`). ``make eco-gds`` writes its layout ``build/barataria_dmc_eco/final.gds``, and ``make eco-views`` writes
-the files below into ``build/barataria_dmc_eco/views``, as ``make views`` does for release 1.1 in
-``build/barataria_dmc/views``. The delivered views of release 1.2 were made by the release run r18 from commit 2f173c1
-(run record r18).
+Every view is made from the final database of one run. ``make gds`` writes the layout ``build/barataria_dmc/final.gds``,
+and ``make views`` writes the files below into ``build/barataria_dmc/views``. The views of release 1.3 are made by its
+release run from the commit that the README names. The outline, the pins and the pin order are those of release 1.2,
+and ``make check-abstract`` compares the LEF and the pin order with release 1.2's, kept in ``checks/release_1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +37,7 @@ the files below into ``build/barataria_dmc_eco/views``, as ``make views`` does f
        every port budget
    * - Mode SDC
      - ``func.sdc``, ``shift.sdc`` and ``capture.sdc``
-     - Each mode's constraints followed by the ECO's ``eco/address_error.sdc``, without their ``set_driving_cell``
-       lines, as the Liberty sessions read them
+     - Each mode's constraints without their ``set_driving_cell`` lines, as the Liberty sessions read them
    * - Netlist
      - ``barataria_dmc.v``
      - Routed Verilog netlist with the scan chains stitched, equal to ``final.v``
@@ -48,7 +46,7 @@ the files below into ``build/barataria_dmc_eco/views``, as ``make views`` does f
      - One line per signal pin with its edge, layer and position (Pin order)
    * - Spare cells
      - ``barataria_dmc.spares``
-     - One line per spare cell with its master, group, position, state (used by the ECO, spare, or tie) and nets
+     - One line per spare cell with its master, group, position, state (used, spare, or tie) and nets
    * - SPEF
      - ``barataria_dmc_slow.spef`` and ``barataria_dmc_fast.spef``
      - Parasitics of the routed block extracted with the kit's rules, with the capacitance scaled by 1.12 for the slow
@@ -57,10 +55,9 @@ the files below into ``build/barataria_dmc_eco/views``, as ``make views`` does f
 Each Liberty view is written in a session with one corner loaded, on the SPEF of its corner and from the mode's SDC
 without ``set_driving_cell``, because the top's own cells drive the block's inputs. The reference registers of the
 port budgets are chosen at each corner's mean clock arrival and differ between the corners, so a top uses each view
-with the resolved SDC of the same mode and corner. The mode files in ``constraints/`` and ``eco/address_error.sdc``
-give the reason for every exception. Release 1.2 adds one, in func: clk_q to pclk is bounded to 5.714 ns without a
-hold check, because the ADDRESS_ERROR bits cross through synchronisers. A top that times the block flat must read that
-file after each mode's constraints.
+with the resolved SDC of the same mode and corner. The mode files in ``constraints/`` give the reason for every
+exception. Among them, clk_q to pclk is bounded to one ``clk_ck`` period without a hold check in func, because the
+ADDRESS_ERROR bits cross through synchronisers; release 1.2 had that bound in a file of its own.
 
 The Liberty views leave the clock-to-output delays without on-chip derate, while their setup and hold constraints
 already hold the derated paths inside the block. A top that times the block from the views must therefore apply the
@@ -80,16 +77,13 @@ Trial top
 its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every signal pin
 to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at both corners, on
 the top's extracted wires and with the registers of the top clocked at the block's mean clock arrival. ``make
-eco-trial-top`` does the same with release 1.2's views. The results on those views are in the record of run r18 (Trial
-top). ``make trial-top-drc`` found no marker of the kit's DRC deck in the trial's merged layout, on release 1.1's views
-(run r14) and on release 1.2's (run r19). Release 1.2's outline and pins are release 1.1's, and its LEF differs only in
-a few obstruction rectangles near the new wires and in the antenna figures of the eight ``coreN_req_addr[27:26]`` pins.
-Those pins now reach gates, and the block's own wires give one of them a cumulative antenna ratio of 190 on Metal4
-against the rule's 200, so the top must put an antenna diode beside each of them. Twenty input bits of the block have no
-load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no register field uses, and
-``coreN_req_addr[3:0]``, the byte within a burst. Release 1.2 gives ``coreN_req_addr[27:26]`` setup and hold arcs
-against clk_q, since they now set ADDRESS_ERROR. The trial leaves LVS of the top, a clock tree at the top, the top's
-cells on the ports, voltage drop, the typical corner and the mirrored orientations of the block untried.
+trial-top-drc`` runs the kit's DRC deck on the trial's merged layout. The results on release 1.3's views are in the
+record of its release run. Twenty input bits of the block have no load in any mode and the views give them no timing
+arcs: ``apb_pwdata[31:28]``, which no register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst.
+``coreN_req_addr[27:26]`` have setup and hold arcs against clk_q, since they set ADDRESS_ERROR, and the top puts an
+antenna diode beside each of those eight pins, because they reach gates over long wires inside the block. The trial
+leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage drop, the typical corner and the
+mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,8 +85,8 @@ out of the tree. A spare flip-flop is also held in reset, so a netlist simulatio
 spare instance and tie net is named ``spare_gNN_*``. The views list them with their group, place and tie net in
 ``barataria_dmc.spares``, and the README's picture marks each group.
 
-Release 1.2 uses 44 of the spare cells, 12 flip-flops among them, for the ADDRESS_ERROR bits, in metal alone
-(:doc:`eco`).
+Every spare cell is unused. Release 1.2 had built the ADDRESS_ERROR bits from 44 of them in metal alone, and release 1.3
+has that logic in its RTL.
 
 Clock tree
 ----------
