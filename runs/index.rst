@@ -241,6 +241,27 @@ capacity after global routing that have no free track. DRC counts the router's m
      - not global-routed again
      - 0
      - 60% of the core
+   * - :doc:`r20_development`
+     - 2026-12-21
+     - b0b5b6f to c45c3fd, working tree
+     - release 1.3 layout from the folded sources, die fixed at release 1.2's outline, pins equal to 1.2's, layout
+       groups of sign-off and own checks passing, correlation and trial top
+     - 0.555
+     - 0.000
+     - 0.030
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r21_record`
+     - 2026-12-21
+     - 63bc4c0, working tree, ``--record``
+     - whole sign-off and own checks: SIGNOFF PASS
+     - 0.555
+     - 0.000
+     - 0.030
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-21
      - r01 to r15, no new run
@@ -276,4 +297,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r17_record
    r18_release
    r19_development
+   r20_development
+   r21_record
    closure
