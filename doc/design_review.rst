@@ -4,7 +4,9 @@ Design review
 The plan was checked before design work by working concrete cases through it, and every case that failed changed the
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
 failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, DR-14 to DR-19 the faults found in the
-hand-off of release 1.0, and DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change. Bench runs are
+hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change, and SG-1 to SG-7 the
+faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure). DR-21 to DR-25 name
+release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
 those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
 or run with a recorded result.
 
@@ -243,3 +245,53 @@ or run with a recorded result.
      - The D net of each existing read-data register is cut and one a21o adds only the new term, with the STATUS
        read select built once from release 1.1's own address decode.
      - Equivalence of the final netlist with the patched RTL's synthesis and with the patched RTL at sign-off.
+   * - SG-1
+     - The bench cannot pass a DDR2-legal design at 5.0 ns: it allows 40,000 cycles for the whole initialisation,
+       where the 200 us wait alone is 40,000 cycles, judges the power-up wait as 35,002 cycles (175 us at 5.0 ns),
+       and its watchdogs are sized for 175 MHz.
+     - high
+     - The bench derives its initialisation wait, its watchdogs and every device rule given in ns or us from
+       ``+period_ns``, and the model judges the power-up and CKE waits in time.
+     - ``make bench-200`` (every run at 5.0 ns, in CI) and ``make bench-200-case-init`` (release 1.2's counts fail
+       at 5.0 ns with ``needs 200 us``).
+   * - SG-2
+     - The bench programs the 175 MHz values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) at any period, and the DDR2 model
+       checks only the configured values, so the workload would pass at 5.0 ns on settings the device cannot run.
+     - high
+     - The bench programs each device figure over the period, rounded up (T_REFI rounded down), and the model checks
+       every spacing against the device figure in time as well as against the configured value.
+     - ``make bench-200`` and ``make bench-200-case-rules`` (release 1.2's programming at 5.0 ns fails on tRAS, tRC,
+       tFAW and tRFC, and the other figures and the refresh average fail at shorter and longer periods).
+   * - SG-3
+     - The RTL counts its initialisation waits for 175 MHz: 35,002 cycles for 200 us and 71 for 400 ns.
+     - high
+     - ``dmc_init`` counts 40,001 and 81 cycles, long enough at 5.0 ns and longer in time at 5.714 ns (Command
+       scheduling, Initialisation).
+     - Every run at both periods, whose model judges both waits in time, and ``make bench-200-case-init``.
+   * - SG-4
+     - The reset values are legal at 175 MHz only, and ``presetn`` alone can commit them into a running controller.
+       The ranges' lower ends make every value legal at 175 MHz only, and T_REFI's upper end is below 7.8 us at
+       200 MHz.
+     - high
+     - The reset values take the 200 MHz count of each minimum and the 175 MHz count of T_REFI, so they are legal at
+       both grades. The ranges keep the 175 MHz lower ends, T_REFI reaches 1,560, and the specification lists the
+       values that break a rule at each grade (Interface, Registers).
+     - Every run reads the reset values back at power-up and fails if they break a rule at its period,
+       ``+test=apb_reset`` runs traffic after a ``presetn``-cut commit at both periods, and
+       ``make bench-200-case-reset`` (release 1.2's reset values fail at 5.0 ns).
+   * - SG-5
+     - Folding the metal-only change into the sources drops part of it unless it moves whole: the clk_q to pclk
+       bound, the synchroniser entry and the unread-input allowance stood only in release 1.2's own files.
+     - medium
+     - The bound is in the functional constraints, written from the clk_ck period, and the entry and the allowance
+       are in the block's sign-off configuration. The twelve flip-flops are ordinary flip-flops on the scan chains.
+     - The crossings, exceptions and constrained checks of sign-off on release 1.3, the scan check of its chains,
+       ``+test=address_error``, and the abstract check against release 1.2's pins.
+   * - SG-7
+     - At 5.0 ns pclk's 20 ns is four clk_ck periods, so every run sees one fixed phase between pclk and the related
+       clocks.
+     - medium
+     - Most runs set pclk's period between 19.95 and 20.04 ns with a start offset, so the crossings are met at many
+       phases, and each run prints the phases that its COMMIT writes and STATUS reads met.
+     - ``make bench-200``, whose ``apb_reset`` and ``address_error`` runs meet 8 and 10 of the ten tenths of the
+       clk_ck cycle (Verification, Speed grades).

@@ -80,10 +80,10 @@ the top's extracted wires and with the registers of the top clocked at the block
 trial-top-drc`` runs the kit's DRC deck on the trial's merged layout. The results on release 1.3's views are in the
 record of its release run. Twenty input bits of the block have no load in any mode and the views give them no timing
 arcs: ``apb_pwdata[31:28]``, which no register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst.
-``coreN_req_addr[27:26]`` have setup and hold arcs against clk_q, since they set ADDRESS_ERROR, and the top puts an
-antenna diode beside each of those eight pins, because they reach gates over long wires inside the block. The trial
-leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage drop, the typical corner and the
-mirrored orientations of the block untried.
+``coreN_req_addr[27:26]`` have setup and hold arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a
+buffer beside its pin, and the LEF's largest cumulative antenna area ratio is 92 (``pclk``) against the rule's 200,
+where release 1.2's ECO wiring gave an address pin 190. The trial leaves LVS of the top, a clock tree at the top, the
+top's cells on the ports, voltage drop, the typical corner and the mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 carries release 1.2's function in all layers and serves both speed grades with one RTL and one bench:
+the 175 MHz grade (5.714 ns), at which it is signed off, and the 200 MHz grade (DDR2-400, 5.0 ns), whose timing is a
+later release. The ADDRESS_ERROR logic of release 1.2 is now part of the RTL and the synthesized netlist. The layout is
+new, made by release 1.1's flow, floorplan and spare provision, with release 1.2's outline, pins and pin order.
+Release 1.2 stays buildable from commit 2f173c1 (``make signoff`` there rebuilds release 1.1's layout and applies its
+metal-only stage), release 1.1 from 691f833 and release 1.0 from ff8946f.
+
+For software
+~~~~~~~~~~~~
+
+- The reset values of four timing fields change: T_RAS 9 (was 8), T_RC 12 (11), T_FAW 10 (9) and T_RFC 40 (35). They
+  are the 200 MHz counts, and T_REFI keeps the 175 MHz count of 1,365, so the reset values meet the device's rules at
+  both grades, including what a COMMIT cut short by ``presetn`` loads (Interface, Registers).
+- T_REFI's range now reaches 1,560, the 200 MHz count of 7.8 us. The other ranges are unchanged.
+- Software programs its grade's values (Interface, Registers). At 175 MHz: T_RCD 3, T_RP 3, T_RAS 8, T_RC 11,
+  T_RRD 2, T_FAW 9, T_WR 3, T_WTR 2, T_RTP 2, T_RFC 35, T_REFI 1,365. At 200 MHz: T_RCD 3, T_RP 3, T_RAS 9, T_RC 12,
+  T_RRD 2, T_FAW 10, T_WR 3, T_WTR 2, T_RTP 2, T_RFC 40, T_REFI 1,560. CAS_LATENCY 3 serves both. Above 85 C T_REFI
+  is at most 682 at 175 MHz and 780 at 200 MHz.
+- Values inside the ranges that break a DDR2 rule: at 200 MHz T_RAS 8, T_RC 11, T_FAW 9 and T_RFC 35 to 39; at
+  175 MHz T_REFI 1,366 to 1,560. The block does not know its period and does not check them.
+- Initialisation waits 40,001 cycles with CKE low and 81 after CKE rises, counted for 5.0 ns, which is 228.6 us and
+  463 ns at 5.714 ns. From an ENABLE commit to INIT_DONE therefore takes about 29 us longer than in release 1.2 at
+  175 MHz.
+- The latency bound stays in ``clk_ck`` cycles. Its worked example now uses the new reset values, and the
+  specification gives it in microseconds at both grades (Command scheduling, Latency bound).
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- The ADDRESS_ERROR logic (four sticky bits in clk_q and their two-stage synchronisers in pclk, twelve flip-flops) is
+  on the scan chains like every other flip-flop, so scan patterns now cover it. The chains are still 16, within the
+  same length limit of 650 flip-flops, and no chain ends on a synchroniser's first stage.
+- Every spare cell is unused again, and the spare flip-flops stay outside every chain.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline, the pins and the pin order are release 1.2's: ``make check-abstract`` compares the LEF and the pin
+  order view with release 1.2's, kept in ``checks/release_1.2``.
+- The views are new, written by ``make views`` from release 1.3's layout into ``build/barataria_dmc/views`` (GDS, LEF,
+  Liberty of the three modes at both corners with their resolved SDC, netlist, pin order, spare list, SPEF). The mode
+  SDC files have no separate file for the clk_q to pclk bound any more: it is part of ``func.sdc``.
+- The ``coreN_req_addr[27:26]`` pins keep their setup and hold arcs against clk_q. They meet the input buffers beside
+  their pins again, so the antenna diodes that release 1.2 asked for beside them are no longer needed. The LEF's
+  largest cumulative antenna area ratio is 92 (``pclk``).
+
+Still open
+~~~~~~~~~~
+
+- ``make correlation`` fails on two setup items against its 20 ps aim (func and shift at the slow corner, 49 and 47 ps
+  with the flow pessimistic), from the two extraction engines.
+- Two control mutants of the sign-off draw survive (:doc:`verification`, Mutants).
+- The kit's extra DRC rules are not run, and the trial top's LVS was not run.
+- The 5.0 ns runs are outside sign-off's coverage, mutants and gate-level simulation, and the block's timing at
+  5.0 ns is the speed-grade release's job.
+- The reset value of T_REFI breaks the device's 3.9 us rule above 85 C at both grades.
+
 Release 1.2
 -----------
 
