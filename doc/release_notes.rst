@@ -4,12 +4,13 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 carries release 1.2's function in all layers and serves both speed grades with one RTL and one bench:
-the 175 MHz grade (5.714 ns), at which it is signed off, and the 200 MHz grade (DDR2-400, 5.0 ns), whose timing is a
-later release. The ADDRESS_ERROR logic of release 1.2 is now part of the RTL and the synthesized netlist. The layout is
-new, made by release 1.1's flow, floorplan and spare provision, with release 1.2's outline, pins and pin order.
-Release 1.2 stays buildable from commit 2f173c1 (``make signoff`` there rebuilds release 1.1's layout and applies its
-metal-only stage), release 1.1 from 691f833 and release 1.0 from ff8946f.
+Release 1.3 carries release 1.2's function in all layers and serves both speed grades with one RTL and one bench: the
+175 MHz grade (5.714 ns), at which it is signed off, and the 200 MHz grade (DDR2-400, 5.0 ns), whose timing is a later
+release. The ADDRESS_ERROR logic of release 1.2 is now part of the RTL and the synthesized netlist. The layout is new,
+made by release 1.1's flow, floorplan and spare provision, with release 1.2's outline, pins and pin order. It was built
+and signed off by the release run r22 from commit 6250f94 (run record r22). Release 1.2 stays buildable from commit
+2f173c1 (``make signoff`` there rebuilds release 1.1's layout and applies its metal-only stage), release 1.1 from
+691f833 and release 1.0 from ff8946f.
 
 For software
 ~~~~~~~~~~~~

@@ -355,11 +355,10 @@ a run's name does not give back the plusargs of its entry in ``design.json``. Th
      - 215
 
 The workload reaches 215 bursts per 1,000 cycles at both grades, above the goal of 200. Its rate is set by the phases
-and turnarounds, which count cycles and are the same at both grades. T_RFC is 5 cycles longer at 5.0 ns, but a
-refresh comes every 1,560 cycles instead of 1,365, and the bound's T_REF (58 cycles against 53) stays under 4% of
-T_REFI at both. In time
-the figure is 37.6 million bursts per second at 175 MHz and 43.0 million at 200 MHz. The target took 22 s held to
-four cores.
+and turnarounds, which count cycles and are the same at both grades. T_RFC is 5 cycles longer at 5.0 ns, but a refresh
+comes every 1,560 cycles instead of 1,365, and the bound's T_REF (58 cycles against 53) stays under 4% of T_REFI at
+both. In time the figure is 37.6 million bursts per second at 175 MHz and 43.0 million at 200 MHz. The target took 22 s
+held to four cores.
 
 At 5.0 ns the COMMIT writes of ``apb_reset`` ended in 8 of the 10 tenths of the ``clk_ck`` cycle, and the COMMIT cut
 by ``presetn`` 3 ns after its completion kept the old configuration while the later ones committed the new. The

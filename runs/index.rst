@@ -262,6 +262,17 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r22_release`
+     - 2026-12-21
+     - 6250f94, clean checkout, ``--release``
+     - whole sign-off and own checks from an empty build folder: SIGNOFF PASS, layout equal to r21's, trial top and
+       its DRC, correlation
+     - 0.555
+     - 0.000
+     - 0.030
+     - 0
+     - 0
+     - 60% of the core
    * - :doc:`closure`
      - 2026-12-21
      - r01 to r15, no new run
@@ -299,4 +310,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r19_development
    r20_development
    r21_record
+   r22_release
    closure
