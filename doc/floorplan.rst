@@ -8,10 +8,12 @@ towards the centre. The centre between the columns holds the command path, whose
 registers at the south edge, and a band along the north edge holds the ports with their read buffers.
 
 ``flow/floorplan.tcl`` builds the floorplan from the synthesized netlist, and ``flow/pdn.tcl`` adds the power grid.
-The figures in this chapter are for 0.70 mm\ :sup:`2` of standard cells, the estimate at READ_BUFFER_DEPTH 8. The
-script sizes the die from the netlist on every run, so positions move with the cell area while the rules below stay.
-The synthesized netlist gave a die of 2,172.96 x 1,451.52 um at 52.9% starting utilisation (r00), the die of the
-release run r08, which lies close to the first row of the table below.
+The figures in this chapter are for 0.70 mm\ :sup:`2` of standard cells, the estimate at READ_BUFFER_DEPTH 8. Up to
+release 1.2 the script sized the die from the netlist on every run, which gave 2,172.96 x 1,451.52 um at 52.9%
+starting utilisation (r00 to r15), close to the first row of the table below. From release 1.3 the die is fixed at
+that outline (``die_size`` in ``flow/settings.tcl``), because the top has placed the block and its pins, and the core
+takes the whole sites and rows inside the margins. Release 1.3's netlist starts at 52.9% in it. The sizing rule below
+is how the outline was found.
 
 Outline and core
 ----------------
