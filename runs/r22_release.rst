@@ -1,12 +1,11 @@
 r22: release run of release 1.3
 ===============================
 
-State: a clean checkout of commit 6250f94 at ``/work/release13``, beside the working tree, with an empty build
-folder, run as ``make signoff THREADS=8 SIGNOFF_FLAGS=--release TABLE_RUN="release run r22"``. It built the layout
-from the sources, wrote the views, ran the sign-off command on ``signoff/barataria_dmc.toml`` with the release bars
-against the figures that r21 recorded, and then the project's own checks. The run took 17 minutes 38 seconds. Then,
-in the same checkout, ``make trial-top THREADS=4``, ``make trial-top-gds trial-top-drc`` and ``make correlation
-THREADS=4`` on this run's views and database.
+State: a clean checkout of commit 6250f94 beside the working tree, with an empty build folder, run as ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release TABLE_RUN="release run r22"``. It built the layout from the sources, wrote the views,
+ran the sign-off command on ``signoff/barataria_dmc.toml`` with the release bars against the figures that r21 recorded,
+and then the project's own checks. The run took 17 minutes 38 seconds. Then, in the same checkout, ``make trial-top
+THREADS=4``, ``make trial-top-gds trial-top-drc`` and ``make correlation THREADS=4`` on this run's views and database.
 
 Sign-off
 --------
