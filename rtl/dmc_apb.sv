@@ -37,28 +37,6 @@ module dmc_apb
   localparam logic [11:0] ADDRESS_PHASE = 12'h01C;
   localparam logic [11:0] ADDRESS_DFI = 12'h020;
 
-  localparam config_t CONFIG_RESET = '{
-    enable:      1'b0,
-    odt_enable:  1'b1,
-    t_rcd:       4'd3,
-    t_rp:        4'd3,
-    t_ras:       5'd9,
-    t_rc:        6'd12,
-    t_rrd:       4'd2,
-    t_faw:       6'd10,
-    t_wr:        4'd3,
-    t_wtr:       4'd2,
-    t_rtp:       4'd2,
-    cas_latency: 3'd3,
-    t_rfc:       8'd40,
-    t_refi:      11'd1365,
-    read_quota:  4'd2,
-    write_quota: 4'd2,
-    read_timer:  8'd64,
-    write_timer: 8'd64,
-    t_rddata_en: 4'd2
-  };
-
   function automatic logic [10:0] limit(logic [10:0] value, logic [10:0] low, logic [10:0] high);
     if (value < low) begin
       return low;

@@ -119,8 +119,9 @@ bench-200-case-init:
 	grep -q '^BENCH FAIL .*PRECHARGE ALL 72 cycles after CKE rises, needs 400 ns' $(BENCH_CASE_INIT)/workload.log
 	@echo "the bench fails on release 1.2's initialisation waits at 5.0 ns"
 
-# release 1.2's reset values in the register file and the clk_ck copy, committed by presetn alone in apb_reset with
-# traffic queued, then run with ENABLE committed alone; +keep_going runs on past the readback of the reset values
+# release 1.2's reset values, which the register file and the clk_ck copy share, committed by presetn alone in
+# apb_reset with traffic queued, then run with ENABLE committed alone; +keep_going runs on past the readback of the
+# reset values
 BENCH_CASE_RESET = $(BENCH_OUT)/case_reset
 BENCH_RESET_12 = -e "s/t_ras: *5'd9,/t_ras:       5'd8,/" -e "s/t_rc: *6'd12,/t_rc:        6'd11,/" \
   -e "s/t_faw: *6'd10,/t_faw:       6'd9,/" -e "s/t_rfc: *8'd40,/t_rfc:       8'd35,/"
@@ -128,8 +129,7 @@ BENCH_RESET_12_ILLEGAL = register reset values break the device's rules at 5.000
   T_RC 11 below 12 (tRC 57.5 ns), T_FAW 9 below 10 (tFAW 50 ns), T_RFC 35 below 40 (tRFC 197.5 ns)
 bench-200-case-reset:
 	@$(call bench_rtl_copy,$(BENCH_CASE_RESET))
-	@$(call bench_rtl_patch,$(BENCH_CASE_RESET),dmc_apb.sv,$(BENCH_RESET_12),4)
-	@$(call bench_rtl_patch,$(BENCH_CASE_RESET),dmc_config.sv,$(BENCH_RESET_12),4)
+	@$(call bench_rtl_patch,$(BENCH_CASE_RESET),dmc_pkg.sv,$(BENCH_RESET_12),4)
 	@$(call bench_log_run,$(BENCH_CASE_RESET)/apb_reset.log,$(call bench_case_sources,$(BENCH_CASE_RESET)),,,\
 	  +test=apb_reset +keep_going +period_ns=$(BENCH_200_PERIOD))
 	@! ( $(call bench_verdicts,$(BENCH_CASE_RESET)/apb_reset.log,bench-200-case-reset) ) \
