@@ -20,7 +20,7 @@ export DESIGN THREADS BUILD REPORTS FLOW_HOME
 export SDC_FILES = constraints/func.sdc
 
 RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) constraints/clock_period.tcl
 COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing.tcl flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \

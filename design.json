@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk_ck",
-      "period_ns": 5.714,
-      "target_ns": 5.714
+      "period_ns": 5.0,
+      "target_ns": 5.0
     },
     {
       "port": "pclk",

@@ -2,7 +2,7 @@
 
 module reset_check_tb;
 
-  localparam real CK_PERIOD = 5.714;
+  localparam real CK_PERIOD = 5.0;
   localparam real P_PERIOD = 20.0;
   localparam int SETTLE_CYCLES = 32;
   localparam int RESET_CYCLES = 48;

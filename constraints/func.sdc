@@ -1,11 +1,11 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_period.tcl]
 
 # mode: every flip-flop on its functional clock, scan muxes and clock gate test enables off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clk_ck family
-set clk_ck_period 5.714
 create_clock -name clk_ck -period $clk_ck_period [get_ports clk_ck]
 
 proc divider_gate_output {name} {
@@ -46,9 +46,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # data transition
-# A fifth of the clk_ck period, rounded down, holds every data net well under the library's own limits, in every
-# mode, since the nets are the same.
-set_max_transition 1.1 [current_design]
+# A fifth of the clk_ck period, rounded down to 0.1 ns, holds every data net well under the library's own limits,
+# in every mode, since the nets are the same.
+set_max_transition [expr {floor($clk_ck_period / 5.0 * 10.0) / 10.0}] [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

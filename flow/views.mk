@@ -4,7 +4,7 @@ VIEW_DB = $(BUILD)/final.odb
 VIEW_MODES = func shift capture
 VIEW_CORNERS = slow fast
 VIEW_SETUP = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl tools/hooks.tcl
-VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SETUP) constraints/func.sdc
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SETUP) constraints/func.sdc constraints/clock_period.tcl
 
 corner_name = $(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C)
 view_name = $(VIEWS)/$(DESIGN)_$(1)_$(call corner_name,$(2))
@@ -59,10 +59,13 @@ $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))): $(call view_spef,
 	$(call view_session,spef,$*,spef_$*,OUTPUT=$@.part)
 	mv $@.part $@
 
-# each mode's constraints without the input drivers, which the parent's own cells replace
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: constraints/%.sdc
+# each mode's constraints without the input drivers, which the parent's own cells replace, and with the clock period
+# written in, so that the file stands alone
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: constraints/%.sdc constraints/clock_period.tcl
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	sed -e '/^set_driving_cell/d' -e '/clock_period.tcl\]$$/{r constraints/clock_period.tcl' -e 'd}' $< > $@.part
+	grep -q '^  set clk_ck_period ' $@.part && ! grep -q 'clock_period.tcl\]' $@.part
+	mv $@.part $@
 
 # Liberty view of a mode and corner, and the constraints as the timer resolved them, each from a session with one
 # corner loaded

@@ -23,7 +23,7 @@ sdc = ["constraints/capture.sdc"]
 
 # data nets held to a fifth of the clk_ck period, rounded down, in every mode's constraints
 [timing]
-max_slew_ns = 1.1
+max_slew_ns = 1.0
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -111,6 +111,11 @@ reason = "no register has a field above bit 27, and a request is one aligned 16-
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.5
+
+# the 200 MHz grade: the limits allow clk_ck periods up to 5.714 ns, and this release is built and signed off at 5.0
+[[goal]]
+figure = "period_clk_ck_ns"
+max = 5.0
 
 # the block has over 10,000 cells, so its decks run as at a release, without the kit's extra rules
 [decks]

@@ -1,16 +1,18 @@
+source [file join [file dirname [info script]] ../../constraints/clock_period.tcl]
+
 # mode: functional clocks, scan off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # block clocks at its ports
-create_clock -name clk_ck -period 5.714 [get_ports clk_ck]
+create_clock -name clk_ck -period $clk_ck_period [get_ports clk_ck]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_propagated_clock [get_clocks {clk_ck pclk}]
 
 # The top's own registers are virtual clocks. The timing session gives each the block's mean arrival of the same
 # clock as source latency, as the block's budgets count from that arrival.
-create_clock -name top_clk_ck -period 5.714
-create_clock -name top_clk_q -period 22.856 -waveform {0 2.857}
+create_clock -name top_clk_ck -period $clk_ck_period
+create_clock -name top_clk_q -period [expr {4 * $clk_ck_period}] -waveform [list 0 [expr {$clk_ck_period / 2}]]
 create_clock -name top_pclk -period 20.0
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -27,15 +29,15 @@ set_multicycle_path -hold -start 3 -from [get_clocks clk_ck] -to [get_clocks top
 set_clock_uncertainty -setup 0.686 -from [get_clocks top_clk_q] -to [get_clocks clk_ck]
 
 # pclk and clk_ck crossings, bounded as inside the block
-set_max_delay -ignore_clock_latency -from [get_clocks {pclk top_pclk}] -to [get_clocks {clk_ck top_clk_ck}] 5.714
+set_max_delay -ignore_clock_latency -from [get_clocks {pclk top_pclk}] -to [get_clocks {clk_ck top_clk_ck}] $clk_ck_period
 set_false_path -hold -from [get_clocks {pclk top_pclk}] -to [get_clocks {clk_ck top_clk_ck}]
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_ck top_clk_ck}] -to [get_clocks {pclk top_pclk}] 5.714
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_ck top_clk_ck}] -to [get_clocks {pclk top_pclk}] $clk_ck_period
 set_false_path -hold -from [get_clocks {clk_ck top_clk_ck}] -to [get_clocks {pclk top_pclk}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.1 [current_design]
+set_max_transition [expr {floor($clk_ck_period / 5.0 * 10.0) / 10.0}] [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] ../../constraints/clock_period.tcl]
+
 # mode: scan_clk on every flip-flop, chains shifting
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
@@ -12,7 +14,7 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.1 [current_design]
+set_max_transition [expr {floor($clk_ck_period / 5.0 * 10.0) / 10.0}] [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
