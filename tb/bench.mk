@@ -1,6 +1,6 @@
 # bench runs at the other read buffer depths; the sign-off draw runs design.json's bench at depth 8
 
-.PHONY: bench-depths bench-depths-case bench-200 bench-200-case-init bench-200-case-reset bench-200-case-rules \
+.PHONY: bench-depths bench-depths-case bench-200 bench-175 bench-200-case-init bench-200-case-reset bench-200-case-rules \
   bench-200-case-clock
 
 BENCH_OUT = build/bench
@@ -70,30 +70,36 @@ bench-depths-case:
 	grep -q '^BENCH FAIL .*core 1 reserved only 4 read buffer entries with rd_ready low, depth 12' $(BENCH_CASE_LOG)
 	@echo "the bench fails on a block built at depth 4 while it expects 12"
 
-# every run of design.json at 5.0 ns, the 200 MHz grade, four side by side on one thread each. The runs are named as
-# above, and the target stops when a name does not give back its entry's plusargs.
+# every run of design.json at the clk_ck period of each speed grade, four side by side on one thread each. The runs
+# are named as above, and a target stops when a name does not give back its entry's plusargs.
+BENCH_GRADES = 200 175
 BENCH_200_PERIOD = 5.0
-BENCH_200_OUT = $(BENCH_OUT)/period_$(BENCH_200_PERIOD)
-BENCH_200_RUNS = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+BENCH_175_PERIOD = 5.714
+BENCH_GRADE_RUNS = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
   print(" ".join(p.replace("+test=", "").replace(" +seed=", "_seed") for p in d["bench"]["plusargs"]))')
-BENCH_200_LOGS = $(foreach run,$(BENCH_200_RUNS),$(BENCH_200_OUT)/$(run).log)
+bench_grade_out = $(BENCH_OUT)/period_$(BENCH_$(1)_PERIOD)
+bench_grade_logs = $(foreach run,$(BENCH_GRADE_RUNS),$(call bench_grade_out,$(1))/$(run).log)
 
-define bench_200_log
-$(BENCH_200_OUT)/$(1).log: FORCE
-	@echo "bench at $(BENCH_200_PERIOD) ns: $(call bench_plusargs,$(1))"
-	@$$(call bench_log_run,$$@,$(BENCH_SOURCES),,,$(call bench_plusargs,$(1)) +period_ns=$(BENCH_200_PERIOD))
+define bench_grade_log
+$(call bench_grade_out,$(1))/$(2).log: FORCE
+	@echo "bench at $(BENCH_$(1)_PERIOD) ns: $(call bench_plusargs,$(2))"
+	@$$(call bench_log_run,$$@,$(BENCH_SOURCES),,,$(call bench_plusargs,$(2)) +period_ns=$(BENCH_$(1)_PERIOD))
 endef
-$(foreach run,$(BENCH_200_RUNS),$(eval $(call bench_200_log,$(run))))
+$(foreach grade,$(BENCH_GRADES),$(foreach run,$(BENCH_GRADE_RUNS),$(eval $(call bench_grade_log,$(grade),$(run)))))
 
-bench-200:
-	@rm -rf $(BENCH_200_OUT) && mkdir -p $(BENCH_200_OUT)
-	@{ $(foreach run,$(BENCH_200_RUNS),echo '$(strip $(call bench_plusargs,$(run)))';) } > $(BENCH_200_OUT)/plusargs.txt
+define bench_grade
+bench-$(1):
+	@rm -rf $(call bench_grade_out,$(1)) && mkdir -p $(call bench_grade_out,$(1))
+	@{ $(foreach run,$(BENCH_GRADE_RUNS),echo '$(strip $(call bench_plusargs,$(run)))';) } \
+	  > $(call bench_grade_out,$(1))/plusargs.txt
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	  | cmp -s - $(BENCH_200_OUT)/plusargs.txt \
-	  || { echo "bench-200: the run names do not give design.json's plusargs"; exit 1; }
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_JOBS) $(BENCH_200_LOGS)
-	@( $(call bench_verdicts,$(BENCH_200_LOGS),bench-200) ) > $(BENCH_200_OUT)/verdicts.txt; status=$$?; \
-	  cat $(BENCH_200_OUT)/verdicts.txt; exit $$status
+	  | cmp -s - $(call bench_grade_out,$(1))/plusargs.txt \
+	  || { echo "bench-$(1): the run names do not give design.json's plusargs"; exit 1; }
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) -j $$(BENCH_JOBS) $(call bench_grade_logs,$(1))
+	@( $$(call bench_verdicts,$(call bench_grade_logs,$(1)),bench-$(1)) ) > $(call bench_grade_out,$(1))/verdicts.txt; \
+	  status=$$$$?; cat $(call bench_grade_out,$(1))/verdicts.txt; exit $$$$status
+endef
+$(foreach grade,$(BENCH_GRADES),$(eval $(call bench_grade,$(grade))))
 
 # bad inputs at 5.0 ns. A case copies the RTL into its folder and replaces text in one file, and stops unless
 # exactly the given number of lines changed: folder, file, sed expressions, lines
