@@ -27,7 +27,7 @@ COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
   eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco final gds check-gds-case views signoff equiv \
   check-flow \
-  check-floorplan check-cases picture early signoff-ci ci clean FORCE
+  check-floorplan check-cases picture early signoff-ci ci path-classes clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -133,6 +133,16 @@ signoff: gds views
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
 
 place: detail_place
+
+# worst path of each path class of the clk_ck family and its ports, on a stage's database, with placement
+# parasitics or the SPEF given
+CLASS_STAGE ?= detail_place
+CLASS_SPEF ?=
+path-classes: $(BUILD)/$(CLASS_STAGE).odb flow/report_path_classes.tcl $(COMMON)
+	STAGE=classes INPUT_DB=$< SPEF=$(CLASS_SPEF) OUTPUT=$(REPORTS)/$(CLASS_STAGE)_classes.tsv \
+	  $(pnr_command) flow/report_path_classes.tcl > $(LOGS)/classes_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -20 $(LOGS)/classes_$(CLASS_STAGE).log; exit 1; }
+	column -t -s '	' $(REPORTS)/$(CLASS_STAGE)_classes.tsv
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/detail_place.odb
