@@ -35,25 +35,41 @@ set classes [list \
   recovery_clk_q [list -to [get_clocks clk_q] -path_group asynchronous] \
 ]
 
-# worst path of a class: slack, launch and capture edges, start and end
+# and the worst path between each pair of the related clocks
+foreach launch {clk_ck clk_h clk_q} {
+  foreach capture {clk_ck clk_h clk_q} {
+    lappend classes ${launch}_to_$capture [list -from [get_clocks $launch] -to [get_clocks $capture]]
+  }
+}
+
+# worst path of a class over every path group that it reaches: slack, launch and capture edges, start and end
 proc worst_path {arguments} {
   with_output_to_variable text {
     report_checks -path_delay max -group_path_count 1 -format full {*}$arguments
   }
-  set edges [regexp -all -inline {([0-9.]+)\s+[0-9.]+\s+clock \S+ \((?:rise|fall) edge\)} $text]
-  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end] ||
-      ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
-    return {}
+  set worst {}
+  foreach report [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    if {![regexp {^ (\S+)} $report -> start] || ![regexp {Endpoint: (\S+)} $report -> end] ||
+        ![regexp {(-?[0-9.]+)\s+slack} $report -> slack]} {
+      error "unparsed path report: [string range $report 0 200]"
+    }
+    if {$worst ne "" && $slack >= [lindex $worst 0]} continue
+    # a bound set without clock latency has no capture edge
+    set edges [regexp -all -inline {([0-9.]+)\s+[0-9.]+\s+clock \S+ \((?:rise|fall) edge\)} $report]
+    if {[llength $edges] < 4} {
+      set worst [list $slack {} {} $start $end]
+    } else {
+      set worst [list $slack [lindex $edges 1] [lindex $edges 3] $start $end]
+    }
   }
-  # a bound set without clock latency has no capture edge
-  if {[llength $edges] < 4} {
-    return [list $slack {} {} $start $end]
-  }
-  return [list $slack [lindex $edges 1] [lindex $edges 3] $start $end]
+  return $worst
 }
 
+# A path whose window spans k clk_ck periods reaches zero slack at a period shorter by its slack over k. The bounded
+# crossings have no capture edge, and each bound is one clk_ck period.
 set out [open $::env(OUTPUT) w]
 puts $out [join {class slack_ns window_periods startpoint endpoint} \t]
+set headroom {}
 foreach {name arguments} $classes {
   set path [worst_path $arguments]
   if {$path eq ""} {
@@ -62,11 +78,18 @@ foreach {name arguments} $classes {
   }
   lassign $path slack launch capture start end
   set window -
+  set periods 1
   if {$capture ne ""} {
+    set periods [expr {round(($capture - $launch) / $clk_ck_period)}]
     set window [format %.2f [expr {($capture - $launch) / $clk_ck_period}]]
   }
   puts $out [join [list $name $slack $window $start $end] \t]
+  set zero [expr {$clk_ck_period - $slack / $periods}]
+  if {$headroom eq "" || $zero > [lindex $headroom 0]} {
+    set headroom [list $zero $name $start $end]
+  }
 }
+puts $out [join [list headroom_period_ns [format %.3f [lindex $headroom 0]] {*}[lrange $headroom 1 end]] \t]
 
 # failing setup and recovery endpoints of every group
 with_output_to_variable text {
