@@ -79,10 +79,38 @@ root delay as the divided clocks.
 Constraints
 ~~~~~~~~~~~
 
-The constraints are those of the 175 MHz grade, with clk_ck at 5.714 ns. clk_h and clk_q are generated clocks of clk_ck,
-defined on the ``GCLK`` pins above. Counting the edges of clk_ck from 1 at a rising edge, clk_h has the edges 1, 2 and
-5, and clk_q has the edges 1, 2 and 9. Mode ``func`` sets ``scan_mode`` to 0. Modes ``shift`` and ``capture`` set it to
-1, where ``scan_clk`` is the only clock, and differ in ``scan_en``, which is 1 in shift and 0 in capture.
+The constraints are those of the 200 MHz grade, with clk_ck at 5.0 ns. Every mode reads the period from one variable,
+``clk_ck_period``, which ``constraints/clock_period.tcl`` sets to 5.0 unless a configuration has set it before the
+mode's constraints are read. The clk_ck clock, its generated clocks, the crossing bounds and the data transition limit
+all follow from it. A configuration for the 175 MHz grade sets ``clk_ck_period`` to 5.714 ahead of the constraints and
+gets that grade's figures in the table below, with nothing else to change in the constraints. The block's sign-off
+configuration repeats the transition limit as ``max_slew_ns`` (1.0 ns) and holds a goal that the reported clk_ck period
+is at most 5.0 ns, so a sign-off configuration for the 175 MHz grade changes both with the period. ``pclk`` (20 ns) and
+``scan_clk`` (40 ns) do not depend on the variable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 200 MHz grade, built
+     - 175 MHz grade
+   * - clk_ck period
+     - 5.0 ns
+     - 5.714 ns
+   * - clk_h and clk_q periods
+     - 10.0 and 20.0 ns
+     - 11.428 and 22.856 ns
+   * - Bound of each crossing with pclk, one clk_ck period
+     - 5.0 ns
+     - 5.714 ns
+   * - Data transition limit, a fifth of the clk_ck period rounded down to 0.1 ns
+     - 1.0 ns
+     - 1.1 ns
+
+clk_h and clk_q are generated clocks of clk_ck, defined on the ``GCLK`` pins above. Counting the edges of clk_ck from 1
+at a rising edge, clk_h has the edges 1, 2 and 5, and clk_q has the edges 1, 2 and 9. Mode ``func`` sets ``scan_mode``
+to 0. Modes ``shift`` and ``capture`` set it to 1, where ``scan_clk`` is the only clock, and differ in ``scan_en``,
+which is 1 in shift and 0 in capture.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +140,13 @@ defined on the ``GCLK`` pins above. Counting the edges of clk_ck from 1 at a ris
      - 0.050, 1.200 ns
      - none
 
+The setup uncertainties of the related clocks are those of the 175 MHz grade, which the locked limits hold. At 5.0 ns
+they are 3.4% of each period, above the 3% that the requirements ask. Cell delays are derated by 5% early and late in
+every mode.
+
 Every path between pclk and the clk_ck family passes a two-stage synchroniser or is qualified by one, and has a
-maximum delay of one clk_ck period (5.714 ns) in place of a single-cycle check. The ADDRESS_ERROR bits cross from
-clk_q to pclk with the same bound and no hold check. The bounds are written from the constraints' clk_ck period.
+maximum delay of one clk_ck period (5.0 ns) in place of a single-cycle check. The ADDRESS_ERROR bits cross from
+clk_q to pclk with the same bound and no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +307,9 @@ polls it for 0 before it relies on the new values or starts another commit.
      - pclk
      - The synchronised acknowledge falls, and the handshake is idle.
 
-A commit takes about five pclk cycles and six ``clk_ck`` cycles, about 135 ns. The clk_ck side of the handshake has no
-reset, and neither has the pclk synchroniser of the acknowledge, so neither reset can make the handshake look idle
-while the other side is still busy.
+A commit takes about five pclk cycles and six ``clk_ck`` cycles, about 130 ns at 200 MHz and 135 ns at 175 MHz. The
+clk_ck side of the handshake has no reset, and neither has the pclk synchroniser of the acknowledge, so neither reset
+can make the handshake look idle while the other side is still busy.
 
 If ``presetn`` falls during a commit, ``commit_request`` clears at once. When the clk_ck side had already seen the
 request, it has loaded the holding register whole. When it had not, it may still see a short request and load the

@@ -4,11 +4,12 @@ Design review
 The plan was checked before design work by working concrete cases through it, and every case that failed changed the
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
 failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, DR-14 to DR-19 the faults found in the
-hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change, and SG-1 to SG-7 the
-faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure). DR-21 to DR-25 name
-release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
-those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
-or run with a recorded result.
+hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change, SG-1 to SG-5 and SG-7
+the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure), and SG-6 and SG-8 the
+faults of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns. DR-21 to DR-25 name release 1.2's
+metal-only stage, whose files stay at commit 2f173c1. Bench runs are those of :doc:`verification`, and results of runs
+and checks are recorded in ``runs/``. Every case but SG-6 and SG-8 has a covering test or run with a recorded result,
+and those two name the runs of release 2.0 that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +176,8 @@ or run with a recorded result.
      - The design has no transition limit of its own, and the worst setup path runs through an
        ``sg13g2_nand3_1`` at a 2.2 ns slew across the north band.
      - medium
-     - Every mode holds data nets to 1.1 ns, sign-off holds the same figure, and placement gives a gate whose loads
-       spread over 600 um a strong buffer beside it.
+     - Every mode holds data nets to a fifth of the ``clk_ck`` period rounded down (1.1 ns at 5.714 ns), sign-off
+       holds the same figure, and placement gives a gate whose loads spread over 600 um a strong buffer beside it.
      - The sign-off electrical check at 1.1 ns in every mode and corner, and ``make data-transition`` (worst data
        transition per mode and corner), in runs r14 and r15.
    * - DR-16
@@ -252,8 +253,8 @@ or run with a recorded result.
      - high
      - The bench derives its initialisation wait, its watchdogs and every device rule given in ns or us from
        ``+period_ns``, and the model judges the power-up and CKE waits in time.
-     - ``make bench-200`` (every run at 5.0 ns, in CI) and ``make bench-200-case-init`` (release 1.2's counts fail
-       at 5.0 ns with ``needs 200 us``).
+     - Every run at 5.0 ns, in sign-off's bench check (also a step of CI) and in ``make bench-200``, and
+       ``make bench-200-case-init`` (release 1.2's counts fail at 5.0 ns with ``needs 200 us``).
    * - SG-2
      - The bench programs the 175 MHz values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) at any period, and the DDR2 model
        checks only the configured values, so the workload would pass at 5.0 ns on settings the device cannot run.
@@ -295,3 +296,27 @@ or run with a recorded result.
        phases, and each run prints the phases that its COMMIT writes and STATUS reads met.
      - ``make bench-200``, whose ``apb_reset`` and ``address_error`` runs meet 8 and 10 of the ten tenths of the
        clk_ck cycle (Verification, Speed grades).
+   * - SG-6
+     - The transition limit of the 200 MHz grade, 1.0 ns, falls inside the gap between the flow's and sign-off's
+       reading of a net's transition. Release 1.1's worst data pin read 0.990 ns in the flow and 1.038 ns in sign-off,
+       4.8% more, so against 1.0 ns the flow would repair nothing and sign-off's electrical check would fail.
+     - medium
+     - The flow repairs slew with a margin of 10%, above that gap (``slew_margin`` and ``eco_slew_margin`` in
+       ``flow/settings.tcl``).
+     - Sign-off's electrical check at 200 MHz in ``func``, ``shift`` and ``capture`` at both corners in the release
+       run of 2.0, with the worst data transition (``make data-transition``) recorded beside it.
+   * - SG-8
+     - A plan that counts a loss of 0.714 ns on every path misjudges the windows of two and four ``clk_ck`` periods.
+       A path loses 0.714 ns per ``clk_ck`` period of its window: 0.714 ns within clk_ck and between clk_ck and clk_h
+       or clk_q, 1.428 ns within clk_h and between clk_h and clk_q, and 2.856 ns within clk_q. Release 1.3's worst
+       clk_q to clk_h path (+1.391 ns, ``u_port0.queue_head[25]`` into ``u_enqueue.count[11]``, a window of two
+       periods) would come to about -0.04 ns, and the core ports' share of the fixed 11.4 ns budget falls from 11.456
+       to 8.6 ns.
+     - high
+     - The first run at 5.0 ns reports the worst path of each class with its window (``make path-classes``): the
+       scheduler loop, the configuration fan-out, the enqueue grant and its clk_h loop, SRAM read data, write data,
+       the DFI and core ports, the crossings, and the recovery of the clk_ck, clk_h and clk_q resets. The headroom
+       towards a faster grade is given as 5.0 - *s*/*k* ns over the worst path of each window, with *s* its slack and
+       *k* its window in ``clk_ck`` periods.
+     - Run r23 (the first run at 5.0 ns, with the classes recorded), and sign-off's setup and recovery checks at
+       200 MHz in the release run of 2.0.

@@ -12,8 +12,8 @@ The figures in this chapter are for 0.70 mm\ :sup:`2` of standard cells, the est
 release 1.2 the script sized the die from the netlist on every run, which gave 2,172.96 x 1,451.52 um at 52.9%
 starting utilisation (r00 to r15), close to the first row of the table below. From release 1.3 the die is fixed at
 that outline (``die_size`` in ``flow/settings.tcl``), because the top has placed the block and its pins, and the core
-takes the whole sites and rows inside the margins. Release 1.3's netlist starts at 52.9% in it. The sizing rule below
-is how the outline was found.
+takes the whole sites and rows inside the margins. Release 1.3's netlist starts at 52.9% in it, and release 2.0 keeps
+the outline. The sizing rule below is how the outline was found.
 
 Outline and core
 ----------------
@@ -107,13 +107,13 @@ Regions
      - The four ports with their read buffers in core order, core 0 westmost, the enqueue unit in the middle and the
        APB register file at the west end
 
-The DFI paths are the block's tightest port paths, with 2.0 ns of each 5.714 ns cycle outside the block on the way in
-and 2.3 ns on the way out, and the command register ends the scheduler's one-cycle loop. Every DFI register therefore
-sits at its pin along the south edge, next to the scheduler. The core-port budgets of 11.4 ns are relaxed, so the
-ports can sit at the north edge with their large read buffers beside them, and each write beat crosses from its port
-to its core's SRAM pair on a ``clk_h`` path. The SRAM read data never has to reach the
-centre within one ``clk_ck`` cycle, because every macro's read port is captured by a ``clk_h`` register in the
-macro's own channel.
+The DFI paths are the block's tightest port paths, with 2.0 ns of each 5.0 ns cycle outside the block on the way in and
+2.3 ns on the way out, and the command register ends the scheduler's one-cycle loop. Every DFI register therefore sits
+at its pin along the south edge, next to the scheduler. The core-port budgets of 11.4 ns leave the block 8.6 ns of the
+20 ns ``clk_q`` period, so the ports can sit at the north edge with their large read buffers beside them, and each write
+beat crosses from its port to its core's SRAM pair on a ``clk_h`` path. The SRAM read data never has to reach the centre
+within one ``clk_ck`` cycle, because every macro's read port is captured by a ``clk_h`` register in the macro's own
+channel.
 
 SRAM columns
 ------------
@@ -436,8 +436,8 @@ the rest, so a Metal5 pair every 20 um puts at least two VDD stripes across each
 Power estimate
 ^^^^^^^^^^^^^^
 
-The grid is sized for the following estimate at the typical corner (1.2 V, 25 C). Every part is taken at the high
-end.
+The grid is sized for the following estimate at the typical corner (1.2 V, 25 C) with ``clk_ck`` at 175 MHz, the
+clock of the releases up to 1.3. Every part is taken at the high end.
 
 .. list-table::
    :header-rows: 1
@@ -504,14 +504,17 @@ the 0.70 mm\ :sup:`2` die. The worst drop was 1.4 mV on VDD and 0.9 mV on VSS fe
 fed only at both ends of each TopMetal1 stripe. Both agree with the estimate above. The routed block's drop at its
 workload's power is measured by the sign-off IR check.
 
-The estimated drop is less than a tenth of the 2.5% limit (30 mV), even where the top feeds the stripes only at their
-ends. That leaves room for a power estimate that is far
-off, for local hot spots such as the clock root, and for the top's own share of the chip's drop. The widths and
-pitches are therefore set by other needs. The TopMetal1 stripes give the top a wide landing for its TopMetal2 straps and
-cover 31% of that layer over the core, within its density limits of 25 to 70%. The stacks take about 3.5% of the
-vertical tracks of Metal2 and Metal4, and the Metal5 stripes over the logic 2.6% of the Metal5 tracks. Current density
-stays far below the kit's limits: a stack carries 33 uA through cuts rated at 0.4 mA each, and a TopMetal1 stripe at
-most 2.5 mA against 150 mA.
+Release 2.0 runs ``clk_ck`` at 200 MHz on the same grid. Every part of the estimate but leakage grows with the clock, by
+200/175, to about 118 mW (98 mA), and every drop above grows in the same ratio. The worst cell in the block then sees
+about 1.4 mV (0.12%), and a TopMetal1 stripe fed only at its ends adds about 1.1 mV.
+
+The estimated drop is less than a tenth of the 2.5% limit (30 mV) at either clock, even where the top feeds the stripes
+only at their ends. That leaves room for a power estimate that is far off, for local hot spots such as the clock root,
+and for the top's own share of the chip's drop. The widths and pitches are therefore set by other needs. The TopMetal1
+stripes give the top a wide landing for its TopMetal2 straps and cover 31% of that layer over the core, within its
+density limits of 25 to 70%. The stacks take about 3.5% of the vertical tracks of Metal2 and Metal4, and the Metal5
+stripes over the logic 2.6% of the Metal5 tracks. Current density stays far below the kit's limits at 200 MHz: a stack
+carries 38 uA through cuts rated at 0.4 mA each, and a TopMetal1 stripe at most 2.9 mA against 150 mA.
 
 Checks
 ------

@@ -10,9 +10,10 @@ Hand-off views
 --------------
 
 Every view is made from the final database of one run. ``make gds`` writes the layout ``build/barataria_dmc/final.gds``,
-and ``make views`` writes the files below into ``build/barataria_dmc/views``. The views of release 1.3 are made by its
-release run from the commit that the README names. The outline, the pins and the pin order are those of release 1.2,
-and ``make check-abstract`` compares the LEF and the pin order with release 1.2's, kept in ``checks/release_1.2``.
+and ``make views`` writes the files below into ``build/barataria_dmc/views``. The views of a release are made by its
+release run from the commit that the README names. Release 2.0 is a new layout at 5.0 ns, and its outline, pins and
+pin order are still those of release 1.2, which ``make check-abstract`` compares with the LEF and pin order kept in
+``checks/release_1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,8 @@ and ``make check-abstract`` compares the LEF and the pin order with release 1.2'
        every port budget
    * - Mode SDC
      - ``func.sdc``, ``shift.sdc`` and ``capture.sdc``
-     - Each mode's constraints without their ``set_driving_cell`` lines, as the Liberty sessions read them
+     - Each mode's constraints without their ``set_driving_cell`` lines, as the Liberty sessions read them, with the
+       clock period file written in, so that each file stands alone at 5.0 ns
    * - Netlist
      - ``barataria_dmc.v``
      - Routed Verilog netlist with the scan chains stitched, equal to ``final.v``
@@ -76,14 +78,15 @@ Trial top
 ``make trial-top`` tries the views at a top of the project's own, outside the block's sign-off. It places the block from
 its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every signal pin
 to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at both corners, on
-the top's extracted wires and with the registers of the top clocked at the block's mean clock arrival. ``make
-trial-top-drc`` runs the kit's DRC deck on the trial's merged layout. The results on release 1.3's views are in the
-record of its release run. Twenty input bits of the block have no load in any mode and the views give them no timing
-arcs: ``apb_pwdata[31:28]``, which no register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst.
-``coreN_req_addr[27:26]`` have setup and hold arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a
-buffer beside its pin, and the LEF's largest cumulative antenna area ratio is 92 (``pclk``) against the rule's 200,
-where release 1.2's ECO wiring gave an address pin 190. The trial leaves LVS of the top, a clock tree at the top, the
-top's cells on the ports, voltage drop, the typical corner and the mirrored orientations of the block untried.
+the top's extracted wires and with the registers of the top clocked at the block's mean clock arrival. The trial top's
+constraints take the ``clk_ck`` period from the block's own period file. ``make trial-top-drc`` runs the kit's DRC deck
+on the trial's merged layout. The results on each release's views are in the record of its release run. Twenty input
+bits of the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no
+register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst. ``coreN_req_addr[27:26]`` have setup and hold
+arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a buffer beside its pin. On release 1.3's views the
+LEF's largest cumulative antenna area ratio was 92 (``pclk``) against the rule's 200, where release 1.2's ECO wiring
+gave an address pin 190. The trial leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage
+drop, the typical corner and the mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,8 +122,9 @@ between its early and late arrival with the constraints' derates, as the constra
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of the release run r18, timed on
-sign-off's SPEF of each corner.
+The table gives the mean and, in parentheses, the range in ns on the final database of the release run r18 (release
+1.2), timed on sign-off's SPEF of each corner. The layout of release 2.0 is new, and a top built on its views takes
+the means that ``make clock-arrival`` measures in its release run.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +242,10 @@ while it is set, and software should read it after initialisation.
 Port budgets
 ------------
 
-The budgets are the specification's, and ``fabric_phase`` takes the budget of ``rst_n``. Delays are in ns from the mean arrival of the named clock at the block's sinks.
-Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+The budgets are the specification's, and ``fabric_phase`` takes the budget of ``rst_n``. Delays are in ns from the
+mean arrival of the named clock at the block's sinks, and they stay the same at both speed grades, so the block's
+share of each port path is the period less the budget. Every input is driven by ``sg13g2_buf_4`` and every output
+loads 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +286,10 @@ Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
      - 0, 20.0
      - 0, 20.0
 
+At 5.0 ns the DFI inputs leave the block 3.0 ns of the ``clk_ck`` cycle and the outputs 2.7 ns, and the core ports
+leave it 8.6 ns of the 20 ns ``clk_q`` period, against 11.456 ns of 22.856 ns at 5.714 ns. The share outside the
+block is the same in ns at both grades.
+
 ``scan_mode`` and ``scan_en`` are held constant in each mode and have no budget. In ``func`` the scan ports are idle
 but take the budget of ``rst_n`` against ``clk_ck`` (0, 2.0 in and out), so that every endpoint is timed. In
 ``shift`` and ``capture`` the tester drives and observes every functional port and ``fabric_phase`` at the scan ports'
@@ -295,9 +305,9 @@ Signals use Metal1 to Metal5 only, and TopMetal1 carries only the grid.
 
 The specification limits the static IR drop to 2.5% of the supply on each rail, VDD and VSS, from the chip's supply to
 any cell, which is 30 mV at 1.2 V. The drop inside the block and the drop of the top's grid up to the block's pins add,
-so the limit is shared between the two levels. The block's worst drop is estimated at 1.2 mV, or 0.1%, at about
-100 mW (:doc:`floorplan`, IR drop). It is given 0.5%, five times that estimate, to cover an estimate that is far off
-and local hot spots, and the top keeps the rest for its own grid.
+so the limit is shared between the two levels. The block's worst drop is estimated at 1.4 mV, or 0.12%, at about
+118 mW with ``clk_ck`` at 200 MHz (:doc:`floorplan`, IR drop). It is given 0.5%, about four times that estimate, to
+cover an estimate that is far off and local hot spots, and the top keeps the rest for its own grid.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +323,7 @@ and local hot spots, and the top keeps the rest for its own grid.
      - The chip's supply to the block's TopMetal1 pins, at the whole chip's power
 
 The block's estimate assumes that the top feeds every TopMetal1 stripe along its length. Fed only at its north and
-south ends, each stripe adds about 0.9 mV, which still fits the block's share.
+south ends, each stripe adds about 1.1 mV at 200 MHz, which still fits the block's share.
 
 Scan
 ----

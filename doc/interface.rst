@@ -528,6 +528,9 @@ takes without software: the ``clk_ck`` copy after ``rst_n``, and the reset value
 ``presetn`` commits (Clocks, resets and configuration, Configuration and the commit handshake). Above 85 C the reset
 T_REFI of 1365 is too long at both grades, and software must program the last row of the table.
 
+At 200 MHz, the grade at which release 2.0 is built, the reset values are already the grade's values in every field
+except T_REFI, and software may raise T_REFI from 1365 to 1560 for the full refresh interval.
+
 The ranges serve both grades. The lower end of each minimum's range is the 175 MHz count, so the 175 MHz grade can
 run at its own values and keeps its throughput. At 200 MHz some of these lower values are too short, and software
 must program at least the 200 MHz values. The upper end of T_REFI is the 200 MHz count of 7.8 us, so the 200 MHz

@@ -485,8 +485,9 @@ reset values serve both grades and are given at both periods.
      - 15.2
 
 N settles at 3, 2, 18 and 7 in these four cases at the 175 MHz grade's values, and at 2, 2, 15 and 5 at the 200 MHz
-grade's values. The first beat of the read with *s* = 0 is transferred within 2,014 cycles at the 175 MHz grade's
-values and within 1,525 at the 200 MHz grade's values, with the same proviso about the core's previous burst.
+grade's values. The first beat of the read with *s* = 0 is transferred within 2,014 cycles (11.5 us) at the 175 MHz
+grade's values and within 1,525 (7.6 us) at the 200 MHz grade's values, with the same proviso about the core's previous
+burst.
 
 The bound is not tight. It charges every request with a full row miss, a full wait for the read buffer and a whole
 round of phases, which together occur far less often than each alone.

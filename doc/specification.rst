@@ -13,8 +13,10 @@ what makes the worst-case latency of every core finite and small enough to be st
 on are given in :doc:`scheduling`.
 
 The block is one hardened level, ``barataria_dmc``, whose top module has the same name. It is synthesized, placed and
-routed flat in IHP SG13G2 and signed off in the modes ``func``, ``shift`` and ``capture`` with ``clk_ck`` at the period
-of the 175 MHz grade.
+routed flat in IHP SG13G2 and signed off in the modes ``func``, ``shift`` and ``capture``. From release 2.0 it is built
+and signed off with ``clk_ck`` at the period of the 200 MHz grade, 5.0 ns, where releases up to 1.3 used the 5.714 ns
+of the 175 MHz grade. Every bound of the constraints either follows the ``clk_ck`` period or is fixed in ns, so none is
+shorter at 5.714 ns (Clocks, resets and configuration, Constraints).
 
 Data flow
 ---------
@@ -340,17 +342,19 @@ Sizes and margins
 -----------------
 
 The figures in this section are derived from the kit's Liberty and LEF views and the floorplan. They are estimates,
-and the timing of each routed layout, recorded in ``runs/``, checks them. The budgets are those of the 175 MHz grade.
-At 5.0 ns each ``clk_ck`` budget is 0.714 ns shorter and each ``clk_h`` budget 1.428 ns shorter, which with the same
-uncertainties leaves every margin below positive, the smallest (issue register to SRAM address) at about 2.0 ns.
+and the timing of each routed layout, recorded in ``runs/``, checks them. The budgets are those of the 200 MHz grade,
+at which release 2.0 is built. With the same uncertainties, a path has 0.714 ns more at 5.714 ns for every ``clk_ck``
+period of its window: 0.714 ns within ``clk_ck`` and between ``clk_ck`` and ``clk_h`` or ``clk_q``, 1.428 ns within
+``clk_h`` and between ``clk_h`` and ``clk_q``, and 2.856 ns within ``clk_q``. The smallest margin below, issue
+register to SRAM address, is about 2.0 ns at 5.0 ns and 2.7 ns at 5.714 ns.
 
 SRAM access against the clk_h period
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The slow-corner clock to output time of the SRAM's B port is 5.32 ns at a clock slew of 0.1 ns and a load of 10 fF,
 and 5.57 ns at the largest slew and load of its Liberty table. A ``clk_ck`` register at the centre of the die would
-have about 5.0 ns after setup and uncertainty, before some 0.5 ns of wire from the column, so the read data of every
-SRAM is captured in a ``clk_h`` register beside the macro.
+have about 4.3 ns after setup and uncertainty (5.0 ns in the 175 MHz grade), before some 0.5 ns of wire from the
+column, so the read data of every SRAM is captured in a ``clk_h`` register beside the macro.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +362,7 @@ SRAM is captured in a ``clk_h`` register beside the macro.
    * - Path from B_CLK to the capture register, slow corner
      - ns
    * - ``clk_h`` period
-     - 11.428
+     - 10.0
    * - Setup uncertainty of ``clk_h``
      - -0.343
    * - Clock to output with the 5% late derate, 5.32 x 1.05
@@ -366,9 +370,10 @@ SRAM is captured in a ``clk_h`` register beside the macro.
    * - Capture register setup and local wire, estimate
      - -0.40
    * - Margin
-     - 5.10
+     - 3.67
 
-At the table's largest slew and load the margin is still 4.8 ns.
+At the table's largest slew and load the margin is still 3.4 ns. At 5.714 ns the ``clk_h`` period is 11.428 ns and the
+margins are 5.10 and 4.8 ns.
 
 Paths into the macros are the other side. The setup times of the address and enable inputs are at most 0.85 ns, but
 the slow corner asks about 0.85 ns of hold on the address and 1.03 ns on the data inputs at sharp slews, and up to
@@ -396,14 +401,14 @@ channel.
      - Budget, ns
      - Margin, ns
    * - Issue register to SRAM address (``clk_ck`` to ``clk_h``)
-     - 5.714 - 0.343 uncertainty - 0.6 clock to output - 0.75 wire - 0.5 hold padding - 0.85 setup
-     - 2.7
+     - 5.0 - 0.343 uncertainty - 0.6 clock to output - 0.75 wire - 0.5 hold padding - 0.85 setup
+     - 2.0
    * - SRAM access to capture register (``clk_h``)
      - as above
-     - 5.1
+     - 3.7
    * - Capture register to DFI write-data register (``clk_h`` to ``clk_ck``)
-     - 5.714 - 0.172 uncertainty - 0.6 clock to output - 0.75 wire - 0.5 selection - 0.15 setup
-     - 3.5
+     - 5.0 - 0.172 uncertainty - 0.6 clock to output - 0.75 wire - 0.5 selection - 0.15 setup
+     - 2.8
 
 The restriction to every second cycle costs at most one cycle at the start of a write phase.
 

@@ -1,8 +1,9 @@
 Units and their connections
 ===========================
 
-The RTL is one module per file in ``rtl/``. Shared types and constants are in ``dmc_pkg``. This chapter fixes the
-module names, the signals between units and the timing rules that every unit keeps.
+The RTL is one module per file in ``rtl/``. Shared types and constants are in ``dmc_pkg``, among them the register
+reset values (``CONFIG_RESET``), which the APB register file and the ``clk_ck`` copy of the configuration both take.
+This chapter fixes the module names, the signals between units and the timing rules that every unit keeps.
 
 Modules
 -------

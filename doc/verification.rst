@@ -11,8 +11,9 @@ budget.
 Testbench
 ---------
 
-This chapter describes the bench of release 1.3. Sign-off runs it at 5.714 ns (175 MHz), the period in
-``design.json``, and ``make bench-200`` runs it at 5.0 ns (200 MHz), as described under Speed grades below.
+The bench files are locked, and release 2.0 runs the bench of release 1.3 unchanged. Sign-off runs it at 5.0 ns
+(200 MHz), the period in ``design.json``, and ``make bench-175`` runs it at 5.714 ns (175 MHz) in CI, as described
+under Speed grades below.
 
 .. list-table::
    :header-rows: 1
@@ -321,19 +322,21 @@ or 3 (``apb_reset``, ``reset +seed=2``), and the first reset of each reset run h
 
 Every run starts with a power-up, the readback of the reset values, a commit with ENABLE set and the full
 initialisation of about 40,600 cycles at either grade, which is most of its length. Each reset run repeats it four
-times, ``address_error`` twice and ``spacing`` once. The twelve runs simulate 1,181,720 ``clk_ck`` cycles at
-5.714 ns. In the sign-off bench check of release 1.3 (Verilator 5.046, ``--binary --timing``) they took 16.2 s
-together against the budget of 40 s, between 0.45 s (``ordering``) and 3.1 s (``reset +seed=1``), and the check took
-71 s with the build of the bench.
+times, ``address_error`` twice and ``spacing`` once. The twelve runs simulate about 1.18 million ``clk_ck`` cycles at
+either period (Speed grades). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046
+(``--binary --timing``), they took 16.2 s together against the budget of 40 s, between 0.45 s (``ordering``) and
+3.1 s (``reset +seed=1``), and the check took 71 s with the build of the bench. The sign-off bench check of release
+2.0 runs them at 5.0 ns, and its times are recorded with its release run.
 
 Speed grades
 ------------
 
-Sign-off runs the bench at 5.714 ns. ``make bench-200`` (``tb/bench.mk``, a step of CI) runs every run of
-``design.json`` in the simulator at 5.0 ns, four side by side on one thread each. It prints one line per run with its
-verdict, cycles and bursts, and the workload's bursts per 1,000 cycles, and fails if any run fails. It stops first if
-a run's name does not give back the plusargs of its entry in ``design.json``. The logs are in
-``build/bench/period_5.0/``.
+Sign-off runs the bench at 5.0 ns, the period in ``design.json``, so its coverage, mutants, gate-level simulation and
+power figures are those of the 200 MHz grade. ``make bench-175`` (``tb/bench.mk``, a step of CI) runs every run of
+``design.json`` in the simulator at 5.714 ns, four side by side on one thread each, and ``make bench-200`` does the
+same at 5.0 ns outside CI. Each target prints one line per run with its verdict, cycles and bursts, and the workload's
+bursts per 1,000 cycles, and fails if any run fails. It stops first if a run's name does not give back the plusargs of
+its entry in ``design.json``. The logs are in ``build/bench/period_5.714/`` and ``build/bench/period_5.0/``.
 
 .. list-table::
    :header-rows: 1
@@ -343,26 +346,36 @@ a run's name does not give back the plusargs of its entry in ``design.json``. Th
      - Result
      - ``clk_ck`` cycles (simulated time)
      - ``bursts_per_kcycle`` of ``workload``
-   * - 5.714 ns, sign-off
+   * - 5.714 ns, ``make bench-175``
      - 12
      - 12 passed
-     - 1,181,720 (6.75 ms)
+     - 1,182,326 (6.76 ms)
      - 215
    * - 5.0 ns, ``make bench-200``
      - 12
      - 12 passed
      - 1,184,529 (5.92 ms)
      - 215
+   * - 5.714 ns, sign-off of release 1.3
+     - 12
+     - 12 passed
+     - 1,181,720 (6.75 ms)
+     - 215
+
+The first two rows are of release 2.0's sources in the project's simulator. At 5.0 ns they give exactly the counts of
+release 1.3's ``make bench-200``. At 5.714 ns they differ by 606 cycles from release 1.3's sign-off, which runs the
+bench in another simulator; the cause of the difference was not traced. Release 2.0's sign-off runs at 5.0 ns are
+recorded with its release run.
 
 The workload reaches 215 bursts per 1,000 cycles at both grades, above the goal of 200. Its rate is set by the phases
 and turnarounds, which count cycles and are the same at both grades. T_RFC is 5 cycles longer at 5.0 ns, but a refresh
 comes every 1,560 cycles instead of 1,365, and the bound's T_REF (58 cycles against 53) stays under 4% of T_REFI at
-both. In time the figure is 37.6 million bursts per second at 175 MHz and 43.0 million at 200 MHz. The target took 22 s
-held to four cores.
+both. In time the figure is 43.0 million bursts per second at 200 MHz and 37.6 million at 175 MHz. Each target took
+about 35 s held to four cores.
 
-At 5.0 ns the COMMIT writes of ``apb_reset`` ended in 8 of the 10 tenths of the ``clk_ck`` cycle, and the COMMIT cut
-by ``presetn`` 3 ns after its completion kept the old configuration while the later ones committed the new. The
-STATUS reads of ``address_error`` ended in all 10 tenths, and those of the reset runs in 8 each. ``workload`` and
+In ``make bench-200`` the COMMIT writes of ``apb_reset`` ended in 8 of the 10 tenths of the ``clk_ck`` cycle, and the
+COMMIT cut by ``presetn`` 3 ns after its completion kept the old configuration while the later ones committed the new.
+The STATUS reads of ``address_error`` ended in all 10 tenths, and those of the reset runs in 8 each. ``workload`` and
 ``spacing``, at exactly 20 ns, met one tenth each.
 
 Each of the following targets gives the bench a bad input, at 5.0 ns unless the table gives another period, and passes
@@ -381,8 +394,9 @@ under ``build/bench/`` and stops if the text to replace is no longer there.
      - ``CKE rises after 35036 cycles of running clock with CKE low (175.2 us), needs 200 us`` and
        ``PRECHARGE ALL 72 cycles after CKE rises, needs 400 ns``
    * - ``make bench-200-case-reset``
-     - Release 1.2's reset values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) in ``dmc_apb.sv`` and ``dmc_config.sv``,
-       ``apb_reset`` with ``+keep_going``, so that it runs on past the readback of the reset values
+     - Release 1.2's reset values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) in ``CONFIG_RESET`` of ``dmc_pkg.sv``, which
+       the register file and the ``clk_ck`` copy share, ``apb_reset`` with ``+keep_going``, so that it runs on past
+       the readback of the reset values
      - At power-up ``register reset values break the device's rules at 5.000 ns`` with all four fields. After the
        commit that ``presetn`` cuts, while traffic waits, ``ACTIVATE 36 cycles of 5.000 ns after REFRESH, the device
        needs 40 for tRFC 197.5 ns``. In traffic at the reset values, tRAS, tRC and tFAW against 45, 57.5 and 50 ns
@@ -401,17 +415,17 @@ under ``build/bench/`` and stops if the text to replace is no longer there.
 Read buffer depths
 ------------------
 
-The sign-off bench runs the block at its default READ_BUFFER_DEPTH of 8. ``make bench-depths`` (``tb/bench.mk``, a
-step of CI) builds it at 4 and 12, the ends of the specified range, by defining ``BENCH_READ_BUFFER_DEPTH``, and runs
-six of the runs above at each in the simulator, four side by side on one thread each: ``workload``, ``random +seed=1``,
-``ordering``, ``limits``, ``reset +seed=1`` and ``spacing``. The bench's parameter ``READ_BUFFER_DEPTH`` follows the
-define, and the bench expects that depth in STATUS, in the reference models' count of reserved entries and in the
-T_FREE of the latency bound. ``limits`` fills core 1's buffer to the depth; after the last reset of
-``reset +seed=1`` every core fills its buffer to exactly the depth with at least 4 reads waiting (the depth + 4 reads
-at 12); ``spacing`` drains a full buffer for 8 READs beyond the depth. Every run wraps the entry pointers, at 12 from
-entry 11 to 0, which is no power of two. The logs are in ``build/bench/depth_N/``. ``make bench-depths-case`` builds
-the block at 4 while the bench expects 12, and passes only when the run fails, on STATUS and on the full buffer in
-``limits``. The row for depth 8 is the same target with ``BENCH_DEPTHS=8``.
+The sign-off bench runs the block at its default READ_BUFFER_DEPTH of 8. ``make bench-depths`` (``tb/bench.mk``, a step
+of CI) builds it at 4 and 12, the ends of the specified range, by defining ``BENCH_READ_BUFFER_DEPTH``, and runs six of
+the runs above at each in the simulator at sign-off's period, 5.0 ns, four side by side on one thread each:
+``workload``, ``random +seed=1``, ``ordering``, ``limits``, ``reset +seed=1`` and ``spacing``. The bench's parameter
+``READ_BUFFER_DEPTH`` follows the define, and the bench expects that depth in STATUS, in the reference models' count of
+reserved entries and in the T_FREE of the latency bound. ``limits`` fills core 1's buffer to the depth; after the last
+reset of ``reset +seed=1`` every core fills its buffer to exactly the depth with at least 4 reads waiting (the depth + 4
+reads at 12); ``spacing`` drains a full buffer for 8 READs beyond the depth. Every run wraps the entry pointers, at 12
+from entry 11 to 0, which is no power of two. The logs are in ``build/bench/depth_N/``. ``make bench-depths-case``
+builds the block at 4 while the bench expects 12, and passes only when the run fails, on STATUS and on the full buffer
+in ``limits``. The row for depth 8 is the same target with ``BENCH_DEPTHS=8``.
 
 .. list-table::
    :header-rows: 1
@@ -419,28 +433,29 @@ the block at 4 while the bench expects 12, and passes only when the run fails, o
    * - Depth
      - Runs
      - Result
-     - ``clk_ck`` cycles (simulated time at 5.714 ns)
+     - ``clk_ck`` cycles (simulated time at 5.0 ns)
      - ``bursts_per_kcycle`` of ``workload``
    * - 4
      - 6
      - 6 passed
-     - 581,875 (3.32 ms)
+     - 582,075 (2.91 ms)
      - 215
    * - 8
      - 6
      - 6 passed
-     - 581,149 (3.32 ms)
+     - 582,186 (2.91 ms)
      - 215
    * - 12
      - 6
      - 6 passed
-     - 583,198 (3.33 ms)
+     - 582,065 (2.91 ms)
      - 215
 
-No RTL assertion fired at either depth. The workload gives the same 215 bursts per 1,000 cycles at 4, 8 and 12, as
-Throughput, Read buffer depth in the specification expects of the sustained workload. The target took 22 s held to
-four cores. Before the bench set its own timescale, the simulator rounded the half period of 2.857 ns to 3 ns, so
-release 1.2's depth runs had ``clk_ck`` at 6 ns against a pclk of 20 ns.
+No RTL assertion fired at any depth. The workload gives the same 215 bursts per 1,000 cycles at 4, 8 and 12, as
+Throughput, Read buffer depth in the specification expects of the sustained workload. The target took 39 s held to four
+cores. Release 1.3 ran these depths at 5.714 ns with the same verdicts and bursts. Before the bench set its own
+timescale, the simulator rounded the half period of 2.857 ns to 3 ns, so release 1.2's depth runs had ``clk_ck`` at 6 ns
+against a pclk of 20 ns.
 
 Mutants
 -------
@@ -462,13 +477,13 @@ above except two control mutants, which no check at the ports can catch. The tab
      - The counter is read only while its row is open, and every ACTIVATE that opens a row reloads it. ``spacing``
        resets the block right after an ACTIVATE of bank 6 at T_RCD 15 and checks the first READ in every bank.
 
-On release 1.3's RTL, with the bench of this chapter, the draw caught 30 of 30 mutants over all modules and 18 of 20
-in control logic, with one more in each proved equivalent. The two misses are the ones in the table above, as in
-release 1.2. A second draw (``--seed 2``) caught 28 of 30 and 19 of 20, and its three survivors are those of the
-second draws of releases 1.1 and 1.2: a stuck bit of the read path's in-flight count, which never reaches 8 with the
-bench's fixed PHY latency, and two registers without their reset (``flight_any`` of the read path and
-``capture_valid`` of the bank heads) that become zero within one edge of reset. Line and branch coverage were 100%
-(990 lines, 394 branches).
+Release 2.0 draws its mutants with the bench at 5.0 ns, and its counts are recorded with its release run. On release
+1.3's RTL, at 5.714 ns with the bench of this chapter, the draw caught 30 of 30 mutants over all modules and 18 of 20 in
+control logic, with one more in each proved equivalent. The two misses are the ones in the table above, as in release
+1.2. A second draw (``--seed 2``) caught 28 of 30 and 19 of 20, and its three survivors are those of the second draws of
+releases 1.1 and 1.2: a stuck bit of the read path's in-flight count, which never reaches 8 with the bench's fixed PHY
+latency, and two registers without their reset (``flight_any`` of the read path and ``capture_valid`` of the bank heads)
+that become zero within one edge of reset. Line and branch coverage were 100% (990 lines, 394 branches).
 
 On release 1.2 both draws gave the same counts and misses. Each draw took one mutant in the release 1.2 logic, a
 synchroniser flip-flop of ADDRESS_ERROR (bit 1 inverted, and bit 0 stuck at 0), and a run caught it. Of twelve faults
@@ -490,8 +505,8 @@ Not checked
   only by the reset values that a COMMIT write cut by ``presetn`` commits.
 - The sign-off bench runs only the default READ_BUFFER_DEPTH of 8. Depths 4 and 12 run six of its runs each in
   ``make bench-depths``, and no other depth is simulated.
-- The 5.0 ns runs are not part of sign-off, its coverage or its mutants, and no netlist is simulated at 5.0 ns. Depths
-  4 and 12 run only at 5.714 ns.
+- The 5.714 ns runs are not part of sign-off, its coverage or its mutants, and no netlist is simulated at 5.714 ns.
+  Depths 4 and 12 run only at 5.0 ns.
 - The device's rules are judged at 85 C and below. T_REFI of 682 or 780, which the device needs above 85 C, enters
   only the worked example of the bound.
 - The 7.8 us refresh rule allows 8 postponed refreshes, so a T_REFI that is too long by a few percent shows only after
