@@ -283,6 +283,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0 (r15)
      - 0 (r15)
      - 60% of the core (r15)
+   * - :doc:`r23_first_run_200`
+     - 2026-12-21
+     - 5792eec, ``clk_ck`` at 5.0 ns
+     - GDS, path classes after placement, tree and routing, sign-off ``--only timing``: all passed
+     - 0.077 (sign-off)
+     - 0.000
+     - 0.050 (sign-off)
+     - 0
+     - 0
+     - 60% of the core
 
 .. toctree::
    :hidden:
@@ -311,4 +321,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r20_development
    r21_record
    r22_release
+   r23_first_run_200
    closure
