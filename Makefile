@@ -25,9 +25,9 @@ COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
-  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco final gds check-gds-case views signoff equiv \
+  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff equiv \
   check-flow \
-  check-floorplan check-cases picture early signoff-ci ci path-classes clean FORCE
+  check-floorplan check-cases picture early signoff-ci signoff-175 ci path-classes clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -92,14 +92,16 @@ $(eval $(call layout_stage,hold_capture_fast,hold,$(BUILD)/hold_capture_slow.odb
 $(eval $(call layout_stage,global_route,global_route,$(BUILD)/hold_capture_fast.odb))
 $(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route.odb))
 
-# ECO rounds on the routed layout, one mode and corner each, then the final database, DEF and netlist
+# ECO rounds on the routed layout, one mode and corner each, the listed nets routed again, then the final
+# database, DEF and netlist
 $(eval $(call layout_stage,eco_func_slow,eco,$(BUILD)/detail_route.odb))
 $(eval $(call layout_stage,eco_func_fast,eco,$(BUILD)/eco_func_slow.odb,$(FAST) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_shift_slow,eco,$(BUILD)/eco_func_fast.odb,$(SHIFT) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_shift_fast,eco,$(BUILD)/eco_shift_slow.odb,$(SHIFT) $(FAST) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_capture_slow,eco,$(BUILD)/eco_shift_fast.odb,$(CAPTURE) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_capture_fast,eco,$(BUILD)/eco_capture_slow.odb,$(CAPTURE) $(FAST) $(HOLD_ONLY)))
-$(eval $(call layout_stage,final,final,$(BUILD)/eco_capture_fast.odb))
+$(eval $(call layout_stage,route_eco,route_eco,$(BUILD)/eco_capture_fast.odb))
+$(eval $(call layout_stage,final,final,$(BUILD)/route_eco.odb))
 
 eco: eco_capture_fast
 
@@ -131,6 +133,11 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
+
+# timing of the same layout at the 175 MHz grade, in a configuration and folder of its own
+signoff-175:
+	signoff run signoff/$(DESIGN)_175.toml --only parasitics,corners,slack,clocks,electrical,constrained,exceptions \
+	  --out build/signoff/$(DESIGN)_175
 
 place: detail_place
 
