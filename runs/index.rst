@@ -293,6 +293,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r24_record`
+     - 2026-12-21
+     - cc6f0ae, then 781ee46 with the routing ECO stage, ``--record``
+     - whole sign-off and own checks: first SIGNOFF FAIL (one Metal2 spacing fault in routing), then SIGNOFF PASS
+     - 0.077 (sign-off)
+     - 0.000
+     - 0.050 (sign-off)
+     - 0
+     - 0
+     - 60% of the core
 
 .. toctree::
    :hidden:
@@ -322,4 +332,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r21_record
    r22_release
    r23_first_run_200
+   r24_record
    closure
