@@ -8,8 +8,7 @@ hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the rel
 the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure), and SG-6 and SG-8 the
 faults of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns. DR-21 to DR-25 name release 1.2's
 metal-only stage, whose files stay at commit 2f173c1. Bench runs are those of :doc:`verification`, and results of runs
-and checks are recorded in ``runs/``. Every case but SG-6 and SG-8 has a covering test or run with a recorded result,
-and those two name the runs of release 2.0 that cover them.
+and checks are recorded in ``runs/``. Every case has a covering test or run with a recorded result.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +303,7 @@ and those two name the runs of release 2.0 that cover them.
      - The flow repairs slew with a margin of 10%, above that gap (``slew_margin`` and ``eco_slew_margin`` in
        ``flow/settings.tcl``).
      - Sign-off's electrical check at 200 MHz in ``func``, ``shift`` and ``capture`` at both corners in the release
-       run of 2.0, with the worst data transition (``make data-transition``) recorded beside it.
+       run r25, with the worst data transition (``make data-transition``, 0.931 ns slow) recorded beside it.
    * - SG-8
      - A plan that counts a loss of 0.714 ns on every path misjudges the windows of two and four ``clk_ck`` periods.
        A path loses 0.714 ns per ``clk_ck`` period of its window: 0.714 ns within clk_ck and between clk_ck and clk_h
@@ -319,4 +318,4 @@ and those two name the runs of release 2.0 that cover them.
        towards a faster grade is given as 5.0 - *s*/*k* ns over the worst path of each window, with *s* its slack and
        *k* its window in ``clk_ck`` periods.
      - Run r23 (the first run at 5.0 ns, with the classes recorded), and sign-off's setup and recovery checks at
-       200 MHz in the release run of 2.0.
+       200 MHz in the release run r25.

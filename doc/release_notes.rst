@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the DDR2-400 speed grade: release 1.3's function, RTL and bench, built and signed off with ``clk_ck``
+at 200 MHz (5.0 ns), with ``clk_h`` at 10 ns and ``clk_q`` at 20 ns from the dividers. The layout is new, made by the
+same flow, floorplan and spare provision from constraints at 5.0 ns, with release 1.3's outline, SRAM placement, pins
+and pin order. It was built and signed off by the release run r25 from commit 1633870 (run record r25). The same
+layout also meets timing at 175 MHz. Release 1.3 stays buildable from commit 6250f94.
+
+For software
+~~~~~~~~~~~~
+
+- Registers, fields, ranges and reset values are release 1.3's. The reset values are the 200 MHz grade's values in
+  every timing field except T_REFI (1,365), which software raises to 1,560 for the full 7.8 us refresh interval.
+- At 200 MHz software programs T_RCD 3, T_RP 3, T_RAS 9, T_RC 12, T_RRD 2, T_FAW 10, T_WR 3, T_WTR 2, T_RTP 2,
+  T_RFC 40, T_REFI 1,560 and CAS_LATENCY 3 (Interface, Registers). Above 85 C T_REFI is at most 780. T_RAS 8,
+  T_RC 11, T_FAW 9 and T_RFC 35 to 39 lie inside the ranges but break the device's rules at 200 MHz.
+- Initialisation takes 40,001 cycles with CKE low (200 us) and 81 after CKE rises (405 ns).
+- The latency bound is unchanged in ``clk_ck`` cycles. At the 200 MHz grade's values the first beat of a read with
+  no request ahead of it in its bank comes within 1,509 cycles (7.5 us), a write within 1,193 cycles (6.0 us), and a
+  read behind 31 reads within 21,787 cycles (109 us). With T_REFI at 780 the first of these is 3,048 cycles
+  (15.2 us) (Command scheduling, Latency bound).
+- The sustained workload gives 215 bursts per 1,000 ``clk_ck`` cycles, 43.0 million bursts per second at 200 MHz.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline (2172.96 x 1451.52 um), the pins and the pin order are release 1.3's, which are release 1.2's:
+  ``make check-abstract`` compares the LEF and the pin order view with ``checks/release_1.2`` and found every pin,
+  outline and pin order line equal.
+- ``make views`` writes the views of the 2.0 layout into ``build/barataria_dmc/views``. The Liberty views of
+  ``func``, ``shift`` and ``capture`` at both corners and their resolved SDC are timed at 200 MHz. Each mode's SDC in
+  the views has the ``clk_ck`` period written in, so it stands alone; in the sources all three modes take it from
+  ``constraints/clock_period.tcl``.
+- The crossing bounds and the data transition limit follow the period: 5.0 ns and 1.0 ns. The port budgets are
+  unchanged in ns at the block's mean clock arrival, so the top keeps 2.0 ns of each DFI input, 2.3 ns of each DFI
+  output and 11.4 ns of each core port path, and the block's own share is smaller (Integration).
+- The block's clock arrival has changed with the new tree: ``make clock-arrival`` gives the means that the top
+  balances to, from the release run's database.
+- The spare list names the same kinds of spare cells in 42 groups; none is used.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- 8,161 scan flip-flops in 16 chains, the longest 530, as in release 1.3. The pclk chain has 237 flip-flops.
+- Shift and capture run at ``scan_clk`` 40 ns as before. Their setup slack is +12.5 ns at the slow corner.
+
+Still open
+~~~~~~~~~~
+
+- The open items of release 1.3 stand: ``make correlation`` outside its 20 ps aim (run record r25), the two control
+  mutants, the kit's extra DRC rules and the trial top's LVS not run, the reset T_REFI above 85 C.
+- The routing ECO stage names one cell that sign-off's routing check needed moved, and a change of the netlist or
+  placement needs a new reading of that check.
+
 Release 1.3
 -----------
 
