@@ -303,6 +303,17 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r25_release`
+     - 2026-12-21
+     - 1633870, clean checkout, ``--release``
+     - whole sign-off and own checks from an empty build folder: SIGNOFF PASS, layout equal to r24's, trial top and
+       its DRC, 175 MHz timing, correlation, headroom
+     - 0.077
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 60% of the core
 
 .. toctree::
    :hidden:
@@ -333,4 +344,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r22_release
    r23_first_run_200
    r24_record
+   r25_release
    closure
