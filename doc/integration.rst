@@ -83,10 +83,12 @@ constraints take the ``clk_ck`` period from the block's own period file. ``make 
 on the trial's merged layout. The results on each release's views are in the record of its release run. Twenty input
 bits of the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no
 register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst. ``coreN_req_addr[27:26]`` have setup and hold
-arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a buffer beside its pin. On release 1.3's views the
-LEF's largest cumulative antenna area ratio was 92 (``pclk``) against the rule's 200, where release 1.2's ECO wiring
-gave an address pin 190. The trial leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage
-drop, the typical corner and the mirrored orientations of the block untried.
+arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a buffer beside its pin. On release 2.0's views (run
+r25) the LEF's largest cumulative antenna area ratio on a pin without diffusion is 100 (``scan_en``) against the rule's
+200. Two pins carry 2.0 um\ :sup:`2` of diffusion from an antenna diode of the flow, ``clk_ck`` at a ratio of 269 and
+``apb_pwdata[19]`` at 180, where the rule allows 3,200 and more for that diffusion. Release 1.3's largest was 92
+(``pclk``), and release 1.2's ECO wiring gave an address pin 190. The trial leaves LVS of the top, a clock tree at the
+top, the top's cells on the ports, voltage drop, the typical corner and the mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,9 +124,8 @@ between its early and late arrival with the constraints' derates, as the constra
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of the release run r18 (release
-1.2), timed on sign-off's SPEF of each corner. The layout of release 2.0 is new, and a top built on its views takes
-the means that ``make clock-arrival`` measures in its release run.
+The table gives the mean and, in parentheses, the range in ns on the final database of release 2.0's release run r25,
+timed on sign-off's SPEF of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -138,46 +139,46 @@ the means that ``make clock-arrival`` measures in its release run.
      - Fast, all sinks
    * - clk_ck
      - func
-     - 128 of 6,299
-     - 2.008 (1.976 to 2.067)
-     - 1.996 (1.941 to 2.080)
-     - 0.834 (0.820 to 0.853)
-     - 0.836 (0.818 to 0.886)
+     - 126 of 6,299
+     - 2.028 (1.997 to 2.115)
+     - 2.018 (1.956 to 2.115)
+     - 0.809 (0.795 to 0.839)
+     - 0.819 (0.795 to 0.850)
    * - clk_h
      - func
      - 7 of 716
-     - 2.000 (1.974 to 2.031)
-     - 2.002 (1.721 to 2.044)
-     - 0.852 (0.846 to 0.864)
-     - 0.851 (0.736 to 0.873)
+     - 2.043 (1.950 to 2.115)
+     - 2.055 (1.750 to 2.119)
+     - 0.839 (0.794 to 0.885)
+     - 0.845 (0.715 to 0.900)
    * - clk_q
      - func
      - 880 of 929
-     - 2.014 (1.980 to 2.055)
-     - 2.014 (1.980 to 2.055)
-     - 0.846 (0.825 to 0.900)
-     - 0.846 (0.825 to 0.900)
+     - 2.061 (1.988 to 2.119)
+     - 2.061 (1.988 to 2.119)
+     - 0.829 (0.778 to 0.877)
+     - 0.828 (0.778 to 0.877)
    * - pclk
      - func
      - 223 of 237
-     - 0.830 (0.825 to 0.863)
-     - 0.839 (0.825 to 1.179)
-     - 0.345 (0.342 to 0.357)
-     - 0.348 (0.342 to 0.480)
+     - 0.875 (0.868 to 0.881)
+     - 0.875 (0.868 to 0.881)
+     - 0.356 (0.352 to 0.359)
+     - 0.356 (0.352 to 0.359)
    * - scan_clk
      - shift
-     - 1,236 of 8,181
-     - 2.457 (2.394 to 2.601)
-     - 2.423 (2.141 to 2.918)
-     - 0.963 (0.933 to 1.013)
-     - 0.953 (0.849 to 1.121)
+     - 1,234 of 8,181
+     - 2.620 (2.486 to 2.753)
+     - 2.566 (2.286 to 2.753)
+     - 1.009 (0.951 to 1.059)
+     - 0.997 (0.888 to 1.073)
    * - scan_clk
      - capture
-     - 1,236 of 8,181
-     - 2.457 (2.394 to 2.601)
-     - 2.423 (2.141 to 2.918)
-     - 0.963 (0.933 to 1.013)
-     - 0.953 (0.849 to 1.121)
+     - 1,234 of 8,181
+     - 2.620 (2.486 to 2.753)
+     - 2.566 (2.286 to 2.753)
+     - 1.009 (0.951 to 1.059)
+     - 0.997 (0.888 to 1.073)
 
 The sinks of ``clk_h`` include the 20 SRAM clock pins, which are its earliest. No functional port is timed against
 ``clk_h``, and its seven registers on port paths are chain heads that ``scan_in`` reaches in ``func``. In ``shift``
@@ -186,14 +187,13 @@ its own, which brings them near the clk_ck family's arrival (Clock tree, routing
 The APB registers are a large share of the port registers, so the mean at the port registers lies above the mean over
 all sinks.
 
-The top clocks the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at
-the block's mean over all sinks of the same clock (the columns for all sinks above), as measured on the run that made
-the delivered views. The means at the
-block's own port registers of ``clk_ck``, ``clk_q`` and ``pclk`` lie within 16 ps of those means, and the block's
-timing already holds that spread. The budgets hold no allowance for a difference. A PHY register clocked later than
-the block's mean arrival by some amount takes that amount from the block's input paths and gives it to its output
-paths, and the reverse for an earlier one, so the top's balancing error must come out of its own share of the port
-budgets.
+The top clocks the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at the
+block's mean over all sinks of the same clock (the columns for all sinks above), as measured on the run that made the
+delivered views. The means at the block's own port registers of ``clk_ck``, ``clk_q`` and ``pclk`` lie within 10 ps of
+those means, and the block's timing already holds that spread. The budgets hold no allowance for a difference. A PHY
+register clocked later than the block's mean arrival by some amount takes that amount from the block's input paths and
+gives it to its output paths, and the reverse for an earlier one, so the top's balancing error must come out of its own
+share of the port budgets.
 
 The fabric's ``clk_q`` is made by the fabric's own divider from the same ``clk_ck`` root. The block's core ports are
 timed against its own ``clk_q``, which has the fabric's phase through ``fabric_phase``, so the two dividers must stay

@@ -40,7 +40,10 @@ For the top-level team
   output and 11.4 ns of each core port path, and the block's own share is smaller (Integration).
 - The block's clock arrival has changed with the new tree: ``make clock-arrival`` gives the means that the top
   balances to, from the release run's database.
-- The spare list names the same kinds of spare cells in 42 groups; none is used.
+- The spare list names the same kinds of spare cells in 42 groups, and none is used.
+- The LEF's largest cumulative antenna area ratio on a pin without diffusion is 100 (``scan_en``). ``clk_ck`` and
+  ``apb_pwdata[19]`` carry an antenna diode's diffusion of 2.0 um\ :sup:`2` in the LEF, at ratios of 269 and 180,
+  which the rule allows for that diffusion (Integration).
 
 For the test team
 ~~~~~~~~~~~~~~~~~
