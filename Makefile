@@ -92,8 +92,8 @@ $(eval $(call layout_stage,hold_capture_fast,hold,$(BUILD)/hold_capture_slow.odb
 $(eval $(call layout_stage,global_route,global_route,$(BUILD)/hold_capture_fast.odb))
 $(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route.odb))
 
-# ECO rounds on the routed layout, one mode and corner each, the listed nets routed again, then the final
-# database, DEF and netlist
+# ECO rounds on the routed layout, one mode and corner each, the listed cells moved and their nets routed again,
+# then the final database, DEF and netlist
 $(eval $(call layout_stage,eco_func_slow,eco,$(BUILD)/detail_route.odb))
 $(eval $(call layout_stage,eco_func_fast,eco,$(BUILD)/eco_func_slow.odb,$(FAST) $(HOLD_ONLY)))
 $(eval $(call layout_stage,eco_shift_slow,eco,$(BUILD)/eco_func_fast.odb,$(SHIFT) $(HOLD_ONLY)))

@@ -46,9 +46,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # data transition
-# A fifth of the clk_ck period, rounded down to 0.1 ns, holds every data net well under the library's own limits,
-# in every mode, since the nets are the same.
-set_max_transition [expr {floor($clk_ck_period / 5.0 * 10.0) / 10.0}] [current_design]
+# A fifth of the clk_ck period holds every data net well under the library's own limits, in every mode, since the
+# nets are the same.
+set_max_transition $data_transition_limit [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -14,7 +14,7 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition [expr {floor($clk_ck_period / 5.0 * 10.0) / 10.0}] [current_design]
+set_max_transition $data_transition_limit [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
