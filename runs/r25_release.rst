@@ -140,3 +140,13 @@ one of its 16 items outside 20 ps, where release 1.3 had two:
    correlation: 1 of 16 items outside 20 ps, 2% of capacitance or 5% of slew
 
 The flow is pessimistic, and the item stays a listed miss.
+
+After the release
+-----------------
+
+Commit 071de29 moved the data transition limit's expression from the six mode constraints into
+``constraints/clock_period.tcl``. In the working tree at that commit ``make gds THREADS=8`` rebuilt a layout
+byte-identical to this run's (``final.def`` 8e7275242de4..., ``final.odb`` ba275ff8fdb2...). On it, the sign-off
+command with ``--only timing`` passed 8 of 8 checks with this run's figures (setup +0.076883 ns, hold +0.049661 ns)
+and the limit read as 1.0 ns, ``make signoff-175`` passed 7 of 7 with the limit read as 1.1 ns, ``make own-checks``
+passed, and ``make trial-top`` gave the slacks above.
