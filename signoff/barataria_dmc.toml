@@ -21,3 +21,13 @@ max_slew_ns = 1.0
 [[goal]]
 figure = "period_clk_ck_ns"
 max = 5.0
+
+# release 2.1: power and area recovery at the same grade, 10% below release 2.0's 34.38 mW on the workload and 5%
+# below its 767,863 um2 of standard cells
+[[goal]]
+figure = "power_mw"
+max = 31.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 730000
