@@ -14,6 +14,7 @@ module dmc_port
   input  logic [1:0]            phase,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  init_done,
+  input  logic                  scan_mode,
 
   input  logic                  core_req_valid,
   output logic                  core_req_ready,
@@ -67,23 +68,38 @@ module dmc_port
   logic [1:0]              queue_count_next;
   logic                    push;
   logic                    pop;
+  logic                    head_load;
+  logic                    second_load;
+  logic                    head_clock;
+  logic                    second_clock;
 
   logic                    slot_held;
   logic                    slot_held_next;
   logic [INDEX_BITS-1:0]   slot;
   logic [1:0]              beat_count;
   logic [1:0]              beat_count_next;
-  logic [15:0]             strobe;
+  logic [7:0]              strobe_low;
+  logic [7:0]              strobe_high;
+  logic                    strobe_low_load;
+  logic                    strobe_high_load;
+  logic                    strobe_low_clock;
+  logic                    strobe_high_clock;
+  logic                    slot_clock;
   logic                    beat_accept;
+  logic                    beat_clock;
   logic                    beat_pending;
   logic [BEAT_BITS-1:0]    beat_data;
   logic [6:0]              beat_word;
   logic                    first_half;
   logic [6:0]              intake_word;
   logic                    intake_load;
+  logic                    intake_clock;
 
   logic                    output_free;
   logic                    first_taken;
+  logic                    read_data_load;
+  logic                    read_data_clock;
+  logic                    read_tag_clock;
 
   // request queue
   assign incoming.write = core_req_write;
@@ -104,15 +120,34 @@ module dmc_port
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop))) begin
-      queue_head <= incoming;
-    end else if (pop && queue_count == 2'd2) begin
+  assign head_load = (push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop))) || (pop && queue_count == 2'd2);
+  assign second_load = push && queue_count == 2'd1 && !pop;
+
+  dmc_clock_gate head_gate (
+    .clk(clk_q),
+    .enable(head_load),
+    .test_enable(scan_mode),
+    .gated_clock(head_clock)
+  );
+
+  dmc_clock_gate second_gate (
+    .clk(clk_q),
+    .enable(second_load),
+    .test_enable(scan_mode),
+    .gated_clock(second_clock)
+  );
+
+  // a full queue moves up, a shorter one takes the incoming request, so the select is free of core_req_valid
+  always_ff @(posedge head_clock) begin
+    if (queue_count == 2'd2) begin
       queue_head <= queue_second;
+    end else begin
+      queue_head <= incoming;
     end
-    if (push && queue_count == 2'd1 && !pop) begin
-      queue_second <= incoming;
-    end
+  end
+
+  always_ff @(posedge second_clock) begin
+    queue_second <= incoming;
   end
 
   // a request outside the core's own banks is served at the aliased address and leaves a sticky flag
@@ -133,30 +168,74 @@ module dmc_port
     if (!rst_q_n) begin
       slot_held <= 1'b0;
       beat_count <= '0;
-      strobe <= '0;
       beat_pending <= 1'b0;
     end else begin
       slot_held <= slot_held_next;
       beat_count <= beat_count_next;
       beat_pending <= beat_accept;
-      if (pop) begin
-        strobe <= '0;
-      end else if (beat_accept && beat_count[0]) begin
-        strobe[15:8] <= core_wr_strb;
-      end else if (beat_accept) begin
-        strobe[7:0] <= core_wr_strb;
-      end
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    if (slot_granted) begin
-      slot <= slot_index;
+  // strobe halves, cleared by the pop
+  assign strobe_low_load = pop || (beat_accept && !beat_count[0]);
+  assign strobe_high_load = pop || (beat_accept && beat_count[0]);
+
+  dmc_clock_gate strobe_low_gate (
+    .clk(clk_q),
+    .enable(strobe_low_load),
+    .test_enable(scan_mode),
+    .gated_clock(strobe_low_clock)
+  );
+
+  dmc_clock_gate strobe_high_gate (
+    .clk(clk_q),
+    .enable(strobe_high_load),
+    .test_enable(scan_mode),
+    .gated_clock(strobe_high_clock)
+  );
+
+  always_ff @(posedge strobe_low_clock or negedge rst_q_n) begin
+    if (!rst_q_n) begin
+      strobe_low <= '0;
+    end else if (pop) begin
+      strobe_low <= '0;
+    end else begin
+      strobe_low <= core_wr_strb;
     end
-    if (beat_accept) begin
-      beat_data <= core_wr_data;
-      beat_word <= {queue_head.bank, slot, beat_count[0]};
+  end
+
+  always_ff @(posedge strobe_high_clock or negedge rst_q_n) begin
+    if (!rst_q_n) begin
+      strobe_high <= '0;
+    end else if (pop) begin
+      strobe_high <= '0;
+    end else begin
+      strobe_high <= core_wr_strb;
     end
+  end
+
+  // slot and beat registers
+  dmc_clock_gate slot_gate (
+    .clk(clk_q),
+    .enable(slot_granted),
+    .test_enable(scan_mode),
+    .gated_clock(slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    slot <= slot_index;
+  end
+
+  dmc_clock_gate beat_gate (
+    .clk(clk_q),
+    .enable(beat_accept),
+    .test_enable(scan_mode),
+    .gated_clock(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= core_wr_data;
+    beat_word <= {queue_head.bank, slot, beat_count[0]};
   end
 
   // the beat register is loaded on a clk_q edge, so the intake takes it on the middle clk_h edge. phase[1] is
@@ -175,11 +254,16 @@ module dmc_port
     end
   end
 
-  always_ff @(posedge clk_h) begin
-    if (intake_load) begin
-      intake_word <= beat_word;
-      data_sram_write_data <= beat_data;
-    end
+  dmc_clock_gate intake_gate (
+    .clk(clk_h),
+    .enable(intake_load),
+    .test_enable(scan_mode),
+    .gated_clock(intake_clock)
+  );
+
+  always_ff @(posedge intake_clock) begin
+    intake_word <= beat_word;
+    data_sram_write_data <= beat_data;
   end
 
   // the upper half of the SRAM pair is not used
@@ -189,7 +273,7 @@ module dmc_port
   // to the enqueue
   assign request_valid = queue_count != 2'd0;
   assign request_bank = queue_head.bank;
-  assign request_descriptor.strobe = strobe;
+  assign request_descriptor.strobe = {strobe_high, strobe_low};
   assign request_descriptor.tag = queue_head.tag;
   assign request_descriptor.write = queue_head.write;
   assign request_descriptor.column = queue_head.column;
@@ -211,14 +295,35 @@ module dmc_port
     core_rd_last <= init_done && !output_free && (first_taken || core_rd_last);
   end
 
-  // a free output loads whatever entry is presented, so drain_valid stays off the 68-bit load enable
-  always_ff @(posedge clk_q) begin
-    if (output_free) begin
+  // a free output loads whatever entry is presented, so drain_valid stays off both gate enables. The data load,
+  // output_free || first_taken, is written in its reduced form to keep core_rd_ready one gate from the enable.
+  assign read_data_load = !core_rd_valid || core_rd_ready;
+
+  dmc_clock_gate read_data_gate (
+    .clk(clk_q),
+    .enable(read_data_load),
+    .test_enable(scan_mode),
+    .gated_clock(read_data_clock)
+  );
+
+  dmc_clock_gate read_tag_gate (
+    .clk(clk_q),
+    .enable(output_free),
+    .test_enable(scan_mode),
+    .gated_clock(read_tag_clock)
+  );
+
+  // on a load, core_rd_ready is high unless the output is idle, so the select needs only the registers
+  always_ff @(posedge read_data_clock) begin
+    if (!core_rd_valid || core_rd_last) begin
       core_rd_data <= drain_data[BEAT_BITS-1:0];
-      core_rd_tag <= drain_tag;
-    end else if (first_taken) begin
+    end else begin
       core_rd_data <= drain_data[BURST_BITS-1:BEAT_BITS];
     end
+  end
+
+  always_ff @(posedge read_tag_clock) begin
+    core_rd_tag <= drain_tag;
   end
 
   always_ff @(posedge clk_q or negedge rst_q_n) begin

@@ -8,6 +8,7 @@ module dmc_write_path
   input  logic                  rst_drain_h_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic [1:0]            phase,
+  input  logic                  scan_mode,
 
   input  logic                  write_issue_valid,
   input  logic [1:0]            write_issue_core,
@@ -39,6 +40,11 @@ module dmc_write_path
   logic [7:0]  capture_strobe;
   logic [5:0]  write_age;
 
+  logic        first_clock;
+  logic        second_clock;
+  logic        capture_load;
+  logic        capture_clock;
+
   // SRAM B ports, first beat straight from the issue registers, second beat from the clk_h registers
   always_comb begin
     for (int core = 0; core < CORES; core++) begin
@@ -54,36 +60,67 @@ module dmc_write_path
   always_ff @(posedge clk_h or negedge rst_drain_h_n) begin
     if (!rst_drain_h_n) begin
       first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid <= write_issue_valid;
+      second_valid <= first_valid;
+    end
+  end
+
+  dmc_clock_gate first_gate (
+    .clk(clk_h),
+    .enable(write_issue_valid),
+    .test_enable(scan_mode),
+    .gated_clock(first_clock)
+  );
+
+  always_ff @(posedge first_clock or negedge rst_drain_h_n) begin
+    if (!rst_drain_h_n) begin
       first_core <= '0;
       first_slot <= '0;
       first_strobe <= '0;
-      second_valid <= 1'b0;
+    end else begin
+      first_core <= write_issue_core;
+      first_slot <= write_issue_slot;
+      first_strobe <= write_issue_strobe;
+    end
+  end
+
+  dmc_clock_gate second_gate (
+    .clk(clk_h),
+    .enable(first_valid),
+    .test_enable(scan_mode),
+    .gated_clock(second_clock)
+  );
+
+  always_ff @(posedge second_clock or negedge rst_drain_h_n) begin
+    if (!rst_drain_h_n) begin
       second_core <= '0;
       second_strobe <= '0;
     end else begin
-      first_valid <= write_issue_valid;
-      if (write_issue_valid) begin
-        first_core <= write_issue_core;
-        first_slot <= write_issue_slot;
-        first_strobe <= write_issue_strobe;
-      end
-      second_valid <= first_valid;
-      if (first_valid) begin
-        second_core <= first_core;
-        second_strobe <= first_strobe[15:8];
-      end
+      second_core <= first_core;
+      second_strobe <= first_strobe[15:8];
     end
   end
 
   // capture, one beat per clk_h edge
-  always_ff @(posedge clk_h or negedge rst_drain_h_n) begin
+  assign capture_load = first_valid || second_valid;
+
+  dmc_clock_gate capture_gate (
+    .clk(clk_h),
+    .enable(capture_load),
+    .test_enable(scan_mode),
+    .gated_clock(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_drain_h_n) begin
     if (!rst_drain_h_n) begin
       capture_data <= '0;
       capture_strobe <= '0;
     end else if (first_valid) begin
       capture_data <= {read_data_high[first_core], read_data_low[first_core]};
       capture_strobe <= first_strobe[7:0];
-    end else if (second_valid) begin
+    end else begin
       capture_data <= {read_data_high[second_core], read_data_low[second_core]};
       capture_strobe <= second_strobe;
     end
