@@ -157,6 +157,7 @@ module barataria_dmc #(
   ) u_apb (
     .pclk               (clock_p),
     .rst_n              (rst_p_n),
+    .scan_mode          (scan_mode),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -644,6 +645,7 @@ module barataria_dmc #(
   ) u_read_path (
     .clk_ck           (clock_ck),
     .rst_ck_n         (rst_ck_n),
+    .scan_mode        (scan_mode),
     .init_done        (init_done),
     .t_rddata_en      (config_ck.t_rddata_en),
     .read_issue_valid (read_issue_valid),
@@ -692,6 +694,7 @@ module barataria_dmc #(
     .rst_ck_n               (rst_ck_n),
     .rst_h_n                (rst_h_n),
     .phase_odd              (phase[0]),
+    .scan_mode              (scan_mode),
     .descriptor_write_valid (descriptor_write_valid),
     .descriptor_write_bank  (descriptor_write_bank),
     .descriptor_write_index (descriptor_write_index),

@@ -7,6 +7,7 @@ module dmc_apb
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_mode,
 
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -56,6 +57,7 @@ module dmc_apb
   logic [31:0] read_value;
   logic write_access;
   logic commit_idle;
+  logic commit_write;
 
   // status synchronisers
   dmc_sync u_sync_init_done (
@@ -144,14 +146,30 @@ module dmc_apb
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       apb_pready <= 1'b0;
-      apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready <= 1'b1;
       if (apb_psel) begin
-        apb_prdata <= read_value;
         apb_pslverr <= !mapped;
       end
+    end
+  end
+
+  // read data
+  logic read_clock;
+
+  dmc_clock_gate read_gate (
+    .clk         (pclk),
+    .enable      (apb_psel),
+    .test_enable (scan_mode),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_prdata <= '0;
+    end else begin
+      apb_prdata <= read_value;
     end
   end
 
@@ -202,22 +220,30 @@ module dmc_apb
 
   // commit handshake
   assign commit_idle = !commit_request && !acknowledge_sync;
+  assign commit_write = write_access && apb_paddr == ADDRESS_COMMIT && apb_pwdata[0] && commit_idle;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       commit_request <= 1'b0;
     end else if (acknowledge_sync) begin
       commit_request <= 1'b0;
-    end else if (write_access && apb_paddr == ADDRESS_COMMIT && apb_pwdata[0] && commit_idle) begin
+    end else if (commit_write) begin
       commit_request <= 1'b1;
     end
   end
 
   // presetn leaves the holding register alone, so a commit it cuts short still loads whole values
-  always_ff @(posedge pclk) begin
-    if (write_access && apb_paddr == ADDRESS_COMMIT && apb_pwdata[0] && commit_idle) begin
-      commit_holding <= registers;
-    end
+  logic holding_clock;
+
+  dmc_clock_gate holding_gate (
+    .clk         (pclk),
+    .enable      (commit_write),
+    .test_enable (scan_mode),
+    .gated_clock (holding_clock)
+  );
+
+  always_ff @(posedge holding_clock) begin
+    commit_holding <= registers;
   end
 
   // invariants

@@ -6,6 +6,7 @@ module dmc_bank_heads
   input  logic                                rst_ck_n,
   input  logic                                rst_h_n,
   input  logic                                phase_odd,
+  input  logic                                scan_mode,
 
   input  logic                                descriptor_write_valid,
   input  logic [2:0]                          descriptor_write_bank,
@@ -146,6 +147,10 @@ module dmc_bank_heads
     logic room;
     descriptor_t push_data;
     logic [INDEX_BITS-1:0] push_index;
+    logic head_load;
+    logic next_load;
+    logic head_clock;
+    logic next_clock;
 
     assign room = !(head_valid[b] && next_valid[b]) || pop[b];
     assign bypass = take && descriptor_write_bank == 3'(b) && stored[b] == 6'd0 && in_flight[b] == 2'd0 && room;
@@ -158,36 +163,63 @@ module dmc_bank_heads
     always_ff @(posedge clk_ck or negedge rst_ck_n) begin
       if (!rst_ck_n) begin
         head_valid[b] <= 1'b0;
-        head[b] <= '0;
-        head_index[b] <= '0;
         next_valid[b] <= 1'b0;
-        next[b] <= '0;
-        next_index[b] <= '0;
       end else begin
         if (pop[b]) begin
           if (next_valid[b]) begin
             head_valid[b] <= 1'b1;
-            head[b] <= next[b];
-            head_index[b] <= next_index[b];
             next_valid[b] <= push;
-            next[b] <= push_data;
-            next_index[b] <= push_index;
           end else begin
             head_valid[b] <= push;
-            head[b] <= push_data;
-            head_index[b] <= push_index;
           end
         end else if (push) begin
           if (!head_valid[b]) begin
             head_valid[b] <= 1'b1;
-            head[b] <= push_data;
-            head_index[b] <= push_index;
           end else begin
             next_valid[b] <= 1'b1;
-            next[b] <= push_data;
-            next_index[b] <= push_index;
           end
         end
+      end
+    end
+
+    // head and next, each loaded through its own clock gate
+    assign head_load = pop[b] || (push && !head_valid[b]);
+    assign next_load = pop[b] ? next_valid[b] : push && head_valid[b];
+
+    dmc_clock_gate head_gate (
+      .clk(clk_ck),
+      .enable(head_load),
+      .test_enable(scan_mode),
+      .gated_clock(head_clock)
+    );
+
+    dmc_clock_gate next_gate (
+      .clk(clk_ck),
+      .enable(next_load),
+      .test_enable(scan_mode),
+      .gated_clock(next_clock)
+    );
+
+    always_ff @(posedge head_clock or negedge rst_ck_n) begin
+      if (!rst_ck_n) begin
+        head[b] <= '0;
+        head_index[b] <= '0;
+      end else if (pop[b] && next_valid[b]) begin
+        head[b] <= next[b];
+        head_index[b] <= next_index[b];
+      end else begin
+        head[b] <= push_data;
+        head_index[b] <= push_index;
+      end
+    end
+
+    always_ff @(posedge next_clock or negedge rst_ck_n) begin
+      if (!rst_ck_n) begin
+        next[b] <= '0;
+        next_index[b] <= '0;
+      end else begin
+        next[b] <= push_data;
+        next_index[b] <= push_index;
       end
     end
 

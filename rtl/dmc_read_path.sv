@@ -9,6 +9,7 @@ module dmc_read_path
   /* verilator lint_off SYNCASYNCNET */
   input  logic                  rst_ck_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                  scan_mode,
   input  logic                  init_done,
   input  logic [3:0]            t_rddata_en,
 
@@ -115,9 +116,19 @@ module dmc_read_path
     end
   end
 
-  always_ff @(posedge clk_ck) begin
-    if (read_issue_valid) begin
-      flight[flight_write] <= '{core: read_issue_core, entry: read_issue_entry, tag: read_issue_tag};
+  // flight entries, each loaded through its own clock gate
+  for (genvar i = 0; i < FLIGHT_DEPTH; i++) begin : g_flight
+    logic entry_clock;
+
+    dmc_clock_gate entry_gate (
+      .clk(clk_ck),
+      .enable(read_issue_valid && flight_write == FLIGHT_BITS'(i)),
+      .test_enable(scan_mode),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      flight[i] <= '{core: read_issue_core, entry: read_issue_entry, tag: read_issue_tag};
     end
   end
 
@@ -132,17 +143,26 @@ module dmc_read_path
     end
   end
 
-  always_ff @(posedge clk_ck) begin
-    for (int w = 0; w < 4; w++) begin
-      if (capture && word == 2'(w)) begin
-        fill_data[32*w +: 32] <= word_data;
-      end
+  // a clock gate per word, and the core, entry and tag load with the last word, on complete
+  logic [3:0] word_clock;
+
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    dmc_clock_gate word_gate (
+      .clk(clk_ck),
+      .enable(capture && word == 2'(w)),
+      .test_enable(scan_mode),
+      .gated_clock(word_clock[w])
+    );
+
+    always_ff @(posedge word_clock[w]) begin
+      fill_data[32*w +: 32] <= word_data;
     end
-    if (complete) begin
-      fill_core <= flight_head.core;
-      fill_entry <= flight_head.entry;
-      fill_tag <= flight_head.tag;
-    end
+  end
+
+  always_ff @(posedge word_clock[3]) begin
+    fill_core <= flight_head.core;
+    fill_entry <= flight_head.entry;
+    fill_tag <= flight_head.tag;
   end
 
   // invariants
