@@ -90,9 +90,60 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] 10.0
 set_false_path -hold -from [get_ports presetn]
 
 # scan ports, east edge
-# The tester uses them only in shift. In func they take the rst_n budget against clk_ck, which keeps every
-# endpoint timed.
-set_input_delay {*}[at_mean_arrival clk_ck] -max 2.0 [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk_ck] -min 0.0 [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival clk_ck] -max 2.0 [get_ports scan_out*]
-set_output_delay {*}[at_mean_arrival clk_ck] -min 0.0 [get_ports scan_out*]
+# The tester uses them only in shift, and scan_en holds every scan mux on its functional input here. Each port
+# keeps the rst_n budget against the clock of the flip-flop at its end of the chain, so that every endpoint stays
+# timed and no idle chain end sets a crossing bound. Chains are stitched by location after the first placement, so
+# that flip-flop is traced in the netlist. Before the stitch the scan inputs drive nothing, and every port is timed
+# against clk_ck.
+proc scan_ports_by_clock {direction} {
+  set ports [get_ports -filter "direction == $direction" {scan_in* scan_out*}]
+  set inputs [get_nets -quiet scan_in*]
+  if {![llength $inputs] || ![llength [get_pins -quiet -of_objects $inputs]]} {
+    return [dict create clk_ck [lmap port $ports { get_full_name $port }]]
+  }
+
+  set ends [dict create]
+  foreach port $ports {
+    if {$direction eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    dict set ends [get_full_name $port] [lmap cell $cells { get_full_name $cell }]
+  }
+
+  # clk_ck reaches the registers of clk_h and clk_q too, so the divided clocks are looked up first
+  set wanted [concat {*}[dict values $ends]]
+  set clock_of [dict create]
+  foreach clock {clk_h clk_q pclk clk_ck} {
+    foreach cell [all_registers -clock $clock -cells] {
+      set name [get_full_name $cell]
+      if {$name in $wanted && ![dict exists $clock_of $name]} {
+        dict set clock_of $name $clock
+      }
+    }
+  }
+
+  set by_clock [dict create]
+  dict for {port cells} $ends {
+    set clocks [lsort -unique [lmap cell $cells {
+      expr {[dict exists $clock_of $cell] ? [dict get $clock_of $cell] : [continue]}
+    }]]
+    if {[llength $clocks] != 1} {
+      error "scan port $port reaches flip-flops of [llength $clocks] clocks ($clocks), not one"
+    }
+    dict lappend by_clock $clocks $port
+  }
+  return $by_clock
+}
+
+dict for {scan_clock scan_names} [scan_ports_by_clock input] {
+  set scan_reference [at_mean_arrival $scan_clock]
+  set_input_delay {*}$scan_reference -max 2.0 [get_ports $scan_names]
+  set_input_delay {*}$scan_reference -min 0.0 [get_ports $scan_names]
+}
+dict for {scan_clock scan_names} [scan_ports_by_clock output] {
+  set scan_reference [at_mean_arrival $scan_clock]
+  set_output_delay {*}$scan_reference -max 2.0 [get_ports $scan_names]
+  set_output_delay {*}$scan_reference -min 0.0 [get_ports $scan_names]
+}
