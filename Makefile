@@ -142,11 +142,13 @@ signoff-175:
 place: detail_place
 
 # worst path of each path class of the clk_ck family and its ports, on a stage's database, with placement
-# parasitics or the SPEF given
+# parasitics or the SPEF given. The database is built only when missing, so that new constraints can be timed on a
+# layout made under the old ones.
 CLASS_STAGE ?= detail_place
 CLASS_SPEF ?=
-path-classes: $(BUILD)/$(CLASS_STAGE).odb flow/report_path_classes.tcl $(COMMON)
-	STAGE=classes INPUT_DB=$< SPEF=$(CLASS_SPEF) OUTPUT=$(REPORTS)/$(CLASS_STAGE)_classes.tsv \
+CLASS_DB = $(BUILD)/$(CLASS_STAGE).odb
+path-classes: $(if $(wildcard $(CLASS_DB)),,$(CLASS_DB)) flow/report_path_classes.tcl $(COMMON)
+	STAGE=classes INPUT_DB=$(CLASS_DB) SPEF=$(CLASS_SPEF) OUTPUT=$(REPORTS)/$(CLASS_STAGE)_classes.tsv \
 	  $(pnr_command) flow/report_path_classes.tcl > $(LOGS)/classes_$(CLASS_STAGE).log 2>&1 \
 	  || { tail -20 $(LOGS)/classes_$(CLASS_STAGE).log; exit 1; }
 	column -t -s '	' $(REPORTS)/$(CLASS_STAGE)_classes.tsv
