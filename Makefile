@@ -27,7 +27,7 @@ COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
   eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff equiv \
   check-flow \
-  check-floorplan check-cases picture early signoff-ci signoff-175 ci path-classes clean FORCE
+  check-floorplan check-cases route-eco-case picture early signoff-ci signoff-175 ci path-classes clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -189,6 +189,23 @@ check-cases: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb
 	  grep -q "^FAIL $$item" $(LOGS)/case_flow.log || { echo "flow check passed $$item on its bad input"; exit 1; }; \
 	done
 	@echo "both checks fail on their bad inputs"
+
+# the routing ECO stage must stop on each entry in tests/cases, every one of which names a cell of release 2.0's
+# layout with one field changed, or is release 2.0's own entry, which no later netlist matches
+ROUTE_ECO_CASES ?= $(sort $(wildcard tests/cases/route_eco_*.tcl))
+route-eco-case: $(BUILD)/eco_capture_fast.odb
+	@test -n "$(ROUTE_ECO_CASES)"
+	@for case in $(ROUTE_ECO_CASES); do \
+	  log=$(LOGS)/case_$$(basename $$case .tcl).log; \
+	  if CASE=$$case STAGE=route_eco_case INPUT_DB=$< OUTPUT_DB=$(BUILD)/route_eco_case.odb \
+	    $(pnr_command) flow/route_eco.tcl > $$log 2>&1; then \
+	    rm -f $(BUILD)/route_eco_case.odb; echo "the routing ECO stage accepted $$case"; exit 1; \
+	  fi; \
+	  grep -q 'route_eco_moves does not match this layout' $$log || { echo "$$case: the stage failed before judging the entry"; \
+	    tail -5 $$log; exit 1; }; \
+	  echo "$$case"; grep '^route ECO: ' $$log; \
+	done
+	@echo "the routing ECO stage stops on every case"
 
 # picture of the placed layout
 picture: $(BUILD)/detail_place.odb

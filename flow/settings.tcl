@@ -82,8 +82,9 @@ set eco_setup_margin 0.05
 # hold read up to 19 ps better than sign-off
 set eco_hold_floor 0.03
 
-# cells moved along their row after the ECO rounds, in sites, with the nets on their pins routed again. On release
-# 2.0's layout sign-off's routing check found a Metal2 spacing fault in the wiring of net8809 at (1068.7, 1313.4) um,
-# where it reaches pin B1 of _24557_. The router's own check had passed it, and routing the net again alone remade
-# the same shapes (run r24). Four sites of fill lie west of the cell.
-set route_eco_moves {_24557_ -4}
+# routing ECO
+# Cells moved along their row after the ECO rounds, with the nets on their pins routed again, for faults that only
+# sign-off's routing check finds. An entry is {cell master net pin x y sites}: the cell whose pin the marker
+# touches, read with its master and origin (um) from the routed database, and a move into free fill beside it,
+# negative to the west. The stage stops unless every field matches the layout.
+set route_eco_moves {}
