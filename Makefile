@@ -13,6 +13,7 @@ include tb/bench.mk
 include flow/views.mk
 include flow/pictures.mk
 include flow/trial_top.mk
+include flow/census.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow
