@@ -195,12 +195,14 @@ Power
      - 0
      - 0
 
-The plan's 14 mW for the clock pins of flip-flops that take every edge is release 1.3's figure: the same census on 1.3
-gives 14.289 mW for the 2,075 clk_ck flip-flops at 175 MHz, and release 2.0 gives 16.315 mW at 200 MHz, 21.144 mW with
-clk_h, clk_q and pclk. The clock pins of the 3,174 enabled flip-flops take 16.245 mW, and much of the tree's 9.618 mW
-drives them, so gating them is the cut that can reach 31.0 mW. Their enables are active on 1% to 8% of the edges for
-most of the registers (below). The 4,224 read-buffer flip-flops behind their entry gates (GATE duty 0.125%) take 0.039
-mW at their clock pins, which shows what a gate leaves.
+No flip-flop is clocked by scan_clk alone: every scan flip-flop reaches scan_clk through a root mux.
+
+The plan's estimate of 14 mW for the clock pins of flip-flops that take every edge matches release 1.3's layout, where
+the same census gives 14.289 mW for the 2,075 clk_ck flip-flops at 175 MHz. Release 2.0 gives 16.315 mW at 200 MHz,
+and 21.144 mW with clk_h, clk_q and pclk. The clock pins of the 3,174 enabled flip-flops take 16.245 mW, and much of
+the tree's 9.618 mW drives them, so gating them is the cut that can reach 31.0 mW. Their enables are active on 1% to
+8% of the edges for most of the registers (below). The 4,224 read-buffer flip-flops behind their entry gates (GATE
+duty 0.125%) take 0.039 mW at their clock pins, which shows what a gate leaves.
 
 The two timers differ in the flip-flops alone: their internal power is 22.585 mW in sign-off's figure and 12.492 mW in
 the layout tool's, and the other cells agree within 0.05 mW in all. For each flip-flop the layout tool's clock pin
