@@ -28,7 +28,7 @@ proc split_loads {loads limit} {
   return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
 }
 
-proc buffer_reset_tree {net limit} {
+proc buffer_reset_tree {net limit {name reset}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
   while {[llength [$net getITerms]] > $limit + 1} {
@@ -47,8 +47,8 @@ proc buffer_reset_tree {net limit} {
       }
       set count [llength $group]
       insert_buffer -buffer_cell $::reset_buffer -load_pins [get_pins [lmap load $group { lindex $load 0 }]] \
-        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] -buffer_name reset_tree \
-        -net_name reset_net
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] -buffer_name ${name}_tree \
+        -net_name ${name}_net
       incr added
     }
   }
@@ -72,6 +72,12 @@ if {$stage eq "detail_place"} {
       puts "reset net $name: $resets reset pins, $added tree buffers"
     }
   }
+
+  # scan_mode tree
+  # scan_mode is constant in every mode, so repair sees no slew on its net. Its loads (every clock gate's test
+  # enable, the reset holds and the root muxes) get a tree by place like the resets.
+  set scan_mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+  puts "scan_mode net: [buffer_reset_tree $scan_mode_net $max_fanout scan_mode] tree buffers"
 
   # long logic nets
   # A gate whose loads spread over more than long_net_span gets a strong buffer beside it. Repair only looks at the
@@ -115,6 +121,59 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization \
   {*}$repair_design_options
+
+# SRAM tie cells
+# Repair gives every tied SRAM pin a tie cell of its own, about 260 a memory. Tied pins of one memory that lie within
+# sram_tie_span of each other share one tie cell, and the shared nets are kept out of later repair, which would
+# split them again.
+if {$stage eq "detail_place"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set srams [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {
+    list $inst [[$inst getMaster] isBlock]
+  }] 1]
+  set shared_nets {}
+  set removed 0
+  foreach sram [lmap entry $srams { lindex $entry 0 }] {
+    set tied {}
+    foreach term [$sram getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$term isInputSignal] || [llength [$net getITerms]] != 2} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$term getAvgXY] found x y
+      lappend tied [list [[[$driver getInst] getMaster] getName] [expr {$x + $y}] $term [$driver getInst] $net]
+    }
+    set groups {}
+    foreach pin [lsort -index 0 [lsort -integer -index 1 $tied]] {
+      lassign [lindex $groups end 0] master position
+      if {[llength $groups] && [lindex $pin 0] eq $master && [lindex $pin 1] - $position <= $sram_tie_span * $dbu &&
+          [llength [lindex $groups end]] < $sram_tie_loads} {
+        lset groups end [concat [lindex $groups end] [list $pin]]
+      } else {
+        lappend groups [list $pin]
+      }
+    }
+    foreach group $groups {
+      set net [lindex $group 0 4]
+      foreach pin [lrange $group 1 end] {
+        lassign $pin master position term tie old_net
+        $term disconnect
+        $term connect $net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        incr removed
+      }
+      if {[llength $group] > 1} {
+        lappend shared_nets [$net getName]
+      }
+    }
+  }
+  if {[llength $shared_nets]} {
+    set_dont_touch [get_nets $shared_nets]
+  }
+  puts "SRAM tie cells: $removed removed, [llength $shared_nets] shared"
+}
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 

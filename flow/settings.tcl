@@ -43,6 +43,8 @@ set max_utilization 80
 set reset_buffer sg13g2_buf_4
 set long_net_span 600
 set long_net_buffer sg13g2_buf_8
+set sram_tie_span 6.0
+set sram_tie_loads 6
 
 # port buffers and clock tree
 set port_buffer sg13g2_buf_4
