@@ -20,7 +20,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# test ports in func mode, unused by the tester and timed with rst_n's budget against clk_ck
+# test ports in func mode, unused by the tester and timed with rst_n's budget against the clock of their chain end
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -69,15 +69,6 @@ scheme = "qualified"
 from = ["u_apb.commit_holding"]
 to = ["u_config.config_ck"]
 reason = "the holding register is written only while no commit is pending and stays stable until acknowledged; the clk_ck copy loads it on the synchronised commit request"
-
-# the pclk chain ends on scan_out[15] at whichever APB flip-flop the stitching by location puts last; in func the
-# chain is idle and the tester reads no scan output
-[[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan output of the pclk chain, observed only in shift, where every flip-flop runs on scan_clk"
 
 [[allow]]
 what = "unread_input"
