@@ -2,19 +2,19 @@ name,figure,value
 barataria_dmc,bench_bursts_per_kcycle,215
 barataria_dmc,bench_workload_end_ns,318563
 barataria_dmc,bench_workload_start_ns,218563
-barataria_dmc,cell_area_um2,767863
+barataria_dmc,cell_area_um2,727680
 barataria_dmc,core_area_um2,2.86305e+06
 barataria_dmc,die_area_um2,3.15409e+06
-barataria_dmc,excepted_endpoints,210
+barataria_dmc,excepted_endpoints,206
 barataria_dmc,exceptions,14
-barataria_dmc,hold_slack_ns,0.049661
+barataria_dmc,hold_slack_ns,0.034907
 barataria_dmc,max_delays_ns,15
 barataria_dmc,period_ns,5
-barataria_dmc,power_mw,34.3786
-barataria_dmc,setup_slack_ns,0.076883
-barataria_dmc,synth_cells,24774
-barataria_dmc,timed_endpoints,54050
-barataria_dmc,wire_length_um,3.09075e+06
+barataria_dmc,power_mw,21.2097
+barataria_dmc,setup_slack_ns,0.40866
+barataria_dmc,synth_cells,20722
+barataria_dmc,timed_endpoints,54245
+barataria_dmc,wire_length_um,2.86536e+06
 barataria_dmc_eco,bench_bursts_per_kcycle,215
 barataria_dmc_eco,bench_workload_end_ns,334803
 barataria_dmc_eco,bench_workload_start_ns,220523
