@@ -1,7 +1,7 @@
 # trial top from the hand-off views, outside the release's sign-off
 .PHONY: trial-top
 TRIAL = build/trial_top
-TRIAL_CLOCKS_func = clk_ck clk_q pclk
+TRIAL_CLOCKS_func = clk_ck clk_h clk_q pclk
 TRIAL_CLOCKS_shift = scan_clk
 TRIAL_CLOCKS_capture = scan_clk
 TRIAL_INPUTS = $(VIEW_DB) $(VIEWS)/$(DESIGN).lef \
@@ -16,6 +16,10 @@ trial_netlist = DESIGN=$(DESIGN) BLOCK_LEF=$(VIEWS)/$(DESIGN).lef OUTPUT=$(TRIAL
   $(pnr_command) flow/trial_top/netlist.tcl
 trial_layout = DESIGN=$(DESIGN) TRIAL=$(TRIAL) BLOCK_LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(TRIAL)/trial_top.v \
   OUTPUT_DB=$(TRIAL)/trial_top.odb $(pnr_command) flow/trial_top/layout.tcl
+
+# the clock of each scan port's chain end in func, from the block's database and its func constraints
+trial_scan_clocks = INPUT_DB=$(VIEW_DB) SDC=$(VIEWS)/func.sdc OUTPUT=$(TRIAL)/scan_clocks.tsv \
+  $(pnr_command) flow/trial_top/scan_clocks.tcl
 
 # the block's mean clock arrival in a mode and corner, at which the top's registers are clocked: mode, corner
 trial_arrival = MODE=$(1) CORNER=$(2) INPUT_DB=$(VIEW_DB) SPEF=$(call view_spef,$(2)) SDC_FILES=$(VIEWS)/$(1).sdc \
@@ -35,6 +39,7 @@ trial-top:
 	mkdir -p $(TRIAL)/arrival $(TRIAL)/timing
 	@$(call trial_step,$(trial_netlist),$(TRIAL)/netlist.log)
 	@$(call trial_step,$(trial_layout),$(TRIAL)/layout.log)
+	@$(call trial_step,$(trial_scan_clocks),$(TRIAL)/scan_clocks.log)
 	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call trial_step,$(call trial_arrival,$(mode),$(corner)),$(TRIAL)/arrival/$(mode)_$(corner).log); \
 	  $(call trial_step,$(call trial_timing,$(mode),$(corner)),$(TRIAL)/timing/$(mode)_$(corner).log);))
