@@ -12,7 +12,7 @@ CHECKS = ["setup", "hold"]
 CLASSES = ["register", "port", "scan", "reset"]
 CLASS_NAMES = {"register": "register", "port": "port", "scan": "scan-data", "reset": "reset"}
 SCAN_KEYS = ["cells", "SCD", "SCE", "SCD_timed", "SCE_timed", "SCD_below_margin", "hold_margin", "worst_hold",
-             "buffers", "hold_buffers"]
+             "buffers", "hold_buffers", "enable_buffers"]
 SPARE_KEYS = ["left_out", "counted"]
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups",
               "set_case_analysis", "set_disable_timing", "create_generated_clock", "set_data_check")
@@ -343,13 +343,16 @@ def main():
         "area. Hold repair works on every endpoint below its margin, SCD pins included, so the repair in mode "
         f"{timed_mode} buffers paths that carry nothing in that mode. In this database {slow['buffers']} buffers "
         f"drive nothing but scan-data pins, and {slow['hold_buffers']} of them carry the names that hold repair gives "
-        f"its buffers. They serve only the scan-data paths, which carry data in mode shift alone. {margin}",
+        f"its buffers. They serve only the scan-data paths, which carry data in mode shift alone. {margin} Apart "
+        f"from these, {slow['enable_buffers']} buffers drive nothing but SCE pins: they are the scan_en tree.",
     ]
     if True not in conditions["D"]:
         lines[-1] += (" The D groups have no condition either, so mode shift likewise times D paths that carry "
                       "nothing while scan_en is 1.")
     if scan["slow"]["buffers"] != scan["fast"]["buffers"]:
         failures.append("the corners count different buffers on scan-data pins")
+    if scan["slow"]["enable_buffers"] != scan["fast"]["enable_buffers"]:
+        failures.append("the corners count different buffers on scan-enable pins")
 
     lines += [
         "",

@@ -23,11 +23,14 @@ puts $table [join [list spares counted $spares_counted] \t]
 set register_outputs [all_registers -output_pins]
 set capture_pins {}
 set scan_pins {}
+set scan_data_pins {}
+set scan_enable_pins {}
 set reset_pins {}
 foreach pin [all_registers -data_pins] {
   if {[dict exists $tied_spares [get_full_name [$pin instance]]]} continue
   switch [get_property $pin lib_pin_name] {
-    SCD - SCE { lappend scan_pins $pin }
+    SCD { lappend scan_pins $pin; lappend scan_data_pins $pin }
+    SCE { lappend scan_pins $pin; lappend scan_enable_pins $pin }
     RESET_B { lappend reset_pins $pin }
     default { lappend capture_pins $pin }
   }
@@ -126,37 +129,43 @@ foreach pin $scan_pins {
   if {$name eq "SCD" && ($worst_hold eq "" || $slack < $worst_hold)} { set worst_hold $slack }
 }
 
-# buffers whose whole fanout is scan-data pins, directly or through other such buffers
-set scan_only {}
-set scan_loads [dict create]
-foreach pin $scan_pins { dict set scan_loads [get_full_name $pin] 1 }
-set candidates $scan_pins
-while {[llength $candidates]} {
-  set next {}
-  foreach pin $candidates {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set buffer [get_cells -of_objects $driver]
-    set buffer_name [get_full_name $buffer]
-    if {[dict exists $scan_only $buffer_name]} continue
-    if {![get_property [get_lib_cells -of_objects $buffer] is_buffer]} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[get_ports -quiet -of_objects $net] ne ""} continue
-    set only 1
-    foreach load $loads {
-      if {![dict exists $scan_loads [get_full_name $load]]} { set only 0; break }
+# buffers whose whole fanout is the given pins, directly or through other such buffers
+proc buffers_feeding_only {pins} {
+  set only_buffers {}
+  set loads [dict create]
+  foreach pin $pins { dict set loads [get_full_name $pin] 1 }
+  set candidates $pins
+  while {[llength $candidates]} {
+    set next {}
+    foreach pin $candidates {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set buffer [get_cells -of_objects $driver]
+      set buffer_name [get_full_name $buffer]
+      if {[dict exists $only_buffers $buffer_name]} continue
+      if {![get_property [get_lib_cells -of_objects $buffer] is_buffer]} continue
+      if {[get_ports -quiet -of_objects $net] ne ""} continue
+      set only 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![dict exists $loads [get_full_name $load]]} { set only 0; break }
+      }
+      if {!$only} continue
+      dict set only_buffers $buffer_name 1
+      foreach input [get_pins -of_objects $buffer -filter "direction == input"] {
+        dict set loads [get_full_name $input] 1
+        lappend next $input
+      }
     }
-    if {!$only} continue
-    dict set scan_only $buffer_name 1
-    foreach input [get_pins -of_objects $buffer -filter "direction == input"] {
-      dict set scan_loads [get_full_name $input] 1
-      lappend next $input
-    }
+    set candidates $next
   }
-  set candidates $next
+  return [dict keys $only_buffers]
 }
+
+# the scan-enable tree apart from the buffers on scan-data paths
+set scan_only [buffers_feeding_only $scan_data_pins]
+set enable_only [buffers_feeding_only $scan_enable_pins]
 
 puts $table [join [list scan cells $scan_cells] \t]
 dict for {key value} $counts {
@@ -164,12 +173,13 @@ dict for {key value} $counts {
 }
 puts $table [join [list scan hold_margin $hold_margin] \t]
 puts $table [join [list scan worst_hold [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}]] \t]
-puts $table [join [list scan buffers [dict size $scan_only]] \t]
+puts $table [join [list scan buffers [llength $scan_only]] \t]
+puts $table [join [list scan enable_buffers [llength $enable_only]] \t]
 
 # hold repair names its buffers holdN
-set repair_buffers [llength [lsearch -all -regexp [dict keys $scan_only] {^hold[0-9]+$}]]
+set repair_buffers [llength [lsearch -all -regexp $scan_only {^hold[0-9]+$}]]
 puts $table [join [list scan hold_buffers $repair_buffers] \t]
 puts "spare flip-flops: [dict size $tied_spares] with a tied clock left out, $spares_counted counted"
-puts "scan-data pins: $counts, worst SCD hold $worst_hold, [dict size $scan_only] buffers feed only scan-data pins,\
-  $repair_buffers of them from hold repair"
+puts "scan-data pins: $counts, worst SCD hold $worst_hold, [llength $scan_only] buffers feed only scan-data pins,\
+  $repair_buffers of them from hold repair, [llength $enable_only] only scan-enable pins"
 close $table

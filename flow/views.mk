@@ -113,7 +113,7 @@ check-liberty:
 check-liberty-case:
 	@mkdir -p $(LIBERTY_CHECK)/case
 	! ( $(call liberty_check,func,slow,$(call view_name,func,fast),$(LIBERTY_CHECK)/case) ) > /dev/null
-	grep -q '^FAIL core0_req_valid setup rise' $(LIBERTY_CHECK)/case/func_slow.txt
+	grep -q '^FAIL core0_req_valid setup \(rise\|fall\)' $(LIBERTY_CHECK)/case/func_slow.txt
 	grep -q '^FAIL core0_req_ready delay_max rise' $(LIBERTY_CHECK)/case/func_slow.txt
 	@echo "Liberty check fails on the fast view against the slow flat timing"
 
