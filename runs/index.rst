@@ -314,6 +314,48 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 60% of the core
+   * - :doc:`r26_census`
+     - 2026-12-21
+     - 1e3f70c on r25's layout
+     - census of power, cells, hold buffers and enables of release 2.0, no layout run
+     - 0.077
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 60% of the core
+   * - :doc:`r27_first_runs_21`
+     - 2026-12-21
+     - b81748c to ddb4444
+     - whole sign-off: clock gates alone (SIGNOFF FAIL: crossings, slew of scan_mode), trials at cts, then gates,
+       shared tie cells and the scan_mode tree (all but the record pass)
+     - 0.409 (sign-off)
+     - 0.000
+     - 0.035 (sign-off)
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r28_record`
+     - 2026-12-21
+     - 5b0eeee, ``--record``
+     - whole sign-off and own checks: SIGNOFF PASS, goals 7 of 7, census, path classes, 175 MHz timing,
+       correlation, routing ECO cases, trial top from 51f16b4
+     - 0.409 (sign-off)
+     - 0.000
+     - 0.035 (sign-off)
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r29_release`
+     - 2026-12-21
+     - 57a6b5e, clean checkout, ``--release``
+     - whole sign-off and own checks from an empty build folder: SIGNOFF PASS, layout equal to r28's
+     - 0.409
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 59% of the core
 
 .. toctree::
    :hidden:
@@ -345,4 +387,8 @@ capacity after global routing that have no free track. DRC counts the router's m
    r23_first_run_200
    r24_record
    r25_release
+   r26_census
+   r27_first_runs_21
+   r28_record
+   r29_release
    closure

@@ -5,8 +5,8 @@ State: commit 1e3f70c, on release 2.0's build and sign-off output in the working
 (``final.odb`` ba275ff8fdb2, ``final.def`` 8e7275242de4). First ``make census CENSUS_BUILD=... CENSUS_SIGNOFF=...
 CENSUS_OUT=build/census/release13``, with the two folders of release 1.3's build and sign-off output (``final.odb``
 6598933ffdc8), then ``make census CENSUS_RUN=r26 CENSUS_BASE=build/census/release13``. Each took about a minute and a
-half on four threads. The draft is for release 2.1's power and area cut, whose goals are 31.0 mW and 730,000 um2 of
-standard cells.
+half on four threads. It is the measurement from which release 2.1's power and area cut, whose goals are 31.0 mW and
+730,000 um2 of standard cells, took its fixes (r27 says which figure chose each).
 
 The census dumps the cells and connections of every stage's database and names each cell of the final one by the first
 stage that holds it and by its name rule (``load_slew``, ``hold``, ``clkbuf_leaf`` and so on). Power is sign-off's own
