@@ -220,6 +220,216 @@ Every signal between clk_ck, clk_h and clk_q is timed as a single-cycle path and
 A one-cycle ``clk_ck`` pulse is seen by clk_h only if it lies in a cycle with ``phase[0]`` high. No path between these
 clocks has a multicycle or false-path exception.
 
+Enable gates
+------------
+
+A register group that loads only on a condition takes its clock through a clock gate whose enable is that
+condition, instead of holding its value through a multiplexer on every D input. Each gate is a ``dmc_clock_gate``,
+the kit's latch-based gate ``sg13g2_slgcp_1``, in the tree of the group's clock. The latch takes the enable while the
+gate's clock is low, and the gate passes the next rising edge only when the enable was high. The registers load on
+the same edges as they would through a multiplexer, so every cycle at the ports and on the DFI is as in release 2.0.
+
+The block has 101 enable gates. The 32 read buffer entry gates date from release 1.0, and release 2.1 adds 69 in the
+bank heads, the read path, the write path, the core ports and the APB unit. With the always-enabled gate of clk_ck
+and the two divider gates the clock trees hold 104 gates, and 6,556 of the 8,161 flip-flops sit behind an enable
+gate (r28). Instances are found by the patterns below, with *N* the core, *b* the bank and *i* or *w* the entry or
+word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate instances
+     - Gates
+     - Registers behind each gate
+     - Flip-flops per gate
+     - Clock
+     - Enable
+     - Enable high on the workload
+   * - ``u_read_bufferN.entries[i].gate``
+     - 32
+     - ``data`` and ``tag`` of entry *i*
+     - 132
+     - clk_ck
+     - ``fill_valid`` for this core and entry
+     - 0.125 to 0.126%
+   * - ``u_bank_heads.g_bank[b].head_gate``
+     - 8
+     - ``head[b]``, ``head_index[b]``
+     - 47
+     - clk_ck
+     - ``pop[b]``, or a push while the head is empty
+     - 1.49 to 1.50%
+   * - ``u_bank_heads.g_bank[b].next_gate``
+     - 8
+     - ``next[b]``, ``next_index[b]``
+     - 47
+     - clk_ck
+     - ``pop[b]`` while next is valid, or a push while the head is valid and no pop
+     - 1.00 to 1.03%
+   * - ``u_read_path.g_word[w].word_gate``
+     - 4
+     - word *w* of ``fill_data``, and with word 3 ``fill_core``, ``fill_entry`` and ``fill_tag``
+     - 32, or 41 for word 3
+     - clk_ck
+     - ``capture`` of word *w*
+     - 4.00%
+   * - ``u_read_path.g_flight[i].entry_gate``
+     - 8
+     - ``flight[i]`` (core, entry and tag of a read in flight)
+     - 9
+     - clk_ck
+     - ``read_issue_valid`` with ``flight_write`` at *i*
+     - 0.50%
+   * - ``u_write_path.first_gate``
+     - 1
+     - ``first_core``, ``first_slot``, ``first_strobe``
+     - 24
+     - clk_h
+     - ``write_issue_valid``
+     - 4.01%
+   * - ``u_write_path.second_gate``
+     - 1
+     - ``second_core``, ``second_strobe``
+     - 10
+     - clk_h
+     - ``first_valid``
+     - 8.02%
+   * - ``u_write_path.capture_gate``
+     - 1
+     - ``capture_data``, ``capture_strobe``
+     - 72
+     - clk_h
+     - ``first_valid`` or ``second_valid``
+     - 16.03%
+   * - ``u_portN.head_gate``
+     - 4
+     - ``queue_head``
+     - 27
+     - clk_q
+     - a push into an empty queue or into a queue of one that pops, or a pop of a full queue
+     - 4.00 to 4.01%
+   * - ``u_portN.second_gate``
+     - 4
+     - ``queue_second``
+     - 27
+     - clk_q
+     - a push into a queue of one that does not pop
+     - 6.40 to 6.41%
+   * - ``u_portN.strobe_low_gate``, ``u_portN.strobe_high_gate``
+     - 8
+     - ``strobe_low`` or ``strobe_high``
+     - 8
+     - clk_q
+     - a pop, or the first (low) or second (high) write beat taken
+     - 8.01 to 8.02%
+   * - ``u_portN.slot_gate``
+     - 4
+     - ``slot``
+     - 5
+     - clk_q
+     - ``slot_granted``
+     - 2.00 to 2.01%
+   * - ``u_portN.beat_gate``
+     - 4
+     - ``beat_data``, ``beat_word``
+     - 71
+     - clk_q
+     - a write beat taken
+     - 8.01 to 8.02%
+   * - ``u_portN.intake_gate``
+     - 4
+     - ``data_sram_write_data``, ``intake_word``
+     - 71
+     - clk_h
+     - ``intake_load``, a beat pending in the ``clk_h`` cycle with ``phase[1]`` low
+     - 4.00 to 4.01%
+   * - ``u_portN.read_data_gate``
+     - 4
+     - ``core_rd_data``
+     - 64
+     - clk_q
+     - ``coreN_rd_valid`` low or ``coreN_rd_ready`` high
+     - 100%
+   * - ``u_portN.read_tag_gate``
+     - 4
+     - ``core_rd_tag``
+     - 4
+     - clk_q
+     - the output free: ``coreN_rd_valid`` low, or the second beat taken
+     - 96.0%
+   * - ``u_apb.read_gate``
+     - 1
+     - ``apb_prdata``
+     - 32
+     - pclk
+     - ``apb_psel``
+     - 0.39%
+   * - ``u_apb.holding_gate``
+     - 1
+     - ``commit_holding``
+     - 93
+     - pclk
+     - a COMMIT write that starts a commit
+     - 0.0058%
+   * - Total
+     - 101
+     -
+     - 6,556
+     -
+     -
+     -
+
+The last column is the share of time in which the gate's enable is high over sign-off's whole workload run (65,019
+``clk_ck`` cycles, about 40,600 of them initialisation), from the activity with which sign-off computes the power in
+r28. For a gate of clk_h or clk_q whose enable comes from clk_ck, that share is smaller than the share of the gate's
+own edges that it passes. The read data gates stay open through the run because the workload's cores hold
+``rd_ready`` high, so on this workload they remove the hold multiplexers but save no power. Over the whole block the
+clock pins of the flip-flops take 11.39 mW on the workload in r28 against 21.18 mW in release 2.0 (r26), and the
+tree's buffers 5.89 mW against 9.62 mW.
+
+Test enable
+~~~~~~~~~~~
+
+The test enable of every gate is ``scan_mode``, as for the divider gates. In shift and capture every gate is
+therefore open and every flip-flop behind it takes each ``scan_clk`` edge, so the chains shift and capture as if no
+gate were there. In func ``scan_mode`` is 0, and only the enable opens a gate.
+
+Enable timing
+~~~~~~~~~~~~~
+
+An enable is due at the gate's clock pin, not at the flip-flops behind the gate. The tree reaches the gate before
+those flip-flops, by the delay of the gate and of the leaf buffers under it, so an enable has that much less of its
+period than a D input of the same registers. Every enable is therefore taken from registers or from shallow logic on
+them. A port reaches an enable through a single gate at most, as ``coreN_rd_ready`` does at the read data and tag
+gates. An enable that crosses between the related clocks keeps the crossing rules of :doc:`units` like any other
+signal, for example ``write_issue_valid`` of clk_ck at the write path's first-beat gate on clk_h.
+
+Sign-off times each enable for setup and hold at the gate's ``GATE`` pin against its ``CLK`` pin, at both corners.
+``make path-classes`` gives the worst of these paths in the classes ``clock_gate_enable`` and
+``clock_gate_enable_hold``. On the final layout of r28, with sign-off's slow SPEF, they are +0.69 ns of setup
+(``u_enqueue.descriptor_write_valid`` of clk_h into the next gate of bank 5) and +0.61 ns of hold
+(``core0_rd_ready`` into ``u_port0.read_tag_gate``).
+
+Registers left ungated
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The clk_ck copy of the configuration (``u_config.config_ck``) loads only on a commit but takes every edge. It resets
+  asynchronously to the nonzero values of ``CONFIG_RESET``. In a two-state simulation the reset can be low from the
+  start, without an edge, and the copy then takes those values only on a clock edge, which a closed gate never gives.
+  Opening its gate during reset would put the clk_ck reset tree on the gate's enable.
+- The APB register file (``u_apb.registers``) takes every edge because the testbench writes and reads it in scan
+  mode, where ``scan_mode`` holds every gate open. A register behind an open gate loads on every ``scan_clk`` edge
+  and would not keep the value written.
+- The enqueue's tail indexes are incrementers without a hold multiplexer, so a gate there would add area and remove
+  nothing.
+- The scheduler with its one-cycle command loop, the bank machines' timing counters, the DFI command and write-data
+  registers and the phase counter take every edge as in release 2.0, so the command loop and the registers at the
+  DFI pins keep their clocking. The command loop has the block's least setup slack (+0.41 ns in r28), and enables in
+  it would have less time still, being due at a gate's earlier clock pin. The phase counter changes on every edge.
+
+848 flip-flops still hold their value through logic, with 13,398 um\ :sup:`2` of hold logic from synthesis (r28),
+against 3,174 flip-flops and 51,222 um\ :sup:`2` in release 2.0 (r26).
+
 Resets
 ------
 
@@ -264,7 +474,8 @@ Scan mode
 ~~~~~~~~~
 
 With ``scan_mode`` high, both root muxes select ``scan_clk`` and the test enable of every clock gate is high, so clk_ck,
-clk_h, clk_q, the read buffer entry clocks and the APB clock all become ``scan_clk`` and the dividers are bypassed.
+clk_h, clk_q, the clocks behind the 101 enable gates and the APB clock all become ``scan_clk`` and the dividers are
+bypassed.
 Every reset is held inactive, and the raw ``presetn`` input of the reset synchroniser is masked too, so
 shifting through the reset registers, the phase counter and the synchronisers resets nothing. ``scan_mode`` is static
 in each mode and is not timed as a data signal. With ``scan_en`` low in that state (capture), every flip-flop takes

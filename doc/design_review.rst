@@ -5,10 +5,12 @@ The plan was checked before design work by working concrete cases through it, an
 plan as stated below. DR-1 to DR-10 are the failing cases found then, H-1 to H-4 the hazards raised without a worked
 failure, DR-11 to DR-13 the cases found by a second reading of the revised plan, DR-14 to DR-19 the faults found in the
 hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change, SG-1 to SG-5 and SG-7
-the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure), and SG-6 and SG-8 the
-faults of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns. DR-21 to DR-25 name release 1.2's
-metal-only stage, whose files stay at commit 2f173c1. Bench runs are those of :doc:`verification`, and results of runs
-and checks are recorded in ``runs/``. Every case has a covering test or run with a recorded result.
+the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure), SG-6 and SG-8 the faults
+of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns, R-8, R-12 and R-13 the faults of release 2.0
+met by release 2.1, and PR-1 to PR-3 the faults of the release 2.1 plan, which recovers power and area at 5.0 ns with
+clock gates. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
+those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
+or run with a recorded result.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,70 @@ and checks are recorded in ``runs/``. Every case has a covering test or run with
        *k* its window in ``clk_ck`` periods.
      - Run r23 (the first run at 5.0 ns, with the classes recorded), and sign-off's setup and recovery checks at
        200 MHz in the release run r25.
+   * - R-8
+     - The path classes give recovery per capture clock. The drain resets of clk_ck and clk_h share a line with the
+       block resets of their clocks, and no line names the reset net that it timed, which synthesis and repair name
+       afresh on every layout.
+     - not graded
+     - One recovery class per reset net (``rst_ck_n``, ``rst_drain_ck_n``, ``rst_h_n``, ``rst_drain_h_n``,
+       ``rst_q_n``), each net found behind the ``scan_mode`` gate of its source register and named in the report.
+     - The recovery classes of ``make path-classes`` on the final layout of r28 with sign-off's slow SPEF (+0.97,
+       +1.45, +6.45, +7.23 and +16.21 ns), and sign-off's recovery and removal checks in r28 and r29 (+0.964 ns of
+       recovery at the slow corner).
+   * - R-12
+     - In func every scan port takes the budget of ``rst_n`` against clk_ck. ``scan_in[15]`` heads the pclk chain, so
+       its path falls under the one-period bound from clk_ck to pclk and is release 2.0's worst setup path in func
+       (+0.077 ns in r25), with no function in that mode, and the headroom of r25 was taken on it.
+     - not graded
+     - Each scan port keeps the ``rst_n`` budget in func against the clock of the flip-flop at its end of the chain,
+       traced in the netlist through buffers and inverters, and against clk_ck before the stitch. The path classes
+       give the scan ports' worst path on a line of its own beside the headroom over functional paths, and the trial
+       top times each scan port against its own register of that clock.
+     - The func constraints in sign-off's timing of r28 and r29 (worst setup +0.409 ns at the slow corner, on the
+       scheduler loop, and no unlisted crossing), the ``test_ports`` line of ``make path-classes`` on the final
+       layout of r28 (+0.89 ns, ``scan_in[1]`` into ``u_init.init_address[11]``), and the trial top on r28's views
+       (func +0.914 ns of setup at the slow corner and +0.081 ns of hold at the fast corner).
+   * - R-13
+     - The routing ECO stage carries release 2.0's one entry, which moves ``_24557_`` four sites, into every later
+       layout. A new netlist renumbers the cells, and on release 2.1's layout ``_24557_`` is an ``sg13g2_inv_1`` at
+       (683.52, 601.02) um.
+     - not graded
+     - Each entry names the cell, its master, the net and pin of the fault, the cell's origin and the move, and the
+       stage stops unless all of them match and the sites moved to hold only fill. Release 2.1's list is empty,
+       because its own sign-off routing check passed.
+     - ``make route-eco-case`` on release 2.1's database, where release 2.0's entry and its five copies with one field
+       changed each stop on the master, the pin and the origin, and sign-off's routing check in r28 and r29 (no open
+       of 31,306 signal nets, no short, no rule violation).
+   * - PR-1
+     - Gate groups chosen by how rarely they load miss the area goal. The rarely loaded groups leave out the ports'
+       request and beat registers and the write capture register, and end near 742,500 um\ :sup:`2` by estimate
+       against 730,000. A gate on an incrementer, such as the enqueue's tails, adds area and removes no multiplexer.
+     - high
+     - Groups are chosen for area by the hold multiplexers that they remove, since a group of two bits or more pays
+       for its gate, and ranked for power by how rarely they load. The enqueue's tails stay ungated, and the ports'
+       read data and tag, the in-flight FIFO, the first-beat registers and the strobe halves are gated too.
+     - The goal on ``cell_area_um2`` in sign-off: 727,680 um\ :sup:`2` in r28 and r29 against at most 730,000. The
+       census of hold logic by group: 51,222 um\ :sup:`2` of hold logic in release 2.0 (r26) and 13,398 um\ :sup:`2`
+       left in release 2.1 (r28).
+   * - PR-2
+     - The plan's cut of hold buffers names causes that cannot remove them: chain order, interface registers nearer
+       the SRAMs and a smaller margin. Release 2.0's hold buffers sit almost one for one on the register-driven SRAM
+       inputs, whose library hold is about 0.93 ns at the slow corner, and a smaller margin sends the misses to the
+       ECO rounds or to sign-off's hold.
+     - medium
+     - Hold buffers are counted by stage and endpoint before any cut, the SRAM inputs' padding is taken as a fixed
+       cost, and the hold margins stay.
+     - The census of hold buffers by stage and endpoint: 379 in release 2.0, 340 of them on SRAM inputs (r26), and
+       558 in release 2.1, 355 on SRAM inputs and 203 on flip-flop D pins (r28). 174 of those 203 lie on core-port
+       input paths into request queue and write beat registers that now sit behind gates, whose hold multiplexers
+       the gates removed, 28 on the DFI read data into the read path's word registers and one on ``rst_n``.
+       Sign-off's hold in r28 and r29: +0.202 ns at the slow corner and +0.035 ns at the fast corner.
+   * - PR-3
+     - The plan's guard on the routing ECO stage checks only that the named cell exists, which the stage already
+       did. On a renumbered netlist the name exists on another cell, which the stage would move four sites without
+       checking that the sites are free, before the new layout's routing check can be read.
+     - medium
+     - As for R-13: each entry records the master, the net and pin of the fault and the location, the stage stops
+       unless all match and the target sites are free, and release 2.1 starts with an empty list that only its own
+       sign-off routing check can fill.
+     - ``make route-eco-case`` on release 2.1's database and sign-off's routing check in r28 and r29, as for R-13.

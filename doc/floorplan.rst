@@ -180,7 +180,9 @@ pair's 600 signal pins.
   and control registers, the 64 ``clk_h`` capture registers of the read data, the tie cells of the BIST and unused
   inputs, and the hold buffers that the SRAMs' 1 ns input hold at the slow corner asks for come to about
   0.018 mm\ :sup:`2`. The channel keeps 18 rows over the 663 um behind its mouth, 0.045 mm\ :sup:`2`, so it is filled
-  to about 40%.
+  to about 40%. From release 2.1 neighbouring tied pins of a macro share one tie cell, up to six within 6 um, which
+  leaves about a hundred tie cells in front of each macro instead of some 260 (Clock tree, routing and hand-off, SRAM
+  tie cells).
 - Wires. About 160 wires leave a channel through its mouth: the write data, byte masks, address and controls from the
   port (about 80), the read address and controls from the write path (about 12) and the 64 captured read data bits to
   the write path's serialiser. The mouth offers 190 horizontal tracks on each of Metal3 and Metal5 (80 / 0.42), so
@@ -242,6 +244,10 @@ centred on a track.
 A group of 180 core-port pins at 2.4 um spans 430 um of the 568 um that each core has on the north edge, which leaves a
 gap of about 140 um between neighbouring cores. The DFI pins take 4.8 um each so that the 97 DFI pins and the three
 clock, reset and phase pins spread over 480 um of the 786 um centre, and each DFI register can sit at its own pin.
+
+``scan_mode`` enters on the east edge with the other test pins and reaches the test enable of every clock gate, the
+reset wrappers and the root muxes across the core. Placement builds a tree of buffers for it like the reset trees
+(Clock tree, routing and hand-off, Reset trees).
 
 North edge
 ^^^^^^^^^^

@@ -11,9 +11,9 @@ Hand-off views
 
 Every view is made from the final database of one run. ``make gds`` writes the layout ``build/barataria_dmc/final.gds``,
 and ``make views`` writes the files below into ``build/barataria_dmc/views``. The views of a release are made by its
-release run from the commit that the README names. Release 2.0 is a new layout at 5.0 ns, and its outline, pins and
-pin order are still those of release 1.2, which ``make check-abstract`` compares with the LEF and pin order kept in
-``checks/release_1.2``.
+release run from the commit that the README names. Releases 2.0 and 2.1 are new layouts at 5.0 ns, and their outline,
+pins and pin order are still those of release 1.2, which ``make check-abstract`` compares with the LEF and pin order
+kept in ``checks/release_1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -79,16 +79,22 @@ Trial top
 its LEF in a die 60 um larger each way, joins its TopMetal1 supply pins from TopMetal2 straps, routes every signal pin
 to a top-level port on the nearest die edge, and times the block from its Liberty views in each mode at both corners, on
 the top's extracted wires and with the registers of the top clocked at the block's mean clock arrival. The trial top's
-constraints take the ``clk_ck`` period from the block's own period file. ``make trial-top-drc`` runs the kit's DRC deck
-on the trial's merged layout. The results on each release's views are in the record of its release run. Twenty input
-bits of the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which no
-register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst. ``coreN_req_addr[27:26]`` have setup and hold
-arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a buffer beside its pin. On release 2.0's views (run
-r25) the LEF's largest cumulative antenna area ratio on a pin without diffusion is 100 (``scan_en``) against the rule's
-200. Two pins carry 2.0 um\ :sup:`2` of diffusion from an antenna diode of the flow, ``clk_ck`` at a ratio of 269 and
-``apb_pwdata[19]`` at 180, where the rule allows 3,200 and more for that diffusion. Release 1.3's largest was 92
-(``pclk``), and release 1.2's ECO wiring gave an address pin 190. The trial leaves LVS of the top, a clock tree at the
-top, the top's cells on the ports, voltage drop, the typical corner and the mirrored orientations of the block untried.
+constraints take the ``clk_ck`` period from the block's own period file. Its first step reads the block's database
+and func constraints and writes the clock of each scan port in func to ``build/trial_top/scan_clocks.tsv``, and the
+top times each scan port against its own register of that clock (Scan ports in func), with a window of two
+``clk_ck`` periods for clk_h and four for clk_q. ``make trial-top-drc`` runs the kit's DRC deck on the trial's merged
+layout. The results on each release's views are in the record of its release run. On release 2.1's views (r28) every
+mode is positive, with func at +0.914 ns of setup at the slow corner and +0.081 ns of hold at the fast corner. Twenty
+input bits of the block have no load in any mode and the views give them no timing arcs: ``apb_pwdata[31:28]``, which
+no register field uses, and ``coreN_req_addr[3:0]``, the byte within a burst. ``coreN_req_addr[27:26]`` have setup and
+hold arcs against clk_q, since they set ADDRESS_ERROR. Every input meets a buffer beside its pin. On release 2.1's
+views (r28, and the same layout in r29) the LEF's largest cumulative antenna area ratio on a pin without diffusion is
+131 (``scan_mode``) against the rule's 200, and the next is 125 (``pclk``). One pin carries 2.0 um\ :sup:`2` of
+diffusion from an antenna diode of the flow, ``apb_pwdata[2]`` at a ratio of 62, where the rule allows 3,200 and more
+for that diffusion. On release 2.0's views (r25) the largest was 100 (``scan_en``), with diodes on ``clk_ck`` (269) and
+``apb_pwdata[19]`` (180). Release 1.3's largest was 92 (``pclk``), and release 1.2's ECO wiring gave an address pin
+190. The trial leaves LVS of the top, a clock tree at the top, the top's cells on the ports, voltage drop, the typical
+corner and the mirrored orientations of the block untried.
 
 Corners and library views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,9 +116,10 @@ Clock insertion and balancing
 
 ``clk_ck`` enters at the middle of the south edge. A trunk leads to the root multiplexer and an always-enabled clock
 gate for ``clk_ck`` in the north band, and the two divider gates of ``clk_h`` and ``clk_q`` take their clock from the
-same multiplexer, so all three related clocks share one source (:doc:`layout`, Clock tree). ``pclk`` enters on the west edge and ``scan_clk`` on the
-east edge, and neither is related to ``clk_ck``. The clock tree check (``make check-clock-tree``) holds the insertion
-delay of the related clocks to the specification's limit on every layout.
+same multiplexer, so all three related clocks share one source (:doc:`layout`, Clock tree). ``pclk`` enters on the west
+edge and ``scan_clk`` on the east edge, and neither is related to ``clk_ck``. The clock tree check
+(``make check-clock-tree``) holds the insertion delay of the related clocks to the specification's limit on every
+layout.
 
 Every port budget is written against the mean arrival of its clock at the block's own sinks. The constraints take
 that mean from the routed tree and count each budget from the register whose arrival is nearest to it.
@@ -124,8 +131,8 @@ between its early and late arrival with the constraints' derates, as the constra
 unless its mean over all sinks agrees with the constraints' mean to 1 ps. The registers on port paths are those that
 an input reaches through combinational logic or that reach an output, as the mode times them.
 
-The table gives the mean and, in parentheses, the range in ns on the final database of release 2.0's release run r25,
-timed on sign-off's SPEF of each corner.
+The table gives the mean and, in parentheses, the range in ns on the final database of release 2.1's recording run
+r28, timed on sign-off's SPEF of each corner. The release run r29 measured the same figures on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -139,57 +146,61 @@ timed on sign-off's SPEF of each corner.
      - Fast, all sinks
    * - clk_ck
      - func
-     - 126 of 6,299
-     - 2.028 (1.997 to 2.115)
-     - 2.018 (1.956 to 2.115)
-     - 0.809 (0.795 to 0.839)
-     - 0.819 (0.795 to 0.850)
+     - 124 of 6,299
+     - 2.080 (2.032 to 2.121)
+     - 2.062 (1.989 to 2.147)
+     - 0.860 (0.835 to 0.877)
+     - 0.853 (0.823 to 0.883)
    * - clk_h
      - func
-     - 7 of 716
-     - 2.043 (1.950 to 2.115)
-     - 2.055 (1.750 to 2.119)
-     - 0.839 (0.794 to 0.885)
-     - 0.845 (0.715 to 0.900)
+     - 5 of 716
+     - 2.080 (2.052 to 2.163)
+     - 2.089 (1.816 to 2.163)
+     - 0.868 (0.856 to 0.913)
+     - 0.861 (0.744 to 0.914)
    * - clk_q
      - func
-     - 880 of 929
-     - 2.061 (1.988 to 2.119)
-     - 2.061 (1.988 to 2.119)
-     - 0.829 (0.778 to 0.877)
-     - 0.828 (0.778 to 0.877)
+     - 852 of 929
+     - 2.093 (2.037 to 2.162)
+     - 2.093 (2.037 to 2.162)
+     - 0.856 (0.817 to 0.875)
+     - 0.855 (0.817 to 0.875)
    * - pclk
      - func
-     - 223 of 237
-     - 0.875 (0.868 to 0.881)
-     - 0.875 (0.868 to 0.881)
-     - 0.356 (0.352 to 0.359)
-     - 0.356 (0.352 to 0.359)
+     - 131 of 237
+     - 1.269 (1.230 to 1.318)
+     - 1.259 (1.230 to 1.318)
+     - 0.504 (0.492 to 0.528)
+     - 0.507 (0.492 to 0.531)
    * - scan_clk
      - shift
-     - 1,234 of 8,181
-     - 2.620 (2.486 to 2.753)
-     - 2.566 (2.286 to 2.753)
-     - 1.009 (0.951 to 1.059)
-     - 0.997 (0.888 to 1.073)
+     - 1,110 of 8,181
+     - 2.650 (2.586 to 2.736)
+     - 2.624 (2.370 to 2.736)
+     - 1.017 (0.980 to 1.076)
+     - 1.017 (0.908 to 1.077)
    * - scan_clk
      - capture
-     - 1,234 of 8,181
-     - 2.620 (2.486 to 2.753)
-     - 2.566 (2.286 to 2.753)
-     - 1.009 (0.951 to 1.059)
-     - 0.997 (0.888 to 1.073)
+     - 1,110 of 8,181
+     - 2.650 (2.586 to 2.736)
+     - 2.624 (2.370 to 2.736)
+     - 1.017 (0.980 to 1.076)
+     - 1.017 (0.908 to 1.077)
 
 The sinks of ``clk_h`` include the 20 SRAM clock pins, which are its earliest. No functional port is timed against
-``clk_h``, and its seven registers on port paths are chain heads that ``scan_in`` reaches in ``func``. In ``shift``
-and ``capture`` ``scan_clk`` reaches the ``pclk`` flip-flops through the shorter ``pclk`` tree behind a delay cell of
-its own, which brings them near the clk_ck family's arrival (Clock tree, routing and hand-off, Scan clock balance).
-The APB registers are a large share of the port registers, so the mean at the port registers lies above the mean over
-all sinks.
+``clk_h``, and its five registers on port paths are the heads of the chains whose ``scan_in`` is timed against clk_h in
+``func`` (Scan ports in func). In ``shift`` and ``capture`` ``scan_clk`` reaches the ``pclk`` flip-flops through the
+shorter ``pclk`` tree behind a delay cell of its own, which brings them near the clk_ck family's arrival (Clock tree,
+routing and hand-off, Scan clock balance). The APB registers are a large share of the port registers, so the mean at
+the port registers lies above the mean over all sinks.
+
+Against release 2.0 (r25) the means over all sinks rose at the slow corner by 32 to 44 ps for the clk_ck family and
+by 58 ps for ``scan_clk``. The ``pclk`` mean rose from 0.875 to 1.259 ns at the slow corner and from 0.356 to 0.507 ns
+at the fast corner, so a top that balanced its APB master to release 2.0 must balance it again.
 
 The top clocks the PHY's DFI registers with ``clk_ck`` and the fabric's core-port registers with its ``clk_q`` at the
 block's mean over all sinks of the same clock (the columns for all sinks above), as measured on the run that made the
-delivered views. The means at the block's own port registers of ``clk_ck``, ``clk_q`` and ``pclk`` lie within 10 ps of
+delivered views. The means at the block's own port registers of ``clk_ck``, ``clk_q`` and ``pclk`` lie within 20 ps of
 those means, and the block's timing already holds that spread. The budgets hold no allowance for a difference. A PHY
 register clocked later than the block's mean arrival by some amount takes that amount from the block's input paths and
 gives it to its output paths, and the reverse for an earlier one, so the top's balancing error must come out of its own
@@ -290,10 +301,46 @@ At 5.0 ns the DFI inputs leave the block 3.0 ns of the ``clk_ck`` cycle and the 
 leave it 8.6 ns of the 20 ns ``clk_q`` period, against 11.456 ns of 22.856 ns at 5.714 ns. The share outside the
 block is the same in ns at both grades.
 
-``scan_mode`` and ``scan_en`` are held constant in each mode and have no budget. In ``func`` the scan ports are idle
-but take the budget of ``rst_n`` against ``clk_ck`` (0, 2.0 in and out), so that every endpoint is timed. In
-``shift`` and ``capture`` the tester drives and observes every functional port and ``fabric_phase`` at the scan ports'
-budget against ``scan_clk`` (0, 20.0 in and out).
+``scan_mode`` and ``scan_en`` are held constant in each mode and have no budget. In ``shift`` and ``capture`` the
+tester drives and observes every functional port and ``fabric_phase`` at the scan ports' budget against ``scan_clk``
+(0, 20.0 in and out).
+
+Scan ports in func
+~~~~~~~~~~~~~~~~~~
+
+In ``func`` the scan ports are idle, and each takes the budget of ``rst_n`` (0, 2.0 in and out) against the clock of
+the flip-flop at its end of the chain, the head for ``scan_in[i]`` and the tail for ``scan_out[i]``. Every endpoint
+is then timed, and no idle chain end falls under a crossing bound. The constraints trace that flip-flop in the netlist
+through buffers and inverters. Chains are stitched by location after the first global placement, so the clocks below
+follow the chain stitching of this layout, release 2.1's (r28 and r29), and can differ on another layout, whose
+resolved SDC gives its own. The top times each port against its own register of the listed clock, at the block's
+mean arrival of that clock, as the trial top does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Clock in func
+   * - ``scan_in[1]`` to ``scan_in[10]``
+     - 10
+     - clk_ck
+   * - ``scan_out[12]``
+     - 1
+     - clk_ck
+   * - ``scan_in[0]``, ``scan_in[11]`` to ``scan_in[14]``
+     - 5
+     - clk_h
+   * - ``scan_out[0]`` to ``scan_out[11]``, ``scan_out[13]``, ``scan_out[14]``
+     - 14
+     - clk_q
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2
+     - pclk
+
+Before release 2.1 every scan port was timed in ``func`` against ``clk_ck``. ``scan_in[15]`` heads the ``pclk``
+chain, so its path then fell under the one-period bound of the crossing from clk_ck to pclk and was release 2.0's
+worst setup path in ``func`` (+0.077 ns in r25), with no function in that mode.
 
 Power
 -----
@@ -325,6 +372,10 @@ cover an estimate that is far off and local hot spots, and the top keeps the res
 The block's estimate assumes that the top feeds every TopMetal1 stripe along its length. Fed only at its north and
 south ends, each stripe adds about 1.1 mV at 200 MHz, which still fits the block's share.
 
+Sign-off measures the drop at the power of the workload with every TopMetal1 stripe fed along its length. For release
+2.1 it gives 1.09 mV (0.091%) on VSS and 0.90 mV on VDD at 21.21 mW (r28), against 1.23 mV at 34.38 mW for release
+2.0 (r25).
+
 Scan
 ----
 
@@ -334,8 +385,8 @@ flip-flop through the two root multiplexers, every clock gate is held open, the 
 is held inactive, so shifting resets nothing. The tester loads and unloads the chains through ``scan_in[i]`` and
 ``scan_out[i]`` within the budgets given under Port budgets.
 
-The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In the release run r15 chains 0 to 14 hold
-527 to 529 flip-flops of the ``clk_ck`` family each, and chain 15 holds the 229 ``pclk`` flip-flops, against a limit
+The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In release 2.1 (r28) chains 0 to 14 hold
+517 to 530 flip-flops of the ``clk_ck`` family each, and chain 15 holds the 237 ``pclk`` flip-flops, against a limit
 of 650 per chain. No chain mixes ``pclk`` flip-flops with the ``clk_ck`` family, so no chain needs a lockup latch. The
 chains are stitched by location after the first global placement, so their order changes with the layout and is given
 by the delivered netlist. ``make check-scan`` shifts through every chain of the routed netlist in simulation.

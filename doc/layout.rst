@@ -54,6 +54,11 @@ centre of each group, and the same is done on the new buffers until the reset ga
 placement's repair had driven the ``clk_ck`` reset (1,759 pins) through a chain of 16 slew buffers across the die,
 which left +0.040 ns of recovery slack at sign-off; with the trees those checks have about 1.6 ns (r05, r08).
 
+``scan_mode`` gets a tree of the same kind at the same step, with at most 8 loads a buffer. It drives the test enable of
+every clock gate, the reset wrappers and the root muxes, and it is constant in every mode, so repair saw no slew on its
+net. In the first sign-off of release 2.1's gated layout (r27) 18 of its pins had a transition of 1.245 ns against the
+1.0 ns limit. The tree has 18 buffers in r28, and the electrical check passes.
+
 Long logic nets
 ---------------
 
@@ -66,6 +71,16 @@ gates, tie cells and the SRAMs keep their nets. The step buffered 132 nets in ru
 
 The constraints of every mode also hold data nets to a transition of 1.1 ns, a fifth of the clk_ck period rounded
 down, which the repair of the placement, of the tree stage and of every ECO round meets with a 10% margin.
+
+SRAM tie cells
+--------------
+
+Repair at placement gives every tied SRAM input (the BIST, mask and unused data pins) a tie cell of its own, about 260
+for each macro. After that repair, the tied pins of each SRAM are taken in order along its pin edge, and a pin joins the
+tie cell of the pin before it when both take the same tie cell type, it lies within 6 um of the first pin of that cell
+and the cell has fewer than six pins (``sram_tie_span`` and ``sram_tie_loads`` in ``flow/settings.tcl``). The shared
+nets are marked do-not-touch, because later repair would split them again. In r28 1,080 tie cells serve the SRAM pins,
+against 2,578 (18,710 um\ :sup:`2`) in release 2.0 (r26).
 
 Spare cells
 -----------

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less power and less cell area at the same grade, ``clk_ck`` at 200 MHz (5.0 ns). The
+function, the bench, the outline, the pins and pin order, the modes, clocks, port budgets and limits are release
+2.0's. The registers that load only on a condition sit behind 69 more clock gates (Clocks, resets and configuration,
+Enable gates), neighbouring tied SRAM pins share their tie cells, and ``scan_mode`` reaches its loads through a
+placed tree. Sign-off's power on the workload falls from 34.38 to 21.21 mW and the standard cells from 767,863 to
+727,680 um\ :sup:`2`, within the release's goals of 31.0 mW and 730,000 um\ :sup:`2`. It was built and signed off by
+the release run r29 from commit 57a6b5e, whose layout is that of the recording run r28. The same layout also meets
+timing at 175 MHz, with +1.123 ns of setup and +0.035 ns of hold (r28). Release 2.0 stays buildable from commit
+1633870.
+
+For software
+~~~~~~~~~~~~
+
+- Nothing changed. Registers, fields, ranges, reset values, the latency bound and every cycle at the ports and on the
+  DFI are release 2.0's, and the sustained workload still gives 215 bursts per 1,000 ``clk_ck`` cycles (r28).
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The block takes 21.21 mW at 200 MHz on the sustained workload, sign-off's figure at the typical corner over the
+  whole workload run, initialisation included (r28). Sign-off's static IR drop is 1.09 mV (0.091%) at that power.
+- The outline (2172.96 x 1451.52 um), the pins and the pin order are release 2.0's, which are release 1.2's:
+  ``make check-abstract`` found every pin, outline and pin order line equal to ``checks/release_1.2`` (r28, r29).
+- ``make views`` writes the views of the 2.1 layout. The Liberty views of ``func``, ``shift`` and ``capture`` at both
+  corners and their resolved SDC are timed at 200 MHz, as in release 2.0.
+- In ``func`` each scan port is now timed against the clock of the flip-flop at its end of the chain, with the same
+  budget as before (0, 2.0 ns in and out): 11 ports against clk_ck, 5 against clk_h, 14 against clk_q and 2 against
+  pclk. The list follows the chain stitching of this layout, and the top times each port against its own register of
+  that clock (Integration, Scan ports in func).
+- The block's clock arrival has moved with the new tree. The ``pclk`` mean rose from 0.875 to 1.259 ns at the slow
+  corner, so the top balances its APB master again (Integration, Clock insertion and balancing).
+- The LEF's largest cumulative antenna area ratio on a pin without diffusion is 131 (``scan_mode``). One pin,
+  ``apb_pwdata[2]``, carries an antenna diode's diffusion of 2.0 um\ :sup:`2` at a ratio of 62.
+- The spare list names the same 546 spare cells in 42 groups.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- 8,161 scan flip-flops in 16 chains, as in release 2.0: chains 0 to 13 hold 529 or 530 flip-flops, chain 14 holds
+  517 and the pclk chain 237 (r28).
+- The 101 enable gates, 69 of them new, are held open by ``scan_mode`` in shift and capture, like the read buffer
+  entry gates and the dividers before them, so every flip-flop takes every ``scan_clk`` edge. ``scan_mode`` must
+  still change only while the clocks are held low.
+- Shift and capture run at ``scan_clk`` 40 ns as before. Their setup slack is +14.78 ns at the slow corner and their
+  hold slack +0.035 ns at the fast corner (r28).
+
+Still open
+~~~~~~~~~~
+
+- ``make correlation`` on r28's layout is outside its 20 ps aim on three setup items, func at both corners (66 and
+  28 ps) and shift at the slow corner (22 ps), all with the flow pessimistic.
+- Three mutants of the sign-off draw survive the locked bench: a flight entry gate clocked on the inverted
+  ``clk_ck``, a read path tap that only T_RDDATA_EN 4 selects, and core 3's ``drain_take`` without its reset
+  (:doc:`verification`, Mutants).
+- The kit's extra DRC rules and the trial top's LVS are not run, and the reset T_REFI breaks the device's rule above
+  85 C, as in release 2.0.
+
 Release 2.0
 -----------
 

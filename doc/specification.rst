@@ -16,7 +16,10 @@ The block is one hardened level, ``barataria_dmc``, whose top module has the sam
 routed flat in IHP SG13G2 and signed off in the modes ``func``, ``shift`` and ``capture``. From release 2.0 it is built
 and signed off with ``clk_ck`` at the period of the 200 MHz grade, 5.0 ns, where releases up to 1.3 used the 5.714 ns
 of the 175 MHz grade. Every bound of the constraints either follows the ``clk_ck`` period or is fixed in ns, so none is
-shorter at 5.714 ns (Clocks, resets and configuration, Constraints).
+shorter at 5.714 ns (Clocks, resets and configuration, Constraints). Release 2.1 keeps the function, the period, the
+pins and the limits, and puts the registers that load only on a condition behind clock gates (Clocks, resets and
+configuration, Enable gates). Its goals are at most 31.0 mW on the sustained workload at 200 MHz and at most
+730,000 um\ :sup:`2` of standard cells, 10% and 5% below release 2.0.
 
 Data flow
 ---------
@@ -213,9 +216,9 @@ Modes
      - Scan shift through 16 chains
 
 In ``shift`` the root multiplexers select ``scan_clk``, the test enable of every clock gate holds it open (the divider
-gates and the read buffer entry gates alike), and the reset wrappers hold every reset inactive, so shifting through the
-reset registers and synchronisers clears nothing. Both modes are timed at the slow corner (1.08 V, 125 C) and at the
-fast corner (1.32 V).
+gates, the read buffer entry gates and the enable gates of the other units alike), and the reset wrappers hold every
+reset inactive, so shifting through the reset registers and synchronisers clears nothing. Both modes are timed at the
+slow corner (1.08 V, 125 C) and at the fast corner (1.32 V).
 
 Sizing parameter
 ----------------
@@ -230,7 +233,10 @@ the kit's cell areas (a scan flip-flop with reset is 63.5 um\ :sup:`2`, a two-in
 this is about 1,000 cells and 0.043 mm\ :sup:`2` per unit. The rest of the design is estimated at about 2,700
 flip-flops. The table starts from the planned 31,000 placed cells and 0.70 mm\ :sup:`2` of cell area at depth 8 and
 scales them with the depth. These are estimates. The first synthesis of the complete RTL at depth 8 gave 24,660 cells
-with 8,149 registers, and placement 31,517 standard cells, against 30,279 at depth 7 (r00).
+with 8,149 registers, and placement 31,517 standard cells, against 30,279 at depth 7 (r00). Release 2.1 at depth 8
+synthesizes to 20,722 cells with 8,161 registers, and its layout holds 30,551 standard cells of 727,680 um\ :sup:`2`
+(r28), against 24,774 cells and 767,863 um\ :sup:`2` in release 2.0 (r25). The clock gates take the hold
+multiplexers off most registers that load on a condition.
 
 .. list-table::
    :header-rows: 1
@@ -341,11 +347,11 @@ cycle (1.4%) must be checked against this figure. At the reset values the figure
 Sizes and margins
 -----------------
 
-The figures in this section are derived from the kit's Liberty and LEF views and the floorplan. They are estimates,
-and the timing of each routed layout, recorded in ``runs/``, checks them. The budgets are those of the 200 MHz grade,
-at which release 2.0 is built. With the same uncertainties, a path has 0.714 ns more at 5.714 ns for every ``clk_ck``
-period of its window: 0.714 ns within ``clk_ck`` and between ``clk_ck`` and ``clk_h`` or ``clk_q``, 1.428 ns within
-``clk_h`` and between ``clk_h`` and ``clk_q``, and 2.856 ns within ``clk_q``. The smallest margin below, issue
+The figures in this section are derived from the kit's Liberty and LEF views and the floorplan. They are estimates, and
+the timing of each routed layout, recorded in ``runs/``, checks them. The budgets are those of the 200 MHz grade, at
+which releases 2.0 and 2.1 are built. With the same uncertainties, a path has 0.714 ns more at 5.714 ns for every
+``clk_ck`` period of its window: 0.714 ns within ``clk_ck`` and between ``clk_ck`` and ``clk_h`` or ``clk_q``, 1.428 ns
+within ``clk_h`` and between ``clk_h`` and ``clk_q``, and 2.856 ns within ``clk_q``. The smallest margin below, issue
 register to SRAM address, is about 2.0 ns at 5.0 ns and 2.7 ns at 5.714 ns.
 
 SRAM access against the clk_h period
@@ -504,3 +510,7 @@ The SRAM columns take 2 x 702.83 = 1,406 um of the core's width and leave 786 um
 macros with two 80 um pair channels and two 20 um gaps between backs is 885 um high, which leaves 548 um of core above
 it for the descriptor channels (about 100 um) and the north band (about 450 um). On the die of r08 the centre is
 687 um wide and 483 um of core lie above the columns.
+
+From release 1.3 the die stays at the outline of r00, whose core is 2,092.32 x 1,368.36 um (2.863 mm\ :sup:`2`). With
+the SRAMs, the routed standard cells fill it to 59.0% in release 2.1 (727,680 um\ :sup:`2`, r28), against 60.4% in
+release 2.0 (767,863 um\ :sup:`2`, r25).

@@ -22,7 +22,8 @@ Modules
      - Root clock muxes, divider clock gates, phase counter, reset sequencing of every domain
    * - ``dmc_port``
      - clk_q
-     - One core port (four instances): request queue, write-data intake, read-data output
+     - One core port (four instances): request queue, write-data intake, read-data output, nine clock gates on their
+       registers
    * - ``dmc_read_buffer``
      - clk_ck, clk_q
      - One core's read buffer (four instances), ``READ_BUFFER_DEPTH`` entries with a clock gate each
@@ -31,7 +32,8 @@ Modules
      - Round-robin of the four ports into the descriptor SRAMs, per-bank slot counts and tail indexes
    * - ``dmc_bank_heads``
      - clk_ck, clk_h
-     - Head and next descriptor of each bank in flip-flops, refill from the descriptor SRAMs, slot release
+     - Head and next descriptor of each bank in flip-flops behind a clock gate each, refill from the descriptor
+       SRAMs, slot release
    * - ``dmc_bank_machine``
      - clk_ck
      - One bank (eight instances): open row, bank timing counters, the command its head needs next
@@ -43,13 +45,16 @@ Modules
      - DDR2 power-up and mode register sequence
    * - ``dmc_write_path``
      - clk_h, clk_ck
-     - Write-data SRAM reads, capture register, serialiser onto the DFI write data
+     - Write-data SRAM reads, capture register, serialiser onto the DFI write data, clock gates on the first-beat,
+       second-beat and capture registers
    * - ``dmc_read_path``
      - clk_ck
-     - ``dfi_rddata_en``, read capture, burst assembly, in-order FIFO of reads in flight
+     - ``dfi_rddata_en``, read capture, burst assembly with a clock gate per word, in-order FIFO of reads in flight
+       with a clock gate per entry
    * - ``dmc_apb``
      - pclk
-     - APB register file, commit request, holding register, status synchronisers
+     - APB register file, commit request, holding register and read data register behind a clock gate each, status
+       synchronisers
    * - ``dmc_config``
      - clk_ck
      - Commit acknowledge and the ``clk_ck`` copy of the configuration
@@ -59,7 +64,8 @@ Modules
        inactive, DLY pins high
    * - ``dmc_clock_gate``
      - any
-     - Wrapper of one clock gate cell with a test enable
+     - Wrapper of one latch-based clock gate cell (``sg13g2_slgcp_1``) with a test enable, for every gate of the
+       block
    * - ``dmc_clock_mux``
      - any
      - Wrapper of one clock multiplexer cell
@@ -83,10 +89,10 @@ Phase counter
 - ``phase == 3``: the present ``clk_ck`` cycle ends on a ``clk_q`` edge.
 - ``phase[1]`` is constant over each ``clk_h`` cycle. High: the present ``clk_h`` cycle ends on a ``clk_q`` edge.
 
-The gate enables are ``phase[0]`` for ``clk_h`` and ``phase == 3`` for ``clk_q``, latched in the gate cells while
-``clk_ck`` is low. The counter never stops. While the block is in reset it loads 0 on every edge at which it samples
-``fabric_phase`` high, so the first ``clk_q`` edge after that is four cycles later, like the fabric's. Out of reset it
-counts freely, and a ``fabric_phase`` sample that disagrees with it sets the sticky status ``phase_error``.
+The enables of the divider gates are ``phase[0]`` for ``clk_h`` and ``phase == 3`` for ``clk_q``, latched in the gate
+cells while ``clk_ck`` is low. The counter never stops. While the block is in reset it loads 0 on every edge at which it
+samples ``fabric_phase`` high, so the first ``clk_q`` edge after that is four cycles later, like the fabric's. Out of
+reset it counts freely, and a ``fabric_phase`` sample that disagrees with it sets the sticky status ``phase_error``.
 
 Crossings between the related clocks
 ------------------------------------
@@ -99,6 +105,16 @@ the worst alignment. Two rules hold for every signal between them.
 - Into a slower clock: the faster side holds the level until the slower clock has sampled it, which is the first edge
   of the slower clock after the level was set. A ``clk_ck`` source therefore changes such a signal only on an edge at
   which ``phase[0]`` (into ``clk_h``) or ``phase == 3`` (into ``clk_q``) was high in the cycle before.
+
+Gated registers
+---------------
+
+A register group that loads only on a condition takes its clock from a ``dmc_clock_gate`` whose enable is that
+condition, instead of holding its value through a multiplexer. The edges on which this chapter says a register loads are
+the edges that its gate passes, and the cycle behaviour is that of a register with a load enable. An enable is a signal
+like any other between the related clocks and keeps the two rules above. ``write_issue_valid`` of ``clk_ck``, for
+example, opens the write path's first-beat gate on ``clk_h`` and is held until the ``clk_h`` edge has sampled it. The
+gated groups, their enables and the timing rule of an enable are given in :doc:`clocking` (Enable gates).
 
 Resets
 ------

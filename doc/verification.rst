@@ -11,9 +11,9 @@ budget.
 Testbench
 ---------
 
-The bench files are locked, and release 2.0 runs the bench of release 1.3 unchanged. Sign-off runs it at 5.0 ns
-(200 MHz), the period in ``design.json``, and ``make bench-175`` runs it at 5.714 ns (175 MHz) in CI, as described
-under Speed grades below.
+The bench files are locked, and releases 2.0 and 2.1 run the bench of release 1.3 unchanged. Sign-off runs it at 5.0 ns
+(200 MHz), the period in ``design.json``, and ``make bench-175`` runs it at 5.714 ns (175 MHz) in CI, as described under
+Speed grades below.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,8 @@ of about 40,600 cycles at either grade, which is most of its length. Each reset 
 period (Speed grades). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046 (``--binary
 --timing``), they took 16.2 s together against the budget of 40 s, between 0.45 s (``ordering``) and 3.1 s (``reset
 +seed=1``), and the check took 71 s with the build of the bench. In the sign-off bench check of release 2.0's release
-run r25, at 5.0 ns, they took 17.6 s together, and every run passed with pclk at nine periods from 19.95 to 20.04 ns.
+run r25, at 5.0 ns, they took 17.6 s together, and every run passed with pclk at nine periods from 19.95 to 20.04 ns. On
+release 2.1's RTL in the recording run r28 they took 15.9 s together.
 
 Speed grades
 ------------
@@ -365,7 +366,7 @@ its entry in ``design.json``. The logs are in ``build/bench/period_5.714/`` and 
 The first two rows are of release 2.0's sources in the project's simulator. At 5.0 ns they give exactly the counts of
 release 1.3's ``make bench-200``. At 5.714 ns they differ by 606 cycles from release 1.3's sign-off, which runs the
 bench in another simulator; the cause of the difference was not traced. In release 2.0's release run r25, sign-off's
-runs at 5.0 ns passed 12 of 12 with 215 bursts per 1,000 cycles.
+runs at 5.0 ns passed 12 of 12 with 215 bursts per 1,000 cycles, and so did those of release 2.1 in r28 and r29.
 
 The workload reaches 215 bursts per 1,000 cycles at both grades, above the goal of 200. Its rate is set by the phases
 and turnarounds, which count cycles and are the same at both grades. T_RFC is 5 cycles longer at 5.0 ns, but a refresh
@@ -457,35 +458,79 @@ cores. Release 1.3 ran these depths at 5.714 ns with the same verdicts and burst
 timescale, the simulator rounded the half period of 2.857 ns to 3 ns, so release 1.2's depth runs had ``clk_ck`` at 6 ns
 against a pclk of 20 ns.
 
+Sign-off results
+----------------
+
+Besides the runs, sign-off simulates both netlists, measures coverage, draws mutants and proves the netlists equal to
+the RTL, and ``make signoff`` adds the project's own reset and scan simulations. Release 2.1's results were the same
+in the recording run r28 and the release run r29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.1
+   * - Bench
+     - 17 of 17 items: the twelve runs at 5.0 ns, with pclk at nine periods from 19.95 to 20.04 ns, the design
+       instantiated once in the bench, the three clock periods applied and a run that applies ``rst_n``
+   * - Coverage
+     - 100% of 1,005 lines and 100% of 386 branches (990 lines and 394 branches in release 2.0)
+   * - Mutants
+     - 28 of 30 over all modules and 19 of 20 in control logic, one more proved equivalent (Mutants)
+   * - Gate-level simulation
+     - Every run passes on the synthesized netlist and on the final netlist, each started from three random states
+       and from all ones
+   * - Equivalence of the final netlist with the synthesized netlist and with the RTL
+     - 385 of 385 outputs, the next state of 8,162 of 8,162 registers, the clock, edge and reset of each of 8,161
+       registers and 3,080 of 3,080 SRAM inputs, compared with ``scan_en`` at 0 and the 16 scan outputs left out
+   * - ``make check-reset``, four-state simulation of the RTL
+     - None of the 28 control outputs is unknown after reset
+   * - ``make check-scan``, shift through the routed netlist
+     - All 16 chains shift, 529 or 530 flip-flops in chains 0 to 13, 517 in chain 14 and 237 in chain 15
+
 Mutants
 -------
 
-The sign-off command's draw of 30 mutants over all modules and 20 in control logic was answered in full by the runs
-above except two control mutants, which no check at the ports can catch. The table lists them as misses.
+The sign-off command draws 30 mutants over all modules and 20 in control logic from the RTL, and runs them with the
+bench at 5.0 ns. On release 2.1's RTL the runs above caught 28 of the 30 and 19 of the 20, and one more control
+mutant was proved equivalent (r28, and the same draw in r29). The bench is locked, so the three survivors stay listed
+as misses.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run catches it
-   * - ``dmc_port``: core 3's ``drain_take`` register loses its reset
+   * - 5, all modules: ``clk_ck`` inverted at the ``CLK`` pin of the flight entry gate
+       ``u_read_path.g_flight[1].entry_gate``
+     - The gate then passes the falling edge in the middle of the cycle in which its enable is high, so entry 1 of
+       the in-flight FIFO loads half a cycle early. It takes the same values, because ``read_issue_core``,
+       ``read_issue_entry`` and ``read_issue_tag`` hold for the whole cycle, and it is read only when its burst
+       returns, many cycles later. The bench simulates without delays and sees no difference. In a netlist, static
+       timing would see a half-cycle path.
+   * - 9, all modules: ``u_read_path.issue_tap[3]`` stuck at 1 where T_RDDATA_EN selects the tap that starts
+       ``dfi_rddata_en``
+     - Tap 3 is selected only at T_RDDATA_EN 4, where ``dfi_rddata_en`` would stay high and the PHY model would fail
+       on an enable without a READ. The runs program 2 (the reset value), 5 (``apb_reset``) and 15 (``limits``), and
+       each random run draws one value from 1 to 7 at power-up. The survivor shows that neither random run of
+       sign-off drew 4.
+   * - 103, control logic: core 3's ``drain_take`` register in ``dmc_port`` loses its reset
      - The register changes ``core3_rd_data`` and ``core3_rd_tag`` for one ``clk_q`` period inside reset, while
        ``core3_rd_valid`` is low and the specification leaves those outputs free. The reset runs take a first read
        beat on the edge where the ports' reset asserts and one edge before it, and every core fills its read buffer
        afterwards, without a difference.
-   * - ``dmc_bank_machine``: bank 6's tRCD counter loses its reset
-     - The counter is read only while its row is open, and every ACTIVATE that opens a row reloads it. ``spacing``
-       resets the block right after an ACTIVATE of bank 6 at T_RCD 15 and checks the first READ in every bank.
 
-Release 2.0 draws its mutants with the bench at 5.0 ns. In its release run r25 the draw caught 30 of 30 mutants over all
-modules and 18 of 20 in control logic, with one more in each proved equivalent, and the two misses are the ones in the
-table above. Line and branch coverage were 100% (990 lines, 394 branches). On release 1.3's RTL, at 5.714 ns with the
-bench of this chapter, the draw caught 30 of 30 mutants over all modules and 18 of 20 in control logic, with one more in
-each proved equivalent. The two misses are the ones in the table above, as in release 1.2. A second draw (``--seed 2``)
-caught 28 of 30 and 19 of 20, and its three survivors are those of the second draws of releases 1.1 and 1.2: a stuck bit
-of the read path's in-flight count, which never reaches 8 with the bench's fixed PHY latency, and two registers without
-their reset (``flight_any`` of the read path and ``capture_valid`` of the bank heads) that become zero within one edge
-of reset. Line and branch coverage were 100% (990 lines, 394 branches).
+Release 2.0's draw, in its release run r25, caught 30 of 30 mutants over all modules and 18 of 20 in control logic,
+with one more in each proved equivalent. Its two misses were core 3's ``drain_take`` without its reset, drawn again
+for release 2.1, and bank 6's tRCD counter without its reset. That counter is read only while its row is open, and
+every ACTIVATE that opens a row reloads it. ``spacing`` resets the block right after an ACTIVATE of bank 6 at T_RCD 15
+and checks the first READ in every bank. On release 1.3's RTL, at 5.714 ns with the bench of this chapter, the draw
+caught 30 of 30 mutants over all modules and 18 of 20 in control logic, with one more in each proved equivalent, and
+its two misses were release 2.0's, as in release 1.2. A second draw (``--seed 2``) caught 28 of 30 and 19 of 20, and
+its three survivors are those of the second draws of releases 1.1 and 1.2: a stuck bit of the read path's in-flight
+count, which never reaches 8 with the bench's fixed PHY latency, and two registers without their reset
+(``flight_any`` of the read path and ``capture_valid`` of the bank heads) that become zero within one edge of reset.
+Line and branch coverage were 100% (990 lines, 394 branches).
 
 On release 1.2 both draws gave the same counts and misses. Each draw took one mutant in the release 1.2 logic, a
 synchroniser flip-flop of ADDRESS_ERROR (bit 1 inverted, and bit 0 stuck at 0), and a run caught it. Of twelve faults
@@ -519,6 +564,8 @@ Not checked
   are seen to fail only at 3.0 ns.
 - The SRAM read-write conflict (H-1) and the crossings between the related clocks (H-2) are checked only through their
   effect at the ports.
+- The bench simulates without delays, so a clock gate that passes the wrong edge of its clock is seen only by static
+  timing when the register takes the same value on either edge (mutant 5).
 - Scan mode is run only with ``scan_en`` low, and only STATUS and the APB registers are judged in it. Shifting
   through the chains needs the netlist after scan insertion and is not simulated here.
 - The command timing checks cover reads of one bank with no other traffic. A PRECHARGE after a WRITE, and PRECHARGE
