@@ -14,10 +14,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
   sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # floorplan targets
-# The die is release 1.2's outline, which the top has placed, so the pins keep their places. The core then starts
-# at about 53% utilization.
+# The die is release 1.2's outline, which the top has placed, so the pins keep their places. With release 2.1's
+# clock gates the core then starts at about 52% utilization.
 set die_size {2172.96 1451.52}
-set core_utilization 53
+set core_utilization 52
 set core_margin 40
 set core_aspect 1.5
 set sram_channel 80.0
