@@ -5,14 +5,13 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0 with less power and less cell area at the same grade, ``clk_ck`` at 200 MHz (5.0 ns). The
-function, the bench, the outline, the pins and pin order, the modes, clocks, port budgets and limits are release
-2.0's. The registers that load only on a condition sit behind 69 more clock gates (Clocks, resets and configuration,
-Enable gates), neighbouring tied SRAM pins share their tie cells, and ``scan_mode`` reaches its loads through a
-placed tree. Sign-off's power on the workload falls from 34.38 to 21.21 mW and the standard cells from 767,863 to
-727,680 um\ :sup:`2`, within the release's goals of 31.0 mW and 730,000 um\ :sup:`2`. It was built and signed off by
-the release run r29 from commit 57a6b5e, whose layout is that of the recording run r28. The same layout also meets
-timing at 175 MHz, with +1.123 ns of setup and +0.035 ns of hold (r28). Release 2.0 stays buildable from commit
-1633870.
+function, the bench, the outline, the pins and pin order, the modes, clocks, port budgets and limits are release 2.0's.
+The registers that load only on a condition sit behind 69 more clock gates (Clocks, resets and configuration, Enable
+gates), neighbouring tied SRAM pins share their tie cells, and ``scan_mode`` reaches its loads through a placed tree.
+Sign-off's power on the workload falls from 34.38 to 21.21 mW and the standard cells from 767,863 to
+727,680 um\ :sup:`2`, within the release's goals of 31.0 mW and 730,000 um\ :sup:`2`. It was built and signed off by the
+release run r30 from commit 60db7fd, whose layout is that of the recording run r28. The same layout also meets timing
+at 175 MHz, with +1.123 ns of setup and +0.035 ns of hold (r28). Release 2.0 stays buildable from commit 1633870.
 
 For software
 ~~~~~~~~~~~~

@@ -356,6 +356,16 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 59% of the core
+   * - :doc:`r30_release`
+     - 2026-12-21
+     - 60db7fd, clean checkout, ``--release``
+     - whole sign-off and own checks from an empty build folder: SIGNOFF PASS, layout equal to r28's; CI 9 of 9
+     - 0.409
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 59% of the core
 
 .. toctree::
    :hidden:
@@ -391,4 +401,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r27_first_runs_21
    r28_record
    r29_release
+   r30_release
    closure

@@ -119,4 +119,5 @@ chain against the top's clk_ck budget, and after a first fix by 0.121 ns on ``sc
    shift   slow_1p08V_125C  14.918   0.000   0.265
    capture fast_1p32V_m40C  17.306   0.000   0.085
 
-All 938 nets of the top were routed.
+All 938 nets of the top were routed. ``make trial-top-drc`` ran the kit's DRC deck on the merged layout of the top and
+the block's views: 0 markers in 648 s.
