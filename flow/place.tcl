@@ -127,14 +127,15 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization
 # sram_tie_span of each other share one tie cell, and the shared nets are kept out of later repair, which would
 # split them again.
 if {$stage eq "detail_place"} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set srams [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {
-    list $inst [[$inst getMaster] isBlock]
-  }] 1]
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $inst
+    }
+  }
   set shared_nets {}
   set removed 0
-  foreach sram [lmap entry $srams { lindex $entry 0 }] {
+  foreach sram $srams {
     set tied {}
     foreach term [$sram getITerms] {
       set net [$term getNet]
