@@ -1,7 +1,19 @@
 DESIGN = barataria_dmc
 THREADS = 8
 READ_BUFFER_DEPTH = 8
-BUILD = build/$(DESIGN)
+
+# A variant is built from the same sources into a folder of its own, with the settings of flow/settings_VARIANT.tcl
+# read after the common ones. The default build names none and reads no variant's settings.
+VARIANT ?=
+SUFFIX = $(if $(VARIANT),_$(VARIANT))
+VARIANT_SETTINGS = $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+ifneq ($(VARIANT),)
+ifeq ($(wildcard $(VARIANT_SETTINGS)),)
+$(error no settings $(VARIANT_SETTINGS) for VARIANT=$(VARIANT))
+endif
+endif
+CONFIG = $(DESIGN)$(SUFFIX)
+BUILD = build/$(CONFIG)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
@@ -14,15 +26,18 @@ include flow/views.mk
 include flow/pictures.mk
 include flow/trial_top.mk
 include flow/census.mk
+include flow/enable_cones.mk
+include flow/regions.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow
-export DESIGN THREADS BUILD REPORTS FLOW_HOME
+export DESIGN THREADS BUILD REPORTS FLOW_HOME VARIANT_SETTINGS
 export SDC_FILES = constraints/func.sdc
 
 RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) constraints/clock_period.tcl
-COMMON = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/report_timing.tcl flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
+COMMON = flow/setup.tcl flow/settings.tcl $(VARIANT_SETTINGS) flow/parasitics.tcl flow/report_timing.tcl \
+  flow/report_clocks.tcl tools/hooks.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
@@ -132,7 +147,7 @@ check-gds-case: $(BUILD)/final.def
 PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 signoff: gds views
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
 
 # timing of the same layout at the 175 MHz grade, in a configuration and folder of its own
@@ -180,6 +195,8 @@ check-cases: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb
 	  $(pnr_command) checks/floorplan_check.tcl > $(LOGS)/case_floorplan_start.log 2>&1
 	grep -q '^FAIL utilization' $(LOGS)/case_floorplan_start.log
 	grep -q '^FAIL sram_orientation' $(LOGS)/case_floorplan_start.log
+	grep -q '^FAIL guards' $(LOGS)/case_floorplan_start.log
+	grep -q '^FAIL dfi_row' $(LOGS)/case_floorplan_start.log
 	! CASE=tests/cases/floorplan_check_bad.tcl CHECK_STAGE=placed INPUT_DB=$(BUILD)/detail_place.odb \
 	  $(pnr_command) checks/floorplan_check.tcl > $(LOGS)/case_floorplan_placed.log 2>&1
 	grep -q '^FAIL sram_keep_outs' $(LOGS)/case_floorplan_placed.log
@@ -216,7 +233,7 @@ picture: $(BUILD)/detail_place.odb
 
 # sign-off: constraints on the placed layout, and the sources and bench
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.def --out build/signoff/early$(SUFFIX)
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci

@@ -156,6 +156,8 @@ def main():
     parser.add_argument('--release-pins', help='outline and pin rectangles of the release whose pins must stay')
     parser.add_argument('--order', help='pin order view of this layout')
     parser.add_argument('--release-order', help='pin order view of the release whose pins must stay')
+    parser.add_argument('--positions', choices=('release', 'own'), default='release',
+                        help="'own' holds names, directions, uses, layers, edges and order, not the outline and places")
     parser.add_argument('--map', default=os.path.join(os.environ.get('PDK_ROOT', ''),
                                                       'ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map'))
     arguments = parser.parse_args()
@@ -296,25 +298,33 @@ def main():
             f'{len(covered)} pins under an obstruction of their own layer'
             + (f', first {covered[0]}' if covered else ''))
 
-    # pins, pin order and outline against the release whose pins must stay
+    # pins, pin order and outline against the release whose pins must stay. A layout with pin positions of its own
+    # keeps each pin's name, direction, use and layer and each signal pin's edge, layer and place in the order.
     if all(release):
+        own = arguments.positions == 'own'
         current = pin_lines(abstract)
         kept = read_lines(arguments.release_pins)
+        if own:
+            current = sorted({' '.join(line.split()[:5]) for line in current if line.startswith('pin ')})
+            kept = sorted({' '.join(line.split()[:5]) for line in kept if line.startswith('pin ')})
         moved = sorted(set(kept) - set(current))
         added = sorted(set(current) - set(kept))
         for line in (moved + added)[:20]:
             print(f'FAIL {"release only" if line in moved else "new only"}: {line}')
+        what = 'pin name, direction, use and layer' if own else 'outline and pin rectangle'
         verdict('release_pins', not moved and not added,
-                f'{len(set(kept) & set(current))} of {len(kept)} outline and pin rectangle lines of '
+                f'{len(set(kept) & set(current))} of {len(kept)} {what} lines of '
                 f'{arguments.release_pins} equal, {len(added)} new')
         order = read_lines(arguments.order)
         release_order = read_lines(arguments.release_order)
-        differing = [number for number, (line, old) in enumerate(zip(order, release_order), 1) if line.split() != old.split()]
+        fields = 3 if own else None
+        differing = [number for number, (line, old) in enumerate(zip(order, release_order), 1)
+                     if line.split()[:fields] != old.split()[:fields]]
         for number in differing[:20]:
             print(f'FAIL pin order line {number}: {order[number - 1]} against {release_order[number - 1]}')
         verdict('release_pin_order', not differing and len(order) == len(release_order),
-                f'{len(order)} lines against {len(release_order)} of {arguments.release_order}, '
-                f'{len(differing)} differ')
+                f'{len(order)} lines against {len(release_order)} of {arguments.release_order}'
+                + (' by pin, edge and layer' if own else '') + f', {len(differing)} differ')
 
     signal = [name for name, use in abstract.uses.items() if use not in ('POWER', 'GROUND')]
     print(f'abstract check: {len(failures)} failed; {len(signal)} signal and '

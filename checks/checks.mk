@@ -1,4 +1,4 @@
-CHECKS = build/checks
+CHECKS = build/checks$(SUFFIX)
 CHECK_THREADS = 4
 
 include tools/check_tools.mk
@@ -13,7 +13,7 @@ KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(CONFIG)/parasitics
 
 # constraints that every mode reads after its own, such as those of a metal-only ECO
 EXTRA_SDC ?=
@@ -199,7 +199,7 @@ check-scan-case: $(CHECKS)/scan/cells.v scan-lengths
 	@echo "scan check fails on chain 5 with two scan connections swapped"
 
 # sign-off table: slack between the related clocks at both corners, and every exception with its reason
-TABLE = doc/signoff_table.rst
+TABLE = doc/signoff_table$(SUFFIX).rst
 TABLE_RUN ?= the working tree
 TABLE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . \
   2>/dev/null || echo ' with uncommitted changes')
@@ -250,7 +250,7 @@ check-flow-spare-case:
 
 # the flow's own extraction and timing of the final database, one mode and corner a session, against sign-off's
 # report of the same database
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 CORRELATION = $(CHECKS)/correlation
 correlation_run = $(call corner_check,$$corner,$(FINAL_DB),checks/correlation.tcl,$(CORRELATION)/$(1)_$${mode}_$${corner}.log,\
   SPEF= SDC_FILES="$(call mode_sdc,$$mode)" OUTPUT=$(CORRELATION)/$(1)/$${mode}_$${corner}.tsv $(2))

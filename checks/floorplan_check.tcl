@@ -125,6 +125,34 @@ dict for {side insts} $columns {
 verdict sram_orientation [expr {![llength $wrong_orient]}] "[llength $wrong_orient] SRAMs off MX R0 MX R0 MX from the south [lrange $wrong_orient 0 2]"
 verdict sram_spacing [expr {![llength $wrong_gap]}] "channels $sram_channel um, backs $sram_back_gap um [lrange $wrong_gap 0 3]"
 
+# north band and centre against their guards, and the DFI row between the columns
+if {[llength [dict get $columns west]] && [llength [dict get $columns east]]} {
+  set column_top [tcl::mathfunc::max {*}[lmap inst [concat {*}[dict values $columns]] { [$inst getBBox] yMax }]]
+  set centre_left [[[lindex [dict get $columns west] 0] getBBox] xMax]
+  set centre_right [[[lindex [dict get $columns east] 0] getBBox] xMin]
+  set band [um [expr {[$core yMax] - $column_top}]]
+  set centre [um [expr {$centre_right - $centre_left}]]
+  verdict guards [expr {$band >= $band_min && $centre >= $centre_min}] \
+    [format "north band %.1f um against %.0f, centre %.1f um against %.0f" $band $band_min $centre $centre_min]
+  set outside {}
+  set dfi_left {}
+  set dfi_right {}
+  foreach bterm [$block getBTerms] {
+    if {![string match dfi_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend dfi_left [$box xMin]
+    lappend dfi_right [$box xMax]
+    if {[$box xMin] < $centre_left || [$box xMax] > $centre_right} { lappend outside [$bterm getName] }
+  }
+  verdict dfi_row [expr {[llength $dfi_left] && ![llength $outside]}] [format \
+    "%d DFI pins from %.1f to %.1f um, centre %.1f to %.1f um, %d outside %s" [llength $dfi_left] \
+    [um [tcl::mathfunc::min {*}$dfi_left]] [um [tcl::mathfunc::max {*}$dfi_right]] [um $centre_left] \
+    [um $centre_right] [llength $outside] [lrange $outside 0 3]]
+} else {
+  verdict guards 0 "no SRAM column on one of the core edges"
+  verdict dfi_row 0 "no SRAM column on one of the core edges"
+}
+
 # hard blockages over the SRAMs' backs
 set hard {}
 foreach blockage [$block getBlockages] {

@@ -483,8 +483,13 @@ class Census:
         self.out = pathlib.Path(args.out)
         self.out.mkdir(parents=True, exist_ok=True)
         build = pathlib.Path(args.build)
-        self.summary = [f"census of {build} (final.odb {digest(build / 'final.odb')}, final.def "
-                        f"{digest(build / 'final.def')}), run {args.run}"]
+        last = args.stages[-1]
+        if last == 'final':
+            self.summary = [f"census of {build} (final.odb {digest(build / 'final.odb')}, final.def "
+                            f"{digest(build / 'final.def')}), run {args.run}"]
+        else:
+            self.summary = [f"census of {build} up to {last} ({last}.odb {digest(build / f'{last}.odb')}), "
+                            f"run {args.run}"]
         self.activity = read_activity(args.activity) if args.activity else None
         self.power = None
 

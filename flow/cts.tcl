@@ -74,6 +74,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization
   -max_wire_length $max_wire_length {*}$repair_design_options
 buffer_bare_inputs
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# area recovery on the paths that keep more setup slack than the setting, where one is given
+if {$recover_area_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $recover_area_margin
+}
 set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
 puts "hold buffers added: [expr {[llength [get_cells *]] - $cells_before}]"

@@ -95,8 +95,8 @@ if {[dict size $srams] != 10} {
 set sram_cell [[ord::get_db] findMaster $sram]
 set sram_width [ord::dbu_to_microns [$sram_cell getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_cell getHeight]]
-set channel 80.0
-set back_gap 20.0
+set channel $sram_channel
+set back_gap $sram_back_gap
 set column_offsets [list 0.0 \
   [expr {$sram_height + $channel}] \
   [expr {2 * $sram_height + $channel + $back_gap}] \
@@ -107,10 +107,9 @@ set columns [dict create \
   west [list $core_left {{write 0 low} {write 0 high} {write 1 low} {write 1 high} {descriptor low}}] \
   east [list [expr {$core_right - $sram_width}] {{write 3 low} {write 3 high} {write 2 low} {write 2 high} {descriptor high}}]]
 
-# The north band needs about 400 um and the centre about 600 um for the logic that the data flow puts there.
 set band_height [expr {$core_top - $column_top}]
 set centre_width [expr {$core_width - 2 * $sram_width}]
-if {$band_height < 400.0 || $centre_width < 600.0} {
+if {$band_height < $band_min || $centre_width < $centre_min} {
   error [format "core of %.2f x %.2f um leaves %.0f um above the SRAM columns and %.0f um between them" \
     $core_width $core_height $band_height $centre_width]
 }
@@ -199,7 +198,6 @@ for {set core 0} {$core < 4} {incr core} {
 }
 
 # south edge, clk_ck in the middle, write data to the west and read data to the east
-set dfi_pitch 4.8
 set middle [expr {$die_width / 2.0}]
 place_edge_pins {rst_n clk_ck fabric_phase} south Metal4 [expr {$middle - $dfi_pitch}] $dfi_pitch
 set ports [concat [bits dfi_wrdata 32] [bits dfi_wrdata_mask 4] dfi_wrdata_en [bits dfi_address 14] [bits dfi_bank 3] \

@@ -24,6 +24,12 @@ set sram_channel 80.0
 set sram_back_gap 20.0
 set sram_halo {4.8 3.78}
 
+# The north band needs about 400 um and the centre about 600 um for the logic that the data flow puts there. The DFI
+# pins run from the south centre at this pitch.
+set band_min 400.0
+set centre_min 600.0
+set dfi_pitch 4.8
+
 # scan
 set scan_chains 16
 set scan_chain_length 650
@@ -45,6 +51,8 @@ set long_net_span 600
 set long_net_buffer sg13g2_buf_8
 set sram_tie_span 6.0
 set sram_tie_loads 6
+set spare_columns 8
+set spare_rows 6
 
 # port buffers and clock tree
 set port_buffer sg13g2_buf_4
@@ -53,6 +61,7 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_ndr root_only
 set hold_margin 0.1
+set recover_area_margin ""
 set scan_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set scan_balance_limit 8
 set hold_margin_fast 0.05
@@ -90,3 +99,8 @@ set eco_hold_floor 0.03
 # touches, read with its master and origin (um) from the routed database, and a move into free fill beside it,
 # negative to the west. The stage stops unless every field matches the layout.
 set route_eco_moves {}
+
+# a variant's own settings, read only by its build
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
+}

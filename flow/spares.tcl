@@ -11,8 +11,6 @@ set spare_mix {
   sg13g2_buf_4 1
 }
 set spare_tie_loads 8
-set spare_columns 8
-set spare_rows 6
 set spare_clearance 20.0
 set spare_row_length 40.0
 set spare_footprint {55.0 15.0}

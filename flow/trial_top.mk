@@ -1,6 +1,6 @@
 # trial top from the hand-off views, outside the release's sign-off
 .PHONY: trial-top
-TRIAL = build/trial_top
+TRIAL = build/trial_top$(SUFFIX)
 TRIAL_CLOCKS_func = clk_ck clk_h clk_q pclk
 TRIAL_CLOCKS_shift = scan_clk
 TRIAL_CLOCKS_capture = scan_clk

@@ -3,7 +3,7 @@ VIEWS = $(BUILD)/views
 VIEW_DB = $(BUILD)/final.odb
 VIEW_MODES = func shift capture
 VIEW_CORNERS = slow fast
-VIEW_SETUP = flow/setup.tcl flow/settings.tcl flow/parasitics.tcl tools/hooks.tcl
+VIEW_SETUP = flow/setup.tcl flow/settings.tcl $(VARIANT_SETTINGS) flow/parasitics.tcl tools/hooks.tcl
 VIEW_INPUTS = $(VIEW_DB) flow/views.tcl $(VIEW_SETUP) constraints/func.sdc constraints/clock_period.tcl
 
 corner_name = $(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C)
@@ -121,18 +121,25 @@ check-liberty-case:
 .PHONY: check-abstract check-abstract-case
 ABSTRACT_CHECK = $(CHECKS)/abstract
 
-# the pins, pin order and outline stay those of release 1.2, which the top-level team has placed
+# the pins, pin order and outline stay those of release 1.2, which the top-level team has placed. A variant keeps
+# their names, directions, layers, edges and order at positions of its own.
 RELEASE_PINS = checks/release_1.2/$(DESIGN).pin_shapes
 RELEASE_ORDER = checks/release_1.2/$(DESIGN).pins
+PIN_POSITIONS = $(if $(VARIANT),own,release)
 
 # lef, report, pin order view
 abstract_check = python3 checks/abstract_check.py --lef $(1) --gds $(VIEWS)/$(DESIGN).gds \
-  --release-pins $(RELEASE_PINS) --order $(or $(3),$(VIEWS)/$(DESIGN).pins) --release-order $(RELEASE_ORDER) > $(2) 2>&1; \
+  --release-pins $(RELEASE_PINS) --order $(or $(3),$(VIEWS)/$(DESIGN).pins) --release-order $(RELEASE_ORDER) \
+  --positions $(PIN_POSITIONS) > $(2) 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|abstract check)' $(2); [ $$status -eq 0 ] && grep -q '^abstract check: 0 failed' $(2)
 
 check-abstract:
 	@mkdir -p $(ABSTRACT_CHECK)
 	@$(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/check.txt)
+
+# a pin of the pin order moved by 0.84 um, or two pins swapped where positions are the variant's own
+ORDER_CASE = $(if $(VARIANT),NR == 3 { first = $$0; next } NR == 4 { print; print first; next } { print },\
+  NR == 3 { $$5 = $$5 + 0.84 } { print })
 
 check-abstract-case:
 	@mkdir -p $(ABSTRACT_CHECK)/case
@@ -142,8 +149,8 @@ check-abstract-case:
 	grep -q '^FAIL pin_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
 	grep -q '^FAIL layout_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
 	grep -q '^FAIL labels' $(ABSTRACT_CHECK)/case/moved_pin.txt
-	grep -q '^FAIL release_pins' $(ABSTRACT_CHECK)/case/moved_pin.txt
-	awk 'NR == 3 { $$5 = $$5 + 0.84 } { print }' $(VIEWS)/$(DESIGN).pins > $(ABSTRACT_CHECK)/case/moved_pin.pins
+	$(if $(VARIANT),,grep -q '^FAIL release_pins' $(ABSTRACT_CHECK)/case/moved_pin.txt)
+	awk '$(ORDER_CASE)' $(VIEWS)/$(DESIGN).pins > $(ABSTRACT_CHECK)/case/moved_pin.pins
 	! ( $(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/case/moved_order.txt,$(ABSTRACT_CHECK)/case/moved_pin.pins) ) \
 	  > /dev/null
 	grep -q '^FAIL release_pin_order' $(ABSTRACT_CHECK)/case/moved_order.txt
@@ -152,4 +159,5 @@ check-abstract-case:
 	grep -q '^FAIL parse .*unparsed line' $(ABSTRACT_CHECK)/case/unparsed.txt
 	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/missing.lef,$(ABSTRACT_CHECK)/case/missing.txt) ) > /dev/null
 	grep -q '^FAIL input' $(ABSTRACT_CHECK)/case/missing.txt
-	@echo "abstract check fails on a moved pin in the abstract and in the pin order, an unparsed line and a missing LEF"
+	@echo "abstract check fails on a moved pin in the abstract, $(if $(VARIANT),two pins swapped,a moved pin) in the pin" \
+	  "order, an unparsed line and a missing LEF"

@@ -1,7 +1,10 @@
-# deliberately bad input for checks/floorplan_check.tcl: a utilization target that the floorplan misses, the
-# lowest west SRAM turned to R0, a cell moved into an SRAM halo and the fourth scan chain cut after its head
+# deliberately bad input for checks/floorplan_check.tcl: a utilization target that the floorplan misses, a north band
+# guard that the core cannot give, dfi_wrdata[0] moved under the west column, the lowest west SRAM turned to R0, a
+# cell moved into an SRAM halo and the fourth scan chain cut after its head
 
 set core_utilization 60
+set band_min 2000.0
+place_pin -pin_name {dfi_wrdata[0]} -layer Metal4 -location {100.32 0.36} -pin_size {0.2 0.72}
 
 set block [ord::get_db_block]
 set lowest ""
