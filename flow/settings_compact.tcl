@@ -27,3 +27,12 @@ set hold_margin 0.05
 # Paths that keep more than 0.9 ns of setup on the built tree give the rest to area, since the derivative's cells
 # otherwise end above the area goal. Routed, they lose about 0.8 ns of it, as the scheduler loop does.
 set recover_area_margin 0.9
+
+# routing ECO
+# Sign-off's DRC found a Metal2 notch of 0.205 um between the wires of one shared tie net on two pins of core 0's
+# upper SRAM (A_BIST_ADDR[2] and [7], at 417.9, 258.8 um). Its tie cell moves five sites east into the place of a
+# hold buffer, which moves seven sites east into fill, and both are routed again.
+set route_eco_moves {
+  {hold11631 sg13g2_buf_2 net11032 X 420.48 249.48 7}
+  {u_core0_write_sram_high.u_macro_2690 sg13g2_tielo net2691 L_LO 418.56 249.48 5}
+}
