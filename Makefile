@@ -152,8 +152,8 @@ signoff: gds views
 
 # timing of the same layout at the 175 MHz grade, in a configuration and folder of its own
 signoff-175:
-	signoff run signoff/$(DESIGN)_175.toml --only parasitics,corners,slack,clocks,electrical,constrained,exceptions \
-	  --out build/signoff/$(DESIGN)_175
+	signoff run signoff/$(CONFIG)_175.toml --only parasitics,corners,slack,clocks,electrical,constrained,exceptions \
+	  --out build/signoff/$(CONFIG)_175
 
 place: detail_place
 
