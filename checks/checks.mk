@@ -201,6 +201,7 @@ check-scan-case: $(CHECKS)/scan/cells.v scan-lengths
 # sign-off table: slack between the related clocks at both corners, and every exception with its reason
 TABLE = doc/signoff_table$(SUFFIX).rst
 TABLE_RUN ?= the working tree
+TABLE_TITLE = Sign-off table$(if $(VARIANT),$(space)of the $(VARIANT) derivative)
 TABLE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . \
   2>/dev/null || echo ' with uncommitted changes')
 MODE_SDC = $(foreach sdc,$(sort $(wildcard constraints/*.sdc)),\
@@ -215,7 +216,8 @@ signoff_table = mkdir -p $(CHECKS)/$(3) && \
     SDC_FILES="$(strip $(SDC_FILES) $(EXTRA_SDC) $(4))" CASE=$(strip $(6))) \
     || { tail $(CHECKS)/$(3)/fast.log; exit 1; }; } && \
   python3 checks/signoff_table.py --database $(1) --slow $(CHECKS)/$(3)/slow.tsv --fast $(CHECKS)/$(3)/fast.tsv \
-    $(addprefix --mode ,$(MODE_SDC) $(5)) --output $(2) --commit "$(TABLE_COMMIT)" --run "$(TABLE_RUN)"
+    $(addprefix --mode ,$(MODE_SDC) $(5)) --output $(2) --commit "$(TABLE_COMMIT)" --run "$(TABLE_RUN)" \
+    --title "$(TABLE_TITLE)"
 
 signoff-table:
 	@echo "sign-off table from $(FINAL_DB)"

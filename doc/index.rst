@@ -22,6 +22,7 @@ with ten two-port SRAM macros and an estimated 31,000 standard cells. Its three 
    models
    verification
    signoff_table
+   signoff_table_compact
    integration
    release_notes
    design_review
