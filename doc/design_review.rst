@@ -7,8 +7,9 @@ failure, DR-11 to DR-13 the cases found by a second reading of the revised plan,
 hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the release 1.2 change, SG-1 to SG-5 and SG-7
 the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure), SG-6 and SG-8 the faults
 of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns, R-8, R-12 and R-13 the faults of release 2.0
-met by release 2.1, and PR-1 to PR-3 the faults of the release 2.1 plan, which recovers power and area at 5.0 ns with
-clock gates. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
+met by release 2.1, PR-1 to PR-3 the faults of the release 2.1 plan, which recovers power and area at 5.0 ns with
+clock gates, R-14 the fault of release 2.1 met by release 3.0, and CD-1 to CD-5 the faults of the plan of the compact
+derivative. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
 those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
 or run with a recorded result.
 
@@ -388,3 +389,55 @@ or run with a recorded result.
        unless all match and the target sites are free, and release 2.1 starts with an empty list that only its own
        sign-off routing check can fill.
      - ``make route-eco-case`` on release 2.1's database and sign-off's routing check in r28 and r29, as for R-13.
+   * - R-14
+     - Every enable gate's test enable is ``scan_mode``, so in capture every gated flip-flop loads on each
+       ``scan_clk`` edge whatever its enable. Capture can then observe no fault in the logic that only computes the
+       101 enables, nor whether a register without its hold multiplexer holds, and the release notes said only that
+       the gates are open in shift and capture.
+     - not graded
+     - The release notes and the integration chapter state what capture leaves untested, with the count of enables
+       and of the cells that feed only them on each layout. The RTL is unchanged.
+     - ``make enable-cones`` on the final databases: 101 enables, 97 of them through logic, and 57 cells
+       (537 um\ :sup:`2`) that feed only enables on release 2.1's layout (r30), 55 cells on the derivative's (r32).
+   * - CD-1
+     - The compact plan budgeted density on core area, not on placement rows. At 2,523,000 um\ :sup:`2` the padded
+       cells at global placement came to 0.60 of the rows, the placer's density setting.
+     - high
+     - Budgets count rows. At 2,838,000 um\ :sup:`2` the cells take about 48% of the rows at global placement and 49%
+       at the end.
+     - The density per region of the derivative's trials (r31): its 1.491 mm\ :sup:`2` of rows filled to 46.0% after
+       placement and 49.0% at global route, against 38.4% and 40.5% in release 2.1.
+   * - CD-2
+     - In a 20% smaller die the north band is 328.5 um, below the floorplan script's guard of 400 um, and core 0's
+       quarter of it would be filled to 73%.
+     - high
+     - A 10% smaller die with a band of about 407 um, filled to about 56%, and the guard derived again for the
+       derivative.
+     - The derivative's band of 404.1 um against its guard of 400 um in the floorplan check, filled to 50.7% after
+       placement and 54.2% at global route (r31), and the insertion and skew of the read buffers' branches in the
+       clock tree check of r32.
+   * - CD-3
+     - In a 20% smaller die the centre is 458.7 um wide against the 600 um guard, its through wiring takes about 51%
+       of its Metal2 and Metal4 tracks, and the DFI row reaches 283.2 um west of ``clk_ck``, beyond the centre's
+       half-width of 229.3 um.
+     - high
+     - A centre of about 577 um (about 41% of its tracks) and a DFI pitch that keeps the row within the centre.
+     - The derivative's centre of 581.5 um against its guard of 570 um and the DFI row at 4.32 um from x 779.0 to
+       1,206.7 um inside the centre's 743.1 to 1,324.7 um, both in the floorplan check (CI and r32); the centre's
+       global routing (3 overflowing grid cells on Metal2, r31); the DFI port paths in sign-off's timing of r32.
+   * - CD-4
+     - The plan dropped the starting utilization of 53% without saying so. The 20% smaller die starts at 65.6%, and
+       the floorplan check holds the start within one point of 52%.
+     - medium
+     - The derivative's outline replaces the starting utilization for its layout only (about 58%), set in its own
+       settings and stated in the README and the floorplan chapter, and release 2.1's check keeps 52%.
+     - The floorplan check on both builds in CI: 51.8% against 52% and 57.9% against 58%.
+   * - CD-5
+     - The cell-area goal leaves release 2.1 only 2,320 um\ :sup:`2` (0.32%), while the smaller die's shorter and
+       denser wiring moves the clock tree, the hold buffers and the long-wire cuts.
+     - medium
+     - Spare groups sized by reach within 1 to 2% of the placed cells, cells counted by origin at each trial's first
+       clock tree beside release 2.1's, and routing only while the goal holds there.
+     - The goal on ``cell_area_um2`` of the derivative's sign-off configuration (727,302 um\ :sup:`2` in r32), the
+       census by origin at the first clock tree of each trial beside release 2.1's (r31), where release 2.1's settings
+       held the goal at the clock tree and ended 1,586 um\ :sup:`2` over it, and the 40 spare groups (1.9%).

@@ -522,6 +522,103 @@ density limits of 25 to 70%. The stacks take about 3.5% of the vertical tracks o
 stripes over the logic 2.6% of the Metal5 tracks. Current density stays far below the kit's limits at 200 MHz: a stack
 carries 38 uA through cuts rated at 0.4 mA each, and a TopMetal1 stripe at most 2.9 mA against 150 mA.
 
+Compact derivative
+------------------
+
+The compact derivative places release 2.1's netlist in a smaller slot of a second SoC, at most 2,838,000 um\ :sup:`2`
+(10% below release 2.1's die), still 3:2 with the long side east to west. ``make VARIANT=compact`` builds it into
+``build/barataria_dmc_compact`` with ``flow/settings_compact.tcl`` read after the common settings, which the default
+build never reads. The floorplan script, the SRAM columns, the regions, the pin groups and their order, the clock root
+and the power grid are those of the full-size layout; only the sizes below and the settings that follow from them
+differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Full size (release 2.1)
+     - Compact derivative
+   * - Die
+     - 2,172.96 x 1,451.52 um, 3,154,095 um\ :sup:`2`
+     - 2,067.84 x 1,372.14 um, 2,837,338 um\ :sup:`2`
+   * - Core, in sites and rows
+     - 2,092.32 x 1,368.36 um, 4,359 x 362
+     - 1,987.20 x 1,288.98 um, 4,140 x 341
+   * - Starting utilization of the core
+     - 51.8% (setting 52%)
+     - 57.9% (setting 58%)
+   * - Placement rows outside the SRAMs, back gaps and halos
+     - 1.793 mm\ :sup:`2`
+     - 1.491 mm\ :sup:`2`
+   * - North band above the columns
+     - 483.5 um
+     - 404.1 um
+   * - Centre between the columns
+     - 686.7 um
+     - 581.5 um
+   * - Guards of the floorplan script and check (band, centre)
+     - 400 um, 600 um
+     - 400 um, 570 um
+   * - DFI pin pitch, and the DFI row's span
+     - 4.8 um, x 803.04 to 1,278.24 um
+     - 4.32 um, x 779.04 to 1,206.72 um
+
+The die is the widest 3:2 outline of 341 rows within the slot. A 342nd row would take the die to 2,838,579 um\ :sup:`2`,
+over the slot, and the width then follows from the area. The core starts at 57.9%, which replaces the full-size
+layout's 53% rule for this layout only, since the rule would need about 3.09 mm\ :sup:`2`, only 2% below the full
+size. The floorplan check holds each build to its own setting within one point.
+
+Budgets count placement rows, not core area. The SRAMs, the back gaps, the halos and the cut rows in front of the
+macros leave 1.491 mm\ :sup:`2` of rows, which release 2.1's cells fill to about 48% at global placement and 49% at
+the end (40.6% in release 2.1). The north band of 404 um holds the four read buffers, the ports, the enqueue unit, the
+APB register file and the ``clk_q`` logic, about 5,400 flip-flops and 0.45 mm\ :sup:`2` of cells in its 0.81
+mm\ :sup:`2`, so the guard stays at 400 um, where the band would be filled to 57%. The centre carries every
+north-south wire that the SRAMs block on Metal1 to Metal4, about 580 of them (the write data to the pair channels, the
+read fill, the configuration and the reservations), which take about 41% of its Metal2 and Metal4 tracks at 581.5 um
+(34% at full size). Its guard of 570 um keeps that under 42%. A 20% cut leaves a band of 330 um and a centre of
+460 um, below what their logic and wiring need, and is not built.
+
+The DFI row must lie within the centre, half of which is 290.8 um on each side of ``clk_ck``, so that every DFI register
+can sit at its pin. At 4.8 um the write data row would end 283.2 um west of ``clk_ck``, only 7.6 um from the west column, and the
+registers of its last bits would be pressed into the corner beside the column. At 4.32 um (nine sites) it ends
+254.9 um west, 35.9 um inside the centre's edge, and the read data row 172.8 um east.
+The floorplan check fails on any DFI pin outside the centre and on a band or centre below its guard.
+
+The spare groups are sized by their reach. Release 2.1's grid of 8 x 6 would give the smaller die 47 groups, since
+fewer grid points fall within the SRAMs' clearance, so the derivative uses 7 x 6, a pitch of 284 x 215 um against
+262 x 228 um, and 40 groups of 13 cells (520 cells with their ties).
+
+Pin positions follow from the same rules on the smaller die, and the abstract check holds each pin's name, direction,
+layer, edge and place in the order against release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - First pin
+     - Last pin
+   * - ``core0`` to ``core3``
+     - North, y 1,371.78 um
+     - ``core0_req_valid`` at x 43.68, ``core1``, ``core2`` and ``core3`` at 560.64, 1,077.60 and 1,594.56 um
+     - ``core3_rd_last`` at x 2,024.16 um
+   * - DFI, ``rst_n``, ``clk_ck``, ``fabric_phase``
+     - South, y 0.36 um
+     - ``dfi_wrdata[0]`` at x 779.04 um
+     - ``dfi_rddata[31]`` at x 1,206.72 um, ``clk_ck`` at 1,033.92 um
+   * - APB, ``pclk``, ``presetn``
+     - West, x 0.36 um
+     - ``presetn`` at y 1,025.22 um
+     - ``apb_pslverr`` at y 1,231.86 um
+   * - Test
+     - East, x 2,067.48 um
+     - ``scan_clk`` at y 1,085.70 um
+     - ``scan_out[15]`` at y 1,171.38 um
+
+The Metal5 stripes over each SRAM keep their pitch and offset from the macro's lower edge, so they still cross the
+supply pins of every SRAM in either orientation, and the grid needs no change. A rotated SRAM would need a grid of its
+own, since the Metal5 stripes would then run along its supply pins.
+
 Checks
 ------
 

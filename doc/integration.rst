@@ -399,6 +399,16 @@ paths in ``func``, are single-cycle paths of ``scan_clk``. The top times capture
 functional ports as in shift against ``scan_clk``. Its own paths into and out of the block are then timed against
 the block's ``scan_clk`` arrival, as in shift (Clock insertion and balancing).
 
+Every clock gate takes ``scan_mode`` as its test enable, so in shift and capture the 101 enable gates and the three
+divider gates are open and every flip-flop loads on each ``scan_clk`` edge, whatever its enable. Capture therefore
+observes no fault in the logic that only computes the enables, and never tests whether a gated register holds its
+value while its enable is low, which the gate alone ensures since the gates replaced the registers' hold
+multiplexers. On release 2.1's layout 97 of the 101 enables come through logic and 4 straight from a flip-flop
+(``u_enqueue.slot_granted``), and 57 cells (537 um\ :sup:`2`) feed only enables; on the compact derivative's layout
+the enables are the same and 55 cells (515 um\ :sup:`2`) feed only enables. Another 367 cells on each layout feed an
+enable and other logic, and capture sees their faults only through that other logic. ``make enable-cones`` lists the
+gates, their enables and these cells. A test of the enables must be functional, with ``scan_mode`` at 0.
+
 The root multiplexers are plain multiplexer cells. ``scan_mode`` must therefore change only while ``clk_ck``,
 ``pclk`` and ``scan_clk`` are held low, to avoid a short clock pulse. The flip-flops hold the shifted values after
 scan, so the top must assert ``rst_n`` and ``presetn`` after ``scan_mode`` returns to 0 and before any traffic.
@@ -561,3 +571,67 @@ north and south edges and y on the east and west edges.
 
 :doc:`floorplan` (Pins) gives the rules that place the pins and their pitches. The positions move with the die size,
 so a top built on the views of another run reads them from that run's pin-order file or LEF.
+
+Compact derivative
+------------------
+
+The compact derivative is delivered beside release 2.1 for a smaller slot. It is the same block, ``barataria_dmc``,
+with the same ports, modes, constraints and port budgets, in an outline of 2,067.84 x 1,372.14 um. ``make views
+VARIANT=compact`` writes its views into ``build/barataria_dmc_compact/views`` under the file names of the table in
+Hand-off views, and a top uses them in place of release 2.1's, never mixed with them. Its pins keep release 2.1's
+names, directions, layers, edges and order at positions of their own, which ``barataria_dmc.pins`` of its views lists
+and the floorplan chapter tabulates (:doc:`floorplan`, Compact derivative). ``make check-abstract VARIANT=compact``
+holds the LEF, the stream and the pin order to that, against ``checks/release_1.2``.
+
+Its clocks arrive later than release 2.1's, because the tree stage on the smaller die drives the three divider gates
+through a small tree of their own. The means at the slow corner on the derivative's recording run r32, on sign-off's
+SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Slow, port registers
+     - Slow, all sinks
+     - Fast, port registers
+     - Fast, all sinks
+   * - clk_ck
+     - func
+     - 2.351 (2.312 to 2.450)
+     - 2.339 (2.286 to 2.451)
+     - 0.960 (0.947 to 0.995)
+     - 0.960 (0.931 to 1.003)
+   * - clk_h
+     - func
+     - 2.373 (2.356 to 2.385)
+     - 2.378 (2.096 to 2.466)
+     - 0.976 (0.971 to 0.980)
+     - 0.973 (0.855 to 1.023)
+   * - clk_q
+     - func
+     - 2.350 (2.295 to 2.419)
+     - 2.351 (2.295 to 2.419)
+     - 0.959 (0.927 to 0.983)
+     - 0.959 (0.927 to 0.983)
+   * - pclk
+     - func
+     - 1.218 (1.177 to 1.239)
+     - 1.211 (1.177 to 1.239)
+     - 0.486 (0.482 to 0.521)
+     - 0.490 (0.482 to 0.524)
+   * - scan_clk
+     - shift and capture
+     - 3.321 (3.179 to 3.434)
+     - 3.324 (3.080 to 3.450)
+     - 1.255 (1.224 to 1.294)
+     - 1.259 (1.154 to 1.322)
+
+The trial top on the derivative's views (r32) routed all 938 nets with no violation and passed every mode at both
+corners, func with +0.705 ns of setup at the slow corner and +0.101 ns of hold at the fast corner, with the top's
+registers at the block's mean arrival. Its scan ports are timed in func against the clocks of the derivative's own
+chain ends, which the trial's first step reads from the derivative's database. The derivative's LEF has its largest
+cumulative antenna area ratio on a pin without diffusion at 107 (``pclk``), and two pins carry 2.0 um\ :sup:`2` of
+diffusion from an antenna diode of the flow, ``scan_mode`` at a ratio of 192 and ``apb_pwdata[2]`` at 170, where the
+rule allows 3,200 and more for that diffusion. It carries 520 spare cells in 40 groups of the same mix, listed in its
+``barataria_dmc.spares``. Its 16 chains have release 2.1's lengths and their own order, given by its netlist.

@@ -209,6 +209,31 @@ the 1,143 hold buffers of release 1.0. Each repair prints the buffers it adds.
 
 The buffers of the tree stage mostly serve the SRAM inputs, whose hold is real at every corner.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (:doc:`floorplan`, Compact derivative) runs the same stages with two settings of its own, which
+trials on its outline chose to keep its standard cells within the goal of 730,000 um\ :sup:`2` (r31). Its slow-corner
+hold margin is 0.05 ns: release 2.1's margin of 0.1 ns was read by sign-off as +0.202 ns on the SRAM inputs, and the
+derivative's shorter wires from the ports to the pair channels already needed 480 hold buffers at the tree stage
+against 263. After the setup repair of the tree stage, cells on paths with more than 0.9 ns of setup slack are sized
+down or unbuffered for area (``recover_area_margin``, ``repair_timing -recover_power``), which took 2,104 um\ :sup:`2`
+off the tree stage. The flow reads the scheduler loop about 0.8 ns worse once routed than on the built tree, so it
+ends near +0.1 ns in the flow and +0.19 ns in sign-off. Release 2.1's settings leave both off, and its layout is
+unchanged.
+
+On the smaller die the tree stage moves the ``clk_h`` gate 476 um south of the root multiplexer, and the tree builder
+drives the three divider gates through a small tree of its own, which puts the derivative's insertion delay about
+0.3 ns above release 2.1's (2.20 to 2.59 ns at the slow corner, r32).
+
+.. image:: clock_tree_compact.png
+   :alt: clock nets of the compact derivative over its SRAM outlines, with the trunk and the three divider gates
+
+The figure shows the derivative's clock nets in its routed layout, drawn from its ``final.def`` by ``make
+clock-tree-picture VARIANT=compact PICTURE=doc/clock_tree_compact.png`` on the layout of r32. The ``clk_ck`` gate
+stands at the south edge of the north band, the ``clk_q`` gate just below it at the top of the centre, and the
+``clk_h`` gate in the centre between the pairs of cores 1 and 2.
+
 Routing
 -------
 

@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds a compact derivative for a second SoC whose slot is smaller: release 2.1's RTL, function, bench,
+constraints, modes and 200 MHz grade in a 3:2 outline of 2,067.84 x 1,372.14 um (2,837,338 um\ :sup:`2`, 10% below
+release 2.1). It is built from the same sources with ``VARIANT=compact`` into ``build/barataria_dmc_compact`` and
+signed off with ``signoff/barataria_dmc_compact.toml``, whose goals are the die area (at most 2,838,000
+um\ :sup:`2`), the clk_ck period (at most 5.0 ns), power (at most 31.0 mW) and standard cells (at most 730,000
+um\ :sup:`2`). Release 2.1's layout is unchanged and stays the default build: ``make signoff`` rebuilds it byte for
+byte. The derivative's recording run is r32.
+
+For software
+~~~~~~~~~~~~
+
+- Nothing changed in either layout. Registers, fields, reset values, the latency bound and every cycle at the ports
+  and on the DFI are release 2.1's, and the workload gives 215 bursts per 1,000 ``clk_ck`` cycles on both (r32).
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 2.1's views, outline, pins and pin order are unchanged.
+- ``make views VARIANT=compact`` writes the derivative's own views into ``build/barataria_dmc_compact/views``, under
+  the same file names as release 2.1's: GDS, LEF, Liberty of ``func``, ``shift`` and ``capture`` at both corners with
+  their resolved SDC, netlist, SPEF, mode SDC, pin order and spare list. The macro is still ``barataria_dmc``.
+- The derivative's pins have release 2.1's names, directions, layers, edges and order, at positions of its own
+  (Floorplan, Compact derivative). The core ports span x 43.68 to 2,024.16 um on the north edge, the DFI row x 779.04
+  to 1,206.72 um on the south edge at a pitch of 4.32 um with ``clk_ck`` at 1,033.92 um, the APB pins y 1,025.22 to
+  1,231.86 um on the west edge and the test pins y 1,085.70 to 1,171.38 um on the east edge.
+- The derivative's clocks arrive later: the mean over the port registers at the slow corner is 2.351 ns on clk_ck
+  (2.065 ns in release 2.1), 2.350 ns on clk_q, 1.218 ns on pclk and 3.321 ns on ``scan_clk`` in shift (2.621 ns), so
+  a top balances its PHY, fabric and tester paths to these figures (Integration, Compact derivative).
+- The derivative takes 21.63 mW on the workload (21.21 mW), and sign-off's static IR drop is 0.139% (0.091%).
+- The trial top passes on the derivative's views in every mode at both corners (r32).
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- Both layouts have 8,161 scan flip-flops in 16 chains of 530, 529 (thirteen of them), 517 and 237 flip-flops, the
+  last of them the ``pclk`` chain. The chains are stitched by location, so their order differs between the layouts
+  and is given by each layout's netlist.
+- The 101 enable gates and the three divider gates take ``scan_mode`` as their test enable, so in shift and capture
+  every gate is open and every flip-flop loads on each ``scan_clk`` edge. Capture therefore tests nothing behind an
+  enable: no fault in the logic that only computes the 101 enables can reach a flip-flop, and whether a gated register
+  holds its value while its enable is low, which the gate alone now ensures, is never exercised. On release 2.1's
+  layout 97 of the enables come through logic and 4 straight from a flip-flop, and 57 cells (537 um\ :sup:`2`) feed
+  only enables; on the derivative's layout the enables are the same and 55 cells (515 um\ :sup:`2`) feed only
+  enables. A further 367 cells on each layout feed an enable and other logic, and their faults are seen only through
+  that other logic (``make enable-cones``). These faults need a functional test.
+- Shift and capture run at ``scan_clk`` 40 ns. On the derivative their setup slack is +14.01 ns at the slow corner
+  and their hold slack +0.039 ns at the fast corner (r32).
+
+Still open
+~~~~~~~~~~
+
+- ``make correlation`` is outside its 20 ps aim on two setup items of the derivative (func slow 83 ps, shift slow
+  45 ps) and on three of release 2.1, all with the flow pessimistic.
+- The derivative's setup slack at the slow corner is +0.186 ns and its slow-corner hold +0.060 ns, against +0.409 and
+  +0.202 ns in release 2.1.
+- Release 2.1's open items stand for both layouts: the three surviving mutants on the locked bench, the kit's extra
+  DRC rules and the trial top's LVS not run, and the reset T_REFI above 85 C.
+
 Release 2.1
 -----------
 

@@ -366,6 +366,27 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 59% of the core
+   * - :doc:`r31_compact_trials`
+     - 2026-12-22
+     - 0b2e53b to 0828114, working tree, ``VARIANT=compact`` and trial folders
+     - five trials of the compact derivative to the final layout, judged at placement and at the first clock tree;
+       trial 4 taken, 727,302 um\ :sup:`2`
+     - 0.10 (flow)
+     - 0.000
+     - 0.05 (flow)
+     - 2 (trial 1)
+     - 0
+     - 66% of the core
+   * - :doc:`r32_compact_record`
+     - 2026-12-22
+     - ba3fb7d, working tree, ``VARIANT=compact``, ``--record``
+     - whole sign-off and own checks of the derivative: SIGNOFF PASS after a routing ECO of one DRC marker
+     - 0.186
+     - 0.000
+     - 0.039
+     - 10
+     - 0
+     - 66% of the core
 
 .. toctree::
    :hidden:
@@ -402,4 +423,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r28_record
    r29_release
    r30_release
+   r31_compact_trials
+   r32_compact_record
    closure

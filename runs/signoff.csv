@@ -15,6 +15,22 @@ barataria_dmc,setup_slack_ns,0.40866
 barataria_dmc,synth_cells,20722
 barataria_dmc,timed_endpoints,54245
 barataria_dmc,wire_length_um,2.86536e+06
+barataria_dmc_compact,bench_bursts_per_kcycle,215
+barataria_dmc_compact,bench_workload_end_ns,318563
+barataria_dmc_compact,bench_workload_start_ns,218563
+barataria_dmc_compact,cell_area_um2,727302
+barataria_dmc_compact,core_area_um2,2.56146e+06
+barataria_dmc_compact,die_area_um2,2.83737e+06
+barataria_dmc_compact,excepted_endpoints,206
+barataria_dmc_compact,exceptions,14
+barataria_dmc_compact,hold_slack_ns,0.03893
+barataria_dmc_compact,max_delays_ns,15
+barataria_dmc_compact,period_ns,5
+barataria_dmc_compact,power_mw,21.6336
+barataria_dmc_compact,setup_slack_ns,0.186262
+barataria_dmc_compact,synth_cells,20722
+barataria_dmc_compact,timed_endpoints,54245
+barataria_dmc_compact,wire_length_um,2.89233e+06
 barataria_dmc_eco,bench_bursts_per_kcycle,215
 barataria_dmc_eco,bench_workload_end_ns,334803
 barataria_dmc_eco,bench_workload_start_ns,220523
