@@ -28,6 +28,7 @@ include flow/trial_top.mk
 include flow/census.mk
 include flow/enable_cones.mk
 include flow/regions.mk
+include flow/congestion_map.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow
