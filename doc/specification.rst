@@ -514,3 +514,9 @@ it for the descriptor channels (about 100 um) and the north band (about 450 um).
 From release 1.3 the die stays at the outline of r00, whose core is 2,092.32 x 1,368.36 um (2.863 mm\ :sup:`2`). With
 the SRAMs, the routed standard cells fill it to 59.0% in release 2.1 (727,680 um\ :sup:`2`, r28), against 60.4% in
 release 2.0 (767,863 um\ :sup:`2`, r25).
+
+The compact derivative of release 3.0 fits a smaller slot of at most 2,838,000 um\ :sup:`2`, so its outline is fixed
+by the slot and not by the 53% rule: 2,067.84 x 1,372.14 um, whose core of 1,987.20 x 1,288.98 um (2.561
+mm\ :sup:`2`) starts at 57.9%. That starting utilisation of 58% is the derivative's own target, set for its layout only
+(:doc:`floorplan`, Compact derivative), and its routed cells fill the core to 66.0% with the SRAMs (727,302
+um\ :sup:`2`, r32).

@@ -79,6 +79,30 @@ and one on Metal5 over an SRAM, against 2 in the centre in release 2.1, and the 
 Metal3 was 87% and 71% (83% and 67%), counting the tracks that the layer adjustments keep back. Detailed routing was
 clean in every trial.
 
+Congestion
+----------
+
+The maps colour each global-routing grid cell (7.2 um) by its worst use of Metal2 to Metal5 over capacity, from
+``make congestion-map`` on release 2.1's global route (first, the database of r30) and on trial 4's (second, the
+database of r32): dark blue below 50%, green at 70%, yellow at 85%, red at 100% and magenta above. The tracks that
+the layer adjustments keep back count as used, so no free cell reads below about 60%. SRAM interiors are grey.
+
+.. image:: r31_congestion_full.png
+   :width: 49%
+   :alt: global-route congestion of release 2.1
+
+.. image:: r31_congestion_compact.png
+   :width: 49%
+   :alt: global-route congestion of the compact derivative
+
+Both layouts are hottest along the centre's west edge beside the west column, where the write data and read fill of
+cores 0 and 1 turn into the pair channels, and across the top of the west descriptor SRAM. On the derivative that
+strip widens into most of the centre and the east side of the centre fills too. Of the grid cells off the SRAMs,
+35.4% are at 90% or more on some layer (27.1% in release 2.1) and 14.3% are full (10.4%). Eleven cells are over
+capacity (2 in release 2.1), nine of them at the north-east corner of the west descriptor SRAM (x 742 to 799 um,
+y 914 to 936 um), the worst Metal2 at 18 of 15 tracks, and two at the south-west corner of core 2's upper SRAM.
+Detailed routing cleared them in every trial.
+
 First clock tree
 ----------------
 

@@ -118,7 +118,12 @@ All 938 nets of the trial top on the derivative's views were routed with no viol
    shift   slow_1p08V_125C 14.164   0.000   0.184
    capture fast_1p32V_m40C 17.023   0.000   0.074
 
-The top's registers were clocked at the block's mean arrival, clk_ck 2.308 ns at the slow corner.
+The top's registers were clocked at the block's mean arrival, clk_ck 2.308 ns at the slow corner. ``make
+trial-top-drc`` ran the kit's DRC deck on the merged layout of the trial top in its three sessions:
+
+.. code-block:: text
+
+   trial top drc: 0 markers (0 inside the block's outline, 0 at its edge, 0 in the top's wiring), wall time 595 s
 
 Census, enables and density
 ---------------------------
