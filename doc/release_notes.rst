@@ -10,7 +10,8 @@ release 2.1). It is built from the same sources with ``VARIANT=compact`` into ``
 signed off with ``signoff/barataria_dmc_compact.toml``, whose goals are the die area (at most 2,838,000
 um\ :sup:`2`), the clk_ck period (at most 5.0 ns), power (at most 31.0 mW) and standard cells (at most 730,000
 um\ :sup:`2`). Release 2.1's layout is unchanged and stays the default build: ``make signoff`` rebuilds it byte for
-byte. The derivative's recording run is r32.
+byte. Both layouts were built and signed off by the release runs r33 and r34 from commit 878e5ed, whose layouts are
+those of the recording runs r28 and r32.
 
 For software
 ~~~~~~~~~~~~

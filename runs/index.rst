@@ -387,6 +387,28 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 10
      - 0
      - 66% of the core
+   * - :doc:`r33_release`
+     - 2026-12-22
+     - 878e5ed, clean checkout, ``--release``
+     - whole sign-off and own checks of release 2.1's layout from an empty build folder: SIGNOFF PASS, layout equal
+       to r28's
+     - 0.409
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r34_release`
+     - 2026-12-22
+     - 878e5ed, clean checkout, ``VARIANT=compact``, ``--release``
+     - whole sign-off and own checks of the derivative from an empty build folder: SIGNOFF PASS, layout equal to
+       r32's
+     - 0.186
+     - 0.000
+     - 0.039
+     - 10
+     - 0
+     - 66% of the core
 
 .. toctree::
    :hidden:
@@ -425,4 +447,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r30_release
    r31_compact_trials
    r32_compact_record
+   r33_release
+   r34_release
    closure
