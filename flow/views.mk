@@ -154,10 +154,14 @@ check-abstract-case:
 	! ( $(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/case/moved_order.txt,$(ABSTRACT_CHECK)/case/moved_pin.pins) ) \
 	  > /dev/null
 	grep -q '^FAIL release_pin_order' $(ABSTRACT_CHECK)/case/moved_order.txt
+	awk '!turned && /DIRECTION INPUT/ { sub(/INPUT/, "OUTPUT"); turned = 1 } { print }' $(VIEWS)/$(DESIGN).lef \
+	  > $(ABSTRACT_CHECK)/case/turned_pin.lef
+	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/turned_pin.lef,$(ABSTRACT_CHECK)/case/turned_pin.txt) ) > /dev/null
+	grep -q '^FAIL release_pins' $(ABSTRACT_CHECK)/case/turned_pin.txt
 	sed '/^  OBS$$/i\  SPARE 1 ;' $(VIEWS)/$(DESIGN).lef > $(ABSTRACT_CHECK)/case/unparsed.lef
 	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/unparsed.lef,$(ABSTRACT_CHECK)/case/unparsed.txt) ) > /dev/null
 	grep -q '^FAIL parse .*unparsed line' $(ABSTRACT_CHECK)/case/unparsed.txt
 	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/missing.lef,$(ABSTRACT_CHECK)/case/missing.txt) ) > /dev/null
 	grep -q '^FAIL input' $(ABSTRACT_CHECK)/case/missing.txt
 	@echo "abstract check fails on a moved pin in the abstract, $(if $(VARIANT),two pins swapped,a moved pin) in the pin" \
-	  "order, an unparsed line and a missing LEF"
+	  "order, an input turned to an output, an unparsed line and a missing LEF"
