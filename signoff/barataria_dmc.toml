@@ -1,5 +1,8 @@
-include = ["signoff/barataria_dmc.limits.toml", "signoff/barataria_dmc_layout.toml"]
+include = ["signoff/barataria_dmc.limits.toml", "signoff/barataria_dmc_layout.toml", "signoff/barataria_dmc_goals.toml"]
 design = "design.json"
+
+[vars]
+build = "build/barataria_dmc"
 
 [[mode]]
 name = "func"
@@ -17,17 +20,3 @@ sdc = ["constraints/capture.sdc"]
 [timing]
 max_slew_ns = 1.0
 
-# the 200 MHz grade: the limits allow clk_ck periods up to 5.714 ns, and this release is built and signed off at 5.0
-[[goal]]
-figure = "period_clk_ck_ns"
-max = 5.0
-
-# release 2.1: power and area recovery at the same grade, 10% below release 2.0's 34.38 mW on the workload and 5%
-# below its 767,863 um2 of standard cells
-[[goal]]
-figure = "power_mw"
-max = 31.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 730000

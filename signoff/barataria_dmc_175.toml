@@ -2,6 +2,9 @@
 include = ["signoff/barataria_dmc.limits.toml", "signoff/barataria_dmc_layout.toml"]
 design = "design.json"
 
+[vars]
+build = "build/barataria_dmc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

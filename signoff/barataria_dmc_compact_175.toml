@@ -1,6 +1,9 @@
 # the compact derivative at the 175 MHz grade: the constraints with clk_ck_period set to 5.714 ns
-include = ["signoff/barataria_dmc.limits.toml", "signoff/barataria_dmc_compact_layout.toml"]
+include = ["signoff/barataria_dmc.limits.toml", "signoff/barataria_dmc_layout.toml"]
 design = "design.json"
+
+[vars]
+build = "build/barataria_dmc_compact"
 
 [[mode]]
 name = "func"

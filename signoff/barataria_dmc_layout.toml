@@ -1,6 +1,4 @@
-[vars]
-build = "build/barataria_dmc"
-
+# shared by every configuration of the block; each names its build folder in [vars] build
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
