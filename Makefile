@@ -29,6 +29,7 @@ include flow/census.mk
 include flow/enable_cones.mk
 include flow/regions.mk
 include flow/congestion_map.mk
+include eco/eco.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow
@@ -42,7 +43,7 @@ COMMON = flow/setup.tcl flow/settings.tcl $(VARIANT_SETTINGS) flow/parasitics.tc
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
-  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff equiv \
+  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff signoff-base equiv \
   check-flow \
   check-floorplan check-cases route-eco-case picture early signoff-ci signoff-175 ci path-classes clean FORCE
 .DELETE_ON_ERROR:
@@ -56,6 +57,10 @@ define stamp
 	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# The stages below make the released layout. An ECO's folder holds a layout that they did not make, and its views
+# and checks run in a make of their own on that folder (eco/eco.mk).
+ifneq ($(BUILD),$(ECO_BUILD))
 
 # synthesis
 $(BUILD)/synth.sum: $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
@@ -136,6 +141,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 
 gds: $(BUILD)/final.gds
 
+endif
+
 # the stream script must refuse a layout whose top cell is not the design's
 check-gds-case: $(BUILD)/final.def
 	! klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$(BUILD)/case.gds -rd top_cell=wrong_top \
@@ -143,13 +150,17 @@ check-gds-case: $(BUILD)/final.def
 	grep -q '^error: expected the one top cell' $(LOGS)/case_gds.log
 	@echo "the stream script fails on its bad input"
 
-# sign-off: the layout and its views from the sources, the sign-off command, then the project's own checks. A
-# release run is: make signoff SIGNOFF_FLAGS=--release, against the figures of an earlier --record run.
+# sign-off: the layout and its views from the sources, the sign-off command, then the project's own checks, and the
+# same for release 3.1's ECO on that layout. A release run is: make signoff SIGNOFF_FLAGS=--release, against the
+# figures of an earlier --record run. make signoff-base signs off the released layout alone, as release 3.0 did.
 PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
-signoff: gds views
+signoff-base: gds views
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
+
+signoff: signoff-base
+	$(MAKE) --no-print-directory eco-signoff
 
 # timing of the same layout at the 175 MHz grade, in a configuration and folder of its own
 signoff-175:

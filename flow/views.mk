@@ -47,9 +47,11 @@ $(VIEWS)/$(DESIGN).pins: $(VIEW_DB) flow/pin_order.tcl
 	  || { tail -20 $(LOGS)/views_pins.log; exit 1; }
 	mv $@.part $@
 
-$(VIEWS)/$(DESIGN).spares: $(VIEW_DB) flow/spare_list.tcl
+# an ECO gives a list that marks the spares it used
+SPARE_LIST ?= flow/spare_list.tcl
+$(VIEWS)/$(DESIGN).spares: $(VIEW_DB) $(SPARE_LIST)
 	@mkdir -p $(@D) $(LOGS)
-	INPUT_DB=$< OUTPUT=$@.part $(pnr_command) flow/spare_list.tcl > $(LOGS)/views_spares.log 2>&1 \
+	INPUT_DB=$< OUTPUT=$@.part $(pnr_command) $(SPARE_LIST) > $(LOGS)/views_spares.log 2>&1 \
 	  || { tail -20 $(LOGS)/views_spares.log; exit 1; }
 	mv $@.part $@
 
