@@ -455,7 +455,9 @@ until initialisation completes. Write bursts already issued finish on the DFI, a
 lost.
 
 The clk_ck copy of the configuration returns to the register reset values, ENABLE included, and PHASE_ERROR is
-cleared. The ADDRESS_ERROR bits are cleared when ``rst_q_n`` asserts and read 0 from the third pclk edge after that.
+cleared. The copy's T_REFI does not pace refresh, because the refresh counter starts only when an initialisation ends,
+and an initialisation waits for a commit.
+The ADDRESS_ERROR bits are cleared when ``rst_q_n`` asserts and read 0 from the third pclk edge after that.
 The APB registers keep their values. After release the controller waits for ``dfi_init_complete`` and for a commit
 with ENABLE set, and then runs the DDR2 initialisation sequence again. A commit whose load falls into the reset has no
 effect, and one that loaded before it is undone, so software commits again after every ``rst_n``.
@@ -528,7 +530,9 @@ holding register whole, or it sees nothing and the configuration stays as it was
 these cases, and no new commit can start until the synchronised acknowledge is low, so the clk_ck side is idle before
 the holding register can change. An APB transfer that is in its access phase when ``presetn`` falls completes after the
 release, with the register file already at its reset values. A COMMIT write completed that way commits the reset values,
-ENABLE clear included. Their timing fields meet the device's rules at both speed grades (with the limit on T_REFI above
-85 C given in Interface, Registers), so no new phase starts and refresh continues within the rules at either grade.
+ENABLE clear included. Their timing fields meet the device's rules at both speed grades, above 85 C as well, because
+the reset T_REFI of 682 is the 175 MHz count above 85 C (Interface, Registers). No new phase starts, and refresh
+continues within the rules at either grade. In release 3.0 and earlier this case committed T_REFI 1,365, which is too
+long above 85 C at both grades.
 CAS_LATENCY and ODT_ENABLE match the device's mode registers, and T_RDDATA_EN the PHY, only if software used their reset
 values, because a commit does not rewrite the mode registers (Command scheduling, Initialisation).

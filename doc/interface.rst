@@ -422,7 +422,7 @@ returns the stored value.
      - 26:16
      - T_REFI
      - 256 to 1560
-     - 1365
+     - 682
    * - 0x01C
      - PHASE
      - RW
@@ -522,14 +522,16 @@ both grades.
 Software programs at least its grade's value in each field of the table except T_REFI, and at most its grade's value
 in T_REFI. The block does not know its ``clk_ck`` period and cannot check a value against the grade.
 
-The reset value of each minimum is the larger count, the 200 MHz one, and that of T_REFI is the smaller, the 175 MHz
-one, so the reset values meet the device's rules at both grades. This covers every configuration that the block
-takes without software: the ``clk_ck`` copy after ``rst_n``, and the reset values that a COMMIT write interrupted by
-``presetn`` commits (Clocks, resets and configuration, Configuration and the commit handshake). Above 85 C the reset
-T_REFI of 1365 is too long at both grades, and software must program the last row of the table.
+The reset value of each minimum is the larger count, the 200 MHz one, and that of T_REFI is the smallest, the 175 MHz
+count above 85 C (682, which is 3.897 us at 5.714 ns and 3.41 us at 5.0 ns), so the reset values meet the device's rules
+at both grades, above 85 C as well. This covers every configuration that the block takes without software: the
+``clk_ck`` copy after ``rst_n``, and the reset values that a COMMIT write interrupted by ``presetn`` commits (Clocks,
+resets and configuration, Configuration and the commit handshake). Release 3.0 and earlier reset T_REFI to 1365,
+the 175 MHz count up to 85 C, which is too long above 85 C at both grades.
 
 At 200 MHz, the grade at which release 2.0 is built, the reset values are already the grade's values in every field
-except T_REFI, and software may raise T_REFI from 1365 to 1560 for the full refresh interval.
+except T_REFI, which software raises from 682 to 1560 for the full refresh interval, or to 780 above 85 C. At 175 MHz
+software programs the grade's values, with T_REFI 1365 up to 85 C and 682 above.
 
 The ranges serve both grades. The lower end of each minimum's range is the 175 MHz count, so the 175 MHz grade can
 run at its own values and keeps its throughput. At 200 MHz some of these lower values are too short, and software

@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 changes one reset value: T_REFI resets to 682 instead of 1,365, in the APB register file and in its
+``clk_ck`` copy of the configuration, so that the reset values meet the device's rules at both grades above 85 C as
+well. The change is a metal-only ECO of both released layouts, release 2.1's and the compact derivative's, made from
+their spare cells. Release 3.0's RTL stays in ``rtl/``, and the ECO applies the change as a patch to a copy of it.
+
+For software
+~~~~~~~~~~~~
+
+- The reset value of T_REFI (REFRESH, bits 26:16) is 682, the 175 MHz grade's count of the 3.9 us refresh interval
+  above 85 C: 3.897 us at 5.714 ns and 3.41 us at 5.0 ns. 1,365 was 7.80 us and 6.83 us, too long above 85 C at both
+  grades. The values that the block takes without software, the ``clk_ck`` copy after ``rst_n`` and what a COMMIT
+  cut short by ``presetn`` commits, now meet the device's rules above 85 C too (Interface, Registers).
+- The range of T_REFI (256 to 1,560), the register map, every other reset value, and every cycle at the ports and on
+  the DFI once software has committed its own values are release 3.0's. The copy's reset T_REFI never paces refresh,
+  because the initialisation waits for a commit.
+- Software still programs its grade's values: T_REFI 1,365 at 175 MHz and 1,560 at 200 MHz up to 85 C, 682 and 780
+  above. The sustained workload programs them, so its throughput does not change.
+- At the reset values refresh costs about 50 cycles in every 682 instead of every 1,365, 7.3% of the bus time
+  against 3.7%. The derived rate there falls from 211 to 203 bursts per 1,000 cycles, and from 206 to 198 with every
+  row change lost (Specification, Throughput).
+- The latency bound at the reset values is now the bound above 85 C. For a read with no request ahead of it in its
+  bank it is 4,074 cycles (23.3 us at 5.714 ns, 20.4 us at 5.0 ns) instead of 2,022, with the first beat within
+  4,090. For a write it is 2,019 cycles (11.5 us, 10.1 us) instead of 1,193, and for a read behind 31 reads 59,236
+  cycles (338 us, 296 us) instead of 23,839 (Command scheduling, Latency bound). The bounds at the grades' values are
+  unchanged.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- The scan chains of both layouts keep release 3.0's order, length and polarity bit for bit, because scan data is
+  taken from each flip-flop's raw output.
+- The 22 flip-flops of T_REFI, 11 in the register file and 11 in the ``clk_ck`` copy, hold the other polarity of
+  their field bit after reset in the new netlist, since every bit differs between 1,365 and 682. In each register
+  the six bits set in 1,365 go from holding their complement to holding their true value, and the five bits set in
+  682 go the other way. Patterns are therefore generated from the new netlist of each layout.
+
 Release 3.0
 -----------
 

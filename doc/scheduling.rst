@@ -386,7 +386,7 @@ Worked example
 ~~~~~~~~~~~~~~
 
 At the reset values (CL 3, T_RCD 3, T_RP 3, T_RAS 9, T_RC 12, T_RRD 2, T_FAW 10, T_WR 3, T_WTR 2, T_RTP 2, T_RFC 40,
-T_REFI 1365, quotas 2, timers 64, T_RDDATA_EN 2, ODT_ENABLE set), with R = 8, D_ENQ = 28 and a PHY read latency T_PHY
+T_REFI 682, quotas 2, timers 64, T_RDDATA_EN 2, ODT_ENABLE set), with R = 8, D_ENQ = 28 and a PHY read latency T_PHY
 of 8:
 
 .. list-table::
@@ -421,16 +421,21 @@ of 8:
    * - C_W
      - 148 + 58 + 56 + 3 + 148 = 413
 
-A read with no request ahead (*s* = 0): L_0 = 28 + 439 + 16 = 483, N settles at 3, and L = 2,022 cycles. Its first
-beat is transferred within 2,022 + 16 = 2,038 cycles of its start event, unless the core's previous burst is still on
-the port. A write with *s* = 0: L_0 = 367, N = 2 and L = 1,193 cycles. A read behind 31 reads of its bank: L_0 = 28 +
-32 x 439 + 16 = 14,092, N settles at 19, and L = 23,839 cycles. With T_REFI of 682 (above 85 C) C_R stays below
-T_REFI, so the bound exists there too (N = 7 and L = 4,074 cycles for the read with *s* = 0).
+C_R and C_W are below T_REFI, so the bound exists. A read with no request ahead (*s* = 0): L_0 = 28 + 439 + 16 = 483,
+N settles at 7, and L = 483 + 7 x 513 = 4,074 cycles. Its first beat is transferred within 4,074 + 16 = 4,090 cycles of
+its start event, unless the core's previous burst is still on the port. A write with *s* = 0: L_0 = 367, N settles at
+4, and L = 367 + 4 x 413 = 2,019 cycles. A read behind 31 reads of its bank: L_0 = 28 + 32 x 439 + 16 = 14,092, N
+settles at 88, and L = 14,092 + 88 x 513 = 59,236 cycles. One refresh can cost 513 cycles in every 682, so for a long
+queue the bound is about four times L_0.
+
+The reset T_REFI is the 175 MHz grade's count above 85 C, so the bound at the reset values is the bound above 85 C,
+and it is at least as long as the bound of either grade's values at any temperature. Release 3.0 and earlier reset
+T_REFI to 1365, at which the three cases above gave 2,022, 1,193 and 23,839 cycles.
 
 The 200 MHz grade's values are the reset values except T_REFI (1560, or 780 above 85 C), so every term above holds for
-them. The 175 MHz grade's values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) give W_ACT 54, L_OPEN 90, S_R 436, S_W 336,
-T_REF 53, C_R 506 and C_W 406. The bound is a number of ``clk_ck`` cycles, and its time follows from the period. The
-reset values serve both grades and are given at both periods.
+them. The 175 MHz grade's values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35, T_REFI 1365, or 682 above 85 C) give W_ACT 54,
+L_OPEN 90, S_R 436, S_W 336, T_REF 53, C_R 506 and C_W 406. The bound is a number of ``clk_ck`` cycles, and its time
+follows from the period. The reset values serve both grades and are given at both periods.
 
 .. list-table::
    :header-rows: 1
@@ -441,25 +446,25 @@ reset values serve both grades and are given at both periods.
      - Write, *s* = 0
      - Read behind 31 reads
      - Read, *s* = 0, T_REFI 682 or 780 (above 85 C)
-   * - Reset
+   * - Reset (T_REFI 682)
      - cycles
-     - 2,022
-     - 1,193
-     - 23,839
+     - 4,074
+     - 2,019
+     - 59,236
      - 4,074
    * -
      - us at 5.714 ns
-     - 11.6
-     - 6.8
-     - 136
+     - 23.3
+     - 11.5
+     - 338
      - 23.3
    * -
      - us at 5.0 ns
-     - 10.1
-     - 6.0
-     - 119
      - 20.4
-   * - 175 MHz grade
+     - 10.1
+     - 296
+     - 20.4
+   * - 175 MHz grade (T_REFI 1365)
      - cycles
      - 1,998
      - 1,176
@@ -471,7 +476,7 @@ reset values serve both grades and are given at both periods.
      - 6.7
      - 132
      - 23.0
-   * - 200 MHz grade
+   * - 200 MHz grade (T_REFI 1560)
      - cycles
      - 1,509
      - 1,193
@@ -484,10 +489,11 @@ reset values serve both grades and are given at both periods.
      - 109
      - 15.2
 
-N settles at 3, 2, 18 and 7 in these four cases at the 175 MHz grade's values, and at 2, 2, 15 and 5 at the 200 MHz
-grade's values. The first beat of the read with *s* = 0 is transferred within 2,014 cycles (11.5 us) at the 175 MHz
-grade's values and within 1,525 (7.6 us) at the 200 MHz grade's values, with the same proviso about the core's previous
-burst.
+At the reset values the first and last columns agree, because their T_REFI is already 682. N settles at 7, 4, 88 and
+7 in the four cases at the reset values, at 3, 2, 18 and 7 at the 175 MHz grade's values, and at 2, 2, 15 and 5 at
+the 200 MHz grade's values. The first beat of the read with *s* = 0 is transferred within 2,014 cycles (11.5 us) at
+the 175 MHz grade's values and within 1,525 (7.6 us) at the 200 MHz grade's values, with the same proviso about the
+core's previous burst.
 
 The bound is not tight. It charges every request with a full row miss, a full wait for the read buffer and a whole
 round of phases, which together occur far less often than each alone.

@@ -4,8 +4,10 @@ Specification
 Barataria-DMC is a predictable DDR2 controller for four processor cores. It drives one DDR2 x16 device (2 Gb, eight
 banks, 16K rows, 1K columns) through the DFI PHY beside it, in one of two speed grades, the 175 MHz grade (5.714 ns)
 and the 200 MHz grade (DDR2-400, 5.0 ns). The RTL is the same for both, and software programs the timing registers
-for the grade. Every request is one BL8 burst of 16 bytes, and the DDR2 bus carries at most one burst every 4
-``clk_ck`` cycles, which is 250 bursts per 1,000 cycles, or 700 MB/s at 175 MHz and 800 MB/s at 200 MHz.
+for the grade. The registers' reset values meet the device's rules at both grades, above 85 C as well, because the
+block can take them without software (:doc:`interface`, Registers). Every request is one BL8 burst of 16 bytes, and
+the DDR2 bus carries at most one burst every 4 ``clk_ck`` cycles, which is 250 bursts per 1,000 cycles, or 700 MB/s
+at 175 MHz and 800 MB/s at 200 MHz.
 
 Each core owns two banks, so no two cores share a bank, a row or an address. Cores interfere only in the scheduler,
 which alternates read and write phases of bounded length and rotates the cores' priority from phase to phase. This is
@@ -321,10 +323,10 @@ ODT_ENABLE set, T_WTR 2).
      - Worst case for row changes
    * - Reset values
      - 40
-     - 1,365
-     - 50 cycles, 3.7%
-     - 211
-     - 206
+     - 682
+     - 50 cycles, 7.3%
+     - 203
+     - 198
    * - 175 MHz grade
      - 35
      - 1,365
@@ -341,7 +343,9 @@ ODT_ENABLE set, T_WTR 2).
 The derived rate is the 219 bursts per 1,000 cycles reduced by the refresh cost, and the worst case is a further 2.4%
 lower for row changes. The workload programs its grade's values, which give 212 and 207 bursts per 1,000 cycles at
 either grade, 3.5 to 6% above the requirement, so a change that lengthens a turnaround or the phase change by a single
-cycle (1.4%) must be checked against this figure. At the reset values the figures are 211 and 206. The bench measures
+cycle (1.4%) must be checked against this figure. At the reset values, whose T_REFI of 682 is the count above 85 C,
+refresh costs twice as much and the figures are 203 and 198 (211 and 206 with release 3.0's 1,365). The worst case
+there is below 200, and the requirement holds at the grades' values, which the workload programs. The bench measures
 215 bursts per 1,000 cycles at both periods (:doc:`verification`).
 
 Sizes and margins
