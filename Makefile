@@ -30,6 +30,7 @@ include flow/enable_cones.mk
 include flow/regions.mk
 include flow/congestion_map.mk
 include eco/eco.mk
+include eco/bench.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow

@@ -579,3 +579,270 @@ Where the specification leaves a choice open, the testbench accepts the followin
 - The read path is reset with the command register, so a READ issued just before ``rst_n`` may lose its
   ``dfi_rddata_en`` or have it cut short. The words that the PHY then returns must not reach a core.
 - The latency bound takes T_PHY as 8 cycles, the PHY model's read latency.
+
+Release 3.1 bench
+-----------------
+
+Release 3.1 changes the reset value of T_REFI from 1,365 to 682, in the APB register file and in its ``clk_ck`` copy,
+so that the reset values meet the device's refresh rule of 3.9 us above 85 C at both grades (3.897 us at 5.714 ns and
+3.41 us at 5.0 ns). Release 3.0's RTL and bench stay as they are. Release 3.1's bench is the locked bench with
+``eco/tb.patch`` applied to the ECO's copy of the sources, beside ``eco/rtl.patch`` (``make eco-source``), and
+``eco/bench.mk`` runs it. Its twelve runs keep their names and plusargs, so sign-off runs it through the ECO's
+configuration as it runs the locked bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``dmc_tb_pkg``
+     - Reset value of T_REFI 682. The device's refresh interval above 85 C, 682 cycles at 5.714 ns and 780 at
+       5.0 ns, and the legality of a configuration above 85 C. The slack of the refresh pace check
+   * - ``barataria_dmc_tb``
+     - The worked example at the new reset values, and the reset values judged above 85 C, both in the check that
+       starts every run and in the readback at power-up. In ``limits``, every T_RDDATA_EN in operation and a full
+       FIFO of reads in flight. Each run prints how many refreshes the pace check judged
+   * - ``dmc_tb_phy``
+     - The read latency can be changed by a test while no read is in flight. It is 8 cycles unless a test changes it
+   * - ``dmc_tb_ddr2``
+     - The refresh pace check
+
+Reset values and the latency bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run first checks the formula of Command scheduling, Latency bound against its worked examples at the reset
+values, now with T_REFI 682, and checks that the reset values meet every device rule at both grades above 85 C too.
+The same rules judge the values read back at power-up. The bound has the following figures at the new reset values.
+The read alone at the T_REFI above 85 C, the fourth worked example, is now the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset values
+     - Unit
+     - Read, *s* = 0
+     - Write, *s* = 0
+     - Read behind 31 reads
+   * - T_REFI 682 (release 3.1)
+     - cycles
+     - 4,074
+     - 2,019
+     - 59,236
+   * -
+     - N
+     - 7
+     - 4
+     - 88
+   * -
+     - us at 5.714 ns
+     - 23.3
+     - 11.5
+     - 338
+   * -
+     - us at 5.0 ns
+     - 20.4
+     - 10.1
+     - 296
+   * - T_REFI 1,365 (release 3.0)
+     - cycles
+     - 2,022
+     - 1,193
+     - 23,839
+
+The grades' own values are unchanged, and so are their worked examples.
+
+Refresh pace
+~~~~~~~~~~~~
+
+The device model's older refresh checks allow the 8 postponed refreshes of DDR2, so a refresh pace a few percent
+slower than T_REFI shows only after hundreds of intervals. The pace check follows the rule of Command scheduling,
+Refresh instead. A refresh falls due every T_REFI cycles of a free-running count, and its REFRESH follows within the
+longest phase, the wait for PRECHARGE ALL and tRPA, or T_RFC after the REFRESH before it in the same sequence. The
+model takes a REFRESH as anchor. Its due time is no later than the REFRESH itself, so the *k*-th REFRESH after it must
+come no later than the anchor plus *k* T_REFI plus the slack
+
+.. code-block:: text
+
+   slack = M + T_PRE + T_RP + 1 + T_RFC + 16
+
+with M and T_PRE of Latency bound and 16 cycles for the registers between the count and the command. The anchor moves
+to a later REFRESH whenever that one lies earlier against the pace. The deadline is judged in every cycle, so a
+REFRESH that never comes fails too. The check starts again at the end of every initialisation, at ``rst_n`` and when
+the slack changes. After a change of T_REFI it takes no anchor until the old interval, the slack and 64 cycles have
+passed, because the count first runs out the interval that it had loaded. At the 200 MHz grade's values the slack is
+143 cycles, 9% of T_REFI 1,560.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - REFRESH commands judged
+     - Least slack left (cycles)
+   * - 12 at 5.0 ns
+     - 159
+     - 74
+   * - 12 at 5.714 ns
+     - 175
+     - 74
+   * - 6 at depth 4, 6 at depth 12
+     - 99, 98
+     - 76, 80
+
+The reset runs and ``address_error`` judge few refreshes, because most of their length is initialisation and every
+reset takes a new anchor.
+
+Mutants
+~~~~~~~
+
+Sign-off's lock, design, bench, coverage and mutant checks on the patched sources passed. The draw is release 3.0's,
+and the bench catches 30 of 30 mutants over all modules and 19 of 20 in control logic, one more being proved
+equivalent as before. Line and branch coverage stay at 100% (1,005 lines, 386 branches), and the twelve runs took
+13.1 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+   * - 5, all modules: ``clk_ck`` inverted at the ``CLK`` pin of ``u_read_path.g_flight[1].entry_gate``
+     - Caught by ``limits``. Its last step sets the PHY's latency to 13 at T_RDDATA_EN 15, the largest sum that
+       Requests and read data, Read path allows, so that every read stays in the FIFO of reads in flight for 32
+       cycles. All four cores then stream row-hit reads, and READs come 4 cycles apart, so a READ is registered in
+       the cycle in which the oldest read completes and writes the place that is being read. An entry gate on the
+       inverted clock loads that place half a cycle early, and the completed burst goes out with the new READ's core,
+       entry and tag. The step counts from the DFI which places were written as they completed and fails unless all
+       8 were.
+   * - 9, all modules: ``u_read_path.issue_tap[3]`` stuck at 1
+     - Caught by ``limits``, which runs every T_RDDATA_EN from 1 to 15 with 16 reads each. At 4, ``dfi_rddata_en``
+       stays high and the PHY model fails on an enable without a READ.
+   * - 103, control logic: core 3's ``drain_take`` in ``dmc_port`` loses its reset
+     - Survives. It differs from the block only while ``core3_rd_valid`` is low. When a first beat is taken on the
+       ``clk_q`` edge on which the ports' reset asserts, the register stays high for one ``clk_q`` period inside reset
+       and the port shows another read buffer entry on ``core3_rd_data`` and ``core3_rd_tag``. The read buffer's
+       pointers and counts are held in reset meanwhile, and from the next edge the outputs are the block's again.
+       The Interface leaves both outputs free while ``rd_valid`` is low, so no check at the ports can judge them.
+       The reset runs reach that case, as described under Mutants.
+
+Two-state random starts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-two-state`` runs ``workload`` at 5.0 ns from eight two-state random starts of ``barataria_dmc``
+(seeds 1 to 8), with the bench in four states. Every run ended in BENCH PASS. 25 of the RTL's own assertions, in 47
+instances, failed 95 times in all, from 2 (seed 8) to 33 (seed 3) per run. Every failure came on one of the first four
+``clk_ck`` edges, the last at 17.5 ns, and none later. The target passes only when every run passes and no assertion
+fails after 8 cycles, by which ``rst_n`` has reached every domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Assertions that failed (instances)
+     - Enabled by
+   * - ``dmc_clocks``
+     - ``divided_h_edges``, ``divided_q_edges``, ``release_on_phase``, ``release_together``, ``drain_inside_reset``
+     - ``scan_mode`` low
+   * - ``dmc_bank_heads``
+     - ``pop[b] |-> head_valid[b]`` (4), ``$onehot0(pop)``
+     - ``rst_ck_n``
+   * - ``dmc_bank_machine``
+     - ``issue_precharge |-> open && head_valid && !row_hit ...`` (2)
+     - ``rst_ck_n``
+   * - ``dmc_enqueue``
+     - ``count_in_range`` (7), ``no_action_in_second_cycle`` (3), ``staged_slot_free``
+     - ``rst_h_n``
+   * - ``dmc_port``
+     - ``taken_has_head`` (4), ``granted_to_waiting_write`` (2), ``beat_from_filled_entry``
+     - ``rst_q_n``
+   * - ``dmc_port``
+     - ``no_accept_in_reset`` (4)
+     - always
+   * - ``dmc_read_buffer``
+     - ``used_in_range``, ``reserve_only_offered`` (2), ``fill_only_reserved``, ``following_in_step`` (4)
+     - ``rst_ck_n``, ``rst_q_n`` for the last
+   * - ``dmc_read_path``
+     - ``reads_four_apart``
+     - ``rst_ck_n``
+   * - ``dmc_scheduler``
+     - ``refresh_owed <= 4'd8``, ``(cas_fire || precharge_fire || activate_fire) |-> init_done && ...``
+     - ``rst_ck_n``
+   * - ``dmc_write_path``
+     - ``write_on_h_edge``, ``write_spacing``, ``one_beat_per_edge``
+     - ``rst_drain_ck_n``, ``rst_drain_h_n`` for the last
+
+None of them comes from the bench, which holds ``rst_n`` and ``presetn`` low from time 0. The block's reset is
+synchronous to ``clk_ck``. ``rst_n`` is sampled into ``reset_sample`` on the first edge and reaches ``block_ck_n``,
+and so ``rst_ck_n``, on the second, and the ``clk_h`` and ``clk_q`` resets follow on their own next edge. Until then
+every register holds its start value. The assertions of ``dmc_clocks`` judge the reset and phase registers from the
+first edge on, most of them against their values of the edge before. The 19 that are enabled while their reset reads 1 (``disable
+iff (rst_ck_n !== 1'b1)`` and the like) are held off by X in four-state simulation, but a two-state start of 1 in
+``block_ck_n``, ``block_h_n``, ``block_q_n`` or the drain registers enables them on start values for an edge or two.
+``no_accept_in_reset`` has no enable, and the readies and ``rd_valid`` that it reads have no reset, so on the first
+``clk_q`` edge with ``rst_q_n`` low they may still hold their start values. Each assertion is right about the block
+once reset has acted, and only its enable assumes four-state start values. The RTL changes only by ``eco/rtl.patch``,
+so they are listed here and not changed.
+
+Runs and bad inputs
+~~~~~~~~~~~~~~~~~~~
+
+``eco/bench.mk`` runs the patched bench in the project's simulator on the copy that ``make eco-source`` makes, as
+``tb/bench.mk`` runs the locked one, four runs side by side on one thread each. Each target of the table took about
+30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - ``clk_ck`` cycles
+     - ``bursts_per_kcycle`` of ``workload``
+   * - ``make eco-bench-200``
+     - 12 at 5.0 ns
+     - 12 passed
+     - 1,191,366
+     - 215
+   * - ``make eco-bench-175``
+     - 12 at 5.714 ns
+     - 12 passed
+     - 1,188,633
+     - 215
+   * - ``make eco-bench-depths``
+     - 6 at each of depths 4 and 12, at 5.0 ns
+     - 12 passed
+     - 588,990 and 588,937
+     - 215
+   * - ``make eco-bench-two-state``
+     - ``workload`` from 8 two-state random starts, at 5.0 ns
+     - 8 passed, assertions as above
+     -
+     -
+
+The new steps of ``limits`` add about 7,400 cycles to each run of it. Each of the following targets gives the
+patched bench a bad input at 5.0 ns and passes only when the run fails with the messages shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Bad input
+     - Expected failures
+   * - ``make eco-bench-case-reset``
+     - Release 3.0's RTL, with T_REFI 1,365 after reset, in ``workload``. Then the patched RTL with the bench's
+       package at release 3.0's reset value
+     - ``register 0x018 reads 0x05550028, expected 0x02aa0028`` and ``register reset values break the device's rules
+       at 5.000 ns: T_REFI 1365 above 780 (tREFI 3.9 us above 85 C)``. Then ``bound formula gives 2022, 1193, 23839
+       and 4074 at the reset values, the worked example 4074, 2019, 59236 and 4074`` and the expected reset values
+       above 682 at 5.714 ns and above 780 at 5.0 ns
+   * - ``make eco-bench-case-refresh``
+     - ``eco/cases/refresh_slow.patch`` on a copy of the patched RTL, which reloads the refresh count with T_REFI +
+       T_REFI / 32 (3.1% slow), in ``workload`` with ``+keep_going``
+     - ``refresh pace: REFRESH 3 of T_REFI 1560 from cycle 42313 not given within 143 cycles of its due time``, some
+       6,500 cycles after initialisation, and no failure of the older refresh checks in the whole run
+   * - ``make eco-bench-case-flight``
+     - ``limits`` with ``+flight_latency=12``, one cycle short of a full FIFO of reads in flight
+     - ``only places 00000000 of the 8 reads in flight were written as they completed``
+   * - ``make eco-bench-two-state-case``
+     - The runs of ``eco-bench-two-state`` judged with a limit of 2 cycles, before reset has reached ``clk_h`` and
+       ``clk_q``
+     - ``RTL assertions that failed after reset had acted``, the 6 failures on the third and fourth edges

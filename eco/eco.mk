@@ -107,7 +107,7 @@ $(ECO_REPORTS)/scan_chains.rpt: $(REPORTS)/scan_chains.rpt
 # sign-off run
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) RTL="$(ECO_RTL)" \
   SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json TRIAL=build/trial_top$(SUFFIX)_refresh \
-  TABLE_RUN="$(TABLE_RUN)" TABLE_TITLE="$(ECO_TABLE_TITLE)"
+  TABLE=doc/signoff_table$(SUFFIX)_refresh.rst TABLE_RUN="$(TABLE_RUN)" TABLE_TITLE="$(ECO_TABLE_TITLE)"
 ECO_TABLE_TITLE = Sign-off table of release 3.1 on $(if $(VARIANT),the $(VARIANT) derivative,release 2.1's layout)
 
 eco-views: $(ECO_BUILD)/final.gds $(ECO_SOURCE)/design.json

@@ -22,12 +22,12 @@ proc save_image {args} {
   set flipped 0
   set handle [open $::env(ECO_FLIPS)]
   while {[gets $handle line] >= 0} {
-    set name [string map {[ \\[ ] \\]} [lindex $line 1]]
+    set name [string map {[ \\[ ] \\]} [lindex $line 0]]
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
-      error "no register [lindex $line 1] in $::env(DEF)"
+      error "no register [lindex $line 0] in $::env(DEF)"
     }
-    add_label -position [centre [$inst getBBox]] -anchor center -color orange -size 9 "\u25a0"
+    add_label -position [centre [$inst getBBox]] -anchor center -color white -size 9 "\u25a0"
     incr flipped
   }
   close $handle
@@ -46,8 +46,8 @@ proc save_image {args} {
   }
 
   set die [$::block getDieArea]
-  add_label -position "0 [expr {[ord::dbu_to_microns [$die yMax]] + 92}]" -anchor "left center" -color white \
-    -size 11 "\u25cf $used spare cells and \u25a0 $flipped registers of the release 3.1 ECO, its $nets nets highlighted"
+  add_label -position "[ord::dbu_to_microns [$die xMax]] -30" -anchor "right center" -color white \
+    -size 11 "\u25cf $used spares, \u25a0 $flipped registers (ECO)"
   save_layout_image {*}$args
 }
 
