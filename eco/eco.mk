@@ -15,7 +15,7 @@ ECO_CHECKS = build/checks$(SUFFIX)_refresh
 ECO_START_SUMS = eco/release_3.0$(SUFFIX).sha256
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-signoff eco-signoff-ci eco-slack \
-  eco-picture eco-trial-top eco-correlation eco-path-classes eco-masks eco-extra-drc
+  eco-picture eco-trial-top eco-correlation eco-path-classes eco-extra-drc eco-signoff-175 eco-paths eco-trial-top-drc
 
 # The ECO's views and own checks run in a make of their own with BUILD set to the ECO's folder, which must not read
 # the rules below, nor the layout stages, since the ECO's layout is not made by them.
@@ -119,16 +119,40 @@ eco-own-checks: $(ECO_REPORTS)/scan_chains.rpt
 eco-trial-top:
 	$(ECO_MAKE) trial-top
 
+eco-trial-top-drc:
+	$(ECO_MAKE) trial-top-drc
+
 eco-correlation:
 	$(ECO_MAKE) correlation
 
 eco-path-classes:
 	$(ECO_MAKE) path-classes CLASS_STAGE=final CLASS_SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
+# the flipped registers' worst paths and the ECO's nets' worst transition, in every mode at both corners on the ECO's
+# sign-off parasitics
+eco-paths: $(ECO_BUILD)/final.odb $(ECO_BUILD)/flips.txt eco/eco_paths.tcl
+	@rm -f $(ECO_REPORTS)/eco_paths.tsv
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  name=$$(case $$corner in (fast) echo fast_1p32V_m40C;; (*) echo slow_1p08V_125C;; esac); \
+	  BUILD=$(ECO_BUILD) CORNER=$$corner INPUT_DB=$(ECO_BUILD)/final.odb SDC_FILES=constraints/$$mode.sdc \
+	    SPEF=$(ECO_SIGNOFF)/parasitics/$$name.spef ECO_FLIPS=$(ECO_BUILD)/flips.txt \
+	    ECO_NETS=$(ECO_REPORTS)/eco_refresh_nets.rpt OUTPUT=$(ECO_REPORTS)/eco_paths_$${mode}_$$corner.tsv \
+	    $(check_pnr_command) eco/eco_paths.tcl > $(ECO_LOGS)/eco_paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/eco_paths_$${mode}_$$corner.log; exit 1; }; \
+	  awk -v mode=$$mode -v corner=$$corner 'NR > 1 { print mode "\t" corner "\t" $$0 }' \
+	    $(ECO_REPORTS)/eco_paths_$${mode}_$$corner.tsv >> $(ECO_REPORTS)/eco_paths.tsv; \
+	done; done
+	@column -t -s '	' $(ECO_REPORTS)/eco_paths.tsv
+
 # the ECO's sign-off, after the released layout's own
 eco-signoff: eco-views $(ECO_BUILD)/synth.v
 	signoff run signoff/$(ECO_CONFIG).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) eco-own-checks)
+
+# timing of the ECO's layout at the 175 MHz grade, as make signoff-175 times the released one
+eco-signoff-175: $(ECO_BUILD)/final.gds $(ECO_SOURCE)/design.json
+	signoff run signoff/$(ECO_CONFIG)_175.toml --only parasitics,corners,slack,clocks,electrical,constrained,exceptions \
+	  --out build/signoff/$(ECO_CONFIG)_175
 
 # sources, patched bench and mutants of the patched copy, as CI runs them
 eco-signoff-ci: $(ECO_SOURCE)/design.json

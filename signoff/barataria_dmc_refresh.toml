@@ -45,3 +45,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the nets whose pins the ECO changed and the neighbours that the router moved to clear spacing with the new wires, as
+# the recording run counted them
+[[goal]]
+figure = "nets_rerouted"
+max = 123
