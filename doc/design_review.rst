@@ -8,8 +8,9 @@ hand-off of release 1.0, DR-20 to DR-25 the faults of release 1.1 met by the rel
 the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a worked failure), SG-6 and SG-8 the faults
 of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns, R-8, R-12 and R-13 the faults of release 2.0
 met by release 2.1, PR-1 to PR-3 the faults of the release 2.1 plan, which recovers power and area at 5.0 ns with
-clock gates, R-14 the fault of release 2.1 met by release 3.0, and CD-1 to CD-5 the faults of the plan of the compact
-derivative. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
+clock gates, R-14 the fault of release 2.1 met by release 3.0, CD-1 to CD-5 the faults of the plan of the compact
+derivative, and ECO-1 to ECO-5 the faults of the plan of release 3.1, which makes the reset value of T_REFI 682 in
+metal on both released layouts. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
 those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
 or run with a recorded result.
 
@@ -441,3 +442,51 @@ or run with a recorded result.
      - The goal on ``cell_area_um2`` of the derivative's sign-off configuration (727,302 um\ :sup:`2` in r32), the
        census by origin at the first clock tree of each trial beside release 2.1's (r31), where release 2.1's settings
        held the goal at the clock tree and ended 1,586 um\ :sup:`2` over it, and the 40 spare groups (1.9%).
+   * - ECO-1
+     - With T_REFI 682 the bound's formula gives 4,074, 2,019 and 59,236 cycles for a read with nothing ahead, a write
+       and a read behind 31 reads, against 2,022, 1,193 and 23,839. The bench's worked-example check, run before every
+       test, then fails, and the chapters state the old figures.
+     - high
+     - The bound at the reset values is the bound above 85 C. The specification, the bench's expected values and the
+       documents change with it at both grades.
+     - The patched bench's worked-example check before every run (sign-off's bench on the patched sources, CI, r36),
+       and ``make eco-bench-case-reset``, which fails on release 3.0's figures in the bench's package and on release
+       3.0's RTL.
+   * - ECO-2
+     - A frozen exception list that names the changed cells matches no change when only spare connections change,
+       and sign-off fails an exception that matches nothing. Sign-off cannot read the place-and-route tool's database
+       as a start.
+     - medium
+     - Release 1.2's frozen table: the released ``final.def`` as start, its sha256 checked, base layers, ports, pins,
+       pin order and outline kept, the grid layers frozen, no exceptions, and goals of zero cells added, removed,
+       resized and moved.
+     - The frozen check and goals of ``signoff/barataria_dmc_refresh.toml`` and
+       ``signoff/barataria_dmc_compact_refresh.toml`` (r36), with the start's sha256 checked before the ECO stage.
+   * - ECO-3
+     - Synthesis names each flip-flop by its reset value, so the patched synthesis renames the 22 T_REFI bits, and
+       pairing by stem can take a complement bit's polarity the wrong way.
+     - medium
+     - The plan renamed the 22 instances. Sign-off counted the rename as 22 cells removed and 22 added, against the
+       goals of zero (r35), while it proved all 8,161 registers' resets equal to the patched synthesis's without the
+       rename. The registers keep their released names, and each RTL net name is put on the net that carries the
+       register's true value.
+     - Sign-off's equiv and rtl checks on both ECO'd netlists against the patched synthesis and the patched RTL (r35,
+       r36).
+   * - ECO-4
+     - An inverter on the whole Q net inverts the chain's data, and the scan shift check compares ``scan_out`` bit for
+       bit with the delayed ``scan_in``.
+     - medium
+     - Scan data stays on each flip-flop's raw Q, as for synthesis's own reset-1 bits, so every chain keeps its order,
+       length and polarity. The test team takes patterns from the new netlist.
+     - The scan shift check on both ECO'd netlists against release 3.0's chain report (r36).
+   * - ECO-5
+     - The 44 inversions would come from about 11 groups, some 400 to 500 um away on the derivative. The NOR2 reaches
+       the 1.0 ns limit near 78 fF at the slow corner, the derivative is at 0.943 ns, and an inversion after Q adds to
+       the configuration fan-out class.
+     - medium
+     - Inverters that synthesis put beside the flip-flops are taken across where they serve (22 of the 44). Every leg
+       is estimated for length and load before routing, D sides first, the NOR2 only under half its limit, long
+       output legs driven by a group buffer and long input legs repeated by one (r35). Slack and electrical checks ran
+       on each ECO'd layout before its whole run.
+     - ``make eco-slack`` on both layouts (r35), sign-off's slack and electrical checks and the own data transition
+       check (r36), and the spare list view, which marks every spare used.

@@ -635,3 +635,35 @@ cumulative antenna area ratio on a pin without diffusion at 107 (``pclk``), and 
 diffusion from an antenna diode of the flow, ``scan_mode`` at a ratio of 192 and ``apb_pwdata[2]`` at 170, where the
 rule allows 3,200 and more for that diffusion. It carries 520 spare cells in 40 groups of the same mix, listed in its
 ``barataria_dmc.spares``. Its 16 chains have release 2.1's lengths and their own order, given by its netlist.
+
+Release 3.1
+-----------
+
+Release 3.1 is a metal-only ECO of both released layouts, which resets T_REFI to 682. Each ECO'd layout keeps the
+released outline, pins, pin order and base layers, and its supply grid above Metal5 is unchanged. ``make eco-views``
+writes its views into ``build/barataria_dmc_refresh/views`` (``make eco-views VARIANT=compact`` into
+``build/barataria_dmc_compact_refresh/views``) under the file names of the table in Hand-off views, and a top takes
+them in place of release 3.0's views of the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 3.0's view of the same layout
+   * - ``barataria_dmc.pins``, ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - unchanged
+   * - ``barataria_dmc.lef``
+     - the same pins, outline and supply pins (``make check-abstract`` on the ECO's views), with obstructions redrawn
+       around the new wires in the north-west corner
+   * - ``barataria_dmc.gds``, ``barataria_dmc.v``, both SPEF files
+     - the ECO's wires and connections
+   * - Liberty views and their resolved SDC
+     - new timing from the ECO's extraction; the reference register of a port budget can differ, because it is the
+       register nearest the mean clock arrival
+   * - ``barataria_dmc.spares``
+     - each spare cell marked ``used``, ``spare`` or ``tie``, with the nets of a used one
+
+The port timing moves by a few picoseconds. On release 2.1's ECO the trial top (r36) routed all 938 nets with no
+violation and passed every mode at both corners, func with +0.914 ns of setup at the slow corner and +0.081 ns of hold
+at the fast corner, and on the derivative's ECO with +0.706 and +0.101 ns. The scan chains keep their order, length
+and polarity, and 22 flip-flops hold the other polarity after reset in the new netlist.

@@ -262,6 +262,63 @@ the new cells, routes the touched nets again, repairs the antenna violations tha
 once more, and fills the rows. A sign-off SPEF only matches the database that sign-off was run on, so it is
 given to the first round alone. The capture rounds come last. In run r14 neither of them found anything to repair.
 
+Release 3.1 ECO
+---------------
+
+Release 3.1 resets T_REFI to 682 instead of 1,365, in the APB register file and in its ``clk_ck`` copy, on both
+released layouts in metal alone. 1,365 and 682 differ in every bit, so all 22 flip-flops of the two fields change
+their reset value. A flip-flop of the kit resets only to 0, and synthesis gives a register that resets to 1 the form
+of a flip-flop that holds its complement, with an inversion before D and after Q. The ECO turns each of the 22 into
+the form of the other reset value.
+
+``make eco-layout`` copies the RTL, applies ``eco/rtl.patch`` and synthesises the copy, which names the 22 registers
+with the other reset value (``eco/reset_flips.py`` compares the two netlists and stops on any other difference). The
+ECO stage, ``eco/refresh_default.tcl``, reads the released ``final.odb`` after checking its sha256 and that of
+``final.def`` against release 3.0's runs (``eco/release_3.0.sha256``, ``eco/release_3.0_compact.sha256``). For each
+register it moves the flip-flop's Q and the scan data input of the next flip-flop in its chain to a new net, so the
+chains keep their order, length and polarity. Where synthesis had put an inverter on Q, its loads move to the new net,
+and where an inverter drove D alone, D moves to that inverter's input. 22 of the 44 inversions are found that way on
+both layouts. Each of the others takes a spare inverter, NAND2 or NOR2 with joined inputs. Every leg is estimated
+before routing, at 0.19 fF per um and 4 fF per pin against the load at which its driver reaches about 0.9 ns of
+transition at the slow corner. The D sides, whose drivers are weak gates, take the nearer spares first, and the
+``clk_ck`` copy comes before the APB register file. A NOR2 drives at most half its limit (40 fF), a long output leg is
+driven by a buffer of the spare's group, and a source that reaches no free inversion drives a buffer of a nearer group
+first. The stage then routes the changed nets incrementally and writes the database, and ``flow/final.tcl`` writes
+``final.def`` and ``final.v`` as for the released layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Release 2.1's layout
+     - Compact derivative
+   * - Inverters taken across, on Q and on D
+     - 13 and 9
+     - 13 and 9
+   * - Spare inversions
+     - 26 (7 inverters, 14 NAND2, 5 NOR2)
+     - 26 (8 inverters, 15 NAND2, 3 NOR2)
+   * - Spare buffers: on an output leg; repeating an input leg
+     - 1; 0
+     - 3; 3
+   * - Nets whose pins changed; nets that sign-off counts as rerouted
+     - 86; 123
+     - 96; 132
+
+The registers keep their released names, whose suffix gives the released reset value, because sign-off counts a
+renamed cell as one removed and one added. Sign-off's equivalence check pairs them with the patched synthesis's
+registers by function and proves every register's reset. The RTL's net name is put on the net that carries the
+register's true value, as synthesis puts it. ``reports/eco_refresh_plan.rpt`` of each ECO's folder lists every
+inversion with its cells and estimated legs, and the ECO's spare list view marks each spare that it used.
+
+The ECO is signed off in ``signoff/barataria_dmc_refresh.toml`` and ``signoff/barataria_dmc_compact_refresh.toml``,
+each with the locked limits, the goals of the layout that it starts from and a frozen table whose start is the
+released ``final.def``. Base layers, ports, pins, pin order and outline are kept, the grid layers TopVia1 to TopMetal2
+frozen, with no exceptions, and goals of zero cells added, removed, resized and moved, and of the nets rerouted.
+``make eco-views`` writes the ECO's views in ``build/barataria_dmc_refresh/views/`` (and the derivative's folder), as
+for the released layout, and ``make eco-picture`` draws its floorplan with the used spares, the 22 registers and the
+changed nets marked.
+
 Views
 -----
 

@@ -39,6 +39,20 @@ For the test team
   their field bit after reset in the new netlist, since every bit differs between 1,365 and 682. In each register
   the six bits set in 1,365 go from holding their complement to holding their true value, and the five bits set in
   682 go the other way. Patterns are therefore generated from the new netlist of each layout.
+- The 22 flip-flops keep their release 3.0 instance names, whose suffix (``$_DFFE_PP1P_`` or ``$_DFFE_PP0P_``) gives
+  release 3.0's reset value, not release 3.1's.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each ECO'd layout keeps its released outline, pins, pin order, base layers and supply grid above Metal5
+  (sign-off's frozen check, r36). Release 2.1's layout stays 2,172.96 x 1,451.52 um and the derivative's
+  2,067.84 x 1,372.14 um.
+- New views replace release 3.0's for the same layout: GDS, netlist, SPEF, the Liberty views with their resolved SDC,
+  the spare list, and the LEF, whose obstructions changed around the new wires and whose pins did not. The pin order
+  and the mode SDC files are unchanged (Integration, Release 3.1).
+- Timing at the ports moves by a few picoseconds. The trial top on the ECO's views passes every mode at both corners
+  on each layout (r36).
 
 Release 3.0
 -----------

@@ -409,6 +409,27 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 10
      - 0
      - 66% of the core
+   * - :doc:`r35_refresh_development`
+     - 2026-12-22
+     - d78ffab to d2da517, working tree, both layouts
+     - release 3.1's ECO on the released databases: spares chosen, the rename tried and dropped, slack and electrical
+       checks, whole sign-offs failing only the record
+     - 0.409, 0.186
+     - 0.000
+     - 0.037, 0.039
+     - incremental route
+     - 0
+     - released layouts
+   * - :doc:`r36_refresh_record`
+     - 2026-12-22
+     - d2da517, working tree, both layouts, ``--record``
+     - whole sign-off and own checks of both ECOs: SIGNOFF PASS, every frozen figure 0, extra DRC rules run
+     - 0.409, 0.186
+     - 0.000
+     - 0.037, 0.039
+     - incremental route
+     - 0
+     - released layouts
 
 .. toctree::
    :hidden:
@@ -449,4 +470,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r32_compact_record
    r33_release
    r34_release
+   r35_refresh_development
+   r36_refresh_record
    closure
