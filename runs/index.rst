@@ -430,6 +430,27 @@ capacity after global routing that have no free track. DRC counts the router's m
      - incremental route
      - 0
      - released layouts
+   * - :doc:`r37_release`
+     - 2026-12-22
+     - c7d1545, clean checkout, ``--release``
+     - release 2.1's layout and its ECO from an empty build folder: SIGNOFF PASS on both, layouts equal to r28's and
+       r36's
+     - 0.409
+     - 0.000
+     - 0.037
+     - incremental route
+     - 0
+     - 59% of the core
+   * - :doc:`r38_release`
+     - 2026-12-22
+     - c7d1545, clean checkout, ``VARIANT=compact``, ``--release``
+     - the derivative and its ECO from an empty build folder: SIGNOFF PASS on both, layouts equal to r32's and r36's
+     - 0.186
+     - 0.000
+     - 0.039
+     - incremental route
+     - 0
+     - 66% of the core
 
 .. toctree::
    :hidden:
@@ -472,4 +493,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r34_release
    r35_refresh_development
    r36_refresh_record
+   r37_release
+   r38_release
    closure

@@ -135,10 +135,15 @@ The kit's extra DRC rules
 -------------------------
 
 ``make eco-extra-drc`` ran sign-off's DRC with the kit's extra rules in ``signoff/barataria_dmc_refresh_drc.toml``,
-outside the release run. On release 2.1's ECO it found no marker in 32 minutes:
+outside the release run. It found no marker on either ECO'd layout, in 32 minutes on release 2.1's and 31 on the
+derivative's:
 
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 1907 s
            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+   ...
+   PASS  drc          3 of 3 items passed, 1846 s
+
+Density is left out, as in every run of the block, and the SRAMs are checked as black boxes.
