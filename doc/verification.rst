@@ -816,6 +816,16 @@ Runs and bad inputs
      - 8 passed, assertions as above
      -
      -
+   * - ``make eco-gatesim-175``
+     - ``apb_reset`` and ``workload`` on each ECO'd routed netlist at 5.714 ns, from two two-state random starts
+     - 4 passed on each layout
+     - 80,163 and 64,955 per run
+     - 215
+
+``eco-gatesim-175`` runs the patched bench on the ECO's routed netlist, which sign-off's gate simulation covers at
+5.0 ns only. In ``apb_reset`` a COMMIT cut short by ``presetn`` commits the reset values, and 3,000 cycles of traffic
+then run with T_REFI 682 (527 bursts). The netlist starts from two-state random values, as sign-off's gate simulation
+starts, because the readies have no reset and stay unknown at the ports from a four-state start.
 
 The new steps of ``limits`` add about 7,400 cycles to each run of it. Each of the following targets gives the
 patched bench a bad input at 5.0 ns and passes only when the run fails with the messages shown.
@@ -842,6 +852,9 @@ patched bench a bad input at 5.0 ns and passes only when the run fails with the 
    * - ``make eco-bench-case-flight``
      - ``limits`` with ``+flight_latency=12``, one cycle short of a full FIFO of reads in flight
      - ``only places 00000000 of the 8 reads in flight were written as they completed``
+   * - ``make eco-gatesim-175-case``
+     - ``apb_reset`` on release 3.0's routed netlist at 5.714 ns
+     - ``register 0x018 reads 0x05550028, expected 0x02aa0028``
    * - ``make eco-bench-two-state-case``
      - The runs of ``eco-bench-two-state`` judged with a limit of 2 cycles, before reset has reached ``clk_h`` and
        ``clk_q``
