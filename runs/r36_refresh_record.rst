@@ -6,8 +6,7 @@ eco-signoff SIGNOFF_FLAGS=--record`` and ``make eco-signoff VARIANT=compact SIGN
 of r35 and the released database below it. The sign-off command wrote 16 figures of each ECO configuration to
 runs/signoff.csv beside release 2.1's and the derivative's, and the own checks ran after each. On the same databases,
 with and without ``VARIANT=compact``: ``make eco-path-classes``, ``make eco-correlation``, ``make eco-trial-top``,
-``make eco-signoff-175``, ``make eco-gatesim-175``, ``make eco-paths``, ``make eco-picture`` and ``make
-eco-extra-drc``. The start figures are those of the release runs r33 and r34 of the same released databases.
+``make eco-signoff-175``, ``make eco-gatesim-175``, ``make eco-paths``, ``make eco-picture``, ``make eco-trial-top-drc`` and ``make eco-extra-drc``. The start figures are those of the release runs r33 and r34 of the same released databases.
 
 Sign-off
 --------
@@ -125,7 +124,8 @@ transition and the sign-off tables (doc/signoff_table_refresh.rst and doc/signof
 -66 ps and func fast setup -28 ps on release 2.1's, func slow setup -83 ps and shift slow setup -44 ps on the
 derivative's, the flow pessimistic in each. ``make eco-trial-top`` routed all 938 nets of the trial top with no
 violation and passed every mode at both corners: func +0.914 ns setup at the slow corner and +0.081 ns hold at the
-fast corner on release 2.1's ECO, +0.706 and +0.101 ns on the derivative's. ``make eco-signoff-175`` passed its seven
+fast corner on release 2.1's ECO, +0.706 and +0.101 ns on the derivative's, and ``make eco-trial-top-drc`` found no
+marker of the kit's deck on either merged trial top (613 and 577 s). ``make eco-signoff-175`` passed its seven
 timing checks at 5.714 ns (setup +1.123 ns and hold +0.037 ns on release 2.1's ECO, +0.900 and +0.039 ns on the
 derivative's). ``make eco-gatesim-175`` passed
 apb_reset and workload on each ECO'd netlist from two two-state random starts, with the reset values in operation at
