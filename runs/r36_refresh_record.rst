@@ -1,12 +1,13 @@
 r36: recording runs of release 3.1's ECO on both layouts
 ========================================================
 
-State: the working tree with the content of commit d2da517 and the goals on ``nets_rerouted``, run as ``make
-eco-signoff SIGNOFF_FLAGS=--record`` and ``make eco-signoff VARIANT=compact SIGNOFF_FLAGS=--record``, each on the ECO
-of r35 and the released database below it. The sign-off command wrote 16 figures of each ECO configuration to
-runs/signoff.csv beside release 2.1's and the derivative's, and the own checks ran after each. On the same databases,
-with and without ``VARIANT=compact``: ``make eco-path-classes``, ``make eco-correlation``, ``make eco-trial-top``,
-``make eco-signoff-175``, ``make eco-gatesim-175``, ``make eco-paths``, ``make eco-picture``, ``make eco-trial-top-drc`` and ``make eco-extra-drc``. The start figures are those of the release runs r33 and r34 of the same released databases.
+State: the working tree with the content of commit d2da517 and the goals on ``nets_rerouted``, run as ``make eco-signoff
+SIGNOFF_FLAGS=--record`` and ``make eco-signoff VARIANT=compact SIGNOFF_FLAGS=--record``, each on the ECO of r35 and the
+released database below it. The sign-off command wrote 16 figures of each ECO configuration to runs/signoff.csv beside
+release 2.1's and the derivative's, and the own checks ran after each. On the same databases, with and without
+``VARIANT=compact``: ``make eco-path-classes``, ``make eco-correlation``, ``make eco-trial-top``, ``make
+eco-signoff-175``, ``make eco-gatesim-175``, ``make eco-paths``, ``make eco-picture``, ``make eco-trial-top-drc`` and
+``make eco-extra-drc``. The start figures are those of the release runs r33 and r34 of the same released databases.
 
 Sign-off
 --------
