@@ -15,7 +15,7 @@ ECO_CHECKS = build/checks$(SUFFIX)_refresh
 ECO_START_SUMS = eco/release_3.0$(SUFFIX).sha256
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-signoff eco-signoff-ci eco-slack \
-  eco-picture eco-trial-top eco-correlation eco-path-classes eco-extra-drc eco-signoff-175 eco-paths eco-trial-top-drc
+  eco-picture eco-trial-top eco-correlation eco-path-classes eco-extra-drc eco-signoff-175 eco-paths eco-trial-top-drc eco-cases
 
 # The ECO's views and own checks run in a make of their own with BUILD set to the ECO's folder, which must not read
 # the rules below, nor the layout stages, since the ECO's layout is not made by them.
@@ -52,10 +52,12 @@ eco-synth: $(ECO_BUILD)/synth.v
 
 # The start is the released layout as release 3.0's runs made it, byte for byte: a patch is worth nothing on a base
 # that was never released.
+eco_start_check = cd $(BUILD) && sha256sum -c $(CURDIR)/$(1) > $(CURDIR)/$(2) 2>&1 \
+  || { cat $(CURDIR)/$(2); echo "the start is not the released layout"; exit 1; }
+
 $(ECO_BUILD)/start.txt: $(BUILD)/final.odb $(BUILD)/final.def $(ECO_START_SUMS)
 	@mkdir -p $(@D)
-	cd $(BUILD) && sha256sum -c $(CURDIR)/$(ECO_START_SUMS) > $(CURDIR)/$@.part 2>&1 \
-	  || { cat $(CURDIR)/$@.part; echo "the start is not the released layout"; exit 1; }
+	$(call eco_start_check,$(ECO_START_SUMS),$@.part)
 	mv $@.part $@
 
 # registers whose reset value the patch flips, by the released netlist against the patched synthesis
@@ -64,6 +66,21 @@ $(ECO_BUILD)/flips.txt: $(BUILD)/final.v $(ECO_BUILD)/synth.v eco/reset_flips.py
 	python3 eco/reset_flips.py --released $(BUILD)/final.v --patched $(ECO_BUILD)/synth.v --expect 22 --output $@.part \
 	  > $(ECO_LOGS)/reset_flips.log 2>&1 || { cat $(ECO_LOGS)/reset_flips.log; exit 1; }
 	mv $@.part $@
+
+# bad inputs: a start sum with one hex digit changed, and the released netlist against its own synthesis, in which no
+# register changes its reset value
+ECO_CASES = $(ECO_BUILD)/cases
+eco-cases: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/synth.v
+	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
+	awk '{ digit = substr($$1, 1, 1); print (digit == "0" ? "1" : "0") substr($$1, 2) "  " $$2 }' $(ECO_START_SUMS) \
+	  > $(ECO_CASES)/start.sha256
+	! ( $(call eco_start_check,$(ECO_CASES)/start.sha256,$(ECO_CASES)/start.txt) ) > $(ECO_CASES)/start.log 2>&1
+	grep -q 'the start is not the released layout' $(ECO_CASES)/start.log
+	grep -q 'final.def: FAILED' $(ECO_CASES)/start.log
+	! python3 eco/reset_flips.py --released $(BUILD)/final.v --patched $(BUILD)/synth.v --expect 22 \
+	  --output $(ECO_CASES)/flips.txt > $(ECO_CASES)/flips.log 2>&1
+	grep -q '^reset flips: 0 registers change their reset value, 22 expected' $(ECO_CASES)/flips.log
+	@echo "the ECO stops on a start that is not the released layout and on a patch that flips no register"
 
 # one layout session on the ECO's build folder: stage, script, input database, extra variables
 eco_session = @mkdir -p $(ECO_LOGS) $(ECO_REPORTS); \
