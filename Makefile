@@ -59,6 +59,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# layout stream of a final DEF: DEF, GDS, log
+gds_stream = klayout -b -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2).part > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }; mv $(2).part $(2)
+
 # The stages below make the released layout. An ECO's folder holds a layout that they did not make, and its views
 # and checks run in a make of their own on that folder (eco/eco.mk).
 ifneq ($(BUILD),$(ECO_BUILD))
@@ -136,9 +140,7 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # layout stream: wires from the final DEF, cells and SRAMs from the kit's GDS
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
-	klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$@.part > $(LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(LOGS)/gds.log; exit 1; }
-	mv $@.part $@
+	$(call gds_stream,$<,$@,$(LOGS)/gds.log)
 
 gds: $(BUILD)/final.gds
 

@@ -104,9 +104,7 @@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 	test -s $@
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
-	klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$@.part > $(ECO_LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
-	mv $@.part $@
+	$(call gds_stream,$<,$@,$(ECO_LOGS)/gds.log)
 
 eco-layout: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds
