@@ -23,7 +23,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # leg estimates: wire capacitance per um on the signal layers, a pin, and the load at which each driver reaches
-# about 0.9 ns of transition at the slow corner (from the Liberty tables, with an input slew of 0.33 ns)
+# about 0.9 ns of transition at the slow corner, read from the Liberty tables at an input slew of 0.33 ns for the
+# inverter, NAND2, NOR2, buffers, a22oi and flip-flop, and set by likeness of drive for the others
 set wire_ff_per_um 0.19
 set pin_ff 4.0
 set reach_ff {
