@@ -88,9 +88,9 @@ mutants and 19 of 20 control mutants with the patched bench, against 28 and 19 w
 
 Setup and the headroom stay on the scheduler loop, and the configuration fan-out class moved by at most 10 ps
 (+0.57 ns and +0.36 ns). The worst transition on release 2.1's layout moved from 0.921 ns (``hold12006/A``) to
-0.927 ns on ``load_slew5750/A``. Its net, ``net5755``, runs about 500 um from a hold delay cell at (419, 1136) um
-through the north-west corner and is routed as in the released layout. Timed on each run's slow SPEF, its wire
-capacitance is 142.9 fF against 139.2 fF in r33, the coupling to the ECO's new wires beside it, and the slew at its
+0.927 ns on ``load_slew5750/A``. Its net, ``net5755``, runs about 900 um from a hold delay cell at (419, 1136) um
+in the north-west corner to (801, 592) um and is routed as in the released layout. Timed on each run's slow SPEF, its wire
+capacitance is 142.9 fF against 139.2 fF in r33, the coupling to the wires that the ECO changed beside it, and the slew at its
 driver's input rose from 0.082 to 0.087 ns.
 
 The flipped registers
