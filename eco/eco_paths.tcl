@@ -16,7 +16,6 @@ if {[llength $registers] != 22} {
   error "expected 22 registers in $::env(ECO_FLIPS), found [llength $registers]"
 }
 set d_pins [get_pins -of_objects $registers -filter "lib_pin_name == D"]
-set q_pins [get_pins -of_objects $registers -filter "lib_pin_name == Q"]
 
 set nets {}
 set handle [open $::env(ECO_NETS)]
