@@ -8,6 +8,9 @@ set_thread_count $::env(THREADS)
 # slow corner, the SRAM's view last because the first library sets the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+if {$::env(QUEUE_DEPTH) == 64} {
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+}
 
 # wire estimate from the layers, not the library's wire load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -20,7 +23,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $design -parameter READ_BUFFER_DEPTH=$::env(READ_BUFFER_DEPTH) {*}$::env(RTL_FILES)
+read_rtl -top $design -parameter READ_BUFFER_DEPTH=$::env(READ_BUFFER_DEPTH) -define DMC_QUEUE_DEPTH=$::env(QUEUE_DEPTH) \
+  {*}$::env(RTL_FILES)
 link_design $design
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 

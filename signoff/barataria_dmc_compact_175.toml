@@ -1,25 +1,0 @@
-# the compact derivative at the 175 MHz grade: the constraints with clk_ck_period set to 5.714 ns
-include = ["signoff/barataria_dmc.limits.toml", "signoff/barataria_dmc_layout.toml"]
-design = "design.json"
-
-[vars]
-build = "build/barataria_dmc_compact"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { clk_ck_period = "5.714" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { clk_ck_period = "5.714" }
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-vars = { clk_ck_period = "5.714" }
-
-# data nets held to a fifth of the clk_ck period, rounded down, in every mode's constraints
-[timing]
-max_slew_ns = 1.1
