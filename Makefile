@@ -5,6 +5,9 @@ READ_BUFFER_DEPTH = 8
 # A variant is built from the same sources into a folder of its own, with the settings of flow/settings_VARIANT.tcl
 # read after the common ones. The default build names none and reads no variant's settings.
 VARIANT ?=
+ifeq ($(VARIANT),compact)
+$(error the compact derivative is not built at this commit: it builds from release 3.1's commit c7d1545 (git checkout c7d1545, then make VARIANT=compact))
+endif
 SUFFIX = $(if $(VARIANT),_$(VARIANT))
 VARIANT_SETTINGS = $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
 ifneq ($(VARIANT),)
@@ -13,6 +16,9 @@ $(error no settings $(VARIANT_SETTINGS) for VARIANT=$(VARIANT))
 endif
 endif
 CONFIG = $(DESIGN)$(SUFFIX)
+
+# descriptors per bank: 32, or 64 in the deep derivative
+QUEUE_DEPTH = $(if $(filter deep,$(VARIANT)),64,32)
 BUILD = build/$(CONFIG)
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
@@ -29,12 +35,10 @@ include flow/census.mk
 include flow/enable_cones.mk
 include flow/regions.mk
 include flow/congestion_map.mk
-include eco/eco.mk
-include eco/bench.mk
 
 # the flow platform's Liberty, which sign-off also reads, lies under the flow scripts' installation
 FLOW_HOME ?= /opt/orfs/flow
-export DESIGN THREADS BUILD REPORTS FLOW_HOME VARIANT_SETTINGS
+export DESIGN THREADS BUILD REPORTS FLOW_HOME VARIANT_SETTINGS QUEUE_DEPTH
 export SDC_FILES = constraints/func.sdc
 
 RTL = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -44,7 +48,7 @@ COMMON = flow/setup.tcl flow/settings.tcl $(VARIANT_SETTINGS) flow/parasitics.tc
 
 .PHONY: all synth floorplan scan_insert pdn global_place scan_stitch detail_place place cts scan_balance global_route detail_route \
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
-  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff signoff-base equiv \
+  eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff equiv \
   check-flow \
   check-floorplan check-cases route-eco-case picture early signoff-ci signoff-175 ci path-classes clean FORCE
 .DELETE_ON_ERROR:
@@ -63,13 +67,9 @@ endef
 gds_stream = klayout -b -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2).part > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }; mv $(2).part $(2)
 
-# The stages below make the released layout. An ECO's folder holds a layout that they did not make, and its views
-# and checks run in a make of their own on that folder (eco/eco.mk).
-ifneq ($(BUILD),$(ECO_BUILD))
-
 # synthesis
 $(BUILD)/synth.sum: $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH))
+	$(call stamp,READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) QUEUE_DEPTH=$(QUEUE_DEPTH))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	rm -rf $(BUILD)/synth_stages
@@ -144,8 +144,6 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 
 gds: $(BUILD)/final.gds
 
-endif
-
 # the stream script must refuse a layout whose top cell is not the design's
 check-gds-case: $(BUILD)/final.def
 	! klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$(BUILD)/case.gds -rd top_cell=wrong_top \
@@ -153,17 +151,13 @@ check-gds-case: $(BUILD)/final.def
 	grep -q '^error: expected the one top cell' $(LOGS)/case_gds.log
 	@echo "the stream script fails on its bad input"
 
-# sign-off: the layout and its views from the sources, the sign-off command, then the project's own checks, and the
-# same for release 3.1's ECO on that layout. A release run is: make signoff SIGNOFF_FLAGS=--release, against the
-# figures of an earlier --record run. make signoff-base signs off the released layout alone, as release 3.0 did.
+# sign-off: the layout and its views from the sources, the sign-off command, then the project's own checks. A release
+# run is make signoff SIGNOFF_FLAGS=--release, against the figures of an earlier --record run.
 PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
-signoff-base: gds views
+signoff: gds views
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) -k $(PROJECT_CHECKS))
-
-signoff: signoff-base
-	$(MAKE) --no-print-directory eco-signoff
 
 # timing of the same layout at the 175 MHz grade, in a configuration and folder of its own
 signoff-175:
@@ -186,7 +180,7 @@ path-classes: $(if $(wildcard $(CLASS_DB)),,$(CLASS_DB)) flow/report_path_classe
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/detail_place.odb
-	RTL_FILES="$(RTL)" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) STAGES=$(BUILD)/synth_stages \
+	RTL_FILES="$(RTL)" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) QUEUE_DEPTH=$(QUEUE_DEPTH) STAGES=$(BUILD)/synth_stages \
 	  INPUT_DB=$(BUILD)/detail_place.odb EQUIV_DIR=$(BUILD)/equiv $(equiv_command) > $(LOGS)/equiv.log 2>&1 \
 	  || { tail -20 $(LOGS)/equiv.log; exit 1; }
 	tail -3 $(LOGS)/equiv.log
@@ -251,7 +245,7 @@ early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.def --out build/signoff/early$(SUFFIX)
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci$(SUFFIX)
 
 ci:
 	bash .ci/run

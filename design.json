@@ -80,7 +80,10 @@
       "+test=limits",
       "+test=spacing",
       "+test=address_error"
-    ]
+    ],
+    "defines": {
+      "BENCH_QUEUE_DEPTH": "32"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "tb/dmc_tb_reference.sv",

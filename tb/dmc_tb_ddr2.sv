@@ -87,6 +87,13 @@ module dmc_tb_ddr2
   tb_config_t device;
   longint device_refresh_start;
   int device_refresh_count;
+  longint pace_from;
+  longint pace_base;
+  longint pace_count;
+  int pace_slack;
+  int pace_interval;
+  longint pace_judged;
+  longint pace_margin;
   logic [2:0] write_bank [$];
   logic [13:0] write_row [$];
   logic [6:0] write_column [$];
@@ -108,6 +115,9 @@ module dmc_tb_ddr2
     writes_without_odt = 0;
     cas_latency = 3;
     device_period = 0;
+    pace_judged = 0;
+    pace_margin = 1000000;
+    pace_restart(0);
     forget_timing();
   end
 
@@ -332,7 +342,53 @@ module dmc_tb_ddr2
         device_refresh_count = 0;
       end
     end
+
+    // refresh pace, judged from the end of initialisation until rst_n
+    if (state == OPERATING && active && ready_cycle > reset_edge) begin
+      if (pace_changed())
+        pace_restart(pace_interval == rules.t_refi ? 0 : pace_interval + max2(pace_slack, refresh_slack(rules)) + 64);
+      if (pace_count >= 0 && cycle > pace_base + (pace_count + 1) * rules.t_refi + pace_slack) begin
+        fail($sformatf("refresh pace: REFRESH %0d of T_REFI %0d from cycle %0d not given within %0d cycles of its due time",
+                       pace_count + 1, rules.t_refi, pace_base, pace_slack), "refresh pace");
+        pace_restart(0);
+      end
+    end else begin
+      pace_restart(0);
+    end
   end
+
+  // a refresh falls due every T_REFI cycles of a free-running count, so the k-th REFRESH after an anchor is due
+  // exactly k T_REFI after the anchor's own due time, which is no later than the anchor itself. pace_base keeps the
+  // earliest anchor that the REFRESHes seen allow. After a change of T_REFI the count runs out its old interval
+  // first, so no anchor is taken until a REFRESH that is due after that.
+  function automatic void pace_restart(longint wait_cycles);
+    pace_from = cycle + wait_cycles;
+    pace_count = -1;
+    pace_interval = rules.t_refi;
+    pace_slack = refresh_slack(rules);
+  endfunction
+
+  function automatic logic pace_changed();
+    return rules.t_refi != pace_interval || refresh_slack(rules) != pace_slack;
+  endfunction
+
+  function automatic void pace_refresh();
+    longint late;
+    if (pace_count < 0) begin
+      if (cycle >= pace_from) begin
+        pace_base = cycle;
+        pace_count = 0;
+      end
+      return;
+    end
+    pace_count++;
+    pace_judged++;
+    late = cycle - pace_base - pace_count * rules.t_refi;
+    if (pace_slack - late < pace_margin)
+      pace_margin = pace_slack - late;
+    if (late < 0)
+      pace_base = cycle - pace_count * rules.t_refi;
+  endfunction
 
   task automatic init_command(logic [3:0] command, int b);
     case (command)
@@ -459,6 +515,7 @@ module dmc_tb_ddr2
         last_refresh = cycle;
         refresh_count++;
         device_refresh_count++;
+        pace_refresh();
       end
       4'b0000:
         fail("mode register write after initialisation");

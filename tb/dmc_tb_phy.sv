@@ -48,6 +48,8 @@ module dmc_tb_phy
 
   int own_failures;
   int device_failures;
+  // changed by a test only while no read is in flight
+  int read_latency;
 
   logic         write_valid;
   logic [127:0] write_data;
@@ -71,6 +73,7 @@ module dmc_tb_phy
 
   initial begin
     own_failures = 0;
+    read_latency = READ_LATENCY;
     write_valid = 1'b0;
     write_data = '0;
     write_mask = '0;
@@ -188,7 +191,7 @@ module dmc_tb_phy
         end
       end
 
-      // read data enable T_RDDATA_EN cycles after READ, returned READ_LATENCY later
+      // read data enable T_RDDATA_EN cycles after READ, returned read_latency later
       if (dfi_rddata_en === 1'b1) begin
         if (read_remaining == 0) begin
           window_has_data = 1'b0;
@@ -209,8 +212,8 @@ module dmc_tb_phy
           end
           read_remaining = 4;
         end
-        return_valid[(cycle + READ_LATENCY) % RING] = 1'b1;
-        return_data[(cycle + READ_LATENCY) % RING] = window_has_data ? read_words.pop_front() : '0;
+        return_valid[(cycle + read_latency) % RING] = 1'b1;
+        return_data[(cycle + read_latency) % RING] = window_has_data ? read_words.pop_front() : '0;
         read_remaining--;
       end else begin
         if (read_remaining != 0) begin

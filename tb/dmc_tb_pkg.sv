@@ -51,7 +51,7 @@ package dmc_tb_pkg;
     c.t_rtp = 2;
     c.cas_latency = 3;
     c.t_rfc = 40;
-    c.t_refi = 1365;
+    c.t_refi = 682;
     c.read_quota = 2;
     c.write_quota = 2;
     c.read_timer = 64;
@@ -105,6 +105,7 @@ package dmc_tb_pkg;
   localparam longint DEVICE_T_RTP = 7500;
   localparam longint DEVICE_T_RFC = 197500;
   localparam longint DEVICE_T_REFI = 7800000;
+  localparam longint DEVICE_T_REFI_HOT = 3900000;
   localparam longint DEVICE_POWER_UP = 200000000;
   localparam longint DEVICE_CKE_WAIT = 400000;
 
@@ -189,6 +190,24 @@ package dmc_tb_pkg;
     if (c.t_refi > d.t_refi)
       s = {s, $sformatf(", T_REFI %0d above %0d (tREFI 7.8 us)", c.t_refi, d.t_refi)};
     return s.len() == 0 ? s : s.substr(2, s.len() - 1);
+  endfunction
+
+  // most cycles between refreshes on average above 85 C
+  function automatic int hot_refi(longint period);
+    return int'(DEVICE_T_REFI_HOT / period);
+  endfunction
+
+  // the same rules with the refresh interval above 85 C
+  function automatic string illegal_fields_hot(tb_config_t c, longint period);
+    tb_config_t cool;
+    string s;
+    cool = c;
+    cool.t_refi = 0;
+    s = illegal_fields(cool, period);
+    if (c.t_refi > hot_refi(period))
+      s = {s, s.len() == 0 ? "" : ", ",
+           $sformatf("T_REFI %0d above %0d (tREFI 3.9 us above 85 C)", c.t_refi, hot_refi(period))};
+    return s;
   endfunction
 
   function automatic logic [31:0] control_word(tb_config_t c);
@@ -404,6 +423,18 @@ package dmc_tb_pkg;
     b.read_return = t_ret;
     b.refresh_interval = c.t_refi;
     return b;
+  endfunction
+
+  // most cycles from the time a refresh falls due to its REFRESH: the longest phase, the wait for PRECHARGE ALL,
+  // tRPA, T_RFC behind an earlier REFRESH of the same sequence, and 16 cycles for the registers between them
+  function automatic int refresh_slack(tb_config_t c);
+    int t_pre;
+    int m_r;
+    int m_w;
+    t_pre = max2(c.t_ras, max2(max2(c.t_rtp, 2) + 2, c.cas_latency + 3 + c.t_wr));
+    m_r = c.read_timer + c.cas_latency + 3 + c.t_wtr + 2;
+    m_w = c.write_timer + (c.odt_enable != 0 ? c.cas_latency + 5 : 6) + 2;
+    return max2(m_r, m_w) + t_pre + c.t_rp + 1 + c.t_rfc + 16;
   endfunction
 
   // reads_ahead and writes_ahead count the queue position s by type
