@@ -223,7 +223,7 @@ module barataria_dmc #(
 
   logic                              write_issue_valid;
   logic [1:0]                        write_issue_core;
-  logic [5:0]                        write_issue_slot;
+  logic [INDEX_BITS:0]               write_issue_slot;
   logic [15:0]                       write_issue_strobe;
 
   logic                              descriptor_write_valid;
@@ -234,11 +234,11 @@ module barataria_dmc #(
   logic [2:0]                        slot_release_bank;
 
   logic                              descriptor_sram_write_enable;
-  logic [7:0]                        descriptor_sram_write_address;
+  logic [INDEX_BITS+2:0]             descriptor_sram_write_address;
   logic [63:0]                       descriptor_sram_write_data;
   logic [63:0]                       descriptor_sram_write_mask;
   logic                              descriptor_sram_read_enable;
-  logic [7:0]                        descriptor_sram_read_address;
+  logic [INDEX_BITS+2:0]             descriptor_sram_read_address;
   logic [63:0]                       descriptor_sram_read_data;
 
   // core 0
@@ -621,7 +621,9 @@ module barataria_dmc #(
     .descriptor_sram_write_mask    (descriptor_sram_write_mask)
   );
 
-  dmc_sram u_descriptor_sram_low (
+  dmc_sram #(
+    .ADDRESS_BITS (3 + INDEX_BITS)
+  ) u_descriptor_sram_low (
     .clk           (clock_h),
     .write_enable  (descriptor_sram_write_enable),
     .write_address (descriptor_sram_write_address),
@@ -632,7 +634,9 @@ module barataria_dmc #(
     .read_data     (descriptor_sram_read_data[31:0])
   );
 
-  dmc_sram u_descriptor_sram_high (
+  dmc_sram #(
+    .ADDRESS_BITS (3 + INDEX_BITS)
+  ) u_descriptor_sram_high (
     .clk           (clock_h),
     .write_enable  (descriptor_sram_write_enable),
     .write_address (descriptor_sram_write_address),

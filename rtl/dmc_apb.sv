@@ -108,6 +108,7 @@ module dmc_apb
         read_value[1] = phase_error_sync;
         read_value[19:16] = address_error_sync;
         read_value[11:8] = 4'(READ_BUFFER_DEPTH);
+        read_value[15:12] = 4'(INDEX_BITS);
       end
       ADDRESS_TIMING0: begin
         read_value[3:0] = registers.t_rcd;

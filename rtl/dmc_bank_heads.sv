@@ -17,7 +17,7 @@ module dmc_bank_heads
   output logic [2:0]                          slot_release_bank,
 
   output logic                                sram_read_enable,
-  output logic [7:0]                          sram_read_address,
+  output logic [INDEX_BITS+2:0]               sram_read_address,
   input  logic [63:0]                         sram_read_data,
 
   input  logic [BANKS-1:0]                    pop,
@@ -27,6 +27,7 @@ module dmc_bank_heads
 );
 
   localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic h_edge;
   logic mid_edge;
@@ -41,9 +42,9 @@ module dmc_bank_heads
   assign take = descriptor_write_valid && h_edge;
 
   // refill pipeline in clk_h
-  logic [7:0]                 fetch_address;
+  logic [INDEX_BITS+2:0]      fetch_address;
   logic                       fetch_valid;
-  logic [7:0]                 capture_address;
+  logic [INDEX_BITS+2:0]      capture_address;
   logic                       capture_valid;
   descriptor_t                capture_data;
   logic [63-DESCRIPTOR_BITS:0] unused_data;
@@ -55,13 +56,13 @@ module dmc_bank_heads
   logic [2:0]         deliver_bank;
 
   assign deliver = capture_valid && mid_edge;
-  assign deliver_bank = capture_address[7:5];
+  assign deliver_bank = capture_address[INDEX_BITS+2:INDEX_BITS];
 
   // bank state
   logic [BANKS-1:0]                  next_valid;
   descriptor_t [BANKS-1:0]           next;
   logic [BANKS-1:0][INDEX_BITS-1:0]  next_index;
-  logic [BANKS-1:0][5:0]             stored;
+  logic [BANKS-1:0][COUNT_BITS-1:0]  stored;
   logic [BANKS-1:0][1:0]             in_flight;
   logic [BANKS-1:0][INDEX_BITS-1:0]  read_index;
 
@@ -84,7 +85,7 @@ module dmc_bank_heads
   // stored counts descriptors taken on an earlier edge, so a slot is read two clk_h edges after its write at the earliest
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      want[b] = (stored[b] != 6'd0) && (3'(head_valid[b]) + 3'(next_valid[b]) + 3'(in_flight[b]) < 3'd2);
+      want[b] = (stored[b] != '0) && (3'(head_valid[b]) + 3'(next_valid[b]) + 3'(in_flight[b]) < 3'd2);
     end
   end
 
@@ -153,11 +154,11 @@ module dmc_bank_heads
     logic next_clock;
 
     assign room = !(head_valid[b] && next_valid[b]) || pop[b];
-    assign bypass = take && descriptor_write_bank == 3'(b) && stored[b] == 6'd0 && in_flight[b] == 2'd0 && room;
+    assign bypass = take && descriptor_write_bank == 3'(b) && stored[b] == '0 && in_flight[b] == 2'd0 && room;
     assign refill = deliver && deliver_bank == 3'(b);
     assign push = bypass || refill;
     assign push_data = refill ? capture_data : descriptor_write_data;
-    assign push_index = refill ? capture_address[4:0] : descriptor_write_index;
+    assign push_index = refill ? capture_address[INDEX_BITS-1:0] : descriptor_write_index;
     assign fetch_here = fetch_start && fetch_grant[b];
 
     always_ff @(posedge clk_ck or negedge rst_ck_n) begin
@@ -230,7 +231,7 @@ module dmc_bank_heads
         in_flight[b] <= '0;
         read_index[b] <= '0;
       end else begin
-        stored[b] <= stored[b] + 6'(take && descriptor_write_bank == 3'(b) && !bypass) - 6'(fetch_here);
+        stored[b] <= stored[b] + COUNT_BITS'(take && descriptor_write_bank == 3'(b) && !bypass) - COUNT_BITS'(fetch_here);
         in_flight[b] <= in_flight[b] + 2'(fetch_here) - 2'(refill);
         if (bypass || fetch_here) begin
           read_index[b] <= read_index[b] + 1'b1;
@@ -241,8 +242,8 @@ module dmc_bank_heads
     assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) push |-> !(head_valid[b] && next_valid[b]) || pop[b]);
     assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) pop[b] |-> head_valid[b]);
     assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) bypass |-> descriptor_write_index == read_index[b]);
-    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) take && descriptor_write_bank == 3'(b) |-> stored[b] + 6'(head_valid[b]) + 6'(next_valid[b]) + 6'(in_flight[b]) < 6'd32);
-    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) fetch_here |-> stored[b] != 6'd0);
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) take && descriptor_write_bank == 3'(b) |-> stored[b] + COUNT_BITS'(head_valid[b]) + COUNT_BITS'(next_valid[b]) + COUNT_BITS'(in_flight[b]) < COUNT_BITS'(QUEUE_DEPTH));
+    assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) fetch_here |-> stored[b] != '0);
   end
 
   // slot release, 4 or 5 cycles after the CAS, on a clk_h edge

@@ -27,7 +27,7 @@ module dmc_enqueue
   output descriptor_t                         descriptor_write_data,
 
   output logic                                descriptor_sram_write_enable,
-  output logic [7:0]                          descriptor_sram_write_address,
+  output logic [INDEX_BITS+2:0]               descriptor_sram_write_address,
   output logic [63:0]                         descriptor_sram_write_data,
   output logic [63:0]                         descriptor_sram_write_mask
 );

@@ -2,8 +2,16 @@ package dmc_pkg;
 
   localparam int CORES = 4;
   localparam int BANKS = 8;
+
+  // descriptors per bank. Only 32 and 64 are supported, because the descriptor SRAMs are 256 or 512 words and a
+  // write-data SRAM holds the beats of at most 64 slots per bank.
+`ifdef DMC_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `DMC_QUEUE_DEPTH;
+`else
   localparam int QUEUE_DEPTH = 32;
-  localparam int INDEX_BITS = 5;
+`endif
+  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
+
   localparam int ROW_BITS = 14;
   localparam int COLUMN_BITS = 7;
   localparam int TAG_BITS = 4;

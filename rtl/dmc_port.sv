@@ -89,9 +89,9 @@ module dmc_port
   logic                    beat_clock;
   logic                    beat_pending;
   logic [BEAT_BITS-1:0]    beat_data;
-  logic [6:0]              beat_word;
+  logic [INDEX_BITS+1:0]   beat_word;
   logic                    first_half;
-  logic [6:0]              intake_word;
+  logic [INDEX_BITS+1:0]   intake_word;
   logic                    intake_load;
   logic                    intake_clock;
 
@@ -266,8 +266,8 @@ module dmc_port
     data_sram_write_data <= beat_data;
   end
 
-  // the upper half of the SRAM pair is not used
-  assign data_sram_write_address = {1'b0, intake_word};
+  // a queue of 32 leaves the upper half of the SRAM pair unused
+  assign data_sram_write_address = 8'(intake_word);
   assign data_sram_write_mask = '1;
 
   // to the enqueue

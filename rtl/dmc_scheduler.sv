@@ -47,7 +47,7 @@ module dmc_scheduler
 
   output logic                              write_issue_valid,
   output logic [1:0]                        write_issue_core,
-  output logic [5:0]                        write_issue_slot,
+  output logic [INDEX_BITS:0]               write_issue_slot,
   output logic [15:0]                       write_issue_strobe,
 
   output logic                              dfi_cs_n,

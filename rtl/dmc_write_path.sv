@@ -12,7 +12,7 @@ module dmc_write_path
 
   input  logic                  write_issue_valid,
   input  logic [1:0]            write_issue_core,
-  input  logic [5:0]            write_issue_slot,
+  input  logic [INDEX_BITS:0]   write_issue_slot,
   input  logic [15:0]           write_issue_strobe,
 
   output logic [CORES-1:0]      read_enable,
@@ -26,10 +26,10 @@ module dmc_write_path
 );
 
   // first beat (clk_h), address already latched from the issue registers
-  logic        first_valid;
-  logic [1:0]  first_core;
-  logic [5:0]  first_slot;
-  logic [15:0] first_strobe;
+  logic                first_valid;
+  logic [1:0]          first_core;
+  logic [INDEX_BITS:0] first_slot;
+  logic [15:0]         first_strobe;
 
   // second beat (clk_h), address latched from the first-beat registers
   logic       second_valid;
@@ -50,9 +50,9 @@ module dmc_write_path
     for (int core = 0; core < CORES; core++) begin
       read_enable[core] = (write_issue_valid && write_issue_core == 2'(core)) || (first_valid && first_core == 2'(core));
       if (write_issue_valid) begin
-        read_address[core] = {1'b0, write_issue_slot, 1'b0};
+        read_address[core] = 8'({write_issue_slot, 1'b0});
       end else begin
-        read_address[core] = {1'b0, first_slot, 1'b1};
+        read_address[core] = 8'({first_slot, 1'b1});
       end
     end
   end
