@@ -3,7 +3,9 @@ Interface
 
 Barataria-DMC is seen from outside through four core ports on the fabric clock, one DFI interface to the PHY, an APB
 register file and the clock, reset and test pins. This chapter gives every port and register with the behaviour that a
-testbench can check.
+testbench can check. The default layout and the deep layout have the same ports in the same order. They differ only
+in the number of requests that a bank accepts, ``QUEUE_DEPTH``, which is 32 in the default layout and 64 in the deep
+layout, and in the STATUS field that reports it.
 
 Cycle numbering
 ---------------
@@ -108,6 +110,12 @@ of ``clk_q``. A transfer takes place on a ``clk_q`` edge at which both ``valid``
      - out
      - 1
      - High on the second beat of a burst
+
+Each bank accepts ``QUEUE_DEPTH`` requests. A request holds a slot of its bank from the time it reaches the head of the
+port's two-entry request queue until 4 or 5 ``clk_ck`` cycles after its READ or WRITE command, and a request whose bank
+has no free slot waits at that head. The requests behind it wait too, whatever their bank, and ``coreN_req_ready`` is
+low while the queue holds two. With no command issued, a core can therefore have ``QUEUE_DEPTH`` + 2 requests to one
+bank accepted before its port stops accepting. The cycles are given in Requests and read data (Request queue).
 
 Address mapping
 ---------------
@@ -330,6 +338,13 @@ returns the stored value.
      -
      - 11:8
      - READ_BUFFER_DEPTH
+     -
+     - parameter
+   * -
+     -
+     -
+     - 15:12
+     - QUEUE_DEPTH_LOG2
      -
      - parameter
    * -
@@ -563,6 +578,11 @@ that break a DDR2 rule are the following, and every other value meets the device
    * - T_REFI above 85 C
      - 683 to 1560
      - 781 to 1560
+
+READ_BUFFER_DEPTH and QUEUE_DEPTH_LOG2 are constants of the build and need no synchroniser. READ_BUFFER_DEPTH reads
+the number of read buffer entries of each core (8 in both layouts), and QUEUE_DEPTH_LOG2 reads ``$clog2(QUEUE_DEPTH)``,
+5 in the default layout and 6 in the deep layout, so software can tell the two apart. Release 3.1 and earlier read 0
+in bits 15:12.
 
 The status bits are synchronised into pclk by two flip-flops each. INIT_DONE and PHASE_ERROR follow their clk_ck
 sources, and ADDRESS_ERROR follows the sticky bits of the ports in clk_q. A STATUS read whose setup cycle begins on

@@ -85,12 +85,14 @@ write-data SRAM pair at that slot, and is enqueued after the second beat is in t
 write therefore waits in the second entry until the write is enqueued, whatever its bank, and the queue is full in the
 meantime, so ``coreN_req_ready`` is low.
 
-The enqueue reserves a slot when the bank has fewer than 32 reserved slots. A slot stays reserved until the bank heads
-release it, on the first ``clk_h`` edge at least 4 ``clk_ck`` cycles after the slot's READ or WRITE command (5 after
-a WRITE), which is after a write's second beat has been read from the SRAM. The head and next registers of a bank count among its 32 slots. A write's beats are written at
-word ``{0, addr[11], slot, beat}`` of the core's write-data SRAM pair (low 32 data bits in the first SRAM, high 32 in
-the second), each beat exactly once. A slot that is reserved and not yet released is never reserved again, so a
-write's data can never be overwritten by a later write to a full bank.
+The enqueue reserves a slot when the bank has fewer than ``QUEUE_DEPTH`` reserved slots (32 in the default layout, 64
+in the deep layout). A slot stays reserved until the bank heads release it, on the first ``clk_h`` edge at least 4
+``clk_ck`` cycles after the slot's READ or WRITE command (5 after a WRITE), which is after a write's second beat has
+been read from the SRAM. The head and next registers of a bank count among its ``QUEUE_DEPTH`` slots. A write's beats
+are written at word ``{addr[11], slot, beat}`` of the core's write-data SRAM pair (low 32 data bits in the first SRAM,
+high 32 in the second), each beat exactly once. The word address has ``INDEX_BITS`` + 2 bits, so at depth 32 it takes
+the low 7 of the SRAM's 8 address bits and the top bit is 0. A slot that is reserved and not yet released is never
+reserved again, so a write's data can never be overwritten by a later write to a full bank.
 
 Beat intake
 ~~~~~~~~~~~
@@ -245,7 +247,7 @@ Where requests meet
      - Tags are not checked. Both bursts return with that tag, in the order stated above.
    * - Requests of different cores
      - They never share a bank or an address. Their order is free, bounded by the scheduler's latency bound.
-   * - A request whose bank has 32 reserved slots
+   * - A request whose bank has ``QUEUE_DEPTH`` reserved slots
      - It waits at the head of the port queue until a slot is released. Requests behind it wait too, including those
        to the core's other bank, and ``coreN_req_ready`` is low while the queue holds two.
    * - A full read buffer

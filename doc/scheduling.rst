@@ -382,6 +382,10 @@ must keep C_R and C_W below T_REFI. For the port part of a read, the first beat 
 scheduler part's end plus 16 and 4 cycles after the transfer of the core's previous burst's second beat (port drain
 above).
 
+No term depends on ``QUEUE_DEPTH``. The depth sets only how many requests can be ahead of one in its bank, at most
+QUEUE_DEPTH - 1 in the bank's queue. Each request ahead adds its S_i to L_0, and with the refreshes that fall into
+that time about S_i / (1 - C / T_REFI) to L, where C is the C_R or C_W of the request itself.
+
 Worked example
 ~~~~~~~~~~~~~~
 
@@ -424,18 +428,22 @@ of 8:
 C_R and C_W are below T_REFI, so the bound exists. A read with no request ahead (*s* = 0): L_0 = 28 + 439 + 16 = 483,
 N settles at 7, and L = 483 + 7 x 513 = 4,074 cycles. Its first beat is transferred within 4,074 + 16 = 4,090 cycles of
 its start event, unless the core's previous burst is still on the port. A write with *s* = 0: L_0 = 367, N settles at
-4, and L = 367 + 4 x 413 = 2,019 cycles. A read behind 31 reads of its bank: L_0 = 28 + 32 x 439 + 16 = 14,092, N
-settles at 88, and L = 14,092 + 88 x 513 = 59,236 cycles. One refresh can cost 513 cycles in every 682, so for a long
-queue the bound is about four times L_0.
+4, and L = 367 + 4 x 413 = 2,019 cycles. A read behind 31 reads of its bank, the last of a full queue at depth 32:
+L_0 = 28 + 32 x 439 + 16 = 14,092, N settles at 88, and L = 14,092 + 88 x 513 = 59,236 cycles. A read behind 63
+reads, the last of a full queue at depth 64: L_0 = 28 + 64 x 439 + 16 = 28,140, N settles at 171, and L = 28,140 +
+171 x 513 = 115,863 cycles. One refresh can cost 513 cycles in every 682, so for a long queue the bound is about four
+times L_0, and each read ahead adds about 439 / (1 - 513 / 682) = 1,772 cycles. The bound behind 63 reads is 1.96
+times the bound behind 31.
 
 The reset T_REFI is the 175 MHz grade's count above 85 C, so the bound at the reset values is the bound above 85 C,
 and it is at least as long as the bound of either grade's values at any temperature. Release 3.0 and earlier reset
-T_REFI to 1365, at which the three cases above gave 2,022, 1,193 and 23,839 cycles.
+T_REFI to 1365, at which the first three cases above gave 2,022, 1,193 and 23,839 cycles.
 
 The 200 MHz grade's values are the reset values except T_REFI (1560, or 780 above 85 C), so every term above holds for
 them. The 175 MHz grade's values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35, T_REFI 1365, or 682 above 85 C) give W_ACT 54,
 L_OPEN 90, S_R 436, S_W 336, T_REF 53, C_R 506 and C_W 406. The bound is a number of ``clk_ck`` cycles, and its time
-follows from the period. The reset values serve both grades and are given at both periods.
+follows from the period. The reset values serve both grades and are given at both periods. The column behind 31
+reads applies to both depths, and the column behind 63 reads to depth 64 only.
 
 .. list-table::
    :header-rows: 1
@@ -445,55 +453,79 @@ follows from the period. The reset values serve both grades and are given at bot
      - Read, *s* = 0
      - Write, *s* = 0
      - Read behind 31 reads
-     - Read, *s* = 0, T_REFI 682 or 780 (above 85 C)
+     - Read behind 63 reads
    * - Reset (T_REFI 682)
      - cycles
      - 4,074
      - 2,019
      - 59,236
-     - 4,074
+     - 115,863
    * -
      - us at 5.714 ns
      - 23.3
      - 11.5
      - 338
-     - 23.3
+     - 662
    * -
      - us at 5.0 ns
      - 20.4
      - 10.1
      - 296
-     - 20.4
+     - 579
    * - 175 MHz grade (T_REFI 1365)
      - cycles
      - 1,998
      - 1,176
      - 23,104
-     - 4,022
+     - 45,658
    * -
      - us at 5.714 ns
      - 11.4
      - 6.7
      - 132
+     - 261
+   * - 175 MHz grade above 85 C (T_REFI 682)
+     - cycles
+     - 4,022
+     - 1,988
+     - 56,500
+     - 110,426
+   * -
+     - us at 5.714 ns
      - 23.0
+     - 11.4
+     - 323
+     - 631
    * - 200 MHz grade (T_REFI 1560)
      - cycles
      - 1,509
      - 1,193
      - 21,787
-     - 3,048
+     - 43,017
    * -
      - us at 5.0 ns
      - 7.5
      - 6.0
      - 109
+     - 215
+   * - 200 MHz grade above 85 C (T_REFI 780)
+     - cycles
+     - 3,048
+     - 2,019
+     - 42,820
+     - 84,057
+   * -
+     - us at 5.0 ns
      - 15.2
+     - 10.1
+     - 214
+     - 420
 
-At the reset values the first and last columns agree, because their T_REFI is already 682. N settles at 7, 4, 88 and
-7 in the four cases at the reset values, at 3, 2, 18 and 7 at the 175 MHz grade's values, and at 2, 2, 15 and 5 at
-the 200 MHz grade's values. The first beat of the read with *s* = 0 is transferred within 2,014 cycles (11.5 us) at
-the 175 MHz grade's values and within 1,525 (7.6 us) at the 200 MHz grade's values, with the same proviso about the
-core's previous burst.
+In the four columns N settles at 7, 4, 88 and 171 at the reset values, at 3, 2, 18 and 35 at the 175 MHz grade's
+values and at 7, 4, 84 and 163 above 85 C, and at 2, 2, 15 and 29 at the 200 MHz grade's values and at 5, 4, 56 and
+109 above 85 C. The first beat of the read with *s* = 0 is transferred within 2,014 cycles (11.5 us) at the 175 MHz
+grade's values and within 1,525 (7.6 us) at the 200 MHz grade's values, with the same proviso about the core's
+previous burst.
 
 The bound is not tight. It charges every request with a full row miss, a full wait for the read buffer and a whole
 round of phases, which together occur far less often than each alone.

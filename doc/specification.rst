@@ -23,6 +23,14 @@ pins and the limits, and puts the registers that load only on a condition behind
 configuration, Enable gates). Its goals are at most 31.0 mW on the sustained workload at 200 MHz and at most
 730,000 um\ :sup:`2` of standard cells, 10% and 5% below release 2.0.
 
+Release 4.0 makes the number of descriptor slots of each bank queue a parameter, ``QUEUE_DEPTH``, and has two products,
+both of them the level ``barataria_dmc``, built at 5.0 ns and also timed at 5.714 ns. The default layout has a depth of
+32 and is release 2.1's layout rebuilt with release 3.1's function. The deep layout has a depth of 64 and replaces
+release 2.1's layout pin for pin, with the same die, pins and pin order. In the deep layout a bank accepts 64 requests
+instead of 32 before further requests to it wait in the port, so a read can wait behind twice as many requests (Command
+scheduling, Latency bound). Clocks, modes, units, pipeline, port protocol, DFI, the scheduler's rules, the 200 MHz grade
+and the limits are the same in both, and STATUS tells them apart (Sizing parameters).
+
 Data flow
 ---------
 
@@ -120,11 +128,13 @@ registers.
 Memories
 --------
 
-All ten memories are the kit's two-port SRAM ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (256 words of 32 bits,
-702.83 x 136.97 um), each behind a ``dmc_sram`` wrapper. Port A writes and port B reads, both on ``clk_h``. The BIST
-inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet requires. The macro has
-no handling of a read and a write to one word in the same cycle, so no unit ever reads a word in the ``clk_h`` cycle in
-which another writes it.
+All ten memories are two-port SRAM macros of the kit, each behind a ``dmc_sram`` wrapper, which picks the macro from
+its address width. The eight write-data macros are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (256 words of 32 bits,
+702.83 x 136.97 um) at either depth. The two descriptor macros are the same macro at a ``QUEUE_DEPTH`` of 32 and
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (512 words of 32 bits, 685.49 x 219.77 um) at 64. Port A writes and port B
+reads, both on ``clk_h``. The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied high, as the macro's
+datasheet requires. The macro has no handling of a read and a write to one word in the same cycle, so no unit ever
+reads a word in the ``clk_h`` cycle in which another writes it.
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +145,17 @@ which another writes it.
      - Contents
    * - Descriptor pair
      - 2 (low 32 bits west, high 32 bits east)
-     - ``{bank[2:0], index[4:0]}``
-     - One 32-slot circular queue for each of the eight banks, one descriptor a word
+     - ``{bank[2:0], index}``, 8 bits at depth 32 and 9 at depth 64
+     - One circular queue of ``QUEUE_DEPTH`` slots for each of the eight banks, one descriptor a word
    * - Write-data pair of core *c*
      - 2 for each core (low 32 data bits in the first macro, high 32 in the second)
-     - ``{0, bank[0], index[4:0], beat}``
+     - ``{bank[0], index, beat}``, in the low 7 of the 8 address bits at depth 32 and in all 8 at depth 64
      - One 64-bit beat a word, at the slot of the write's descriptor
 
-The write-data address follows from the descriptor's slot, so write data needs no allocator. A core has 64
-descriptor slots, so 128 of the 256 words of its pair are used and the upper half is never addressed.
+``index`` is a slot index of ``INDEX_BITS`` bits. The write-data address follows from the descriptor's slot, so write
+data needs no allocator. A core has two bank queues and each slot takes two beats. At depth 32 the core's 64 slots
+use 128 of the 256 words of its pair, and the upper half is never addressed. At depth 64 its 128 slots use all 256
+words, so the write-data macros are the same at both depths.
 
 A descriptor is ``descriptor_t`` of ``dmc_pkg``, 42 bits, stored in the low bits of its 64-bit word.
 
@@ -222,13 +234,19 @@ gates, the read buffer entry gates and the enable gates of the other units alike
 reset inactive, so shifting through the reset registers and synchronisers clears nothing. Both modes are timed at the
 slow corner (1.08 V, 125 C) and at the fast corner (1.32 V).
 
-Sizing parameter
-----------------
+Sizing parameters
+-----------------
 
-``READ_BUFFER_DEPTH`` sets the number of bursts that each core's read buffer holds. It is 8 by default, may be set from
-4 to 12, and is the only parameter that changes the cell count. Each entry holds 128 data bits and a 4-bit tag in
-``clk_ck`` flip-flops behind the entry's own clock gate, and the port reads it through a ``READ_BUFFER_DEPTH`` to one
-multiplexer. The bench is simulated at 8 in sign-off and at 4 and 12 by ``make bench-depths`` (:doc:`verification`).
+Two parameters of ``dmc_pkg`` size the block, ``READ_BUFFER_DEPTH`` and ``QUEUE_DEPTH``. Both change the cell count,
+and ``QUEUE_DEPTH`` also changes the descriptor macros. Software reads both from STATUS (:doc:`interface`, Registers).
+
+Read buffer entries
+^^^^^^^^^^^^^^^^^^^
+
+``READ_BUFFER_DEPTH`` sets the number of bursts that each core's read buffer holds. It is 8 by default and may be set
+from 4 to 12. Each entry holds 128 data bits and a 4-bit tag in ``clk_ck`` flip-flops behind the entry's own clock gate,
+and the port reads it through a ``READ_BUFFER_DEPTH`` to one multiplexer. The bench is simulated at 8 in sign-off and at
+4 and 12 by ``make bench-depths`` (:doc:`verification`).
 
 One unit of depth therefore adds about 530 flip-flops over the four buffers and about as many multiplexer cells. At
 the kit's cell areas (a scan flip-flop with reset is 63.5 um\ :sup:`2`, a two-input multiplexer 18.1 um\ :sup:`2`)
@@ -264,8 +282,61 @@ multiplexers off most registers that load on a condition.
      - 0.87 mm\ :sup:`2`
      - 563
 
-The 16 scan chains of at most 650 flip-flops hold every depth. The die is sized for a utilisation of 53% from the
-synthesized cell area (:doc:`floorplan`), so the depth moves the outline and not the utilisation.
+The 16 scan chains of at most 650 flip-flops hold every read buffer depth at either queue depth. The die is sized
+for a utilisation of 53% from the synthesized cell area (:doc:`floorplan`), so the read buffer depth moves the outline
+and not the utilisation.
+
+Bank queue depth
+^^^^^^^^^^^^^^^^
+
+``QUEUE_DEPTH`` sets the number of descriptor slots in each bank queue, and so the number of requests that a bank
+accepts. It is 32 by default or 64, and no other value is supported. The RTL takes it from the define
+``DMC_QUEUE_DEPTH`` and uses 32 when the define is absent. The default build sets 32, and the deep layout is built with
+``VARIANT=deep``, which sets 64. ``INDEX_BITS`` is ``$clog2(QUEUE_DEPTH)``, and every slot index, tail and head index is
+that wide. The counts of a bank's reserved and stored descriptors run from 0 to ``QUEUE_DEPTH`` and have
+``$clog2(QUEUE_DEPTH + 1)`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``QUEUE_DEPTH`` 32
+     - ``QUEUE_DEPTH`` 64
+   * - ``INDEX_BITS``
+     - 5
+     - 6
+   * - Counts of reserved and stored descriptors
+     - 6 bits
+     - 7 bits
+   * - Descriptor macros
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - Descriptor word address
+     - 8 bits
+     - 9 bits
+   * - Write-data words used by a core
+     - 128 of 256
+     - 256 of 256
+   * - STATUS.QUEUE_DEPTH_LOG2
+     - 5
+     - 6
+   * - SRAM area of the ten macros
+     - 962,670 um\ :sup:`2`
+     - 1,071,436 um\ :sup:`2`
+   * - Product
+     - default layout
+     - deep layout
+
+The SRAM areas take 96,267 um\ :sup:`2` for a 256x32 macro and 150,650 um\ :sup:`2` for a 512x32 one, so the deep
+layout has 108,766 um\ :sup:`2` (11.3%) more SRAM. Each index and count of the enqueue, the bank heads, the ports, the
+write path and the scheduler gains one bit, which is about 75 flip-flops by estimate with their incrementers and
+comparators. The flip-flops take about 4,800 um\ :sup:`2` at 63.5 um\ :sup:`2` each, under 1% of the cell area, and
+add about 5 to each scan chain.
+
+At depth 32 every cycle at the ports and on the DFI is that of release 3.1, and STATUS differs only by its new
+field. At depth 64 a bank takes 64 requests before its requests wait in the port, and nothing else at the ports or
+on the DFI changes. The longer queue lengthens only the wait of a request at its end, because no term of the latency
+bound depends on the depth (Command scheduling, Latency bound).
 
 Throughput
 ----------
@@ -384,6 +455,13 @@ column, so the read data of every SRAM is captured in a ``clk_h`` register besid
 
 At the table's largest slew and load the margin is still 3.4 ns. At 5.714 ns the ``clk_h`` period is 11.428 ns and the
 margins are 5.10 and 4.8 ns.
+
+The 512x32 descriptor macros of the deep layout are slower. Their B port takes 6.62 ns at the same slew and load, from
+6.56 ns at the table's smallest to 6.86 ns at its largest. With 6.62 x 1.05 = 6.95 ns in place of 5.59 ns the margin is
+2.31 ns, and 2.05 ns at the largest slew and load, or 3.73 and 3.48 ns at 5.714 ns. At the fast corner the access starts
+at 2.39 ns against 1.91 ns, which only adds to the hold margin of the capture registers. The read data are still
+captured beside the macro on the ``clk_h`` edge after the access, so the refill keeps its 5 cycles. The setup and hold
+times of the 512x32 inputs are those of the 256x32.
 
 Paths into the macros are the other side. The setup times of the address and enable inputs are at most 0.85 ns, but
 the slow corner asks about 0.85 ns of hold on the address and 1.03 ns on the data inputs at sharp slews, and up to
@@ -524,3 +602,8 @@ by the slot and not by the 53% rule: 2,067.84 x 1,372.14 um, whose core of 1,987
 mm\ :sup:`2`) starts at 57.9%. That starting utilisation of 58% is the derivative's own target, set for its layout only
 (:doc:`floorplan`, Compact derivative), and its routed cells fill the core to 66.0% with the SRAMs (727,302
 um\ :sup:`2`, r32).
+
+The deep layout keeps the die of release 2.1 with its core of 2.863 mm\ :sup:`2`. Its two 512x32 descriptor macros
+are 82.80 um taller and 17.34 um narrower than the 256x32 macros that they replace. With release 2.1's cell area,
+the estimated 4,800 um\ :sup:`2` of added flip-flops and 1,071,436 um\ :sup:`2` of SRAM, the core is about 63.0% full,
+against 59.0% in release 2.1. These are estimates, and the deep layout's run records its own figures.

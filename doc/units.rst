@@ -60,8 +60,9 @@ Modules
      - Commit acknowledge and the ``clk_ck`` copy of the configuration
    * - ``dmc_sram``
      - clk_h
-     - Wrapper of one ``RM_IHPSG13_2P_256x32_c2_bm_bist``: port A writes with a bit mask, port B reads, BIST
-       inactive, DLY pins high
+     - Wrapper of one two-port SRAM macro, ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for 8 address bits or
+       ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for 9 (the descriptor pair at ``QUEUE_DEPTH`` 64): port A writes with a
+       bit mask, port B reads, BIST inactive, DLY pins high
    * - ``dmc_clock_gate``
      - any
      - Wrapper of one latch-based clock gate cell (``sg13g2_slgcp_1``) with a test enable, for every gate of the
@@ -180,23 +181,28 @@ yet.
 Descriptor queues
 -----------------
 
-Each bank has a circular queue of 32 slots. Slot *i* of bank *b* is word ``{b, i}`` of the descriptor SRAM pair (low 32
-bits in the west SRAM, high 32 bits in the east one) and, for a write, words ``{b[0], i, beat}`` of core ``b[2:1]``'s
-write-data SRAM pair (low 32 data bits in the first SRAM of the pair, high 32 in the second).
+Each bank has a circular queue of ``QUEUE_DEPTH`` slots, 32 or 64 (``dmc_pkg``). Slot *i* of bank *b* is word
+``{b, i}`` of the descriptor SRAM pair (low 32 bits in the west SRAM, high 32 bits in the east one) and, for a write,
+words ``{b[0], i, beat}`` of core ``b[2:1]``'s write-data SRAM pair (low 32 data bits in the first SRAM of the pair,
+high 32 in the second). A slot index has ``INDEX_BITS`` = ``$clog2(QUEUE_DEPTH)`` bits, and so has every tail, head and
+read index. The enqueue's count of reserved slots and the bank heads' count of stored descriptors of a bank run from
+0 to ``QUEUE_DEPTH`` and have ``$clog2(QUEUE_DEPTH + 1)`` bits.
 
-- The enqueue reserves a slot when a request reaches the head of its port's request queue. A bank with 32 reserved
-  slots takes no more. A read's descriptor is written in the same step. A write's slot index goes back to the port,
-  which then accepts the two beats into that slot; the descriptor is written after the second beat.
+- The enqueue reserves a slot when a request reaches the head of its port's request queue. A bank with
+  ``QUEUE_DEPTH`` reserved slots takes no more. A read's descriptor is written in the same step. A write's slot index
+  goes back to the port, which then accepts the two beats into that slot; the descriptor is written after the second
+  beat.
 - A slot counts as reserved from then until the bank heads release it, on the first edge that ends a ``phase[0]``
   cycle at least 4 ``clk_ck`` cycles after its CAS command (5 after a WRITE), when a write's second beat has been read.
-  Head and next count among the 32.
+  Head and next count among the ``QUEUE_DEPTH`` slots.
 - The bank heads keep their own read index for each bank. Descriptors are written and read in slot order, so that index
   always names the oldest descriptor that is not yet in the head or next registers.
 
 Signals between units
 ---------------------
 
-Widths use ``dmc_pkg``. *R* is the number of read buffer entries (``READ_BUFFER_DEPTH``), *E* is ``$clog2(R)``.
+Widths use ``dmc_pkg``. *R* is the number of read buffer entries (``READ_BUFFER_DEPTH``), *E* is ``$clog2(R)``, and
+*I* is ``INDEX_BITS``, 5 at a ``QUEUE_DEPTH`` of 32 and 6 at 64.
 
 Enqueue to bank heads (``clk_h`` to ``clk_ck``). Registered in ``clk_h``, valid for one ``clk_h`` cycle; the heads take
 it once, on the ``clk_ck`` edge that ends a ``phase[0]`` cycle. The descriptor is in the SRAM after the next ``clk_h``
@@ -216,7 +222,7 @@ descriptor in the SRAM or on its way out of it, so descriptors reach the head in
      - 3
      - Its bank
    * - ``descriptor_write_index``
-     - 5
+     - I
      - Its slot
    * - ``descriptor_write_data``
      - ``descriptor_t``
@@ -257,7 +263,7 @@ Bank heads to bank machines and scheduler (``clk_ck``, registered). For each ban
      - ``descriptor_t``
      - The oldest descriptor of the bank
    * - ``head_index[b]``
-     - 5
+     - I
      - Its slot
 
 Scheduler to bank heads (``clk_ck``). ``pop[b]`` is registered on the same edge as a READ or WRITE of bank *b*, so
@@ -352,15 +358,17 @@ WRITE only on an edge after which ``phase[0]`` is high, so cycle *t* ends on the
      - 2
      - Its core
    * - ``write_issue_slot``
-     - 6
+     - I + 1
      - ``{bank[0], index}``
    * - ``write_issue_strobe``
      - 16
      - Byte enables of both beats
 
 The PHY takes write data exactly 4 ``clk_ck`` cycles after the WRITE command. The B ports of the core's write-data
-SRAM pair are driven from the issue registers for the first beat and from ``clk_h`` registers for the second. Each
-beat is captured in a 64-bit ``clk_h`` register, and the serialiser sends its low half first.
+SRAM pair are driven from the issue registers for the first beat and from ``clk_h`` registers for the second. The
+address ``{slot, beat}`` has *I* + 2 bits and fills the SRAM's 8 address bits at a ``QUEUE_DEPTH`` of 64. At 32 the
+SRAM's top address bit is 0. Each beat is captured in a 64-bit ``clk_h`` register, and the serialiser sends its low
+half first.
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +381,10 @@ beat is captured in a 64-bit ``clk_h`` register, and the serialiser sends its lo
      - WRITE and ``write_issue_*`` registered
    * - *t* + 1
      - clk_h
-     - SRAMs latch the first beat's address ``{0, slot, 0}``, the issue is copied into ``clk_h`` registers
+     - SRAMs latch the first beat's address ``{slot, 0}``, the issue is copied into ``clk_h`` registers
    * - *t* + 3
      - clk_h
-     - Capture register takes the first beat, SRAMs latch the second beat's address ``{0, slot, 1}``
+     - Capture register takes the first beat, SRAMs latch the second beat's address ``{slot, 1}``
    * - *t* + 4
      - clk_ck
      - ``dfi_wrdata`` takes bytes 0 to 3, ``dfi_wrdata_en`` rises
@@ -436,7 +444,7 @@ with a level that the port samples on the next ``clk_q`` edge.
      - enqueue to port
      - A slot is reserved for the write at the head
    * - ``slot_index``
-     - 5
+     - I
      - enqueue to port
      - That slot
 
