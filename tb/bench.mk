@@ -1,9 +1,12 @@
-# bench runs at the other read buffer depths; the sign-off draw runs design.json's bench at depth 8
+# bench runs beside sign-off's, which runs the description's bench at read buffer depth 8 and 5.0 ns
 
 .PHONY: bench-depths bench-depths-case bench-200 bench-175 bench-200-case-init bench-200-case-reset bench-200-case-rules \
-  bench-200-case-clock
+  bench-200-case-clock bench-case-reset bench-case-refresh bench-case-flight bench-queue-depth-case bench-two-state \
+  bench-two-state-case gatesim-175 gatesim-175-case
 
-BENCH_OUT = build/bench
+# a variant with a design description of its own (design_deep.json) runs the bench from it
+DESIGN_JSON ?= $(firstword $(wildcard design$(SUFFIX).json) design.json)
+BENCH_OUT = build/bench$(SUFFIX)
 BENCH_DEPTHS = 4 12
 # a run is named after its plusargs: test, then _seedN for +seed=N
 BENCH_DEPTH_RUNS = workload random_seed1 ordering limits reset_seed1 spacing
@@ -12,22 +15,34 @@ BENCH_JOBS = 4
 BENCH_THREADS = 1
 
 # the bench's top and sources as the sign-off reads them, and the first clock's period, which sign-off adds last
-bench_design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+bench_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print($(2))')
+bench_design = $(call bench_json,$(DESIGN_JSON),$(1))
 BENCH_TOP = $(call bench_design,d["bench"]["top"])
 BENCH_RTL_FILES = $(call bench_design," ".join(d["files"]))
 BENCH_TB_FILES = $(call bench_design," ".join(d["bench"]["files"]))
 BENCH_SOURCES = $(BENCH_RTL_FILES) $(BENCH_TB_FILES)
 BENCH_PERIOD = $(call bench_design,d["clocks"][0]["period_ns"])
 
+# The description's bench defines and design defines go to every run of the RTL. The depth-32 description has no
+# design defines, and a netlist takes the bench defines alone.
+bench_defines = " ".join("%s=%s" % item for item in $(1).items())
+BENCH_DEFINES = $(call bench_design,$(call bench_defines,d["bench"]["defines"]))
+BENCH_RTL_DEFINES = $(call bench_design,$(call bench_defines,(d["defines"] if "defines" in d else {})))
+BENCH_MACROS = $(BENCH_DEFINES) $(BENCH_RTL_DEFINES)
+
+# models of the description's SRAMs, so that the deep description brings its larger macro
+BENCH_MODELS = $(CELL_MODELS) $(patsubst %,$(KIT_VIEWS)/sg13g2_sram/verilog/%.v,\
+  $(call bench_design," ".join(d["macros"])) RM_IHPSG13_2P_core_behavioral_bm_bist_ideal)
+
 bench_plusargs = +test=$(firstword $(subst _seed, ,$(1))) $(addprefix +seed=,$(word 2,$(subst _seed, ,$(1))))
 
 # one run into its log, with the simulator's exit status beside it: log, sources, macros, parameters, plusargs
 bench_log_run = mkdir -p $(dir $(1)) && \
-  { $(call bench_run,$(BENCH_TOP),$(2),$(CELL_MODELS) $(SRAM_MODELS),$(3),$(4),$(5)) > $(1) 2>&1; \
+  { $(call bench_run,$(BENCH_TOP),$(2),$(BENCH_MODELS),$(3),$(4),$(5)) > $(1) 2>&1; \
     echo $$? > $(1:.log=.exit); }
 
 # the same at sign-off's period: log, macros, parameters, plusargs
-bench_depth_run = $(call bench_log_run,$(1),$(BENCH_SOURCES),$(2),$(3),$(4) +period_ns=$(BENCH_PERIOD))
+bench_depth_run = $(call bench_log_run,$(1),$(BENCH_SOURCES),$(BENCH_MACROS) $(2),$(3),$(4) +period_ns=$(BENCH_PERIOD))
 
 # one line per log; a run passes when the simulator exits 0 and the log has the bench's own BENCH PASS line and no
 # BENCH FAIL. Fails when any run failed: logs, name of the summary
@@ -70,12 +85,12 @@ bench-depths-case:
 	grep -q '^BENCH FAIL .*core 1 reserved only 4 read buffer entries with rd_ready low, depth 12' $(BENCH_CASE_LOG)
 	@echo "the bench fails on a block built at depth 4 while it expects 12"
 
-# every run of design.json at the clk_ck period of each speed grade, four side by side on one thread each. The runs
-# are named as above, and a target stops when a name does not give back its entry's plusargs.
+# every run of the description at the clk_ck period of each speed grade, four side by side on one thread each. The
+# runs are named as above, and a target stops when a name does not give back its entry's plusargs.
 BENCH_GRADES = 200 175
 BENCH_200_PERIOD = 5.0
 BENCH_175_PERIOD = 5.714
-BENCH_GRADE_RUNS = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+BENCH_GRADE_RUNS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
   print(" ".join(p.replace("+test=", "").replace(" +seed=", "_seed") for p in d["bench"]["plusargs"]))')
 bench_grade_out = $(BENCH_OUT)/period_$(BENCH_$(1)_PERIOD)
 bench_grade_logs = $(foreach run,$(BENCH_GRADE_RUNS),$(call bench_grade_out,$(1))/$(run).log)
@@ -83,7 +98,8 @@ bench_grade_logs = $(foreach run,$(BENCH_GRADE_RUNS),$(call bench_grade_out,$(1)
 define bench_grade_log
 $(call bench_grade_out,$(1))/$(2).log: FORCE
 	@echo "bench at $(BENCH_$(1)_PERIOD) ns: $(call bench_plusargs,$(2))"
-	@$$(call bench_log_run,$$@,$(BENCH_SOURCES),,,$(call bench_plusargs,$(2)) +period_ns=$(BENCH_$(1)_PERIOD))
+	@$$(call bench_log_run,$$@,$(BENCH_SOURCES),$$(BENCH_MACROS),,\
+	  $(call bench_plusargs,$(2)) +period_ns=$(BENCH_$(1)_PERIOD))
 endef
 $(foreach grade,$(BENCH_GRADES),$(foreach run,$(BENCH_GRADE_RUNS),$(eval $(call bench_grade_log,$(grade),$(run)))))
 
@@ -92,9 +108,9 @@ bench-$(1):
 	@rm -rf $(call bench_grade_out,$(1)) && mkdir -p $(call bench_grade_out,$(1))
 	@{ $(foreach run,$(BENCH_GRADE_RUNS),echo '$(strip $(call bench_plusargs,$(run)))';) } \
 	  > $(call bench_grade_out,$(1))/plusargs.txt
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	  | cmp -s - $(call bench_grade_out,$(1))/plusargs.txt \
-	  || { echo "bench-$(1): the run names do not give design.json's plusargs"; exit 1; }
+	  || { echo "bench-$(1): the run names do not give $(DESIGN_JSON)'s plusargs"; exit 1; }
 	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) -j $$(BENCH_JOBS) $(call bench_grade_logs,$(1))
 	@( $$(call bench_verdicts,$(call bench_grade_logs,$(1)),bench-$(1)) ) > $(call bench_grade_out,$(1))/verdicts.txt; \
 	  status=$$$$?; cat $(call bench_grade_out,$(1))/verdicts.txt; exit $$$$status
@@ -115,8 +131,8 @@ BENCH_INIT_12 = -e "s/POWER_UP_CYCLES = 16'd40001;/POWER_UP_CYCLES = 16'd35002;/
 bench-200-case-init:
 	@$(call bench_rtl_copy,$(BENCH_CASE_INIT))
 	@$(call bench_rtl_patch,$(BENCH_CASE_INIT),dmc_init.sv,$(BENCH_INIT_12),2)
-	@$(call bench_log_run,$(BENCH_CASE_INIT)/workload.log,$(call bench_case_sources,$(BENCH_CASE_INIT)),,,\
-	  +test=workload +period_ns=$(BENCH_200_PERIOD))
+	@$(call bench_log_run,$(BENCH_CASE_INIT)/workload.log,$(call bench_case_sources,$(BENCH_CASE_INIT)),\
+	  $(BENCH_MACROS),,+test=workload +period_ns=$(BENCH_200_PERIOD))
 	@! ( $(call bench_verdicts,$(BENCH_CASE_INIT)/workload.log,bench-200-case-init) ) \
 	  > $(BENCH_CASE_INIT)/verdict.txt
 	@grep '^FAIL ' $(BENCH_CASE_INIT)/verdict.txt
@@ -136,8 +152,8 @@ BENCH_RESET_12_ILLEGAL = register reset values break the device's rules at 5.000
 bench-200-case-reset:
 	@$(call bench_rtl_copy,$(BENCH_CASE_RESET))
 	@$(call bench_rtl_patch,$(BENCH_CASE_RESET),dmc_pkg.sv,$(BENCH_RESET_12),4)
-	@$(call bench_log_run,$(BENCH_CASE_RESET)/apb_reset.log,$(call bench_case_sources,$(BENCH_CASE_RESET)),,,\
-	  +test=apb_reset +keep_going +period_ns=$(BENCH_200_PERIOD))
+	@$(call bench_log_run,$(BENCH_CASE_RESET)/apb_reset.log,$(call bench_case_sources,$(BENCH_CASE_RESET)),\
+	  $(BENCH_MACROS),,+test=apb_reset +keep_going +period_ns=$(BENCH_200_PERIOD))
 	@! ( $(call bench_verdicts,$(BENCH_CASE_RESET)/apb_reset.log,bench-200-case-reset) ) \
 	  > $(BENCH_CASE_RESET)/verdict.txt
 	@grep '^FAIL ' $(BENCH_CASE_RESET)/verdict.txt
@@ -155,11 +171,11 @@ bench-200-case-reset:
 BENCH_CASE_RULES = $(BENCH_OUT)/case_rules
 bench-200-case-rules:
 	@rm -rf $(BENCH_CASE_RULES)
-	@$(call bench_log_run,$(BENCH_CASE_RULES)/rotation.log,$(BENCH_SOURCES),,,\
+	@$(call bench_log_run,$(BENCH_CASE_RULES)/rotation.log,$(BENCH_SOURCES),$(BENCH_MACROS),,\
 	  +test=rotation +t_ras=8 +t_rc=11 +t_faw=9 +t_rfc=35 +keep_going +period_ns=$(BENCH_200_PERIOD))
-	@$(call bench_log_run,$(BENCH_CASE_RULES)/rotation_3.0.log,$(BENCH_SOURCES),,,\
+	@$(call bench_log_run,$(BENCH_CASE_RULES)/rotation_3.0.log,$(BENCH_SOURCES),$(BENCH_MACROS),,\
 	  +test=rotation +t_rcd=3 +t_rp=3 +t_rrd=2 +t_wr=3 +t_wtr=2 +t_rtp=2 +keep_going +period_ns=3.0)
-	@$(call bench_log_run,$(BENCH_CASE_RULES)/workload.log,$(BENCH_SOURCES),,,\
+	@$(call bench_log_run,$(BENCH_CASE_RULES)/workload.log,$(BENCH_SOURCES),$(BENCH_MACROS),,\
 	  +test=workload +t_refi=1560 +keep_going +period_ns=10.0)
 	@for log in rotation rotation_3.0 workload; do \
 	  ! ( $(call bench_verdicts,$(BENCH_CASE_RULES)/$$log.log,bench-200-case-rules) ) || exit 1; \
@@ -188,10 +204,169 @@ bench-200-case-clock:
 	@for file in $(BENCH_TB_FILES); do sed '/^`timescale/d' $$file > $(BENCH_CASE_CLOCK)/$$file; \
 	  if cmp -s $$file $(BENCH_CASE_CLOCK)/$$file; then echo "$$file has no timescale to remove"; exit 1; fi; done
 	@$(call bench_log_run,$(BENCH_CASE_CLOCK)/workload.log,\
-	  $(BENCH_RTL_FILES) $(addprefix $(BENCH_CASE_CLOCK)/,$(BENCH_TB_FILES)),,,\
+	  $(BENCH_RTL_FILES) $(addprefix $(BENCH_CASE_CLOCK)/,$(BENCH_TB_FILES)),$(BENCH_MACROS),,\
 	  +test=workload +period_ns=$(BENCH_200_PERIOD))
 	@! ( $(call bench_verdicts,$(BENCH_CASE_CLOCK)/workload.log,bench-200-case-clock) ) \
 	  > $(BENCH_CASE_CLOCK)/verdict.txt
 	@grep '^FAIL ' $(BENCH_CASE_CLOCK)/verdict.txt
 	grep -q '^BENCH FAIL .*clk_ck runs at [0-9.]* ns, +period_ns gives 5.0000 ns' $(BENCH_CASE_CLOCK)/workload.log
 	@echo "the bench fails where the simulator does not run its clocks at their periods"
+
+# a case below judges its one log and stops unless the bench failed on it: log, name of the verdict
+bench_case_verdict = ! ( $(call bench_verdicts,$(1),$(2)) ) > $(1:.log=_verdict.txt) && \
+  grep '^FAIL ' $(1:.log=_verdict.txt)
+
+# release 3.0's reset value of T_REFI, 1,365: once in the RTL, where the readback at power-up finds it, and once in
+# the bench's package, where the worked example and the legality of the expected values find it
+BENCH_CASE_REFI_PATCH = tests/cases/refresh_reset_3.0.patch
+BENCH_CASE_REFI = $(BENCH_OUT)/case_reset_3.0
+bench-case-reset:
+	@rm -rf $(BENCH_CASE_REFI)
+	@$(call bench_rtl_copy,$(BENCH_CASE_REFI)/rtl_3.0)
+	patch -s -p1 -d $(BENCH_CASE_REFI)/rtl_3.0 < $(BENCH_CASE_REFI_PATCH)
+	@$(call bench_log_run,$(BENCH_CASE_REFI)/rtl_3.0.log,$(call bench_case_sources,$(BENCH_CASE_REFI)/rtl_3.0),\
+	  $(BENCH_MACROS),,+test=workload +period_ns=$(BENCH_200_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_REFI)/rtl_3.0.log,bench-case-reset)
+	grep -q '^BENCH FAIL .*register 0x018 reads 0x0555....' $(BENCH_CASE_REFI)/rtl_3.0.log
+	grep -q "^BENCH FAIL .*register reset values break the device's rules at 5.000 ns: T_REFI 1365 above 780 (tREFI 3.9 us above 85 C)" \
+	  $(BENCH_CASE_REFI)/rtl_3.0.log
+	@mkdir -p $(BENCH_CASE_REFI)/bench_3.0/tb && cp $(BENCH_TB_FILES) $(BENCH_CASE_REFI)/bench_3.0/tb/
+	@sed -i 's/^    c\.t_refi = 682;$$/    c.t_refi = 1365;/' $(BENCH_CASE_REFI)/bench_3.0/tb/dmc_tb_pkg.sv
+	@grep -q '^    c\.t_refi = 1365;$$' $(BENCH_CASE_REFI)/bench_3.0/tb/dmc_tb_pkg.sv \
+	  || { echo "the bench's package no longer sets the reset value of T_REFI"; exit 1; }
+	@$(call bench_log_run,$(BENCH_CASE_REFI)/bench_3.0.log,\
+	  $(BENCH_RTL_FILES) $(addprefix $(BENCH_CASE_REFI)/bench_3.0/,$(BENCH_TB_FILES)),$(BENCH_MACROS),,\
+	  +test=workload +period_ns=$(BENCH_200_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_REFI)/bench_3.0.log,bench-case-reset)
+	grep -q '^BENCH FAIL .*bound formula gives 2022, 1193, 23839 and 4074 at the reset values, the worked example 4074, 2019, 59236 and 4074' \
+	  $(BENCH_CASE_REFI)/bench_3.0.log
+	grep -q "^BENCH FAIL .*the expected reset values break the device's rules above 85 C: T_REFI 1365 above 682 (tREFI 3.9 us above 85 C) at 5.714 ns, T_REFI 1365 above 780 (tREFI 3.9 us above 85 C) at 5.0 ns" \
+	  $(BENCH_CASE_REFI)/bench_3.0.log
+	@echo "the bench fails on release 3.0's reset value of T_REFI in the RTL and in its own package"
+
+# the refresh count taken as T_REFI + T_REFI / 32, 3.1% slow, in workload, where the 8 intervals of postponement
+# that the device allows hide it for the whole run
+BENCH_CASE_REFRESH = $(BENCH_OUT)/case_refresh
+bench-case-refresh:
+	@$(call bench_rtl_copy,$(BENCH_CASE_REFRESH))
+	patch -s -p1 -d $(BENCH_CASE_REFRESH) < tests/cases/refresh_slow.patch
+	@$(call bench_log_run,$(BENCH_CASE_REFRESH)/workload.log,$(call bench_case_sources,$(BENCH_CASE_REFRESH)),\
+	  $(BENCH_MACROS),,+test=workload +keep_going +period_ns=$(BENCH_200_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_REFRESH)/workload.log,bench-case-refresh)
+	grep -q '^BENCH FAIL .*ddr2 .*refresh pace: REFRESH [0-9]* of T_REFI 1560 from cycle [0-9]* not given within 143 cycles of its due time' \
+	  $(BENCH_CASE_REFRESH)/workload.log
+	! grep -q 'refresh postponed' $(BENCH_CASE_REFRESH)/workload.log
+	@echo "the bench fails on a refresh pace 3.1% slower than T_REFI"
+
+# limits with the PHY's latency one cycle short of filling the places of reads in flight
+BENCH_CASE_FLIGHT = $(BENCH_OUT)/case_flight
+bench-case-flight:
+	@rm -rf $(BENCH_CASE_FLIGHT)
+	@$(call bench_log_run,$(BENCH_CASE_FLIGHT)/limits.log,$(BENCH_SOURCES),$(BENCH_MACROS),,\
+	  +test=limits +flight_latency=12 +period_ns=$(BENCH_200_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_FLIGHT)/limits.log,bench-case-flight)
+	grep -q '^BENCH FAIL .*only places 00000000 of the 8 reads in flight were written as they completed' \
+	  $(BENCH_CASE_FLIGHT)/limits.log
+	@echo "the bench fails where the places of reads in flight never fill"
+
+# bad input: the depth-32 block, built without design defines, under the deep description's bench defines, in
+# limits with +keep_going
+BENCH_DEEP_JSON = design_deep.json
+BENCH_CASE_QUEUE = $(BENCH_OUT)/queue_depth_case
+BENCH_CASE_QUEUE_LOG = $(BENCH_CASE_QUEUE)/limits_32_as_64.log
+bench-queue-depth-case:
+	@rm -rf $(BENCH_CASE_QUEUE)
+	@$(call bench_log_run,$(BENCH_CASE_QUEUE_LOG),$(BENCH_SOURCES),\
+	  $(call bench_json,$(BENCH_DEEP_JSON),$(call bench_defines,d["bench"]["defines"])),,\
+	  +test=limits +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_QUEUE_LOG),bench-queue-depth-case)
+	grep -q '^BENCH FAIL .*STATUS gives queue depth 32, the bench expects 64' $(BENCH_CASE_QUEUE_LOG)
+	@echo "the bench fails on a block built at queue depth 32 while it expects 64"
+
+# workload from two-state random starts of the block, each seed on one thread. Every run must end in BENCH PASS,
+# and an RTL assertion may fail only before reset has acted in every domain, within BENCH_TWO_STATE_CYCLES of
+# clk_ck (the reset takes two edges to leave dmc_clocks and one divided edge more to reach clk_h and clk_q); the
+# list of those that did is assertions.txt: source line, time in ps, instance, seed
+BENCH_TWO_STATE = $(BENCH_OUT)/two_state
+BENCH_TWO_STATE_SEEDS = 1 2 3 4 5 6 7 8
+BENCH_TWO_STATE_CYCLES = 8
+bench_ps = $(shell python3 -c 'print(round($(1) * $(BENCH_200_PERIOD) * 1000))')
+bench_two_state_logs = $(foreach seed,$(BENCH_TWO_STATE_SEEDS),$(BENCH_TWO_STATE)/workload_$(seed).log)
+
+$(BENCH_TWO_STATE)/workload_%.log: FORCE
+	$(if $(bench_two_state_run),,$(error the simulator's two-state run, bench_two_state_run, is not in tools/))
+	$(if $(sim_assertion_failures),,$(error the simulator's failed assertions, sim_assertion_failures, are not in tools/))
+	@mkdir -p $(@D)
+	@{ $(call bench_two_state_run,$*,$(DESIGN),$(BENCH_TOP),$(BENCH_SOURCES),$(BENCH_MODELS),$(BENCH_MACROS),,\
+	  +test=workload +period_ns=$(BENCH_200_PERIOD)) > $@ 2>&1; echo $$? > $(@:.log=.exit); }
+
+# runs, limit in ps, list
+bench_two_state_judge = limit=$(strip $(2)); failed=0; : > $(3); for log in $(1); do \
+  seed=$$(basename $$log .log); seed=$${seed\#workload_}; \
+  grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+    || { echo "seed $$seed: no BENCH PASS"; failed=1; }; \
+  [ "$$($(call sim_error_count,$$log))" = "$$($(call sim_assertion_failures,$$log) | wc -l)" ] \
+    || { echo "seed $$seed: errors other than failed assertions"; failed=1; }; \
+  $(call sim_assertion_failures,$$log) | sed "s/$$/ $$seed/" >> $(3); done; \
+  late=$$(awk -v limit=$$limit '$$2 >= limit' $(3)); \
+  [ -z "$$late" ] || { echo "RTL assertions that failed after reset had acted:"; echo "$$late"; failed=1; }; \
+  echo "$$(wc -l < $(3)) failures of $$(cut -d' ' -f1 $(3) | sort -u | wc -l) RTL assertions in \
+$$(cut -d' ' -f3 $(3) | sort -u | wc -l) instances, the last at $$(sort -k2n $(3) | tail -1 | cut -d' ' -f2) ps"; \
+  [ $$failed = 0 ]
+
+bench-two-state:
+	@rm -rf $(BENCH_TWO_STATE)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_JOBS) $(bench_two_state_logs)
+	@$(call bench_two_state_judge,$(bench_two_state_logs),$(call bench_ps,$(BENCH_TWO_STATE_CYCLES)),\
+	  $(BENCH_TWO_STATE)/assertions.txt)
+	@cut -d' ' -f1 $(BENCH_TWO_STATE)/assertions.txt | sort | uniq -c
+
+# the same runs judged with a limit of two cycles, before the reset has reached clk_h and clk_q, where the
+# assertions of the divided domains still fail
+bench-two-state-case: bench-two-state
+	@! ( $(call bench_two_state_judge,$(bench_two_state_logs),$(call bench_ps,2),$(BENCH_TWO_STATE)/case.txt) ) \
+	  > $(BENCH_TWO_STATE)/case_verdict.txt
+	grep -q '^RTL assertions that failed after reset had acted:' $(BENCH_TWO_STATE)/case_verdict.txt
+	@echo "the two-state judge fails on assertions past its limit"
+
+# The bench on the routed netlist at 5.714 ns, which sign-off's gate simulation at 5.0 ns leaves out: apb_reset puts
+# the reset values in operation after a COMMIT cut short by presetn, and workload runs the grade's values. The
+# netlist starts from two-state random values, seeds 1 and 2, since registers without a reset would keep X from a
+# four-state start, as sign-off's gate simulation starts too.
+BENCH_GATE_RUNS = apb_reset_seed1 apb_reset_seed2 workload_seed1 workload_seed2
+BENCH_GATE = $(BENCH_OUT)/gate_175
+bench_gate_logs = $(foreach run,$(BENCH_GATE_RUNS),$(BENCH_GATE)/$(run).log)
+
+# one netlist run at 5.714 ns: log, netlist, run
+bench_gate_run = mkdir -p $(dir $(1)) && \
+  { $(call bench_two_state_run,$(lastword $(subst _seed, ,$(3))),$(DESIGN),$(BENCH_TOP),$(2) $(BENCH_TB_FILES),\
+  $(BENCH_MODELS),$(BENCH_DEFINES),,+test=$(firstword $(subst _seed, ,$(3))) +period_ns=$(BENCH_175_PERIOD)) \
+  > $(1) 2>&1; echo $$? > $(1:.log=.exit); }
+
+# the netlist is made by gatesim-175 alone, so that the make of the logs cannot start the flow again
+$(BENCH_GATE)/%.log: FORCE
+	$(if $(bench_two_state_run),,$(error the simulator's two-state run, bench_two_state_run, is not in tools/))
+	@echo "bench on $(BUILD)/final.v at $(BENCH_175_PERIOD) ns: $*"
+	@$(call bench_gate_run,$@,$(BUILD)/final.v,$*)
+
+gatesim-175: $(BUILD)/final.v
+	@rm -rf $(BENCH_GATE) && mkdir -p $(BENCH_GATE)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_JOBS) $(bench_gate_logs)
+	@( $(call bench_verdicts,$(bench_gate_logs),gatesim-175) ) > $(BENCH_GATE)/verdicts.txt; status=$$?; \
+	  cat $(BENCH_GATE)/verdicts.txt; grep -h '^reset values in operation' $(BENCH_GATE)/apb_reset_*.log; exit $$status
+
+# Bad input: a netlist of release 3.0's reset value of T_REFI, synthesized from a patched copy of the RTL, since the
+# released netlist is no longer built. Its reports stay in the case's folder.
+BENCH_GATE_CASE = $(BENCH_OUT)/gate_175_case
+BENCH_SYNTH_THREADS = 4
+gatesim-175-case:
+	@$(call bench_rtl_copy,$(BENCH_GATE_CASE))
+	patch -s -p1 -d $(BENCH_GATE_CASE) < $(BENCH_CASE_REFI_PATCH)
+	RTL_FILES="$(addprefix $(BENCH_GATE_CASE)/,$(BENCH_RTL_FILES))" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) \
+	  OUTPUT=$(BENCH_GATE_CASE)/synth.v STAGES=$(BENCH_GATE_CASE)/synth_stages REPORTS=$(BENCH_GATE_CASE)/reports \
+	  THREADS=$(BENCH_SYNTH_THREADS) $(synth_command) > $(BENCH_GATE_CASE)/synth.log 2>&1 \
+	  || { tail -30 $(BENCH_GATE_CASE)/synth.log; exit 1; }
+	@$(call bench_gate_run,$(BENCH_GATE_CASE)/apb_reset.log,$(BENCH_GATE_CASE)/synth.v,apb_reset_seed1)
+	@$(call bench_case_verdict,$(BENCH_GATE_CASE)/apb_reset.log,gatesim-175-case)
+	grep -q '^BENCH FAIL .*register 0x018 reads 0x0555....' $(BENCH_GATE_CASE)/apb_reset.log
+	@echo "the bench fails on a netlist whose T_REFI resets to 1,365"
