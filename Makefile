@@ -190,24 +190,28 @@ check-flow: $(BUILD)/detail_place.odb
 	INPUT_DB=$< $(pnr_command) checks/flow_check.tcl > $(LOGS)/check_flow.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|flow check)' $(LOGS)/check_flow.log; exit $$status
 
+# both builds keep release 2.1's pins, which are release 1.2's
+FLOORPLAN_CHECK = RELEASE_ORDER=$(RELEASE_ORDER) $(pnr_command) checks/floorplan_check.tcl
+
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb
-	CHECK_STAGE=start INPUT_DB=$(BUILD)/floorplan.odb $(pnr_command) checks/floorplan_check.tcl \
+	CHECK_STAGE=start INPUT_DB=$(BUILD)/floorplan.odb $(FLOORPLAN_CHECK) \
 	  > $(LOGS)/check_floorplan_start.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|note|floorplan check)' $(LOGS)/check_floorplan_start.log; [ $$status -eq 0 ] || exit 1
-	CHECK_STAGE=placed INPUT_DB=$(BUILD)/detail_place.odb $(pnr_command) checks/floorplan_check.tcl \
+	CHECK_STAGE=placed INPUT_DB=$(BUILD)/detail_place.odb $(FLOORPLAN_CHECK) \
 	  > $(LOGS)/check_floorplan_placed.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|note|floorplan check| {5})' $(LOGS)/check_floorplan_placed.log; exit $$status
 
 # each check must fail on its bad input in tests/cases
 check-cases: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb
 	! CASE=tests/cases/floorplan_check_bad.tcl CHECK_STAGE=start INPUT_DB=$(BUILD)/floorplan.odb \
-	  $(pnr_command) checks/floorplan_check.tcl > $(LOGS)/case_floorplan_start.log 2>&1
+	  $(FLOORPLAN_CHECK) > $(LOGS)/case_floorplan_start.log 2>&1
 	grep -q '^FAIL utilization' $(LOGS)/case_floorplan_start.log
+	grep -q '^FAIL release_pins .*dfi_wrdata\[0\] south Metal4 100.320' $(LOGS)/case_floorplan_start.log
 	grep -q '^FAIL sram_orientation' $(LOGS)/case_floorplan_start.log
 	grep -q '^FAIL guards' $(LOGS)/case_floorplan_start.log
 	grep -q '^FAIL dfi_row' $(LOGS)/case_floorplan_start.log
 	! CASE=tests/cases/floorplan_check_bad.tcl CHECK_STAGE=placed INPUT_DB=$(BUILD)/detail_place.odb \
-	  $(pnr_command) checks/floorplan_check.tcl > $(LOGS)/case_floorplan_placed.log 2>&1
+	  $(FLOORPLAN_CHECK) > $(LOGS)/case_floorplan_placed.log 2>&1
 	grep -q '^FAIL sram_keep_outs' $(LOGS)/case_floorplan_placed.log
 	grep -q '^FAIL scan_chains' $(LOGS)/case_floorplan_placed.log
 	! CASE=tests/cases/flow_check_bad.tcl SDC_FILES="$(SDC_FILES) tests/cases/flow_check_bad.sdc" \

@@ -86,6 +86,51 @@ verdict core_order [expr {$means eq [lsort -real $means]}] "mean x of core0 to c
 set offset [expr {abs([um $clock_x] - [um [$die xMax]] / 2.0)}]
 verdict clock_pin [expr {$offset <= 0.05 * [um [$die dx]]}] [format "clk_ck %.0f um from the south centre" $offset]
 
+# every signal pin at its place in the release order view, by name, edge, layer and centre
+proc edge_of {box die} {
+  expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" :
+    [$box xMax] == [$die xMax] ? "east" : [$box xMin] == [$die xMin] ? "west" : "inside"}
+}
+set reference [expr {[info exists ::env(RELEASE_ORDER)] ? $::env(RELEASE_ORDER) : ""}]
+if {$reference eq "" || ![file readable $reference]} {
+  verdict release_pins 0 "no release pin order view '$reference' to compare with"
+} else {
+  set kept [dict create]
+  set in [open $reference]
+  while {[gets $in line] >= 0} {
+    if {[string match #* $line] || [string match "pin *" $line] || [string trim $line] eq ""} continue
+    lassign [regexp -all -inline {\S+} $line] name edge layer x y
+    dict set kept $name [format "%s %s %.3f %.3f" $edge $layer $x $y]
+  }
+  close $in
+  set placed [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set boxes [concat {*}[lmap pin [$bterm getBPins] { $pin getBoxes }]]
+    if {[llength $boxes] != 1} {
+      dict set placed [$bterm getName] "[llength $boxes] shapes"
+      continue
+    }
+    set box [lindex $boxes 0]
+    dict set placed [$bterm getName] [format "%s %s %.3f %.3f" [edge_of $box $die] [[$box getTechLayer] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set moved {}
+  set missing {}
+  dict for {name place} $kept {
+    if {![dict exists $placed $name]} {
+      lappend missing $name
+    } elseif {[dict get $placed $name] ne $place} {
+      lappend moved "$name [dict get $placed $name] against $place"
+    }
+  }
+  set added [lmap name [dict keys $placed] { expr {[dict exists $kept $name] ? [continue] : $name} }]
+  verdict release_pins [expr {[dict size $kept] && ![llength $moved] && ![llength $missing] && ![llength $added]}] \
+    "[expr {[dict size $kept] - [llength $moved] - [llength $missing]}] of [dict size $kept] pins of\
+    [file tail $reference] at the same edge, layer and place, [llength $moved] moved, [llength $missing] missing,\
+    [llength $added] new [join [lrange [concat $moved $missing $added] 0 2] {; }]"
+}
+
 # SRAM columns, orientation and spacing
 set srams [lsort -integer -index 1 [lmap inst [$block getInsts] {
   if {![$inst isBlock]} continue

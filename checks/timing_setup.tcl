@@ -1,5 +1,4 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set corner $::env(CORNER)
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -18,7 +17,9 @@ if {[info exists ::env(SETTINGS_CASE)] && $::env(SETTINGS_CASE) ne ""} {
 
 # one corner in this session
 read_liberty $cell_views/$cell_view.lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_view.lib
+}
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 

@@ -1,10 +1,11 @@
 source flow/settings.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set prefix $::env(OUTPUT_PREFIX)
 
 read_liberty $cell_views/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
 
 # the layout's database, or its DEF where the timer cannot read the database
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
@@ -12,7 +13,9 @@ if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
 } else {
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_sram/lef/$sram.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
   read_def $::env(DEF)
 }
 read_spef $::env(SPEF)

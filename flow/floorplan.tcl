@@ -53,7 +53,7 @@ make_tracks TopMetal2
 # SRAM roles from instance names
 set srams [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram} {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   set role write
@@ -90,11 +90,23 @@ foreach inst [$block getInsts] {
 # From the south each column holds two write-data pairs and one descriptor SRAM. The lower SRAM of a pair is
 # flipped so that the pair's pins face each other across the channel, and the descriptor SRAM faces north.
 if {[dict size $srams] != 10} {
-  error "expected 10 SRAMs of $sram, found [dict size $srams]"
+  error "expected 10 SRAMs of $sram_masters, found [dict size $srams]"
 }
-set sram_cell [[ord::get_db] findMaster $sram]
-set sram_width [ord::dbu_to_microns [$sram_cell getWidth]]
-set sram_height [ord::dbu_to_microns [$sram_cell getHeight]]
+dict for {key inst} $srams {
+  set expected [expr {[lindex $key 0] eq "descriptor" ? $descriptor_sram : $sram}]
+  if {[[$inst getMaster] getName] ne $expected} {
+    error "SRAM [$inst getName] reads as $key but is a [[$inst getMaster] getName], not a $expected"
+  }
+}
+
+# The descriptor SRAM may be taller and narrower than the write-data SRAMs. It tops each column, flush with the
+# column's outer core edge.
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [master_size $sram] sram_width sram_height
+lassign [master_size $descriptor_sram] descriptor_width descriptor_height
 set channel $sram_channel
 set back_gap $sram_back_gap
 set column_offsets [list 0.0 \
@@ -102,31 +114,68 @@ set column_offsets [list 0.0 \
   [expr {2 * $sram_height + $channel + $back_gap}] \
   [expr {3 * $sram_height + 2 * $channel + $back_gap}] \
   [expr {4 * $sram_height + 2 * $channel + 2 * $back_gap}]]
-set column_top [expr {$core_bottom + 5 * $sram_height + 2 * $channel + 2 * $back_gap}]
+set column_top [expr {$core_bottom + 4 * $sram_height + $descriptor_height + 2 * $channel + 2 * $back_gap}]
 set columns [dict create \
-  west [list $core_left {{write 0 low} {write 0 high} {write 1 low} {write 1 high} {descriptor low}}] \
-  east [list [expr {$core_right - $sram_width}] {{write 3 low} {write 3 high} {write 2 low} {write 2 high} {descriptor high}}]]
+  west [list $core_left $core_left {{write 0 low} {write 0 high} {write 1 low} {write 1 high} {descriptor low}}] \
+  east [list [expr {$core_right - $sram_width}] [expr {$core_right - $descriptor_width}] \
+    {{write 3 low} {write 3 high} {write 2 low} {write 2 high} {descriptor high}}]]
 
 set band_height [expr {$core_top - $column_top}]
-set centre_width [expr {$core_width - 2 * $sram_width}]
+set centre_width [expr {$core_width - 2 * max($sram_width, $descriptor_width)}]
 if {$band_height < $band_min || $centre_width < $centre_min} {
   error [format "core of %.2f x %.2f um leaves %.0f um above the SRAM columns and %.0f um between them" \
     $core_width $core_height $band_height $centre_width]
 }
 
 foreach side {west east} {
-  lassign [dict get $columns $side] x keys
+  lassign [dict get $columns $side] write_x descriptor_x keys
   foreach key $keys offset $column_offsets orientation {MX R0 MX R0 MX} {
     if {![dict exists $srams $key]} {
       error "no SRAM instance reads as $key; found: [lmap inst [dict values $srams] {$inst getName}]"
     }
+    set x [expr {[lindex $key 0] eq "descriptor" ? $descriptor_x : $write_x}]
     place_macro -macro_name [[dict get $srams $key] getName] -exact \
       -location [list $x [expr {$core_bottom + $offset}]] -orientation $orientation
   }
 }
 
 # rows and keep-outs
-cut_rows -halo_width_x 4.8 -halo_width_y $row_height
+set halo_x 4.8
+cut_rows -halo_width_x $halo_x -halo_width_y $row_height
+
+# Rows beside a descriptor SRAM narrower than the column are cut back to the column's inner edge, as beside the
+# write-data SRAMs. Left in place, their rails ran under a TopMetal1 stripe that the SRAM grid's Metal5 stripes also
+# reach, and the two via stacks overlapped at the router's check.
+if {$descriptor_width < $sram_width} {
+  set dbu [$block getDbUnitsPerMicron]
+  set site_step [expr {round($site_width * $dbu)}]
+  set strip_bottom [expr {round(($core_bottom + [lindex $column_offsets end] - $row_height) * $dbu)}]
+  set strip_top [expr {round(($column_top + $row_height) * $dbu)}]
+  set west_limit [expr {round(($core_left + $sram_width + $halo_x) * $dbu)}]
+  set east_limit [expr {round(($core_right - $sram_width - $halo_x) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top} continue
+    set left [$box xMin]
+    set right [$box xMax]
+    if {$left < $west_limit} {
+      set left [expr {($west_limit + $site_step - 1) / $site_step * $site_step}]
+    }
+    if {$right > $east_limit} {
+      set right [expr {$east_limit / $site_step * $site_step}]
+    }
+    if {$left == [$box xMin] && $right == [$box xMax]} continue
+    set name [$row getName]
+    set site_master [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    if {$right > $left} {
+      odb::dbRow_create $block $name $site_master $left $origin_y $orient HORIZONTAL \
+        [expr {($right - $left) / $site_step}] $site_step
+    }
+  }
+}
 
 foreach side {west east} {
   set left [lindex [dict get $columns $side] 0]
@@ -208,8 +257,12 @@ set ports [concat dfi_cke dfi_odt dfi_dram_clk_disable dfi_init_start dfi_init_c
 place_edge_pins $ports south Metal4 [expr {$middle + 2 * $dfi_pitch}] $dfi_pitch
 
 # west and east edges, beside the north band
+# A layout whose columns differ from release 2.1's sets side_pin_centre to keep both groups at that release's places.
 set side_pitch 2.52
 set band_middle [expr {($column_top + $core_top) / 2.0}]
+if {[info exists side_pin_centre]} {
+  set band_middle $side_pin_centre
+}
 set ports [concat presetn pclk apb_psel apb_penable apb_pwrite [bits apb_paddr 12] [bits apb_pwdata 32] \
   [bits apb_prdata 32] apb_pready apb_pslverr]
 place_edge_pins $ports west Metal3 [expr {$band_middle - ([llength $ports] - 1) * $side_pitch / 2.0}] $side_pitch

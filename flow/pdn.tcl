@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # SRAM grid
 # The short VDD! pins reach 47 um into the SRAM from its pin edge and VDDARRAY! covers the rest, so Metal5 pairs
 # every 20 um put at least two stripes of each net across both, in either orientation.
-define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary -starts_with POWER
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

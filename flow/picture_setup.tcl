@@ -1,7 +1,10 @@
+source flow/settings.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach master $sram_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
@@ -16,7 +19,7 @@ proc label_srams {color size} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
       add_label -position [centre [$inst getBBox]] -anchor center -color $color -size $size \
-        [regsub {^u_(.*)\.u_macro$} [$inst getName] {\1}]
+        [regsub {^u_([^.]*)(\.g_[^.]*)?\.u_macro$} [$inst getName] {\1}]
     }
   }
 }

@@ -88,27 +88,34 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 10} {
   error "found [llength $srams] SRAMs where the floorplan has 10"
 }
-set stacks [dict create]
+# A column is the SRAMs flush with one core edge, and spans the widest of them, since the descriptor SRAM may be
+# narrower than the write-data SRAMs below it.
+set stacks [dict create west {} east {}]
+set spans [dict create west {} east {}]
 foreach inst $srams {
   set box [box_of [$inst getBBox]]
-  dict lappend stacks [list [lindex $box 0] [lindex $box 2]] [list [lindex $box 1] [lindex $box 3] [$inst getName]]
-}
-if {[dict size $stacks] != 2} {
-  error "the 10 SRAMs stand in [dict size $stacks] columns, not 2"
-}
-set sides [lsort -integer -index 0 [lmap {span stack} $stacks {
-  if {[llength $stack] != 5} {
-    error "the SRAM column at x [um [lindex $span 0]] to [um [lindex $span 1]] um holds [llength $stack] SRAMs, not 5"
+  if {[lindex $box 0] == [$core xMin]} {
+    set side west
+  } elseif {[lindex $box 2] == [$core xMax]} {
+    set side east
+  } else {
+    error "SRAM [$inst getName] at x [um [lindex $box 0]] to [um [lindex $box 2]] um is flush with neither core edge\
+      at [um [$core xMin]] and [um [$core xMax]] um"
   }
-  list {*}$span [lsort -integer -index 0 $stack]
-}]]
-lassign $sides west east
-lassign $west west_left west_right west_stack
-lassign $east east_left east_right east_stack
-if {$west_left != [$core xMin] || $east_right != [$core xMax]} {
-  error "the SRAM columns at x [um $west_left] and [um $east_right] um are not flush with the core edges\
-    at [um [$core xMin]] and [um [$core xMax]] um"
+  dict lappend stacks $side [list [lindex $box 1] [lindex $box 3] [$inst getName]]
+  dict lappend spans $side [lindex $box 0] [lindex $box 2]
 }
+dict for {side stack} $stacks {
+  if {[llength $stack] != 5} {
+    error "the $side SRAM column holds [llength $stack] SRAMs, not 5"
+  }
+}
+set west_left [$core xMin]
+set west_right [tcl::mathfunc::max {*}[dict get $spans west]]
+set east_left [tcl::mathfunc::min {*}[dict get $spans east]]
+set east_right [$core xMax]
+set west_stack [lsort -integer -index 0 [dict get $stacks west]]
+set east_stack [lsort -integer -index 0 [dict get $stacks east]]
 if {[lmap item $west_stack {lrange $item 0 1}] ne [lmap item $east_stack {lrange $item 0 1}]} {
   error "the west and east SRAM columns do not stand level"
 }

@@ -44,8 +44,9 @@ foreach pin [loads_behind_buffers [get_nets scan_mode]] {
 }
 set scan_mode_nets [lmap net $scan_mode_nets { get_full_name $net }]
 
+# The tie cells of a scan flip-flop's inputs take its name with a number appended, so only flip-flops are matched.
 proc reset_net {register} {
-  set cell [get_cells -hierarchical "$register\$*"]
+  set cell [get_cells -hierarchical "$register\$*" -filter "ref_name =~ sg13g2_*df*"]
   if {[llength $cell] != 1} {
     error "expected one source register $register of a reset, found [llength $cell]"
   }
@@ -81,7 +82,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 }
 
 # path classes of the clk_ck family and its ports, each as report_checks arguments
-set srams [get_cells -hierarchical -filter "ref_name == $sram"]
+set srams [concat {*}[lmap master $sram_masters { get_cells -hierarchical -filter "ref_name == $master" }]]
 set classes [list \
   scheduler_loop [list -from [get_cells -hierarchical {g_bank[*].u_bank_machine.* u_scheduler.*}] \
     -to [get_cells -hierarchical {u_scheduler.dfi_cs_n* u_scheduler.dfi_ras_n* u_scheduler.dfi_cas_n* u_scheduler.dfi_we_n*

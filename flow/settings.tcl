@@ -3,6 +3,12 @@
 # from the kit's own (0.1.4), so the flow reads that copy too.
 set cell_views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
+# SRAM masters
+# At a queue depth of 64 the two descriptor SRAMs are 512x32 and the eight write-data SRAMs stay 256x32.
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set descriptor_sram [expr {$::env(QUEUE_DEPTH) == 64 ? "RM_IHPSG13_2P_512x32_c2_bm_bist" : $sram}]
+set sram_masters [lsort -unique [list $sram $descriptor_sram]]
+
 # routing
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5

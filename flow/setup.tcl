@@ -1,6 +1,5 @@
 set design $::env(DESIGN)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 
 source flow/settings.tcl
 source tools/hooks.tcl
@@ -11,7 +10,9 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast"} {
   set corner fast_1p32V_m40C
 }
 read_liberty $cell_views/sg13g2_stdcell_$corner.lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_[string map {m40C m55C} $corner].lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $corner].lib
+}
 
 # previous stage, or layout views and the netlist
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
@@ -19,7 +20,9 @@ if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
 } else {
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_sram/lef/$sram.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
   read_verilog $::env(NETLIST)
   link_design $design
 }

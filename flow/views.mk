@@ -123,11 +123,13 @@ check-liberty-case:
 .PHONY: check-abstract check-abstract-case
 ABSTRACT_CHECK = $(CHECKS)/abstract
 
-# the pins, pin order and outline stay those of release 1.2, which the top-level team has placed. A variant keeps
-# their names, directions, layers, edges and order at positions of its own.
+# the pins, pin order and outline stay those of release 1.2, which the top-level team has placed, in the default
+# build and the deep derivative alike. PIN_POSITIONS=own holds a layout with pin places of its own to their names,
+# directions, layers, edges and order alone.
 RELEASE_PINS = checks/release_1.2/$(DESIGN).pin_shapes
 RELEASE_ORDER = checks/release_1.2/$(DESIGN).pins
-PIN_POSITIONS = $(if $(VARIANT),own,release)
+PIN_POSITIONS ?= release
+OWN_POSITIONS = $(filter own,$(PIN_POSITIONS))
 
 # lef, report, pin order view
 abstract_check = python3 checks/abstract_check.py --lef $(1) --gds $(VIEWS)/$(DESIGN).gds \
@@ -139,8 +141,8 @@ check-abstract:
 	@mkdir -p $(ABSTRACT_CHECK)
 	@$(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/check.txt)
 
-# a pin of the pin order moved by 0.84 um, or two pins swapped where positions are the variant's own
-ORDER_CASE = $(if $(VARIANT),NR == 3 { first = $$0; next } NR == 4 { print; print first; next } { print },\
+# a pin of the pin order moved by 0.84 um, or two pins swapped where positions are the layout's own
+ORDER_CASE = $(if $(OWN_POSITIONS),NR == 3 { first = $$0; next } NR == 4 { print; print first; next } { print },\
   NR == 3 { $$5 = $$5 + 0.84 } { print })
 
 check-abstract-case:
@@ -151,7 +153,7 @@ check-abstract-case:
 	grep -q '^FAIL pin_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
 	grep -q '^FAIL layout_shapes' $(ABSTRACT_CHECK)/case/moved_pin.txt
 	grep -q '^FAIL labels' $(ABSTRACT_CHECK)/case/moved_pin.txt
-	$(if $(VARIANT),,grep -q '^FAIL release_pins' $(ABSTRACT_CHECK)/case/moved_pin.txt)
+	$(if $(OWN_POSITIONS),,grep -q '^FAIL release_pins' $(ABSTRACT_CHECK)/case/moved_pin.txt)
 	awk '$(ORDER_CASE)' $(VIEWS)/$(DESIGN).pins > $(ABSTRACT_CHECK)/case/moved_pin.pins
 	! ( $(call abstract_check,$(VIEWS)/$(DESIGN).lef,$(ABSTRACT_CHECK)/case/moved_order.txt,$(ABSTRACT_CHECK)/case/moved_pin.pins) ) \
 	  > /dev/null
@@ -165,5 +167,5 @@ check-abstract-case:
 	grep -q '^FAIL parse .*unparsed line' $(ABSTRACT_CHECK)/case/unparsed.txt
 	! ( $(call abstract_check,$(ABSTRACT_CHECK)/case/missing.lef,$(ABSTRACT_CHECK)/case/missing.txt) ) > /dev/null
 	grep -q '^FAIL input' $(ABSTRACT_CHECK)/case/missing.txt
-	@echo "abstract check fails on a moved pin in the abstract, $(if $(VARIANT),two pins swapped,a moved pin) in the pin" \
+	@echo "abstract check fails on a moved pin in the abstract, $(if $(OWN_POSITIONS),two pins swapped,a moved pin) in the pin" \
 	  "order, an input turned to an output, an unparsed line and a missing LEF"

@@ -2,7 +2,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
 
 read_liberty $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 
