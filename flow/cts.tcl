@@ -72,6 +72,29 @@ read_constraints
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization \
   -max_wire_length $max_wire_length {*}$repair_design_options
+
+# scan_mode tree
+# scan_mode is constant in every mode, so repair sizes the buffers that it cuts into the tree's long wires for no
+# slew at all. One such sg13g2_buf_1 drove 900 um to a test enable at 1.13 ns in sign-off, so they take the tree's
+# own buffer.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set tree_master [[ord::get_db] findMaster $reset_buffer]
+set resized 0
+set nets [list [[[ord::get_db_block] findBTerm scan_mode] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getName] in $weak_buffers} {
+      $inst swapMaster $tree_master
+      incr resized
+    }
+    lappend nets [[$inst findITerm X] getNet]
+  }
+}
+puts "scan_mode tree: $resized buffers resized to $reset_buffer"
+
 buffer_bare_inputs
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
