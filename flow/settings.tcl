@@ -66,8 +66,12 @@ set max_wire_length 1000
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_ndr root_only
-set hold_margin 0.1
-set recover_area_margin ""
+# Release 2.1's values ended the default build at 731,047 um2 of standard cells on release 4.0's netlist, over the
+# goal of 730,000 with a clock tree 2,553 um2 larger than release 2.1's (r39). It takes the compact derivative's two
+# area settings: the SRAM inputs' hold padded to 0.05 ns, and paths that keep more than 0.9 ns of setup on the built
+# tree sized down.
+set hold_margin 0.05
+set recover_area_margin 0.9
 set scan_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set scan_balance_limit 8
 set hold_margin_fast 0.05

@@ -16,5 +16,11 @@ set centre_min 600.0
 # has placed them. The APB group then starts 55 um above the columns.
 set side_pin_centre 1168.185
 
+# clock tree and hold
+# The deep layout holds its cell goal with release 2.1's hold margin and no area recovery (736,821 of 742,000 um2 in
+# r39), so it keeps the setup and hold margins that they give.
+set hold_margin 0.1
+set recover_area_margin ""
+
 # routing ECO
 set route_eco_moves {}
