@@ -859,3 +859,259 @@ patched bench a bad input at 5.0 ns and passes only when the run fails with the 
      - The runs of ``eco-bench-two-state`` judged with a limit of 2 cycles, before reset has reached ``clk_h`` and
        ``clk_q``
      - ``RTL assertions that failed after reset had acted``, the 6 failures on the third and fourth edges
+
+Release 4.0 bench
+-----------------
+
+Release 4.0 adds the deep-queue derivative, in which each bank of a core keeps ``QUEUE_DEPTH`` requests, 32 in the
+default layout and 64 in the deep one. One bench serves both. It takes the expected depth from its define
+``BENCH_QUEUE_DEPTH``, 32 where the define is absent, and never from the block, because a netlist carries no
+parameters and a depth-32 netlist judged as the deep layout must fail. ``design.json`` sets the define to 32, and
+``design_deep.json`` sets it to 64 beside the block's own ``DMC_QUEUE_DEPTH=64``. Both descriptions have release
+3.1's twelve runs with their names and plusargs, and every check of release 3.1's bench is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``barataria_dmc_tb``
+     - The expected depth, which must be 32 or 64. QUEUE_DEPTH_LOG2 in STATUS after power-up, after every ``rst_n``
+       and in the STATUS readback of ``limits``. The worked example behind 63 reads. The full queue at the port in
+       ``limits``, every write slot in ``ordering`` and the deepest queue positions in ``bank_starve``. The watchdog
+       of ``limits`` is its initialisation and 75,000 cycles (60,000 before). A commit with traffic running is
+       judged by either configuration until COMMIT reads back clear
+   * - ``dmc_tb_reference``
+     - The expected depth. No bank may have more than ``QUEUE_DEPTH`` + 2 requests accepted and not yet issued. The
+       cycles taken and the bound of the reads checked behind each number of reads
+
+Queue depth in STATUS
+~~~~~~~~~~~~~~~~~~~~~
+
+After power-up every run reads STATUS and compares 2 to the power of QUEUE_DEPTH_LOG2 (bits 15 to 12) with the
+expected depth. A mismatch fails with ``STATUS gives queue depth D, the bench expects E``, for example ``STATUS gives
+queue depth 32, the bench expects 64``, which ``make bench-queue-depth-case`` expects. The STATUS read after every
+``rst_n`` and the STATUS readback in ``limits`` also expect bits 15 to 12 to read 5 at depth 32 and 6 at depth 64.
+
+Tests
+~~~~~
+
+Every test follows the expected depth and runs at both depths, inside the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Test
+   * - ``limits``
+     - Core 0 fills bank 0 with ``QUEUE_DEPTH`` + 16 row-missing writes and as many reads of them (48 of each in
+       release 3.1), and the bank must hold at least ``QUEUE_DEPTH`` requests. Then the full queue at the port. Core
+       3 holds ``rd_ready`` low until its read buffer is full, after which none of its reads may be issued. Bank 7
+       then takes exactly ``QUEUE_DEPTH`` reads, with ``core3_req_ready`` high at every offer. Bank 6 then takes
+       reads one per ``clk_q`` cycle until the port refuses, which must happen after exactly ``QUEUE_DEPTH`` + 2
+       (the full bank and the two entries of the port's request queue). None may be taken after that, until
+       ``rd_ready`` rises 16 ``QUEUE_DEPTH`` + 400 cycles after the first read. The step is repeated with the banks
+       exchanged, so each bank is seen to stop the port when it holds ``QUEUE_DEPTH``
+   * - ``ordering``
+     - Every write slot. Each core fills its read buffer with ``rd_ready`` low, then sends a read and
+       ``QUEUE_DEPTH`` - 1 writes with random data and byte enables to each bank. The reads wait at the heads, so
+       both banks of every core hold ``QUEUE_DEPTH`` requests at once and the data of all their writes stand in the
+       write-data SRAMs together. The run fails unless each bank holds exactly ``QUEUE_DEPTH``. With ``rd_ready``
+       high again every WRITE is checked on the DFI against its request. A second round first sends one write to
+       each bank alone, which moves the held read on by one slot, so that over the two rounds a write takes every
+       slot of both banks of every core, whatever the tail index at the start. The writes therefore reach the top
+       word of each write-data SRAM (word 255 at depth 64, word 127 at depth 32, the highest that depth uses), and
+       each tail index wraps from ``QUEUE_DEPTH`` - 1 to 0 at least twice
+   * - ``bank_starve``
+     - The deepest queue positions. Every core sends 3 ``QUEUE_DEPTH`` row-missing reads to one bank with
+       ``rd_ready`` high. The port takes them faster than the bank serves them, so the queue position *s* rises to
+       ``QUEUE_DEPTH`` + 1, because it counts the reads in the port's queue too. Every read is checked against the
+       bound, and the run fails unless every core has a read checked behind exactly ``QUEUE_DEPTH`` - 1 reads
+   * - every run
+     - The bound formula against the worked example behind 63 reads (115,863 cycles at the reset values, 45,658 at
+       the 175 MHz values and 43,017 at the 200 MHz values), and the limit of ``QUEUE_DEPTH`` + 2 requests per bank
+
+A read is judged when its first beat arrives, so the check of the deepest position needs no run of the bound's
+length. The read behind ``QUEUE_DEPTH`` - 1 reads completed well inside its bound at both depths and periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Period (ns)
+     - Limit for the first beat behind ``QUEUE_DEPTH`` - 1 reads (cycles)
+     - Cycles taken, four cores
+     - Deepest position checked
+   * - 32
+     - 5.0
+     - 21,803
+     - 620 to 640
+     - 33
+   * - 32
+     - 5.714
+     - 23,120
+     - 528 to 532
+     - 33
+   * - 64
+     - 5.0
+     - 43,033
+     - 1,048 to 1,056
+     - 65
+   * - 64
+     - 5.714
+     - 45,674
+     - 1,132 to 1,144
+     - 65
+
+The limit is the bound of the grade's values plus the 16 cycles of the port part.
+
+Commits with traffic running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block loads a commit into its ``clk_ck`` copy at some point before COMMIT reads back clear, and until then the
+device model judged the configured spacings by the old values. In ``apb_reset`` at 5.714 ns, where the grade's
+values are shorter than the reset values, the deep layout's traffic met that window after the run of the reset
+values (``ddr2 cycle 81030: tFAW: 9 cycles, needs 10``, with the COMMIT write at cycle 81,011 and its readback clear
+at 81,042). From the COMMIT write until the readback, each configured spacing is now judged by the shorter of the old
+and new values and T_REFI by the longer, the PHY model takes either T_RDDATA_EN, and ODT is not checked where
+ODT_ENABLE changes. The device's own figures are judged throughout.
+
+Runs
+~~~~
+
+Sign-off's bench and coverage checks passed at both depths on the RTL of commit 5bcfb0b, 17 of 17 bench items each,
+with 100% of 1,006 lines and 100% of 386 branches at both depths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 3.1 bench, depth 32
+     - Depth 32
+     - Depth 64
+   * - ``ordering``
+     - 46,942
+     - 52,524
+     - 57,276
+   * - ``bank_starve``
+     - 46,112
+     - 47,857
+     - 49,470
+   * - ``limits``
+     - 91,992
+     - 96,142
+     - 103,422
+   * - Twelve runs, ``clk_ck`` cycles at 5.0 ns
+     - 1,192,130
+     - 1,203,607
+     - 1,229,141
+   * - Twelve runs in sign-off, simulator time over three sign-off runs
+     -
+     - 12.9 to 19.2 s
+     - 12.6 to 14.0 s
+
+The simulator time varied with the load of the machine, and the twelve runs together stayed under 40 s. The other
+runs of depth 32 are as long as with release 3.1's bench. At depth 64 ``apb_reset`` is 6,831 cycles longer, and
+``random``, ``rotation``, ``workload`` and the reset runs 112 to 1,405 cycles, because deeper queues take
+longer to drain at the end of each traffic phase. ``workload`` gives 215 bursts per 1,000 cycles at both depths and
+both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+   * - ``make bench-200``, ``make bench-175``
+     - 12 at depth 32, at 5.0 and 5.714 ns
+     - 12 passed each
+   * - ``make bench-200 VARIANT=deep``, ``make bench-175 VARIANT=deep``
+     - 12 at depth 64, at 5.0 and 5.714 ns
+     - 12 passed each
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input was run once at 5.0 ns, on a copy of the sources where a file is changed, with ``+keep_going`` where
+the first failure would hide the others. Every run failed with the lines shown. ``make bench-queue-depth-case``
+passed on the first case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bad input
+     - Failures
+   * - Depth-32 block, bench at 64 (``limits``, ``ordering``, ``bank_starve``)
+     - ``STATUS gives queue depth 32, the bench expects 64``, ``bank 0 held at most 34 requests, the queue of 64 was
+       never full``, ``core 3: bank 7 took 34 of 64 reads, 0 of them issued, with 209 refusals at the port and room
+       for all``, ``core 0: banks hold 33 and 33 requests behind a full read buffer, expected 64 each`` and ``core 0:
+       no read behind 63 reads of its bank was checked against the bound, the deepest behind 33``
+   * - Depth-64 block, bench at 32 (the same runs)
+     - ``STATUS gives queue depth 64, the bench expects 32``, ``core 0: bank 0 has 35 requests accepted and not
+       issued, more than its 32 slots and the port's 2`` and ``core 3: the port took all 38 reads to bank 6, queue
+       depth 32``
+   * - Depth-64 block whose write-data SRAM addresses lose index bit 5 on both ports, so that slots *k* and *k* + 32
+       share their words
+     - ``core 2: write data byte 2 is 0x64, expected 0xb2 (bank 5 row 8 column 1)`` in ``ordering``, and write data
+       failures in 8 other runs
+   * - Depth-64 block whose tail indexes wrap after 32
+     - ``READ to row 0 column 0 for a request to row 0 column 32`` in ``bank_starve`` and ``workload``, write data
+       failures in ``limits``
+   * - The bench's package with D_HEAD 25 (``workload``)
+     - ``bound formula gives 115927 for a read behind 63 reads at the reset values, the worked example 115863``,
+       and the same at the grades' values (45,722 and 43,081), beside the failures of the older worked examples
+
+Mutants
+~~~~~~~
+
+Sign-off draws the same mutants at both depths, apart from the width of the bank heads' read indexes. At depth 32
+mutant 110 is proved equivalent and replaced by 111 (the scheduler's ``any_write`` stuck at 0), which ``bank_starve``
+catches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - All modules
+     - Control logic
+     - Proved equivalent
+     - Survivors
+   * - 32
+     - 30 of 30
+     - 19 of 20
+     - 2
+     - 102
+   * - 64
+     - 30 of 30
+     - 18 of 20
+     - 1
+     - 102, 110
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - 102, control logic: core 3's ``drain_take`` in ``dmc_port`` loses its reset
+     - As in release 3.1. It changes ``core3_rd_data`` and ``core3_rd_tag`` for one ``clk_q`` period inside reset,
+       while ``core3_rd_valid`` is low, and the Interface leaves both outputs free then.
+   * - 110, control logic: bank 6's ``rcd_count`` in ``dmc_bank_machine`` loses its reset
+     - The counter is read only while its row is open, and every ACTIVATE that opens a row loads it, so its value at
+       reset never reaches an output. The module is the same at both depths, and the proof of equivalence finished
+       at depth 32 and ran out of time on the larger depth-64 design.
+
+Not checked
+~~~~~~~~~~~
+
+- The bench does not see which slot a request takes. The slots are reached by construction, because
+  ``QUEUE_DEPTH`` consecutive reservations of a bank take every index whatever the tail, and a wrong slot shows
+  only through the data and order at the DFI and the ports.
+- The bound behind ``QUEUE_DEPTH`` - 1 reads is checked at each grade's values. The figure at the reset values
+  (115,863 cycles) enters only the worked example. The reads take under 3% of their bound, so a slowdown that stays
+  inside the bound is not seen.
+- The 5.714 ns runs at depth 64 are outside sign-off, and READ_BUFFER_DEPTH 4 and 12 were not run at depth 64.
+- No netlist of the deep layout has been simulated with this bench.
+- During an open commit a spacing that breaks the longer of the two configured values but meets the shorter is not
+  seen. The device's own figures still judge it.

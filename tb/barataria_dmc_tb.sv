@@ -9,8 +9,17 @@
 `define BENCH_EXPECTED_DEPTH 8
 `endif
 
+// the block takes its queue depth from a define of its own, which a netlist no longer has, so the depth expected in
+// STATUS and at the ports comes from the bench's define alone
+`ifdef BENCH_QUEUE_DEPTH
+`define BENCH_EXPECTED_QUEUE_DEPTH `BENCH_QUEUE_DEPTH
+`else
+`define BENCH_EXPECTED_QUEUE_DEPTH 32
+`endif
+
 module barataria_dmc_tb #(
-  parameter int READ_BUFFER_DEPTH = `BENCH_EXPECTED_DEPTH
+  parameter int READ_BUFFER_DEPTH = `BENCH_EXPECTED_DEPTH,
+  parameter int QUEUE_DEPTH = `BENCH_EXPECTED_QUEUE_DEPTH
 );
   import dmc_tb_pkg::*;
 
@@ -93,6 +102,7 @@ module barataria_dmc_tb #(
   bound_terms_t bound_current;
   bound_terms_t bound_other;
   int read_buffer_depth;
+  int queue_depth;
   tb_config_t grade;
   int init_limit;
   logic fabric_hold_mode;
@@ -317,6 +327,7 @@ module barataria_dmc_tb #(
       .bound_other     (bound_other),
       .bound_check     (bound_check),
       .read_buffer_depth (read_buffer_depth),
+      .queue_depth     (queue_depth),
       .req_valid       (req_valid[c]),
       .req_ready       (req_ready[c]),
       .req_addr        (req_addr[c]),
@@ -543,6 +554,39 @@ module barataria_dmc_tb #(
       read_cycles[reads_since_reset % 8] = cycle;
       reads_since_reset++;
     end
+
+  // one core's port while it fills a bank queue: requests taken, and those taken before and after the first refusal
+  logic fill_watch;
+  int fill_core;
+  int fill_taken;
+  int fill_refusals;
+  int fill_taken_at_refusal;
+  int fill_taken_after_refusal;
+
+  initial
+    fill_watch = 1'b0;
+
+  always @(posedge clk_q)
+    if (fill_watch && rst_n && req_valid[fill_core]) begin
+      if (req_ready[fill_core] === 1'b1) begin
+        fill_taken++;
+        if (fill_refusals != 0)
+          fill_taken_after_refusal++;
+      end else begin
+        if (fill_refusals == 0)
+          fill_taken_at_refusal = fill_taken;
+        fill_refusals++;
+      end
+    end
+
+  task automatic start_fill_watch(int core);
+    fill_core = core;
+    fill_taken = 0;
+    fill_refusals = 0;
+    fill_taken_at_refusal = -1;
+    fill_taken_after_refusal = 0;
+    fill_watch = 1'b1;
+  endtask
 
   // while every core has reads and writes waiting, phases alternate, so the CAS commands between two of the other
   // type form one phase, in which each core has its quota
@@ -817,11 +861,18 @@ module barataria_dmc_tb #(
       fail("COMMIT.REQUEST still set after 50 polls");
   endtask
 
+  // until COMMIT reads back clear the block may run either configuration, so a commit with traffic running is
+  // judged by the shorter spacing of the two and, where they differ, by either read offset and without the ODT check
   task automatic configure(tb_config_t c);
     tb_config_t stored;
     stored = clamp_config(c);
     write_config(c);
     check_config(stored);
+    if (stored.odt_enable != rules.odt_enable)
+      odt_check = 1'b0;
+    if (stored.t_rddata_en != rules.t_rddata_en)
+      read_offset_other = stored.t_rddata_en;
+    rules = either_config(rules, stored);
     commit();
     rules = stored;
     odt_check = 1'b1;
@@ -829,6 +880,25 @@ module barataria_dmc_tb #(
     bound_current = bound_terms(stored, read_buffer_depth, u_phy.read_latency);
     bound_other = bound_current;
   endtask
+
+  function automatic tb_config_t either_config(tb_config_t a, tb_config_t b);
+    tb_config_t r;
+    r = a;
+    r.t_rcd = a.t_rcd < b.t_rcd ? a.t_rcd : b.t_rcd;
+    r.t_rp = a.t_rp < b.t_rp ? a.t_rp : b.t_rp;
+    r.t_ras = a.t_ras < b.t_ras ? a.t_ras : b.t_ras;
+    r.t_rc = a.t_rc < b.t_rc ? a.t_rc : b.t_rc;
+    r.t_rrd = a.t_rrd < b.t_rrd ? a.t_rrd : b.t_rrd;
+    r.t_faw = a.t_faw < b.t_faw ? a.t_faw : b.t_faw;
+    r.t_wr = a.t_wr < b.t_wr ? a.t_wr : b.t_wr;
+    r.t_wtr = a.t_wtr < b.t_wtr ? a.t_wtr : b.t_wtr;
+    r.t_rtp = a.t_rtp < b.t_rtp ? a.t_rtp : b.t_rtp;
+    r.cas_latency = a.cas_latency < b.cas_latency ? a.cas_latency : b.cas_latency;
+    r.t_rfc = a.t_rfc < b.t_rfc ? a.t_rfc : b.t_rfc;
+    r.t_refi = a.t_refi > b.t_refi ? a.t_refi : b.t_refi;
+    r.odt_enable = a.odt_enable & b.odt_enable;
+    return r;
+  endfunction
 
   task automatic wait_ready(int limit);
     longint start;
@@ -847,9 +917,9 @@ module barataria_dmc_tb #(
   task automatic check_status_after_reset();
     logic [31:0] status;
     u_apb.read(ADDRESS_STATUS, status);
-    if (status[11:8] !== 4'(read_buffer_depth) || status[1:0] !== 2'b00)
-      fail($sformatf("STATUS 0x%08h after reset, expected depth %0d, no phase error, init not done", status,
-                     read_buffer_depth));
+    if (status[15:8] !== {4'($clog2(queue_depth)), 4'(read_buffer_depth)} || status[1:0] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h after reset, expected depth %0d, queue depth %0d, no phase error, init not done",
+                     status, read_buffer_depth, queue_depth));
   endtask
 
   task automatic power_up(tb_config_t c, int release_position, logic hold, int offset);
@@ -867,6 +937,9 @@ module barataria_dmc_tb #(
     u_apb.read(ADDRESS_STATUS, status);
     if (int'(status[11:8]) != read_buffer_depth)
       fail($sformatf("STATUS gives read buffer depth %0d, the bench expects %0d", status[11:8], read_buffer_depth));
+    if (longint'(1) << int'(status[15:12]) != queue_depth)
+      fail($sformatf("STATUS gives queue depth %0d, the bench expects %0d", longint'(1) << int'(status[15:12]),
+                     queue_depth));
     check_status_after_reset();
     check_config(reset_config());
     read_config(held);
@@ -931,6 +1004,52 @@ module barataria_dmc_tb #(
                 : name == "reserved" ? gen_reference[2].u_reference.most_reserved : int'(gen_reference[2].u_reference.reads_done);
       default: return name == "deepest" ? gen_reference[3].u_reference.deepest_bank
                 : name == "reserved" ? gen_reference[3].u_reference.most_reserved : int'(gen_reference[3].u_reference.reads_done);
+    endcase
+  endfunction
+
+  // requests of one bank accepted at the port and not yet issued
+  function automatic int bank_pending(int core, logic bank);
+    case (core)
+      0: return gen_reference[0].u_reference.pending(bank);
+      1: return gen_reference[1].u_reference.pending(bank);
+      2: return gen_reference[2].u_reference.pending(bank);
+      default: return gen_reference[3].u_reference.pending(bank);
+    endcase
+  endfunction
+
+  // cycles taken and bound of the last read checked behind exactly this many reads, or -1 where none was
+  function automatic longint position_took(int core, int reads, logic want_bound);
+    longint took [int];
+    longint bound [int];
+    case (core)
+      0: begin
+        took = gen_reference[0].u_reference.position_took;
+        bound = gen_reference[0].u_reference.position_bound;
+      end
+      1: begin
+        took = gen_reference[1].u_reference.position_took;
+        bound = gen_reference[1].u_reference.position_bound;
+      end
+      2: begin
+        took = gen_reference[2].u_reference.position_took;
+        bound = gen_reference[2].u_reference.position_bound;
+      end
+      default: begin
+        took = gen_reference[3].u_reference.position_took;
+        bound = gen_reference[3].u_reference.position_bound;
+      end
+    endcase
+    if (!took.exists(reads))
+      return -1;
+    return want_bound ? bound[reads] : took[reads];
+  endfunction
+
+  function automatic logic core_idle(int core);
+    case (core)
+      0: return gen_core[0].u_core.idle();
+      1: return gen_core[1].u_core.idle();
+      2: return gen_core[2].u_core.idle();
+      default: return gen_core[3].u_core.idle();
     endcase
   endfunction
 
@@ -1092,6 +1211,7 @@ module barataria_dmc_tb #(
     read_offset_other = -1;
     bound_check = 1'b1;
     read_buffer_depth = READ_BUFFER_DEPTH;
+    queue_depth = QUEUE_DEPTH;
     bound_current = bound_terms(rules, read_buffer_depth, u_phy.READ_LATENCY);
     bound_other = bound_current;
     fabric_offset = 0;
@@ -1105,6 +1225,8 @@ module barataria_dmc_tb #(
     #1ns;
     if (READ_BUFFER_DEPTH < 4 || READ_BUFFER_DEPTH > 12)
       fail($sformatf("READ_BUFFER_DEPTH %0d is outside the specified 4 to 12", READ_BUFFER_DEPTH));
+    if (QUEUE_DEPTH != 32 && QUEUE_DEPTH != 64)
+      fail($sformatf("QUEUE_DEPTH %0d is neither 32 nor 64", QUEUE_DEPTH));
     check_worked_example();
     set_grade();
 
@@ -1112,7 +1234,7 @@ module barataria_dmc_tb #(
     case (test)
       "reset": watchdog_cycles = 5 * init_limit + 40000;
       "spacing": watchdog_cycles = 2 * init_limit + 40000;
-      "limits": watchdog_cycles = init_limit + 60000;
+      "limits": watchdog_cycles = init_limit + 75000;
       "apb_reset": watchdog_cycles = init_limit + 60000;
       "address_error": watchdog_cycles = 3 * init_limit + 30000;
       default: watchdog_cycles = init_limit + 45000;
@@ -1203,7 +1325,71 @@ module barataria_dmc_tb #(
       wait_cycles(200);
     end
     wait_idle(20000);
+
+    every_write_slot();
   endtask
+
+  // every slot of both banks of every core holds a write while all of them are taken, so that the writes' data fill
+  // every word of each write-data SRAM pair at once and each bank's tail index wraps. A read at the head of each bank,
+  // held there by a full read buffer, keeps the writes behind it in their slots. The read's own slot is not known,
+  // so a second round moves it on by one slot and gives a write the slot that the read took in the first round.
+  task automatic every_write_slot();
+    longint start;
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        traffic[core] = idle_traffic();
+        traffic[core].mode = MODE_SCRIPT;
+        if (round == 1)
+          for (int bank = 0; bank < 2; bank++)
+            push(core, 1'b1, core_address(core, bank == 1, 90 + core, 127), 4'd15, random_burst(), 16'hffff, 0, 0,
+                 0);
+      end
+      wait_idle(4000);
+
+      // the read buffers fill and stay full
+      for (int core = 0; core < 4; core++) begin
+        traffic[core].rd_ready_percent = 0;
+        for (int i = 0; i < read_buffer_depth; i++)
+          push(core, 1'b0, core_address(core, i % 2 == 1, 90 + core, 64 + i), 4'(i), '0, '0, 0, 0, 0);
+      end
+      start = cycle;
+      while (!all_cores_waiting(0) && cycle - start < 4000)
+        wait_cycles(4);
+      if (!all_cores_waiting(0))
+        fail("reads not issued into free read buffers");
+      wait_cycles(64);
+
+      for (int core = 0; core < 4; core++) begin
+        push(core, 1'b0, core_address(core, 1'b0, 90 + core, 0), 4'd0, '0, '0, 0, 0, 0);
+        push(core, 1'b0, core_address(core, 1'b1, 90 + core, 0), 4'd0, '0, '0, 0, 0, 0);
+        for (int i = 1; i < queue_depth; i++)
+          for (int bank = 0; bank < 2; bank++)
+            push(core, 1'b1, core_address(core, bank == 1, 90 + core, i), 4'(i), random_burst(), 16'($urandom), 0, 0,
+                 0);
+      end
+      start = cycle;
+      while (!all_cores_waiting(queue_depth) && cycle - start < 50 * queue_depth + 2000)
+        wait_cycles(4);
+      wait_cycles(64);
+      for (int core = 0; core < 4; core++)
+        if (bank_pending(core, 1'b0) != queue_depth || bank_pending(core, 1'b1) != queue_depth)
+          fail($sformatf("core %0d: banks hold %0d and %0d requests behind a full read buffer, expected %0d each",
+                         core, bank_pending(core, 1'b0), bank_pending(core, 1'b1), queue_depth));
+      $display("round %0d: every bank holds %0d requests, a held read and %0d writes", round, queue_depth,
+               queue_depth - 1);
+      for (int core = 0; core < 4; core++)
+        traffic[core].rd_ready_percent = 100;
+      wait_idle(30000);
+    end
+  endtask
+
+  // every core has sent all its requests, and each bank holds this many of them
+  function automatic logic all_cores_waiting(int count);
+    for (int core = 0; core < 4; core++)
+      if (!core_idle(core) || bank_pending(core, 1'b0) != count || bank_pending(core, 1'b1) != count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // DR-3: one bank streams row hits while one read and one write wait in the core's other bank
   task automatic test_bank_starve();
@@ -1219,6 +1405,33 @@ module barataria_dmc_tb #(
       end
     end
     wait_idle(30000);
+
+    deepest_positions();
+  endtask
+
+  // every core streams row-missing reads into one bank with rd_ready high, faster than the bank serves them, until
+  // the port refuses, so that reads are checked against the bound behind the queue depth less one and more
+  task automatic deepest_positions();
+    int deepest;
+    for (int core = 0; core < 4; core++) begin
+      traffic[core].mode = MODE_SCRIPT;
+      for (int i = 0; i < 3 * queue_depth; i++)
+        push(core, 1'b0, core_address(core, core % 2 == 1, 50 + 2 * core + i % 2, i / 2), 4'(i), '0, '0, 0, 0, 0);
+    end
+    wait_idle(40000);
+    for (int core = 0; core < 4; core++) begin
+      deepest = 0;
+      for (int reads = 0; reads < queue_depth + 4; reads++)
+        if (position_took(core, reads, 1'b0) >= 0)
+          deepest = reads;
+      if (position_took(core, queue_depth - 1, 1'b0) < 0)
+        fail($sformatf("core %0d: no read behind %0d reads of its bank was checked against the bound, the deepest behind %0d",
+                       core, queue_depth - 1, deepest));
+      else
+        $display("core %0d: read behind %0d reads took %0d cycles, bound %0d; deepest checked behind %0d reads",
+                 core, queue_depth - 1, position_took(core, queue_depth - 1, 1'b0),
+                 position_took(core, queue_depth - 1, 1'b1), deepest);
+    end
   endtask
 
   // DR-4 and DR-6: rst_n alone in mid-traffic
@@ -1554,9 +1767,9 @@ module barataria_dmc_tb #(
     int reads_before [4];
     // core 0 fills bank 0 with row-missing writes and reads them back; core 1 holds rd_ready low
     traffic[0].mode = MODE_SCRIPT;
-    for (int i = 0; i < 48; i++)
+    for (int i = 0; i < queue_depth + 16; i++)
       push(0, 1'b1, core_address(0, 1'b0, i % 2, i / 2), 4'd0, random_burst(), 16'($urandom), 0, 0, 0);
-    for (int i = 0; i < 48; i++)
+    for (int i = 0; i < queue_depth + 16; i++)
       push(0, 1'b0, core_address(0, 1'b0, i % 2, i / 2), 4'(i), '0, '0, 0, 0, 0);
     random_traffic(1);
     traffic[1].write_percent = 0;
@@ -1579,8 +1792,13 @@ module barataria_dmc_tb #(
     wait_idle(40000);
     $display("bank 0 held up to %0d requests, core 1 had up to %0d read buffer entries reserved",
              core_count(0, "deepest"), core_count(1, "reserved"));
-    if (core_count(0, "deepest") < 32)
-      fail($sformatf("bank 0 held at most %0d requests, the queue was never full", core_count(0, "deepest")));
+    if (core_count(0, "deepest") < queue_depth)
+      fail($sformatf("bank 0 held at most %0d requests, the queue of %0d was never full", core_count(0, "deepest"),
+                     queue_depth));
+
+    // each bank of core 3 in turn refuses at the port, the other one full beside it
+    full_queue_step(3, 1'b1, 30);
+    full_queue_step(3, 1'b0, 31);
 
     // values outside every range are stored as the nearest end
     raw = '0;
@@ -1612,7 +1830,7 @@ module barataria_dmc_tb #(
     foreach (unmapped[i])
       u_apb.check_unmapped(unmapped[i], 32'hffff_ffff);
     u_apb.write(ADDRESS_STATUS, 32'hffff_ffff);
-    u_apb.check(ADDRESS_STATUS, 32'h0000_0f03, {20'd0, 4'(read_buffer_depth), 8'h01});
+    u_apb.check(ADDRESS_STATUS, 32'h0000_ff03, {16'd0, 4'($clog2(queue_depth)), 4'(read_buffer_depth), 8'h01});
     check_config(clamp_config(raw));
 
     // the lower ends in operation, raised to the grade's values where they break a device rule; CAS_LATENCY stays at
@@ -1632,6 +1850,68 @@ module barataria_dmc_tb #(
 
     read_enable_offsets();
     full_flight();
+  endtask
+
+  // one core's read buffer fills with rd_ready low, after which none of its reads is issued. One bank then takes
+  // exactly the queue depth with ready high throughout, and the other takes reads until the port refuses: the
+  // depth, then the two of the port's own queue, then nothing
+  task automatic full_queue_step(int core, logic first, int row);
+    longint start;
+    int held;
+    traffic[core] = idle_traffic();
+    traffic[core].mode = MODE_SCRIPT;
+    traffic[core].rd_ready_percent = 0;
+    for (int i = 0; i < read_buffer_depth; i++)
+      push(core, 1'b0, core_address(core, first, row, i), 4'(i), '0, '0, 0, 0, 0);
+    start = cycle;
+    while (!(core_idle(core) && bank_pending(core, first) == 0) && cycle - start < 4000)
+      wait_cycles(4);
+    if (bank_pending(core, first) != 0)
+      fail($sformatf("core %0d: %0d reads not issued into a free read buffer", core, bank_pending(core, first)));
+    wait_cycles(64);
+
+    start_fill_watch(core);
+    for (int i = 0; i < queue_depth; i++)
+      push(core, 1'b0, core_address(core, first, row, read_buffer_depth + i), 4'(i), '0, '0, 0, 0, 0);
+    start = cycle;
+    while (!core_idle(core) && cycle - start < 8 * queue_depth + 400)
+      wait_cycles(4);
+    wait_cycles(64);
+    if (fill_refusals != 0 || fill_taken != queue_depth || bank_pending(core, first) != queue_depth) begin
+      fail($sformatf("core %0d: bank %0d took %0d of %0d reads, %0d of them issued, with %0d refusals at the port and room for all",
+                     core, {2'(core), first}, fill_taken, queue_depth, fill_taken - bank_pending(core, first),
+                     fill_refusals));
+      fill_watch = 1'b0;
+      traffic[core].rd_ready_percent = 100;
+      wait_idle(20000);
+      return;
+    end
+
+    start_fill_watch(core);
+    for (int i = 0; i < queue_depth + 6; i++)
+      push(core, 1'b0, core_address(core, !first, row, i), 4'(i), '0, '0, 0, 0, 0);
+    wait_cycles(16 * queue_depth + 400);
+    fill_watch = 1'b0;
+    held = fill_taken_at_refusal - 2;
+    if (fill_refusals == 0) begin
+      fail($sformatf("core %0d: the port took all %0d reads to bank %0d, queue depth %0d", core, fill_taken,
+                     {2'(core), !first}, queue_depth));
+    end else begin
+      $display("core %0d: ready fell after %0d reads to bank %0d, with %0d in bank %0d, %0d taken after", core,
+               fill_taken_at_refusal, {2'(core), !first}, bank_pending(core, first), {2'(core), first},
+               fill_taken_after_refusal);
+      if (held != queue_depth || fill_taken_after_refusal != 0)
+        fail($sformatf("core %0d: ready fell after %0d reads to bank %0d, so with %0d in the bank and 2 in the port's queue, and %0d were taken after, queue depth %0d",
+                       core, fill_taken_at_refusal, {2'(core), !first}, held, fill_taken_after_refusal,
+                       queue_depth));
+    end
+    if (bank_pending(core, first) != queue_depth || bank_pending(core, !first) != fill_taken)
+      fail($sformatf("core %0d: %0d and %0d reads issued from banks %0d and %0d with the read buffer full", core,
+                     queue_depth - bank_pending(core, first), fill_taken - bank_pending(core, !first),
+                     {2'(core), first}, {2'(core), !first}));
+
+    traffic[core].rd_ready_percent = 100;
+    wait_idle(20000);
   endtask
 
   // every T_RDDATA_EN in operation, each with reads of both banks of every core
@@ -1688,6 +1968,11 @@ module barataria_dmc_tb #(
     check_example("the 175 MHz values", grade_config(5714), 682, '{1998, 1176, 23104, 4022});
     check_example("the 200 MHz values", grade_config(5000), 780, '{1509, 1193, 21787, 3048});
 
+    // the worked example behind 63 reads, which only depth 64 reaches
+    check_deepest_example("the reset values", reset_config(), 115863);
+    check_deepest_example("the 175 MHz values", grade_config(5714), 45658);
+    check_deepest_example("the 200 MHz values", grade_config(5000), 43017);
+
     // the grades' values from the device figures, and the reset values legal at both
     if (timing_text(grade_config(5714)) != "3 3 8 11 2 9 3 2 2 35 1365")
       fail($sformatf("the device figures give %s at 5.714 ns", timing_text(grade_config(5714))));
@@ -1716,6 +2001,14 @@ module barataria_dmc_tb #(
       fail($sformatf("bound formula gives %0d, %0d, %0d and %0d at %s, the worked example %0d, %0d, %0d and %0d",
                      bound[0], bound[1], bound[2], bound[3], name, expected[0], expected[1], expected[2],
                      expected[3]));
+  endtask
+
+  task automatic check_deepest_example(string name, tb_config_t c, longint expected);
+    longint bound;
+    bound = latency_bound(bound_terms(c, 8, 8), 1'b0, 63, 0);
+    if (bound != expected)
+      fail($sformatf("bound formula gives %0d for a read behind 63 reads at %s, the worked example %0d", bound, name,
+                     expected));
   endtask
 
   // T_RCD, T_RP, T_RAS, T_RC, T_RRD, T_FAW, T_WR, T_WTR, T_RTP, T_RFC and T_REFI
@@ -2183,3 +2476,4 @@ endmodule
 
 `undef BENCH_DUT_PARAMETERS
 `undef BENCH_EXPECTED_DEPTH
+`undef BENCH_EXPECTED_QUEUE_DEPTH

@@ -18,6 +18,7 @@ module dmc_tb_reference
   input  bound_terms_t bound_other,
   input  logic        bound_check,
   input  int          read_buffer_depth,
+  input  int          queue_depth,
 
   input  logic        req_valid,
   input  logic        req_ready,
@@ -114,6 +115,10 @@ module dmc_tb_reference
   longint worst_write_margin;
   int deepest_bank;
   int most_reserved;
+
+  // reads checked against the bound with only reads ahead, by that count: cycles taken and bound of the last one
+  longint position_took [int];
+  longint position_bound [int];
 
   initial begin
     failures = 0;
@@ -304,6 +309,11 @@ module dmc_tb_reference
     bank_queue[r.bank].push_back(id);
     if (bank_queue[r.bank].size() > deepest_bank)
       deepest_bank = bank_queue[r.bank].size();
+
+    // a bank reserves at most queue_depth slots, and the port's queue holds two requests more
+    if (bank_queue[r.bank].size() > queue_depth + 2)
+      fail($sformatf("bank %0d has %0d requests accepted and not issued, more than its %0d slots and the port's 2",
+                     {2'(CORE), r.bank}, bank_queue[r.bank].size(), queue_depth));
     if (r.write) begin
       writes_accepted++;
       data_queue.push_back(id);
@@ -373,6 +383,10 @@ module dmc_tb_reference
         reads_checked++;
         if (limit - edge_number < worst_read_margin)
           worst_read_margin = limit - edge_number;
+        if (records[id].writes_ahead == 0) begin
+          position_took[records[id].reads_ahead] = edge_number - records[id].start_edge;
+          position_bound[records[id].reads_ahead] = limit - records[id].start_edge;
+        end
         if (edge_number > limit)
           fail($sformatf("read of bank %0d row %0d column %0d (position %0d reads, %0d writes) took %0d cycles from its start, bound %0d",
                          {2'(CORE), records[id].bank}, records[id].row, records[id].column, records[id].reads_ahead,
@@ -495,6 +509,10 @@ module dmc_tb_reference
       records.delete(id);
     end
   endtask
+
+  function automatic int pending(logic bank);
+    return bank_queue[bank].size();
+  endfunction
 
   function automatic logic idle();
     return bank_queue[0].size() + bank_queue[1].size() + data_queue.size() + return_queue.size() == 0;
