@@ -526,9 +526,10 @@ Compact derivative
 ------------------
 
 The compact derivative places release 2.1's netlist in a smaller slot of a second SoC, at most 2,838,000 um\ :sup:`2`
-(10% below release 2.1's die), still 3:2 with the long side east to west. ``make VARIANT=compact`` builds it into
-``build/barataria_dmc_compact`` with ``flow/settings_compact.tcl`` read after the common settings, which the default
-build never reads. The floorplan script, the SRAM columns, the regions, the pin groups and their order, the clock root
+(10% below release 2.1's die), still 3:2 with the long side east to west. It is built from release 3.1's commit
+(c7d1545), where ``make VARIANT=compact`` builds it into ``build/barataria_dmc_compact`` with
+``flow/settings_compact.tcl`` read after the common settings, which the default build never reads. Release 4.0 does
+not lay it out again. The floorplan script, the SRAM columns, the regions, the pin groups and their order, the clock root
 and the power grid are those of the full-size layout; only the sizes below and the settings that follow from them
 differ.
 
@@ -618,6 +619,64 @@ layer, edge and place in the order against release 2.1's.
 The Metal5 stripes over each SRAM keep their pitch and offset from the macro's lower edge, so they still cross the
 supply pins of every SRAM in either orientation, and the grid needs no change. A rotated SRAM would need a grid of its
 own, since the Metal5 stripes would then run along its supply pins.
+
+Deep-queue derivative
+---------------------
+
+The deep layout is the block at a ``QUEUE_DEPTH`` of 64 in release 2.1's slot: its die, core, pins and pin order.
+``make VARIANT=deep`` builds it into ``build/barataria_dmc_deep`` with ``flow/settings_deep.tcl`` read after the
+common settings. The two descriptor SRAMs are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um), 82.80 um taller
+and 17.34 um narrower than the 256x32 macros. Each stands at the top of its column as before, facing north and flush
+with the column's outer core edge, so the columns rise from 885 to 967.65 um and the north band shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 and the default build
+     - Deep layout
+   * - Die and core
+     - 2,172.96 x 1,451.52 um, core 2,092.32 x 1,368.36 um
+     - the same
+   * - SRAM area
+     - 962,666 um\ :sup:`2`
+     - 1,071,433 um\ :sup:`2`
+   * - Column top
+     - 926.43 um
+     - 1,009.23 um
+   * - North band above the columns
+     - 483.5 um
+     - 400.7 um, 105 rows
+   * - Centre between the columns
+     - 686.7 um
+     - 686.7 um
+   * - Starting utilization of the core
+     - 51.8% (setting 52%)
+     - 55.8% (setting 56%)
+   * - Guards of the floorplan script and check (band, centre)
+     - 400 um, 600 um
+     - 400 um, 600 um
+   * - Centre of the APB and scan pin groups
+     - 1,168.19 um, the middle of the band
+     - 1,168.19 um, set in the deep settings
+
+The core starts at 55.8%, which replaces the 53% rule for this layout only, because the die is fixed by the slot. The
+floorplan check holds each build to its own setting within one point. The band of 400.7 um has as many rows as the
+compact derivative's band and holds the same logic, about 0.45 mm\ :sup:`2` of cells in 0.83 mm\ :sup:`2` of rows,
+so the guard stays at 400 um. The centre keeps release 2.1's width and through wiring, and its guard stays at 600 um.
+
+The floorplan script centres the west APB group and the east scan group on the middle of the north band. With the
+taller columns that middle would rise from 1,168.19 to 1,209.59 um and move all 118 side pins by 41.4 um, so the
+deep settings fix the groups' centre at release 2.1's 1,168.19 um (``side_pin_centre``). The APB group then starts
+55.5 um above the column top. The floorplan check compares the name, edge, layer and place of all 938 signal pins
+with release 2.1's list, on both builds, and the abstract check holds the deep LEF's pins against release 2.1's pin
+shapes, positions included. Release 2.1's pins are release 1.2's, which the check's list records.
+
+The rows in the 17.34 um strip beside each descriptor SRAM are cut back to the column's inner edge, as beside the
+write-data SRAMs. Left in place on a first route, their rails ran under a TopMetal1 stripe that the grid's Metal5
+stripes over the SRAM also reach, and 22 TopVia1 markers appeared where the two via stacks overlapped. The Metal5
+stripes keep their pitch and offset from each SRAM's lower edge, so they cross the 512x32's supply pins as they cross
+the 256x32's, and the grid needs no other change.
 
 Checks
 ------

@@ -230,8 +230,8 @@ data are reported done one ``clk_q`` period after its second beat.
      - 2
      - 4 ports, 8 banks
    * - Slots per bank
-     - 4
-     - 32
+     - 5 and 6 (``DEPTH``)
+     - ``QUEUE_DEPTH``, 32 or 64
    * - Requests per port
      - one request level at a time, any sequence
      - two-entry queue
@@ -249,7 +249,42 @@ the scheduler's choice, which is free within the CAS spacing. With two ports and
 port with room is never passed over, so the round-robin among four ports is not checked here. Rumur's liveness check
 (every request reaches the head and is issued) was run on a copy with three slots per bank and a liveness property,
 and passed with 1,582,302 states in 111 s. With four slots it was stopped after 14 minutes with 5.4 million of the
-7.1 million states still open, so at this size the bounded response checks below take its place.
+7.1 million states still open, so at the checked depths the bounded response checks below take its place.
+
+Register widths are not modelled. The model's indexes and counts are integers over their whole range, so a field that
+is too narrow at 64 slots (a count, the stored count, an index slice of the SRAM address) is seen only where a broken
+variant expresses it, as fault 9 does for the read index. Checking the widths at each ``QUEUE_DEPTH`` is left to the
+RTL assertions and the bench.
+
+The model counts the indexes of a bank modulo ``DEPTH``. The design counts them modulo ``QUEUE_DEPTH``, because its
+tails, read indexes and head indexes have INDEX_BITS = $clog2(QUEUE_DEPTH) bits and the depth is a power of two. An
+index of the model therefore wraps from ``DEPTH`` - 1 to 0 where the design's wraps from 31 or 63 to 0, and the
+reserved count runs from 0 to ``DEPTH``, its full value. ``make model`` sets ``DEPTH`` for each run from
+``QUEUE_DEPTHS`` in the model makefile.
+
+The design's depths cannot be checked directly. The state count grows about with the fourth power of the depth
+(7,106,048 states at 4 slots, 35,356,296 at 6), which puts 32 slots beyond 10\ :sup:`10` states. The model is checked
+at 5 and 6 slots instead, which show the same wrap and full conditions as 32 and 64 for these reasons:
+
+- No check depends on where the wrap lies. Every check compares the indexes of one bank with each other or measures
+  them from the tail, modulo ``DEPTH``, so a state whose bank indexes are all rotated has the same successors and the
+  same check results. This is also why an empty queue may restart at slot 0.
+- Apart from its stored descriptors, a bank's reserved slots are in stages of bounded size: slots waiting for their
+  release (at most two), head, next and the refills in flight (at most two together), and the slot of the port's
+  present request, either granted or with its descriptor on its way to the heads. The stored descriptors are one run
+  of written words from the read index on, which the invariant below checks across the wrap. The design tests their
+  count only for zero (bypass and refill start) and, through the reserved count, for a full bank.
+- A larger depth therefore lengthens the stored run of a full bank without changing the result of either test. The
+  two cover properties fail unless a full bank is reached with a request held back, and a full bank whose stored run
+  crosses the wrap, so the full test and the wrap are exercised together at every checked depth.
+
+The small depths couple the stages more tightly than the large ones, so they show more combinations, not fewer. At 5
+slots a full bank was reached with a slot waiting for its release, head and next valid, a descriptor stored and a new
+slot, all at once. A cover of that state was not hit at 6 slots (35,356,296 states), where the same state needs two
+stored descriptors, so it is the smaller depth that shows this combination.
+
+This is an argument, not a proof. It rests on the stage bounds above, which hold at the depths that were run, and no
+depth above 6 has been run.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -261,7 +296,8 @@ and passed with 1,582,302 states in 111 s. With four slots it was stopped after 
        release is sampled by exactly one ``clk_h`` edge.
    * - Memory
      - The A port writes only an empty word. The B port reads only a written word and never the word that the A port
-       latches on the same edge.
+       latches on the same edge. The written words are exactly the stored count of words from the read index on,
+       modulo ``DEPTH``, and the word of a refill whose address waits for the B port.
    * - Order
      - Descriptors enter head and next in slot order, never behind a newer one and never into a full pair. Head and
        next hold reserved slots only.
@@ -270,20 +306,31 @@ and passed with 1,582,302 states in 111 s. With four slots it was stopped after 
        within one ``clk_h`` cycle. At most two slot releases wait at a time.
    * - Messages
      - A grant or taken answer that the port does not expect is an error.
+   * - Coverage
+     - A full bank is reached with a read or write held back by the full test and a descriptor stored, and a full
+       bank is reached whose stored run crosses from slot ``DEPTH`` - 1 to slot 0.
 
-.. list-table:: Results of ``make model`` (Rumur 2025.02.02, 4 threads)
+.. list-table:: Results of ``make model MODEL_THREADS=2`` (Rumur 2025.02.02, 2 threads on 2 cores)
    :header-rows: 1
 
-   * - Model
+   * - Slots per bank
      - States
      - Rules fired
      - Time
      - Result
-   * - ``queue_pipeline``
-     - 7,106,048
-     - 15,818,608
-     - 79 s
-     - no error
+   * - 5
+     - 16,951,138
+     - 37,881,710
+     - 281 s
+     - no error, covers hit 2,340,040 and 1,353,734 times
+   * - 6
+     - 35,356,296
+     - 79,055,428
+     - 635 s
+     - no error, covers hit 3,873,756 and 3,573,796 times
+
+The queue pipeline runs are allowed 900 s each, because the run at 6 slots takes longer than the 300 s of the other
+runs. ``make model-faults`` took 4 minutes 17 seconds for both models with 2 threads.
 
 .. list-table:: Broken variants, from ``make model-faults``
    :header-rows: 1
@@ -312,6 +359,18 @@ and passed with 1,582,302 states in 111 s. With four slots it was stopped after 
    * - 7
      - A refill only into an empty head
      - Refill not started within one ``clk_h`` cycle
+   * - 8
+     - The full test lets one more slot be reserved, so the tail wraps onto the oldest slot
+     - Slot reserved while it holds a descriptor
+   * - 9
+     - The read index is one bit short and wraps at ``DEPTH``/2, as a read index left at 5 bits would at 64 slots
+     - Stored descriptors follow the read index
+   * - 10
+     - The full test ends one slot early, so no bank fills (run twice, once for each cover)
+     - Full bank with a request held back not hit, and full bank with its stored run across the wrap not hit
+
+Faults 1 to 8 are run at 5 slots, fault 9 at 6, so that the short index wraps at exactly half the depth, and fault
+10 at 4, where the design hits both covers, to keep the run short.
 
 Findings
 ~~~~~~~~

@@ -4,12 +4,14 @@
 -- empty head or next register, 4 refill address kept at the read index while
 -- idle, 5 slot release as a one-cycle clk_ck pulse 4 cycles after the CAS,
 -- 6 one descriptor write per clk_q period with fixed port priority, 7 refill
--- only into an empty head
+-- only into an empty head, 8 full test one slot late, 9 read index one bit
+-- short, so it wraps at DEPTH/2, 10 full test one slot early
+-- DEPTH, the slots per bank, is set by make model for each run
 const
   FAULT: 0;
 
   PORTS: 2;
-  DEPTH: 4;
+  DEPTH: 6;
 
 type
   port_t: 0..PORTS-1;
@@ -139,6 +141,22 @@ begin
     s.next[bank].bank := bank;
     s.next[bank].slot := slot;
   end;
+end;
+
+function has_room(reserved: count_t): boolean;
+begin
+  if FAULT = 10 then
+    return reserved < DEPTH - 1;
+  end;
+  return reserved < DEPTH | (FAULT = 8 & reserved = DEPTH);
+end;
+
+function read_following(index: slot_t): slot_t;
+begin
+  if FAULT = 9 then
+    return (index + 1) % (DEPTH / 2);
+  end;
+  return (index + 1) % DEPTH;
 end;
 
 function free_registers(head: descriptor_t; next: descriptor_t): 0..2;
@@ -345,7 +363,7 @@ ruleset request0: request_t; request1: request_t; beat0: boolean; beat1: boolean
       if free_registers(s.head[b], s.next[b]) > 0
          & (FAULT = 3 | (o.stored[b] = 0 & o.in_flight[b] = 0)) then
         enter_head(b, o.descriptor_write.slot);
-        s.read_index[b] := (o.descriptor_write.slot + 1) % DEPTH;
+        s.read_index[b] := read_following(o.descriptor_write.slot);
         if h_edge then
           s.word[b][o.descriptor_write.slot] := WORD_USED;
         end;
@@ -370,7 +388,7 @@ ruleset request0: request_t; request1: request_t; beat0: boolean; beat1: boolean
           s.refill_speculative := o.stored[b] = 0;
           if o.stored[b] > 0 then
             s.stored[b] := s.stored[b] - 1;
-            s.read_index[b] := (o.read_index[b] + 1) % DEPTH;
+            s.read_index[b] := read_following(o.read_index[b]);
             s.in_flight[b] := s.in_flight[b] + 1;
             s.refill_pointer := (b + 1) % PORTS;
           end;
@@ -400,7 +418,7 @@ ruleset request0: request_t; request1: request_t; beat0: boolean; beat1: boolean
     if h_edge & (o.phase = 1 | FAULT = 1) then
       -- slots for writes
       for i: port_t do
-        if o.port[i].stage = PORT_WRITE_WAIT & o.reserved[i] < DEPTH then
+        if o.port[i].stage = PORT_WRITE_WAIT & has_room(o.reserved[i]) then
           assert !o.port[i].acted "port request enqueued twice";
           s.port[i].acted := true;
           slot := s.tail[i];
@@ -425,7 +443,7 @@ ruleset request0: request_t; request1: request_t; beat0: boolean; beat1: boolean
         else
           p := (o.round_robin + k) % PORTS;
         end;
-        asks := (o.port[p].stage = PORT_READ & o.reserved[p] < DEPTH)
+        asks := (o.port[p].stage = PORT_READ & has_room(o.reserved[p]))
                 | o.port[p].stage = PORT_WRITE_DONE;
         if asks & writes < limit then
           assert !o.port[p].acted "port request enqueued twice";
@@ -518,3 +536,24 @@ invariant "head and next hold reserved slots only"
     (s.head[b].valid -> (s.head[b].slot + DEPTH - s.tail[b] + s.reserved[b]) % DEPTH < s.reserved[b])
     & (s.next[b].valid -> (s.next[b].slot + DEPTH - s.tail[b] + s.reserved[b]) % DEPTH < s.reserved[b])
   endforall;
+
+-- a refill address waiting for the B port leaves its word written, just behind the read index
+invariant "stored descriptors follow the read index"
+  forall b: bank_t do
+    forall i: slot_t do
+      (s.word[b][(s.read_index[b] + i) % DEPTH] = WORD_WRITTEN)
+        = (i < s.stored[b]
+           | (i = DEPTH - 1 & s.refill_address.valid & !s.refill_speculative & s.refill_address.bank = b))
+    endforall
+  endforall;
+
+-- full bank coverage
+cover "full bank with a request held back"
+  exists b: bank_t do
+    s.reserved[b] = DEPTH & s.stored[b] > 0 & (s.port[b].stage = PORT_READ | s.port[b].stage = PORT_WRITE_WAIT)
+  endexists;
+
+cover "full bank with its stored run across the wrap"
+  exists b: bank_t do
+    s.reserved[b] = DEPTH & s.read_index[b] + s.stored[b] > DEPTH
+  endexists;

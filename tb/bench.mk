@@ -1,7 +1,8 @@
 # bench runs beside sign-off's, which runs the description's bench at read buffer depth 8 and 5.0 ns
 
 .PHONY: bench-depths bench-depths-case bench-200 bench-175 bench-200-case-init bench-200-case-reset bench-200-case-rules \
-  bench-200-case-clock bench-case-reset bench-case-refresh bench-case-flight bench-queue-depth-case bench-two-state \
+  bench-200-case-clock bench-case-reset bench-case-refresh bench-case-flight bench-queue-depth-case \
+  bench-queue-depth-case-64 bench-case-write-index bench-case-tail-wrap bench-case-worked-example bench-two-state \
   bench-two-state-case gatesim-175 gatesim-175-case
 
 # a variant with a design description of its own (design_deep.json) runs the bench from it
@@ -282,6 +283,70 @@ bench-queue-depth-case:
 	@$(call bench_case_verdict,$(BENCH_CASE_QUEUE_LOG),bench-queue-depth-case)
 	grep -q '^BENCH FAIL .*STATUS gives queue depth 32, the bench expects 64' $(BENCH_CASE_QUEUE_LOG)
 	@echo "the bench fails on a block built at queue depth 32 while it expects 64"
+
+# The cases below build the depth-64 block, so they take the deep description's defines and SRAM models whatever
+# the variant. The first runs it under the depth-32 description's bench defines, in limits with +keep_going. The
+# others must not fail on STATUS, which would show that the block was not built at depth 64.
+BENCH_DEPTH_32_JSON = design.json
+BENCH_CASE_QUEUE_64_LOG = $(BENCH_CASE_QUEUE)_64/limits_64_as_32.log
+bench-queue-depth-case-64 bench-case-write-index bench-case-tail-wrap: DESIGN_JSON = $(BENCH_DEEP_JSON)
+bench-queue-depth-case-64:
+	@rm -rf $(dir $(BENCH_CASE_QUEUE_64_LOG))
+	@$(call bench_log_run,$(BENCH_CASE_QUEUE_64_LOG),$(BENCH_SOURCES),\
+	  $(call bench_json,$(BENCH_DEPTH_32_JSON),$(call bench_defines,d["bench"]["defines"])) $(BENCH_RTL_DEFINES),,\
+	  +test=limits +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_QUEUE_64_LOG),bench-queue-depth-case-64)
+	grep -q '^BENCH FAIL .*STATUS gives queue depth 64, the bench expects 32' $(BENCH_CASE_QUEUE_64_LOG)
+	grep -q "^BENCH FAIL .*core [0-9]: bank [0-9] has [0-9]* requests accepted and not issued, more than its 32 slots and the port's 2" \
+	  $(BENCH_CASE_QUEUE_64_LOG)
+	grep -q '^BENCH FAIL .*core 3: the port took all [0-9]* reads to bank [67], queue depth 32' $(BENCH_CASE_QUEUE_64_LOG)
+	@echo "the bench fails on a block built at queue depth 64 while it expects 32"
+
+# index bit 5 dropped from the write and read addresses of every write-data SRAM, so that slots k and k + 32 share
+# their words; ordering is the run that writes every slot
+BENCH_CASE_WRITE_INDEX = $(BENCH_OUT)/case_write_index
+bench-case-write-index:
+	@$(call bench_rtl_copy,$(BENCH_CASE_WRITE_INDEX))
+	patch -s -p1 -d $(BENCH_CASE_WRITE_INDEX) < tests/cases/write_data_index_bit_5.patch
+	@$(call bench_log_run,$(BENCH_CASE_WRITE_INDEX)/ordering.log,$(call bench_case_sources,$(BENCH_CASE_WRITE_INDEX)),\
+	  $(BENCH_MACROS),,+test=ordering +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_WRITE_INDEX)/ordering.log,bench-case-write-index)
+	grep -q '^BENCH FAIL .*core [0-9]: write data byte [0-9]* is 0x[0-9a-f]*, expected 0x[0-9a-f]* (bank [0-9] row [0-9]* column [0-9]*)' \
+	  $(BENCH_CASE_WRITE_INDEX)/ordering.log
+	! grep -q 'STATUS gives queue depth' $(BENCH_CASE_WRITE_INDEX)/ordering.log
+	@echo "the bench fails on write-data SRAM addresses without index bit 5 at queue depth 64"
+
+# Tails that wrap after 32 at depth 64, which overwrite the first half of a bank's slots while they are still queued.
+# The order check is matched for either command, because the reference prints only the first 10 failures of each
+# core and the first READ out of order comes late among them.
+BENCH_CASE_TAIL = $(BENCH_OUT)/case_tail_wrap
+bench-case-tail-wrap:
+	@$(call bench_rtl_copy,$(BENCH_CASE_TAIL))
+	patch -s -p1 -d $(BENCH_CASE_TAIL) < tests/cases/tail_wrap_32.patch
+	@$(call bench_log_run,$(BENCH_CASE_TAIL)/workload.log,$(call bench_case_sources,$(BENCH_CASE_TAIL)),\
+	  $(BENCH_MACROS),,+test=workload +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_TAIL)/workload.log,bench-case-tail-wrap)
+	grep -q '^BENCH FAIL .*core [0-9]: \(READ\|WRITE\) to row [0-9]* column [0-9]* for a request to row [0-9]* column [0-9]*' \
+	  $(BENCH_CASE_TAIL)/workload.log
+	! grep -q 'STATUS gives queue depth' $(BENCH_CASE_TAIL)/workload.log
+	@echo "the bench fails on tails that wrap after 32 at queue depth 64"
+
+# the bench's package with D_HEAD 25, in workload. The worked examples are checked as the run starts, and every
+# failure among them is printed before the early stop ends the run.
+BENCH_CASE_EXAMPLE = $(BENCH_OUT)/case_worked_example
+bench-case-worked-example:
+	@rm -rf $(BENCH_CASE_EXAMPLE) && mkdir -p $(BENCH_CASE_EXAMPLE)/tb && cp $(BENCH_TB_FILES) $(BENCH_CASE_EXAMPLE)/tb/
+	patch -s -p1 -d $(BENCH_CASE_EXAMPLE) < tests/cases/bench_d_head_25.patch
+	@$(call bench_log_run,$(BENCH_CASE_EXAMPLE)/workload.log,\
+	  $(BENCH_RTL_FILES) $(addprefix $(BENCH_CASE_EXAMPLE)/,$(BENCH_TB_FILES)),$(BENCH_MACROS),,\
+	  +test=workload +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_EXAMPLE)/workload.log,bench-case-worked-example)
+	for example in 'reset values, the worked example 115863' '175 MHz values, the worked example 45658' \
+	  '200 MHz values, the worked example 43017'; do \
+	  grep -q "^BENCH FAIL .*bound formula gives [0-9]* for a read behind 63 reads at the $$example$$" \
+	    $(BENCH_CASE_EXAMPLE)/workload.log || { echo "no failure of the worked example behind 63 reads at the $$example"; exit 1; }; \
+	  done
+	@echo "the bench fails on a D_HEAD of 25 in its package"
 
 # workload from two-state random starts of the block, each seed on one thread. Every run must end in BENCH PASS,
 # and an RTL assertion may fail only before reset has acted in every domain, within BENCH_TWO_STATE_CYCLES of
