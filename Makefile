@@ -50,7 +50,7 @@ COMMON = flow/setup.tcl flow/settings.tcl $(VARIANT_SETTINGS) flow/parasitics.tc
   hold_func_fast hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast route eco_func_slow eco_func_fast \
   eco_shift_slow eco_shift_fast eco_capture_slow eco_capture_fast eco route_eco final gds check-gds-case views signoff equiv \
   check-flow \
-  check-floorplan check-cases route-eco-case picture early signoff-ci signoff-175 ci path-classes clean FORCE
+  check-floorplan check-cases route-eco-case picture early signoff-ci signoff-175 extra-drc ci path-classes clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -165,6 +165,10 @@ signoff-175:
 	  --out build/signoff/$(CONFIG)_175
 
 place: detail_place
+
+# the kit's extra DRC rules, which the release run leaves out for a block of this size, once on each new layout
+extra-drc: $(BUILD)/final.gds
+	signoff run signoff/$(CONFIG)_drc.toml --only drc --out build/signoff/$(CONFIG)_drc
 
 # worst path of each path class of the clk_ck family and its ports, on a stage's database, with placement
 # parasitics or the SPEF given. The database is built only when missing, so that new constraints can be timed on a
