@@ -9,10 +9,11 @@ the faults of the speed-grade plan met by release 1.3 (SG-7 a hazard without a w
 of the release 2.0 plan, which builds the block with ``clk_ck`` at 5.0 ns, R-8, R-12 and R-13 the faults of release 2.0
 met by release 2.1, PR-1 to PR-3 the faults of the release 2.1 plan, which recovers power and area at 5.0 ns with
 clock gates, R-14 the fault of release 2.1 met by release 3.0, CD-1 to CD-5 the faults of the plan of the compact
-derivative, and ECO-1 to ECO-5 the faults of the plan of release 3.1, which makes the reset value of T_REFI 682 in
-metal on both released layouts. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1. Bench runs are
-those of :doc:`verification`, and results of runs and checks are recorded in ``runs/``. Every case has a covering test
-or run with a recorded result.
+derivative, ECO-1 to ECO-5 the faults of the plan of release 3.1, which makes the reset value of T_REFI 682 in metal
+on both released layouts, and DQ-1 to DQ-3 the faults of the deep-queue plan of release 4.0, which adds a layout with
+64 requests per bank. DR-21 to DR-25 name release 1.2's metal-only stage, whose files stay at commit 2f173c1, and
+ECO-1 to ECO-5 name release 3.1's, whose files stay at commit c7d1545. Bench runs are those of :doc:`verification`, and
+results of runs and checks are recorded in ``runs/``. Every case has a covering test or run with a recorded result.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +223,13 @@ or run with a recorded result.
        release 1.1's routed database, with its own sign-off configuration, a frozen table and goals of no cell added,
        removed, resized or moved.
      - The frozen check and the four cell goals of sign-off in runs r16 to r18, and the layers changed by stream
-       comparison (``make eco-masks``).
+       comparison (``make eco-masks``), all at commit 2f173c1.
    * - DR-22
      - A patch applied to a start database that differs from the released one signs off a base that was never made.
      - high
      - The ECO stage compares the full sha256 of the start's ``final.odb`` and ``final.def`` with those of release
        run r15 and stops on a difference.
-     - ``eco/release_1.1.sha256``, checked at the start of every ECO run (runs r16 and r18).
+     - ``eco/release_1.1.sha256`` at commit 2f173c1, checked at the start of every ECO run (runs r16 and r18).
    * - DR-23
      - The release 1.1 constraints bound only clk_ck against pclk, so the new clk_q to pclk crossing would be timed
        as a one-cycle path between unrelated periods, with hold.
@@ -449,9 +450,10 @@ or run with a recorded result.
      - high
      - The bound at the reset values is the bound above 85 C. The specification, the bench's expected values and the
        documents change with it at both grades.
-     - The patched bench's worked-example check before every run (sign-off's bench on the patched sources, CI, r36),
-       and ``make eco-bench-case-reset``, which fails on release 3.0's figures in the bench's package and on release
-       3.0's RTL.
+     - The bench's worked-example check before every run: on release 3.1's patched sources in sign-off and CI (r36),
+       and on the sources themselves since release 4.0, in sign-off's bench at both queue depths and in CI. ``make
+       bench-case-reset`` in CI (``make eco-bench-case-reset`` at commit c7d1545), which fails on release 3.0's
+       figures in the bench's package and on release 3.0's reset value in the RTL.
    * - ECO-2
      - A frozen exception list that names the changed cells matches no change when only spare connections change,
        and sign-off fails an exception that matches nothing. Sign-off cannot read the place-and-route tool's database
@@ -461,7 +463,8 @@ or run with a recorded result.
        pin order and outline kept, the grid layers frozen, no exceptions, and goals of zero cells added, removed,
        resized and moved.
      - The frozen check and goals of ``signoff/barataria_dmc_refresh.toml`` and
-       ``signoff/barataria_dmc_compact_refresh.toml`` (r36), with the start's sha256 checked before the ECO stage.
+       ``signoff/barataria_dmc_compact_refresh.toml`` (r36), with the start's sha256 checked before the ECO stage,
+       all at commit c7d1545. Release 4.0 builds new layouts from the sources, so no frozen check replaces them.
    * - ECO-3
      - Synthesis names each flip-flop by its reset value, so the patched synthesis renames the 22 T_REFI bits, and
        pairing by stem can take a complement bit's polarity the wrong way.
@@ -471,14 +474,15 @@ or run with a recorded result.
        rename. The registers keep their released names, and each RTL net name is put on the net that carries the
        register's true value.
      - Sign-off's equiv and rtl checks on both ECO'd netlists against the patched synthesis and the patched RTL (r35,
-       r36).
+       r36), in the ECO's configurations at commit c7d1545.
    * - ECO-4
      - An inverter on the whole Q net inverts the chain's data, and the scan shift check compares ``scan_out`` bit for
        bit with the delayed ``scan_in``.
      - medium
      - Scan data stays on each flip-flop's raw Q, as for synthesis's own reset-1 bits, so every chain keeps its order,
        length and polarity. The test team takes patterns from the new netlist.
-     - The scan shift check on both ECO'd netlists against release 3.0's chain report (r36).
+     - The scan shift check on both ECO'd netlists against release 3.0's chain report (r36), on the ECO's layouts,
+       which build from commit c7d1545.
    * - ECO-5
      - The 44 inversions would come from about 11 groups, some 400 to 500 um away on the derivative. The NOR2 reaches
        the 1.0 ns limit near 78 fF at the slow corner, the derivative is at 0.943 ns, and an inversion after Q adds to
@@ -489,4 +493,36 @@ or run with a recorded result.
        output legs driven by a group buffer and long input legs repeated by one (r35). Slack and electrical checks ran
        on each ECO'd layout before its whole run.
      - ``make eco-slack`` on both layouts (r35), sign-off's slack and electrical checks and the own data transition
-       check (r36), and the spare list view, which marks every spare used.
+       check (r36), and the spare list view, which marks every spare used, all at commit c7d1545. No target at
+       release 4.0 replaces ``eco-slack``, because no layout of release 4.0 takes the ECO.
+   * - DQ-1
+     - The floorplan script centres the west APB group (83 pins) and the east scan group (35 pins) on the middle of
+       the north band. The 512x32 raises the column top from 926.43 to 1,009.23 um and that middle from 1,168.19 to
+       1,209.59 um, so 118 side pins would move by 41.4 um, and a top built on release 2.1's LEF would not connect.
+     - medium
+     - The deep settings hold the groups' centre at 1,168.19 um (``side_pin_centre``). The floorplan check compares
+       every pin's position with release 2.1's (item release_pins), beside the abstract check with positions.
+     - The floorplan check on both layouts in CI and in r41 (938 of 938 pins at release 2.1's places on the deep
+       layout's first floorplan in r39), its bad input, which moves ``dfi_wrdata[0]`` (``make check-cases``), and the
+       abstract check against release 2.1's pin shapes (r41).
+   * - DQ-2
+     - The cell-area goal had less reserve than one measured floorplan change: 727,680 + about 8,000 under 740,000
+       left 4,320 um\ :sup:`2`, while release 2.1's settings alone added 3,906 um\ :sup:`2` on a changed floorplan
+       in r31.
+     - medium
+     - A goal of 742,000 um\ :sup:`2` from a flip-flop count (about 6,700 um\ :sup:`2` of new function, where
+       synthesis gave 71 more flip-flops and 6,005 um\ :sup:`2` more cells at depth 64), the measured floorplan
+       effect and 0.5% reserve. A census at the first clock tree of each deep trial, and the compact derivative's two
+       area settings as the named fallback.
+     - The census at the deep layout's first clock tree (733,344 um\ :sup:`2` against 723,917 for release 2.1's at
+       the same stage, r39), and the goal on ``cell_area_um2`` of the deep configuration (736,821 um\ :sup:`2` in
+       r39's deep build).
+   * - DQ-3
+     - Sign-off's netlist runs carry no parameters, so a depth read from the package would follow the bench's
+       compile, and a depth-32 netlist signed off as the deep layout would pass.
+     - medium
+     - The expected depth is the bench define ``BENCH_QUEUE_DEPTH``, set by each design description and checked after
+       reset against STATUS bits 15 to 12 (QUEUE_DEPTH_LOG2). The new cases run inside the existing twelve runs.
+     - ``make bench-queue-depth-case`` (CI), which fails with ``STATUS gives queue depth 32, the bench expects 64``,
+       and ``make bench-queue-depth-case-64``, which fails with ``STATUS gives queue depth 64, the bench expects 32``
+       (CI).

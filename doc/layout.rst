@@ -234,6 +234,27 @@ clock-tree-picture VARIANT=compact PICTURE=doc/clock_tree_compact.png`` on the l
 stands at the south edge of the north band, the ``clk_q`` gate just below it at the top of the centre, and the
 ``clk_h`` gate in the centre between the pairs of cores 1 and 2.
 
+Release 4.0 layouts
+~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 builds two layouts from one RTL: the default build at a ``QUEUE_DEPTH`` of 32 on release 2.1's floorplan,
+and the deep layout at 64 (:doc:`floorplan`, Deep-queue derivative). Both run the stages above, with two changes that
+release 4.0's first builds asked for (r39).
+
+``scan_mode`` is constant in every mode, so repair sees no slew on its tree and sizes the buffers that it cuts into
+the tree's long wires for no load at all. On the default build's first layout one such ``sg13g2_buf_1`` drove 900 um
+to the test enable of core 0's intake gate at 1.136 ns in sign-off, over the 1.0 ns limit, and the flow's own timing
+did not see it. After its repair the tree stage gives every ``sg13g2_buf_1`` and ``sg13g2_buf_2`` of the ``scan_mode``
+tree the tree's own buffer, ``sg13g2_buf_4``.
+
+Release 2.1's settings then ended the default build at 731,047 um\ :sup:`2` of standard cells, over the goal of
+730,000. The tree builder took 253 leaf buffers of ``sg13g2_buf_8`` against 120 on release 2.1's placement, and the
+clock tree grew by 2,553 um\ :sup:`2`, more than release 2.1's margin of 2,320. The default build therefore takes the
+compact derivative's two area settings: a slow-corner hold margin of 0.05 ns and area recovery on paths with more than
+0.9 ns of setup slack on the built tree. They gave 727,478 um\ :sup:`2` and cost setup margin, +0.054 ns in func at
+the slow corner against +0.214 ns without them. The deep layout meets its own goal of 742,000 um\ :sup:`2` with
+release 2.1's values (736,821 um\ :sup:`2`), which its settings restore.
+
 Routing
 -------
 
@@ -264,6 +285,9 @@ given to the first round alone. The capture rounds come last. In run r14 neither
 
 Release 3.1 ECO
 ---------------
+
+The ECO's stage, patches and configurations are at release 3.1's commit (c7d1545), where the targets below build it.
+Release 4.0 has the same function in its RTL and makes new layouts from it.
 
 Release 3.1 resets T_REFI to 682 instead of 1,365, in the APB register file and in its ``clk_ck`` copy, on both
 released layouts in metal alone. 1,365 and 682 differ in every bit, so all 22 flip-flops of the two fields change

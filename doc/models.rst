@@ -5,13 +5,16 @@ The ordering rules of the request path are model-checked with two Murphi models 
 model follows every request from a core port through the bank queues, the phases and the read buffer as messages
 between units, and a message that a unit's state does not expect is an error. The queue pipeline model steps through
 the enqueue, the descriptor SRAM and the bank heads one ``clk_ck`` edge at a time, with the ``clk_h`` and ``clk_q``
-edges given by the phase counter. Both are kept at the smallest size at which requests collide.
+edges given by the phase counter. The request ordering model is kept at the smallest size at which requests
+collide, and the queue pipeline model is run at 5 and 6 slots per bank, for the reasons given under its heading.
 
 The models are checked with Rumur (Debian package ``rumur``, installed by ``make model-install``). ``make model``
-generates each verifier, compiles it with ``cc -O2 -mcx16``, runs it with 4 threads and fails on an error, on a run
-without the verifier's final "No error found" and on a run longer than 300 s. Each model has a constant ``FAULT`` that
-selects a broken variant, 0 being the design. ``make model-faults`` runs every variant and fails unless each one is
-caught, and caught by its own check. Neither target is part of CI.
+runs the request ordering model once and the queue pipeline model at 5 and 6 slots per bank (its constant
+``DEPTH``). For each run it generates the verifier, compiles it with ``cc -O2 -mcx16``, runs it with 4 threads
+(``MODEL_THREADS``) and fails on an error, on a run without the verifier's final "No error found" and on a time-out.
+The request ordering model is allowed 300 s, and each queue pipeline run 900 s. Each model has a constant ``FAULT``
+that selects a broken variant, 0 being the design. ``make model-faults`` runs every variant at the size given with it
+and fails unless each one is caught, and caught by its own check. Neither target is part of CI.
 
 Request ordering model
 ----------------------

@@ -11,9 +11,10 @@ budget.
 Testbench
 ---------
 
-The bench files are locked, and releases 2.0 and 2.1 run the bench of release 1.3 unchanged. Sign-off runs it at 5.0 ns
-(200 MHz), the period in ``design.json``, and ``make bench-175`` runs it at 5.714 ns (175 MHz) in CI, as described under
-Speed grades below.
+Releases 2.0 to 3.0 ran the bench of release 1.3 unchanged. Release 3.1 changed it for the new reset value of T_REFI
+(Release 3.1 bench) and release 4.0 for the queue depth (Release 4.0 bench), and ``tb/`` holds the bench of release 4.0.
+Sign-off runs it at 5.0 ns (200 MHz), the period in ``design.json`` and ``design_deep.json``, and ``make bench-175``
+runs it at 5.714 ns (175 MHz) in CI, as described under Speed grades below.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +102,7 @@ fields:
    * - T_REFI
      - 1,365
      - 1,560
-     - 1,365
+     - 682 (1,365 up to release 3.0)
 
 The wait for initialisation allows the block's own counts (40,001 cycles with CKE low and 81 after CKE rises, set for
 5.0 ns) or the device's 200 us and 400 ns in cycles of the period where those are longer, and 2,000 cycles more for
@@ -177,10 +178,10 @@ Latency bound
    start event, or when the configuration has no bound (one refresh adds T_REFI or more). During a commit whose
    outcome is open, the larger of the two bounds applies. Every run first checks that the formula reproduces the
    worked examples of Command scheduling, Latency bound for a read and a write alone, a read behind 31 reads, and a
-   read alone at the T_REFI above 85 C: 2,022, 1,193, 23,839 and 4,074 cycles at the reset values, 1,998, 1,176,
-   23,104 and 4,022 at the 175 MHz values, and 1,509, 1,193, 21,787 and 3,048 at the 200 MHz values (T_REFI 780 in
-   the last). The same check confirms that the device figures give each grade's values and that the reset values are
-   legal at both grades.
+   read alone at the T_REFI above 85 C: 1,998, 1,176, 23,104 and 4,022 cycles at the 175 MHz values, and 1,509,
+   1,193, 21,787 and 3,048 at the 200 MHz values (T_REFI 780 in the last). The figures at the reset values, and the
+   read behind 63 reads, are given under Release 3.1 bench and Release 4.0 bench. The same check confirms that the
+   device figures give each grade's values and that the reset values are legal at both grades.
 
 Ports
    Read buffer entries are counted per core. An entry is reserved by its READ and released on the ``clk_q`` edge
@@ -280,7 +281,7 @@ Runs
      - 80,000
    * - ``+test=limits``
      - Every timing field at its maximum, T_REFI at the range's upper end of 1,560 at 5.0 ns and at 1,365 at
-       5.714 ns, where 1,560 breaks tREFI. One bank filled with row-missing writes until its queue holds 32, a core
+       5.714 ns, where 1,560 breaks tREFI. One bank filled with row-missing writes until its queue is full, a core
        holding ``rd_ready`` low until its read buffer is full while the others progress, every field written below
        and above its range and read back clamped (at both grades), accesses outside the register map
        (``apb_pslverr`` high, read as 0, nothing changed) and a write to STATUS. Then traffic at every lower end, or at
@@ -332,12 +333,14 @@ release 2.1's RTL in the recording run r28 they took 15.9 s together.
 Speed grades
 ------------
 
-Sign-off runs the bench at 5.0 ns, the period in ``design.json``, so its coverage, mutants, gate-level simulation and
-power figures are those of the 200 MHz grade. ``make bench-175`` (``tb/bench.mk``, a step of CI) runs every run of
-``design.json`` in the simulator at 5.714 ns, four side by side on one thread each, and ``make bench-200`` does the
-same at 5.0 ns outside CI. Each target prints one line per run with its verdict, cycles and bursts, and the workload's
-bursts per 1,000 cycles, and fails if any run fails. It stops first if a run's name does not give back the plusargs of
-its entry in ``design.json``. The logs are in ``build/bench/period_5.714/`` and ``build/bench/period_5.0/``.
+Sign-off runs the bench at 5.0 ns, the period in both design descriptions, so its coverage, mutants, gate-level
+simulation and power figures are those of the 200 MHz grade. ``make bench-175`` (``tb/bench.mk``, a step of CI) runs
+every run of the design description (``design.json``, or ``design_deep.json`` with ``VARIANT=deep``) in the simulator
+at 5.714 ns, four side by side on one thread each, with the description's defines and SRAM models. ``make bench-200``
+does the same at 5.0 ns outside CI. Each target prints one line per run with its verdict, cycles and bursts, and the
+workload's bursts per 1,000 cycles, and fails if any run fails. It stops first if a run's name does not give back the
+plusargs of its entry in the description. The logs are in ``build/bench/period_5.714/`` and
+``build/bench/period_5.0/``, and in ``build/bench_deep/`` for the deep layout.
 
 .. list-table::
    :header-rows: 1
@@ -379,54 +382,22 @@ COMMIT cut by ``presetn`` 3 ns after its completion kept the old configuration w
 The STATUS reads of ``address_error`` ended in all 10 tenths, and those of the reset runs in 8 each. ``workload`` and
 ``spacing``, at exactly 20 ns, met one tenth each.
 
-Each of the following targets gives the bench a bad input, at 5.0 ns unless the table gives another period, and passes
-only when the run fails with the messages shown. A target that changes the RTL or the bench copies it into its folder
-under ``build/bench/`` and stops if the text to replace is no longer there.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - Target
-     - Bad input
-     - Expected failures
-   * - ``make bench-200-case-init``
-     - Release 1.2's initialisation waits in ``dmc_init.sv`` (POWER_UP_CYCLES 35,002, CKE_CYCLES 71), ``workload``
-     - ``CKE rises after 35036 cycles of running clock with CKE low (175.2 us), needs 200 us`` and
-       ``PRECHARGE ALL 72 cycles after CKE rises, needs 400 ns``
-   * - ``make bench-200-case-reset``
-     - Release 1.2's reset values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) in ``CONFIG_RESET`` of ``dmc_pkg.sv``, which
-       the register file and the ``clk_ck`` copy share, ``apb_reset`` with ``+keep_going``, so that it runs on past
-       the readback of the reset values
-     - At power-up ``register reset values break the device's rules at 5.000 ns`` with all four fields. After the
-       commit that ``presetn`` cuts, while traffic waits, ``ACTIVATE 36 cycles of 5.000 ns after REFRESH, the device
-       needs 40 for tRFC 197.5 ns``. In traffic at the reset values, tRAS, tRC and tFAW against 45, 57.5 and 50 ns
-   * - ``make bench-200-case-rules``
-     - The RTL as it is. ``rotation`` with ``+t_ras=8 +t_rc=11 +t_faw=9 +t_rfc=35`` (release 1.2's reset values).
-       ``rotation`` at 3.0 ns with the other spacings at their 5.0 ns values (``+t_rcd=3 +t_rp=3 +t_rrd=2 +t_wr=3
-       +t_wtr=2 +t_rtp=2``). ``workload`` at 10 ns with ``+t_refi=1560`` (15.6 us), which falls one refresh behind
-       in every two intervals. The runs at 3.0 and 10 ns keep going, since the reset values are not legal there
-     - At 5.0 ns tRAS, tRC, tFAW and tRFC against their device figures, at 3.0 ns tRCD, tRP, tRPA, tRRD, tWR, tWTR
-       and tRTP, and in neither run a failure against a configured value. At 10 ns ``refresh postponed past 8
-       intervals of 7.8 us at 10.000 ns``, and none against T_REFI
-   * - ``make bench-200-case-clock``
-     - The bench files without their timescale, so that the simulator rounds the half periods of the clocks
-     - ``clk_ck runs at 6.0000 ns, +period_ns gives 5.0000 ns``
-
 Read buffer depths
 ------------------
 
-The sign-off bench runs the block at its default READ_BUFFER_DEPTH of 8. ``make bench-depths`` (``tb/bench.mk``, a step
-of CI) builds it at 4 and 12, the ends of the specified range, by defining ``BENCH_READ_BUFFER_DEPTH``, and runs six of
-the runs above at each in the simulator at sign-off's period, 5.0 ns, four side by side on one thread each:
+The sign-off bench runs the block at its default READ_BUFFER_DEPTH of 8. ``make bench-depths`` (``tb/bench.mk``)
+builds it at 4 and 12, the ends of the specified range, by defining ``BENCH_READ_BUFFER_DEPTH``, at the queue depth of
+the design description, and runs six of the runs above at each in the simulator at sign-off's period, 5.0 ns, four
+side by side on one thread each. CI runs it at both queue depths (``make bench-depths`` and ``make bench-depths
+VARIANT=deep``). The runs are:
 ``workload``, ``random +seed=1``, ``ordering``, ``limits``, ``reset +seed=1`` and ``spacing``. The bench's parameter
 ``READ_BUFFER_DEPTH`` follows the define, and the bench expects that depth in STATUS, in the reference models' count of
 reserved entries and in the T_FREE of the latency bound. ``limits`` fills core 1's buffer to the depth; after the last
 reset of ``reset +seed=1`` every core fills its buffer to exactly the depth with at least 4 reads waiting (the depth + 4
 reads at 12); ``spacing`` drains a full buffer for 8 READs beyond the depth. Every run wraps the entry pointers, at 12
-from entry 11 to 0, which is no power of two. The logs are in ``build/bench/depth_N/``. ``make bench-depths-case``
-builds the block at 4 while the bench expects 12, and passes only when the run fails, on STATUS and on the full buffer
-in ``limits``. The row for depth 8 is the same target with ``BENCH_DEPTHS=8``.
+from entry 11 to 0, which is no power of two. The logs are in ``build/bench/depth_N/`` (``build/bench_deep/`` for the
+deep layout). ``make bench-depths-case`` is its bad input (Bad inputs). The row for depth 8 is the same target with
+``BENCH_DEPTHS=8``. The figures below are of release 2.0's sources at queue depth 32.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +428,188 @@ Throughput, Read buffer depth in the specification expects of the sustained work
 cores. Release 1.3 ran these depths at 5.714 ns with the same verdicts and bursts. Before the bench set its own
 timescale, the simulator rounded the half period of 2.857 ns to 3 ns, so release 1.2's depth runs had ``clk_ck`` at 6 ns
 against a pclk of 20 ns.
+
+Bad inputs
+----------
+
+Each target below gives a check a bad input and passes only when the check fails with the messages shown. A bench
+case runs at 5.0 ns unless the table gives another period, under the default build's description, except that the
+three depth-64 cases take the deep description's defines and SRAM models whatever the variant. A case that changes
+the RTL or the bench copies the files into its own folder under ``build/bench/`` and changes the copy, by a patch in
+``tests/cases/`` or by a text replacement that stops when the text to replace is missing. A figure in a message
+is the one printed by the run, and the target matches the text around it where the figure can move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 34 14
+
+   * - Target
+     - Bad input
+     - Expected failures
+     - CI step
+   * - ``make bench-200-case-init``
+     - Release 1.2's initialisation waits in ``dmc_init.sv`` (POWER_UP_CYCLES 35,002, CKE_CYCLES 71), ``workload``
+     - ``CKE rises after 35036 cycles of running clock with CKE low (175.2 us), needs 200 us`` and
+       ``PRECHARGE ALL 72 cycles after CKE rises, needs 400 ns``
+     - bench_cases
+   * - ``make bench-200-case-reset``
+     - Release 1.2's reset values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) in ``CONFIG_RESET`` of ``dmc_pkg.sv``, which
+       the register file and the ``clk_ck`` copy share, ``apb_reset`` with ``+keep_going``, so that it runs on past
+       the readback of the reset values
+     - At power-up ``register reset values break the device's rules at 5.000 ns`` with all four fields. After the
+       commit that ``presetn`` cuts, while traffic waits, ``ACTIVATE 36 cycles of 5.000 ns after REFRESH, the device
+       needs 40 for tRFC 197.5 ns``. In traffic at the reset values, tRAS, tRC and tFAW against 45, 57.5 and 50 ns
+     - bench_cases
+   * - ``make bench-200-case-rules``
+     - The RTL as it is. ``rotation`` with ``+t_ras=8 +t_rc=11 +t_faw=9 +t_rfc=35`` (release 1.2's reset values).
+       ``rotation`` at 3.0 ns with the other spacings at their 5.0 ns values (``+t_rcd=3 +t_rp=3 +t_rrd=2 +t_wr=3
+       +t_wtr=2 +t_rtp=2``). ``workload`` at 10 ns with ``+t_refi=1560`` (15.6 us), which falls one refresh behind
+       in every two intervals. The runs at 3.0 and 10 ns keep going, since the reset values are not legal there
+     - At 5.0 ns tRAS, tRC, tFAW and tRFC against their device figures, at 3.0 ns tRCD, tRP, tRPA, tRRD, tWR, tWTR
+       and tRTP, and in neither run a failure against a configured value. At 10 ns ``refresh postponed past 8
+       intervals of 7.8 us at 10.000 ns``, and none against T_REFI
+     - bench_cases
+   * - ``make bench-200-case-clock``
+     - The bench files without their timescale, so that the simulator rounds the half periods of the clocks
+     - ``clk_ck runs at 6.0000 ns, +period_ns gives 5.0000 ns``
+     - bench_cases
+   * - ``make bench-depths-case``
+     - The block at read buffer depth 4 while the bench expects 12, ``limits`` with ``+keep_going``
+     - ``STATUS gives read buffer depth 4, the bench expects 12`` and ``core 1 reserved only 4 read buffer entries
+       with rd_ready low, depth 12``
+     - bench_cases
+   * - ``make bench-case-reset``
+     - Release 3.0's reset value of T_REFI, 1,365, in a copy of the RTL (``refresh_reset_3.0.patch``), in
+       ``workload``. Then the RTL as it is with the bench's package at release 3.0's reset value
+     - ``register 0x018 reads 0x05550028, expected 0x02aa0028`` and ``register reset values break the device's rules
+       at 5.000 ns: T_REFI 1365 above 780 (tREFI 3.9 us above 85 C)``. Then ``bound formula gives 2022, 1193, 23839
+       and 4074 at the reset values, the worked example 4074, 2019, 59236 and 4074`` and the expected reset values
+       above 682 at 5.714 ns and above 780 at 5.0 ns
+     - bench_cases
+   * - ``make bench-case-refresh``
+     - ``refresh_slow.patch`` on a copy of the RTL, which reloads the refresh count with T_REFI + T_REFI / 32 (3.1%
+       slow), in ``workload`` with ``+keep_going``
+     - ``refresh pace: REFRESH 3 of T_REFI 1560 from cycle 42313 not given within 143 cycles of its due time``, some
+       6,500 cycles after initialisation, and no failure of the older refresh checks in the whole run
+     - bench_cases
+   * - ``make bench-case-flight``
+     - ``limits`` with ``+flight_latency=12``, one cycle short of a full FIFO of reads in flight
+     - ``only places 00000000 of the 8 reads in flight were written as they completed``
+     - bench_cases
+   * - ``make bench-queue-depth-case``
+     - The depth-32 block under the deep description's bench defines (``BENCH_QUEUE_DEPTH=64``), ``limits`` with
+       ``+keep_going``
+     - ``STATUS gives queue depth 32, the bench expects 64``
+     - bench_cases
+   * - ``make bench-queue-depth-case-64``
+     - The depth-64 block under the depth-32 description's bench defines, ``limits`` with ``+keep_going``
+     - ``STATUS gives queue depth 64, the bench expects 32``, ``bank 3 has 35 requests accepted and not issued, more
+       than its 32 slots and the port's 2`` (any core and bank), and ``core 3: the port took all`` of its reads to
+       bank 6 or 7 at ``queue depth 32``
+     - bench_cases
+   * - ``make bench-case-write-index``
+     - The depth-64 block whose write-data SRAM addresses lose index bit 5 on both ports
+       (``write_data_index_bit_5.patch``), ``ordering``
+     - A write data failure, such as ``core 2: write data byte 0 is 0x40, expected 0x9a (bank 5 row 8 column 5)``,
+       and none on STATUS
+     - bench_cases
+   * - ``make bench-case-tail-wrap``
+     - The depth-64 block whose tail indexes wrap after 32 (``tail_wrap_32.patch``), ``workload``
+     - A READ or WRITE to another column than its request's, such as ``core 1: WRITE to row 0 column 41 for a
+       request to row 0 column 31``, and none on STATUS. The first failure of the run is the device model's ``WRITE
+       with unknown bank or address``
+     - bench_cases
+   * - ``make bench-case-worked-example``
+     - The bench's package with D_HEAD 25 (``bench_d_head_25.patch``), ``workload``
+     - ``bound formula gives 115927 for a read behind 63 reads at the reset values, the worked example 115863``,
+       and the same at the 175 MHz values (45722 against 45658) and the 200 MHz values (43081 against 43017)
+     - bench_cases
+   * - ``make bench-two-state-case``
+     - The runs of ``make bench-two-state``, which it runs first, judged with a limit of 2 cycles, before reset has
+       reached ``clk_h`` and ``clk_q``
+     - ``RTL assertions that failed after reset had acted``, the 6 failures on the third and fourth edges
+     - bench_two_state
+   * - ``make gatesim-175-case``
+     - A netlist that synthesis makes in the case's folder from a copy of the RTL with T_REFI resetting to 1,365
+       (``refresh_reset_3.0.patch``), ``apb_reset`` at 5.714 ns from a two-state random start (seed 1)
+     - ``register 0x018 reads 0x05550028, expected 0x02aa0028``
+     - gatesim_case
+   * - ``make check-cases``
+     - The floorplan check with ``floorplan_check_bad.tcl`` on the floorplan and the placed database, and the flow
+       check with ``flow_check_bad.tcl`` and ``flow_check_bad.sdc`` on the placed database
+     - ``FAIL`` in utilization, release_pins (``dfi_wrdata[0] south Metal4 100.320``), sram_orientation, guards and
+       dfi_row at the floorplan, sram_keep_outs and scan_chains after placement, and sdc_matches, constrained,
+       placement, macros and supply_pins in the flow check
+     - check_cases, deep_check_cases
+   * - ``make check-gds-case``
+     - The stream script asked for the top cell ``wrong_top`` on the final DEF
+     - ``error: expected the one top cell``
+     - none
+   * - ``make route-eco-case``
+     - The routing ECO stage on the database of the last ECO round, with each entry of ``tests/cases/route_eco_*.tcl``:
+       release 2.0's own entry and copies with the master, net, pin or origin changed, or sites that are occupied
+     - ``route_eco_moves does not match this layout`` for every entry, after the faults that it found
+     - none
+
+``check-gds-case`` and ``route-eco-case`` need the routed layout, which CI does not build. Both were seen to fail on
+their bad inputs on the default and the deep layout. On release 4.0's layouts the cell ``_24557_`` is an
+``sg13g2_o21ai_1`` and an ``sg13g2_inv_1`` respectively, so every entry stops on its master and origin.
+
+Continuous integration
+----------------------
+
+``.ci/run`` runs 21 steps with ``make`` and counts a step as passed only when its target exits 0. The flow steps stop
+after detailed placement, so no routed layout is built in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Step
+     - Target
+     - Runs
+   * - sources_and_bench, sources_and_bench_deep
+     - ``make signoff-ci``, with ``VARIANT=deep`` in the second
+     - Sign-off's lock, design, bench, coverage and mutant checks at 5.0 ns, at queue depths 32 and 64
+   * - bench_175, bench_175_deep
+     - ``make bench-175``, with ``VARIANT=deep`` in the second
+     - The twelve runs at 5.714 ns at both queue depths
+   * - bench_depths, bench_depths_deep
+     - ``make bench-depths``, with ``VARIANT=deep`` in the second
+     - Six runs at read buffer depths 4 and 12, at both queue depths
+   * - bench_cases
+     - The bench cases of the table above from ``bench-200-case-init`` to ``bench-case-worked-example``
+     - 13 bad inputs
+   * - bench_two_state
+     - ``make bench-two-state-case``
+     - ``workload`` from eight two-state random starts and its judge, then the judge's bad input
+   * - gatesim_case
+     - ``make gatesim-175-case``
+     - Synthesis of the patched copy and one netlist run at 5.714 ns
+   * - flow, deep_flow
+     - ``make place``, with ``VARIANT=deep`` in the second
+     - Synthesis and the layout through detailed placement
+   * - flow_check, floorplan_check, check_cases and their deep steps
+     - ``make check-flow``, ``make check-floorplan``, ``make check-cases``
+     - The flow and floorplan checks on the placed database and their bad inputs
+   * - equivalence, deep_equivalence
+     - ``make equiv``
+     - The placed netlist against the RTL
+   * - early_signoff, deep_early_signoff
+     - ``make early``
+     - Sign-off's early checks on the placed layout
+
+CI does not run:
+
+- ``make bench-200``, since sign-off's bench check runs the same twelve runs at 5.0 ns.
+- ``make gatesim-175`` and sign-off's gate-level simulation, which need the routed netlist. No netlist of either
+  layout is simulated in CI apart from the synthesized netlist of ``gatesim-175-case``.
+- ``make bench-two-state VARIANT=deep``. The two-state starts run on the depth-32 block only, and the bench cases
+  other than the three depth-64 ones run at queue depth 32 only.
+- ``make model`` and ``make model-faults``. The queue pipeline model is checked at 5 and 6 slots per bank, not at 32
+  and 64 (Protocol models).
+- ``make check-gds-case``, ``make route-eco-case``, the project's own checks on the routed layout with their cases
+  (``make own-checks``, ``make own-check-cases``), and the kit's extra DRC rules (``make extra-drc``).
 
 Sign-off results
 ----------------
@@ -542,20 +695,21 @@ Not checked
 
 - A STATUS read set up on the first or second ``pclk`` edge after the ``clk_q`` edge that sets or clears an
   ADDRESS_ERROR bit is not judged in that bit, because the specification leaves it open.
-- The PHY model has one read latency. The DDR2 bus itself (DQS, write latency at the pins, termination values) is not
-  modelled, and ODT is checked at the DFI only. With T_RDDATA_EN + 8 at most 23, the read path never has more than 7
-  reads in flight, so its full FIFO of 8 is not reached.
+- The PHY model returns reads after 8 cycles, except in the last step of ``limits``, which sets 13 to fill the FIFO
+  of 8 reads in flight (Release 3.1 bench). The DDR2 bus itself (DQS, write latency at the pins, termination values)
+  is not modelled, and ODT is checked at the DFI only.
 - D_ENQ, D_HEAD and the other internal rules that the bound assumes are checked only through the bound.
 - The bound is not checked for a core that stalls its read data, nor for configurations without a bound, which
   include the maximum of every field.
 - A commit that changes CAS_LATENCY after initialisation is not exercised, and ENABLE is cleared after initialisation
   only by the reset values that a COMMIT write cut by ``presetn`` commits.
 - The sign-off bench runs only the default READ_BUFFER_DEPTH of 8. Depths 4 and 12 run six of its runs each in
-  ``make bench-depths``, and no other depth is simulated.
-- The 5.714 ns runs are not part of sign-off, its coverage or its mutants, and no netlist is simulated at 5.714 ns.
-  Depths 4 and 12 run only at 5.0 ns.
-- The device's rules are judged at 85 C and below. T_REFI of 682 or 780, which the device needs above 85 C, enters
-  only the worked example of the bound.
+  ``make bench-depths`` at both queue depths, and no other depth is simulated.
+- The 5.714 ns runs are not part of sign-off, its coverage or its mutants. A netlist is simulated at 5.714 ns only by
+  ``make gatesim-175`` (the routed netlist, outside CI) and ``make gatesim-175-case``. Depths 4 and 12 run only at
+  5.0 ns.
+- In traffic the device's rules are judged at 85 C and below. Above 85 C only the reset values, in the check that
+  starts every run and in the readback at power-up, and the worked examples of the bound are judged.
 - The 7.8 us refresh rule allows 8 postponed refreshes, so a T_REFI that is too long by a few percent shows only after
   tens of intervals. At 5.714 ns T_REFI 1,560 (8.9 us) falls one refresh behind in about eight intervals and would
   fail only after about 72, some 98,000 cycles after initialisation, which is longer than any run. The bench never
@@ -585,10 +739,11 @@ Release 3.1 bench
 
 Release 3.1 changes the reset value of T_REFI from 1,365 to 682, in the APB register file and in its ``clk_ck`` copy,
 so that the reset values meet the device's refresh rule of 3.9 us above 85 C at both grades (3.897 us at 5.714 ns and
-3.41 us at 5.0 ns). Release 3.0's RTL and bench stay as they are. Release 3.1's bench is the locked bench with
-``eco/tb.patch`` applied to the ECO's copy of the sources, beside ``eco/rtl.patch`` (``make eco-source``), and
-``eco/bench.mk`` runs it. Its twelve runs keep their names and plusargs, so sign-off runs it through the ECO's
-configuration as it runs the locked bench.
+3.41 us at 5.0 ns). At release 3.1's commit (c7d1545) the RTL and bench were release 3.0's, and the change was a
+pair of patches applied to a copy of the sources (``eco/rtl.patch`` and ``eco/tb.patch``, ``make eco-source``), whose
+bench ``eco/bench.mk`` ran. Release 4.0 folds both into ``rtl/`` and ``tb/``, and ``tb/bench.mk`` runs the bench on the
+sources themselves. The twelve runs keep their names and plusargs, so sign-off runs the bench through each layout's own
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +849,7 @@ reset takes a new anchor.
 Mutants
 ~~~~~~~
 
-Sign-off's lock, design, bench, coverage and mutant checks on the patched sources passed. The draw is release 3.0's,
+Sign-off's lock, design, bench, coverage and mutant checks on release 3.1's sources passed. The draw is release 3.0's,
 and the bench catches 30 of 30 mutants over all modules and 19 of 20 in control logic, one more being proved
 equivalent as before. Line and branch coverage stay at 100% (1,005 lines, 386 branches), and the twelve runs took
 13.1 s together in Verilator.
@@ -726,11 +881,12 @@ equivalent as before. Line and branch coverage stay at 100% (1,005 lines, 386 br
 Two-state random starts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-bench-two-state`` runs ``workload`` at 5.0 ns from eight two-state random starts of ``barataria_dmc``
-(seeds 1 to 8), with the bench in four states. Every run ended in BENCH PASS. 25 of the RTL's own assertions, in 47
-instances, failed 95 times in all, from 2 (seed 8) to 33 (seed 3) per run. Every failure came on one of the first four
-``clk_ck`` edges, the last at 17.5 ns, and none later. The target passes only when every run passes and no assertion
-fails after 8 cycles, by which ``rst_n`` has reached every domain.
+``make bench-two-state`` (``make eco-bench-two-state`` at release 3.1's commit) runs ``workload`` at 5.0 ns from
+eight two-state random starts of ``barataria_dmc`` (seeds 1 to 8), with the bench in four states. On release 3.1's
+RTL every run ended in BENCH PASS. 25 of the RTL's own assertions, in 47 instances, failed 95 times in all, from 2
+(seed 8) to 33 (seed 3) per run. Every failure came on one of the first four ``clk_ck`` edges, the last at 17.5 ns,
+and none later. The target passes only when every run passes and no assertion fails after 8 cycles, by which ``rst_n``
+has reached every domain.
 
 .. list-table::
    :header-rows: 1
@@ -778,87 +934,63 @@ iff (rst_ck_n !== 1'b1)`` and the like) are held off by X in four-state simulati
 ``block_ck_n``, ``block_h_n``, ``block_q_n`` or the drain registers enables them on start values for an edge or two.
 ``no_accept_in_reset`` has no enable, and the readies and ``rd_valid`` that it reads have no reset, so on the first
 ``clk_q`` edge with ``rst_q_n`` low they may still hold their start values. Each assertion is right about the block
-once reset has acted, and only its enable assumes four-state start values. The RTL changes only by ``eco/rtl.patch``,
-so they are listed here and not changed.
+once reset has acted, and only its enable assumes four-state start values. Release 3.1 changed the RTL only in the
+reset value of T_REFI, so the assertions were listed here and left as they are, and release 4.0 keeps them.
 
-Runs and bad inputs
-~~~~~~~~~~~~~~~~~~~
+Runs
+~~~~
 
-``eco/bench.mk`` runs the patched bench in the project's simulator on the copy that ``make eco-source`` makes, as
-``tb/bench.mk`` runs the locked one, four runs side by side on one thread each. Each target of the table took about
-30 s.
+At release 3.1's commit ``eco/bench.mk`` ran the patched bench in the project's simulator on the copy that ``make
+eco-source`` made, four runs side by side on one thread each, and each target took about 30 s. At release 4.0 the
+targets of ``tb/bench.mk`` named below run the same bench on the sources. The figures are those of release 3.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
+   * - Target (release 3.1's)
      - Runs
      - Result
      - ``clk_ck`` cycles
      - ``bursts_per_kcycle`` of ``workload``
-   * - ``make eco-bench-200``
+   * - ``make bench-200`` (``eco-bench-200``)
      - 12 at 5.0 ns
      - 12 passed
      - 1,191,366
      - 215
-   * - ``make eco-bench-175``
+   * - ``make bench-175`` (``eco-bench-175``)
      - 12 at 5.714 ns
      - 12 passed
      - 1,188,633
      - 215
-   * - ``make eco-bench-depths``
+   * - ``make bench-depths`` (``eco-bench-depths``)
      - 6 at each of depths 4 and 12, at 5.0 ns
      - 12 passed
      - 588,990 and 588,937
      - 215
-   * - ``make eco-bench-two-state``
+   * - ``make bench-two-state`` (``eco-bench-two-state``)
      - ``workload`` from 8 two-state random starts, at 5.0 ns
      - 8 passed, assertions as above
      -
      -
-   * - ``make eco-gatesim-175``
-     - ``apb_reset`` and ``workload`` on each ECO'd routed netlist at 5.714 ns, from two two-state random starts
+   * - ``make gatesim-175`` (``eco-gatesim-175``)
+     - ``apb_reset`` and ``workload`` at 5.714 ns, from two two-state random starts, on each ECO'd routed netlist
      - 4 passed on each layout
      - 80,163 and 64,955 per run
      - 215
 
-``eco-gatesim-175`` runs the patched bench on the ECO's routed netlist, which sign-off's gate simulation covers at
-5.0 ns only. In ``apb_reset`` a COMMIT cut short by ``presetn`` commits the reset values, and 3,000 cycles of traffic
-then run with T_REFI 682 (527 bursts). The netlist starts from two-state random values, as sign-off's gate simulation
-starts, because the readies have no reset and stay unknown at the ports from a four-state start.
+``gatesim-175`` runs the bench on the build's routed netlist at 5.714 ns, which sign-off's gate simulation covers at
+5.0 ns only. In release 3.1 it ran on each ECO'd netlist. At release 4.0 it runs on the final netlist of the default
+or the deep layout, outside CI. In ``apb_reset`` a COMMIT cut short by ``presetn`` commits the reset values, and 3,000
+cycles of traffic then run with T_REFI 682 (527 bursts in release 3.1). The netlist starts from two-state random
+values, as sign-off's gate simulation starts, because the readies have no reset and stay unknown at the ports from a
+four-state start.
 
-The new steps of ``limits`` add about 7,400 cycles to each run of it. Each of the following targets gives the
-patched bench a bad input at 5.0 ns and passes only when the run fails with the messages shown.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - Target
-     - Bad input
-     - Expected failures
-   * - ``make eco-bench-case-reset``
-     - Release 3.0's RTL, with T_REFI 1,365 after reset, in ``workload``. Then the patched RTL with the bench's
-       package at release 3.0's reset value
-     - ``register 0x018 reads 0x05550028, expected 0x02aa0028`` and ``register reset values break the device's rules
-       at 5.000 ns: T_REFI 1365 above 780 (tREFI 3.9 us above 85 C)``. Then ``bound formula gives 2022, 1193, 23839
-       and 4074 at the reset values, the worked example 4074, 2019, 59236 and 4074`` and the expected reset values
-       above 682 at 5.714 ns and above 780 at 5.0 ns
-   * - ``make eco-bench-case-refresh``
-     - ``eco/cases/refresh_slow.patch`` on a copy of the patched RTL, which reloads the refresh count with T_REFI +
-       T_REFI / 32 (3.1% slow), in ``workload`` with ``+keep_going``
-     - ``refresh pace: REFRESH 3 of T_REFI 1560 from cycle 42313 not given within 143 cycles of its due time``, some
-       6,500 cycles after initialisation, and no failure of the older refresh checks in the whole run
-   * - ``make eco-bench-case-flight``
-     - ``limits`` with ``+flight_latency=12``, one cycle short of a full FIFO of reads in flight
-     - ``only places 00000000 of the 8 reads in flight were written as they completed``
-   * - ``make eco-gatesim-175-case``
-     - ``apb_reset`` on release 3.0's routed netlist at 5.714 ns
-     - ``register 0x018 reads 0x05550028, expected 0x02aa0028``
-   * - ``make eco-bench-two-state-case``
-     - The runs of ``eco-bench-two-state`` judged with a limit of 2 cycles, before reset has reached ``clk_h`` and
-       ``clk_q``
-     - ``RTL assertions that failed after reset had acted``, the 6 failures on the third and fourth edges
+The new steps of ``limits`` add about 7,400 cycles to each run of it. The bad inputs of release 3.1's bench are
+``make bench-case-reset``, ``bench-case-refresh``, ``bench-case-flight``, ``bench-two-state-case`` and
+``gatesim-175-case`` (Bad inputs), which carried the prefix ``eco-`` at release 3.1's commit. Two of them changed
+with the move. ``bench-case-refresh`` takes ``tests/cases/refresh_slow.patch``, which was
+``eco/cases/refresh_slow.patch``. ``gatesim-175-case`` ran ``apb_reset`` on release 3.0's routed netlist, which is no
+longer built, and now synthesizes a copy of the RTL with T_REFI resetting to 1,365 in its own folder.
 
 Release 4.0 bench
 -----------------
@@ -1111,7 +1243,8 @@ Not checked
 - The bound behind ``QUEUE_DEPTH`` - 1 reads is checked at each grade's values. The figure at the reset values
   (115,863 cycles) enters only the worked example. The reads take under 3% of their bound, so a slowdown that stays
   inside the bound is not seen.
-- The 5.714 ns runs at depth 64 are outside sign-off, and READ_BUFFER_DEPTH 4 and 12 were not run at depth 64.
+- The 5.714 ns runs at depth 64 are outside sign-off, and READ_BUFFER_DEPTH 4 and 12 run at depth 64 only in
+  ``make bench-depths VARIANT=deep``, a step of CI.
 - No netlist of the deep layout has been simulated with this bench.
 - During an open commit a spacing that breaks the longer of the two configured values but meets the shorter is not
   seen. The device's own figures still judge it.
