@@ -22,7 +22,7 @@ with ten two-port SRAM macros and an estimated 31,000 standard cells. Its three 
    models
    verification
    signoff_table
-   signoff_table_compact
+   signoff_table_deep
    integration
    release_notes
    design_review

@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 adds the deep-queue derivative and folds release 3.1 into the sources. One package parameter,
+``QUEUE_DEPTH``, sets how many requests each bank of a core keeps: 32 in the default layout, 64 in the deep layout.
+Both layouts are the level ``barataria_dmc`` at 200 MHz, also timed at 175 MHz, with release 2.1's die, pins and pin
+order. The default layout is release 3.1's function in all layers on release 2.1's floorplan. The deep layout takes the
+kit's 512x32 SRAM for the two descriptor SRAMs and fits release 2.1's slot pin for pin. ``make signoff`` builds the
+default layout and ``make signoff VARIANT=deep`` the deep one. Release 3.1 and the compact derivative build from
+release 3.1's commit (c7d1545).
+
+For software
+~~~~~~~~~~~~
+
+- STATUS bits 15:12 (QUEUE_DEPTH_LOG2) read 5 on the default layout and 6 on the deep layout, so software can tell the
+  products apart. Release 3.1 read 0 there. Every other register, field and reset value is release 3.1's.
+- On the deep layout a bank accepts 64 requests before its port stops accepting requests to it, against 32. Nothing
+  else at the ports or on the DFI changes, and the default layout's cycles are release 3.1's.
+- The latency bound has no term that depends on the depth, so only a request deep in a full queue waits longer. A
+  read behind 63 reads of its bank is bounded by 115,863 cycles at the reset values (662 us at 5.714 ns, 579 us at
+  5.0 ns), and by 45,658 and 43,017 cycles at the 175 and 200 MHz grades' values (110,426 and 84,057 above 85 C),
+  against 59,236, 23,104 and 21,787 behind 31 reads (Command scheduling, Latency bound).
+- T_REFI resets to 682 in the RTL and in both layouts, as in release 3.1.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- Both layouts have 16 chains with release 2.1's structure: chains 0 to 14 hold the ``clk_ck`` family and chain 15
+  the 237 ``pclk`` flip-flops. The default layout has 8,161 scan flip-flops and the deep layout 8,232, whose chains
+  hold 532 to 534 flip-flops each (at most 650). Patterns come from each layout's own netlist, since both are new
+  layouts.
+- The 22 T_REFI flip-flops of release 3.1's ECO are ordinary synthesized registers again, named by their reset value
+  of 682.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The deep layout swaps pin for pin into release 2.1's slot: its LEF has release 2.1's outline and pins in name,
+  direction, layer, shape, position and order, which the abstract check holds against release 2.1's pin shapes, with
+  obstructions of its own. Its GDS, netlist, SPEF, Liberty views with their resolved SDC, and spare list are its own,
+  and its mode SDC files and pin order equal the default layout's.
+- The default layout is a new layout of release 2.1's floorplan. Its views replace release 3.1's, with the same LEF
+  pins and pin order and new obstructions, timing and netlist.
+- Each SRAM macro's instance path gains a generate block between the wrapper and the macro:
+  ``u_descriptor_sram_low.g_words256.u_macro`` on the default layout and ``u_descriptor_sram_low.g_words512.u_macro``
+  on the deep layout. Scripts that name the macros by path, such as memory test or SRAM power hook-ups, change with
+  it.
+- The deep layout's clocks arrive and its ports are timed as the Integration chapter gives for it (Integration,
+  Release 4.0).
+
 Release 3.1
 -----------
 

@@ -495,4 +495,7 @@ capacity after global routing that have no free track. DRC counts the router's m
    r36_refresh_record
    r37_release
    r38_release
+   r39_development
+   r40_record
+   r41_record
    closure
