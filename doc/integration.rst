@@ -575,7 +575,8 @@ so a top built on the views of another run reads them from that run's pin-order 
 Compact derivative
 ------------------
 
-The compact derivative is delivered beside release 2.1 for a smaller slot. It is the same block, ``barataria_dmc``,
+The compact derivative is built from release 3.1's commit (c7d1545), and the targets named in this section are those
+of that commit. It is delivered beside release 2.1 for a smaller slot. It is the same block, ``barataria_dmc``,
 with the same ports, modes, constraints and port budgets, in an outline of 2,067.84 x 1,372.14 um. ``make views
 VARIANT=compact`` writes its views into ``build/barataria_dmc_compact/views`` under the file names of the table in
 Hand-off views, and a top uses them in place of release 2.1's, never mixed with them. Its pins keep release 2.1's
@@ -639,7 +640,8 @@ rule allows 3,200 and more for that diffusion. It carries 520 spare cells in 40 
 Release 3.1
 -----------
 
-Release 3.1 is a metal-only ECO of both released layouts, which resets T_REFI to 682. Each ECO'd layout keeps the
+Release 3.1's ECO and its targets are at commit c7d1545. Release 3.1 is a metal-only ECO of both released layouts,
+which resets T_REFI to 682. Each ECO'd layout keeps the
 released outline, pins, pin order and base layers, and its supply grid above Metal5 is unchanged. ``make eco-views``
 writes its views into ``build/barataria_dmc_refresh/views`` (``make eco-views VARIANT=compact`` into
 ``build/barataria_dmc_compact_refresh/views``) under the file names of the table in Hand-off views, and a top takes
@@ -667,3 +669,82 @@ The port timing moves by a few picoseconds. On release 2.1's ECO the trial top (
 violation and passed every mode at both corners, func with +0.914 ns of setup at the slow corner and +0.081 ns of hold
 at the fast corner, and on the derivative's ECO with +0.706 and +0.101 ns. The scan chains keep their order, length
 and polarity, and 22 flip-flops hold the other polarity after reset in the new netlist.
+
+Release 4.0
+-----------
+
+Release 4.0 delivers two layouts of the same block, both new: the default layout at a ``QUEUE_DEPTH`` of 32, which
+replaces release 3.1's views of release 2.1's layout, and the deep layout at 64 for a slot that takes release 2.1's
+block. ``make views`` writes the default layout's views into ``build/barataria_dmc/views`` and ``make views
+VARIANT=deep`` the deep layout's into ``build/barataria_dmc_deep/views``, under the file names of the table in
+Hand-off views. A top uses one set, never mixed with the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Deep layout against the default layout and release 2.1's layout
+   * - ``barataria_dmc.pins``, ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - equal
+   * - ``barataria_dmc.lef``
+     - the same outline, signal pins (name, direction, layer, shape, position and order) and supply pins, which the
+       abstract check holds against release 2.1's pin shapes; obstructions of its own
+   * - ``barataria_dmc.gds``, ``barataria_dmc.v``, both SPEF files, ``barataria_dmc.spares``
+     - its own, with two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros for the descriptor SRAMs
+   * - Liberty views and their resolved SDC
+     - its own timing
+
+The deep layout is therefore a pin-for-pin swap into release 2.1's slot: a top built on release 2.1's LEF connects to
+it unchanged, and only its timing views, netlist and layout change. Each SRAM macro's instance path now has a
+generate block between the wrapper and the macro on both layouts (``u_descriptor_sram_low.g_words512.u_macro`` on the
+deep layout, ``g_words256`` on the default layout and for every write-data SRAM), which scripts that name the macros
+by path must follow.
+
+The deep layout's clocks of the clk_ck family arrive 0.10 to 0.16 ns later than the default layout's at the slow
+corner. The means on the recording runs r40 and r41, on sign-off's SPEF, over all sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Default, slow
+     - Deep, slow
+     - Default, fast
+     - Deep, fast
+   * - clk_ck
+     - func
+     - 2.144
+     - 2.249
+     - 0.867
+     - 0.915
+   * - clk_h
+     - func
+     - 2.145
+     - 2.302
+     - 0.874
+     - 0.921
+   * - clk_q
+     - func
+     - 2.128
+     - 2.285
+     - 0.876
+     - 0.912
+   * - pclk
+     - func
+     - 1.161
+     - 1.207
+     - 0.465
+     - 0.483
+   * - scan_clk
+     - shift and capture
+     - 3.009
+     - 2.914
+     - 1.152
+     - 1.117
+
+The trial top routed all 938 nets with no violation on each layout's views and passed every mode at both corners:
+func +0.670 ns of setup at the slow corner and +0.051 ns of hold at the fast corner on the default layout (r40), and
++0.924 and +0.081 ns on the deep layout (r41). Its scan ports are timed against the clocks of each layout's own chain
+ends. Both layouts have 16 chains, chain 15 with the 237 ``pclk`` flip-flops; the deep layout's other chains hold 532
+to 534 flip-flops each, whose order its netlist gives.

@@ -329,9 +329,9 @@ that wide. The counts of a bank's reserved and stored descriptors run from 0 to 
 
 The SRAM areas take 96,267 um\ :sup:`2` for a 256x32 macro and 150,650 um\ :sup:`2` for a 512x32 one, so the deep
 layout has 108,766 um\ :sup:`2` (11.3%) more SRAM. Each index and count of the enqueue, the bank heads, the ports, the
-write path and the scheduler gains one bit, which is about 75 flip-flops by estimate with their incrementers and
-comparators. The flip-flops take about 4,800 um\ :sup:`2` at 63.5 um\ :sup:`2` each, under 1% of the cell area, and
-add about 5 to each scan chain.
+write path and the scheduler gains one bit, 71 flip-flops in all with their incrementers and comparators (8,232
+against 8,161 in the deep layout's synthesis, r41). The flip-flops take about 4,500 um\ :sup:`2` at 63.5 um\ :sup:`2`
+each, under 1% of the cell area, and add about 4 to each scan chain.
 
 At depth 32 every cycle at the ports and on the DFI is that of release 3.1, and STATUS differs only by its new
 field. At depth 64 a bank takes 64 requests before its requests wait in the port, and nothing else at the ports or

@@ -86,5 +86,7 @@ The trial top on the views routed all 938 nets with no violation and passed ever
 setup at the slow corner and +0.051 ns hold at the fast corner, shift and capture +14.704 and +0.090 ns. Its DRC and
 LVS decks were not run.
 
-Not run here: the kit's extra DRC rules (``make extra-drc``, recorded in the README when they end) and gate simulation
-at 5.714 ns (``make gatesim-175``).
+The kit's extra DRC rules ran once on this layout beside the run, with ``signoff/barataria_dmc_drc.toml`` as ``make
+extra-drc`` runs it: PASS, no marker, in 1,832 s (density not checked, SRAMs as black boxes).
+
+Not run here: gate simulation at 5.714 ns (``make gatesim-175``).

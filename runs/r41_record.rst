@@ -97,5 +97,7 @@ The trial top on the deep layout's views routed all 938 nets with no violation a
 func +0.924 ns setup at the slow corner and +0.081 ns hold at the fast corner, shift and capture +15.167 and
 +0.085 ns. Its DRC and LVS decks were not run.
 
-Not run here: the kit's extra DRC rules (``make extra-drc VARIANT=deep``, recorded in the README when they end) and
-gate simulation at 5.714 ns (``make gatesim-175 VARIANT=deep``).
+The kit's extra DRC rules ran once on this layout beside the run, with ``signoff/barataria_dmc_deep_drc.toml`` as ``make
+extra-drc`` runs it: PASS, no marker, in 1,720 s (density not checked, SRAMs as black boxes).
+
+Not run here: gate simulation at 5.714 ns (``make gatesim-175``).
