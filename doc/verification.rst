@@ -1245,6 +1245,7 @@ Not checked
   inside the bound is not seen.
 - The 5.714 ns runs at depth 64 are outside sign-off, and READ_BUFFER_DEPTH 4 and 12 run at depth 64 only in
   ``make bench-depths VARIANT=deep``, a step of CI.
-- No netlist of the deep layout has been simulated with this bench.
+- The deep layout's netlists are simulated with this bench by sign-off's gate simulation at 5.0 ns (r41) and by
+  ``make gatesim-175 VARIANT=deep`` at 5.714 ns (4 of 4, beside r41), not in CI.
 - During an open commit a spacing that breaks the longer of the two configured values but meets the shorter is not
   seen. The device's own figures still judge it.

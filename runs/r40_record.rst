@@ -89,4 +89,5 @@ LVS decks were not run.
 The kit's extra DRC rules ran once on this layout beside the run, with ``signoff/barataria_dmc_drc.toml`` as ``make
 extra-drc`` runs it: PASS, no marker, in 1,832 s (density not checked, SRAMs as black boxes).
 
-Not run here: gate simulation at 5.714 ns (``make gatesim-175``).
+``make gatesim-175`` ran the bench on this layout's routed netlist at 5.714 ns from two-state random starts: 4 of
+4 passed (``apb_reset`` with the reset values in operation, and ``workload`` at 215 bursts per 1,000 cycles).

@@ -100,4 +100,5 @@ func +0.924 ns setup at the slow corner and +0.081 ns hold at the fast corner, s
 The kit's extra DRC rules ran once on this layout beside the run, with ``signoff/barataria_dmc_deep_drc.toml`` as ``make
 extra-drc`` runs it: PASS, no marker, in 1,720 s (density not checked, SRAMs as black boxes).
 
-Not run here: gate simulation at 5.714 ns (``make gatesim-175``).
+``make gatesim-175 VARIANT=deep`` ran the bench on this layout's routed netlist at 5.714 ns from two-state random starts: 4 of
+4 passed (``apb_reset`` with the reset values in operation, and ``workload`` at 215 bursts per 1,000 cycles).
