@@ -498,4 +498,6 @@ capacity after global routing that have no free track. DRC counts the router's m
    r39_development
    r40_record
    r41_record
+   r42_release
+   r43_release
    closure
