@@ -124,6 +124,8 @@ bench_rtl_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(BENCH_RTL_FILES) $(1)/
 bench_rtl_patch = sed $(3) rtl/$(2) > $(1)/rtl/$(2) && test "$$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" = $(4) \
   || { echo "$(1): rtl/$(2) no longer has the text to replace"; exit 1; }
 bench_case_sources = $(addprefix $(1)/,$(BENCH_RTL_FILES)) $(BENCH_TB_FILES)
+# a copy of the RTL with a patch of tests/cases applied; patch stops when its text is no longer found
+bench_rtl_copy_patch = $(call bench_rtl_copy,$(1)) && patch -s -p1 -d $(1) < $(2)
 
 # release 1.2's initialisation waits, counted for 5.714 ns
 BENCH_CASE_INIT = $(BENCH_OUT)/case_init
@@ -223,8 +225,7 @@ BENCH_CASE_REFI_PATCH = tests/cases/refresh_reset_3.0.patch
 BENCH_CASE_REFI = $(BENCH_OUT)/case_reset_3.0
 bench-case-reset:
 	@rm -rf $(BENCH_CASE_REFI)
-	@$(call bench_rtl_copy,$(BENCH_CASE_REFI)/rtl_3.0)
-	patch -s -p1 -d $(BENCH_CASE_REFI)/rtl_3.0 < $(BENCH_CASE_REFI_PATCH)
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_REFI)/rtl_3.0,$(BENCH_CASE_REFI_PATCH))
 	@$(call bench_log_run,$(BENCH_CASE_REFI)/rtl_3.0.log,$(call bench_case_sources,$(BENCH_CASE_REFI)/rtl_3.0),\
 	  $(BENCH_MACROS),,+test=workload +period_ns=$(BENCH_200_PERIOD))
 	@$(call bench_case_verdict,$(BENCH_CASE_REFI)/rtl_3.0.log,bench-case-reset)
@@ -249,8 +250,7 @@ bench-case-reset:
 # that the device allows hide it for the whole run
 BENCH_CASE_REFRESH = $(BENCH_OUT)/case_refresh
 bench-case-refresh:
-	@$(call bench_rtl_copy,$(BENCH_CASE_REFRESH))
-	patch -s -p1 -d $(BENCH_CASE_REFRESH) < tests/cases/refresh_slow.patch
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_REFRESH),tests/cases/refresh_slow.patch)
 	@$(call bench_log_run,$(BENCH_CASE_REFRESH)/workload.log,$(call bench_case_sources,$(BENCH_CASE_REFRESH)),\
 	  $(BENCH_MACROS),,+test=workload +keep_going +period_ns=$(BENCH_200_PERIOD))
 	@$(call bench_case_verdict,$(BENCH_CASE_REFRESH)/workload.log,bench-case-refresh)
@@ -306,8 +306,7 @@ bench-queue-depth-case-64:
 # their words; ordering is the run that writes every slot
 BENCH_CASE_WRITE_INDEX = $(BENCH_OUT)/case_write_index
 bench-case-write-index:
-	@$(call bench_rtl_copy,$(BENCH_CASE_WRITE_INDEX))
-	patch -s -p1 -d $(BENCH_CASE_WRITE_INDEX) < tests/cases/write_data_index_bit_5.patch
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_WRITE_INDEX),tests/cases/write_data_index_bit_5.patch)
 	@$(call bench_log_run,$(BENCH_CASE_WRITE_INDEX)/ordering.log,$(call bench_case_sources,$(BENCH_CASE_WRITE_INDEX)),\
 	  $(BENCH_MACROS),,+test=ordering +period_ns=$(BENCH_PERIOD))
 	@$(call bench_case_verdict,$(BENCH_CASE_WRITE_INDEX)/ordering.log,bench-case-write-index)
@@ -321,8 +320,7 @@ bench-case-write-index:
 # core and the first READ out of order comes late among them.
 BENCH_CASE_TAIL = $(BENCH_OUT)/case_tail_wrap
 bench-case-tail-wrap:
-	@$(call bench_rtl_copy,$(BENCH_CASE_TAIL))
-	patch -s -p1 -d $(BENCH_CASE_TAIL) < tests/cases/tail_wrap_32.patch
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_TAIL),tests/cases/tail_wrap_32.patch)
 	@$(call bench_log_run,$(BENCH_CASE_TAIL)/workload.log,$(call bench_case_sources,$(BENCH_CASE_TAIL)),\
 	  $(BENCH_MACROS),,+test=workload +period_ns=$(BENCH_PERIOD))
 	@$(call bench_case_verdict,$(BENCH_CASE_TAIL)/workload.log,bench-case-tail-wrap)
@@ -425,8 +423,7 @@ gatesim-175: $(BUILD)/final.v
 BENCH_GATE_CASE = $(BENCH_OUT)/gate_175_case
 BENCH_SYNTH_THREADS = 4
 gatesim-175-case:
-	@$(call bench_rtl_copy,$(BENCH_GATE_CASE))
-	patch -s -p1 -d $(BENCH_GATE_CASE) < $(BENCH_CASE_REFI_PATCH)
+	@$(call bench_rtl_copy_patch,$(BENCH_GATE_CASE),$(BENCH_CASE_REFI_PATCH))
 	RTL_FILES="$(addprefix $(BENCH_GATE_CASE)/,$(BENCH_RTL_FILES))" READ_BUFFER_DEPTH=$(READ_BUFFER_DEPTH) \
 	  OUTPUT=$(BENCH_GATE_CASE)/synth.v STAGES=$(BENCH_GATE_CASE)/synth_stages REPORTS=$(BENCH_GATE_CASE)/reports \
 	  THREADS=$(BENCH_SYNTH_THREADS) $(synth_command) > $(BENCH_GATE_CASE)/synth.log 2>&1 \
