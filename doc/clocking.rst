@@ -440,9 +440,10 @@ SoC releases on the same edge as the fabric's dividers. The release hold keeps e
 counter has aligned to ``fabric_phase`` and makes the first cycle of clk_ck logic out of reset a cycle with ``phase``
 3.
 
-The drain covers every burst that was issued before the command register was cleared. The last WRITE can be registered
-on the edge before ``rst_ck_n`` asserts, and its data leaves the DFI write-data register 7 edges later, well inside the
-16. ``dfi_cke`` and the write path run on the drain resets, so CKE stays high until every issued burst is over.
+The drain covers every write burst that was issued before the command register was cleared, and ``dfi_rddata_en`` falls
+when ``rst_ck_n`` asserts. The last WRITE can be registered on the edge before ``rst_ck_n`` asserts, and its data leaves
+the DFI write-data register 7 edges later, well inside the 16. ``dfi_cke`` and the write path run on the drain resets,
+so CKE stays high until every issued burst is over.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~

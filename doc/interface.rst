@@ -281,8 +281,9 @@ Test
 Registers
 ---------
 
-Addresses are byte offsets on ``apb_paddr``. An access to an address outside the table completes with
-``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored.
+Addresses are byte offsets on ``apb_paddr``. An access to an address outside the table completes with ``apb_pslverr``
+high, reads 0 and changes nothing. A write to a read-only register is ignored. Bits outside the fields read 0, and
+writes to them are ignored.
 
 The timing fields take effect only through a commit, which copies all of CONTROL and the timing registers into the
 ``clk_ck`` copy at once. A value written outside a field's range is stored as the nearest end of the range, and a read

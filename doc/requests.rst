@@ -72,8 +72,9 @@ A single write, with the core offering each beat as early as allowed:
    * - *E* + 20
      - Request leaves the queue (its descriptor is in the bank queue)
 
-A port accepts one read per ``clk_q`` cycle indefinitely while its bank queues have room. A write holds the head of the
-queue for five ``clk_q`` cycles at least, so a port takes at most one write in five ``clk_q`` cycles.
+A port accepts one read per ``clk_q`` cycle while its bank queues have room and at most one other port asks. Enqueue
+grants two descriptor writes per ``clk_q`` period in all. A write holds the head of the queue for five ``clk_q`` cycles
+at least, so a port takes at most one write in five ``clk_q`` cycles.
 
 Request queue
 -------------
@@ -115,14 +116,14 @@ In each such cycle every port's head is handled at once:
 - A read, or a write whose two beats are done, asks for one of the two descriptor writes of the ``clk_q`` period. A
   read also needs a free slot in its bank.
 
-The two descriptor writes go to the first two asking ports in round-robin order, starting from the port after the
-last one granted. In a ``clk_q`` period that starts on edge *Q*, both are granted on edge *Q* + 2. The first is written
-into the descriptor SRAM pair on edge *Q* + 4 and the second, held for one ``clk_h`` cycle, on edge *Q* + 6, so the
-SRAM's A port writes at most one descriptor per ``clk_h`` cycle. Each write goes
-to word ``{bank, slot}`` with the ``descriptor_t`` in bits 41 to 0 and zeros above, and is announced to the bank heads
-by ``descriptor_write_valid`` in the same ``clk_h`` cycle. A port that is not granted in one ``clk_q`` period is among
-the first two in the next one, so a read or a completed write at the head of a queue whose bank has room is enqueued
-within two ``clk_q`` periods.
+The two descriptor writes go to the first two asking ports in round-robin order, starting from the port after the last
+one granted (port 0 first after reset). In a ``clk_q`` period that starts on edge *Q*, both are granted on edge *Q* + 2.
+The first is written into the descriptor SRAM pair on edge *Q* + 4 and the second, held for one ``clk_h`` cycle, on edge
+*Q* + 6, so the SRAM's A port writes at most one descriptor per ``clk_h`` cycle. Each write goes to word
+``{bank, slot}`` with the ``descriptor_t`` in bits 41 to 0 and zeros above, and is announced to the bank heads by
+``descriptor_write_valid`` in the same ``clk_h`` cycle. A port that is not granted in one ``clk_q`` period is among the
+first two in the next one, so a read or a completed write at the head of a queue whose bank has room is enqueued within
+two ``clk_q`` periods.
 
 Slot releases arrive from the bank heads at most one per ``clk_h`` cycle and lower the bank's count at the next
 ``clk_h`` edge. A release and a reservation of one bank on the same edge leave the count unchanged.

@@ -102,10 +102,10 @@ Ready CAS
    ACTIVATE. A READ of a core also needs ``entry_free``.
 
 Phase order
-   When a phase ends, the next phase has the other type if some core is eligible for it, else the same type if some
-   core is eligible for that. With no eligible core the scheduler waits, and the first phase after a wait has the type
-   opposite to the last phase if both are eligible. A pending refresh runs between two phases. A phase type with no
-   eligible core is skipped.
+   When a phase ends, the next phase has the other type if some core is eligible for it, else the same type if some core
+   is eligible for that. With no eligible core the scheduler waits, and the first phase after a wait has the type
+   opposite to the last phase if both are eligible. After reset the last phase counts as a write phase. A pending
+   refresh runs between two phases. A phase type with no eligible core is skipped.
 
 Rotation
    Each phase type has its own rotation pointer (two bits, reset value 3). It is advanced by one at the start of every
@@ -167,13 +167,14 @@ Refresh
 -------
 
 A refresh falls due every T_REFI cycles, counted by a free-running counter, so a late refresh does not move the next
-one. The scheduler counts the refreshes that are due and not yet issued. When one is due, the current phase runs to its
-end and no new phase starts. The scheduler then registers PRECHARGE ALL as soon as every open bank meets T_RAS and its
-READ-to-PRECHARGE and WRITE-to-PRECHARGE spacings, REFRESH tRPA later, a further REFRESH T_RFC after each REFRESH while
-the count is not zero, and returns to phases T_RFC after the last REFRESH. The first REFRESH of a sequence follows the
-time its refresh fell due by at most the longest phase, the wait for PRECHARGE ALL and tRPA (under 330 cycles at the
-longest settings), and the next ones follow T_RFC (at most 255) apart. With T_REFI at least 256, at most two refreshes
-are therefore owed at once, far from the eight by which DDR2 allows refresh to be postponed.
+one. A new T_REFI applies from the end of the interval in progress. The scheduler counts the refreshes that are due and
+not yet issued. When one is due, the current phase runs to its end and no new phase starts. The scheduler then registers
+PRECHARGE ALL as soon as every open bank meets T_RAS and its READ-to-PRECHARGE and WRITE-to-PRECHARGE spacings, REFRESH
+tRPA later, a further REFRESH T_RFC after each REFRESH while the count is not zero, and returns to phases T_RFC after
+the last REFRESH. The first REFRESH of a sequence follows the time its refresh fell due by at most the longest phase,
+the wait for PRECHARGE ALL and tRPA (under 330 cycles at the longest settings), and the next ones follow T_RFC (at most
+255) apart. With T_REFI at least 256, at most two refreshes are therefore owed at once, far from the eight by which DDR2
+allows refresh to be postponed.
 
 Write alignment
 ---------------
@@ -533,10 +534,11 @@ round of phases, which together occur far less often than each alone.
 Initialisation
 --------------
 
-``dmc_init`` starts after reset when CONTROL.ENABLE is set by a commit. Until it finishes it drives the command
-register through ``init_command``, ``init_address``, ``init_bank``, ``init_cke`` and ``init_start``, and the scheduler
-issues nothing of its own. ``dfi_odt`` is low throughout. Each wait below is a minimum, and the sequence keeps one more
-cycle between two commands.
+``dmc_init`` starts after reset when CONTROL.ENABLE is set by a commit. Once started, it runs to the end even if ENABLE
+is cleared, and no phase then starts until ENABLE is set again. Until it finishes it drives the command register through
+``init_command``, ``init_address``, ``init_bank``, ``init_cke`` and ``init_start``, and the scheduler issues nothing of
+its own. ``dfi_odt`` is low throughout. Each wait below is a minimum, and the sequence keeps one more cycle between two
+commands.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +547,8 @@ cycle between two commands.
      - Command
      - Then wait
    * - 1
-     - ``dfi_init_start`` high until ``dfi_init_complete`` is sampled high
+     - ``dfi_init_start`` high. It falls on the edge after the first edge, counting from the one on which it rises,
+       that samples ``dfi_init_complete`` high, so it is high for at least one cycle.
      -
    * - 2
      - NOP with CKE low
@@ -585,9 +588,9 @@ cycle between two commands.
      - tMRD
    * - 14
      - EMRS1 with OCD exit
-     - tMRD
+     - None before step 15. The scheduler's first command keeps tMRD after it.
    * - 15
-     - ``init_done`` high, scheduler in charge
+     - ``init_done`` high one cycle after the EMRS1 of step 14, scheduler in charge
      -
 
 The device gives the waits of steps 2 and 3 in time, 200 us with CKE low and 400 ns after CKE rises, and ``dmc_init``
@@ -628,7 +631,7 @@ mode registers. It takes effect in the device at the next initialisation, after 
 ``dfi_dram_clk_disable`` is high only while ``dfi_cke`` is low and the initialisation has not started, so the DRAM clock
 runs during the wait of step 2. It is registered from ``dfi_cke`` and rises no earlier than the cycle after ``dfi_cke``
 falls, because the device must register CKE low on a running clock. When CONTROL.ENABLE is cleared after initialisation,
-no new phase starts, the phase in progress ends, and refresh continues.
+no new phase starts, the phase in progress runs to its own end (timer, quota or eligibility), and refresh continues.
 
 Reset
 -----
