@@ -1106,6 +1106,7 @@ module barataria_dmc_tb #(
       "reset": return seed % 2 == 1 ? 2 : 3;
       "spacing": return 1;
       "address_error": return 2;
+      "drain_odt": return 1;
       default: return 0;
     endcase
   endfunction
@@ -1122,6 +1123,8 @@ module barataria_dmc_tb #(
       "apb_reset": return 20.017;
       "limits": return 19.99;
       "address_error": return 20.013;
+      "presetn_commit": return 19.986;
+      "commit_odt": return 20.009;
       default: return 20.0;
     endcase
   endfunction
@@ -1169,6 +1172,17 @@ module barataria_dmc_tb #(
         c.read_timer = 255;
         c.write_timer = 255;
         c.t_rddata_en = 15;
+      end
+      "presetn_commit": begin
+        c.cas_latency = 5;
+        c.t_rddata_en = 15;
+      end
+      "drain_odt":
+        c.odt_enable = 0;
+      "commit_odt": begin
+        c.odt_enable = 0;
+        c.read_quota = 1;
+        c.write_quota = 8;
       end
       default:
         ;
@@ -1234,23 +1248,45 @@ module barataria_dmc_tb #(
     case (test)
       "reset": watchdog_cycles = 5 * init_limit + 40000;
       "spacing": watchdog_cycles = 2 * init_limit + 40000;
-      "limits": watchdog_cycles = init_limit + 75000;
-      "apb_reset": watchdog_cycles = init_limit + 60000;
-      "address_error": watchdog_cycles = 3 * init_limit + 30000;
+      "apb_reset": watchdog_cycles = init_limit + 95000;
+      "address_error": watchdog_cycles = 7 * init_limit + 60000;
+      "limits": watchdog_cycles = init_limit + 115000;
+      "bank_starve": watchdog_cycles = 6 * init_limit + 75000;
+      "drain_phase": watchdog_cycles = 5 * init_limit + 40000;
+      "drain_odt": watchdog_cycles = 6 * init_limit + 40000;
       default: watchdog_cycles = init_limit + 45000;
     endcase
     power_up(power_up_config(), seed % 4, test != "random" && test != "ordering", power_up_offset());
+
+    // Sign-off takes twelve runs at most, so the tests of a write held through presetn, of the drain after rst_n and
+    // of a commit that sets ODT_ENABLE also follow the test of another run, besides running alone.
     case (test)
       "workload": test_workload();
       "random": test_random();
       "rotation": test_rotation();
       "ordering": test_ordering();
-      "bank_starve": test_bank_starve();
+      "bank_starve": begin
+        test_bank_starve();
+        test_drain_odt();
+      end
       "reset": test_reset();
-      "apb_reset": test_apb_reset();
-      "limits": test_limits();
+      "apb_reset": begin
+        test_apb_reset();
+        test_presetn_commit();
+      end
+      "limits": begin
+        test_limits();
+        test_commit_odt();
+      end
       "spacing": test_spacing();
-      "address_error": test_address_error();
+      "address_error": begin
+        test_address_error();
+        test_drain_phase();
+      end
+      "presetn_commit": test_presetn_commit();
+      "drain_phase": test_drain_phase();
+      "drain_odt": test_drain_odt();
+      "commit_odt": test_commit_odt();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();
@@ -1694,22 +1730,29 @@ module barataria_dmc_tb #(
         end
       join
 
-      // the reset values in the registers are committed as the COMMIT write completes, before this read ends
+      // A COMMIT write caught in its access phase completes after the release and starts no commit, so the copy
+      // keeps a and is judged by a alone, latency bound included, while the register file holds the reset values.
       if (offsets[k] < 0) begin
         read_config(held);
-        rules = held;
+        if (held != reset_config())
+          fail("register file not at its reset values after presetn in the access phase of the COMMIT write");
+        rules = a;
+        odt_check = 1'b1;
+        read_offset_other = -1;
+        bound_other = bound_current;
+        bound_check = 1'b1;
       end
       wait_cycles(40);
       for (int i = 0; i < 4; i++)
         random_traffic(i);
       wait_cycles(2000);
 
-      // a COMMIT write caught in its access phase completes after the release and commits the reset values,
-      // whose ENABLE is clear
       if (offsets[k] < 0) begin
-        $display("presetn in the access phase of the COMMIT write: %0d bursts with ENABLE clear", dfi_bursts - bursts);
-        if (dfi_bursts != bursts)
-          fail("READ or WRITE issued after a commit of the reset values");
+        $display("presetn in the access phase of the COMMIT write: %0d bursts with the configuration kept",
+                 dfi_bursts - bursts);
+        if (dfi_bursts == bursts)
+          fail("no READ or WRITE after a COMMIT write cut short by presetn, which must leave the configuration copy as it was");
+        bound_check = 1'b0;
         run_reset_values(held);
         configure(a);
         wait_cycles(2000);
@@ -1733,18 +1776,20 @@ module barataria_dmc_tb #(
     end
   endtask
 
-  // ENABLE alone committed over the timing values that presetn left, with traffic running. The model takes the
-  // values read back, so that only the device's own figures judge them at this period.
+  // ENABLE alone committed over the timing values that presetn left, with traffic running, judged by the shorter
+  // spacing of these and the running values until the commit is done. The model takes the values read back, so that
+  // only the device's own figures judge them at this period.
   task automatic run_reset_values(tb_config_t held);
     longint bursts;
     held.enable = 1;
-    rules = held;
+    rules = either_config(rules, held);
     odt_check = 1'b1;
     read_offset_other = -1;
     bound_current = bound_terms(held, read_buffer_depth, u_phy.read_latency);
     bound_other = bound_current;
     u_apb.write(ADDRESS_CONTROL, control_word(held));
     commit();
+    rules = held;
     stop_traffic();
     wait_idle(20000);
 
@@ -1756,6 +1801,265 @@ module barataria_dmc_tb #(
     bound_check = 1'b0;
     $display("reset values in operation, T_RAS %0d, T_RC %0d, T_FAW %0d, T_RFC %0d, T_REFI %0d: %0d bursts",
              held.t_ras, held.t_rc, held.t_faw, held.t_rfc, held.t_refi, dfi_bursts - bursts);
+  endtask
+
+  // presetn falls this many ns into the access phase of a write and stays low for this many pclk cycles, while the
+  // write stays on the bus until apb_pready ends it
+  task automatic presetn_in_access(logic [11:0] address, logic [31:0] data, int delay, int low_cycles);
+    longint completed;
+    completed = u_apb.completed;
+    fork
+      u_apb.write(address, data);
+      begin
+        wait (apb_psel && apb_penable && apb_paddr == address);
+        #(delay * 1ns);
+        presetn = 1'b0;
+        #(low_cycles * pclk_period_ns * 1ns);
+        presetn = 1'b1;
+      end
+    join
+    if (u_apb.completed != completed + 1)
+      fail($sformatf("the write to 0x%03h held through presetn did not complete", address));
+  endtask
+
+  // A write in its access phase as presetn falls completes after the release with no effect, so the configuration
+  // copy keeps T_RDDATA_EN 15, far from its reset value, and the traffic goes on. The model stays on those values
+  // throughout, and a write started after the release commits as usual. The run of its own has CAS_LATENCY 5 too.
+  task automatic test_presetn_commit();
+    // pclk cycles low, ns into the access phase, and 1 for the COMMIT write or 0 for a write of DFI
+    int events [6][3] = '{'{2, 4, 1}, '{22, 15, 1}, '{5, 9, 0}, '{11, 12, 1}, '{3, 2, 1}, '{17, 7, 0}};
+    tb_config_t c;
+    tb_config_t next;
+    int seen;
+    c = rules;
+    c.cas_latency = u_phy.u_device.cas_latency;
+    c.t_rddata_en = 15;
+    if (c != rules)
+      configure(c);
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(2000);
+
+    foreach (events[e]) begin
+      longint bursts;
+      string held;
+      held = "DFI";
+      if (events[e][2] != 0)
+        held = "COMMIT";
+      write_config(c);
+      if (events[e][2] != 0)
+        presetn_in_access(ADDRESS_COMMIT, 32'd1, events[e][1], events[e][0]);
+      else
+        presetn_in_access(ADDRESS_DFI, 32'd9, events[e][1], events[e][0]);
+      check_config(reset_config());
+      wait_cycles(200);
+      bursts = dfi_bursts;
+      seen = reads_at_offset;
+      wait_cycles(2000);
+      $display("presetn %0d ns into the access phase of the %s write for %0d pclk cycles: %0d bursts and %0d reads at T_RDDATA_EN %0d after it",
+               events[e][1], held, events[e][0], dfi_bursts - bursts, reads_at_offset - seen, rules.t_rddata_en);
+      if (dfi_bursts == bursts || reads_at_offset == seen)
+        fail($sformatf("no READ at T_RDDATA_EN %0d in 2000 cycles after a %s write cut short by presetn", c.t_rddata_en,
+                       held));
+    end
+
+    // T_RDDATA_EN changes only with no read in flight
+    stop_traffic();
+    wait_idle(20000);
+    next = c;
+    next.t_rddata_en = 9;
+    configure(next);
+    seen = reads_at_offset;
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(2000);
+    if (reads_at_offset == seen)
+      fail("no READ at T_RDDATA_EN 9 after a commit set up after presetn");
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // the last WRITE on the DFI, and the first rise of dfi_odt after a commit that sets ODT_ENABLE with the first WRITE
+  // after it
+  logic odt_rise_watch;
+  logic odt_write_watch;
+  logic odt_was_high;
+  longint last_write_edge;
+  longint odt_rise_edge;
+  longint odt_rise_gap;
+  int odt_rises;
+  int odt_rises_in_stream;
+  int odt_rises_holding;
+
+  initial begin
+    odt_rise_watch = 1'b0;
+    odt_write_watch = 1'b0;
+    odt_was_high = 1'b0;
+    last_write_edge = -1000;
+    odt_rises = 0;
+    odt_rises_in_stream = 0;
+    odt_rises_holding = 0;
+  end
+
+  always @(posedge clk_ck) begin
+    if (!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} === 3'b100) begin
+      if (odt_write_watch && odt_rise_gap == 4 && cycle - odt_rise_edge == 2)
+        odt_rises_holding++;
+      odt_write_watch = 1'b0;
+      last_write_edge = cycle;
+    end
+    if (odt_rise_watch && dfi_odt === 1'b1 && !odt_was_high) begin
+      odt_rise_watch = 1'b0;
+      odt_write_watch = 1'b1;
+      odt_rise_edge = cycle;
+      odt_rise_gap = cycle - last_write_edge;
+      odt_rises++;
+      if (odt_rise_gap <= 4)
+        odt_rises_in_stream++;
+    end
+    odt_was_high = dfi_odt === 1'b1;
+  end
+
+  // The next WRITE of any core on the DFI that follows no WRITE of the 4 cycles before it: the edge that registered
+  // it, or -1 when none came. In a stream of WRITEs another one then comes 4 cycles later.
+  task automatic next_write(output longint edge_number);
+    longint start;
+    start = cycle;
+    edge_number = -1;
+    while (cycle - start < 20000) begin
+      @(posedge clk_ck);
+      #0.5ns;
+      if (!dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b100 && cycle + 1 - last_write_edge > 4) begin
+        edge_number = cycle + 1;
+        break;
+      end
+    end
+    if (edge_number < 0)
+      fail("no WRITE to reset behind");
+  endtask
+
+  // rst_n is first sampled low delay edges after a WRITE is registered and stays low for low_edges edges. A held
+  // fabric divider loads offset on every edge that samples rst_n low and counts from the first one that does not.
+  task automatic reset_behind_write(int delay, int low_edges, logic hold, int offset);
+    longint written;
+    fabric_hold_mode = hold;
+    fabric_offset = offset;
+    next_write(written);
+    #0.5ns;
+    repeat (delay - 1) begin
+      @(posedge clk_ck);
+      #1ns;
+    end
+    rst_n = 1'b0;
+    repeat (low_edges) @(posedge clk_ck);
+    #1ns;
+    rst_n = 1'b1;
+    wait_cycles(2);
+    $display("WRITE of cycle %0d: rst_n sampled low %0d edges later for %0d edges, fabric %s, last WRITE of cycle %0d",
+             written, delay, low_edges, hold ? $sformatf("held at %0d", offset) : "running", last_write_edge);
+  endtask
+
+  // every core writes a stream of bursts whose strobes differ from word to word
+  task automatic write_stream(int row);
+    logic [15:0] strobes [4] = '{16'h68ff, 16'h0ff0, 16'hf731, 16'h8ee1};
+    for (int core = 0; core < 4; core++) begin
+      traffic[core] = idle_traffic();
+      traffic[core].mode = MODE_SCRIPT;
+      for (int i = 0; i < 512; i++)
+        push(core, 1'b1, core_address(core, i % 2 == 1, row + i / 128, (i / 2) % 64), 4'(i), random_burst(),
+             strobes[(i + core) % 4], 0, 0, 0);
+    end
+  endtask
+
+  // after each reset the block is configured again and must come out of initialisation with its phase aligned
+  task automatic restart(tb_config_t c);
+    wait_cycles(40);
+    check_status_after_reset();
+    configure(c);
+    wait_ready(init_limit);
+  endtask
+
+  // A WRITE issued just before rst_n, with the fabric's divider held through rst_n so that its first fabric_phase
+  // pulse falls under the drained burst, as in the first row. The drained words are judged by the references.
+  task automatic test_drain_phase();
+    // edges from the WRITE to the first low sample, edges low, count at which the fabric's divider is held
+    int events [4][3] = '{'{2, 1, 2}, '{1, 1, 1}, '{3, 2, 3}, '{4, 1, 2}};
+    tb_config_t c;
+    c = rules;
+    foreach (events[e]) begin
+      write_stream(10 + 4 * e);
+      wait_cycles(600);
+      reset_behind_write(events[e][0], events[e][1], 1'b1, events[e][2]);
+      restart(c);
+    end
+    fabric_hold_mode = 1'b0;
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(2000);
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // WRITEs issued just before rst_n with ODT_ENABLE clear, whose drain must leave dfi_odt low, and with ODT_ENABLE
+  // set, whose termination must last WL + 2 cycles through the drain. The first WRITE has the ODT_ENABLE that was
+  // committed before, clear in the run of its own, and the last restart commits that again.
+  task automatic test_drain_odt();
+    // edges from the WRITE to the first low sample, edges low, ODT_ENABLE committed for the next WRITE
+    int events [5][3] = '{'{2, 1, 0}, '{2, 1, 0}, '{1, 1, 0}, '{4, 3, 1}, '{1, 2, -1}};
+    tb_config_t c;
+    tb_config_t entry;
+    entry = rules;
+    c = rules;
+    foreach (events[e]) begin
+      write_stream(30 + 4 * e);
+      wait_cycles(600);
+      reset_behind_write(events[e][0], events[e][1], 1'b0, 0);
+      c.odt_enable = events[e][2] < 0 ? entry.odt_enable : events[e][2];
+      restart(c);
+    end
+    for (int i = 0; i < 4; i++)
+      random_traffic(i);
+    wait_cycles(2000);
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // Commits that set and clear ODT_ENABLE while WRITEs run every four cycles. pclk drifts against clk_ck, so the
+  // copy loads at every position in the WRITE stream, one of them the cycle before a WRITE would be registered.
+  task automatic test_commit_odt();
+    tb_config_t off;
+    tb_config_t on;
+    // the mode registers keep the CAS latency of the last initialisation
+    off = rules;
+    off.cas_latency = u_phy.u_device.cas_latency;
+    off.odt_enable = 0;
+    off.read_quota = 1;
+    off.write_quota = 8;
+    if (off != rules)
+      configure(off);
+    on = off;
+    on.odt_enable = 1;
+    for (int i = 0; i < 4; i++) begin
+      random_traffic(i);
+      traffic[i].write_percent = 90;
+      traffic[i].row_count = 2;
+      traffic[i].column_count = 64;
+    end
+    wait_cycles(1000);
+    for (int k = 0; k < 32; k++) begin
+      odt_rise_watch = 1'b1;
+      configure(on);
+      wait_cycles(120 + 7 * (k % 5));
+      configure(off);
+      wait_cycles(120 + 5 * (k % 3));
+    end
+    odt_rise_watch = 1'b0;
+    stop_traffic();
+    wait_idle(20000);
+    $display("32 commits setting ODT_ENABLE: dfi_odt rose after %0d, %0d of them within 4 cycles of a WRITE, %0d with a WRITE due on the rising edge and held for 2 cycles",
+             odt_rises, odt_rises_in_stream, odt_rises_holding);
+    if (odt_rises_holding == 0)
+      fail("no commit setting ODT_ENABLE loaded in the cycle before a WRITE was due");
   endtask
 
   // register ranges, a full bank queue and a full read buffer

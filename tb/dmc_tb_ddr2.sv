@@ -69,6 +69,7 @@ module dmc_tb_ddr2
   longint last_activate_any;
   longint last_read_any;
   longint last_write_any;
+  longint last_write_odt;
   longint last_refresh;
   longint last_mode;
   longint last_dll_reset;
@@ -147,6 +148,7 @@ module dmc_tb_ddr2
     last_activate_any = LONG_AGO;
     last_read_any = LONG_AGO;
     last_write_any = LONG_AGO;
+    last_write_odt = LONG_AGO;
     last_refresh = LONG_AGO;
     last_mode = LONG_AGO;
     last_dll_reset = LONG_AGO;
@@ -290,11 +292,17 @@ module dmc_tb_ddr2
       if (cycle - last_mode < 2 && !cs_n && command != 4'b0111)
         fail($sformatf("%s %0d cycle after a mode register write, tMRD 2", command_name(command), cycle - last_mode));
 
-      // termination on over write bursts and off over read bursts
+      // termination on over write bursts and off over read bursts. Only a WRITE registered with the termination on
+      // holds it for WL + 2, also through the drain after rst_n.
       if (odt_check) begin
         if (rules.odt_enable == 0 || state != OPERATING) begin
-          if (odt === 1'b1 && cycle > last_write_any + cas_latency + 1)
-            fail("dfi_odt high with ODT_ENABLE clear or during initialisation");
+          if (odt === 1'b1 && cycle > last_write_odt + cas_latency + 1) begin
+            if (cycle <= last_write_any + cas_latency + 1)
+              fail($sformatf("dfi_odt high %0d cycles after a WRITE registered without termination",
+                             cycle - last_write_any));
+            else
+              fail("dfi_odt high with ODT_ENABLE clear or during initialisation");
+          end
         end else begin
           if (odt !== 1'b1 && cycle <= last_write_any + cas_latency + 1)
             fail($sformatf("dfi_odt low %0d cycles after a WRITE, must stay high for WL + 2", cycle - last_write_any));
@@ -304,11 +312,23 @@ module dmc_tb_ddr2
             fail("WRITE without dfi_odt high in the two cycles before it");
         end
       end
+
+      // These hold in either configuration, so they are judged inside a commit window too. dfi_odt rises only while
+      // ODT_ENABLE is set, CL + 3 or more after the last READ, and a WRITE then waits for two cycles of it.
+      if (odt === 1'b1 && !odt_last && cycle <= last_read_any + cas_latency + 2)
+        fail($sformatf("dfi_odt rises %0d cycles after a READ, at the earliest CL + 3", cycle - last_read_any));
+      if (command == 4'b0100 && !cs_n && ((odt === 1'b1 && !odt_last) || (odt_last && !odt_before_last)))
+        fail("WRITE within two cycles of a rise of dfi_odt");
+      if (command == 4'b0101 && !cs_n && (odt_last || odt_before_last))
+        fail("READ with dfi_odt high in one of the two cycles before it");
+
       if (command == 4'b0100 && !cs_n) begin
-        if (odt_last && odt_before_last)
+        if (odt_last && odt_before_last) begin
           writes_with_odt++;
-        else if (!odt_last && !odt_before_last)
+          last_write_odt = cycle;
+        end else if (!odt_last && !odt_before_last) begin
           writes_without_odt++;
+        end
       end
       odt_before_last = odt_last;
       odt_last = odt === 1'b1;

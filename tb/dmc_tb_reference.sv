@@ -78,6 +78,13 @@ module dmc_tb_reference
   longint write_check [$];
   logic [13:0] open_row [2];
 
+  // Bursts issued before the clk_ck reset asserts finish in the drain, so the requests behind them are kept through
+  // rst_n. The DFI commands of the sampling edge and the one after it are still real.
+  record_t drain_records [longint];
+  longint drain_queue [2][$];
+  record_t drain_check [$];
+  int drain_edges;
+
   longint next_id;
   longint reads_issued;
   longint entries_released;
@@ -138,6 +145,7 @@ module dmc_tb_reference
     worst_read_margin = 1000000;
     worst_write_margin = 1000000;
     address_error = -1;
+    drain_edges = 0;
     forget();
   end
 
@@ -406,6 +414,7 @@ module dmc_tb_reference
     logic [3:0] command;
     command = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n};
     if (in_reset && !was_reset) begin
+      keep_for_drain();
       forget();
       epoch++;
       note_address_error(-1);
@@ -413,6 +422,13 @@ module dmc_tb_reference
     was_reset = in_reset;
     if (cycle + 1 == port_reset_edge)
       note_address_error(0);
+    if (drain_edges > 0) begin
+      drain_edges--;
+      if (!dfi_cs_n && dfi_bank[2:1] == 2'(CORE) && (command == 4'b0101 || command == 4'b0100))
+        drain_command(command == 4'b0100, dfi_bank[0]);
+    end
+    if (drain_check.size() != 0)
+      check_drain_word();
     if (dfi_ignore) begin
       write_check.delete();
     end else begin
@@ -508,6 +524,60 @@ module dmc_tb_reference
       void'(write_check.pop_front());
       records.delete(id);
     end
+  endtask
+
+  function automatic void keep_for_drain();
+    drain_records = records;
+    drain_queue[0] = bank_queue[0];
+    drain_queue[1] = bank_queue[1];
+    foreach (write_check[i])
+      drain_check.push_back(records[write_check[i]]);
+    drain_edges = 2;
+  endfunction
+
+  task automatic drain_command(logic write, logic bank);
+    record_t r;
+    if (drain_queue[bank].size() == 0) begin
+      fail($sformatf("%s to bank %0d as rst_n is sampled low, with no request queued", write ? "WRITE" : "READ",
+                     {2'(CORE), bank}));
+      return;
+    end
+    r = drain_records[drain_queue[bank].pop_front()];
+    if (r.write !== write) begin
+      fail($sformatf("%s issued for a %s request as rst_n is sampled low (bank %0d)", write ? "WRITE" : "READ",
+                     r.write ? "write" : "read", {2'(CORE), bank}));
+    end else if (write) begin
+      r.cas_cycle = cycle;
+      drain_check.push_back(r);
+    end
+  endtask
+
+  // the words of a WRITE issued before rst_n, whatever the state of the block
+  task automatic check_drain_word();
+    record_t r;
+    longint offset;
+    int word;
+    logic [3:0] mask;
+    logic wrong;
+    r = drain_check[0];
+    offset = cycle - r.cas_cycle;
+    if (offset < 4)
+      return;
+    word = int'(offset) - 4;
+    mask = ~r.strobe[4*word +: 4];
+    wrong = dfi_wrdata_mask !== mask;
+    for (int i = 0; i < 4; i++)
+      if (!mask[i] && dfi_wrdata[8*i +: 8] !== r.data[32*word + 8*i +: 8])
+        wrong = 1'b1;
+    if (dfi_wrdata_en !== 1'b1)
+      fail($sformatf("no dfi_wrdata_en for word %0d of the WRITE of cycle %0d, issued before rst_n", word,
+                     r.cas_cycle));
+    else if (wrong)
+      fail($sformatf("word %0d of the WRITE of cycle %0d, issued before rst_n, is 0x%08h with mask %b, expected 0x%08h with mask %b (bank %0d row %0d column %0d)",
+                     word, r.cas_cycle, dfi_wrdata, dfi_wrdata_mask, r.data[32*word +: 32], mask,
+                     {2'(CORE), r.bank}, r.row, r.column));
+    if (word == 3)
+      void'(drain_check.pop_front());
   endtask
 
   function automatic int pending(logic bank);
