@@ -201,11 +201,12 @@ opens for the edge that ends the cycle in which its enable is high.
 
 ``fabric_phase`` is an input timed to ``clk_ck``. The fabric drives it high for exactly the one ``clk_ck`` cycle that
 ends on a rising edge of its own ``clk_q``, so a correct counter has ``phase`` 3 in every cycle in which
-``fabric_phase`` is high and in no other. While the clk_ck domain is in reset (``rst_ck_n`` low), the counter loads 0 on
-every edge at which it samples ``fabric_phase`` high, and the next clk_q edge is then four ``clk_ck`` edges later, as
-in the fabric. A load can only lengthen a clk_h or clk_q period, never shorten it. Out of reset the counter counts
-freely, and the sticky status bit PHASE_ERROR is set on any edge at which ``fabric_phase`` differs from
-``phase == 3``. PHASE_ERROR is cleared only by ``rst_n``.
+``fabric_phase`` is high and in no other. From the end of the drain (``rst_drain_ck_n`` low, Resets) until the block
+leaves reset, the counter loads 0 on every edge at which it samples ``fabric_phase`` high, and the next clk_q edge is
+then four ``clk_ck`` edges later, as in the fabric. A load can only lengthen a clk_h or clk_q period, never shorten it.
+During the drain the counter does not load, because a moved clk_h edge would shift the beats of a write burst that the
+drain still carries. Out of reset the counter counts freely, and the sticky status bit PHASE_ERROR is set on any edge at
+which ``fabric_phase`` differs from ``phase == 3``. PHASE_ERROR is cleared only by ``rst_n``.
 
 The fabric's dividers are held in reset with ``rst_n``, so ``fabric_phase`` may be low throughout the time ``rst_n`` is
 low. The release hold (Resets) is long enough for at least one ``fabric_phase`` pulse once the fabric runs, so the
@@ -529,11 +530,9 @@ If ``presetn`` falls during a commit, ``commit_request`` clears at once. When th
 request, it has loaded the holding register whole. When it had not, it may still see a short request and load the
 holding register whole, or it sees nothing and the configuration stays as it was. The holding register is stable in all
 these cases, and no new commit can start until the synchronised acknowledge is low, so the clk_ck side is idle before
-the holding register can change. An APB transfer that is in its access phase when ``presetn`` falls completes after the
-release, with the register file already at its reset values. A COMMIT write completed that way commits the reset values,
-ENABLE clear included. Their timing fields meet the device's rules at both speed grades, above 85 C as well, because
-the reset T_REFI of 682 is the 175 MHz count above 85 C (Interface, Registers). No new phase starts, and refresh
-continues within the rules at either grade. In release 3.0 and earlier this case committed T_REFI 1,365, which is too
-long above 85 C at both grades.
-CAS_LATENCY and ODT_ENABLE match the device's mode registers, and T_RDDATA_EN the PHY, only if software used their reset
-values, because a commit does not rewrite the mode registers (Command scheduling, Initialisation).
+the holding register can change.
+
+An APB transfer that is in its access phase when ``presetn`` falls, and is held on the bus through the reset,
+completes when ``apb_pready`` rises one pclk cycle after ``rst_p_n`` releases. A write counts only when its setup phase
+was sampled out of reset, so a write completed that way changes no register and a COMMIT write starts no commit. The
+configuration copy keeps its values and traffic continues.

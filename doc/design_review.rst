@@ -147,8 +147,8 @@ results of runs and checks are recorded in ``runs/``. Every case has a covering 
      - The fabric's ``clk_q`` phase does not reach the block, so the block's own divider can run on other ``clk_ck``
        edges than the fabric's and the core ports sample on the wrong edges.
      - high
-     - The ``fabric_phase`` input, to which the phase counter aligns while the block is in reset, and the sticky
-       STATUS.PHASE_ERROR after it.
+     - The ``fabric_phase`` input, to which the phase counter aligns while the block is in reset after the drain,
+       and the sticky STATUS.PHASE_ERROR after it.
      - Every bench run but ``random`` and ``ordering`` holds the fabric's divider through reset at one of the four
        counts, so every offset of ``fabric_phase`` against the release is run. ``+test=reset`` also makes a late phase
        change, which must set PHASE_ERROR until the next ``rst_n``.

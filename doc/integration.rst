@@ -243,12 +243,12 @@ register file alone and leaves traffic running. It is synchronised inside the bl
 source of the peripheral bus.
 
 ``fabric_phase`` is high for the one ``clk_ck`` cycle that ends on each rising edge of the fabric's ``clk_q``. It comes
-from a ``clk_ck`` register of the fabric's divider and is timed like ``rst_n``. While the block is in reset its phase
-counter loads 0 whenever it samples ``fabric_phase`` high, so the block's ``clk_q`` rises on the same ``clk_ck`` edges
-as the fabric's. The 8-cycle hold after the release contains two ``clk_q`` periods, so the block aligns even when the
-fabric's divider starts only on the release edge. Out of reset the counter runs freely, and a ``fabric_phase`` sample
-that disagrees with it sets STATUS.PHASE_ERROR, which stays set until the next ``rst_n``. The core ports are not usable
-while it is set, and software should read it after initialisation.
+from a ``clk_ck`` register of the fabric's divider and is timed like ``rst_n``. From the end of the 16-cycle drain until
+the release, the block's phase counter loads 0 whenever it samples ``fabric_phase`` high, so the block's ``clk_q`` rises
+on the same ``clk_ck`` edges as the fabric's. The 8-cycle hold that follows the drain and the release contains two
+``clk_q`` periods, so the block aligns even when the fabric's divider starts only on the release edge. Out of reset the
+counter runs freely, and a ``fabric_phase`` sample that disagrees with it sets STATUS.PHASE_ERROR, which stays set until
+the next ``rst_n``. The core ports are not usable while it is set, and software should read it after initialisation.
 
 Port budgets
 ------------

@@ -33,7 +33,8 @@ Clocks and resets
    * - ``fabric_phase``
      - in
      - High for the one ``clk_ck`` cycle that ends on each rising edge of the fabric's ``clk_q``. The phase counter
-       aligns to it while the block is in reset, so the core ports use the fabric's ``clk_q`` edges.
+       aligns to it while the block is in reset after the drain, so the core ports use the fabric's ``clk_q``
+       edges.
    * - ``pclk``
      - in
      - 50 MHz APB clock, asynchronous to ``clk_ck``.
@@ -223,7 +224,8 @@ APB
 ---
 
 The register file is on ``pclk``. Every access completes without wait states, except that ``apb_pready`` is low while
-the ``presetn`` synchroniser holds the register file in reset.
+the ``presetn`` synchroniser holds the register file in reset. A write whose access phase is held through that reset
+completes after it without effect (Clocks, resets and configuration, Configuration and the commit handshake).
 
 .. list-table::
    :header-rows: 1
@@ -540,10 +542,9 @@ in T_REFI. The block does not know its ``clk_ck`` period and cannot check a valu
 
 The reset value of each minimum is the larger count, the 200 MHz one, and that of T_REFI is the smallest, the 175 MHz
 count above 85 C (682, which is 3.897 us at 5.714 ns and 3.41 us at 5.0 ns), so the reset values meet the device's rules
-at both grades, above 85 C as well. This covers every configuration that the block takes without software: the
-``clk_ck`` copy after ``rst_n``, and the reset values that a COMMIT write interrupted by ``presetn`` commits (Clocks,
-resets and configuration, Configuration and the commit handshake). Release 3.0 and earlier reset T_REFI to 1365,
-the 175 MHz count up to 85 C, which is too long above 85 C at both grades.
+at both grades, above 85 C as well. This covers the only configuration that the block takes without software, the
+``clk_ck`` copy after ``rst_n``. Release 3.0 and earlier reset T_REFI to 1365, the 175 MHz count up to 85 C, which is
+too long above 85 C at both grades.
 
 At 200 MHz, the grade at which release 2.0 is built, the reset values are already the grade's values in every field
 except T_REFI, which software raises from 682 to 1560 for the full refresh interval, or to 780 above 85 C. At 175 MHz

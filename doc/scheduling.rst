@@ -187,17 +187,22 @@ a phase once it holds for the first, and it costs at most one cycle per write ph
 On-die termination
 ------------------
 
-With ODT_ENABLE clear, ``dfi_odt`` stays low. With ODT_ENABLE set, the device's termination (tAOND 2 cycles, tAOFD 2.5
-cycles) is on during every write burst and off during every read burst:
+With ODT_ENABLE set, the device's termination (tAOND 2 cycles, tAOFD 2.5 cycles) is on during every write burst and off
+during every read burst:
 
 - ``dfi_odt`` rises during a write phase, at the earliest CL + 3 cycles after the last READ, so that the termination
   turns on after that READ's data and postamble.
 - A WRITE is registered only when ``dfi_odt`` has been high in the two cycles before it, so the termination is on
-  before the write preamble.
+  before the write preamble. This holds for the first WRITE after a commit that sets ODT_ENABLE too.
 - ``dfi_odt`` stays high while the write phase lasts and until WL + 2 cycles after its last WRITE, so the termination
   stays on to the end of the write data.
 - A READ is registered only when ``dfi_odt`` has been low in the two cycles before it, so the termination is off before
   the read preamble. After a WRITE, T_WTRB is the longer of the two waits.
+
+With ODT_ENABLE clear, ``dfi_odt`` stays low, in the reset drain too, and the READ rule above still holds. The
+termination belongs to the WRITE that was registered with it. A commit that clears ODT_ENABLE lowers ``dfi_odt`` on the
+next edge, except that a WRITE registered before the commit keeps it high until WL + 2 cycles after that WRITE, so no
+burst loses its termination part way.
 
 Issue signals
 -------------
@@ -639,8 +644,8 @@ Reset
 ``rst_ck_n`` resets the scheduler, the bank machines, the bank heads and ``dmc_init``. The command register then holds
 NOP from the edge on which ``rst_ck_n`` asserts, and no ``pop``, issue or reserve signal is high. ``dfi_cke`` and
 ``dfi_odt`` are reset by ``rst_drain_ck_n`` instead, 16 cycles later (Units and their connections, Resets). Until then
-``dfi_cke`` keeps its value, ``dfi_odt`` stays high until WL + 2 cycles after the last WRITE, and the write bursts
-already issued finish. At ``rst_drain_ck_n`` ``dfi_cke`` and ``dfi_odt`` fall, and ``dfi_dram_clk_disable`` rises one
-cycle later. That register has no reset, so it follows ``dfi_cke`` and the reset value of the clock stop request in
-``dmc_init``. It stays high after release until the initialisation starts. The initialisation then runs again from step
-1 once a commit sets ENABLE.
+``dfi_cke`` keeps its value, ``dfi_odt`` stays high until WL + 2 cycles after the last WRITE registered with ODT_ENABLE
+set, and the write bursts already issued finish. At ``rst_drain_ck_n`` ``dfi_cke`` and ``dfi_odt`` fall, and
+``dfi_dram_clk_disable`` rises one cycle later. That register has no reset, so it follows ``dfi_cke`` and the reset
+value of the clock stop request in ``dmc_init``. It stays high after release until the initialisation starts. The
+initialisation then runs again from step 1 once a commit sets ENABLE.

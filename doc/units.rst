@@ -91,9 +91,9 @@ Phase counter
 - ``phase[1]`` is constant over each ``clk_h`` cycle. High: the present ``clk_h`` cycle ends on a ``clk_q`` edge.
 
 The enables of the divider gates are ``phase[0]`` for ``clk_h`` and ``phase == 3`` for ``clk_q``, latched in the gate
-cells while ``clk_ck`` is low. The counter never stops. While the block is in reset it loads 0 on every edge at which it
-samples ``fabric_phase`` high, so the first ``clk_q`` edge after that is four cycles later, like the fabric's. Out of
-reset it counts freely, and a ``fabric_phase`` sample that disagrees with it sets the sticky status ``phase_error``.
+cells while ``clk_ck`` is low. The counter never stops. From the end of the drain until the block leaves reset it loads
+0 on every edge at which it samples ``fabric_phase`` high, so the first ``clk_q`` edge after that is four cycles later,
+like the fabric's. Out of reset it counts freely, and a ``fabric_phase`` sample that disagrees with it sets the sticky status ``phase_error``.
 
 Crossings between the related clocks
 ------------------------------------

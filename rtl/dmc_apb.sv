@@ -174,7 +174,19 @@ module dmc_apb
     end
   end
 
-  assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite;
+  // An access phase that presetn cut short still completes after the release, but its setup phase was not seen, so a
+  // held write changes no register and starts no commit.
+  logic setup_seen;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_seen <= 1'b0;
+    end else begin
+      setup_seen <= apb_psel && !apb_penable;
+    end
+  end
+
+  assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite && setup_seen;
 
   // register file, every field stored within its legal range
   always_ff @(posedge pclk or negedge rst_n) begin

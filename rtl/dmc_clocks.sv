@@ -81,9 +81,10 @@ module dmc_clocks (
   logic hold_done;
   logic release_now;
 
-  // phase counter
+  // The counter aligns only once the drain is over, because moving a clk_h edge under a write burst that the drain
+  // still carries would send one beat twice.
   always_ff @(posedge clock_ck) begin
-    if (!block_ck_n && fabric_phase) begin
+    if (!drain_ck_n && fabric_phase) begin
       phase <= 2'd0;
     end else begin
       phase <= phase + 2'd1;
@@ -199,6 +200,6 @@ module dmc_clocks (
     !drain_ck_n |-> !block_ck_n);
 
   phase_counts : assert property (@(posedge clock_ck) disable iff (scan_mode)
-    block_ck_n |=> phase == $past(phase) + 2'd1);
+    drain_ck_n |=> phase == $past(phase) + 2'd1);
 
 endmodule

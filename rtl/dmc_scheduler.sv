@@ -522,10 +522,13 @@ module dmc_scheduler
   end
 
   // on-die termination
-  // odt and its hold count run on the drain reset, so the termination stays on for a write burst issued just before rst_n
+  // Each WRITE carries its own termination in the hold count, which runs on the drain reset so that a burst issued
+  // just before rst_n keeps it. The drain sees the reset configuration, so nothing on the drain reset reads it.
   logic odt_next;
+  logic odt_high;
+  logic odt_low;
 
-  assign odt_next = config_ck.odt_enable && ((phase_active && phase_write && odt_gate_ok) || odt_hold != 3'd0);
+  assign odt_next = (config_ck.odt_enable && phase_active && phase_write && odt_gate_ok) || odt_hold != 3'd0;
 
   always_ff @(posedge clk_ck or negedge rst_drain_ck_n) begin
     if (!rst_drain_ck_n) begin
@@ -533,7 +536,7 @@ module dmc_scheduler
       odt_hold <= '0;
     end else begin
       dfi_odt <= odt_next;
-      if (write_fire) begin
+      if (write_fire && config_ck.odt_enable) begin
         odt_hold <= odt_hold_load;
       end else if (odt_hold != 3'd0) begin
         odt_hold <= odt_hold - 3'd1;
@@ -541,15 +544,19 @@ module dmc_scheduler
     end
   end
 
+  // the enable is taken in the same cycle as the WRITE, so a commit that sets it waits for two cycles of termination
   always_ff @(posedge clk_ck or negedge rst_ck_n) begin
     if (!rst_ck_n) begin
-      write_odt_ok <= 1'b0;
-      read_odt_ok <= 1'b0;
+      odt_high <= 1'b0;
+      odt_low <= 1'b0;
     end else begin
-      write_odt_ok <= !config_ck.odt_enable || (dfi_odt && odt_next);
-      read_odt_ok <= !config_ck.odt_enable || (!dfi_odt && !odt_next);
+      odt_high <= dfi_odt && odt_next;
+      odt_low <= !dfi_odt && !odt_next;
     end
   end
+
+  assign write_odt_ok = !config_ck.odt_enable || odt_high;
+  assign read_odt_ok = odt_low;
 
   // refresh interval and sequence
   // refreshes that fall due while one waits are counted and issued in the same sequence, T_RFC apart
@@ -655,8 +662,9 @@ module dmc_scheduler
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) command_activate && init_done |-> !$past(command_activate, 1));
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) $onehot0({close_fire, refresh_fire, cas_fire, precharge_fire, activate_fire}));
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) activate_fire |-> rrd_count == 4'd0 && faw_count[faw_pointer] == 6'd0);
-  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) read_fire |-> wtr_count == 5'd0 && (!config_ck.odt_enable || (!dfi_odt && !$past(dfi_odt))));
+  assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) read_fire |-> wtr_count == 5'd0 && !dfi_odt && !$past(dfi_odt));
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) write_fire |-> rtw_count == 4'd0 && (!config_ck.odt_enable || (dfi_odt && $past(dfi_odt))));
+  assert property (@(posedge clk_ck) disable iff (rst_drain_ck_n !== 1'b1) $rose(dfi_odt) |-> $past(config_ck.odt_enable && rst_ck_n));
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) cas_fire |-> cas_count == 2'd0 && (quota_left & core_grant) != '0);
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) read_fire |-> (entry_free & core_grant) != '0);
   assert property (@(posedge clk_ck) disable iff (rst_ck_n !== 1'b1) refresh_owed <= 4'd8);

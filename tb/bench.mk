@@ -3,7 +3,8 @@
 .PHONY: bench-depths bench-depths-case bench-200 bench-175 bench-200-case-init bench-200-case-reset bench-200-case-rules \
   bench-200-case-clock bench-case-reset bench-case-refresh bench-case-flight bench-queue-depth-case \
   bench-queue-depth-case-64 bench-case-write-index bench-case-tail-wrap bench-case-worked-example bench-two-state \
-  bench-two-state-case gatesim-175 gatesim-175-case
+  bench-two-state-case gatesim-175 gatesim-175-case bench-case-presetn-commit bench-case-drain-phase \
+  bench-case-drain-odt bench-case-commit-odt
 
 # a variant with a design description of its own (design_deep.json) runs the bench from it
 DESIGN_JSON ?= $(firstword $(wildcard design$(SUFFIX).json) design.json)
@@ -345,6 +346,59 @@ bench-case-worked-example:
 	    $(BENCH_CASE_EXAMPLE)/workload.log || { echo "no failure of the worked example behind 63 reads at the $$example"; exit 1; }; \
 	  done
 	@echo "the bench fails on a D_HEAD of 25 in its package"
+
+# A write held on the bus through presetn counts as a write access after the release, so a COMMIT write commits the
+# reset values under traffic and a DFI write changes its register. +keep_going runs past the first failure, which is
+# a device spacing broken by the reset CAS_LATENCY, to the bench's own checks of the traffic and the register.
+BENCH_CASE_PRESETN = $(BENCH_OUT)/case_presetn_commit
+bench-case-presetn-commit:
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_PRESETN),tests/cases/presetn_held_write.patch)
+	@$(call bench_log_run,$(BENCH_CASE_PRESETN)/presetn_commit.log,$(call bench_case_sources,$(BENCH_CASE_PRESETN)),\
+	  $(BENCH_MACROS),,+test=presetn_commit +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_PRESETN)/presetn_commit.log,bench-case-presetn-commit)
+	grep -q '^BENCH FAIL .*no READ at T_RDDATA_EN 15 in 2000 cycles after a COMMIT write cut short by presetn' \
+	  $(BENCH_CASE_PRESETN)/presetn_commit.log
+	grep -q '^BENCH FAIL .*apb: register 0x020 reads 0x00000009, expected 0x00000002' $(BENCH_CASE_PRESETN)/presetn_commit.log
+	@$(call bench_log_run,$(BENCH_CASE_PRESETN)/apb_reset.log,$(call bench_case_sources,$(BENCH_CASE_PRESETN)),\
+	  $(BENCH_MACROS),,+test=apb_reset +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_PRESETN)/apb_reset.log,bench-case-presetn-commit)
+	grep -q '^BENCH FAIL .*no READ or WRITE after a COMMIT write cut short by presetn' $(BENCH_CASE_PRESETN)/apb_reset.log
+	@echo "the bench fails where a write held through presetn takes effect after the release"
+
+# the phase counter loading on fabric_phase from the edge on which rst_ck_n asserts, inside the drain, where the
+# first row of drain_phase moves a clk_h edge under the burst of a WRITE issued just before rst_n
+BENCH_CASE_DRAIN_PHASE = $(BENCH_OUT)/case_drain_phase
+bench-case-drain-phase:
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_DRAIN_PHASE),tests/cases/phase_load_in_drain.patch)
+	@$(call bench_log_run,$(BENCH_CASE_DRAIN_PHASE)/drain_phase.log,$(call bench_case_sources,$(BENCH_CASE_DRAIN_PHASE)),\
+	  $(BENCH_MACROS),,+test=drain_phase +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_DRAIN_PHASE)/drain_phase.log,bench-case-drain-phase)
+	grep -q '^BENCH FAIL .*core [0-9]: word 2 of the WRITE of cycle [0-9]*, issued before rst_n, is 0x[0-9a-f]* with mask [01]*, expected 0x[0-9a-f]* with mask [01]*' \
+	  $(BENCH_CASE_DRAIN_PHASE)/drain_phase.log
+	@echo "the bench fails where the phase counter realigns inside the drain"
+
+# the termination gated by the configuration copy, which rst_ck_n returns to ODT_ENABLE set at the start of the drain
+BENCH_CASE_DRAIN_ODT = $(BENCH_OUT)/case_drain_odt
+bench-case-drain-odt:
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_DRAIN_ODT),tests/cases/drain_odt_reset_enable.patch)
+	@$(call bench_log_run,$(BENCH_CASE_DRAIN_ODT)/drain_odt.log,$(call bench_case_sources,$(BENCH_CASE_DRAIN_ODT)),\
+	  $(BENCH_MACROS),,+test=drain_odt +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_DRAIN_ODT)/drain_odt.log,bench-case-drain-odt)
+	grep -q '^BENCH FAIL .*ddr2 cycle [0-9]*: dfi_odt high [0-9]* cycles after a WRITE registered without termination' \
+	  $(BENCH_CASE_DRAIN_ODT)/drain_odt.log
+	@echo "the bench fails where the drain raises dfi_odt for a WRITE issued with ODT_ENABLE clear"
+
+# the WRITE's termination check registered from the previous cycle's ODT_ENABLE, which lets a WRITE through on the
+# edge after a commit sets it. The RTL's own assertion fails there too, and the bench must fail on its own check.
+BENCH_CASE_COMMIT_ODT = $(BENCH_OUT)/case_commit_odt
+bench-case-commit-odt:
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_COMMIT_ODT),tests/cases/commit_odt_late_enable.patch)
+	@$(call bench_log_run,$(BENCH_CASE_COMMIT_ODT)/commit_odt.log,$(call bench_case_sources,$(BENCH_CASE_COMMIT_ODT)),\
+	  $(BENCH_MACROS),,+test=commit_odt +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_COMMIT_ODT)/commit_odt.log,bench-case-commit-odt)
+	grep -q '^BENCH FAIL .*ddr2 cycle [0-9]*: WRITE within two cycles of a rise of dfi_odt' \
+	  $(BENCH_CASE_COMMIT_ODT)/commit_odt.log
+	@echo "the bench fails where a commit that sets ODT_ENABLE lets a WRITE through without termination"
 
 # workload from two-state random starts of the block, each seed on one thread. Every run must end in BENCH PASS,
 # and an RTL assertion may fail only before reset has acted in every domain, within BENCH_TWO_STATE_CYCLES of
