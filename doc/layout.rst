@@ -45,6 +45,14 @@ then repaired in each other mode and corner in a session of its own.
 and ``make views`` writes the hand-off views. ``make signoff`` builds all of this and runs the sign-off command on
 it.
 
+Port buffers
+------------
+
+The cts stage puts a buffer between every port and its logic, clock and case-analysis inputs included, and from then on
+holds every port net to its loads, so that repair can size a port buffer but not remove it. Setup repair can
+otherwise take a port's buffer out and hang a gate on the port, which the electrical check fails (``apb_pwdata[19]``
+in r44).
+
 Reset trees
 -----------
 

@@ -96,6 +96,17 @@ while {[llength $nets]} {
 puts "scan_mode tree: $resized buffers resized to $reset_buffer"
 
 buffer_bare_inputs
+
+# port nets
+# Setup repair can take a port's buffer out and hang a gate on the port, so the port nets keep their loads from here
+# on. Repair may still size the port buffers.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
 # area recovery on the paths that keep more setup slack than the setting, where one is given

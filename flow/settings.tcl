@@ -108,7 +108,10 @@ set eco_hold_floor 0.03
 # sign-off's routing check finds. An entry is {cell master net pin x y sites}: the cell whose pin the marker
 # touches, read with its master and origin (um) from the routed database, and a move into free fill beside it,
 # negative to the west. The stage stops unless every field matches the layout.
-set route_eco_moves {}
+set route_eco_moves {
+  {load_slew12155 sg13g2_buf_1 net11702 X 419.52 249.48 7}
+  {u_core0_write_sram_high.g_words256.u_macro_2887 sg13g2_tielo net2888 L_LO 417.6 249.48 7}
+}
 
 # a variant's own settings, read only by its build
 if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
