@@ -167,7 +167,7 @@ bench-200-case-reset:
 	for figure in 'needs 9 for tRAS 45 ns' 'needs 12 for tRC 57.5 ns' 'needs 10 for tFAW 50 ns'; do \
 	  grep -q "^BENCH FAIL .*ddr2 .*the device $$figure" $(BENCH_CASE_RESET)/apb_reset.log \
 	    || { echo "no failure that the device $$figure"; exit 1; }; done
-	@echo "the bench fails on release 1.2's reset values committed by presetn at 5.0 ns"
+	@echo "the bench fails on release 1.2's reset values at 5.0 ns"
 
 # the device's own figures where the configured values pass: release 1.2's reset values programmed at 5.0 ns; the
 # 5.0 ns values of the other spacings at 3.0 ns; and T_REFI 1560 at 10 ns, which falls one refresh behind in every

@@ -79,7 +79,8 @@ module dmc_tb_reference
   logic [13:0] open_row [2];
 
   // Bursts issued before the clk_ck reset asserts finish in the drain, so the requests behind them are kept through
-  // rst_n. The DFI commands of the sampling edge and the one after it are still real.
+  // rst_n. The DFI commands of the sampling edge and the one after it are still real. The power-up reset is not
+  // drained, because nothing was issued before it and a netlist's DFI registers hold random values until it acts.
   record_t drain_records [longint];
   longint drain_queue [2][$];
   record_t drain_check [$];
@@ -92,6 +93,7 @@ module dmc_tb_reference
   longint writes_applied;
   int epoch;
   logic was_reset;
+  logic left_reset;
   logic beat_pending;
   logic offered;
   logic [63:0] offered_data;
@@ -132,6 +134,7 @@ module dmc_tb_reference
     next_id = 0;
     epoch = 0;
     was_reset = 1'b0;
+    left_reset = 1'b0;
     reads_done = 0;
     writes_done = 0;
     reads_checked = 0;
@@ -414,12 +417,15 @@ module dmc_tb_reference
     logic [3:0] command;
     command = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n};
     if (in_reset && !was_reset) begin
-      keep_for_drain();
+      if (left_reset)
+        keep_for_drain();
       forget();
       epoch++;
       note_address_error(-1);
     end
     was_reset = in_reset;
+    if (in_reset === 1'b0)
+      left_reset = 1'b1;
     if (cycle + 1 == port_reset_edge)
       note_address_error(0);
     if (drain_edges > 0) begin
