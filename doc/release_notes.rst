@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 4.1
+-----------
+
+Release 4.1 mends four defects of release 4.0's RTL, which both layouts carried. Both layouts are new layout runs of
+release 4.0's floorplans, with its pins, pin order, goals and settings. ``make signoff`` builds the default layout and
+``make signoff VARIANT=deep`` the deep one.
+
+For software
+~~~~~~~~~~~~
+
+- An APB write whose access phase is cut by ``presetn``, and which is held on the bus through it, completes after the
+  release without effect. In release 4.0 such a write took effect against the register file that ``presetn`` had just
+  reset, so a COMMIT write cut that way committed the reset values under traffic (ENABLE clear, CAS_LATENCY 3,
+  T_RDDATA_EN 2), which could give a read another read's data or leave it waiting. Software writes again after
+  ``presetn`` to change a register.
+- A WRITE issued just before ``rst_n`` now leaves the DFI with its four words and masks also when the fabric's divider
+  restarts on the release edge. In release 4.0 its third word could repeat the first. The phase counter aligns to
+  ``fabric_phase`` only once the 16-cycle drain is over, and the release still comes 8 to 11 cycles after the drain
+  (Clocks, resets and configuration, Phase counter).
+- ``dfi_odt`` follows the WRITEs that were registered with ODT_ENABLE set. The reset drain no longer raises it for a
+  WRITE registered with ODT_ENABLE clear, a commit that sets ODT_ENABLE under write traffic holds the next WRITE until
+  ``dfi_odt`` has been high for two cycles, and a commit that clears it leaves the termination of the WRITEs already
+  registered on until WL + 2 cycles after them. A READ always follows two cycles of low ``dfi_odt`` (Command
+  scheduling, On-die termination).
+- The register map, its fields and reset values, and STATUS (5 or 6 in bits 15:12) are release 4.0's.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- Both layouts have 16 chains with release 4.0's structure. Chain 15 holds 238 ``pclk`` flip-flops, one more than
+  release 4.0 for the APB's record of a setup phase. The default layout has 8,162 scan flip-flops and the deep layout
+  8,233. Patterns come from each layout's own netlist, since both are new layouts.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Both layouts replace release 4.0's views with the same LEF pins and pin order (the abstract check holds them
+  against release 2.1's), new obstructions, timing, netlist and spare list. The SRAM instance paths are release
+  4.0's.
+- The ports are timed as before. Every port keeps a buffer of its own between the pin and the logic, which the
+  layout no longer lets repair remove.
+
 Release 4.0
 -----------
 

@@ -255,9 +255,10 @@ Runs
      - DR-2
      - 47,000
    * - ``+test=bank_starve``
-     - Each core streams 318 row-hit reads into one bank, with one read and later one write in its other bank
+     - Each core streams 318 row-hit reads into one bank, with one read and later one write in its other bank.
+       Then ``drain_odt`` (Release 4.1 bench)
      - DR-3
-     - 46,000
+     - 257,000
    * - ``+test=reset +seed=1``, ``+seed=2``
      - ``rst_n`` alone in mid-traffic, four times per run: with a write half delivered and reads in flight at each
        of the four ``clk_q`` positions, in the cycle after a WRITE, for 2 cycles during a read return, and with every
@@ -272,13 +273,13 @@ Runs
      - ``presetn`` alone in mid-traffic, then an access in the first cycle after it and the register reset values.
        Then ``presetn`` 3, 23, 41, 66, 89 and 131 ns after a COMMIT write of new values, each followed by traffic
        that shows which ``T_RDDATA_EN`` and ODT_ENABLE are in force, and old and new must not mix. Last,
-       ``presetn`` inside the access phase of the COMMIT write, which commits the reset values, so that no READ or
-       WRITE may follow while traffic waits. The model takes the reset values, read back, as the configured ones, and
-       judges the refreshes and ACTIVATEs that continue against the device's figures. Then ENABLE alone is committed
-       over them, and 3,000 cycles of random traffic run at the reset timing values, judged in the same way and
-       against the bound
+       ``presetn`` inside the access phase of the COMMIT write, which must start no commit, so that traffic goes on
+       at the values committed before, judged against them and the bound, while the register file reads its reset
+       values. Then ENABLE alone is committed over the reset values, and 3,000 cycles of random traffic run at the
+       reset timing values, judged against the device's figures and the bound. Then ``presetn_commit`` (Release 4.1
+       bench)
      - DR-7
-     - 80,000
+     - 102,000
    * - ``+test=limits``
      - Every timing field at its maximum, T_REFI at the range's upper end of 1,560 at 5.0 ns and at 1,365 at
        5.714 ns, where 1,560 breaks tREFI. One bank filled with row-missing writes until its queue is full, a core
@@ -286,9 +287,10 @@ Runs
        and above its range and read back clamped (at both grades), accesses outside the register map
        (``apb_pslverr`` high, read as 0, nothing changed) and a write to STATUS. Then traffic at every lower end, or at
        the grade's value where the lower end breaks a device rule: T_RAS, T_RC, T_FAW and T_RFC at 8, 11, 9 and 35 at
-       5.714 ns and at 9, 12, 10 and 40 at 5.0 ns, with T_REFI at 256 at both
+       5.714 ns and at 9, 12, 10 and 40 at 5.0 ns, with T_REFI at 256 at both. Then ``commit_odt`` (Release 4.1
+       bench)
      - DR-13, H-3
-     - 84,000
+     - 118,000
    * - ``+test=spacing``
      - ``rst_n`` in the cycle after an ACTIVATE of bank 6 with T_RCD 15. After initialisation, the command timing
        checks in every bank, after a READ and after a WRITE, at five settings of T_RP (3 to 14), T_RC (11 to 63),
@@ -312,9 +314,9 @@ Runs
        bit, and one set up on the second edge must read INIT_DONE and all four ADDRESS_ERROR bits. Before the second
        and third rounds, a read set up on the third ``pclk`` edge after the ``clk_q`` edge on which the ports' reset
        asserts must read no ADDRESS_ERROR. The fabric's divider is held through the first of these resets and runs
-       through the second
+       through the second. Then ``drain_phase`` (Release 4.1 bench)
      - DR-20
-     - 126,000
+     - 294,000
 
 Every run but ``random`` and ``ordering`` holds the fabric's divider with ``rst_n`` at power-up, at count 0
 (``workload``, ``limits``), 1 (``rotation``, ``spacing``), 2 (``bank_starve``, ``reset +seed=1``, ``address_error``)
@@ -323,8 +325,8 @@ or 3 (``apb_reset``, ``reset +seed=2``), and the first reset of each reset run h
 
 Every run starts with a power-up, the readback of the reset values, a commit with ENABLE set and the full initialisation
 of about 40,600 cycles at either grade, which is most of its length. Each reset run repeats it four times,
-``address_error`` twice and ``spacing`` once. The twelve runs simulate about 1.18 million ``clk_ck`` cycles at either
-period (Speed grades). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046 (``--binary
+``address_error`` twice and ``spacing`` once. The twelve runs simulate about 1.62 million ``clk_ck`` cycles at either
+period at depth 32 and 1.65 million at depth 64 (Release 4.1 bench). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046 (``--binary
 --timing``), they took 16.2 s together against the budget of 40 s, between 0.45 s (``ordering``) and 3.1 s (``reset
 +seed=1``), and the check took 71 s with the build of the bench. In the sign-off bench check of release 2.0's release
 run r25, at 5.0 ns, they took 17.6 s together, and every run passed with pclk at nine periods from 19.95 to 20.04 ns. On
@@ -456,9 +458,10 @@ is the one printed by the run, and the target matches the text around it where t
      - Release 1.2's reset values (T_RAS 8, T_RC 11, T_FAW 9, T_RFC 35) in ``CONFIG_RESET`` of ``dmc_pkg.sv``, which
        the register file and the ``clk_ck`` copy share, ``apb_reset`` with ``+keep_going``, so that it runs on past
        the readback of the reset values
-     - At power-up ``register reset values break the device's rules at 5.000 ns`` with all four fields. After the
-       commit that ``presetn`` cuts, while traffic waits, ``ACTIVATE 36 cycles of 5.000 ns after REFRESH, the device
-       needs 40 for tRFC 197.5 ns``. In traffic at the reset values, tRAS, tRC and tFAW against 45, 57.5 and 50 ns
+     - At power-up ``register reset values break the device's rules at 5.000 ns`` with all four fields. In the
+       traffic at the reset values after ``presetn``, once ENABLE alone is committed over them, ``ACTIVATE 36 cycles
+       of 5.000 ns after REFRESH, the device needs 40 for tRFC 197.5 ns``, and tRAS, tRC and tFAW against 45, 57.5
+       and 50 ns
      - bench_cases
    * - ``make bench-200-case-rules``
      - The RTL as it is. ``rotation`` with ``+t_ras=8 +t_rc=11 +t_faw=9 +t_rfc=35`` (release 1.2's reset values).
@@ -524,6 +527,29 @@ is the one printed by the run, and the target matches the text around it where t
      - ``bound formula gives 115927 for a read behind 63 reads at the reset values, the worked example 115863``,
        and the same at the 175 MHz values (45722 against 45658) and the 200 MHz values (43081 against 43017)
      - bench_cases
+   * - ``make bench-case-presetn-commit``
+     - ``presetn_held_write.patch``, in which a write held through ``presetn`` counts after the release,
+       ``presetn_commit`` and then ``apb_reset``, both with ``+keep_going``
+     - ``no READ at T_RDDATA_EN 15 in 2000 cycles after a COMMIT write cut short by presetn``, ``apb: register 0x020
+       reads 0x00000009, expected 0x00000002`` and, in ``apb_reset``, ``no READ or WRITE after a COMMIT write cut
+       short by presetn``
+     - bench_cases
+   * - ``make bench-case-drain-phase``
+     - ``phase_load_in_drain.patch``, in which the phase counter loads on ``fabric_phase`` from the edge on which
+       ``rst_ck_n`` asserts, ``drain_phase``
+     - ``core 1: word 2 of the WRITE of cycle 41321, issued before rst_n, is 0xde6e9ae2 with mask 1110, expected
+       0x170692db with mask 1000`` (any core, cycle, data and mask)
+     - bench_cases
+   * - ``make bench-case-drain-odt``
+     - ``drain_odt_reset_enable.patch``, in which ``dfi_odt`` in the drain follows the configuration that
+       ``rst_ck_n`` resets, ``drain_odt``
+     - ``ddr2 cycle 41322: dfi_odt high 4 cycles after a WRITE registered without termination`` (any cycle and count)
+     - bench_cases
+   * - ``make bench-case-commit-odt``
+     - ``commit_odt_late_enable.patch``, in which the WRITE's termination check takes the previous cycle's
+       ODT_ENABLE, ``commit_odt``
+     - ``ddr2 cycle 45051: WRITE within two cycles of a rise of dfi_odt`` (any cycle), after the RTL's own assertion
+     - bench_cases
    * - ``make bench-two-state-case``
      - The runs of ``make bench-two-state``, which it runs first, judged with a limit of 2 cycles, before reset has
        reached ``clk_h`` and ``clk_q``
@@ -552,8 +578,10 @@ is the one printed by the run, and the target matches the text around it where t
      - none
 
 ``check-gds-case`` and ``route-eco-case`` need the routed layout, which CI does not build. Both were seen to fail on
-their bad inputs on the default and the deep layout. On release 4.0's layouts the cell ``_24557_`` is an
-``sg13g2_o21ai_1`` and an ``sg13g2_inv_1`` respectively, so every entry stops on its master and origin.
+their bad inputs on the default and the deep layout. On release 4.1's default layout the cell ``_24557_`` is an
+``sg13g2_a22oi_1``, release 2.0's master, at another place and on other nets, so every entry stops on its pin's net
+and its origin (and the master case on its master too). On the deep layout it is an ``sg13g2_nand2_1``, so every
+entry also stops on its master and pin.
 
 Continuous integration
 ----------------------
@@ -578,8 +606,8 @@ after detailed placement, so no routed layout is built in CI.
      - ``make bench-depths``, with ``VARIANT=deep`` in the second
      - Six runs at read buffer depths 4 and 12, at both queue depths
    * - bench_cases
-     - The bench cases of the table above from ``bench-200-case-init`` to ``bench-case-worked-example``
-     - 13 bad inputs
+     - The bench cases of the table above from ``bench-200-case-init`` to ``bench-case-commit-odt``
+     - 17 bad inputs
    * - bench_two_state
      - ``make bench-two-state-case``
      - ``workload`` from eight two-state random starts and its judge, then the judge's bad input
@@ -980,8 +1008,8 @@ targets of ``tb/bench.mk`` named below run the same bench on the sources. The fi
 
 ``gatesim-175`` runs the bench on the build's routed netlist at 5.714 ns, which sign-off's gate simulation covers at
 5.0 ns only. In release 3.1 it ran on each ECO'd netlist. At release 4.0 it runs on the final netlist of the default
-or the deep layout, outside CI. In ``apb_reset`` a COMMIT cut short by ``presetn`` commits the reset values, and 3,000
-cycles of traffic then run with T_REFI 682 (527 bursts in release 3.1). The netlist starts from two-state random
+or the deep layout, outside CI. In ``apb_reset`` ENABLE alone is committed over the reset values after ``presetn``, and
+3,000 cycles of traffic then run with T_REFI 682. The netlist starts from two-state random
 values, as sign-off's gate simulation starts, because the readies have no reset and stay unknown at the ports from a
 four-state start.
 
@@ -1249,3 +1277,105 @@ Not checked
   ``make gatesim-175 VARIANT=deep`` at 5.714 ns (4 of 4, beside r41), not in CI.
 - During an open commit a spacing that breaks the longer of the two configured values but meets the shorter is not
   seen. The device's own figures still judge it.
+
+Release 4.1 bench
+-----------------
+
+Release 4.1 mends four defects of release 4.0's RTL (Release notes), and the bench gains a test for each. Sign-off
+takes at most twelve runs, so each test runs at the end of an existing run, and alone when named by ``+test``. All
+checks are made at the ports by the bench's models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Test
+     - Runs after
+     - Input and checks
+   * - ``presetn_commit``
+     - ``apb_reset``
+     - Traffic on all four ports with T_RDDATA_EN 15 (and CAS_LATENCY 5 when run alone). Six times the registers are
+       written again and ``presetn`` falls 2 to 15 ns into the access phase of a write, for 2, 3, 5, 11, 17 or 22
+       pclk cycles, with the write held on the bus. Four are COMMIT writes and two are writes of DFI. Each write must
+       complete by ``apb_pready`` after the release, the registers must read their reset values, and reads at
+       T_RDDATA_EN 15 must go on for 2,000 cycles. The model keeps the configuration committed before the first cut
+       throughout, so a read at another offset fails. Last, a commit made after the release must take effect.
+   * - ``drain_phase``
+     - ``address_error``
+     - Streams of WRITEs whose byte strobes differ from word to word (0x68ff among them), with ``rst_n`` sampled low
+       1 to 4 edges after a WRITE for 1 or 2 edges and the fabric's divider held through ``rst_n``. The reference
+       compares all four words and masks of every WRITE issued before the ``clk_ck`` reset through the drain. After
+       each reset STATUS must show INIT_DONE and no PHASE_ERROR.
+   * - ``drain_odt``
+     - ``bank_starve``
+     - WRITEs issued 1 to 4 edges before ``rst_n``, most with ODT_ENABLE committed clear before initialisation and
+       some with it set. The device model lets ``dfi_odt`` stay high for WL + 2 only after a WRITE that had
+       termination.
+   * - ``commit_odt``
+     - ``limits``
+     - 32 commits set and clear ODT_ENABLE under write traffic while pclk drifts against ``clk_ck``. The device model
+       checks, in either configuration and so inside a commit's window too, that no WRITE comes within two cycles of
+       a rise of ``dfi_odt``, that ``dfi_odt`` does not rise earlier than CL + 3 cycles after a READ, and that a READ
+       follows two cycles of low ``dfi_odt``. The test fails unless some commit found a WRITE due on the edge on
+       which ``dfi_odt`` rose (4 to 9 of the 32 did).
+
+``apb_reset`` changed where ``presetn`` falls in the access phase of its COMMIT write. It expected the reset values
+to be committed with ENABLE clear and failed on any READ or WRITE after it. It now expects no commit and judges the
+traffic that goes on against the values committed before, and it fails if the traffic stops. Its last step, traffic
+at the reset values, judges spacings by the shorter of the two configurations until its commit of ENABLE is done.
+
+The runs that carry the tests are longer (``bank_starve`` 257,000 cycles against 48,000, ``address_error`` 294,000
+against 126,000, ``limits`` 118,000 against 96,000 and ``apb_reset`` 102,000 against 80,000), and their watchdogs
+were raised with them. In sign-off's simulator at 5.0 ns the twelve runs took 19.3 s together at depth 32 and 18.3 s
+at depth 64, against the budget of 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - ``clk_ck`` cycles
+     - ``bursts_per_kcycle`` of ``workload``
+   * - ``make bench-200``
+     - 12 at depth 32, 5.0 ns
+     - 12 passed
+     - 1,623,227
+     - 215
+   * - ``make bench-175``
+     - 12 at depth 32, 5.714 ns
+     - 12 passed
+     - 1,619,248
+     - 215
+   * - ``make bench-200 VARIANT=deep``
+     - 12 at depth 64, 5.0 ns
+     - 12 passed
+     - 1,649,903
+     - 215
+   * - ``make bench-175 VARIANT=deep``
+     - 12 at depth 64, 5.714 ns
+     - 12 passed
+     - 1,646,907
+     - 215
+
+On release 4.0's RTL as a whole each test failed at 5.0 ns at both depths. ``presetn_commit`` first failed on a device
+spacing broken by the committed reset CAS_LATENCY (``WRITE to PRECHARGE (bank 2): 9 cycles, needs 11``) and, with
+``+keep_going``, on its own check in all six events. ``drain_phase`` failed with ``word 2 of the WRITE ... issued
+before rst_n`` (in ``address_error`` with mask 0000 for 0111, as the defect was first reported), ``drain_odt`` with
+``dfi_odt high 4 cycles after a WRITE registered without termination``, and ``commit_odt`` on the RTL's own assertion
+and then with ``WRITE within two cycles of a rise of dfi_odt``, once for each of the assertion's nine failures. The
+host runs failed with the same lines, and ``apb_reset`` with its new line. The four bench cases (Bad inputs) put each
+defect back alone.
+
+Not checked by the release 4.1 tests:
+
+- A WRITE let through on the edge on which the configuration copy sets ODT_ENABLE, while the termination after a
+  READ still waits, raises ``dfi_odt`` one cycle later, and the trace at the ports is that of a legal WRITE issued
+  before the commit. Only the RTL's assertion sees that case. In these runs every failure of the assertion also had
+  a failure of the bench's own.
+- The coverage rule of ``commit_odt`` infers that a WRITE waited at the load from the spacing of the WRITEs around
+  the rise of ``dfi_odt`` (4 cycles before, 2 after).
+- In ``presetn_commit`` and ``commit_odt`` the test's own check is not the first failure on the defect, which is why
+  their bench cases run with ``+keep_going``.
+- Rows 3 and 4 of ``drain_phase`` pass on release 4.0's RTL unless the next WRITE falls on the edge that samples
+  ``rst_n``. That case needs WRITEs four cycles apart, which the logs show it had.

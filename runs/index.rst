@@ -451,6 +451,66 @@ capacity after global routing that have no free track. DRC counts the router's m
      - incremental route
      - 0
      - 66% of the core
+   * - :doc:`r39_development`
+     - 2026-12-22
+     - 5bcfb0b to 22581c7, clean clone and working tree
+     - release 4.0's default layout in three trials through sign-off, the deep layout through its views
+     - 0.054 (trial 3)
+     - 0.000
+     - 0.039
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r40_record`
+     - 2026-12-22
+     - 8a1cf34, working tree, ``--record``
+     - release 4.0's default layout: SIGNOFF PASS and every own check
+     - 0.054
+     - 0.000
+     - 0.039
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r41_record`
+     - 2026-12-22
+     - 8a1cf34, working tree, ``VARIANT=deep``, ``--record``
+     - release 4.0's deep layout: SIGNOFF PASS and every own check
+     - 0.209
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 63% of the core
+   * - :doc:`r42_release`
+     - 2026-12-22
+     - 745699f, clean checkout, ``--release``
+     - release 4.0's default layout from an empty build folder: SIGNOFF PASS, equal to r40's
+     - 0.054
+     - 0.000
+     - 0.039
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r43_release`
+     - 2026-12-22
+     - 745699f, clean checkout, ``VARIANT=deep``, ``--release``
+     - release 4.0's deep layout from an empty build folder: SIGNOFF PASS, equal to r41's
+     - 0.209
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 63% of the core
+   * - :doc:`r44_development`
+     - 2026-12-22
+     - 9685d1e to 2a47e43, working tree, both layouts
+     - release 4.1's layouts through the layout checks: a port buffer removed by repair, then one M2 notch, mended
+     - 0.067, 0.023
+     - 0.000
+     - 0.051, 0.047
+     - 0
+     - 1, then 0
+     - 59% and 63% of the core
 
 .. toctree::
    :hidden:
@@ -500,4 +560,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r41_record
    r42_release
    r43_release
+   r44_development
    closure
