@@ -263,6 +263,17 @@ compact derivative's two area settings: a slow-corner hold margin of 0.05 ns and
 the slow corner against +0.214 ns without them. The deep layout meets its own goal of 742,000 um\ :sup:`2` with
 release 2.1's values (736,821 um\ :sup:`2`), which its settings restore.
 
+Release 4.1 layouts
+~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 builds both layouts again from the mended RTL with release 4.0's floorplans and settings and two changes
+that its first builds asked for (r44): the port nets are held to their loads from the clock tree stage on (Port
+buffers), and the default layout's routing ECO list moves the tie cell of ``u_core0_write_sram_high``'s BIST address
+pins seven sites east, with the buffer beside it, after the router left a notch of 0.205 um (M2.b) between two wires
+of that tie net at the SRAM's pins. The compact derivative had the same marker in the same place (r32). The default
+layout ends at 726,578 um\ :sup:`2` with +0.067 ns of setup in func at the slow corner, on the recovery of
+``rst_ck_n``, and the deep layout at 737,759 um\ :sup:`2` with +0.023 ns, on the scheduler loop (r45, r46).
+
 Routing
 -------
 

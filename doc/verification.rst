@@ -1367,6 +1367,12 @@ and then with ``WRITE within two cycles of a rise of dfi_odt``, once for each of
 host runs failed with the same lines, and ``apb_reset`` with its new line. The four bench cases (Bad inputs) put each
 defect back alone.
 
+``make bench-two-state`` on release 4.1's RTL passed 8 of 8 runs. 26 of the RTL's own assertions, in 47 instances,
+failed 96 times in all, every one on the first four ``clk_ck`` edges (the last at 17.5 ns). The one more than on
+release 3.1's RTL is the scheduler's new ``$rose(dfi_odt) |-> $past(config_ck.odt_enable && rst_ck_n)``, enabled by
+``rst_drain_ck_n``, whose start value of 1 enables it for an edge before the drain reset has acted, as for the others
+(Two-state random starts).
+
 Not checked by the release 4.1 tests:
 
 - A WRITE let through on the edge on which the configuration copy sets ODT_ENABLE, while the termination after a

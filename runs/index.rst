@@ -511,6 +511,47 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 1, then 0
      - 59% and 63% of the core
+   * - :doc:`r45_record`
+     - 2026-12-22
+     - c417f43, working tree, ``--record``
+     - release 4.1's default layout: SIGNOFF PASS and every own check, after a first run that the bench's drain check
+       failed in gate simulation
+     - 0.067
+     - 0.000
+     - 0.051
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r46_record`
+     - 2026-12-22
+     - c417f43, working tree, ``VARIANT=deep``, ``--record``
+     - release 4.1's deep layout: SIGNOFF PASS and every own check
+     - 0.023
+     - 0.000
+     - 0.047
+     - 0
+     - 0
+     - 63% of the core
+   * - :doc:`r47_release`
+     - 2026-12-22
+     - 1a22a81, clean checkout, ``--release``
+     - release 4.1's default layout from an empty build folder: SIGNOFF PASS, equal to r45's
+     - 0.067
+     - 0.000
+     - 0.051
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r48_release`
+     - 2026-12-22
+     - 1a22a81, clean checkout, ``VARIANT=deep``, ``--release``
+     - release 4.1's deep layout from an empty build folder: SIGNOFF PASS, equal to r46's
+     - 0.023
+     - 0.000
+     - 0.047
+     - 0
+     - 0
+     - 63% of the core
 
 .. toctree::
    :hidden:
@@ -561,4 +602,8 @@ capacity after global routing that have no free track. DRC counts the router's m
    r42_release
    r43_release
    r44_development
+   r45_record
+   r46_record
+   r47_release
+   r48_release
    closure
