@@ -87,7 +87,8 @@ results of runs and checks are recorded in ``runs/``. Every case has a covering 
        that ``presetn`` does not reset and that is stable until acknowledged. A commit cut short takes effect whole or
        not at all.
      - ``+test=apb_reset`` (``presetn`` at six offsets after a COMMIT write of new values, traffic showing that old
-       and new values never mix, and ``presetn`` inside the COMMIT access).
+       and new values never mix, and ``presetn`` inside the COMMIT access, which must start no commit), and
+       ``presetn_commit`` at the end of it (six writes held through ``presetn``).
    * - DR-8
      - The descriptor SRAM's slow-corner access (5.3 ns, 5.6 ns derated) into a ``clk_ck`` head register, with about
        0.5 ns of wire to the centre, misses the 5.714 ns period by about 1.0 ns.
@@ -282,7 +283,8 @@ results of runs and checks are recorded in ``runs/``. Every case has a covering 
        both grades. The ranges keep the 175 MHz lower ends, T_REFI reaches 1,560, and the specification lists the
        values that break a rule at each grade (Interface, Registers).
      - Every run reads the reset values back at power-up and fails if they break a rule at its period,
-       ``+test=apb_reset`` runs traffic after a ``presetn``-cut commit at both periods, and
+       ``+test=apb_reset`` runs traffic at the reset values after ``presetn``, once ENABLE alone is committed over
+       them, at both periods, and
        ``make bench-200-case-reset`` (release 1.2's reset values fail at 5.0 ns).
    * - SG-5
      - Folding the metal-only change into the sources drops part of it unless it moves whole: the clk_q to pclk

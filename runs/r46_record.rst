@@ -97,6 +97,9 @@ The trial top on the views routed all 938 nets with no violation and passed ever
 ns setup at the slow corner and +0.098 ns hold at the fast corner, shift and capture +15.539 and +0.096 ns. Its DRC
 and LVS decks were not run.
 
+The kit's extra DRC rules ran once on this layout beside the run (``make extra-drc VARIANT=deep``, with
+``signoff/barataria_dmc_deep_drc.toml``): PASS, no marker, in 1,988 s (density not checked, SRAMs as black boxes).
+
 ``make gatesim-175 VARIANT=deep`` passed 4 of 4 (``apb_reset`` with the reset values in operation, 575 bursts, and
 ``workload`` at 215). The routing ECO cases and the stream script's case failed on their bad inputs.
 
