@@ -1383,5 +1383,8 @@ Not checked by the release 4.1 tests:
   the rise of ``dfi_odt`` (4 cycles before, 2 after).
 - In ``presetn_commit`` and ``commit_odt`` the test's own check is not the first failure on the defect, which is why
   their bench cases run with ``+keep_going``.
+- The phase counter may load on the first ``fabric_phase`` pulse after the drain and move the ``clk_h`` edge that
+  registers the write path's drain reset. No test holds a write burst across that edge. The write path is idle by
+  then, because a WRITE's last word leaves 7 edges after it and the drain lasts 16.
 - Rows 3 and 4 of ``drain_phase`` pass on release 4.0's RTL unless the next WRITE falls on the edge that samples
   ``rst_n``. That case needs WRITEs four cycles apart, which the logs show it had.
