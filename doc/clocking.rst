@@ -532,7 +532,10 @@ holding register whole, or it sees nothing and the configuration stays as it was
 these cases, and no new commit can start until the synchronised acknowledge is low, so the clk_ck side is idle before
 the holding register can change.
 
-An APB transfer that is in its access phase when ``presetn`` falls, and is held on the bus through the reset,
-completes when ``apb_pready`` rises one pclk cycle after ``rst_p_n`` releases. A write counts only when its setup phase
-was sampled out of reset, so a write completed that way changes no register and a COMMIT write starts no commit. The
-configuration copy keeps its values and traffic continues.
+An APB transfer that is on the bus when ``presetn`` falls, and is held on the bus through the reset, completes when
+``apb_pready`` rises one pclk cycle after ``rst_p_n`` releases. It has no effect, so a write changes no register and a
+COMMIT write starts no commit. The configuration copy keeps its values and traffic continues. A transfer whose setup
+phase begins on the first pclk edge after ``presetn`` rises, or later, takes effect whatever wait states it meets. The
+setup phase of such a transfer can be sampled on the edge that releases ``rst_p_n``, so a flip-flop without reset holds
+that sample for the register file. A transfer that a master not reset by ``presetn`` begins while ``presetn`` is low
+completes without effect too.

@@ -223,9 +223,11 @@ which is two 16-bit transfers on the DDR2 bus. A burst of 16 bytes takes four cy
 APB
 ---
 
-The register file is on ``pclk``. Every access completes without wait states, except that ``apb_pready`` is low while
-the ``presetn`` synchroniser holds the register file in reset. A write whose access phase is held through that reset
-completes after it without effect (Clocks, resets and configuration, Configuration and the commit handshake).
+The register file is on ``pclk``. Every access completes without wait states, except that ``apb_pready`` is low from
+the moment ``presetn`` falls until one pclk cycle after ``rst_p_n`` releases, which is the third pclk edge after
+``presetn`` rises. An access set up on the first pclk edge after ``presetn`` rises meets one wait state and takes
+effect. A transfer that was on the bus when ``presetn`` fell completes after the release without effect (Clocks, resets
+and configuration, Configuration and the commit handshake).
 
 .. list-table::
    :header-rows: 1

@@ -174,19 +174,29 @@ module dmc_apb
     end
   end
 
-  // An access phase that presetn cut short still completes after the release, but its setup phase was not seen, so a
-  // held write changes no register and starts no commit.
-  logic setup_seen;
+  // A write takes effect when its setup phase is sampled on or after the pclk edge that releases rst_n, so a transfer
+  // that the master starts on the first pclk edge after presetn rises, or later, counts whatever wait states it meets.
+  // A transfer on the bus when presetn falls completes after the release without effect. setup_sampled has no reset,
+  // so it carries the sample of the release edge, on which setup_open is still held in reset.
+  logic setup_sampled;
+  logic setup_open;
+  logic access_done;
+
+  assign access_done = apb_psel && apb_penable && apb_pready;
+
+  always_ff @(posedge pclk) begin
+    setup_sampled <= apb_psel && !apb_penable;
+  end
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_seen <= 1'b0;
+      setup_open <= 1'b0;
     end else begin
-      setup_seen <= apb_psel && !apb_penable;
+      setup_open <= !access_done && ((apb_psel && !apb_penable) || setup_sampled || setup_open);
     end
   end
 
-  assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite && setup_seen;
+  assign write_access = access_done && apb_pwrite && setup_open;
 
   // register file, every field stored within its legal range
   always_ff @(posedge pclk or negedge rst_n) begin
