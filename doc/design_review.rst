@@ -88,7 +88,8 @@ results of runs and checks are recorded in ``runs/``. Every case has a covering 
        not at all.
      - ``+test=apb_reset`` (``presetn`` at six offsets after a COMMIT write of new values, traffic showing that old
        and new values never mix, and ``presetn`` inside the COMMIT access, which must start no commit), and
-       ``presetn_commit`` at the end of it (six writes held through ``presetn``).
+       ``presetn_commit`` and ``presetn_setup`` at the end of it (six writes held through ``presetn``, and writes
+       and COMMIT writes set up on the first pclk edge after ``presetn`` rises).
    * - DR-8
      - The descriptor SRAM's slow-corner access (5.3 ns, 5.6 ns derated) into a ``clk_ck`` head register, with about
        0.5 ns of wire to the centre, misses the 5.714 ns period by about 1.0 ns.

@@ -277,9 +277,9 @@ Runs
        at the values committed before, judged against them and the bound, while the register file reads its reset
        values. Then ENABLE alone is committed over the reset values, and 3,000 cycles of random traffic run at the
        reset timing values, judged against the device's figures and the bound. Then ``presetn_commit`` (Release 4.1
-       bench)
+       bench) and ``presetn_setup`` (Release 4.2 bench)
      - DR-7
-     - 102,000
+     - 111,000
    * - ``+test=limits``
      - Every timing field at its maximum, T_REFI at the range's upper end of 1,560 at 5.0 ns and at 1,365 at
        5.714 ns, where 1,560 breaks tREFI. One bank filled with row-missing writes until its queue is full, a core
@@ -533,6 +533,14 @@ is the one printed by the run, and the target matches the text around it where t
      - ``no READ at T_RDDATA_EN 15 in 2000 cycles after a COMMIT write cut short by presetn``, ``apb: register 0x020
        reads 0x00000009, expected 0x00000002`` and, in ``apb_reset``, ``no READ or WRITE after a COMMIT write cut
        short by presetn``
+     - bench_cases
+   * - ``make bench-case-presetn-setup``
+     - ``presetn_setup_dropped.patch``, release 4.1's flag, which the synchronised reset clears on the edge that
+       samples the setup phase, ``presetn_setup`` with ``+keep_going``
+     - ``register 0x014 reads 0x0302230a after a write of 0xc8374beb set up on the first pclk edge after presetn
+       rises, expected 0x03074b2b``, ``COMMIT.REQUEST reads 0 in the access after a COMMIT write set up on the first
+       pclk edge after presetn rises, expected 1`` and ``bursts on the DFI in 1000 cycles after a COMMIT write of
+       ENABLE 0 set up on the first pclk edge after presetn rises, expected none``
      - bench_cases
    * - ``make bench-case-drain-phase``
      - ``phase_load_in_drain.patch``, in which the phase counter loads on ``fabric_phase`` from the edge on which

@@ -1124,6 +1124,7 @@ module barataria_dmc_tb #(
       "limits": return 19.99;
       "address_error": return 20.013;
       "presetn_commit": return 19.986;
+      "presetn_setup": return 20.006;
       "commit_odt": return 20.009;
       default: return 20.0;
     endcase
@@ -1248,7 +1249,7 @@ module barataria_dmc_tb #(
     case (test)
       "reset": watchdog_cycles = 5 * init_limit + 40000;
       "spacing": watchdog_cycles = 2 * init_limit + 40000;
-      "apb_reset": watchdog_cycles = init_limit + 95000;
+      "apb_reset": watchdog_cycles = init_limit + 105000;
       "address_error": watchdog_cycles = 7 * init_limit + 60000;
       "limits": watchdog_cycles = init_limit + 115000;
       "bank_starve": watchdog_cycles = 6 * init_limit + 75000;
@@ -1258,8 +1259,9 @@ module barataria_dmc_tb #(
     endcase
     power_up(power_up_config(), seed % 4, test != "random" && test != "ordering", power_up_offset());
 
-    // Sign-off takes twelve runs at most, so the tests of a write held through presetn, of the drain after rst_n and
-    // of a commit that sets ODT_ENABLE also follow the test of another run, besides running alone.
+    // Sign-off takes twelve runs at most, so the tests of a write held through presetn, of a write set up as presetn
+    // ends, of the drain after rst_n and of a commit that sets ODT_ENABLE also follow the test of another run, besides
+    // running alone.
     case (test)
       "workload": test_workload();
       "random": test_random();
@@ -1273,6 +1275,7 @@ module barataria_dmc_tb #(
       "apb_reset": begin
         test_apb_reset();
         test_presetn_commit();
+        test_presetn_setup();
       end
       "limits": begin
         test_limits();
@@ -1284,6 +1287,7 @@ module barataria_dmc_tb #(
         test_drain_phase();
       end
       "presetn_commit": test_presetn_commit();
+      "presetn_setup": test_presetn_setup();
       "drain_phase": test_drain_phase();
       "drain_odt": test_drain_odt();
       "commit_odt": test_commit_odt();
@@ -1877,6 +1881,115 @@ module barataria_dmc_tb #(
       fail("no READ at T_RDDATA_EN 9 after a commit set up after presetn");
     stop_traffic();
     wait_idle(20000);
+  endtask
+
+  // presetn falls delay ns after a pclk edge, with no transfer on the bus, and rises low_cycles pclk periods later,
+  // between two edges
+  task automatic presetn_pulse(int low_cycles, int delay);
+    @(posedge pclk);
+    #(delay * 1ns);
+    presetn = 1'b0;
+    #(low_cycles * pclk_period_ns * 1ns);
+    presetn = 1'b1;
+  endtask
+
+  // the access just completed was set up on the first pclk edge after presetn rose, met one wait state and no error
+  task automatic check_first_access(string what);
+    if (setup_edge != apb_release_edge - 1)
+      fail($sformatf("%s set up on pclk edge %0d, expected %0d, the first after presetn rises", what, setup_edge,
+                     apb_release_edge - 1));
+    if (u_apb.wait_states != 1)
+      fail($sformatf("%s after presetn met %0d wait states, expected 1", what, u_apb.wait_states));
+    if (u_apb.slave_error !== 1'b0)
+      fail($sformatf("%s after presetn completed with apb_pslverr %b", what, u_apb.slave_error));
+  endtask
+
+  // A master reset by presetn starts a transfer on the first pclk edge after presetn rises, which must take effect.
+  // Register writes are read back. A COMMIT write there commits the reset values, ENABLE 0 among them, so requests
+  // then wait with no READ or WRITE on the DFI until ENABLE alone is committed again.
+  task automatic test_presetn_setup();
+    // pclk cycles low and ns after the edge, then address, data and the value read back
+    int pulses [4][2] = '{'{1, 7}, '{2, 13}, '{7, 18}, '{20, 3}};
+    logic [31:0] writes [4][3] = '{'{32'h014, 32'hc837_4beb, 32'h0307_4b2b}, '{32'h010, 32'h1f2a_07e1, 32'h0f2a_08e3},
+                                   '{32'h018, 32'h07ff_0010, 32'h0618_0023}, '{32'h01c, 32'h00f0_0c9a, 32'h00f0_1088}};
+    int commits [3][2] = '{'{1, 11}, '{2, 16}, '{7, 5}};
+    tb_config_t running;
+    tb_config_t stored;
+    tb_config_t enabled;
+    logic [31:0] value;
+
+    foreach (pulses[e]) begin
+      logic [11:0] address;
+      address = writes[e][0][11:0];
+      presetn_pulse(pulses[e][0], pulses[e][1]);
+      u_apb.write(address, writes[e][1]);
+      check_first_access($sformatf("the write to 0x%03h", address));
+      u_apb.read(address, value);
+      if (value !== writes[e][2])
+        fail($sformatf("register 0x%03h reads 0x%08h after a write of 0x%08h set up on the first pclk edge after presetn rises, expected 0x%08h",
+                       address, value, writes[e][1], writes[e][2]));
+    end
+
+    // each commit starts with no traffic, so T_RDDATA_EN changes with no read in flight
+    running = rules;
+    stored = reset_config();
+    enabled = stored;
+    enabled.enable = 1;
+    foreach (commits[e]) begin
+      int polls;
+      longint bursts;
+      configure(running);
+      if (stored.odt_enable != rules.odt_enable)
+        odt_check = 1'b0;
+      if (stored.t_rddata_en != rules.t_rddata_en)
+        read_offset_other = stored.t_rddata_en;
+      rules = either_config(rules, stored);
+
+      presetn_pulse(commits[e][0], commits[e][1]);
+      u_apb.write(ADDRESS_COMMIT, 32'd1);
+      check_first_access("the COMMIT write");
+      u_apb.read(ADDRESS_COMMIT, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("COMMIT.REQUEST reads %b in the access after a COMMIT write set up on the first pclk edge after presetn rises, expected 1",
+                       value[0]));
+      polls = 0;
+      while (value[0] && polls < 50) begin
+        u_apb.read(ADDRESS_COMMIT, value);
+        polls++;
+      end
+      if (value[0])
+        fail("COMMIT.REQUEST still set 50 polls after a COMMIT write set up on the first pclk edge after presetn rises");
+
+      // Requests wait past their bound here. Reads at the running T_RDDATA_EN are counted, not failed, so that a
+      // commit that did not happen is reported by the check below.
+      rules = stored;
+      odt_check = 1'b1;
+      read_offset_other = running.t_rddata_en;
+      bound_check = 1'b0;
+      bursts = dfi_bursts;
+      for (int i = 0; i < 4; i++)
+        random_traffic(i);
+      wait_cycles(1000);
+      $display("presetn low for %0d pclk cycles, COMMIT write set up on the first pclk edge after it: %0d bursts in 1000 cycles at ENABLE 0",
+               commits[e][0], dfi_bursts - bursts);
+      if (all_idle())
+        fail("no request waiting after a COMMIT write of ENABLE 0 set up on the first pclk edge after presetn rises");
+      if (dfi_bursts != bursts)
+        fail($sformatf("%0d bursts on the DFI in 1000 cycles after a COMMIT write of ENABLE 0 set up on the first pclk edge after presetn rises, expected none",
+                       dfi_bursts - bursts));
+
+      // ENABLE alone lets the waiting requests drain at the reset values
+      stop_traffic();
+      u_apb.write(ADDRESS_CONTROL, control_word(enabled));
+      commit();
+      rules = enabled;
+      read_offset_other = -1;
+      bound_current = bound_terms(enabled, read_buffer_depth, u_phy.read_latency);
+      bound_other = bound_current;
+      wait_idle(20000);
+      bound_check = 1'b1;
+    end
+    configure(running);
   endtask
 
   // the last WRITE on the DFI, and the first rise of dfi_odt after a commit that sets ODT_ENABLE with the first WRITE

@@ -3,8 +3,8 @@
 .PHONY: bench-depths bench-depths-case bench-200 bench-175 bench-200-case-init bench-200-case-reset bench-200-case-rules \
   bench-200-case-clock bench-case-reset bench-case-refresh bench-case-flight bench-queue-depth-case \
   bench-queue-depth-case-64 bench-case-write-index bench-case-tail-wrap bench-case-worked-example bench-two-state \
-  bench-two-state-case gatesim-175 gatesim-175-case bench-case-presetn-commit bench-case-drain-phase \
-  bench-case-drain-odt bench-case-commit-odt
+  bench-two-state-case gatesim-175 gatesim-175-case bench-case-presetn-commit bench-case-presetn-setup \
+  bench-case-drain-phase bench-case-drain-odt bench-case-commit-odt
 
 # a variant with a design description of its own (design_deep.json) runs the bench from it
 DESIGN_JSON ?= $(firstword $(wildcard design$(SUFFIX).json) design.json)
@@ -364,6 +364,23 @@ bench-case-presetn-commit:
 	@$(call bench_case_verdict,$(BENCH_CASE_PRESETN)/apb_reset.log,bench-case-presetn-commit)
 	grep -q '^BENCH FAIL .*no READ or WRITE after a COMMIT write cut short by presetn' $(BENCH_CASE_PRESETN)/apb_reset.log
 	@echo "the bench fails where a write held through presetn takes effect after the release"
+
+# Release 4.1's setup flag, which the synchronised reset still clears on the edge that samples the setup phase, so
+# that a write set up on the first pclk edge after presetn rises completes without effect. +keep_going runs on from
+# the register writes to the COMMIT writes.
+BENCH_CASE_PRESETN_SETUP = $(BENCH_OUT)/case_presetn_setup
+bench-case-presetn-setup:
+	@$(call bench_rtl_copy_patch,$(BENCH_CASE_PRESETN_SETUP),tests/cases/presetn_setup_dropped.patch)
+	@$(call bench_log_run,$(BENCH_CASE_PRESETN_SETUP)/presetn_setup.log,$(call bench_case_sources,$(BENCH_CASE_PRESETN_SETUP)),\
+	  $(BENCH_MACROS),,+test=presetn_setup +keep_going +period_ns=$(BENCH_PERIOD))
+	@$(call bench_case_verdict,$(BENCH_CASE_PRESETN_SETUP)/presetn_setup.log,bench-case-presetn-setup)
+	grep -q '^BENCH FAIL .*register 0x014 reads 0x0302230a after a write of 0xc8374beb set up on the first pclk edge after presetn rises, expected 0x03074b2b' \
+	  $(BENCH_CASE_PRESETN_SETUP)/presetn_setup.log
+	grep -q '^BENCH FAIL .*COMMIT.REQUEST reads 0 in the access after a COMMIT write set up on the first pclk edge after presetn rises, expected 1' \
+	  $(BENCH_CASE_PRESETN_SETUP)/presetn_setup.log
+	grep -q '^BENCH FAIL .*[1-9][0-9]* bursts on the DFI in 1000 cycles after a COMMIT write of ENABLE 0 set up on the first pclk edge after presetn rises, expected none' \
+	  $(BENCH_CASE_PRESETN_SETUP)/presetn_setup.log
+	@echo "the bench fails where a write set up on the first pclk edge after presetn rises completes without effect"
 
 # the phase counter loading on fabric_phase from the edge on which rst_ck_n asserts, inside the drain, where the
 # first row of drain_phase moves a clk_h edge under the burst of a WRITE issued just before rst_n

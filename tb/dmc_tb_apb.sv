@@ -27,12 +27,16 @@ module dmc_tb_apb (
   longint issued;
   longint completed;
   logic [31:0] read_data;
+  int wait_states;
+  logic slave_error;
 
   initial begin
     failures = 0;
     issued = 0;
     completed = 0;
     read_data = '0;
+    wait_states = 0;
+    slave_error = 1'b0;
     apb_paddr = '0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -72,6 +76,8 @@ module dmc_tb_apb (
     if (waits > 1000)
       fail($sformatf("no pready for the access to 0x%03h", a.address));
     read_data = apb_prdata;
+    wait_states = waits;
+    slave_error = apb_pslverr;
     if (apb_pslverr !== a.error)
       fail($sformatf("pslverr %b for the access to 0x%03h", apb_pslverr, a.address));
     if (a.check && (read_data & a.mask) !== (a.data & a.mask))
