@@ -302,6 +302,13 @@ the new cells, routes the touched nets again, repairs the antenna violations tha
 once more, and fills the rows. A sign-off SPEF only matches the database that sign-off was run on, so it is
 given to the first round alone. The capture rounds come last. In run r14 neither of them found anything to repair.
 
+Hold repair adds delay by sizing cells down as well as by adding buffers. A round that loads the fast corner, or
+shift or capture, cannot see the slow corner's slew in func that the first round sized the drivers of long nets for.
+In those rounds a driver keeps its size while its net reads over 0.45 ns at the slow corner or 0.16 ns at the fast
+one. One size step down about doubles a net's slew, which must stay under 90% of the 1.0 ns limit, and the worst nets
+read 2.7 to 2.8 times faster at the fast corner (r45, r46). Without that guard the fast func round of the deep layout
+took a buffer on a 920 um write-data net to an SRAM back from x2 to x1, and sign-off read 1.021 ns on it (r49).
+
 Release 3.1 ECO
 ---------------
 

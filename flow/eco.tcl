@@ -29,6 +29,25 @@ proc limit_share {check} {
   error "no worst pin in the $check report"
 }
 
+# cells that drive a pin whose slew reads above the value, in ns
+proc slew_drivers {value} {
+  set_max_transition $value [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  constrain_on_parasitics
+  set cells {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $text] {
+    if {[string first / $name] < 0} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "slew report: no pin $name"
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 # slacks in ns, as the margins are given
 proc misses {} {
   dict create setup [expr {[sta::worst_slack_cmd max] * 1e9}] hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
@@ -62,8 +81,19 @@ if {$missed} {
   if {!$hold_only} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  set guarded {}
+  if {$hold_only} {
+    set guarded [slew_drivers [dict get $eco_hold_size_guard [lindex [split $corner _] 0]]]
+    puts "drivers that keep their size: [llength $guarded]"
+    if {[llength $guarded]} {
+      set_dont_touch $guarded
+    }
+  }
   set cells_before [llength [get_cells *]]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  if {[llength $guarded]} {
+    unset_dont_touch $guarded
+  }
   puts "hold buffers added: [expr {[llength [get_cells *]] - $cells_before}]"
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental

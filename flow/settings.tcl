@@ -102,16 +102,18 @@ set eco_slew_margin 10
 set eco_setup_margin 0.05
 # hold read up to 19 ps better than sign-off
 set eco_hold_floor 0.03
+# Hold repair also sizes drivers down for delay. In the rounds that load the fast corner or another mode, a driver
+# whose net reads above this slew keeps its size, because one step down about doubles the slew and must stay under
+# 90% of the 1.0 ns limit at the slow corner: 0.45 ns there, and 0.16 ns at the fast corner, where the worst nets read
+# 2.7 to 2.8 times faster (r45, r46).
+set eco_hold_size_guard {slow 0.45 fast 0.16}
 
 # routing ECO
 # Cells moved along their row after the ECO rounds, with the nets on their pins routed again, for faults that only
 # sign-off's routing check finds. An entry is {cell master net pin x y sites}: the cell whose pin the marker
 # touches, read with its master and origin (um) from the routed database, and a move into free fill beside it,
 # negative to the west. The stage stops unless every field matches the layout.
-set route_eco_moves {
-  {load_slew12155 sg13g2_buf_1 net11702 X 419.52 249.48 7}
-  {u_core0_write_sram_high.g_words256.u_macro_2887 sg13g2_tielo net2888 L_LO 417.6 249.48 7}
-}
+set route_eco_moves {}
 
 # a variant's own settings, read only by its build
 if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
