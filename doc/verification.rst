@@ -325,8 +325,8 @@ or 3 (``apb_reset``, ``reset +seed=2``), and the first reset of each reset run h
 
 Every run starts with a power-up, the readback of the reset values, a commit with ENABLE set and the full initialisation
 of about 40,600 cycles at either grade, which is most of its length. Each reset run repeats it four times,
-``address_error`` twice and ``spacing`` once. The twelve runs simulate about 1.62 million ``clk_ck`` cycles at either
-period at depth 32 and 1.65 million at depth 64 (Release 4.1 bench). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046 (``--binary
+``address_error`` twice and ``spacing`` once. The twelve runs simulate about 1.63 million ``clk_ck`` cycles at either
+period at depth 32 and 1.66 million at depth 64 (Release 4.2 bench). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046 (``--binary
 --timing``), they took 16.2 s together against the budget of 40 s, between 0.45 s (``ordering``) and 3.1 s (``reset
 +seed=1``), and the check took 71 s with the build of the bench. In the sign-off bench check of release 2.0's release
 run r25, at 5.0 ns, they took 17.6 s together, and every run passed with pclk at nine periods from 19.95 to 20.04 ns. On
@@ -1396,3 +1396,77 @@ Not checked by the release 4.1 tests:
   then, because a WRITE's last word leaves 7 edges after it and the drain lasts 16.
 - Rows 3 and 4 of ``drain_phase`` pass on release 4.0's RTL unless the next WRITE falls on the edge that samples
   ``rst_n``. That case needs WRITEs four cycles apart, which the logs show it had.
+
+Release 4.2 bench
+-----------------
+
+Release 4.2 mends one defect of release 4.1's RTL (Release notes), and the bench gains ``presetn_setup``. It runs at
+the end of ``apb_reset``, after ``presetn_commit``, and alone when named by ``+test``. The bench's APB master is idle
+while ``presetn`` is low and starts each access of the test on the first pclk edge after ``presetn`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Step
+     - ``presetn``
+     - Access and checks
+   * - Register writes
+     - Low for 1, 2, 7 and 20 pclk cycles, falling 7, 13, 18 and 3 ns after a pclk edge
+     - TIMING1, TIMING0, REFRESH and PHASE are written with some fields outside their ranges and read back clamped
+       (0xc8374beb to TIMING1 reads 0x03074b2b).
+   * - COMMIT writes
+     - Low for 1, 2 and 7 pclk cycles
+     - A commit of the running configuration with ENABLE set comes first, and ``presetn`` then returns the register
+       file to its reset values, which the COMMIT write commits. COMMIT.REQUEST must read 1 in the next access and 0
+       within 50 reads. In 1,000 cycles of random traffic on all four ports requests must wait and no READ or WRITE
+       may reach the DFI, since ENABLE is clear. ENABLE alone is then committed and the traffic drains at the reset
+       timing values.
+
+Each of these accesses must be set up on the pclk edge before ``rst_p_n`` releases, meet exactly one wait state and
+complete with ``apb_pslverr`` low. ``apb_reset`` is now about 110,000 cycles at depth 32 and 119,000 at depth 64,
+against 102,000, and its watchdog was raised with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - ``clk_ck`` cycles
+     - ``bursts_per_kcycle`` of ``workload``
+   * - ``make bench-200``
+     - 12 at depth 32, 5.0 ns
+     - 12 passed
+     - 1,631,743
+     - 215
+   * - ``make bench-175``
+     - 12 at depth 32, 5.714 ns
+     - 12 passed
+     - 1,627,835
+     - 215
+   * - ``make bench-200 VARIANT=deep``
+     - 12 at depth 64, 5.0 ns
+     - 12 passed
+     - 1,660,165
+     - 215
+   * - ``make bench-175 VARIANT=deep``
+     - 12 at depth 64, 5.714 ns
+     - 12 passed
+     - 1,656,983
+     - 215
+
+On release 4.1's RTL as a whole ``presetn_setup`` failed at 5.0 ns at both depths on the first register write
+(``register 0x014 reads 0x0302230a after a write of 0xc8374beb set up on the first pclk edge after presetn rises,
+expected 0x03074b2b``). With ``+keep_going`` it failed on all four register writes and in all three COMMIT events,
+where COMMIT.REQUEST read 0 in the next access and 207, 182 and 188 bursts reached the DFI in 1,000 cycles. The
+bench case ``make bench-case-presetn-setup`` puts release 4.1's flag back alone (Bad inputs).
+
+Not checked by the release 4.2 test:
+
+- Accesses with more than one wait state, and a COMMIT write after a ``presetn`` of 20 cycles.
+- A transfer that a master not reset by ``presetn`` begins while ``presetn`` is low. The bench's master is idle then.
+- The checks of the setup edge, the wait state and ``apb_pslverr`` also pass on release 4.1's RTL. Each was seen to
+  fail on an input made to break it (``apb_pslverr`` forced high, the access started one edge late), which the tree
+  does not keep.
+- The latency bound is not judged from the COMMIT write of ENABLE clear until the traffic has drained.
