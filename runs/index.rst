@@ -552,6 +552,17 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 63% of the core
+   * - :doc:`r49_development`
+     - 2026-12-23
+     - ce0dc96 to 107df28, working tree, both layouts
+     - release 4.2's layouts through sign-off: a stale routing ECO list, then a slew miss on the deep layout that a
+       fast hold round made, mended in the ECO rounds
+     - 0.301, 0.085
+     - 0.000
+     - 0.029, 0.046
+     - 0
+     - 0
+     - 59% and 63% of the core
 
 .. toctree::
    :hidden:
@@ -606,4 +617,5 @@ capacity after global routing that have no free track. DRC counts the router's m
    r46_record
    r47_release
    r48_release
+   r49_development
    closure
