@@ -670,16 +670,16 @@ violation and passed every mode at both corners, func with +0.914 ns of setup at
 at the fast corner, and on the derivative's ECO with +0.706 and +0.101 ns. The scan chains keep their order, length
 and polarity, and 22 flip-flops hold the other polarity after reset in the new netlist.
 
-Release 4.1
+Release 4.2
 -----------
 
-Release 4.1 replaces both layouts of release 4.0 with new layouts of the mended RTL. Each set of views keeps the file
-names, the LEF's outline and pins and the pin order of release 4.0 (the abstract check holds them against release
+Release 4.2 replaces both layouts of release 4.1 with new layouts of the mended RTL. Each set of views keeps the file
+names, the LEF's outline and pins and the pin order of release 4.1 (the abstract check holds them against release
 2.1's), and the mode SDC files are unchanged. The netlists, SPEF, Liberty views, obstructions and spare lists are new,
-and chain 15 holds 238 ``pclk`` flip-flops on both layouts, one more than in release 4.0. The clocks arrive as below, as
-means over all sinks on the recording runs r45 and r46 on sign-off's SPEF. On the default layout the clk_ck family
-arrives 0.19 to 0.21 ns later at the slow corner than in release 4.0, and on the deep layout 0.14 to 0.19 ns earlier, so
-a top balanced to release 4.0's views is balanced again.
+and chain 15 holds 239 ``pclk`` flip-flops on both layouts, one more than in release 4.1. The clocks arrive as below, as
+means over all sinks on the recording runs r50 and r51 on sign-off's SPEF. On the default layout the clk_ck family
+arrives 0.15 to 0.19 ns earlier at the slow corner than in release 4.1, and on the deep layout between 0.01 ns earlier
+and 0.09 ns later, so a top balanced to release 4.1's views is balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -692,38 +692,38 @@ a top balanced to release 4.0's views is balanced again.
      - Deep, fast
    * - clk_ck
      - func
-     - 2.330
-     - 2.087
-     - 0.964
-     - 0.861
+     - 2.175
+     - 2.134
+     - 0.909
+     - 0.859
    * - clk_h
      - func
-     - 2.356
-     - 2.160
-     - 0.966
-     - 0.884
+     - 2.169
+     - 2.152
+     - 0.898
+     - 0.864
    * - clk_q
      - func
-     - 2.332
-     - 2.100
-     - 0.951
-     - 0.872
+     - 2.183
+     - 2.192
+     - 0.898
+     - 0.884
    * - pclk
      - func
-     - 1.110
-     - 1.225
-     - 0.446
-     - 0.498
+     - 1.104
+     - 1.206
+     - 0.447
+     - 0.481
    * - scan_clk
      - shift and capture
-     - 3.481
-     - 2.763
-     - 1.305
-     - 1.064
+     - 3.160
+     - 3.021
+     - 1.209
+     - 1.145
 
 The trial top routed all 938 nets with no violation on each layout's views and passed every mode at both corners:
-func +0.588 ns of setup at the slow corner and +0.104 ns of hold at the fast corner on the default layout (r45), and
-+0.727 and +0.098 ns on the deep layout (r46).
+func +0.901 ns of setup at the slow corner and +0.084 ns of hold at the fast corner on the default layout (r50), and
++0.854 and +0.057 ns on the deep layout (r51).
 
 Release 4.0
 -----------

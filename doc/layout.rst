@@ -263,16 +263,28 @@ compact derivative's two area settings: a slow-corner hold margin of 0.05 ns and
 the slow corner against +0.214 ns without them. The deep layout meets its own goal of 742,000 um\ :sup:`2` with
 release 2.1's values (736,821 um\ :sup:`2`), which its settings restore.
 
-Release 4.1 layouts
+Release 4.2 layouts
 ~~~~~~~~~~~~~~~~~~~
 
-Release 4.1 builds both layouts again from the mended RTL with release 4.0's floorplans and settings and two changes
-that its first builds asked for (r44): the port nets are held to their loads from the clock tree stage on (Port
-buffers), and the default layout's routing ECO list moves the tie cell of ``u_core0_write_sram_high``'s BIST address
-pins seven sites east, with the buffer beside it, after the router left a notch of 0.205 um (M2.b) between two wires
-of that tie net at the SRAM's pins. The compact derivative had the same marker in the same place (r32). The default
-layout ends at 726,578 um\ :sup:`2` with +0.067 ns of setup in func at the slow corner, on the recovery of
-``rst_ck_n``, and the deep layout at 737,759 um\ :sup:`2` with +0.023 ns, on the scheduler loop (r45, r46).
+Release 4.2 builds both layouts again from the mended RTL with release 4.1's floorplans and settings. The port nets
+are held to their loads from the clock tree stage on (Port buffers), and in the ECO rounds that cannot see the slow
+corner the drivers of high-slew nets keep their size (ECO rounds). The routing ECO list is empty on both layouts.
+Release 4.1's default layout moved the tie cell of ``u_core0_write_sram_high``'s BIST address pins seven sites east,
+with the buffer beside it, after the router had left a notch of 0.205 um (M2.b) between two wires of that tie net at
+the SRAM's pins (r44), as in the compact derivative (r32). Its entries name cells of release 4.1's netlist and are
+kept here, for a rebuild of release 4.1 from its own commit:
+
+.. code-block:: tcl
+
+   set route_eco_moves {
+     {load_slew12155 sg13g2_buf_1 net11702 X 419.52 249.48 7}
+     {u_core0_write_sram_high.g_words256.u_macro_2887 sg13g2_tielo net2888 L_LO 417.6 249.48 7}
+   }
+
+On release 4.2's default layout the router left no marker there (r49). The default layout ends at 726,723
+um\ :sup:`2` with +0.301 ns of setup in func at the slow corner, from ``head_valid`` of the bank heads to a bank
+machine's ``read_ready``, and the deep layout at 736,443 um\ :sup:`2` with +0.085 ns, from the scheduler's ``pop``
+to the enable of a bank's clock gate in the bank heads (r50, r51).
 
 Routing
 -------

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 4.2
+-----------
+
+Release 4.2 mends one defect of release 4.1's RTL, which both layouts carried. Both layouts are new layout runs of
+release 4.1's floorplans, with its pins, pin order, goals and settings, and with one change to the ECO rounds (Layout,
+ECO rounds). ``make signoff`` builds the default layout and ``make signoff VARIANT=deep`` the deep one.
+
+For software
+~~~~~~~~~~~~
+
+- An APB transfer that the master starts on the first pclk edge after ``presetn`` rises takes effect. It meets one
+  wait state, because ``apb_pready`` rises one pclk cycle after ``rst_p_n`` releases. In release 4.1 a write set up
+  there completed with ``apb_pslverr`` low and changed nothing, and a COMMIT write set up there started no commit
+  while COMMIT.REQUEST read 0 at once. A transfer that is on the bus when ``presetn`` falls still completes without
+  effect (Clocks, resets and configuration, Configuration and the commit handshake).
+- The register map, its fields and reset values, and STATUS are release 4.1's.
+
+For the test team
+~~~~~~~~~~~~~~~~~
+
+- Both layouts have 16 chains with release 4.1's structure. Chain 15 holds 239 ``pclk`` flip-flops, one more than
+  release 4.1 for the APB's sample of the setup phase, which has no reset. The default layout has 8,163 scan
+  flip-flops and the deep layout 8,234. Patterns come from each layout's own netlist, since both are new layouts.
+
+For the top-level team
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Both layouts replace release 4.1's views with the same LEF pins and pin order (the abstract check holds them
+  against release 2.1's), new obstructions, timing, netlist and spare list. The clock arrivals are in Integration,
+  Release 4.2. The SRAM instance paths are release 4.1's.
+
 Release 4.1
 -----------
 

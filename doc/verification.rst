@@ -326,11 +326,11 @@ or 3 (``apb_reset``, ``reset +seed=2``), and the first reset of each reset run h
 Every run starts with a power-up, the readback of the reset values, a commit with ENABLE set and the full initialisation
 of about 40,600 cycles at either grade, which is most of its length. Each reset run repeats it four times,
 ``address_error`` twice and ``spacing`` once. The twelve runs simulate about 1.63 million ``clk_ck`` cycles at either
-period at depth 32 and 1.66 million at depth 64 (Release 4.2 bench). In the sign-off bench check of release 1.3, at 5.714 ns in Verilator 5.046 (``--binary
---timing``), they took 16.2 s together against the budget of 40 s, between 0.45 s (``ordering``) and 3.1 s (``reset
-+seed=1``), and the check took 71 s with the build of the bench. In the sign-off bench check of release 2.0's release
-run r25, at 5.0 ns, they took 17.6 s together, and every run passed with pclk at nine periods from 19.95 to 20.04 ns. On
-release 2.1's RTL in the recording run r28 they took 15.9 s together.
+period at depth 32 and 1.66 million at depth 64 (Release 4.2 bench). In the sign-off bench check of release 1.3, at
+5.714 ns in Verilator 5.046 (``--binary --timing``), they took 16.2 s together against the budget of 40 s, between 0.45
+s (``ordering``) and 3.1 s (``reset +seed=1``), and the check took 71 s with the build of the bench. In the sign-off
+bench check of release 2.0's release run r25, at 5.0 ns, they took 17.6 s together, and every run passed with pclk at
+nine periods from 19.95 to 20.04 ns. On release 2.1's RTL in the recording run r28 they took 15.9 s together.
 
 Speed grades
 ------------
@@ -615,7 +615,7 @@ after detailed placement, so no routed layout is built in CI.
      - Six runs at read buffer depths 4 and 12, at both queue depths
    * - bench_cases
      - The bench cases of the table above from ``bench-200-case-init`` to ``bench-case-commit-odt``
-     - 17 bad inputs
+     - 18 bad inputs
    * - bench_two_state
      - ``make bench-two-state-case``
      - ``workload`` from eight two-state random starts and its judge, then the judge's bad input

@@ -563,6 +563,46 @@ capacity after global routing that have no free track. DRC counts the router's m
      - 0
      - 0
      - 59% and 63% of the core
+   * - :doc:`r50_record`
+     - 2026-12-23
+     - a3044ab, working tree, ``--record``
+     - release 4.2's default layout: SIGNOFF PASS and every own check
+     - 0.301
+     - 0.000
+     - 0.029
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r51_record`
+     - 2026-12-23
+     - a3044ab, working tree, ``VARIANT=deep``, ``--record``
+     - release 4.2's deep layout: SIGNOFF PASS and every own check
+     - 0.085
+     - 0.000
+     - 0.046
+     - 0
+     - 0
+     - 63% of the core
+   * - :doc:`r52_release`
+     - 2026-12-23
+     - 240cf81, clean checkout, ``--release``
+     - release 4.2's default layout from an empty build folder: SIGNOFF PASS, equal to r50's
+     - 0.301
+     - 0.000
+     - 0.029
+     - 0
+     - 0
+     - 59% of the core
+   * - :doc:`r53_release`
+     - 2026-12-23
+     - 240cf81, clean checkout, ``VARIANT=deep``, ``--release``
+     - release 4.2's deep layout from an empty build folder: SIGNOFF PASS, equal to r51's
+     - 0.085
+     - 0.000
+     - 0.046
+     - 0
+     - 0
+     - 63% of the core
 
 .. toctree::
    :hidden:
@@ -618,4 +658,8 @@ capacity after global routing that have no free track. DRC counts the router's m
    r47_release
    r48_release
    r49_development
+   r50_record
+   r51_record
+   r52_release
+   r53_release
    closure
