@@ -863,16 +863,20 @@ module barataria_dmc_tb #(
 
   // until COMMIT reads back clear the block may run either configuration, so a commit with traffic running is
   // judged by the shorter spacing of the two and, where they differ, by either read offset and without the ODT check
-  task automatic configure(tb_config_t c);
-    tb_config_t stored;
-    stored = clamp_config(c);
-    write_config(c);
-    check_config(stored);
+  task automatic judge_either(tb_config_t stored);
     if (stored.odt_enable != rules.odt_enable)
       odt_check = 1'b0;
     if (stored.t_rddata_en != rules.t_rddata_en)
       read_offset_other = stored.t_rddata_en;
     rules = either_config(rules, stored);
+  endtask
+
+  task automatic configure(tb_config_t c);
+    tb_config_t stored;
+    stored = clamp_config(c);
+    write_config(c);
+    check_config(stored);
+    judge_either(stored);
     commit();
     rules = stored;
     odt_check = 1'b1;
@@ -1939,11 +1943,7 @@ module barataria_dmc_tb #(
       int polls;
       longint bursts;
       configure(running);
-      if (stored.odt_enable != rules.odt_enable)
-        odt_check = 1'b0;
-      if (stored.t_rddata_en != rules.t_rddata_en)
-        read_offset_other = stored.t_rddata_en;
-      rules = either_config(rules, stored);
+      judge_either(stored);
 
       presetn_pulse(commits[e][0], commits[e][1]);
       u_apb.write(ADDRESS_COMMIT, 32'd1);
