@@ -90,6 +90,9 @@ The trial top on the views routed all 938 nets with no violation and passed ever
 ns setup at the slow corner and +0.084 ns hold at the fast corner, shift and capture +14.863 and +0.076 ns. Its DRC
 and LVS decks were not run.
 
+The kit's extra DRC rules ran once on this layout beside the run, with ``signoff/barataria_dmc_drc.toml`` as ``make
+extra-drc`` runs it: PASS, no marker, in 2,603 s (density not checked, SRAMs as black boxes).
+
 ``make gatesim-175`` ran the bench on the routed netlist at 5.714 ns from two-state random starts: 4 of 4 passed
 (``apb_reset`` with the reset values in operation, 546 bursts, and ``workload`` at 215 bursts per 1,000 cycles). The
 routing ECO cases and the stream script's case failed on their bad inputs (doc/verification.rst, Bad inputs).

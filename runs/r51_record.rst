@@ -93,8 +93,9 @@ The shift items repeat the func ones. The trial top on the views routed all 938 
 every mode at both corners: func +0.854 ns setup at the slow corner and +0.057 ns hold at the fast corner, shift and
 capture +15.151 and +0.097 ns. Its DRC and LVS decks were not run.
 
-``make gatesim-175 VARIANT=deep`` passed 4 of 4 (``workload`` at 215 bursts per 1,000 cycles). The routing ECO cases
-and the stream script's case failed on their bad inputs.
+``make gatesim-175 VARIANT=deep`` passed 4 of 4 (``apb_reset`` with the reset values in operation, 575 bursts, and
+``workload`` at 215 bursts per 1,000 cycles). The routing ECO cases and the stream script's case failed on their bad
+inputs. The kit's extra DRC rules (``make extra-drc VARIANT=deep``) passed with no marker in 2,480 s.
 
 The census puts 635,757 um\ :sup:`2` in synthesis (8,234 flip-flops), 24,752 in the clock tree, 14,218 in tie cells,
 25,849 in design and timing repair, 13,777 in port and scan-data buffers, 6,706 in spares, 5,488 in reset trees and
